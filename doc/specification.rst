@@ -1,0 +1,415 @@
+Fatehabad-PCA specification
+===========================
+
+Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. The ASIC carries two instances, one a bank. The block takes frequency-domain SRS from the upstream FFT over AXI4-Stream, despreads it by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port as 64-bit AXI4-Stream results. The host configures it over AHB-Lite.
+
+The block is signed off on ASAP7 at 1.0 GHz as one flat level named ``pca`` with top module ``pca_top``. It holds about 50,000 placed cells, two 256x128 SRAMs and four 256x64 SRAMs. Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
+
+Function
+--------
+
+A branch-symbol is 1,632 comb subcarriers of one branch in one SRS symbol, delivered as 408 ingress beats of four subcarriers. It passes through the block twice.
+
+Pass 1 runs at the ingress rate. Each beat is multiplied by the conjugate of the stored sequence in four despread lanes, one subcarrier a lane. A 4-point DFT across the four lanes gives four cyclic-shift bins, one per antenna port, because the ports sit on cyclic shifts spaced two apart. The bin crossbar steers each bin to a port lane and rounds it to an 8-bit I/Q channel estimate. Each port lane accumulates the lag product of neighbouring estimates for the delay slope, and the estimates are written to the estimate buffer.
+
+Pass 2 starts once the branch's lag sums are complete and the shared CORDIC has turned them into slope angles. A de-rotator per port reads the branch's estimates back, rotates estimate ``k`` by the slope times the distance from the band centre, and sums the result into the intercept. The tracking filter then averages the branch and port's lag and intercept sums across symbols in the tracking SRAM, and the CORDIC converts the averages into delay, phase and magnitude. The result egress sends one result per branch and active port.
+
+Every product rounds half-up, every accumulator except the phase accumulator saturates, and every result is bit-exact against the Python reference model (``model/pca_model.py``).
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``ingress``
+     - AXI4-Stream slave, admission, beat counter, framing checks
+     -
+   * - ``zc_store``
+     - sequence store, read address, host load path
+     - ZC SRAM, 256x128
+   * - ``despread_lane`` x LANES
+     - complex multiply by the conjugate sequence, round half-up
+     -
+   * - ``port_transform``
+     - 4-point DFT across the comb group
+     -
+   * - ``bin_crossbar``
+     - bin-to-port steering, rounding and saturation to 8-bit I/Q
+     -
+   * - ``lag_correlator`` x 4
+     - lag product and saturating one-cycle accumulator
+     -
+   * - ``estimate_buffer``
+     - double-buffered estimate store, write and read control, macro release
+     - four 256x64 SRAMs
+   * - ``derotator`` x 4
+     - phase accumulator, sine and cosine, rotation, saturating intercept accumulator
+     -
+   * - ``tracking_filter``
+     - read-modify-write 2^-k filter per branch and port, seeded flags
+     - tracking SRAM, 256x128
+   * - ``cordic``
+     - shared pipelined vectoring CORDIC with request arbiter
+     -
+   * - ``result_egress``
+     - result formatting, FIFO, AXI4-Stream master
+     -
+   * - ``ahb_bridge``
+     - AHB-Lite slave in the ``hclk`` domain, handshake crossing to the core
+     -
+   * - ``core_regs``
+     - configuration, status, interrupt sources, host access to the ZC SRAM
+     -
+
+Kit cells stay out of the functional RTL. They sit behind the wrappers ``sram_256x128`` and ``sram_256x64`` (kit macros ``fakeram_256x128`` and ``fakeram_256x64``), ``clock_gate`` (ICG) and ``sync_2ff``.
+
+Arithmetic
+----------
+
+All values are two's complement. ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s`` > 0 and ``v`` for ``s`` = 0, which is an arithmetic right shift with round half-up. ``sat(v, w)`` clamps ``v`` to the range of a ``w``-bit signed number. ``a >> s`` is an arithmetic right shift (floor).
+
+Ingress samples
+~~~~~~~~~~~~~~~
+
+Subcarrier ``j`` (0 to 3) of a beat is ``s_axis_tdata[24j+23:24j]``, with I in the low 12 bits and Q in the high 12 bits, both signed. Beat ``n`` (0 to 407) carries subcarriers ``4n`` to ``4n+3`` of the branch-symbol.
+
+Sequence store
+~~~~~~~~~~~~~~
+
+A ZC word is 128 bits and holds eight subcarriers. Beat ``n`` uses bits ``[64h+63:64h]`` of word ``n >> 1``, where ``h`` = ``n[0]``. Within that half, subcarrier ``j`` uses bits ``[16j+15:16j]``, with I in the low byte and Q in the high byte, both signed 8-bit. The sequence occupies words 0 to 203.
+
+The host loads the base sequence already multiplied by the cyclic-shift ramp of the first port. The despread output then carries a residual ramp of ``(-j)^(m k)`` for the port ``m`` places above the first, which the 4-point DFT separates exactly, so any base shift, odd or even, separates cleanly.
+
+Despread
+~~~~~~~~
+
+For input ``x`` and sequence value ``z`` of one subcarrier:
+
+.. code-block:: text
+
+   pi = xI*zI + xQ*zQ            (21 bits)
+   pq = xQ*zI - xI*zQ            (21 bits)
+   uI = rnd(pi, 7)               (14 bits)
+   uQ = rnd(pq, 7)               (14 bits)
+
+The largest magnitude of ``pi`` is 2^19, so ``u`` fits 14 bits without saturation.
+
+4-point transform
+~~~~~~~~~~~~~~~~~
+
+With ``u0`` to ``u3`` the four despread subcarriers of a beat, bin ``m`` is the forward DFT ``X[m] = sum u_j e^(-j 2 pi m j / 4)``:
+
+.. code-block:: text
+
+   X0 = (u0 + u1 + u2 + u3)
+   X1 = (u0I + u1Q - u2I - u3Q) + j (u0Q - u1I - u2Q + u3I)
+   X2 = (u0 - u1 + u2 - u3)
+   X3 = (u0I - u1Q - u2I + u3Q) + j (u0Q + u1I - u2Q - u3I)
+
+Each component is exact in 16 bits.
+
+Crossbar and estimate rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port ``p`` takes bin ``map[p]`` (``CONFIG.BIN_MAP``) and forms the 8-bit estimate ``e = sat(rnd(X[map[p]], 4 + est_shift), 8)`` for I and Q separately, where ``est_shift`` is ``CONFIG.EST_SHIFT`` (0 to 7). Every port lane computes its estimate whether the port is active or not.
+
+Lag correlation
+~~~~~~~~~~~~~~~
+
+For each port and each beat ``k`` from 1 to the last beat of the branch-symbol:
+
+.. code-block:: text
+
+   qI = eI[k]*eI[k-1] + eQ[k]*eQ[k-1]      (17 bits, exact)
+   qQ = eQ[k]*eI[k-1] - eI[k]*eQ[k-1]      (17 bits, exact)
+   L  = (k == 1) ? q : sat(L + q, 24)
+
+This is ``e[k] * conj(e[k-1])``. A branch-symbol of one beat leaves ``L`` at zero. ``L`` saturates at 24 bits, which a constant estimate near full scale reaches after about 256 beats.
+
+Slope and start phase
+~~~~~~~~~~~~~~~~~~~~~
+
+The slope ``theta`` of a port is the CORDIC angle of that branch's own ``L``, a 16-bit binary angle (one turn is 2^16). Estimate ``k`` is rotated by ``theta * (203.5 - k)``. In units of 2^-17 turn the rotation is exactly
+
+.. code-block:: text
+
+   P[k] = theta * (407 - 2k)   mod 2^17
+
+so the phase accumulator is 17 bits wide, starts at ``P[0] = 407 * theta mod 2^17`` (``theta`` sign-extended) and steps by ``-2 * theta`` a beat. The half-beat band centre needs the seventeenth bit and no rounding. The phase accumulator wraps and is the only accumulator that does not saturate.
+
+Sine and cosine
+~~~~~~~~~~~~~~~
+
+The table index is ``a = ((P + 64) >> 7) mod 1024``. With ``T[i] = floor(511 * sin(2 pi i / 1024) + 0.5)`` for ``i`` from 0 to 256, ``a = 256 q + r``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``q``
+     - sine
+     - cosine
+   * - 0
+     - ``T[r]``
+     - ``T[256-r]``
+   * - 1
+     - ``T[256-r]``
+     - ``-T[r]``
+   * - 2
+     - ``-T[r]``
+     - ``-T[256-r]``
+   * - 3
+     - ``-T[256-r]``
+     - ``T[r]``
+
+The table is generated by ``rtl/gen_sine_table.py`` into ``rtl/sine_table.sv``.
+
+De-rotation and intercept
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   rI = rnd(eI*cos - eQ*sin, 9)        (10 bits)
+   rQ = rnd(eI*sin + eQ*cos, 9)        (10 bits)
+   S  = (k == 0) ? r : sat(S + r, 16)
+
+``S`` is the intercept sum of the port over beats 0 to the last beat. It saturates at 16 bits, which a constant estimate near full scale reaches after about 260 beats.
+
+Tracking filter
+~~~~~~~~~~~~~~~
+
+The tracking SRAM keeps, for each branch and port, the averages of ``L`` and ``S`` as 32-bit values with 8 fraction bits (``A = average * 256``). With ``N`` a new sum and ``k`` the filter shift (``CONFIG.FILTER_SHIFT``, 0 to 7), an update is
+
+.. code-block:: text
+
+   A' = seeded ? A + rnd(N*256 - A, k) : N*256
+
+The difference is formed in 33 bits. ``A'`` always lies between ``A`` and ``N*256``, so it needs no saturation. An unseeded entry takes the new sums directly, because the SRAM holds undefined data after power-up and stale data after a core reset.
+
+CORDIC
+~~~~~~
+
+The CORDIC is a vectoring CORDIC of 16 iterations on 24-bit signed inputs ``(x0, y0)``, with 26-bit ``x`` and ``y`` and a 20-bit angle ``z`` in units of 2^-20 turn:
+
+.. code-block:: text
+
+   if x0 < 0:  x = -x0, y = -y0, z = 2^19
+   else:       x = x0,  y = y0,  z = 0
+   for i in 0..15:
+     if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + atan[i]
+     else:       x, y, z = x - (y >> i), y + (x >> i), z - atan[i]
+   angle     = ((z + 8) >> 4) mod 2^16
+   magnitude = (x * 39797 + 2^23) >> 24
+
+``atan[i]`` is ``floor(atan(2^-i) / (2 pi) * 2^20 + 0.5)``: 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5. The constant 39797 is ``2^16 / K`` rounded, with ``K`` = 1.64676 the CORDIC gain, so ``magnitude`` is the input's length divided by 256. A zero input gives a defined but meaningless angle.
+
+Each branch needs twelve operations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``(x0, y0)``
+     - Result used
+   * - slope, per port
+     - the branch's own ``L``
+     - angle, as ``theta``
+   * - delay, per active port
+     - ``A_lag >> 8`` (24 bits)
+     - angle
+   * - intercept, per active port
+     - ``A_int`` (low 24 bits, which hold it exactly)
+     - angle and magnitude
+
+Slope operations have priority over the others, because pass 2 waits for them.
+
+Results
+~~~~~~~
+
+A result is sent for each branch-symbol without a framing error and each active port, in admission order and in ascending port order, with ``m_axis_tlast`` on the last active port. The fields are given in the interface description. The delay field is the angle of the averaged lag sum, the phase advance per beat, so the delay is ``-delay / (65536 * 4 * df)`` for a comb spacing ``df``. The phase field is the angle of the averaged intercept at the band centre, and the magnitude field is the averaged intercept's length.
+
+Branch-symbols and settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A branch-symbol opens with the first beat accepted after the previous one closed. It closes with the beat that carries ``s_axis_tlast`` or with beat 407, whichever comes first. It has a framing error if ``s_axis_tlast`` comes before beat 407, if beat 407 arrives without it, or if ``s_axis_tuser`` of any beat differs from that of beat 0. A branch-symbol with a framing error still flows through both passes so that its macros are released, but it sends no result, leaves its tracking entries and seeded flags as they were, and sets ``IRQ_STATUS.FRAME_ERROR``.
+
+``CONFIG`` (active port count, bin map, estimate shift, filter shift) is sampled with beat 0 and travels with the branch-symbol, so a register write never splits one between two settings.
+
+A tracking clear (``TRACK_CLEAR``) clears every seeded flag and marks every branch-symbol that was admitted before the write took effect and has not yet updated its entries. A marked branch-symbol still sends its results, computed as for an unseeded entry from its own sums, but writes no tracking entry and sets no seeded flag. The first branch-symbol admitted after the clear therefore seeds its entries. Without the mark, a branch still in pass 2 would seed the entries with data from before the clear.
+
+Sizing
+~~~~~~
+
+LANES is the number of despread lanes. A four-subcarrier beat divides over two or four lanes, and only those two values are built. At four lanes the block takes one beat a cycle, 408 cycles a branch-symbol. At two lanes the block takes a beat every two cycles, the DFT gathers two cycles of lane outputs, and a branch-symbol takes 816 cycles, which misses the required four subcarriers a cycle. LANES is 4.
+
+Pipeline and throughput
+-----------------------
+
+The ingress register is cycle 0. The ZC read address is registered with the beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - ingress register, ZC address register
+   * - 1
+     - ZC SRAM read
+   * - 2
+     - ZC data register, multiply (partial products registered)
+   * - 3
+     - product sums, round half-up
+   * - 4
+     - 4-point DFT
+   * - 5
+     - crossbar, round and saturate (estimate register)
+   * - 6
+     - estimate-buffer write register, lag product
+   * - 7
+     - lag product sums
+   * - 8
+     - lag accumulator (one-cycle loop)
+
+The estimate SRAM writes at the end of cycle 6, so the ingress register to estimate-buffer write takes seven cycles against the bound of nine. Two cycles are left for timing fixes. The lag, phase and intercept accumulators take a new input every cycle and close as one-cycle loops. They are never retimed or pipelined.
+
+A 100 MHz carrier's symbol lasts 35.7 us, 35,700 cycles at 1.0 GHz. 64 branch-symbols take 64 x 408 = 26,112 cycles, so the ingress is 73% busy.
+
+Pass 2 of a branch-symbol starts when its four slopes are ready, about 30 cycles after its last beat, and reads one estimate word a cycle. Branch-symbols follow each other back to back in pass 2. The slope, start phase, settings and a first-word flag travel with the read, and the phase and intercept accumulators load on the first word instead of adding. The lag sums are copied out of the accumulators when pass 1 ends and travel with the branch-symbol to the tracking filter, because the next branch-symbol overwrites the accumulators before the filter runs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Word
+     - Contents
+   * - ZC store
+     - 1 x 256x128
+     - eight subcarriers of 8-bit I/Q
+     - words 0 to 203
+   * - estimate buffer
+     - 4 x 256x64
+     - four ports of 8-bit I/Q, port ``p`` at bits ``[16p+15:16p]``, I in the low byte
+     - bank A is E0 (words 0 to 255) and E1 (256 to 407), bank B is E2 and E3
+   * - tracking SRAM
+     - 1 x 256x128
+     - ``A_lag`` I [31:0], ``A_lag`` Q [63:32], ``A_int`` I [95:64], ``A_int`` Q [127:96]
+     - address ``{branch, port}``
+
+Every macro is single-port. Read data is valid in the cycle after the read and is undefined after a cycle with ``ce_in`` low, so every read is captured in a register in the cycle after it. Every macro input is driven from a register, and every output is captured by a register placed beside the pins. The macros' Liberty views are typical-only, so they carry a 10% derate in timing. Their clock-to-output is 218 ps before derate, and their hold time is 50 ps.
+
+Estimate-buffer release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Admitted branch-symbols use bank A and bank B in turn, starting with bank A after a core reset. Word ``n`` of a branch-symbol goes to the lower macro of its bank (E0 or E2) for ``n`` < 256 and to the upper macro (E1 or E3) otherwise.
+
+A macro is held from the beat that first writes it until pass 2 has issued the read of the last word that its branch-symbol wrote into it. The ingress accepts beat ``n`` only when the macro that will hold word ``n`` is not held by an earlier branch-symbol. The decision is made at admission and release only moves forward, so nothing behind the ingress register stalls and the latency stays fixed. With branch-symbols back to back, pass 2 of branch-symbol ``b`` reads its upper macro while pass 1 of ``b+2`` writes its lower macro, and no stall occurs as long as pass 2 starts within 153 cycles of the last beat.
+
+Result back-pressure stalls the tracking filter, then pass 2's reads, then the release of macros, and only then ``s_axis_tready``. A core reset releases every macro.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - all signal processing and ``core_regs``
+   * - ``hclk``
+     - 4.0 ns
+     - 10 ns
+     - ``ahb_bridge`` and ``irq``
+
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps on ``clk`` and 120 ps on ``hclk``, hold uncertainty 10 ps on both, and cells and nets carry a 5% OCV derate. Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF.
+
+Every register uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. ``rst_n`` and ``hresetn`` are asserted asynchronously and each passes a two-register synchronizer in its own domain. The block treats a domain as in reset while its synchronized reset is asserted. Every clock gate's enable is ORed with its domain's synchronized reset, so the reset reaches every register behind a gate.
+
+Each reset must be held low for at least 8 ``hclk`` cycles (32 ns) with both clocks running. That covers the two-register synchronizer of each domain, the clock gates' latches, and the realignment of the bridge handshake, which needs the other domain's synchronizer and one handshake round trip.
+
+Reset of the core alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears the datapath, the accumulators, the release state (every macro is released), the egress FIFO, the seeded flags and the registers of ``core_regs``, so the ingress is disabled afterwards. The SRAM contents are kept, so the ZC sequence stays loaded. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core is in reset. An AHB access that reaches the bridge while the core is in reset, or during which the core is reset, ends with an ERROR response.
+
+Reset of the fabric domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fabric reset clears the bridge and the ``irq`` register. The core keeps running and keeps its registers. No access is replayed and none is completed early. An access whose address phase comes after ``hresetn`` rises but before the synchronized reset ends is held with ``ahb_hreadyout`` low and served once the reset ends, because the bridge's address-phase capture is not held in reset. While ``hresetn`` is low the AHB master drives IDLE, which clears that capture.
+
+Bridge handshake
+~~~~~~~~~~~~~~~~
+
+An access to the core is held in request registers (address, write data, direction) in the ``hclk`` domain. The request toggle ``R`` is synchronized into ``clk``. The core performs the access, loads the response registers (read data and an error flag) and sets its response toggle ``A`` equal to the synchronized ``R``. ``A`` is synchronized into ``hclk``, and the access completes when the two agree. The payload registers have no reset.
+
+Only one side copies the other in reset, which keeps a reset of one domain alone from replaying the last request or completing a new one early. ``hresetn`` clears ``R``, and a core reset leaves ``R`` as it is. While the core is in reset, or sees the fabric domain in reset, ``A`` loads the synchronized ``R`` and the response error flag is set, so a request that arrives then ends with ERROR. ``R`` is cleared one ``hclk`` cycle after the fabric domain's synchronized reset asserts, and the core sees the reset state at least one ``hclk`` cycle before it sees ``R`` fall, so a fabric reset never looks like a new request.
+
+A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` completes only 3 ``hclk`` cycles after the acknowledgement, by which time ``irq`` shows its effect. That covers the synchronizer and the output register of ``irq``, which would otherwise still show the old level for up to 3 cycles and let the host take the interrupt twice.
+
+Ingress enable and ZC access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setting ``CTRL.INGRESS_ENABLE`` takes effect at once. Clearing it takes effect when the open branch-symbol closes (normally or by framing error), or at once if none is open. ``STATUS.INGRESS_IDLE`` is set when the enable has taken effect as cleared and the last accepted beat's ZC read has been captured. The host can read and write the ZC SRAM only while ingress idle is set. Any other ZC access gets an ERROR response, because the datapath reads that SRAM every cycle. A host access also opens the ZC clock gate.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates sit at unit level: ZC store and despread lanes, transform and crossbar, each port lane, the de-rotators, the CORDIC, the tracking filter, the egress and the registers. Each has its test enable on ``scan_en``.
+
+Test
+----
+
+Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low until stitching.
+
+The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The outline is a 3:2 rectangle, wider than tall, sized for 46% utilization (standard cells and macros over the core) at the first synthesis, and fixed at RTL freeze. Data flows from west to east.
+
+.. code-block:: text
+
+    north: hclk hresetn ahb_* irq
+    +---------------------------------------------------------------+
+    | ZC   | despread   |                  | E0 ><| E1  | tracking   |
+    | SRAM | lanes      |   port_transform |      |     | SRAM       |
+    |  >   |            |   bin_crossbar   | lag_correlator x4       |
+    |      | ingress    |   (low density)  | derotator x4   cordic   |--> m_axis_*
+    | s_axis_* -->      |                  | E2 ><| E3  | filter     |
+    +---------------------------------------------------------------+
+    south: clk rst_n scan_*
+
+The ZC SRAM stands against the west edge in the north-west corner with its pins facing east, and the ingress pins use the west edge below it. The lanes sit east of it. The transform and crossbar take the centre, where the lanes converge and fan out again, and have a lower placement density. The estimate SRAMs stand in facing pairs against the north edge (E0, E1) and the south edge (E2, E3), pins toward a shared channel that holds their write and capture registers. The port lanes and de-rotators fill the band between the pairs. The tracking SRAM stands against the east edge in the north-east corner with its pins facing west, above the CORDIC, filter and egress, whose pins use the east edge below it.
+
+Macros are never rotated by 90 degrees, because their pins lie on M4 along one vertical edge. Each pin edge has about 20 um of channel for the hold buffers that the 50 ps SRAM hold time needs. Macros sit flush against the core edge or at least 14 um from it, so that every row gets taps.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock has one tree rooted near the die centre. Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces and are balanced to the same latency. The SRAM clock pins are balanced with the registers instead of hanging on a separate macro tree, and the tree is routed on M5 and above with a non-default rule.
+
+Power
+~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Static IR drop must stay at or below 2% per rail with each SRAM taken at 3 mW, an estimate. The block is the only level of this specification, so the whole 2% is its own. Cells use LVT, RVT and SLVT, with SLVT at most 28% of cells because of the instrument's thermal budget.
+
+Size
+~~~~
+
+At 50,000 cells (about 7,000 um2) and 5,618 um2 of macros, 46% utilization gives a core of about 27,400 um2, or 203 x 135 um at 3:2.
