@@ -82,7 +82,7 @@ Sequence store
 
 A ZC word is 128 bits and holds eight subcarriers. Beat ``n`` uses bits ``[64h+63:64h]`` of word ``n >> 1``, where ``h`` = ``n[0]``. Within that half, subcarrier ``j`` uses bits ``[16j+15:16j]``, with I in the low byte and Q in the high byte, both signed 8-bit. The sequence occupies words 0 to 203.
 
-The host loads the base sequence already multiplied by the cyclic-shift ramp of the first port. The despread output then carries a residual ramp of ``(-j)^(m k)`` for the port ``m`` places above the first, which the 4-point DFT separates exactly, so any base shift, odd or even, separates cleanly.
+The host loads the base sequence already multiplied by the cyclic-shift ramp of the first port. The despread output then carries a residual ramp of ``j^(m k)`` for the port ``m`` places above the first, which bin ``m`` of the 4-point DFT removes exactly, so any base shift, odd or even, separates cleanly.
 
 Despread
 ~~~~~~~~
@@ -204,7 +204,7 @@ The CORDIC is a vectoring CORDIC of 16 iterations on 24-bit signed inputs ``(x0,
    angle     = ((z + 8) >> 4) mod 2^16
    magnitude = (x * 39797 + 2^23) >> 24
 
-``atan[i]`` is ``floor(atan(2^-i) / (2 pi) * 2^20 + 0.5)``: 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5. The constant 39797 is ``2^16 / K`` rounded, with ``K`` = 1.64676 the CORDIC gain, so ``magnitude`` is the input's length divided by 256. A zero input gives a defined but meaningless angle.
+``atan[i]`` is ``floor(atan(2^-i) / (2 pi) * 2^20 + 0.5)``: 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5. The angle ``z`` is kept modulo 2^20, which is all that the angle needs. The constant 39797 is ``2^16 / K`` rounded, with ``K`` = 1.64676 the CORDIC gain, so ``magnitude`` is the input's length divided by 256. A zero input gives a defined but meaningless angle.
 
 Each branch needs twelve operations:
 

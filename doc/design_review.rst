@@ -1,0 +1,111 @@
+Fatehabad-PCA design review
+===========================
+
+The plan was read against the requirements by reviewers who had no part in it, in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+
+Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Result back-pressure holds pass 2. Beat 0 of a later branch-symbol reaches the write register, finds its macro still held, and the ingress stops only then, while seven more beats are already in a pipeline that cannot stall. They are lost or overwrite unread estimates.
+     - serious
+     - Admission at the ingress from the release state of the macro that word ``n`` will use. Nothing behind the ingress register stalls.
+     - bench run backpressure
+   * - D2
+     - Pass 2 drains each de-rotator before loading the next slope, losing about 7 cycles a branch-symbol. It falls behind by 30 + 7j cycles and passes the 153-cycle window at branch 18, so the ingress stalls at about 413 cycles a branch-symbol.
+     - serious
+     - Pass 2 runs branch-symbols back to back with their tags, and the accumulators load on the first word.
+     - bench run workload, ``FIGURE cycles_per_branch``
+   * - D3
+     - The tracking filter averages against undefined SRAM contents after power-up, and against stale ones after a core reset, so no result is bit-exact.
+     - serious
+     - One seeded flag per branch and port, cleared by a core reset and by ``TRACK_CLEAR``. The first update writes the new sums.
+     - bench runs basic, settings_clear, reset_core; gate simulation from random starts
+   * - D4
+     - With ports on odd cyclic shifts, despreading by the plain base sequence leaves a residual ramp, each bin holds two ports, and the lag angle turns by half a turn.
+     - serious
+     - The host loads the sequence multiplied by the first port's shift ramp. The specification and the model say so.
+     - bench run shifts (cases shifts_odd, shifts_even)
+   * - D5
+     - The bridge toggles lose step when one domain is reset alone. The core replays the last request after a core reset, and a fabric reset alone makes the core perform a phantom access.
+     - serious
+     - See R1, which replaced the first fix. Payload registers have no reset, and an access that meets a core reset ends with ERROR.
+     - bench runs reset_core, reset_fabric, reset_both
+   * - D6
+     - A synchronous reset does not reach registers behind a closed clock gate, so the egress FIFO can power up presenting a random result.
+     - serious
+     - Every clock gate's enable is ORed with its domain's synchronized reset. The reset length counts the gate's latch.
+     - gate simulation from random starts and all ones; four-state simulation after reset
+   * - D7
+     - Disabling the ingress mid-branch and writing a new sequence either splits a branch-symbol between two sequences or meets datapath reads on the single SRAM port.
+     - serious
+     - The clear takes effect when the open branch-symbol closes, ``STATUS.INGRESS_IDLE`` follows, and ZC accesses get ERROR unless idle. A host access opens the ZC clock gate.
+     - bench run disable
+   * - D8
+     - A branch-symbol dropped for a framing error never releases its macros, and the ingress stops after the next one.
+     - serious
+     - An errored branch-symbol goes through pass 2 with its results suppressed and its tracking entries untouched. A core reset releases every macro.
+     - bench run framing
+   * - D9
+     - The lag sums are needed after two later branch-symbols have overwritten the accumulators.
+     - minor
+     - They are copied out when pass 1 ends and carried with the branch-symbol.
+     - bench run workload
+   * - D10
+     - The band centre is 203.5 beats. Using 204 shifts the intercept phase by half a slope.
+     - minor
+     - The phase accumulator has one fraction bit, ``P[k] = theta (407 - 2k)``, which is exact.
+     - bench runs basic, shifts
+   * - D11
+     - Settings written mid-flight reach a branch-symbol at different stages, giving a wrong ``m_axis_tlast`` or a mixed filter shift.
+     - minor
+     - Settings are sampled with beat 0 and travel with the branch-symbol.
+     - bench run settings_clear
+   * - D12
+     - ``irq`` can still be high one ``hclk`` cycle after its clearing write completes, so the interrupt is taken twice.
+     - minor
+     - A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` completes 3 ``hclk`` cycles after the acknowledgement.
+     - bench run framing (register checks)
+   * - D13
+     - ``s_axis_tready`` stays high for the synchronizer's two cycles after ``rst_n`` falls.
+     - minor
+     - The core counts as in reset while its synchronized reset is asserted, and the bench checks that no beat is accepted then.
+     - bench runs reset_core, reset_both
+   * - D14
+     - Three lanes do not divide a four-subcarrier beat, and two lanes miss the 408-cycle throughput.
+     - minor
+     - Only 2 and 4 lanes are built. LANES is 4.
+     - synthesis cell count; bench run workload
+   * - D15
+     - The 2% IR budget sits wholly at block level, while the chip's own drop adds to it.
+     - minor
+     - None. The block is the only level that the specification defines. The integration notes give the measured drop and the feed points assumed.
+     - signoff ir
+   * - R1
+     - With both sides copying each other in reset, the toggles circulate: each ``hclk`` edge maps ``(R, a1, a2)`` to ``(a2, R, a1)`` and never settles. On release the core can see a new request and execute the old payload again.
+     - serious
+     - Only the core copies. ``hresetn`` clears ``R``, a core reset leaves ``R`` alone, and ``A`` loads the synchronized ``R`` while either reset is seen.
+     - bench runs reset_fabric, reset_both
+   * - R2
+     - The ingress enable is cleared after the last branch-symbol has closed and the stream has stopped. The clear waits for an ``s_axis_tlast`` that never comes, so ingress idle is never set.
+     - serious
+     - With no branch-symbol open, the clear takes effect at once.
+     - bench run disable
+   * - R3
+     - The host clears the tracking flags right after the last beat. That branch-symbol's pass 2 ends about 440 ns later and seeds the entries with old sums.
+     - serious
+     - A clear marks every branch-symbol already admitted. A marked one sends its results but writes no entry.
+     - bench run settings_clear (case clear)
+   * - R4
+     - An AHB access in the first cycles after ``hresetn`` rises is accepted while the bridge is still held in its synchronized reset, and completes with OKAY without effect.
+     - serious
+     - Address-phase capture runs during the synchronized reset, and ``ahb_hreadyout`` stays low for a captured access until the reset ends.
+     - bench run reset_fabric
