@@ -126,12 +126,12 @@ module lag_correlator (
     logic [7:0][16:0] first;
     logic [3:0][16:0] second;
 
-    for (int g = 0; g < 4; g++) begin
-      first[2*g +: 2] = compress4(rows[4*g +: 4]);
-    end
-    for (int g = 0; g < 2; g++) begin
-      second[2*g +: 2] = compress4(first[4*g +: 4]);
-    end
+    first[1:0] = compress4(rows[3:0]);
+    first[3:2] = compress4(rows[7:4]);
+    first[5:4] = compress4(rows[11:8]);
+    first[7:6] = compress4(rows[15:12]);
+    second[1:0] = compress4(first[3:0]);
+    second[3:2] = compress4(first[7:4]);
     return compress4(second);
   endfunction
 

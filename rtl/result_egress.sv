@@ -112,6 +112,13 @@ module result_egress (
   always_ff @(posedge gated_clk) begin
     if (load_output) begin
       m_axis_tdata <= fifo_data[read_pointer];
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load_output) begin
       m_axis_tlast <= fifo_last[read_pointer];
     end
   end

@@ -1,0 +1,126 @@
+Fatehabad-PCA testbench
+=======================
+
+The testbench ``pca_tb`` (``tb/pca_tb.sv``) holds one ``pca_top`` as ``dut`` and works at its ports only. It reads the vectors that the reference model writes into ``tests/cases/``, loads the ZC window over AHB, plays the ingress stream, and checks every result bit-exactly and in order. Protocol and reset checks run on every clock edge of every run. A run is selected with ``+test=NAME``. It passes when its last line is ``BENCH PASS``, and any failed check prints ``BENCH FAIL`` with the reason, the time and the ``clk`` cycle, then ends the run.
+
+Clocks, resets and stimulus
+---------------------------
+
+``clk`` runs at ``+period_ns`` (1.0 ns at sign-off) with its first rising edge at half a period. ``hclk`` runs at 4.0 ns with its first rising edge at 0.37 ns, so the edges of the two clocks never meet. Every input is driven 0.1 ns after the rising edge of its clock, and outputs are sampled at the edge. Both resets are held low for 40 ns at power-up. Reset pulses inside a run last exactly 32 ns, the minimum of 8 ``hclk`` cycles, and start 0.2 ns or 0.25 ns after a clock edge.
+
+A case folder holds ``zc.hex``, ``stream.txt`` and ``expected.txt``. The bench writes ZC word ``w`` as four writes to 0x1000 + 16 ``w`` + 4 ``i`` for ``i`` = 0 to 3, with ``CTRL.INGRESS_ENABLE`` clear. A ``B`` line of the stream is one beat. A ``C`` line is a register write, made with ``s_axis_tvalid`` low once every earlier beat has been accepted, so a ``TRACK_CLEAR`` that follows the last beat of a branch-symbol goes out at once. Every stream starts by writing ``CONFIG`` and then ``CTRL`` = 1.
+
+Gaps in ``s_axis_tvalid`` and the pattern of ``m_axis_tready`` come from a xorshift generator seeded with ``+seed`` (default 1), so a run repeats exactly. The bench counts the branch-symbols and framing errors of a stream with the framing rules of the specification (section Branch-symbols and settings).
+
+Checks
+------
+
+Every run begins with the power-up check. After both resets the bench reads ``ID``, ``CTRL``, ``CONFIG``, ``STATUS``, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``FRAME_ERRORS`` at their reset values, with ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` low. A register that a phantom write had changed would show here (R1 at power-up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - results
+     - Each accepted result equals the next line of ``expected.txt``. A result after the last line fails. A case ends when every result has arrived and 600 more cycles bring none.
+   * - result stability
+     - Once ``m_axis_tvalid`` is high, it, ``m_axis_tdata`` and ``m_axis_tlast`` hold until ``m_axis_tready`` is high at an edge, except when a core reset drops the result.
+   * - core reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low at every ``clk`` edge from the third after ``rst_n`` falls to the second after it rises. This is the synchronized reset, counted from the ports.
+   * - ingress disabled
+     - ``s_axis_tready`` stays low after a core reset until ``CTRL.INGRESS_ENABLE`` is written with 1, and after ``STATUS.INGRESS_IDLE`` has been read as set with the enable clear.
+   * - full rate
+     - In runs marked below, with ``m_axis_tready`` held high and every branch-symbol 408 beats long, no cycle has ``s_axis_tvalid`` high and ``s_axis_tready`` low.
+   * - AHB in reset
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low at every ``hclk`` edge while ``hresetn`` is low, from the fourth edge after it falls (two synchronizer edges and one register edge).
+   * - ``irq`` in reset
+     - ``irq`` is low while the synchronized fabric reset is asserted, from the same edge. After a core reset ``irq`` is low when ``rst_n`` rises.
+   * - ERROR response
+     - ``ahb_hresp`` high with ``ahb_hreadyout`` low is always followed by both high, and both high always follows it.
+   * - zero-wait OKAY
+     - The data phase of an IDLE, BUSY or unselected transfer ends at once with OKAY.
+   * - master
+     - The master samples ``ahb_hrdata`` and ``ahb_hresp`` only with ``ahb_hreadyout`` high, and abandons a transfer when it samples ``hresetn`` low. A transfer that takes more than 200 ``hclk`` cycles fails.
+   * - interrupt writes
+     - For writes to ``IRQ_STATUS`` and ``IRQ_ENABLE``, ``irq`` is sampled at the edge that completes the data phase and must already show the write.
+   * - watchdog
+     - 20 us without an accepted beat, a result or a completed transfer, or a run longer than 800 us, fails.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - Run
+     - Cases
+     - What it exercises
+     - Covers
+   * - workload
+     - workload
+     - All 64 branches for two symbols at full rate, ``m_axis_tready`` high. Prints ``FIGURE cycles_per_branch N``, the cycles from the first accepted beat to the last, inclusive, over the branch-symbols, rounded up. N must be at most 408. Full rate.
+     - D2, D9, D14
+   * - basic
+     - basic
+     - Register map: ``ID``, writes to read-only registers, reserved bits, unmapped addresses and sizes other than 2 with ERROR and no effect, IDLE, BUSY and unselected transfers. ZC read-back. ``BRANCH_DONE``, ``irq`` with ``IRQ_ENABLE`` and clearing writes. Full rate.
+     - D3, D10, D12
+   * - backpressure
+     - basic
+     - ``m_axis_tready`` held low until the ingress has stopped for 200 cycles, then high on 50% of cycles, a second hold of 1,500 cycles, then 30%.
+     - D1
+   * - gaps
+     - basic
+     - Random ``s_axis_tvalid`` gaps before 30% of beats (1 to 5 cycles, one in eight 20 to 79) and ``m_axis_tready`` high on 60% of cycles.
+     - D1
+   * - framing
+     - framing
+     - Early ``s_axis_tlast``, missing ``s_axis_tlast`` and a ``s_axis_tuser`` change, each followed at full rate by good branch-symbols. ``FRAME_ERRORS`` against the count from the stream, ``FRAME_ERROR`` with ``irq``.
+     - D8, D12
+   * - saturation
+     - saturation
+     - Inputs that the model chose to drive the estimate, lag and intercept saturation and the despread and DFT extremes, with two ports at once. Full rate.
+     -
+   * - shifts
+     - shifts_odd, shifts_even
+     - Odd then even base shift, with a core reset and a ZC reload between. Full rate.
+     - D4, D10
+   * - settings_clear
+     - settings, clear
+     - ``CONFIG`` changes between branch-symbols. The ingress is then disabled with none open, the tracking flags cleared and the ZC reloaded. In case clear, a ``TRACK_CLEAR`` follows the last beat of a branch-symbol still in pass 2. Full rate.
+     - D3, D11, R3
+   * - disable
+     - basic
+     - ``CTRL.INGRESS_ENABLE`` cleared at beat 120 of branch-symbol 2. ``STATUS`` shows it open, a ZC read and a ZC write get ERROR, the branch-symbol completes and its results match, and no beat enters while disabled. Once idle, ZC reads succeed, a lone write of part 3 commits the parts held since the last commit (the ERROR write changed none), and the ingress is enabled again. After the last beat the ingress is disabled again, and the first ``STATUS`` read shows idle.
+     - D7, R2
+   * - reset_core
+     - basic
+     - Fourteen core resets in mid-traffic, from 3 ``hclk`` cycles before the address phase of an access to 10 cycles after it, which spans the whole transfer. The access is a write of ``CONFIG``, ``CTRL`` or ``IRQ_ENABLE``, or a read of ``ID``. An access that starts inside the reset must get ERROR, the others ERROR or OKAY with correct data. The first access after the synchronized reset reads the register at its reset value, every register is at its reset value, and a read 20 cycles later shows no replay. A write issued right after ``rst_n`` rises takes effect exactly when it gets OKAY. A last clean run, with the ZC kept through the resets, must be bit-exact and full rate.
+     - D3, D5, D8, D13
+   * - reset_fabric
+     - basic
+     - Eleven fabric resets in mid-traffic, 0 to 10 ``hclk`` cycles into an access to ``IRQ_ENABLE`` (every third a read), while the stream and results go on bit-exact. The access must not end with ERROR. The first write after each reset has its address phase sampled at the first edge after ``hresetn`` rises or at the next. It must be taken at once, complete with OKAY while ``irq`` shows the pending ``BRANCH_DONE``, and read back at once and 40 cycles later. Then a core reset after a write of ``IRQ_ENABLE``, followed by a fabric reset, must leave it clear, for both parities of the request toggle.
+     - D5, R1, R4
+   * - reset_both
+     - basic
+     - Both resets together during the ZC load, then three times in mid-traffic with gaps, back-pressure and host accesses running. The first write after each comes as the resets rise or at the next edge and reads back, and every register is at its reset value. A last clean run must be bit-exact and full rate.
+     - D5, D13, R1, R4
+
+The plusargs of a run are ``+test=NAME``, with ``+seed=1`` added for backpressure, gaps and the three reset runs, which draw random numbers.
+
+Not covered
+-----------
+
+* ``FRAME_ERRORS`` saturating at 65,535.
+* A clearing write to ``IRQ_STATUS`` in the same cycle as a new event, which the ports cannot place.
+* That ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
+* Resets shorter than the minimum, and clock periods other than 1.0 ns and 4.0 ns.
+* Scan. ``scan_en`` and ``scan_in`` are held low.
+* The two-lane build.
+
+Local runs
+----------
+
+``tb/run.sh [NAME ...]`` builds the bench with Verilator under ``build/tb/`` and runs the named runs, or all of them. It makes a run-time copy of the kit SRAM models with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Sign-off builds the bench with its own SRAM and cell models.

@@ -1,0 +1,2 @@
+export DIE_AREA = 0 0 200.88 200.88
+export CORE_AREA = 2.16 2.16 198.72 198.18

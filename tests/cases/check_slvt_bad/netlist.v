@@ -1,0 +1,30 @@
+module pca_top (clk, a, b, y);
+  input clk;
+  input a;
+  input b;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  wire n9;
+
+  NAND2xp5_ASAP7_75t_SL u1 (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
+  NOR2xp33_ASAP7_75t_SL u3 (.A(n2), .B(a), .Y(n3));
+  BUFx2_ASAP7_75t_R u4 (.A(n3), .Y(n4));
+  INVx1_ASAP7_75t_R u5 (.A(n4), .Y(n5));
+  AND2x2_ASAP7_75t_R u6 (.A(n5), .B(b), .Y(n6));
+  OR2x2_ASAP7_75t_L u7 (.A(n6), .B(a), .Y(n7));
+  INVx1_ASAP7_75t_L u8 (.A(n7), .Y(n8));
+  BUFx2_ASAP7_75t_L u9 (.A(n8), .Y(n9));
+  DFFHQNx1_ASAP7_75t_R u10 (.CLK(clk), .D(n9), .QN(y));
+  TAPCELL_ASAP7_75t_R tap1 ();
+  TAPCELL_ASAP7_75t_R tap2 ();
+  FILLERxp5_ASAP7_75t_R fill1 ();
+  DECAPx2_ASAP7_75t_R decap1 ();
+endmodule
