@@ -288,7 +288,7 @@ The host can access the ZC window only while ``STATUS.INGRESS_IDLE`` is set. Any
 Bus timing
 ~~~~~~~~~~
 
-Every access to a register or to the ZC window crosses into the core and holds ``ahb_hreadyout`` low for several ``hclk`` cycles. An IDLE or BUSY transfer, and a transfer with ``ahb_hsel`` low, get a zero-wait OKAY. ERROR responses take the two cycles that AHB-Lite requires: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Accesses complete in order, one at a time.
+Every access to a register or to the ZC window crosses into the core and holds ``ahb_hreadyout`` low for several ``hclk`` cycles. An IDLE or BUSY transfer, and a transfer with ``ahb_hsel`` low, get a zero-wait OKAY. ERROR responses take the two cycles that AHB-Lite requires: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Accesses complete in order, one at a time. ``ahb_hrdata`` changes only at the edge at which an access to the core completes, and holds at every other edge.
 
 Shared resources and order
 --------------------------

@@ -1,0 +1,77 @@
+PCA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PCA_FLOW := $(PCA_ROOT)/flow
+
+export DESIGN_NAME = pca_top
+export DESIGN_NICKNAME = pca
+export PLATFORM = asap7
+
+# sources
+ifeq ($(PCA_VERILOG_FILES),)
+  PCA_VERILOG_FILES := $(shell $(PCA_FLOW)/design_files.py $(PCA_ROOT))
+endif
+export VERILOG_FILES = $(PCA_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PCA_ROOT)/constraints/pca_func.sdc
+export PCA_SDC_FILE = $(SDC_FILE)
+export PCA_SHIFT_SDC_FILE = $(PCA_ROOT)/constraints/pca_shift.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# synthesis
+export CORNER = WC
+# the first threshold named gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+# the de-rotators' sine tables are 512 x 9 case ROMs, built as logic
+export SYNTH_MEMORY_MAX_BITS = 4608
+
+# corners for repair and reports
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# Frozen from the first synthesis by flow/size_core.tcl: 10,032.4 um2 of cells
+# and 5,617.9 um2 of SRAMs over 46% give 34,022 um2, a core of 558 rows
+# (150.66 um) by 225.99 um, 45.97% full. The die adds 8 rows and 60 sites a side
+# and is exactly 3:2.
+export DIE_AREA = 0 0 232.470 154.980
+export CORE_AREA = 3.240 2.160 229.230 152.820
+export PCA_SYNTH_AREA_UM2 = 10032.4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PCA_PIN_EDGES = s_axis_*:west m_axis_*:east \
+                       ahb_*:north irq:north hclk:north hresetn:north \
+                       clk:south rst_n:south scan_*:south
+export IO_CONSTRAINTS = $(PCA_FLOW)/io_pins.tcl
+# role, orientation and core edges of each SRAM; fakeram pins sit on the west
+# edge of the R0 view
+export PCA_MACRO_PLAN = zc:MY:west+north tracking:R0:east+north \
+                        e0:MY:north e1:R0:north e2:MY:south e3:R0:south
+export MACRO_PLACEMENT_TCL = $(PCA_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(PCA_FLOW)/scan_swap.tcl
+export PDN_TCL = $(PCA_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(PCA_FLOW)/layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PCA_FLOW)/check_placed.tcl
+export PRE_RESIZE_TCL = $(PCA_FLOW)/release_density.tcl
+export POST_RESIZE_TCL = $(PCA_FLOW)/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
+
+# repair, margin in ps
+export HOLD_SLACK_MARGIN = 20
+
+export NUM_CORES = 8

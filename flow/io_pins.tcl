@@ -1,0 +1,50 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+
+proc port_names {args} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $args {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# The corner SRAMs stand against the west and east edges from the top down, so
+# the streams use those edges below them, clear of the SRAM pin channels.
+set corner_sram [[ord::get_db] findMaster fakeram_256x128]
+set wide_width [expr {[$corner_sram getWidth] / double($dbu)}]
+set wide_height [expr {[$corner_sram getHeight] / double($dbu)}]
+set stream_top [expr {$core_uy - $wide_height - 5.0}]
+set stream_bottom [expr {$core_ly + 5.0}]
+
+set estimate_sram [[ord::get_db] findMaster fakeram_256x64]
+set narrow_width [expr {[$estimate_sram getWidth] / double($dbu)}]
+set middle_west [expr {$core_lx + $wide_width + 5.0}]
+set pin_channel 20.0
+set middle_east [expr {$core_ux - $wide_width - 2 * ($pin_channel + $narrow_width) - 5.0}]
+
+# The north and south pins stay between the ZC SRAM and the estimate pairs.
+set regions [dict create \
+  west left:$stream_bottom-$stream_top \
+  east right:$stream_bottom-$stream_top \
+  north top:$middle_west-$middle_east \
+  south bottom:$middle_west-$middle_east]
+
+set groups [dict create]
+foreach entry $::env(PCA_PIN_EDGES) {
+  lassign [split $entry :] pattern edge
+  dict lappend groups $edge {*}[port_names $pattern]
+}
+dict for {edge names} $groups {
+  set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
+}
