@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/pca.toml
 
-.PHONY: all ci model-check bench bench-local lint early signoff
+.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan bad-inputs
 
 all: place
 
@@ -26,7 +26,25 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci:
-	.ci/checks
+xcheck:
+	scripts/xcheck.sh
+
+# each own check fails on its bad input
+bad-inputs: place
+	! tests/cases/floorplan_bad/run.sh
+	! scripts/xcheck.sh --reset-cycles 0
+	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v
+	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
+	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
+	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDCS=tests/cases/check_clock_slew_bad/clocks.sdc openroad -exit scripts/check_clock_slew.tcl
+
+# the checks of every landing
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+
+ci-floorplan: check-floorplan
+	! tests/cases/floorplan_bad/run.sh
+
+ci: model-check xcheck ci-function ci-floorplan early

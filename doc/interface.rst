@@ -288,7 +288,7 @@ The host can access the ZC window only while ``STATUS.INGRESS_IDLE`` is set. Any
 Bus timing
 ~~~~~~~~~~
 
-Every access to a register or to the ZC window crosses into the core and holds ``ahb_hreadyout`` low for several ``hclk`` cycles. An IDLE or BUSY transfer, and a transfer with ``ahb_hsel`` low, get a zero-wait OKAY. ERROR responses take the two cycles that AHB-Lite requires: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Accesses complete in order, one at a time. ``ahb_hrdata`` changes only at the edge at which an access to the core completes, and holds at every other edge.
+Every access to a register or to the ZC window crosses into the core and holds ``ahb_hreadyout`` low for several ``hclk`` cycles. An IDLE or BUSY transfer, and a transfer with ``ahb_hsel`` low, get a zero-wait OKAY. ERROR responses take the two cycles that AHB-Lite requires: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Accesses complete in order, one at a time. ``ahb_hrdata`` changes at most once in an access to the core, at the ``hclk`` edge just before the one at which ``ahb_hreadyout`` or ``ahb_hresp`` rises for the response, or four edges before it for a write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` that ends with OKAY. It holds at every other edge.
 
 Shared resources and order
 --------------------------

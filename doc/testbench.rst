@@ -41,6 +41,8 @@ Every run begins with the power-up check. After both resets the bench reads ``ID
      - ``ahb_hresp`` high with ``ahb_hreadyout`` low is always followed by both high, and both high always follows it.
    * - zero-wait OKAY
      - The data phase of an IDLE, BUSY or unselected transfer ends at once with OKAY.
+   * - read data
+     - ``ahb_hrdata`` changes only at the acknowledgement edge of an access to the core (``ahb_hsize`` = 2). That is the edge before ``ahb_hreadyout`` or ``ahb_hresp`` rises for the response, or the fourth edge before ``ahb_hreadyout`` rises for a write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` that ends with OKAY. It holds at every other edge, in reset too. An access abandoned by a fabric reset may still be acknowledged until the synchronized reset takes hold.
    * - master
      - The master samples ``ahb_hrdata`` and ``ahb_hresp`` only with ``ahb_hreadyout`` high, and abandons a transfer when it samples ``hresetn`` low. A transfer that takes more than 200 ``hclk`` cycles fails.
    * - interrupt writes
@@ -65,7 +67,7 @@ Runs
      - D2, D9, D14
    * - basic
      - basic
-     - Register map: ``ID``, writes to read-only registers, reserved bits, unmapped addresses and sizes other than 2 with ERROR and no effect, IDLE, BUSY and unselected transfers. ZC read-back. ``BRANCH_DONE``, ``irq`` with ``IRQ_ENABLE`` and clearing writes. Full rate.
+     - Register map: ``ID``, writes to read-only registers, reserved bits, unmapped addresses and sizes other than 2 with ERROR and no effect, IDLE, BUSY and unselected transfers. ZC read-back. ``BRANCH_DONE``, ``irq`` with ``IRQ_ENABLE`` and clearing writes. A gap before the last beat of each branch-symbol, from 8 to 77 cycles in steps of 3, moves its slope requests across the conversion requests of the branch-symbol before, and the CORDIC arbiter then holds back the delay and the intercept request of the tracking filter. Full rate.
      - D3, D10, D12
    * - backpressure
      - basic
@@ -117,6 +119,7 @@ Not covered
 * A clearing write to ``IRQ_STATUS`` in the same cycle as a new event, which the ports cannot place.
 * That ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
 * Resets shorter than the minimum, and clock periods other than 1.0 ns and 4.0 ns.
+* An address phase held for a third cycle after a fabric reset, which needs the ``hresetn`` synchronizer to resolve a cycle late.
 * Scan. ``scan_en`` and ``scan_in`` are held low.
 * The two-lane build.
 

@@ -77,3 +77,23 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[coverage.exclude]]
+module = "ahb_bridge"
+text = ["else if (toggles_agree)"]
+reason = "the toggles disagree in WAIT only after a fabric reset shorter than the minimum of 8 hclk cycles"
+
+[[coverage.exclude]]
+module = "ahb_bridge"
+text = ["default: state_next = IDLE;"]
+reason = "no input leads to the unused state codes"
+
+[[coverage.exclude]]
+module = "ahb_bridge"
+text = ["HELD_2: state_next = HELD_3;"]
+reason = "needs the hresetn synchronizer to resolve a cycle late, which a zero-delay simulation cannot produce"
+
+[[coverage.exclude]]
+module = "sine_table"
+text = ["default: value = 9'd0;"]
+reason = "the index is r or 256 - r with r from 0 to 255, so it never exceeds 256"

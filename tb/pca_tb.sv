@@ -372,6 +372,16 @@ module pca_tb;
   bit bus_error_first = 1'b0;
   logic hresetn_last = 1'b0;
 
+  // data phase of an access to the core, for the read data check
+  bit core_access = 1'b0;
+  bit core_access_settles = 1'b0;
+  bit core_access_answered = 1'b0;
+  bit core_access_abandoned = 1'b0;
+  int core_access_edges = 0;
+  int read_data_change_edge = -1;
+  logic [31:0] read_data_last = '0;
+  logic bridge_reset_last = 1'b1;
+
   always @(posedge hclk) begin
     if (checks_on) begin
       if (!hresetn && fabric_reset_edges >= 1 && {ahb_hreadyout, ahb_hresp} !== 2'b10) begin
@@ -392,6 +402,38 @@ module pca_tb;
       bus_data_phase = ahb_hsel && ahb_htrans[1];
     end
     hresetn_last = hresetn;
+
+    // ahb_hrdata moves only at the acknowledgement edge
+    if (core_access) core_access_edges++;
+    if (checks_on && ahb_hrdata !== read_data_last) begin
+      if (core_access_abandoned) begin
+        if (bridge_reset_last) fail("ahb_hrdata changed during the fabric reset");
+      end else if (!core_access || core_access_answered) begin
+        fail("ahb_hrdata changed outside the data phase of an access to the core");
+      end else if (read_data_change_edge >= 0) begin
+        fail("ahb_hrdata changed twice in one access");
+      end
+      read_data_change_edge = core_access_edges;
+    end
+    if (core_access && !core_access_answered && !core_access_abandoned && (ahb_hreadyout || ahb_hresp)) begin
+      core_access_answered = 1'b1;
+      if (checks_on && read_data_change_edge >= 0 &&
+          read_data_change_edge != core_access_edges - (core_access_settles && !ahb_hresp ? 4 : 1)) begin
+        fail($sformatf("ahb_hrdata changed %0d hclk edges before the response", core_access_edges - read_data_change_edge));
+      end
+    end
+    if (!hresetn && core_access) core_access_abandoned = 1'b1;
+    if (core_access_abandoned && !fabric_sync_second) core_access = 1'b0;
+    if (hresetn && ahb_hreadyout && (!core_access || core_access_answered)) begin
+      core_access = ahb_hsel && ahb_htrans[1] && ahb_hsize == 3'd2;
+      core_access_settles = ahb_hwrite && (ahb_haddr == IRQ_STATUS_ADDRESS || ahb_haddr == IRQ_ENABLE_ADDRESS);
+      core_access_answered = 1'b0;
+      core_access_abandoned = 1'b0;
+      core_access_edges = 0;
+      read_data_change_edge = -1;
+    end
+    read_data_last = ahb_hrdata;
+    bridge_reset_last = !fabric_sync_second;
 
     if (!fabric_sync_second) begin
       fabric_reset_edges++;
@@ -564,6 +606,8 @@ module pca_tb;
   bit source_stop = 1'b0;
   bit source_busy = 1'b0;
   int gap_percent = 0;
+  bit last_gap_sweep = 1'b0;
+  int last_gaps = 0;
 
   function automatic int gap_length();
     if (gap_percent == 0 || random_below(100) >= gap_percent) return 0;
@@ -590,6 +634,10 @@ module pca_tb;
 
       // tvalid stays high from one beat to the next unless a gap comes between
       gap = gap_length();
+      if (last_gap_sweep && steps[index].tlast) begin
+        gap = 8 + 3 * (last_gaps % 24);
+        last_gaps++;
+      end
       if (clk_edge_time != $realtime) @(posedge clk);
       if (gap > 0) begin
         #(DRIVE_NS);
@@ -838,6 +886,10 @@ module pca_tb;
     host_write(IRQ_ENABLE_ADDRESS, 32'h2);
     expect_irq_at_done(1'b0, "IRQ_ENABLE before any result");
     clear_counters();
+
+    // A gap before each last beat, 8 to 77 cycles, moves the slope requests of a branch-symbol across the
+    // conversion requests of the one before, so that the CORDIC arbiter holds the tracking filter back.
+    last_gap_sweep = 1'b1;
     play_source();
     wait_results();
     expect_full_rate();
