@@ -14,6 +14,9 @@ PIN_CHANNEL = 14.0  # um, least clear width at a macro pin edge
 SIGNAL_TOP_LAYER = "M7"
 
 
+SCAN_CHAINS = 9
+
+
 def read_settings(path):
     settings = {}
     text = open(path).read().replace("\\\n", " ")
@@ -192,6 +195,42 @@ def main():
             if layer is not None and layer.getRoutingLevel() > top_level:
                 wires_high += 1
     check(wires_high == 0, f"no signal wire above {SIGNAL_TOP_LAYER} ({wires_high} found)")
+
+    # scan: every flop a scan flop with its enable on scan_en, and once
+    # stitched, nine chains with none ending on a synchronizer's first stage
+    flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
+             and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    check(flops and not plain, f"every flop is a scan flop ({len(flops)} flops, {len(plain)} plain {plain[:3]})")
+    enables = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
+               and (inst.findITerm("SE").getNet() is None or inst.findITerm("SE").getNet().getName() != "scan_en")]
+    check(not enables, f"every scan enable on scan_en ({len(enables)} not {enables[:3]})")
+    def driver_flop(net):
+        # back through the port buffers and inverters to the chain's last flop
+        for _ in range(8):
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                return None
+            inst = drivers[0]
+            if inst.getMaster().isSequential():
+                return inst
+            inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+            if len(inputs) != 1:
+                return None
+            net = inputs[0].getNet()
+        return None
+
+    outputs = {}
+    for bterm in block.getBTerms():
+        if bterm.getName().startswith("scan_out") and bterm.getNet() is not None:
+            outputs[bterm.getName()] = driver_flop(bterm.getNet())
+    stitched = [inst for inst in outputs.values() if inst is not None and inst.getMaster().isSequential()]
+    if stitched:
+        check(len(stitched) == SCAN_CHAINS, f"{SCAN_CHAINS} chains end on scan_out ({len(stitched)} found)")
+        ends = [inst.getName() for inst in stitched if "sync" in inst.getName() and "first_stage" in inst.getName()]
+        check(not ends, f"no chain ends on a synchronizer's first stage {ends}")
+    else:
+        print("info  chains not stitched yet, so chain count and ends were not checked")
 
     print(f"{len(failures)} failed" if failures else "floorplan check passed")
     sys.exit(1 if failures else 0)

@@ -2,9 +2,13 @@ include = "signoff/pca.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+# the database that the layout checks read; -D stage=3_place tries them early
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/pca/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pca/base/6_final.odb"
+odb = "build/flow/results/asap7/pca/base/$stage.odb"
 gds = "build/flow/results/asap7/pca/base/6_final.gds"
 
 [[mode]]
@@ -97,3 +101,30 @@ reason = "needs the hresetn synchronizer to resolve a cycle late, which a zero-d
 module = "sine_table"
 text = ["default: value = 9'd0;"]
 reason = "the index is r or 256 - r with r from 0 to 255, so it never exceeds 256"
+
+# resets and the bridge handshake
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized in its own domain before use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request_toggle", "u_ahb_bridge.response_toggle", "u_hrst_sync.data_out"]
+reason = "handshake toggles and the fabric reset state, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.irq_level"]
+reason = "interrupt level into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.address", "u_ahb_bridge.write", "u_ahb_bridge.request_write_data"]
+reason = "request payload, held from the request toggle until the acknowledgement, loaded in clk on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.response_read_data", "u_ahb_bridge.response_error"]
+reason = "response payload, loaded with the response toggle and read in hclk once the synchronized toggles agree"
