@@ -42,7 +42,7 @@ bad-inputs: place
 
 # the checks of every landing
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
 
 ci-floorplan: check-floorplan
 	! tests/cases/floorplan_bad/run.sh

@@ -74,4 +74,18 @@ export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
 # repair, margin in ps
 export HOLD_SLACK_MARGIN = 20
 
+# clock tree
+# Timing is repaired in POST_CTS_TCL, after the SRAMs are back on the tree and
+# the constraints are read again with its latencies.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PCA_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(PCA_FLOW)/cts_repair.tcl
+# the non-default rule covers the upper half of the tree's levels, whose nets
+# carry no register pins
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
+                  -buf_list {BUFx12_ASAP7_75t_SL}
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PCA_FLOW)/route_layers.tcl
+
 export NUM_CORES = 8

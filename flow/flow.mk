@@ -13,21 +13,39 @@ FLOW_RTL := $(shell flow/design_files.py $(CURDIR))
 FLOW_SETTINGS := flow/hash_inputs.sh flow/config.mk flow/flow.mk flow/design_files.py constraints/pca_func.sdc constraints/pca_shift.sdc
 FLOW_FLOORPLAN_SCRIPTS := flow/io_pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_PLACE_SCRIPTS := flow/report_placed.tcl flow/summary.py flow/snapshot.py flow/check_placed.tcl flow/release_density.tcl flow/repair_placed.tcl flow/supply_check.tcl
+FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
+FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl scripts/check_insertion.tcl
+FLOW_GRT_SCRIPTS := flow/route_layers.tcl
+FLOW_FINAL_SCRIPTS := flow/layout_picture.py
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
 
-.PHONY: synth floorplan place check-floorplan flow-clean flow-inputs
+# ORFS's metrics reports after the tree only repeat what flow/report_stage.tcl
+# gives, and each costs minutes.
+FLOW_ORFS_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
+
+.PHONY: synth floorplan place scan cts grt route final check-floorplan flow-clean flow-inputs
 
 # content hashes of each stage's inputs
 flow-inputs:
 	flow/hash_inputs.sh $(FLOW_STAMPS)/synth.inputs $(FLOW_RTL) $(FLOW_SETTINGS)
 	flow/hash_inputs.sh $(FLOW_STAMPS)/floorplan.inputs $(FLOW_FLOORPLAN_SCRIPTS)
 	flow/hash_inputs.sh $(FLOW_STAMPS)/place.inputs $(FLOW_PLACE_SCRIPTS)
+	flow/hash_inputs.sh $(FLOW_STAMPS)/scan.inputs $(FLOW_SCAN_SCRIPTS)
+	flow/hash_inputs.sh $(FLOW_STAMPS)/cts.inputs $(FLOW_CTS_SCRIPTS)
+	flow/hash_inputs.sh $(FLOW_STAMPS)/grt.inputs $(FLOW_GRT_SCRIPTS)
+	flow/hash_inputs.sh $(FLOW_STAMPS)/final.inputs $(FLOW_FINAL_SCRIPTS)
 
-$(FLOW_STAMPS)/synth.inputs $(FLOW_STAMPS)/floorplan.inputs $(FLOW_STAMPS)/place.inputs: flow-inputs
+$(addprefix $(FLOW_STAMPS)/,$(addsuffix .inputs,synth floorplan place scan cts grt final)): flow-inputs
 	@true
 
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
+scan: $(FLOW_STAMPS)/scan
+cts: $(FLOW_STAMPS)/cts
+grt: $(FLOW_STAMPS)/grt
+route: $(FLOW_STAMPS)/route
+final: $(FLOW_STAMPS)/final
 
 $(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.inputs
 	mkdir -p $(FLOW_STAMPS)
@@ -47,6 +65,55 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.inputs
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report
 	python3 flow/summary.py place $(FLOW_BUILD)
 	python3 flow/snapshot.py $(FLOW_BUILD)/reports/asap7/pca/base/3_place_boxes.txt $(FLOW_BUILD)/3_place.png
+	touch $@
+
+# The stitched database replaces 3_place.odb, which the tree stage reads.
+# 3_5_place_dp.odb keeps the placement before stitching.
+$(FLOW_STAMPS)/scan: $(FLOW_STAMPS)/place $(FLOW_STAMPS)/scan.inputs
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan
+	cp $(FLOW_RESULTS)/3_6_scan.odb $(FLOW_RESULTS)/3_place.odb
+	python3 flow/summary.py scan $(FLOW_BUILD)
+	touch $@
+
+# An insertion delay over the limit is recorded in the summary and does not
+# stop the flow.
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/scan $(FLOW_STAMPS)/cts.inputs
+	$(FLOW_ORFS) clean_cts
+	$(FLOW_ORFS_LATE) do-cts
+	PCA_STAGE=4_cts $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report
+	-PCA_DATABASE=$(FLOW_RESULTS)/4_cts.odb PCA_SPEF=$(FLOW_RESULTS)/4_cts.spef \
+	  openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/4_insertion.log 2>&1
+	cat $(FLOW_LOGS)/4_insertion.log
+	python3 flow/summary.py cts $(FLOW_BUILD)
+	touch $@
+
+# Global routing stops on any overflow that it cannot resolve, so detailed
+# routing starts only from a clean global route.
+$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/grt.inputs
+	$(FLOW_ORFS) clean_route
+	$(FLOW_ORFS_LATE) do-5_1_grt
+	PCA_STAGE=5_1_grt $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report
+	python3 flow/summary.py grt $(FLOW_BUILD)
+	touch $@
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
+	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	python3 flow/summary.py route $(FLOW_BUILD)
+	touch $@
+
+$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route $(FLOW_STAMPS)/final.inputs
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW_ORFS) do-final
+	$(FLOW_ORFS) do-gds
+	PCA_STAGE=6_final $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_figures
+	-PCA_DATABASE=$(FLOW_RESULTS)/6_final.odb PCA_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/6_insertion.log 2>&1
+	cat $(FLOW_LOGS)/6_insertion.log
+	klayout -zz -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
+	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd image_file=$(FLOW_BUILD)/6_final.png -r flow/layout_picture.py
+	python3 flow/summary.py final $(FLOW_BUILD)
 	touch $@
 
 check-floorplan: $(FLOW_STAMPS)/place

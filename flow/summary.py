@@ -7,9 +7,38 @@ stage, build = sys.argv[1], Path(sys.argv[2])
 variant = sys.argv[3] if len(sys.argv) > 3 else "base"
 reports = build / "reports/asap7/pca" / variant
 logs = build / "logs/asap7/pca" / variant
+results = build / "results/asap7/pca" / variant
 summary = build / ("summary.txt" if variant == "base" else f"summary_{variant}.txt")
 lines = summary.read_text().splitlines() if summary.exists() else []
 lines = [line for line in lines if not line.startswith(stage + " ")]
+
+
+def minutes(*names):
+    total = 0.0
+    for name in names:
+        path = logs / f"{name}.log"
+        for match in re.finditer(r"Elapsed time: (?:(\d+):)?(\d+):([0-9.]+)", path.read_text()):
+            hours, mins, secs = match.groups()
+            total += int(hours or 0) * 60 + int(mins) + float(secs) / 60
+    return f"{stage} runtime_min {total:.1f}"
+
+
+def figures(name):
+    return [f"{stage} {line}" for line in (reports / f"{name}_figures.txt").read_text().splitlines()]
+
+
+def insertion(name):
+    found = []
+    text = (logs / f"{name}_insertion.log").read_text()
+    for clock, corner, largest, smallest in re.findall(
+            r"^(\w+) (slow|fast): \d+ clock pins, insertion max ([0-9.]+) ps, min ([0-9.]+) ps", text, re.M):
+        found.append(f"{stage} insertion_ps_{clock}_{corner} max {largest} min {smallest}")
+    for verdict in re.findall(r"^check_insertion: (PASS|FAIL) (\w+)", text, re.M):
+        found.append(f"{stage} check_insertion_{verdict[1]} {verdict[0]}")
+    if not found:
+        found.append(f"{stage} check_insertion FAIL (no result in {name}_insertion.log)")
+    return found
+
 
 if stage == "synth":
     stat = (reports / "synth_stat.txt").read_text()
@@ -17,13 +46,44 @@ if stage == "synth":
     area = re.search(r"Chip area for top module '\\pca_top': ([0-9.]+)", stat)
     lines.append(f"synth cells {top.group(1)} (six SRAMs included)")
     lines.append(f"synth area_um2 {float(area.group(1)):.1f} (Liberty areas, SRAMs included)")
-else:
+elif stage == "place":
     for line in (reports / "3_place_figures.txt").read_text().splitlines():
         lines.append(f"place {line}")
     gp_log = (logs / "3_3_place_gp.log").read_text()
     finished = gp_log.index("GPL-1001")
     rows = re.findall(r"^\s*\d+\s*\|\s*([0-9.]+)\s*\|", gp_log[:finished], re.M)
     lines.append(f"place overflow {rows[-1]} (global placement, last iteration)")
+elif stage == "scan":
+    chains = {}
+    for line in (results / "scan_chains.txt").read_text().splitlines():
+        if not line.startswith("#"):
+            chain, position, instance, clock = line.split()
+            chains.setdefault((int(chain), clock), 0)
+            chains[(int(chain), clock)] += 1
+    lengths = " ".join(f"{chain}:{clock}:{count}" for (chain, clock), count in sorted(chains.items()))
+    lines.append(f"scan chains {len(chains)} flops {sum(chains.values())} ({lengths})")
+    lines.append(minutes("3_6_scan"))
+elif stage == "cts":
+    lines += figures("4_cts")
+    lines += insertion("4")
+    lines.append(minutes("4_1_cts"))
+elif stage == "grt":
+    lines += figures("5_1_grt")
+    text = (logs / "5_1_grt.log").read_text()
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", text, re.M)
+    overflow = totals[-1][2] if totals else "unread"
+    lines.append(f"grt overflow {overflow} (global route, after repair)")
+    lines.append(minutes("5_1_grt"))
+else:
+    if stage == "route":
+        text = (logs / "5_2_route.log").read_text()
+        counts = re.findall(r"Number of violations = (\d+)", text)
+        lines.append(f"route drc_markers {counts[-1] if counts else 'unread'} (detailed route, last iteration)")
+        lines.append(minutes("5_2_route", "5_3_fillcell"))
+    else:
+        lines += figures("6_final")
+        lines += insertion("6")
+        lines.append(minutes("6_1_fill", "6_report", "6_1_merge"))
 
 summary.write_text("\n".join(lines) + "\n")
 print(summary.read_text(), end="")
