@@ -80,10 +80,12 @@ export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PCA_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(PCA_FLOW)/cts_repair.tcl
-# the non-default rule covers the upper half of the tree's levels, whose nets
-# carry no register pins
+# The non-default rule covers the upper half of the tree's levels, whose nets
+# carry no register pins. Clusters of up to 40 sinks save a level in the large
+# gated subtrees.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
-                  -buf_list {BUFx12_ASAP7_75t_SL}
+                  -buf_list {BUFx12f_ASAP7_75t_SL} \
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 80
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PCA_FLOW)/route_layers.tcl

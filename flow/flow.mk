@@ -76,12 +76,12 @@ $(FLOW_STAMPS)/scan: $(FLOW_STAMPS)/place $(FLOW_STAMPS)/scan.inputs
 	touch $@
 
 # An insertion delay over the limit is recorded in the summary and does not
-# stop the flow.
+# stop the flow. The estimated parasitics are the same at both corners.
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/scan $(FLOW_STAMPS)/cts.inputs
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS_LATE) do-cts
 	PCA_STAGE=4_cts $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report
-	-PCA_DATABASE=$(FLOW_RESULTS)/4_cts.odb PCA_SPEF=$(FLOW_RESULTS)/4_cts.spef \
+	-PCA_DATABASE=$(FLOW_RESULTS)/4_cts.odb PCA_SPEF=$(FLOW_RESULTS)/4_cts_slow.spef \
 	  openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/4_insertion.log 2>&1
 	cat $(FLOW_LOGS)/4_insertion.log
 	python3 flow/summary.py cts $(FLOW_BUILD)

@@ -62,7 +62,6 @@ elif stage == "scan":
             chains[(int(chain), clock)] += 1
     lengths = " ".join(f"{chain}:{clock}:{count}" for (chain, clock), count in sorted(chains.items()))
     lines.append(f"scan chains {len(chains)} flops {sum(chains.values())} ({lengths})")
-    lines.append(minutes("3_6_scan"))
 elif stage == "cts":
     lines += figures("4_cts")
     lines += insertion("4")

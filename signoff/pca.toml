@@ -128,3 +128,9 @@ reason = "request payload, held from the request toggle until the acknowledgemen
 scheme = "qualified"
 from = ["u_ahb_bridge.response_read_data", "u_ahb_bridge.response_error"]
 reason = "response payload, loaded with the response toggle and read in hclk once the synchronized toggles agree"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops after floorplan and stitched into nine chains after placement; the RTL has the scan ports with scan_out tied low"
