@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/pca.toml
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # reference model and its committed cases
 model-check:
@@ -33,6 +34,7 @@ xcheck:
 
 # each own check fails on its bad input
 bad-inputs: place
+	! scripts/check_handoff.py tests/cases/handoff_bad/pca.lef tests/cases/handoff_bad/pca.v tests/cases/handoff_bad/pca_slow.lib
 	! tests/cases/floorplan_bad/run.sh
 	! scripts/xcheck.sh --reset-cycles 0
 	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v

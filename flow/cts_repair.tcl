@@ -1,0 +1,94 @@
+set block [ord::get_db_block]
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master findMTerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# tree buffers under a clock net whose outputs reach register clock pins
+proc leaf_buffers {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {![string match BUF* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[is_register_clock $load]} {
+          lappend leaves $inst
+          break
+        }
+      }
+      lappend nets [$output getNet]
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a copy of the leaf buffer nearest its clock pin, driven from
+# the same net, so that it sees the insertion delay of the registers around it.
+# The copy stands beside that leaf buffer and drives the wire to the SRAM
+# itself, because the leaf nets' drivers were already slow with their own load.
+set index 0
+foreach {name net_name} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
+  set root [$block findNet $net_name]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set nearest NULL
+  set best 0
+  foreach leaf [leaf_buffers $root] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq "NULL"} {
+    $clock_pin connect $root
+    utl::warn FLW 942 "$name has no leaf buffer under $net_name and takes the net itself"
+    continue
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set leaf_net [odb::dbNet_create $block sram_clock_$index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $clock_pin connect $leaf_net
+  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 943 "$name clocked by a copy of [$nearest getName], [expr {$best / 1000.0}] um away"
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# constraints again, now with the tree's latencies behind the port budgets
+set ::clock_tree_built 1
+read_sdc $::env(PCA_SDC_FILE)
+# scan_en is left free in the flow, so that the shift paths into SI get hold
+# repair as well. The sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew

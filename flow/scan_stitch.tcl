@@ -1,0 +1,222 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_5_place_dp.odb 3_place.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set inputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}
+      }] ""]
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set clock_pin [lindex $inputs 0]
+    }
+    set net [$clock_pin getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+  }
+  return [$output getNet]
+}
+
+# flop that a synchronizer first stage feeds, through at most one inverter
+proc next_stage {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        return $load
+      }
+      if {[[$load getMaster] getName] in $::inverter_masters} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# up a band of rows, across it, and back the other way in the next band
+proc serpentine {flops upward} {
+  set band [expr {8 * $::row_height}]
+  set bands {}
+  foreach flop $flops {
+    dict lappend bands [expr {[lindex $flop 1] / $band}] $flop
+  }
+  set order {}
+  set forward 1
+  foreach key [lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] [dict keys $bands]] {
+    set row [lsort -integer -index 0 [dict get $bands $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}[lmap flop $row {lindex $flop 2}]
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# a chain climbs its west half and comes back down its east half, so both
+# ends lie on the south edge with the scan ports
+proc chain_order {flops} {
+  set flops [lsort -integer -index 0 $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat [serpentine [lrange $flops 0 [expr {$half - 1}]] 1] \
+            [serpentine [lrange $flops $half end] 0]]
+}
+
+# scan flops by clock
+set inverter_masters {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match INV* [$master getName]]} {
+      lappend inverter_masters [$master getName]
+    }
+  }
+}
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock ni {clk hclk}} {
+    utl::error FLW 931 "[$inst getName] is clocked by neither clk nor hclk"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clock [list $x $y $inst]
+}
+
+# eight chains on clk in strips of equal count from west to east, one on hclk
+set clk_flops [lsort -integer -index 0 [dict get $domains clk]]
+set count [llength $clk_flops]
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set first [expr {$chain * $count / 8}]
+  set last [expr {($chain + 1) * $count / 8 - 1}]
+  dict set chains $chain [chain_order [lrange $clk_flops $first $last]]
+  dict set clocks $chain clk
+}
+dict set chains 8 [chain_order [dict get $domains hclk]]
+dict set clocks 8 hclk
+
+# A chain must not end on a synchronizer first stage, so each one is followed
+# by its own second stage.
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)u_[^/]*sync[^/]*/first_stage} [$inst getName]]} {
+    continue
+  }
+  set second [next_stage $inst]
+  if {$second eq "NULL"} {
+    utl::error FLW 932 "no second stage found after [$inst getName]"
+  }
+  dict for {chain order} $chains {
+    set index [lsearch -exact $order $second]
+    if {$index >= 0} {
+      dict set chains $chain [lreplace $order $index $index]
+    }
+  }
+  dict for {chain order} $chains {
+    set index [lsearch -exact $order $inst]
+    if {$index >= 0} {
+      dict set chains $chain [linsert $order [expr {$index + 1}] $second]
+    }
+  }
+}
+
+# stitch, with a buffer at each scan port
+lassign $::env(MIN_BUF_CELL_AND_PORTS) buffer_cell buffer_input buffer_output
+set buffer_master [$db findMaster $buffer_cell]
+set core [$block getCoreArea]
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $chain_file "# chain position instance clock"
+puts $chain_file "# Instances are named as in the flat netlist, without the escape."
+puts $chain_file "# Every flop shifts in the inverse of the one before it, because SI is fed"
+puts $chain_file "# from QN. The flop at position p (0 next to scan_in) holds b xor (p mod 2)"
+puts $chain_file "# for a bit b applied at scan_in, and after n shift clocks scan_out shows"
+puts $chain_file "# the bit applied before the first of them xor (n mod 2), n the chain length."
+dict for {chain order} $chains {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$in_buffer findITerm $buffer_input] connect [$in_port getNet]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm $buffer_output] connect $previous
+  set pin [[lindex [$in_port getBPins] 0] getBBox]
+  $in_buffer setLocation [$pin xMin] [$core yMin]
+  $in_buffer setPlacementStatus PLACED
+
+  puts $chain_file "# chain $chain: scan_in\[$chain\] to scan_out\[$chain\], [dict get $clocks $chain], [llength $order] flops"
+  set position 0
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $inst]
+    puts $chain_file "$chain $position [string map {\\ {}} [$inst getName]] [dict get $clocks $chain]"
+    incr position
+  }
+
+  # the port was tied low until now
+  set tie_net [$out_port getNet]
+  $out_port disconnect
+  foreach iterm [$tie_net getITerms] {
+    if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 933 "scan_out\[$chain\] also reaches [[$iterm getInst] getName]"
+    }
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $tie_net
+  set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $out_port connect $out_net
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$out_buffer findITerm $buffer_input] connect $previous
+  [$out_buffer findITerm $buffer_output] connect $out_net
+  set pin [[lindex [$out_port getBPins] 0] getBBox]
+  $out_buffer setLocation [$pin xMin] [$core yMin]
+  $out_buffer setPlacementStatus PLACED
+
+  utl::info FLW 934 "scan chain $chain on [dict get $clocks $chain]: [llength $order] flops"
+}
+close $chain_file
+
+# legalize the port buffers
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/3_6_scan.odb
