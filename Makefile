@@ -43,6 +43,10 @@ bad-inputs: place
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDCS=tests/cases/check_clock_slew_bad/clocks.sdc openroad -exit scripts/check_clock_slew.tcl
 
+# the whole sign-off from a clean checkout, then the own checks
+signoff: final handoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8; status=$$?; scripts/own_checks.sh && exit $$status
+
 # the checks of every landing
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
