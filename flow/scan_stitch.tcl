@@ -211,7 +211,14 @@ dict for {chain order} $chains {
 }
 close $chain_file
 
-# legalize the port buffers
+# scan_en reaches every flop and clock gate. Placement left it unbuffered,
+# since the functional constraints hold it at 0, and buffering it after global
+# routing reroutes the whole net for each buffer.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# legalize the new buffers
 global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -134,3 +134,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after floorplan and stitched into nine chains after placement; the RTL has the scan ports with scan_out tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, and every transfer is a single access to this slave, so both are served alike"
