@@ -42,6 +42,9 @@ module ahb_bridge (
   localparam logic [3:0] ERROR_LAST = 4'd11;
   localparam logic [3:0] DONE = 4'd12;
 
+  // keep the binary encoding: synthesis recoded it one-hot under the same
+  // name, which the register-by-register comparison with the RTL cannot match
+  (* fsm_encoding = "none" *)
   logic [3:0]  state;
   logic [3:0]  state_next;
   logic        address_phase;
