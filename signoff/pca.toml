@@ -5,9 +5,11 @@ patience = 4
 [vars]
 # the database that the layout checks read; -D stage=3_place tries them early
 stage = "6_final"
+# the synthesized netlist that the layout was made from
+synth = "build/flow/results/asap7/pca/base/1_2_yosys.v"
 
 [files]
-synth = "build/flow/results/asap7/pca/base/1_2_yosys.v"
+synth = "$synth"
 odb = "build/flow/results/asap7/pca/base/$stage.odb"
 gds = "build/flow/results/asap7/pca/base/6_final.gds"
 
