@@ -27,6 +27,6 @@ The worst setup path runs from the ZC half-select register ``u_zc_store/half`` t
 
 The select fans out to 64 multiplexer bits in four lanes and is buffered only once. With the clock tree and OCV still to come, this is the first path to watch. SLVT was 25.3% of the standard cells, under the 28% limit. The flow's own static IR estimate was 1.04%, with default activity and every M9 strap as a feed point, so it is not the sign-off figure.
 
-The picture (``doc/images/pca_placed.png``, drawn by ``flow/snapshot.py`` from the placed cell boxes and reduced to 700 pixels) shows the SRAMs where the plan puts them, the transform and crossbar spread over the low-density centre, and the estimate-buffer registers in the channels between E0 and E1 and between E2 and E3.
+The placement picture (``build/flow/3_place.png``, drawn by ``flow/snapshot.py`` from the placed cell boxes) shows the SRAMs where the plan puts them, the transform and crossbar spread over the low-density centre, and the estimate-buffer registers in the channels between E0 and E1 and between E2 and E3.
 
 Not done in this run: hold repair (after the clock tree), scan stitching, global route, so there is no congestion figure yet.

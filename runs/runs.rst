@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 5% derates and the uncertainty of the functional SDC. Before the clock tree, clocks are ideal and hold is not repaired, so the hold column of those rows is for information only. Overflow is the last global-placement overflow until a global route exists. Area is the standard-cell area as placed.
+Each row is one run of the flow on the full design. Slack is at the slow corner (SS, 0.63 V, 100 C) with the 5% derates and the uncertainty of the functional SDC. Before the clock tree, clocks are ideal and hold is not repaired, so the hold column of those rows is for information only. Overflow is the last global-placement overflow until a global route exists. Cells count every placed standard cell, taps and buffers included, without fill.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - Overflow
      - DRC
      - Cells
-     - Area (um2)
+     - Utilization
      - Record
    * - place-1
      - a52edd5
@@ -26,5 +26,38 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 0.0998 (placement)
      - not routed
      - 80,763
-     - 10,032 at synthesis
+     - 47.3%
      - place-1.rst
+   * - place-2
+     - 5776700
+     - detailed placement
+     - +89.6
+     - 0
+     - -17.7 (fast, ideal clocks)
+     - 0.0998 (placement)
+     - not routed
+     - 80,763
+     - 47.3%
+     - same figures as place-1, from a fresh build
+   * - cts-1
+     - e0ad8c2
+     - clock tree
+     - +50.8
+     - 0
+     - +19.5 (fast)
+     - not routed
+     - not routed
+     - 92,269
+     - 50.2%
+     - route-1.rst
+   * - route-1
+     - e0ad8c2
+     - final (routed, GDS)
+     - +46.6
+     - 0
+     - +8.0 (fast), +21.4 (slow)
+     - 0 (global route)
+     - 0
+     - 92,582
+     - 50.3%
+     - route-1.rst

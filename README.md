@@ -2,7 +2,7 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS, as one flat level with two 256x128 and four 256x64 SRAMs.
 
-![Placed layout of pca (run place-1)](doc/images/pca_placed.png)
+![Routed layout of pca, signal metals M4 and M7 (run route-1)](doc/images/pca_routed.png)
 
 The design is not signed off. The RTL, testbench, constraints and flow through placement are in place, and routing and the first whole sign-off run are the next work. Open items stand in `signoff/pending` and `tb/pending`.
 
