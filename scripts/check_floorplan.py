@@ -202,8 +202,25 @@ def main():
              and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     check(flops and not plain, f"every flop is a scan flop ({len(flops)} flops, {len(plain)} plain {plain[:3]})")
+    reaches = {}
+
+    def from_scan_en(net):
+        # through the buffer tree that the flow builds on scan_en
+        if net is None:
+            return False
+        if net.getName() not in reaches:
+            reaches[net.getName()] = False
+            if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+                reaches[net.getName()] = True
+            else:
+                drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+                if len(drivers) == 1 and drivers[0].getMaster().getName().startswith("BUF"):
+                    inputs = [iterm for iterm in drivers[0].getITerms() if iterm.isInputSignal()]
+                    reaches[net.getName()] = len(inputs) == 1 and from_scan_en(inputs[0].getNet())
+        return reaches[net.getName()]
+
     enables = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
-               and (inst.findITerm("SE").getNet() is None or inst.findITerm("SE").getNet().getName() != "scan_en")]
+               and not from_scan_en(inst.findITerm("SE").getNet())]
     check(not enables, f"every scan enable on scan_en ({len(enables)} not {enables[:3]})")
     def driver_flop(net):
         # back through the port buffers and inverters to the chain's last flop

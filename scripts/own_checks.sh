@@ -27,7 +27,7 @@ run slvt_share scripts/check_slvt.py $results/6_final.v
 run outline openroad -python -exit scripts/check_outline.py $results/6_final.odb
 run floorplan openroad -python -exit scripts/check_floorplan.py flow/config.mk $results/6_final.odb
 for corner in slow fast; do
-  run insertion_delay_$corner env PCA_DATABASE=$results/6_final.odb PCA_SPEF=build/handoff/pca_$corner.spef PCA_CORNER=$corner openroad -exit scripts/check_insertion.tcl
+  run insertion_delay_$corner env PCA_DATABASE=$results/6_final.odb PCA_CORNER=$corner openroad -exit scripts/check_insertion.tcl
 done
 run clock_slew env PCA_DATABASE=$results/6_final.odb openroad -exit scripts/check_clock_slew.tcl
 exit $status
