@@ -49,7 +49,7 @@ signoff: final handoff
 
 # the checks of every landing
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j 6
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 
 ci-floorplan: check-floorplan
 	! tests/cases/floorplan_bad/run.sh

@@ -28,7 +28,7 @@ Views
    * - ``insertion_slow.txt``, ``insertion_fast.txt``
      - clock insertion delay at every register and SRAM clock pin
 
-Views written from a database older than the final route are marked as such in the run that made them, and their figures are estimates.
+The views have not yet been written from a routed database. ``make handoff`` was tried on the clock-tree database only, with estimated parasitics, so it has not produced a GDS or SPEF of this block so far.
 
 Clocks
 ------

@@ -416,4 +416,6 @@ The plan assumed 50,000 cells (about 7,000 um2) and 5,618 um2 of macros, which a
 
 The first synthesis of the full design at four lanes (flow run place-1, see the run table) gave 80,265 cells and 10,032 um2 of standard cells, 60% above the planned count. The largest units are the CORDIC (14,000 cells), the four de-rotators (3,700 each), the four despread lanes (3,200 each), the four lag correlators (2,300 each) and the pass-2 control (5,000). Two lanes would remove about 10,000 cells, which is nearer the planned count, but would take 816 cycles a branch-symbol against the required 408, so LANES stays at 4. The count stays inside the ceiling of twice the plan.
 
+The RTL is frozen at commit 7e2edcc with this outline: a die of 232.47 x 154.98 um (36,028 um2) around a core of 225.99 x 150.66 um (34,048 um2). From then on an RTL change needs a reason from a report, a review or a failing test.
+
 The core is sized from the synthesized area: (10,032 + 5,618) / 0.46 = 34,020 um2, which at 3:2 is 225.99 x 150.66 um. The die adds a margin of 3.24 um at each side and 2.16 um at top and bottom, for 232.47 x 154.98 um.

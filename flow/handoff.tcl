@@ -81,17 +81,9 @@ if {$view eq "verilog"} {
 }
 
 # timing view of one corner
+source [file join [file dirname [info script]] .. scripts read_views.tcl]
 set pvt [dict get {slow SS fast FF typical TT} $view]
-foreach flavour {RVT LVT SLVT} {
-  foreach library [list AO_${flavour}_${pvt}_nldm_211120.lib.gz INVBUF_${flavour}_${pvt}_nldm_220122.lib.gz \
-      OA_${flavour}_${pvt}_nldm_211120.lib.gz SIMPLE_${flavour}_${pvt}_nldm_211120.lib.gz SEQ_${flavour}_${pvt}_nldm_220123.lib] {
-    if {![file readable $platform/lib/NLDM/asap7sc7p5t_$library]} { fail "cannot read asap7sc7p5t_$library" }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
-  }
-}
-# the SRAMs have a typical view only
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_corner_liberty $platform $pvt
 
 # parasitics
 set routed 0

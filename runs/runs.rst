@@ -61,3 +61,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 92,582
      - 50.3%
      - route-1.rst
+   * - signoff-1
+     - 16338be (RTL), e0ad8c2 (flow)
+     - whole sign-off run
+     - +46.6
+     - 0
+     - +7.5
+     - 0 (global route)
+     - 0
+     - 92,582
+     - 50.3%
+     - signoff-1.rst

@@ -62,42 +62,17 @@ proc fail {message} {
 }
 
 # design and views
-if {![file readable $database]} { fail "cannot read $database" }
-if {[string match *.def $database]} {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeram_256x64.lef
-  read_def $database
-} else {
-  read_db $database
-}
+source [file join [file dirname [info script]] read_views.tcl]
+read_layout $platform $database
 
 set pvt [dict get {slow SS fast FF} $corner]
-foreach flavour {RVT LVT SLVT} {
-  foreach library [list AO_${flavour}_${pvt}_nldm_211120.lib.gz INVBUF_${flavour}_${pvt}_nldm_220122.lib.gz \
-      OA_${flavour}_${pvt}_nldm_211120.lib.gz SIMPLE_${flavour}_${pvt}_nldm_211120.lib.gz SEQ_${flavour}_${pvt}_nldm_220123.lib] {
-    if {![file readable $platform/lib/NLDM/asap7sc7p5t_$library]} { fail "cannot read asap7sc7p5t_$library" }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
-  }
-}
-# the SRAMs have a typical view only
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_corner_liberty $platform $pvt
 
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-set spef [expr {[info exists ::env(PCA_SPEF)] ? $::env(PCA_SPEF) : "[file rootname $database].spef"}]
-if {[file readable $spef]} {
-  read_spef $spef
-  set parasitics "extracted ($spef)"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set parasitics [read_parasitics $platform $database]
 
 # every pin that a clock reaches: buffers, gates and clock pins
 set limits [clock_limits $sdc]

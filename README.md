@@ -4,23 +4,27 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 ![Routed layout of pca, signal metals M4 and M7 (run route-1)](doc/images/pca_routed.png)
 
-The design is not signed off. The RTL, testbench, constraints and flow through placement are in place, and routing and the first whole sign-off run are the next work. Open items stand in `signoff/pending` and `tb/pending`.
+The design is not signed off. The first whole sign-off run (signoff-1, on the routed database of run route-1 from commit 16338be) passed 24 checks, timing at every mode and corner among them, and failed rtl, power, ir, clocks and record. Those items stand in `signoff/pending` with their figures and causes. The RTL is frozen at commit 7e2edcc with a die of 232.47 x 154.98 um (36,028 um2), and that commit also holds the RTL fix that the rtl and power items call for, which has not been laid out yet.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 ns | setup WNS +89.6 ps, ideal clocks | place-1 |
-| Throughput | at most 408 cycles a branch-symbol | 408 | bench run workload |
-| Bit-exact results against the model | every result | 12 of 12 bench runs pass | signoff bench |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +46.6 ps | signoff-1 |
+| Hold at SS and FF, both modes | no negative slack | WNS +7.5 ps | signoff-1 |
+| Throughput | at most 408 cycles a branch-symbol | 408 | signoff-1, bench run workload |
+| Bit-exact results against the model | every result | 12 of 12 bench runs pass on RTL and both netlists | signoff-1 |
 | Ingress register to estimate-buffer write | at most 9 cycles | 7 cycles | specification, pipeline table |
-| Placed cells | about 50,000 | 80,763 | place-1 |
-| Outline | 3:2 | core 225.99 x 150.66 um | place-1 |
+| Placed cells | about 50,000 | 92,582 (80,259 at synthesis) | route-1 |
+| Outline | 3:2 | die 232.47 x 154.98 um | signoff-1 |
 | Starting utilization | 46% | 45.97% | place-1 |
-| SLVT share | at most 28% of cells | 25.3% | place-1 |
-| Clock insertion delay | at most 350 ps | not measured, no clock tree yet | |
-| Static IR drop | at most 2% per rail | not measured by sign-off yet | |
-| Setup and hold, every mode and corner | no negative slack | not measured by sign-off yet | |
+| SLVT share | at most 28% of cells | 22.5% | own check on route-1 |
+| Clock insertion delay | at most 350 ps | 335.3 ps (SS), 239.3 ps (FF) | own check on route-1 |
+| Clock-pin slew at TT | at most 60 ps | 70.3 ps on 22 pins, open | signoff-1 |
+| Static IR drop | at most 2% per rail | not measured, the power run failed | signoff-1 |
+| Routing, DRC, LVS | no marker | 0, pass, pass | signoff-1 |
+
+The own checks that sign-off does not make (`scripts/own_checks.sh`: scan shift through all nine chains, four-state reset simulation, SLVT share, outline, floorplan and scan targets, insertion delay at both corners, clock slew) all passed on route-1.
 
 ## Tools
 
@@ -32,7 +36,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout. It checks the reference model and its committed cases, runs the four-state reset check, runs `signoff run signoff/pca.toml --only lock,design,bench,mutants`, runs the flow through detailed placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds the placed design to the floorplan targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan, and runs `signoff run --early` on the placed database.
+CI runs it through `.ci/run` on a clean checkout. It checks the reference model and its committed cases, runs the four-state reset check, runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds the placed design to the floorplan targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan, and runs `signoff run --early` on the placed database.
 
 ## Make targets
 
@@ -45,6 +49,8 @@ CI runs it through `.ci/run` on a clean checkout. It checks the reference model 
 | `make xcheck` | the four-state Icarus simulation of both resets |
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make bad-inputs` | every own check run on its bad input, each expected to fail |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off run and the own checks |
+| `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC and the insertion-delay tables under `build/handoff/` |
 
 A stage of the flow is redone when the content of its inputs changes.
 
@@ -52,7 +58,7 @@ A stage of the flow is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface description, design review, testbench plan |
+| `doc/` | specification, interface description, design review, testbench plan, integration notes |
 | `rtl/` | SystemVerilog, one module per file, and the sine-table generator |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, and the own checks' bad inputs |
