@@ -82,10 +82,11 @@ export PRE_CTS_TCL = $(PCA_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(PCA_FLOW)/cts_repair.tcl
 # The non-default rule covers the upper half of the tree's levels, whose nets
 # carry no register pins. Clusters of up to 40 sinks save a level in the large
-# gated subtrees.
+# gated subtrees. A diameter of 80 um left one CORDIC leaf at 70 ps of slew at
+# TT (run signoff-1), so clusters span 60 um at most.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
                   -buf_list {BUFx12f_ASAP7_75t_SL} \
-                  -sink_clustering_size 40 -sink_clustering_max_diameter 80
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 60
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PCA_FLOW)/route_layers.tcl
