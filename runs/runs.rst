@@ -72,3 +72,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 92,582
      - 50.3%
      - signoff-1.rst
+   * - route-2
+     - c7e59f2
+     - clock tree (run not finished)
+     - +73.6 (placement)
+     - 0
+     - +19.7 (fast, after the tree)
+     - 0.0997 (placement)
+     - not routed
+     - 91,071
+     - 49.8%
+     - route-2.rst

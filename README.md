@@ -4,7 +4,7 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 ![Routed layout of pca, signal metals M4 and M7 (run route-1)](doc/images/pca_routed.png)
 
-The design is not signed off. The first whole sign-off run (signoff-1, on the routed database of run route-1 from commit 16338be) passed 24 checks, timing at every mode and corner among them, and failed rtl, power, ir, clocks and record. Those items stand in `signoff/pending` with their figures and causes. The RTL is frozen at commit 7e2edcc with a die of 232.47 x 154.98 um (36,028 um2), and that commit also holds the RTL fix that the rtl and power items call for. Commit c7e59f2 narrows the clock-tree clusters for the clocks item. Neither has been laid out and signed off yet.
+The design is not signed off. The first whole sign-off run (signoff-1, on the routed database of run route-1 from commit 16338be) passed 24 checks, timing at every mode and corner among them, and failed rtl, power, ir, clocks and record. Those items stand in `signoff/pending` with their figures and causes. The RTL is frozen at commit 7e2edcc with a die of 232.47 x 154.98 um (36,028 um2), and that commit also holds the RTL fix that the rtl and power items call for. Commit c7e59f2 narrows the clock-tree clusters for the clocks item. Neither has been laid out and signed off yet: run route-2 with both reached the clock tree, and on its stitched database the rtl comparison now fails on CORDIC and tracking-filter registers instead, with the bench passing on that netlist (runs/route-2.rst).
 
 ## Targets
 
