@@ -88,3 +88,14 @@ max = 408
 [[goal]]
 figure = "macro_area_um2"
 min = 5617
+
+# outline fixed at RTL freeze: 3:2, sized for 46% utilization at the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 36029
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501
