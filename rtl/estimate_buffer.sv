@@ -20,11 +20,11 @@ module estimate_buffer (
   // closed branch-symbols, oldest first
   // three can wait at once, because the one after next can close early in the lower macro
   // that the oldest has released while the oldest is still read from its upper macro
-  logic [8:0] queue_last [4];
-  logic       queue_bank [4];
-  logic [1:0] queue_head;
-  logic [1:0] queue_tail;
-  logic       queue_empty;
+  logic [3:0][8:0] queue_last;
+  logic [3:0]      queue_bank;
+  logic [1:0]      queue_head;
+  logic [1:0]      queue_tail;
+  logic            queue_empty;
 
   assign queue_empty = queue_head == queue_tail;
 
@@ -90,10 +90,10 @@ module estimate_buffer (
   end
 
   // macro inputs
-  logic [3:0] chip_enable;
-  logic [3:0] write_enable;
-  logic [7:0] address [4];
-  logic [63:0] macro_read_data [4];
+  logic [3:0]       chip_enable;
+  logic [3:0]       write_enable;
+  logic [3:0][7:0]  address;
+  logic [3:0][63:0] macro_read_data;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     logic write_hit;

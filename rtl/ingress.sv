@@ -43,13 +43,13 @@ module ingress (
   logic       error_seen;
 
   // settings per bank, sampled with beat 0
-  logic [13:0] tag [2];
-  logic [1:0]  port_count [2];
-  logic [7:0]  bin_map [2];
-  logic [2:0]  est_shift [2];
-  logic [2:0]  filter_shift [2];
-  logic [1:0]  marked;
-  logic [1:0]  frame_error;
+  logic [1:0][13:0] tag;
+  logic [1:0][1:0]  port_count;
+  logic [1:0][7:0]  bin_map;
+  logic [1:0][2:0]  est_shift;
+  logic [1:0][2:0]  filter_shift;
+  logic [1:0]       marked;
+  logic [1:0]       frame_error;
 
   // admission
   logic claim;

@@ -41,18 +41,18 @@ module pass2_control (
   logic active;
 
   // closed branch-symbols waiting for pass 2
-  logic                  entry_valid [2];
-  logic                  entry_requested [2];
-  logic                  entry_ready [2];
-  logic                  entry_marked [2];
-  logic                  entry_frame_error [2];
-  logic [13:0]           entry_tag [2];
-  logic [1:0]            entry_port_count [2];
-  logic [2:0]            entry_filter_shift [2];
-  logic [3:0][23:0]      entry_lag_i [2];
-  logic [3:0][23:0]      entry_lag_q [2];
-  logic [3:0][16:0]      entry_phase_start [2];
-  logic [3:0][16:0]      entry_phase_step [2];
+  logic [1:0]            entry_valid;
+  logic [1:0]            entry_requested;
+  logic [1:0]            entry_ready;
+  logic [1:0]            entry_marked;
+  logic [1:0]            entry_frame_error;
+  logic [1:0][13:0]      entry_tag;
+  logic [1:0][1:0]       entry_port_count;
+  logic [1:0][2:0]       entry_filter_shift;
+  logic [1:0][3:0][23:0] entry_lag_i;
+  logic [1:0][3:0][23:0] entry_lag_q;
+  logic [1:0][3:0][16:0] entry_phase_start;
+  logic [1:0][3:0][16:0] entry_phase_step;
   logic                  tail;
   logic                  head;
   logic                  request_pointer;

@@ -44,17 +44,17 @@ module tracking_filter (
   state_t state;
 
   // branch-symbol queue, one entry filling while the other is filtered
-  logic                  entry_valid [2];
-  logic                  entry_has_sums [2];
-  logic [13:0]           entry_tag [2];
-  logic [1:0]            entry_port_count [2];
-  logic [2:0]            entry_filter_shift [2];
-  logic                  entry_frame_error [2];
-  logic                  entry_marked [2];
-  logic [3:0][23:0]      entry_lag_i [2];
-  logic [3:0][23:0]      entry_lag_q [2];
-  logic [3:0][15:0]      entry_sum_i [2];
-  logic [3:0][15:0]      entry_sum_q [2];
+  logic [1:0]            entry_valid;
+  logic [1:0]            entry_has_sums;
+  logic [1:0][13:0]      entry_tag;
+  logic [1:0][1:0]       entry_port_count;
+  logic [1:0][2:0]       entry_filter_shift;
+  logic [1:0]            entry_frame_error;
+  logic [1:0]            entry_marked;
+  logic [1:0][3:0][23:0] entry_lag_i;
+  logic [1:0][3:0][23:0] entry_lag_q;
+  logic [1:0][3:0][15:0] entry_sum_i;
+  logic [1:0][3:0][15:0] entry_sum_q;
   logic                  load_pointer;
   logic                  sums_pointer;
   logic                  head;
@@ -75,11 +75,11 @@ module tracking_filter (
   logic [23:0]           head_lag_q;
   logic [15:0]           head_sum_i;
   logic [15:0]           head_sum_q;
-  logic [31:0]           target [4];
-  logic [31:0]           average [4];
-  logic [32:0]           difference [4];
-  logic [32:0]           shifted [4];
-  logic [31:0]           updated [4];
+  logic [3:0][31:0]      target;
+  logic [3:0][31:0]      average;
+  logic [3:0][32:0]      difference;
+  logic [3:0][32:0]      shifted;
+  logic [3:0][31:0]      updated;
   logic [6:0]            round_bit;
   logic                  use_average;
   logic                  write_allowed;
