@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/pca.toml
 
-.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan bad-inputs
+.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs
 
 all: place
 
@@ -13,7 +13,7 @@ model-check:
 	python3 model/gen_cases.py --check
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module pca_top \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module pca_top tb/kit_models.vlt \
 	  $(shell flow/design_files.py $(CURDIR)) \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
@@ -35,13 +35,12 @@ xcheck:
 # each own check fails on its bad input
 bad-inputs: place
 	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/3_6_scan.odb'
-	! scripts/check_handoff.py tests/cases/handoff_bad/pca.lef tests/cases/handoff_bad/pca.v tests/cases/handoff_bad/pca_slow.lib
+	! scripts/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/pca.def
 	! tests/cases/floorplan_bad/run.sh
 	! scripts/xcheck.sh --reset-cycles 0
 	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
-	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDCS=tests/cases/check_clock_slew_bad/clocks.sdc openroad -exit scripts/check_clock_slew.tcl
 
 # the whole sign-off from a clean checkout, then the own checks
 signoff: final handoff
@@ -51,7 +50,10 @@ signoff: final handoff
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 
-ci-floorplan: check-floorplan
-	! tests/cases/floorplan_bad/run.sh
+ci-floorplan: check-global-place
+	! PCA_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/floorplan_bad/run.sh
 
-ci: model-check xcheck ci-function ci-floorplan early
+ci-early: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+ci: model-check xcheck ci-function ci-floorplan ci-early

@@ -53,6 +53,9 @@ export PCA_PIN_EDGES = s_axis_*:west m_axis_*:east \
                        ahb_*:north irq:north hclk:north hresetn:north \
                        clk:south rst_n:south scan_*:south
 export IO_CONSTRAINTS = $(PCA_FLOW)/io_pins.tcl
+# The clk registers' centroid lies at x = 128.7 um (placement of run
+# route-2). The south pin span ends at 134 um, below E2.
+export PCA_CLOCK_PIN_X = 126.048
 # role, orientation and core edges of each SRAM; fakeram pins sit on the west
 # edge of the R0 view
 export PCA_MACRO_PLAN = zc:MY:west+north tracking:R0:east+north \
@@ -72,7 +75,11 @@ export POST_RESIZE_TCL = $(PCA_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
 
 # repair, margin in ps
-export HOLD_SLACK_MARGIN = 20
+# From the tree to the routed database of run route-1, hold slack fell by
+# 12.5 ps at most (20.0 ps after repair, 7.5 ps at sign-off), and 20 endpoints
+# ended under 15 ps. The margin covers that drop on top of the SDC's 10 ps
+# hold uncertainty.
+export HOLD_SLACK_MARGIN = 15
 
 # clock tree
 # Timing is repaired in POST_CTS_TCL, after the SRAMs are back on the tree and
@@ -81,12 +88,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PCA_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(PCA_FLOW)/cts_repair.tcl
 # The non-default rule covers the upper half of the tree's levels, whose nets
-# carry no register pins. Clusters of up to 40 sinks save a level in the large
-# gated subtrees. A diameter of 80 um left one CORDIC leaf at 70 ps of slew at
-# TT (run signoff-1), so clusters span 60 um at most.
+# carry no register pins. A diameter of 80 um left one CORDIC leaf at 70 ps of
+# slew at TT (run signoff-1). Leaves of 40 sinks within 60 um still reached
+# 58 ps at SS with 76 ps of delay, and 24 sinks cut the pins over 55 ps at SS
+# from 31 to 4 for the same insertion delay.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
                   -buf_list {BUFx12f_ASAP7_75t_SL} \
-                  -sink_clustering_size 40 -sink_clustering_max_diameter 60
+                  -sink_clustering_size 24 -sink_clustering_max_diameter 60
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PCA_FLOW)/route_layers.tcl

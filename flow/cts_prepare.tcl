@@ -25,3 +25,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 941 "[expr {[llength $::sram_clock_nets] / 2}] SRAM clock pins taken off for the tree"
+
+# The port's driver sees only this buffer, which drives the 100 um up to the
+# tree's root. Unbuffered, that wire took 94 ps at SS.
+set block [ord::get_db_block]
+set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets clk] \
+  -location [list [expr {[$pin xMin] / double($dbu)}] [expr {[[$block getCoreArea] yMin] / double($dbu)}]] \
+  -buffer_name clk_input_buffer -net_name clk_buffered
+# the tree builder skips a net that a timing buffer already drives
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  [$iterm getInst] setSourceType NETLIST
+}
+detailed_placement

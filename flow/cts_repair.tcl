@@ -37,6 +37,9 @@ proc leaf_buffers {net} {
 # the same net, so that it sees the insertion delay of the registers around it.
 # The copy stands beside that leaf buffer and drives the wire to the SRAM
 # itself, because the leaf nets' drivers were already slow with their own load.
+# It is one size up from the tree's buffer, since a BUFx12f over the 38 um to
+# the tracking SRAM gave its pin 71 ps of slew at SS.
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
 foreach {name net_name} $::sram_clock_nets {
   set sram [$block findInst $name]
@@ -60,7 +63,7 @@ foreach {name net_name} $::sram_clock_nets {
     continue
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   set leaf_net [odb::dbNet_create $block sram_clock_$index]
   $leaf_net setSigType CLOCK
@@ -73,6 +76,12 @@ foreach {name net_name} $::sram_clock_nets {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# chains by leaf, now that the leaves exist
+# repair_design crashed here in dbModITerm::getParent, so the longer scan
+# wires are left to the repair after global routing.
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # constraints again, now with the tree's latencies behind the port budgets

@@ -14,7 +14,7 @@ FLOW_SETTINGS := flow/hash_inputs.sh flow/config.mk flow/flow.mk flow/design_fil
 FLOW_FLOORPLAN_SCRIPTS := flow/io_pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_PLACE_SCRIPTS := flow/report_placed.tcl flow/summary.py flow/snapshot.py flow/check_placed.tcl flow/release_density.tcl flow/repair_placed.tcl flow/supply_check.tcl
 FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
-FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl scripts/check_insertion.tcl
+FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/report_stage.tcl scripts/check_insertion.tcl
 FLOW_GRT_SCRIPTS := flow/route_layers.tcl
 FLOW_FINAL_SCRIPTS := flow/layout_picture.py
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
@@ -23,7 +23,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
 # gives, and each costs minutes.
 FLOW_ORFS_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan place scan cts grt route final check-floorplan flow-clean flow-inputs
+.PHONY: synth floorplan global-place place scan cts grt route final check-floorplan check-global-place flow-clean flow-inputs
 
 # content hashes of each stage's inputs
 flow-inputs:
@@ -57,6 +57,15 @@ $(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.inputs
 $(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan.inputs
 	$(FLOW_ORFS) clean_floorplan
 	$(FLOW_ORFS) floorplan
+	touch $@
+
+# CI stops after global placement, which is enough for the constraint,
+# macro and supply checks.
+global-place: $(FLOW_STAMPS)/global-place
+
+$(FLOW_STAMPS)/global-place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.inputs
+	$(FLOW_ORFS) clean_place
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.inputs
@@ -118,6 +127,9 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route $(FLOW_STAMPS)/final.inputs
 
 check-floorplan: $(FLOW_STAMPS)/place
 	openroad -python -exit scripts/check_floorplan.py flow/config.mk $(FLOW_RESULTS)/3_place.odb
+
+check-global-place: $(FLOW_STAMPS)/global-place
+	openroad -python -exit scripts/check_floorplan.py flow/config.mk $(FLOW_RESULTS)/3_3_place_gp.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)

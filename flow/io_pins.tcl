@@ -40,10 +40,19 @@ set regions [dict create \
   north top:$middle_west-$middle_east \
   south bottom:$middle_west-$middle_east]
 
+# clk enters below the centroid of its registers, rst_n beside it
+set clock_x $::env(PCA_CLOCK_PIN_X)
+set pin_width 0.024
+set pin_depth 0.084
+foreach {name x} [list clk $clock_x rst_n [expr {$clock_x - 2.016}]] {
+  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x [expr {$pin_depth / 2}]] \
+    -pin_size [list $pin_width $pin_depth]
+}
+
 set groups [dict create]
 foreach entry $::env(PCA_PIN_EDGES) {
   lassign [split $entry :] pattern edge
-  dict lappend groups $edge {*}[port_names $pattern]
+  dict lappend groups $edge {*}[lsearch -all -inline -not -regexp [port_names $pattern] {^(clk|rst_n)$}]
 }
 dict for {edge names} $groups {
   set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]

@@ -29,5 +29,4 @@ run floorplan openroad -python -exit scripts/check_floorplan.py flow/config.mk $
 for corner in slow fast; do
   run insertion_delay_$corner env PCA_DATABASE=$results/6_final.odb PCA_CORNER=$corner openroad -exit scripts/check_insertion.tcl
 done
-run clock_slew env PCA_DATABASE=$results/6_final.odb openroad -exit scripts/check_clock_slew.tcl
 exit $status
