@@ -33,8 +33,8 @@ xcheck:
 	scripts/xcheck.sh
 
 # each own check fails on its bad input
-bad-inputs: place
-	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/3_6_scan.odb'
+bad-inputs: final
+	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/6_final.odb'
 	! scripts/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/pca.def
 	! tests/cases/floorplan_bad/run.sh
 	! scripts/xcheck.sh --reset-cycles 0

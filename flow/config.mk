@@ -30,6 +30,10 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# ABC's mapping followed the source paths in the netlist's attributes, so one
+# RTL synthesized to different cells in another checkout (the CORDIC by up to
+# 1,400 cells). The flow drops those attributes.
+export SYNTH_REPEATABLE_BUILD = 1
 # the de-rotators' sine tables are 512 x 9 case ROMs, built as logic
 export SYNTH_MEMORY_MAX_BITS = 4608
 
