@@ -6,6 +6,7 @@ all: place
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/picture.mk
 
 # reference model and its committed cases
 model-check:
@@ -43,7 +44,7 @@ bad-inputs: final
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 
 # the whole sign-off from a clean checkout, then the own checks
-signoff: final handoff
+signoff: final handoff picture
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8; status=$$?; scripts/own_checks.sh && exit $$status
 
 # the checks of every landing

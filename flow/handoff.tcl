@@ -1,9 +1,10 @@
 # usage: openroad -no_splash -threads 4 -exit flow/handoff.tcl
-# PCA_VIEW (lef, verilog, slow, fast or typical), PCA_DATABASE and PCA_HANDOFF (the output folder) come from the
-# environment, and the corners also need PCA_SDC.
+# PCA_VIEW (lef, verilog, slow, typical or fast), PCA_DATABASE, PCA_HANDOFF (the views) and PCA_WORK come from the
+# environment, and the corners also need PCA_SDC and PCA_SPEF.
 set view $::env(PCA_VIEW)
 set database $::env(PCA_DATABASE)
 set handoff $::env(PCA_HANDOFF)
+set work $::env(PCA_WORK)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc fail {message} {
@@ -14,6 +15,7 @@ proc fail {message} {
 if {![file readable $database]} { fail "cannot read $database" }
 read_db $database
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 
 # abstract
 if {$view eq "lef"} {
@@ -30,8 +32,31 @@ if {$view eq "lef"} {
     }
   }
 
+  # every routing layer that carries a wire is obstructed
+  set used {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} { dict set used [[$box getTechLayer] getName] 1 }
+      }
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  set segments [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $segments} { dict set used [[$decoder getLayer] getName] 1 }
+    }
+  }
+  foreach layer [lsort [dict keys $used]] {
+    if {![dict exists $obstructions $layer]} { fail "$layer carries wires but has no obstruction" }
+  }
+  puts "handoff: wires on [lsort [dict keys $used]], each obstructed"
+
   # every SRAM lies under an obstruction on each layer of its own LEF
-  set units [$block getDbUnitsPerMicron]
   set macros 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -64,7 +89,7 @@ if {$view eq "lef"} {
   exit 0
 }
 
-# netlist without fill, tap and decap cells
+# netlists, with the physical cells for LVS and without them for simulation and STA
 if {$view eq "verilog"} {
   set physical {}
   foreach library [[ord::get_db] getLibs] {
@@ -76,31 +101,29 @@ if {$view eq "verilog"} {
       if {$signals == 0} { lappend physical [$master getName] }
     }
   }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $physical} { incr count }
+  }
+  if {$count == 0} { fail "no tap, fill or decap cells in $database" }
+  write_verilog -include_pwr_gnd $handoff/pca_lvs.v
   write_verilog -remove_cells $physical $handoff/pca.v
+  puts "handoff: [llength [$block getInsts]] instances in pca_lvs.v, $count of them physical only and left out of pca.v"
   exit 0
 }
 
 # timing view of one corner
 source [file join [file dirname [info script]] .. scripts read_views.tcl]
-set pvt [dict get {slow SS fast FF typical TT} $view]
+set pvt [dict get {slow SS typical TT fast FF} $view]
 read_corner_liberty $platform $pvt
 
-# parasitics
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { incr routed }
-}
-if {$routed == 0} { fail "$database has no routed signal nets to extract" }
-
-# The kit has one set of extraction rules, so every corner gets the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/pca_$view.spef
-read_spef $handoff/pca_$view.spef
+# the routed database with its final extraction
+set spef $::env(PCA_SPEF)
+if {![file readable $spef] || [file size $spef] == 0} { fail "cannot read $spef" }
+read_spef $spef
 
 # The constraints are read after the parasitics, because the port budgets are taken from the clock arrivals.
 set ::clock_tree_built 1
 read_sdc $::env(PCA_SDC)
 set_propagated_clock [all_clocks]
-
-write_timing_model -library_name pca_$view -cell_name pca_top $handoff/pca_$view.lib
+write_timing_model -library_name pca_$view -cell_name pca_top $work/pca_${view}_raw.lib

@@ -1,91 +1,428 @@
 #!/usr/bin/env python3
-# usage: scripts/check_handoff.py LEF NETLIST LIBERTY...
-# The abstract's signal pins must be the netlist's ports, with their directions,
-# and every Liberty view must have each port with its direction.
+# usage: scripts/check_handoff.py HANDOFF DEF
+# HANDOFF is the folder of views that make handoff writes, DEF the routed layout
+# that they were taken from.
+import csv
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 TOP = "pca_top"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+CLOCKS = ("clk", "hclk")
+INTERFACES = ("ingress", "results", "host")
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+PHYSICAL = re.compile(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", re.M)
+VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "clock_insertion.csv"] \
+    + [f"pca_{corner}.lib" for corner in CORNERS] + [f"pca_{corner}.spef" for corner in CORNERS]
+
+faults = []
+notes = []
 
 
-def lef_pins(path):
-    text = open(path).read()
-    macro = re.search(r"^MACRO (\S+)\n(.*?)^END \1$", text, re.M | re.S)
-    if not macro or macro.group(1) != TOP:
-        sys.exit(f"check_handoff: FAIL no MACRO {TOP} in {path}")
-    signals, supplies = {}, set()
-    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", macro.group(2), re.M | re.S):
-        direction = re.search(r"DIRECTION (\w+) ;", body).group(1).lower()
-        use = re.search(r"USE (\w+) ;", body)
-        if use and use.group(1) in ("POWER", "GROUND"):
-            supplies.add(name)
-        else:
-            signals[name] = direction
-    return signals, supplies
+def fault(message):
+    faults.append(message)
 
 
+def run(command, script, label):
+    """Runs a tool on a Tcl script and returns its output, or None after a fault."""
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    try:
+        result = subprocess.run(command + [handle.name], capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fault(f"{label}: {command[0]} did not run: {error}")
+        return None
+    finally:
+        os.unlink(handle.name)
+    output = result.stdout + result.stderr
+    errors = [line for line in output.splitlines() if re.match(r"\s*(\[ERROR|Error)", line)]
+    if result.returncode != 0 or errors:
+        fault(f"{label}: {command[0]} failed: {(errors or output.splitlines()[-1:] or ['no output'])[0].strip()}")
+        return None
+    return output
+
+
+def compare(label, expected, found):
+    for name in sorted(set(expected) - set(found)):
+        fault(f"{label}: port {name} is missing")
+    for name in sorted(set(found) - set(expected)):
+        fault(f"{label}: {name} is not a port of the netlist")
+    for name in sorted(set(expected) & set(found)):
+        if expected[name] != found[name]:
+            fault(f"{label}: {name} is {found[name]}, the netlist has {expected[name]}")
+
+
+# netlists
 def netlist_ports(path):
     text = open(path).read()
     module = re.search(rf"^module {TOP}\b(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        sys.exit(f"check_handoff: FAIL no module {TOP} in {path}")
-    ports = {}
+        fault(f"{path}: no module {TOP}")
+        return {}, [], text
+    ports, declarations = {}, []
     for direction, msb, lsb, names in re.findall(
             r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
         for name in (n.strip() for n in names.split(",")):
+            declarations.append((direction, msb, lsb, name))
             if msb:
                 low, high = sorted((int(msb), int(lsb)))
                 for bit in range(low, high + 1):
                     ports[f"{name}[{bit}]"] = direction
             else:
                 ports[name] = direction
-    return ports
+    return ports, declarations, text
 
 
-def liberty_pins(path):
+def check_netlists(folder):
+    ports, declarations, text = netlist_ports(f"{folder}/pca.v")
+    if PHYSICAL.search(text):
+        fault(f"{folder}/pca.v: has the physical cell {PHYSICAL.search(text).group(1)}")
+    if os.path.isfile(f"{folder}/pca_lvs.v") and os.path.getsize(f"{folder}/pca_lvs.v"):
+        lvs_ports, _, lvs_text = netlist_ports(f"{folder}/pca_lvs.v")
+        physical = len(PHYSICAL.findall(lvs_text))
+        if physical == 0:
+            fault(f"{folder}/pca_lvs.v: no tap, fill or decap cells")
+        for name in SUPPLIES:
+            if lvs_ports.pop(name, None) is None:
+                fault(f"{folder}/pca_lvs.v: no supply port {name}")
+        compare(f"{folder}/pca_lvs.v", ports, lvs_ports)
+        notes.append(f"pca_lvs.v has {physical} tap, fill and decap cells")
+    return ports, declarations
+
+
+# abstract
+def lef_view(path):
     text = open(path).read()
+    macro = re.search(r"^MACRO (\S+)\n(.*?)^END \1$", text, re.M | re.S)
+    if not macro or macro.group(1) != TOP:
+        fault(f"{path}: no MACRO {TOP}")
+        return None
+    size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+) ;", macro.group(2))
+    if not size:
+        fault(f"{path}: no SIZE")
+        return None
+    pins = {}
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", macro.group(2), re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+) ;", body)
+        use = re.search(r"USE (\w+) ;", body)
+        shapes, layer = [], None
+        for line in body.splitlines():
+            if re.match(r"\s*LAYER (\S+) ;", line):
+                layer = line.split()[1]
+            elif re.match(r"\s*RECT ", line):
+                numbers = [round(float(value) * 1000) for value in line.split()[1:5]]
+                shapes.append((layer, tuple(numbers)))
+        pins[name] = {"direction": direction.group(1).lower() if direction else None,
+                      "use": use.group(1) if use else "SIGNAL", "shapes": sorted(shapes)}
+    obstructions = re.search(r"^  OBS\n(.*?)^  END$", macro.group(2), re.M | re.S)
+    layers = re.findall(r"LAYER (\S+) ;", obstructions.group(1)) if obstructions else []
+    return {"size": (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)),
+            "pins": pins, "obstructions": layers}
+
+
+def def_pins(path):
+    text = open(path).read()
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not section or not die or not units or units.group(1) != "1000":
+        fault(f"{path}: no PINS, DIEAREA or UNITS of 1000 per micron")
+        return None, None
+    pins = {}
+    for entry in section.group(2).split(";"):
+        if not entry.strip():
+            continue
+        name = re.search(r"-\s+(\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not name or not place or place.group(3) != "N":
+            fault(f"{path}: cannot place the pin entry '{' '.join(entry.split())[:60]}'")
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        shapes = [(layer, (x + int(x0), y + int(y0), x + int(x1), y + int(y1))) for layer, x0, y0, x1, y1 in
+                  re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)]
+        use = re.search(r"\+ USE (\w+)", entry)
+        pins[name.group(1)] = {"use": use.group(1) if use else "SIGNAL", "shapes": sorted(shapes)}
+    if len(pins) != int(section.group(1)):
+        fault(f"{path}: {len(pins)} pins read, the PINS section has {section.group(1)}")
+    return pins, tuple(int(value) for value in die.groups())
+
+
+def edges(box, width, height):
+    x0, y0, x1, y1 = box
+    return {side for side, touches in (("west", x0 == 0), ("east", x1 == width),
+                                       ("south", y0 == 0), ("north", y1 == height)) if touches}
+
+
+def check_abstract(folder, layout, ports):
+    path = f"{folder}/pca.lef"
+    view = lef_view(path)
+    if view is None:
+        return None
+    width, height = view["size"]
+    signals = {name: pin["direction"] for name, pin in view["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    compare(path, ports, signals)
+    for name, use in SUPPLIES.items():
+        pin = view["pins"].get(name)
+        if not pin or pin["use"] != use:
+            fault(f"{path}: no {name} pin with USE {use}")
+        elif {layer for layer, _ in pin["shapes"]} != {"M9"}:
+            fault(f"{path}: {name} is not on M9 alone")
+    for name in signals:
+        for layer, box in view["pins"][name]["shapes"]:
+            if not edges(box, width, height):
+                fault(f"{path}: {name} on {layer} does not reach the edge of the outline")
+    if not view["obstructions"]:
+        fault(f"{path}: no obstructions")
+
+    # against the layout
+    pins, die = def_pins(layout)
+    if pins is not None:
+        if die != (0, 0, width, height):
+            fault(f"{path}: SIZE {width / 1000} BY {height / 1000}, {layout} has the die {die}")
+        for name in sorted(set(pins) | set(view["pins"])):
+            if name not in pins or name not in view["pins"]:
+                fault(f"{path}: pin {name} is in only one of the abstract and {layout}")
+                continue
+            lef_shapes, def_shapes = view["pins"][name]["shapes"], pins[name]["shapes"]
+            if lef_shapes == def_shapes:
+                continue
+            lef_layers = sorted({layer for layer, _ in lef_shapes})
+            def_layers = sorted({layer for layer, _ in def_shapes})
+            lef_edges = sorted(set().union(*(edges(box, width, height) for _, box in lef_shapes)))
+            def_edges = sorted(set().union(*(edges(box, width, height) for _, box in def_shapes)))
+            fault(f"{path}: {name} is on {'/'.join(lef_layers)} at {'/'.join(lef_edges) or 'no edge'}, "
+                  f"{layout} has {'/'.join(def_layers)} at {'/'.join(def_edges) or 'no edge'}"
+                  + (" with other shapes" if (lef_layers, lef_edges) == (def_layers, def_edges) else ""))
+
+    # read back into OpenROAD
+    technology = f"{os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/platforms/asap7/lef/asap7_tech_1x_201209.lef"
+    output = run(["openroad", "-no_splash", "-exit"], f"""
+read_lef {technology}
+read_lef {os.path.abspath(path)}
+set master [[ord::get_db] findMaster {TOP}]
+if {{$master eq "NULL"}} {{ error "no master {TOP}" }}
+puts "abstract [$master getWidth] [$master getHeight] [llength [$master getMTerms]]"
+""", path)
+    if output is not None:
+        found = re.search(r"^abstract (\d+) (\d+) (\d+)$", output, re.M)
+        if not found or (int(found.group(1)), int(found.group(2))) != (width, height) \
+                or int(found.group(3)) != len(view["pins"]):
+            fault(f"{path}: OpenROAD read back {found.group(0) if found else 'nothing'}, "
+                  f"expected {width} {height} {len(view['pins'])}")
+    return view
+
+
+# layout
+def check_layout(folder):
+    path = f"{folder}/pca.gds"
+    python = os.environ.get("PYTHON_EXE", "/opt/eda/bin/python3")
+    script = f"""
+import klayout.db as db
+layout = db.Layout()
+layout.read("{path}")
+tops = layout.top_cells()
+box = tops[0].bbox() if tops else db.Box()
+print("gds", " ".join(cell.name for cell in tops), box.width() * layout.dbu, box.height() * layout.dbu)
+"""
+    try:
+        result = subprocess.run([python, "-c", script], capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fault(f"{path}: KLayout did not run: {error}")
+        return
+    found = re.search(r"^gds (\S+) ([0-9.]+) ([0-9.]+)$", result.stdout, re.M)
+    if result.returncode != 0 or not found or found.group(1) != TOP:
+        last = (result.stdout + result.stderr).strip().splitlines()[-1:] or ["no output"]
+        fault(f"{path}: KLayout reads no single top cell {TOP}: {last[0]}")
+        return
+    notes.append(f"pca.gds has the top cell {TOP} of {float(found.group(2)):.3f} x {float(found.group(3)):.3f} um")
+
+
+# timing views
+def liberty_view(path):
+    text = open(path).read()
+    library = re.search(r'\blibrary\s*\(\s*"?([^")\s]+)"?\s*\)', text)
     cell = re.search(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)', text)
     if not cell or cell.group(1) != TOP:
-        sys.exit(f"check_handoff: FAIL no cell {TOP} in {path}")
-    pins = {}
-    for name, direction in re.findall(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text):
-        pins[name] = direction
-    return pins
+        fault(f"{path}: no cell {TOP}")
+        return None
+    pin = r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{(?:\s*related_\w+_pin\s*:\s*\w+\s*;)*\s*direction\s*:\s*(\w+)'
+    pins = dict(re.findall(pin, text))
+    supplies = dict(re.findall(r'\bpg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?pg_type\s*:\s*(\w+)', text))
+    voltages = dict(re.findall(r"voltage_map\s*\(\s*(\w+)\s*,\s*([0-9.]+)\s*\)", text))
+    nominal = re.search(r"nom_voltage\s*:\s*([0-9.]+)", text)
+    return {"library": library.group(1) if library else None, "pins": pins, "supplies": supplies,
+            "voltages": voltages, "nominal": float(nominal.group(1)) if nominal else None,
+            "generator": "scripts/liberty_pg_pins.py" in text,
+            "arcs": re.findall(r"timing_type\s*:\s*(\w+)", text)}
 
 
-def compare(label, expected, found):
-    faults = []
-    for name in sorted(set(expected) - set(found)):
-        faults.append(f"{label}: port {name} is missing")
-    for name in sorted(set(found) - set(expected)):
-        faults.append(f"{label}: {name} is not a port of the netlist")
-    for name in sorted(set(expected) & set(found)):
-        if expected[name] != found[name]:
-            faults.append(f"{label}: {name} is {found[name]}, the netlist has {expected[name]}")
-    return faults
+def check_liberty(folder, corner, ports, declarations):
+    path = f"{folder}/pca_{corner}.lib"
+    view = liberty_view(path)
+    if view is None:
+        return None
+    if view["library"] != f"pca_{corner}":
+        fault(f"{path}: library {view['library']}, expected pca_{corner}")
+    compare(path, ports, view["pins"])
+    expected = {"VDD": "primary_power", "VSS": "primary_ground"}
+    for name, kind in expected.items():
+        if view["supplies"].get(name) != kind:
+            fault(f"{path}: no pg_pin {name} of pg_type {kind}")
+    if view["nominal"] is None or view["voltages"].get("VDD") is None \
+            or float(view["voltages"]["VDD"]) != view["nominal"]:
+        fault(f"{path}: no voltage_map VDD at the nom_voltage")
+    if not view["generator"]:
+        fault(f"{path}: no comment names scripts/liberty_pg_pins.py")
+    for arc in ("rising_edge", "setup_rising", "hold_rising"):
+        if arc not in view["arcs"]:
+            fault(f"{path}: no {arc} arc")
+
+    # Read back into OpenSTA on a wrapper of the netlist's ports. report_lib_cell is left out, because
+    # OpenSTA 3.1.0 crashes on the clock pins' arcs without related_pin that write_timing_model writes.
+    with tempfile.TemporaryDirectory() as work:
+        wrapper = f"{work}/wrapper.v"
+        with open(wrapper, "w") as handle:
+            names = [name for _, _, _, name in declarations]
+            handle.write(f"module pca_wrapper ({', '.join(names)});\n")
+            for direction, msb, lsb, name in declarations:
+                handle.write(f" {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};\n")
+            handle.write(f" {TOP} u_pca ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+        output = run(["sta", "-no_splash", "-exit"], f"""
+read_liberty {os.path.abspath(path)}
+read_verilog {wrapper}
+link_design pca_wrapper
+set cell [get_lib_cells */{TOP}]
+foreach name {{VDD VSS}} {{
+  set port [$cell find_liberty_port $name]
+  puts "supply $name [expr {{$port ne {{NULL}} && [$port is_pwr_gnd]}}]"
+}}
+puts "linked [llength [get_ports *]] [llength [get_pins u_pca/*]]"
+""", path)
+    if output is not None:
+        for name in SUPPLIES:
+            if f"supply {name} 1" not in output:
+                fault(f"{path}: OpenSTA does not read {name} as a supply pin")
+        linked = re.search(r"^linked (\d+) (\d+)$", output, re.M)
+        if not linked or int(linked.group(1)) != len(ports) or int(linked.group(2)) != len(ports):
+            fault(f"{path}: the wrapper links {' and '.join(linked.groups()) + ' pins' if linked else 'nothing'}, "
+                  f"expected {len(ports)} signal pins")
+    return view
 
 
-lef, netlist, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
-if not libraries:
-    sys.exit("usage: scripts/check_handoff.py LEF NETLIST LIBERTY...")
+def check_parasitics(folder, corner):
+    path = f"{folder}/pca_{corner}.spef"
+    nets = ends = 0
+    header = {}
+    with open(path, errors="replace") as handle:
+        first = handle.readline()
+        for line in handle:
+            if line.startswith("*D_NET "):
+                nets += 1
+            elif line.startswith("*END"):
+                ends += 1
+            elif nets == 0 and line.startswith(("*DESIGN ", "*C_UNIT ", "*R_UNIT ")):
+                header[line.split()[0]] = line.split(None, 1)[1].strip()
+    if not first.startswith("*SPEF"):
+        fault(f"{path}: no *SPEF header")
+    if header.get("*DESIGN") != f'"{TOP}"':
+        fault(f"{path}: *DESIGN {header.get('*DESIGN')}, expected \"{TOP}\"")
+    if nets == 0 or nets != ends:
+        fault(f"{path}: {nets} *D_NET and {ends} *END")
+    return nets
 
-ports = netlist_ports(netlist)
-signals, supplies = lef_pins(lef)
-faults = compare(lef, ports, signals)
-if not supplies:
-    faults.append(f"{lef}: no supply pins")
 
-# write_timing_model lists the supply pins as inputs
-for library in libraries:
-    pins = liberty_pins(library)
-    for name in supplies:
-        pins.pop(name, None)
-    faults += compare(library, ports, pins)
+def check_constraints(folder):
+    for mode in ("func", "shift"):
+        path = f"{folder}/pca_{mode}.sdc"
+        if open(path, "rb").read() != open(f"{ROOT}/constraints/pca_{mode}.sdc", "rb").read():
+            fault(f"{path}: differs from constraints/pca_{mode}.sdc")
 
-for fault in faults[:40]:
-    print(f"check_handoff: {fault}")
+
+def check_clock_table(folder):
+    path = f"{folder}/clock_insertion.csv"
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    header = ["corner", "clock", "sinks", "pins", "min_ps", "mean_ps", "max_ps"]
+    if not rows or rows[0] != header:
+        fault(f"{path}: the header is not {','.join(header)}")
+        return
+    table = {}
+    for number, row in enumerate(rows[1:], start=2):
+        try:
+            corner, clock, sinks = row[:3]
+            pins = int(row[3])
+            low, mean, high = (float(value) for value in row[4:7])
+            if len(row) != 7 or pins <= 0 or not 0 <= low <= mean <= high:
+                raise ValueError
+        except (ValueError, IndexError):
+            fault(f"{path}: cannot read line {number}: {','.join(row)}")
+            continue
+        table[(corner, clock, sinks)] = mean
+    corners = [corner for corner in CORNERS.values() if any(key[0] == corner for key in table)]
+    clocks = [clock for clock in CLOCKS if any(key[1] == clock for key in table)]
+    for missing in [corner for corner in CORNERS.values() if corner not in corners] + \
+            [clock for clock in CLOCKS if clock not in clocks]:
+        fault(f"{path}: no rows for {missing}")
+    for corner in corners:
+        wanted = [f"{clock} registers" for clock in clocks if (corner, clock, "registers") not in table]
+        wanted += [sinks for sinks in ("srams",) + INTERFACES
+                   if not any((corner, clock, sinks) in table for clock in CLOCKS)]
+        if wanted:
+            fault(f"{path}: no rows for {', '.join(wanted)} at {corner}")
+
+
+if len(sys.argv) != 3:
+    sys.exit("usage: scripts/check_handoff.py HANDOFF DEF")
+folder, layout = sys.argv[1].rstrip("/"), sys.argv[2]
+
+present = []
+for name in VIEWS:
+    path = f"{folder}/{name}"
+    if not os.path.isfile(path):
+        fault(f"{path}: missing")
+    elif os.path.getsize(path) == 0:
+        fault(f"{path}: empty")
+    else:
+        present.append(name)
+if not os.path.isfile(layout):
+    fault(f"{layout}: missing")
+
+ports, declarations = {}, []
+if "pca.v" in present:
+    ports, declarations = check_netlists(folder)
+if "pca.lef" in present and os.path.isfile(layout):
+    view = check_abstract(folder, layout, ports)
+    if view:
+        notes.append(f"pca.lef has {len(view['pins'])} pins and obstructions on {len(view['obstructions'])} layers")
+
+if "pca.gds" in present:
+    check_layout(folder)
+
+voltages = {}
+for corner in CORNERS:
+    if f"pca_{corner}.lib" in present and ports:
+        view = check_liberty(folder, corner, ports, declarations)
+        if view and view["nominal"] is not None:
+            voltages[corner] = view["nominal"]
+    if f"pca_{corner}.spef" in present:
+        notes.append(f"pca_{corner}.spef has {check_parasitics(folder, corner)} nets")
+if len(voltages) == len(CORNERS) and not voltages["slow"] < voltages["typical"] < voltages["fast"]:
+    fault(f"{folder}: the Liberty views' nominal supplies {voltages} do not rise from slow to fast")
+if "pca_func.sdc" in present and "pca_shift.sdc" in present:
+    check_constraints(folder)
+if "clock_insertion.csv" in present:
+    check_clock_table(folder)
+
+for message in faults[:60]:
+    print(f"check_handoff: {message}")
 if faults:
-    print(f"check_handoff: FAIL {len(faults)} mismatches")
+    print(f"check_handoff: FAIL {len(faults)} faults")
     sys.exit(1)
-print(f"check_handoff: PASS {len(ports)} port bits agree in the netlist, the abstract "
-      f"(with supplies {' '.join(sorted(supplies))}) and {len(libraries)} Liberty views")
+for message in notes:
+    print(f"check_handoff: {message}")
+print(f"check_handoff: PASS {len(VIEWS)} views, {len(ports)} port bits agree in the netlists, the abstract, "
+      f"{layout} and {len(CORNERS)} Liberty views")

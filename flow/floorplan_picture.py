@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+import colorsys
+import os
+import re
+import sys
+
+import klayout.db as kdb
+import klayout.lay as klay
+import odb
+
+# openroad -python -exit flow/floorplan_picture.py DATABASE IMAGE
+if len(sys.argv) != 3:
+    sys.exit("usage: floorplan_picture.py DATABASE IMAGE")
+database_path, image_path = sys.argv[1:]
+if not os.path.isfile(database_path):
+    sys.exit("floorplan_picture: no database %s" % database_path)
+
+IMAGE_WIDTH = 1000  # pixels
+PHYSICAL = "clock, repair and physical cells"
+# one colour a unit, in the alphabetical order of the unit names
+PALETTE = [
+    0x7b4173, 0xff7f0e, 0x1f77b4, 0xbcbd22, 0x2ca02c, 0x9467bd, 0xe377c2, 0x5254a3,
+    0xad494a, 0xe7ba52, 0x17becf, 0x393b79, 0xd62728, 0xcedb9c, 0x8c564b, 0x637939,
+]
+GREY = 0xc4c4c4
+
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def microns(box):
+    return kdb.DBox(box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+die = microns(block.getDieArea())
+core = microns(block.getCoreArea())
+
+
+# SRAM roles, by the same names as flow/macros.tcl
+def macro_role(inst):
+    name = inst.getName().lower()
+    master = inst.getMaster().getName()
+    if master == "fakeram_256x128":
+        if "zc" in name:
+            return "ZC"
+        if "track" in name:
+            return "tracking"
+    if master == "fakeram_256x64":
+        match = re.search(r"(?:^|[^a-z])e([0-3])(?![0-9])", name) or re.search(r"\[([0-3])\\?\]", name)
+        if match:
+            return "E" + match.group(1)
+    return None
+
+
+# The flow's own buffers (hold, repair, clock tree, I/O) carry the source type
+# TIMING and the taps and fill DIST, whatever hierarchy they were put in. The
+# few cells outside every unit (scan and SRAM clock buffers, reset inverters)
+# join them in the grey group.
+srams = {}
+cells = {}
+unplaced = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if not inst.isPlaced():
+        unplaced += 1
+        continue
+    if master.isBlock():
+        role = macro_role(inst)
+        if role is None or role in srams:
+            sys.exit("floorplan_picture: no single role for SRAM %s" % inst.getName())
+        srams[role] = microns(inst.getBBox())
+        continue
+    name = inst.getName().replace("\\", "")
+    if str(inst.getSourceType()) in ("TIMING", "DIST") or "/" not in name:
+        group = PHYSICAL
+    else:
+        group = name.split("/")[0]
+    cells.setdefault(group, []).append(inst.getBBox())
+if unplaced:
+    sys.exit("floorplan_picture: %d instances not placed in %s" % (unplaced, database_path))
+missing = {"ZC", "tracking", "E0", "E1", "E2", "E3"} - set(srams)
+if missing:
+    sys.exit("floorplan_picture: no SRAM for %s" % ", ".join(sorted(missing)))
+if len(cells) < 2:
+    sys.exit("floorplan_picture: no placed standard cells in %s" % database_path)
+
+# pins by interface and die edge
+edges = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    interface = re.match(r"(s_axis_|m_axis_|ahb_|scan_)", name)
+    interface = interface.group(1) + "*" if interface else re.sub(r"\[\d+\]$", "", name)
+    for pin in bterm.getBPins():
+        box = microns(pin.getBBox())
+        if box.left <= die.left:
+            edge = "west"
+        elif box.right >= die.right:
+            edge = "east"
+        elif box.bottom <= die.bottom:
+            edge = "south"
+        elif box.top >= die.top:
+            edge = "north"
+        else:
+            sys.exit("floorplan_picture: pin %s is off the die edge" % name)
+        edges.setdefault(edge, {}).setdefault(interface, []).append(box.center())
+if not edges:
+    sys.exit("floorplan_picture: no signal pins in %s" % database_path)
+
+# drawing
+layout = kdb.Layout()
+layout.dbu = 1.0 / dbu
+top = layout.create_cell(block.getName())
+layers = []
+
+
+def add_layer(color, frame=None):
+    index = layout.layer(len(layers) + 1, 0)
+    properties = klay.LayerPropertiesNode()
+    properties.source = "%d/0" % (len(layers) + 1)
+    properties.fill_color = color
+    properties.frame_color = color if frame is None else frame
+    properties.dither_pattern = 0
+    layers.append(properties)
+    return top.shapes(index)
+
+
+# KLayout's stroke font 2 has lower case and is about 0.8 of its size a
+# character. Its strokes are one pixel, so each label is drawn three times,
+# a fraction of a pixel apart, to make it bold enough to read.
+def text(shapes, string, x, y, height, align="left", rotate=False):
+    rotation = kdb.DTrans.R90 if rotate else kdb.DTrans.R0
+    for dx, dy in ((0.0, 0.0), (0.12, 0.0), (0.0, 0.12)):
+        label = kdb.DText(string, kdb.DTrans(rotation, kdb.DVector(x + dx, y + dy)))
+        label.size = height
+        label.font = 2
+        label.halign = {"left": kdb.HAlign.HAlignLeft, "centre": kdb.HAlign.HAlignCenter}[align]
+        label.valign = kdb.VAlign.VAlignBottom
+        shapes.insert(label)
+
+
+def frame(shapes, box, width):
+    ring = kdb.Region(box_shape(box)) - kdb.Region(box_shape(box.enlarged(-width, -width)))
+    shapes.insert(ring)
+
+
+def box_shape(box):
+    return kdb.Box(round(box.left / layout.dbu), round(box.bottom / layout.dbu),
+                   round(box.right / layout.dbu), round(box.top / layout.dbu))
+
+
+def unit_label(group):
+    match = re.match(r"g_\w+\[(\d+)\]\.u_(\w+)$", group)
+    if match:
+        return match.group(2), int(match.group(1))
+    return re.sub(r"^u_", "", group), None
+
+
+families = {}
+for group in cells:
+    if group != PHYSICAL:
+        family, copy = unit_label(group)
+        families.setdefault(family, []).append((copy, group))
+if len(families) > len(PALETTE):
+    sys.exit("floorplan_picture: %d units for %d colours" % (len(families), len(PALETTE)))
+
+
+# copies of one unit share a hue and step down in lightness
+def shade(color, step):
+    red, green, blue = ((color >> shift & 0xff) / 255 for shift in (16, 8, 0))
+    hue, lightness, saturation = colorsys.rgb_to_hls(red, green, blue)
+    lightness = min(0.85, max(0.2, lightness + 0.14 - 0.09 * step))
+    red, green, blue = colorsys.hls_to_rgb(hue, lightness, saturation)
+    return int(red * 255) << 16 | int(green * 255) << 8 | int(blue * 255)
+
+
+colors = {PHYSICAL: GREY}
+for color, family in zip(PALETTE, sorted(families)):
+    copies = sorted(families[family], key=lambda entry: entry[0] or 0)
+    for step, (_, group) in enumerate(copies):
+        colors[group] = color if len(copies) == 1 else shade(color, step)
+legend = []
+for family in sorted(families):
+    copies = sorted(families[family], key=lambda entry: entry[0] or 0)
+    label = family if len(copies) == 1 else "%s %d-%d" % (family, copies[0][0], copies[-1][0])
+    legend.append((label, [colors[group] for _, group in copies]))
+
+layer_shapes = {}
+for group in [PHYSICAL] + sorted(group for group in cells if group != PHYSICAL):
+    shapes = add_layer(colors[group])
+    layer_shapes[colors[group]] = shapes
+    region = kdb.Region()
+    for box in cells[group]:
+        region.insert(kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    shapes.insert(region.merged())
+
+sram_fill = add_layer(0xf2f2f2)
+outline = add_layer(0x000000)
+core_outline = add_layer(0x808080)
+pins = add_layer(0xc00000)
+
+# KLayout marks a text origin with a dot in the frame colour, which is set to
+# the colour under the text to hide it
+ink = add_layer(0x000000, 0xffffff)
+sram_ink = add_layer(0x000000, 0xf2f2f2)
+
+frame(outline, die, 0.6)
+frame(core_outline, core, 0.3)
+for role, box in srams.items():
+    sram_fill.insert(box_shape(box))
+    frame(outline, box, 0.5)
+    if len(role) * 0.8 * 6.0 > box.width() - 2.0:
+        text(sram_ink, role, box.center().x + 3.0, box.center().y, 6.0, "centre", True)
+    else:
+        text(sram_ink, role, box.center().x, box.center().y - 3.0, 6.0, "centre")
+
+# pin ticks, and a label for each edge that lists its interfaces along the edge
+tick = 2.0
+gap = 2.5
+label_height = 5.0
+for edge, interfaces in edges.items():
+    vertical = edge in ("west", "east")
+    positions = []
+    order = []
+    for interface, points in interfaces.items():
+        along = sorted(point.y if vertical else point.x for point in points)
+        positions += along
+        order.append((along[0], interface))
+        for point in points:
+            if edge == "west":
+                marker = kdb.DBox(die.left - tick, point.y - 0.15, die.left, point.y + 0.15)
+            elif edge == "east":
+                marker = kdb.DBox(die.right, point.y - 0.15, die.right + tick, point.y + 0.15)
+            elif edge == "south":
+                marker = kdb.DBox(point.x - 0.15, die.bottom - tick, point.x + 0.15, die.bottom)
+            else:
+                marker = kdb.DBox(point.x - 0.15, die.top, point.x + 0.15, die.top + tick)
+            pins.insert(box_shape(marker))
+    string = ", ".join(interface for _, interface in sorted(order))
+    positions.sort()
+    half = len(string) * 0.8 * label_height / 2
+    low, high = (die.bottom, die.top) if vertical else (die.left, die.right)
+    middle = min(max(positions[len(positions) // 2], low + half), high - half)
+    if edge == "west":
+        text(ink, string, die.left - tick - gap, middle, label_height, "centre", True)
+    elif edge == "east":
+        text(ink, string, die.right + tick + gap + label_height, middle, label_height, "centre", True)
+    elif edge == "south":
+        text(ink, string, middle, die.bottom - tick - gap - label_height, label_height, "centre")
+    else:
+        text(ink, string, middle, die.top + tick + gap, label_height, "centre")
+margin = tick + gap + label_height + 2.0
+
+# legend under the die, the grey group on a row of its own
+columns = 3
+row_pitch = 6.5
+legend_height = 4.0
+column_width = (die.width() + 2 * margin) / columns
+legend_left = die.left - margin + 2.0
+legend_top = die.bottom - margin - 2.0
+slots = [(index % columns, index // columns) for index in range(len(legend))]
+slots.append((0, (len(legend) - 1) // columns + 1))
+for (label, swatches), (column, row) in zip(legend + [(PHYSICAL, [GREY])], slots):
+    x = legend_left + column * column_width
+    y = legend_top - (row + 1) * row_pitch
+    stripe = 6.0 / len(swatches)
+    for step, color in enumerate(swatches):
+        swatch = kdb.DBox(x + step * stripe, y, x + (step + 1) * stripe, y + 4.0)
+        layer_shapes[color].insert(box_shape(swatch))
+    text(ink, label, x + 8.0, y, legend_height)
+legend_bottom = legend_top - (slots[-1][1] + 1) * row_pitch
+
+footer = "%s, die %.2f x %.2f um, drawn from %s by flow/floorplan_picture.py" % (
+    block.getName(), die.width(), die.height(), os.path.basename(database_path))
+text(ink, footer, legend_left, legend_bottom - 6.0, 3.2)
+
+# image
+extent = kdb.DBox(die.left - margin, legend_bottom - 9.0, die.right + margin, die.top + margin)
+view = klay.LayoutView()
+view.show_layout(layout, False)
+for properties in layers:
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+settings = {
+    "background-color": "#ffffff",
+    "grid-visible": "false",
+    "cell-box-visible": "false",
+    "text-visible": "true",
+    "apply-text-trans": "true",
+    "text-color": "#000000",
+}
+for name, value in settings.items():
+    view.set_config(name, value)
+height = round(IMAGE_WIDTH * extent.height() / extent.width())
+if os.path.exists(image_path):
+    os.remove(image_path)
+view.save_image_with_options(image_path, IMAGE_WIDTH, height, 0, 3, 0, extent, False)
+if not os.path.isfile(image_path):
+    sys.exit("floorplan_picture: no image written to %s" % image_path)
+print("floorplan_picture: %s, %d x %d pixels, %d units" % (image_path, IMAGE_WIDTH, height, len(families)))

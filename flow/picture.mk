@@ -1,0 +1,11 @@
+PICTURE_DATABASE ?= build/flow/results/asap7/pca/base/6_final.odb
+PICTURE_IMAGE ?= build/flow/pca_floorplan.png
+
+.PHONY: picture
+
+picture: $(PICTURE_IMAGE)
+
+# doc/images/pca_floorplan.png is a copy of this picture
+$(PICTURE_IMAGE): $(PICTURE_DATABASE) flow/floorplan_picture.py
+	mkdir -p $(dir $@)
+	openroad -python -exit flow/floorplan_picture.py $(PICTURE_DATABASE) $@
