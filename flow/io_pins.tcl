@@ -40,12 +40,13 @@ set regions [dict create \
   north top:$middle_west-$middle_east \
   south bottom:$middle_west-$middle_east]
 
-# clk enters below the centroid of its registers, rst_n beside it
+# clk enters below the centroid of its registers, rst_n beside it, on the
+# south edge's layer (IO_PLACER_V is not set at the floorplan)
 set clock_x $::env(PCA_CLOCK_PIN_X)
 set pin_width 0.024
 set pin_depth 0.084
 foreach {name x} [list clk $clock_x rst_n [expr {$clock_x - 2.016}]] {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x [expr {$pin_depth / 2}]] \
+  place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
     -pin_size [list $pin_width $pin_depth]
 }
 
