@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements by reviewers who had no part in it, in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the first layouts raised L1 to L3. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -109,3 +109,38 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - serious
      - Address-phase capture runs during the synchronized reset, and ``ahb_hreadyout`` stays low for a captured access until the reset ends.
      - bench run reset_fabric
+   * - L1
+     - On the layout of the frozen RTL, sign-off's RTL comparison finds 2,039 of 8,850 registers different and 167 RTL registers without a partner (run route-2). read_slang makes every unpacked array a memory. The memory passes drop constant lanes and renumber the rest (the tracking filter's ``target``), or copy read-address registers into the memory under generated names (the queues of the estimate buffer, ingress, pass-2 control and tracking filter), so the comparison pairs registers wrongly.
+     - serious
+     - The affected arrays are packed vectors, which stay registers under their RTL names. Function, ports and pipeline are unchanged.
+     - signoff rtl; bench runs, coverage and mutants on the new RTL
+   * - L2
+     - ``clk`` enters at x = 26 um, 100 um west of its registers' centroid, and the port drives the wire to the tree's root unbuffered (94 ps at SS). The tree's estimate at the clock-tree stage is 358.6 ps against the 350 ps bound (run route-2), and the routed tree of run route-1 had 15 ps to spare.
+     - serious
+     - ``clk`` and ``rst_n`` move to x = 126 um on the south edge, and a BUFx12f beside the pin drives the root. Leaves hold 24 sinks within 60 um.
+     - own check insertion_delay at SS and FF; signoff clocks
+   * - L3
+     - Repair after the tree adds 10,049 hold buffers, 11% of the cells (run route-2). Eight in ten sit on scan paths. 3,509 chain links inside one leaf need a buffer only because of the 20 ps flow margin, and 2,499 links between leaves miss hold by up to 86 ps on the skew between branches.
+     - moderate
+     - Chains are stitched again after the tree, one leaf after the other (666 links between leaves remain), and the flow margin is 15 ps, the largest drop of hold slack from the tree to sign-off in run route-1 (12.5 ps).
+     - hold buffer count in the run record; signoff slack at FF; own check scan_shift
+   * - H1
+     - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
+     - serious
+     - None in the views, which ``write_timing_model`` writes. The integration notes say that hold across the block's edge is checked flat with the netlist and SPEF, and that the top's derates apply to the model.
+     - per-port comparison of each view with flat timing (``make handoff``)
+   * - H2
+     - ``write_timing_model`` counts the SDC's driving cell on ``clk`` (about 25 ps) and the output loads (up to 28 ps on ``m_axis_tdata``) into every arc.
+     - moderate
+     - The views are written from an SDC without ``set_driving_cell`` and ``set_load``.
+     - per-port comparison of each view with flat timing
+   * - H3
+     - ``write_timing_model`` writes VDD and VSS as plain input pins, so the views have no supply pins for power-aware tools.
+     - minor
+     - ``scripts/liberty_pg_pins.py`` turns them into ``pg_pin`` groups.
+     - own check check_handoff
+   * - H4
+     - ``rst_n`` and ``hresetn`` are bounded by ``set_max_delay`` without clock latency in sign-off, but the views give them a clocked setup arc, 241 ps (``rst_n``) and 41 ps (``hresetn``) tighter than flat timing at SS.
+     - minor
+     - None. The integration notes give the reset timing.
+     - per-port comparison of each view with flat timing

@@ -371,7 +371,7 @@ Clock gates sit at unit level: ZC store and despread lanes, transform and crossb
 Test
 ----
 
-Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low until stitching.
+Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops and ports and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
 
 The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
 
@@ -397,12 +397,20 @@ The outline is a 3:2 rectangle, wider than tall, sized for 46% utilization (stan
 
 The ZC SRAM stands against the west edge in the north-west corner with its pins facing east, and the ingress pins use the west edge below it. The lanes sit east of it. The transform and crossbar take the centre, where the lanes converge and fan out again, and have a lower placement density. The estimate SRAMs stand in facing pairs against the north edge (E0, E1) and the south edge (E2, E3), pins toward a shared channel that holds their write and capture registers. The port lanes and de-rotators fill the band between the pairs. The tracking SRAM stands against the east edge in the north-east corner with its pins facing west, above the CORDIC, filter and egress, whose pins use the east edge below it.
 
+``clk`` enters on M5 at x = 126.048 um on the south edge, below the centroid of its registers (x = 128.7 um in the placement of run route-2), and ``rst_n`` stands 2 um west of it. The other pins take their edge, and the placer sets them along it: the streams on the west and east edges below the corner SRAMs, and the host bus, ``hclk``, ``hresetn``, ``irq`` and the scan pins between the ZC SRAM and the estimate pairs on the north and south edges. Pins on the west and east edges use M4, and pins on the north and south edges M5.
+
 Macros are never rotated by 90 degrees, because their pins lie on M4 along one vertical edge. Each pin edge has about 20 um of channel for the hold buffers that the 50 ps SRAM hold time needs. Macros sit flush against the core edge or at least 14 um from it, so that every row gets taps.
 
 Clock tree
 ~~~~~~~~~~
 
-Each clock has one tree rooted near the die centre. Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces and are balanced to the same latency. The SRAM clock pins are balanced with the registers instead of hanging on a separate macro tree, and the tree is routed on M5 and above with a non-default rule.
+Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces and are balanced to the same latency.
+
+A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. Leaves hold at most 24 sinks within 60 um: leaves of 40 sinks reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
+
+The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net, so that it sees the insertion delay of the registers around it. The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
+
+Hold is repaired after the tree with a margin of 15 ps in the flow, on top of the SDC's 10 ps hold uncertainty. From the tree to the routed database of run route-1 the worst hold slack fell by 12.5 ps (20.0 ps after repair, 7.5 ps at sign-off), and the margin covers that drop. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
 
 Power
 ~~~~~

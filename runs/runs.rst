@@ -83,3 +83,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 91,071
      - 49.8%
      - route-2.rst
+   * - cts-2
+     - 7e2edcc (RTL), 9bf89f8 (flow)
+     - clock tree, trials on route-2's placement
+     - +30.3
+     - 0
+     - +15.0 (fast, after the tree)
+     - not routed
+     - not routed
+     - 85,400
+     - 48.7%
+     - cts-2.rst
