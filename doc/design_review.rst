@@ -140,7 +140,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - ``scripts/liberty_pg_pins.py`` turns them into ``pg_pin`` groups.
      - own check check_handoff
    * - H4
-     - ``rst_n`` and ``hresetn`` are bounded by ``set_max_delay`` without clock latency in sign-off, but the views give them a clocked setup arc, 241 ps (``rst_n``) and 41 ps (``hresetn``) tighter than flat timing at SS.
+     - ``rst_n`` and ``hresetn`` are bounded by ``set_max_delay`` without clock latency in sign-off, but the views give them a clocked setup arc, which accepts ``rst_n`` 241 ps and ``hresetn`` 41 ps later than flat timing at SS.
      - minor
      - None. The integration notes give the reset timing.
      - per-port comparison of each view with flat timing

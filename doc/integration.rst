@@ -1,12 +1,12 @@
 Fatehabad-PCA integration notes
 ===============================
 
-The ASIC carries two ``pca`` blocks, one per 64-branch capture bank. Each is a flat hard block with its own clocks, resets and supply pins, and the two share nothing. This note gives what the chip team needs to place, clock, power and bring up one instance. Ports, registers and their timing at the pins are in the interface description (Fatehabad-PCA interface).
+``pca`` (top module ``pca_top``) is the SRS phase-coherence analyzer of one 64-branch capture bank, a flat hard block of 232.47 x 154.98 um on ASAP7 that holds two 256x128 and four 256x64 SRAMs and runs on ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz. The ASIC carries two instances, one per bank, each with its own clocks, resets and supply pins, and the two share nothing.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final routed database.
+``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. So far the views have been built from the routed database of run route-1 only, which is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -14,42 +14,367 @@ Views
    * - File
      - Contents
    * - ``pca.gds``
-     - routed layout
+     - routed layout with the top cell ``pca_top``, a copy of the flow's final GDS
    * - ``pca.lef``
-     - abstract with pins, supply straps and obstructions
-   * - ``pca_slow.lib``, ``pca_fast.lib``
-     - timing views, each written with one corner loaded
+     - abstract written by ``write_abstract_lef -bloat_occupied_layers``, with the signal pins, the VDD and VSS straps and the obstructions
    * - ``pca.v``
-     - final netlist
-   * - ``pca_<corner>.spef``
-     - parasitics per corner
+     - netlist for simulation and STA, without the tap, fill and decap cells
+   * - ``pca_lvs.v``
+     - netlist for LVS, with the tap, fill and decap cells and with the VDD and VSS ports and connections
+   * - ``pca_slow.lib``, ``pca_typical.lib``, ``pca_fast.lib``
+     - timing views of mode func at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), libraries ``pca_slow``, ``pca_typical`` and ``pca_fast``
+   * - ``pca_slow.spef``, ``pca_typical.spef``, ``pca_fast.spef``
+     - parasitics, three copies of the one final extraction, because the kit has one set of extraction rules
    * - ``pca_func.sdc``, ``pca_shift.sdc``
-     - the block's constraints by mode
-   * - ``insertion_slow.txt``, ``insertion_fast.txt``
-     - clock insertion delay at every register and SRAM clock pin
+     - copies of ``constraints/pca_func.sdc`` and ``constraints/pca_shift.sdc``
+   * - ``clock_insertion.csv``
+     - clock arrivals by clock, sink group and corner (see Clock table below)
 
-The views have not yet been written from a routed database. ``make handoff`` was tried on the clock-tree database only, with estimated parasitics, so it has not produced a GDS or SPEF of this block so far.
+Each timing view is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded, because a view written with several corners loaded gets the slow clock-to-output. The session reads the routed database, the kit's libraries of that corner with the SRAMs' one typical view, the final extraction, and the constraints of mode func without ``set_driving_cell`` and ``set_load``, with propagated clocks. ``write_timing_model`` lists VDD and VSS as plain input pins, so ``scripts/liberty_pg_pins.py`` rewrites them as ``pg_pin`` groups on a voltage map at the corner's supply and relates each signal pin to them. There is no view of mode shift.
+
+``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
+
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, and the clock table must have rows for both clocks at every corner. On the views of run route-1 it passed with these notes:
+
+.. code-block:: text
+
+   check_handoff: pca_lvs.v has 132601 tap, fill and decap cells
+   check_handoff: pca.lef has 296 pins and obstructions on 15 layers
+   check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
+   check_handoff: pca_slow.spef has 88981 nets
+
+``pca_lvs.v`` of run route-1 holds 221,055 instances. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+
+Pins
+----
+
+Ports, registers and the order of events at the ports are given in the interface description (Fatehabad-PCA interface). Coordinates here are in um from the lower-left corner of the outline. Each signal pin is a shape of 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges.
+
+The table is for the next layout (run route-3), which moves ``clk`` and ``rst_n`` to the middle of the south edge. The other pins keep their edges but are set along them by the placer, so their spans are those of run route-1 until the next layout's views replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Span along the edge (um)
+     - Run
+   * - ingress
+     - ``s_axis_*`` (113 bits)
+     - west
+     - M4
+     - y = 27.9 to 63.8
+     - route-1
+   * - results
+     - ``m_axis_*`` (67 bits)
+     - east
+     - M4
+     - y = 22.6 to 39.4
+     - route-1
+   * - host
+     - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
+     - north
+     - M5
+     - x = 27.2 to 48.3, and ``ahb_htrans[0]`` at x = 134.0
+     - route-1
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south
+     - M5
+     - ``clk`` at x = 126.048, ``rst_n`` at x = 124.032
+     - route-3 (flow setting)
+   * - scan
+     - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
+     - south
+     - M5
+     - x = 25.0 to 26.8
+     - route-1
+
+``hclk`` enters at x = 34.5 um (run route-1). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus. In run route-1 ``clk`` stood at x = 25.8 um among the scan pins and ``rst_n`` at x = 83.4 um.
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run route-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Straps
+     - West edges of the straps (um)
+   * - VSS
+     - GROUND
+     - 12
+     - x = 4.44 + 20 k, k = 0 to 11
+   * - VDD
+     - POWER
+     - 11
+     - x = 14.44 + 20 k, k = 0 to 10
+
+Below the M9 straps the grid has M8 straps of the same width and pitch, M7 straps of 0.544 um on a 20 um pitch, M5 and M6 straps on a 5.4 um pitch, and M1 and M2 rails under the cell rows (``flow/pdn.tcl``). The SRAMs' M4 supply pins meet the M5 straps that pass over them.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs all routing layers from M1 to M9 over the whole outline, as well as the threshold-voltage layers, because each of them carries wires. Signals use M1 to M7, and M8 and M9 carry the power mesh. The chip therefore routes nothing across the block below Pad, the kit's layer above M9, and reaches the supply only at the M9 strap pins.
 
 Clocks
 ------
 
-``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. Each has one tree rooted near the die centre, with the SRAM clock pins on the same tree as the registers. The FFT and the capture block exchange data with the block over unretimed interfaces, so the chip team balances their clocks to the insertion delay in ``insertion_slow.txt`` and ``insertion_fast.txt``. The specification bounds that delay at 350 ps at every clock pin.
+``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks, and each SRAM clock pin is fed from a copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
 
-The port budgets of the constraints count from the mean clock arrival at the block's registers: 400 ps in and out on the ingress, 500 ps on the results, 2.0 ns on the host bus and ``irq``.
+Port budgets
+~~~~~~~~~~~~
+
+The constraints give each interface a budget outside the block. An input delay is the arrival at the pin after the clock edge at the reference, an output delay the time that the receiver needs after the pin. The reference of each clock is the register whose arrival lies nearest the mean over all registers of that clock at every corner. All inputs are driven by ``BUFx2_ASAP7_75t_R`` in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+     - Output load (fF)
+   * - ingress
+     - ``clk``
+     - 400, 0
+     - 400, 0
+     - 3
+   * - results
+     - ``clk``
+     - 500, 0
+     - 500, 0
+     - 10
+   * - host bus and ``irq``
+     - ``hclk``
+     - 2,000, 0
+     - 2,000, 0
+     - 5
+   * - scan chains 0 to 7
+     - ``clk``
+     - 400, 0
+     - 400, 0
+     - 5
+   * - scan chain 8
+     - ``hclk``
+     - 2,000, 0
+     - 2,000, 0
+     - 5
+
+Clock table
+~~~~~~~~~~~
+
+``scripts/clock_table.tcl`` writes the rows of ``clock_insertion.csv`` at each corner from the routed database and the final extraction, with propagated clocks and the constraints of mode func without ``set_driving_cell``, derates included. Arrivals are therefore taken from the clock port with no driving cell, and the chip adds its own driver and wire up to the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``corner``
+     - SS, TT or FF
+   * - ``clock``
+     - ``clk`` or ``hclk``
+   * - ``sinks``
+     - ``registers`` for the clock pins of all flip-flops on the clock (clock gates left out), ``srams`` for the SRAM clock pins, and ``ingress``, ``results`` or ``host`` for the port registers of that interface, the flip-flops that capture from its inputs or launch to its outputs (``host`` includes ``irq``)
+   * - ``pins``
+     - number of clock pins in the group
+   * - ``min_ps``, ``mean_ps``, ``max_ps``
+     - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
+
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run route-1 each interface mean lay within 6 ps of the mean over all registers of its clock.
+
+The table gives the clock arrivals of run route-1 in ps, as min, mean and max, and is to be replaced with the signed-off run's. Run route-1 had ``clk`` at x = 25.8 um and no buffer at the pin. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Pins
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - registers
+     - 8,537
+     - 238.7, 262.7, 305.9
+     - 186.2, 207.4, 249.1
+     - 158.9, 179.1, 222.2
+   * - ``clk``
+     - SRAMs (estimate)
+     - 6
+     - 273.1, 292.8, 314.3
+     - 215.2, 236.7, 258.0
+     - 184.7, 208.8, 230.6
+   * - ``clk``
+     - ingress
+     - 152
+     - 251.7, 262.0, 284.5
+     - 196.0, 206.6, 224.5
+     - 167.7, 178.8, 194.0
+   * - ``clk``
+     - results
+     - 75
+     - 262.6, 268.6, 272.2
+     - 205.5, 211.2, 215.2
+     - 175.8, 181.3, 185.9
+   * - ``hclk``
+     - registers
+     - 106
+     - 44.5, 46.4, 48.0
+     - 34.7, 36.4, 38.1
+     - 29.5, 31.3, 33.0
+   * - ``hclk``
+     - host
+     - 90
+     - 44.5, 46.4, 48.0
+     - 34.7, 36.5, 38.1
+     - 29.5, 31.4, 33.0
+
+Limits of the timing views
+--------------------------
+
+The views of run route-1 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
+
+``write_timing_model`` leaves the 5% OCV derates out of the arcs. The top's own derates apply to the model as to any cell.
+
+Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 256 ps later than in flat timing at SS, worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
+
+``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model accepts ``rst_n`` 240.9 ps and ``hresetn`` 40.9 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run route-1 the bound leaves 961.6 ps (``rst_n``) and 960.2 ps (``hresetn``) at SS for the path up to the pin.
+
+The views are written from an SDC without ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the driving cell of a clock port and the load of an output into each arc. The top's own drivers and loads apply.
+
+No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run route-1, over 177 data inputs (the resets apart) and 111 outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, late
+     - Inputs, early
+     - Outputs, late
+     - Outputs, early
+     - ``rst_n``, ``hresetn``, late
+   * - SS
+     - +6.7 to +27.7
+     - -21.5 to -6.3
+     - -37.6 to -8.0
+     - +15.5 to +256.5
+     - +240.9, +40.9
+   * - TT
+     - +4.7 to +21.1
+     - -16.5 to -4.6
+     - -28.9 to -5.7
+     - +10.7 to +185.7
+     - +190.8, +32.4
+   * - FF
+     - +3.5 to +17.8
+     - -13.3 to -3.6
+     - -24.1 to -4.5
+     - +7.8 to +157.9
+     - +165.7, +28.0
+
+All the differences are optimistic. The model accepts late inputs later and early inputs earlier than the flat design, and gives late outputs earlier and early outputs later.
 
 Resets and bring-up
 -------------------
 
-Both resets are asynchronous, active low, and must be held for at least 8 ``hclk`` cycles (32 ns) with both clocks running. At power-up both are asserted together. A reset of one domain alone is allowed at any time and has the effects given in the specification (sections Reset of the core alone and Reset of the fabric domain alone).
+Both resets are active low and asserted asynchronously. Each passes a two-register synchronizer in its own domain, and the registers behind it use a synchronous reset, because the kit's scan flip-flops have none. Both clocks must therefore run while a reset is asserted, and ``scan_en`` must be low, since a flop in shift loads its scan input instead. Each reset must be held low for at least 8 ``hclk`` cycles (32 ns) with both clocks running (the specification, section Clocks and resets). At power-up both are asserted together.
 
-After reset the host loads the ZC sequence through the ZC window while ``STATUS.INGRESS_IDLE`` is set, writes ``CONFIG``, and then sets ``CTRL.INGRESS_ENABLE``. To load another sequence, the host clears the enable, waits for ingress idle and writes the window again. The sequence survives a core reset.
+A reset of one domain alone is allowed at any time. A core reset keeps the SRAM contents, so the ZC sequence stays loaded, but clears the registers of ``core_regs``, so the ingress is disabled afterwards. A fabric reset leaves the core running with its registers. While ``hresetn`` is low the AHB master must drive IDLE. An AHB access that reaches the core while the core is in reset ends with ERROR, and after a reset ends the first access in the first cycle that the protocol allows completes normally. The effects at each interface are given in the interface description, section Resets, and in the specification, sections Reset of the core alone and Reset of the fabric domain alone.
 
-Power
------
+Bring-up after both resets:
 
-The supply pins are the M9 straps of an M8 and M9 mesh over M5 and M6 straps and M1 and M2 rails. Signals use M1 to M7. Static IR drop is bounded at 2% per rail with each SRAM taken at 3 mW, an estimate, and the whole of that budget is the block's own. The chip's drop down to the M9 straps adds to it, so the chip team budgets its grid with the block's measured drop and feed points in mind.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Access
+     - Register
+     - Value or condition
+   * - 1
+     - read
+     - ``ID`` (0x0000)
+     - 0x50434101
+   * - 2
+     - read
+     - ``STATUS`` (0x000C)
+     - ``INGRESS_IDLE`` (bit 0) set, as after reset
+   * - 3
+     - write, four per word for words 0 to 203
+     - ZC window (0x1000 + 16 ``w`` + 4 ``i``)
+     - bits ``[32i+31:32i]`` of word ``w``, in the form given in the specification, section Sequence store. The write to ``i`` = 3 commits the word.
+   * - 4
+     - write
+     - ``CONFIG`` (0x0008)
+     - port count, bin map, estimate and filter shifts. The reset value 0x00009393 gives four ports, the identity map and shifts of 4.
+   * - 5
+     - write
+     - ``IRQ_ENABLE`` (0x0014)
+     - ``FRAME_ERROR`` (bit 0) and ``BRANCH_DONE`` (bit 1) as needed
+   * - 6
+     - write
+     - ``CTRL`` (0x0004)
+     - 0x00000001, ``INGRESS_ENABLE``
+
+``s_axis_tready`` rises once the ingress is enabled. ``CONFIG`` is sampled with beat 0 of each branch-symbol, so it can be written while data flows. To load another sequence, the host clears ``CTRL.INGRESS_ENABLE``, waits for ``STATUS.INGRESS_IDLE``, writes the window and sets the enable again. A ZC access while ingress idle is clear ends with ERROR and has no effect. After a core reset alone the host repeats steps 4 to 6, since the sequence survives.
 
 Scan
 ----
 
-Nine chains stitched by placement: chains 0 to 7 on ``clk``, chain 8 on ``hclk``. ``scan_en`` high selects shift for every flop and opens every clock gate. The ASAP7 scan flop has only an inverted output and each flop takes the inverted output of the one before it, so a bit applied at ``scan_in`` arrives at ``scan_out`` inverted when the chain length is odd. The chain order is in ``scan_chains.txt`` beside the final database.
+Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement, each climbing the west half of its strip and returning down the east half, so both of its ends lie near the scan pins. Once the clock tree is built, each chain keeps its flops and ports and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain ends on a synchronizer's first stage, which is always followed by its own second stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 7
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk``
+     - 1,067 or 1,068 each (run route-1)
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 106 (run route-1), 97 (run route-2, frozen RTL)
+
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Both constraint sets hold ``scan_en`` constant, so its delay through its buffer tree (807 buffers in run route-1) is not timed, and the tester must allow for it between shift and capture.
+
+The ASAP7 scan flop has only an inverted output, and each flop's scan input is fed from the QN of the one before it. The flop at position ``p`` (0 next to ``scan_in``) therefore holds ``b xor (p mod 2)`` for a bit ``b`` applied at ``scan_in``, and after ``n`` shift clocks, ``n`` the chain length, ``scan_out`` shows the bit applied before the first of them xor ``(n mod 2)``. A chain of odd length returns its input inverted.
+
+The chain order is written to ``scan_chains.txt`` in the flow's results folder, beside the final database, and is not among the views in ``build/handoff/``. It has a header line per chain with its ports, clock and length, then one line per flop with the chain, the position, the instance named as in the flat netlist without the escape, and the clock.
+
+Power and IR drop
+-----------------
+
+The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. Each SRAM is taken at 3 mW, an estimate (the specification, section Power). The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
+
+The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. The power check of run signoff-1 failed, so no figure exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power at the workload, total (mW)
+     - to be filled from the signed-off run
+   * - of it clock (mW)
+     - to be filled from the signed-off run
+   * - of it leakage (mW)
+     - to be filled from the signed-off run
+   * - of it SRAMs (mW)
+     - 6 x 3, an estimate
+   * - workload window (ns)
+     - to be filled from the signed-off run
+   * - static IR drop on VDD (% and mV)
+     - to be filled from the signed-off run
+   * - static IR drop on VSS (% and mV)
+     - to be filled from the signed-off run

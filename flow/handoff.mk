@@ -11,7 +11,7 @@ HANDOFF_OPENROAD = PCA_DATABASE=$(HANDOFF_DATABASE) PCA_HANDOFF=$(HANDOFF) PCA_W
 # not run for it. make signoff always builds the final stage first.
 HANDOFF_FLOW := $(if $(filter command line,$(origin HANDOFF_DATABASE)),,$(FLOW_STAMPS)/final)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_chains.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).lib pca_$(corner).spef))
 
 .PHONY: handoff handoff-inputs
@@ -35,6 +35,9 @@ $(addprefix $(HANDOFF_WORK)/,$(addsuffix .inputs,database gds spef constraints t
 
 $(HANDOFF)/pca.gds: $(HANDOFF_WORK)/gds.inputs
 	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/database.inputs
+	cp $(dir $(HANDOFF_DATABASE))scan_chains.txt $@
 
 $(HANDOFF)/pca_%.sdc: $(HANDOFF_WORK)/constraints.inputs
 	cp constraints/pca_$*.sdc $@

@@ -13,10 +13,12 @@ TOP = "pca_top"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CLOCKS = ("clk", "hclk")
+SCAN_CHAINS = 9
 INTERFACES = ("ingress", "results", "host")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 PHYSICAL = re.compile(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", re.M)
-VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "clock_insertion.csv"] \
+VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "clock_insertion.csv",
+         "scan_chains.txt"] \
     + [f"pca_{corner}.lib" for corner in CORNERS] + [f"pca_{corner}.spef" for corner in CORNERS]
 
 faults = []
@@ -375,6 +377,25 @@ def check_clock_table(folder):
             fault(f"{path}: no rows for {', '.join(wanted)} at {corner}")
 
 
+def check_chains(folder):
+    path = f"{folder}/scan_chains.txt"
+    lengths = {}
+    for number, line in enumerate(open(path), start=1):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or fields[3] not in CLOCKS:
+            fault(f"{path}: cannot read line {number}: {line.strip()}")
+            continue
+        chain, position = int(fields[0]), int(fields[1])
+        if position != lengths.get(chain, 0):
+            fault(f"{path}: line {number} puts position {position} in chain {chain}, expected {lengths.get(chain, 0)}")
+        lengths[chain] = position + 1
+    if sorted(lengths) != list(range(SCAN_CHAINS)):
+        fault(f"{path}: chains {sorted(lengths)}, expected 0 to {SCAN_CHAINS - 1}")
+    return lengths
+
+
 if len(sys.argv) != 3:
     sys.exit("usage: scripts/check_handoff.py HANDOFF DEF")
 folder, layout = sys.argv[1].rstrip("/"), sys.argv[2]
@@ -416,6 +437,10 @@ if "pca_func.sdc" in present and "pca_shift.sdc" in present:
     check_constraints(folder)
 if "clock_insertion.csv" in present:
     check_clock_table(folder)
+if "scan_chains.txt" in present:
+    lengths = check_chains(folder)
+    notes.append(f"scan_chains.txt has {len(lengths)} chains of {min(lengths.values(), default=0)} to "
+                 f"{max(lengths.values(), default=0)} flops")
 
 for message in faults[:60]:
     print(f"check_handoff: {message}")
