@@ -397,7 +397,7 @@ The outline is a 3:2 rectangle, wider than tall, sized for 46% utilization (stan
 
 The ZC SRAM stands against the west edge in the north-west corner with its pins facing east, and the ingress pins use the west edge below it. The lanes sit east of it. The transform and crossbar take the centre, where the lanes converge and fan out again, and have a lower placement density. The estimate SRAMs stand in facing pairs against the north edge (E0, E1) and the south edge (E2, E3), pins toward a shared channel that holds their write and capture registers. The port lanes and de-rotators fill the band between the pairs. The tracking SRAM stands against the east edge in the north-east corner with its pins facing west, above the CORDIC, filter and egress, whose pins use the east edge below it.
 
-``clk`` enters on M5 at x = 126.048 um on the south edge, below the centroid of its registers (x = 128.7 um in the placement of run route-2), and ``rst_n`` stands 2 um west of it. The other pins take their edge, and the placer sets them along it: the streams on the west and east edges below the corner SRAMs, and the host bus, ``hclk``, ``hresetn``, ``irq`` and the scan pins between the ZC SRAM and the estimate pairs on the north and south edges. Pins on the west and east edges use M4, and pins on the north and south edges M5.
+``clk`` enters on M5 at x = 126.06 um on the south edge, below the centroid of its registers (x = 128.7 um in the placement of run route-2), and ``rst_n`` stands 2 um west of it at 124.044 um. Both sit on M5 tracks, because a pin between tracks has no access point for the router. The other pins take their edge, and the placer sets them along it: the streams on the west and east edges below the corner SRAMs, and the host bus, ``hclk``, ``hresetn``, ``irq`` and the scan pins between the ZC SRAM and the estimate pairs on the north and south edges. Pins on the west and east edges use M4, and pins on the north and south edges M5.
 
 Macros are never rotated by 90 degrees, because their pins lie on M4 along one vertical edge. Each pin edge has about 20 um of channel for the hold buffers that the 50 ps SRAM hold time needs. Macros sit flush against the core edge or at least 14 um from it, so that every row gets taps.
 

@@ -41,12 +41,24 @@ set regions [dict create \
   south bottom:$middle_west-$middle_east]
 
 # clk enters below the centroid of its registers, rst_n beside it, on the
-# south edge's layer (IO_PLACER_V is not set at the floorplan)
+# south edge's layer (IO_PLACER_V is not set at the floorplan). A pin off the
+# M5 tracks has no access point, and detailed routing then stops (DRT-0255).
+set clock_layer [[ord::get_db_tech] findLayer M5]
+set track_xs [[$block findTrackGrid $clock_layer] getGridX]
+proc nearest_track {tracks x dbu} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $x * $dbu) < abs($best - $x * $dbu)} {
+      set best $track
+    }
+  }
+  return [expr {$best / double($dbu)}]
+}
 set clock_x $::env(PCA_CLOCK_PIN_X)
 set pin_width 0.024
 set pin_depth 0.084
-foreach {name x} [list clk $clock_x rst_n [expr {$clock_x - 2.016}]] {
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
+foreach {name x} [list clk $clock_x rst_n [expr {$clock_x - 2.0}]] {
+  place_pin -pin_name $name -layer M5 -location [list [nearest_track $track_xs $x $dbu] [expr {$pin_depth / 2}]] \
     -pin_size [list $pin_width $pin_depth]
 }
 
