@@ -155,9 +155,16 @@ module pass2_control (
   end
 
   // slope requests, ports 0 to 3 of the oldest branch-symbol without slopes
+  // Icarus takes one variable index at a time, so each entry is selected first.
+  logic [3:0][23:0] request_lag_i;
+  logic [3:0][23:0] request_lag_q;
+
+  assign request_lag_i = entry_lag_i[request_pointer];
+  assign request_lag_q = entry_lag_q[request_pointer];
+
   always_ff @(posedge gated_clk) begin
-    slope_x <= entry_lag_i[request_pointer][request_port];
-    slope_y <= entry_lag_q[request_pointer][request_port];
+    slope_x <= request_lag_i[request_port];
+    slope_y <= request_lag_q[request_port];
     slope_info <= {KIND_SLOPE, request_port, request_pointer, 14'd0};
   end
 
@@ -182,10 +189,20 @@ module pass2_control (
     theta_step <= -(theta << 1);
   end
 
+  logic [3:0][16:0] theta_phase_start;
+  logic [3:0][16:0] theta_phase_step;
+
+  always_comb begin
+    theta_phase_start = entry_phase_start[theta_entry];
+    theta_phase_step = entry_phase_step[theta_entry];
+    theta_phase_start[theta_port] = term_a + term_b - term_c;
+    theta_phase_step[theta_port] = theta_step;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (theta_valid) begin
-      entry_phase_start[theta_entry][theta_port] <= term_a + term_b - term_c;
-      entry_phase_step[theta_entry][theta_port] <= theta_step;
+      entry_phase_start[theta_entry] <= theta_phase_start;
+      entry_phase_step[theta_entry] <= theta_phase_step;
     end
   end
 

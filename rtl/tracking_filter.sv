@@ -246,14 +246,27 @@ module tracking_filter (
     end
   end
 
-  assign head_lag_i = entry_lag_i[head][port];
-  assign head_lag_q = entry_lag_q[head][port];
-  assign head_sum_i = entry_sum_i[head][port];
-  assign head_sum_q = entry_sum_q[head][port];
+  // Icarus takes one variable index at a time, so the entry is selected first.
+  logic [3:0][23:0] head_entry_lag_i;
+  logic [3:0][23:0] head_entry_lag_q;
+  logic [3:0][15:0] head_entry_sum_i;
+  logic [3:0][15:0] head_entry_sum_q;
+  logic [13:0]      head_tag;
+
+  assign head_entry_lag_i = entry_lag_i[head];
+  assign head_entry_lag_q = entry_lag_q[head];
+  assign head_entry_sum_i = entry_sum_i[head];
+  assign head_entry_sum_q = entry_sum_q[head];
+  assign head_tag = entry_tag[head];
+
+  assign head_lag_i = head_entry_lag_i[port];
+  assign head_lag_q = head_entry_lag_q[port];
+  assign head_sum_i = head_entry_sum_i[port];
+  assign head_sum_q = head_entry_sum_q[port];
 
   always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
-      ram_address <= {entry_tag[head][5:0], port};
+      ram_address <= {head_tag[5:0], port};
       target[0] <= {head_lag_i, 8'd0};
       target[1] <= {head_lag_q, 8'd0};
       target[2] <= {{8{head_sum_i[15]}}, head_sum_i, 8'd0};
@@ -267,7 +280,7 @@ module tracking_filter (
       if (state == CAPTURE) begin
         average[f] <= ram_read_data[32*f +: 32];
       end
-      difference[f] <= {target[f][31], target[f] | {25'd0, round_bit}} - {average[f][31], average[f]};
+      difference[f] <= 33'($signed(target[f] | {25'd0, round_bit})) - 33'($signed(average[f]));
       shifted[f] <= $signed(difference[f]) >>> entry_filter_shift[head];
     end
     if (state == UPDATE) begin
@@ -278,7 +291,7 @@ module tracking_filter (
   always_comb begin
     for (int f = 0; f < 4; f++) begin
       if (use_average) begin
-        updated[f] = average[f] + shifted[f][31:0];
+        updated[f] = average[f] + 32'(shifted[f]);
       end else begin
         updated[f] = target[f];
       end
