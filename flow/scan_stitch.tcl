@@ -45,7 +45,8 @@ proc output_net {inst} {
   return [$output getNet]
 }
 
-# flop that a synchronizer first stage feeds, through at most one inverter
+# flop that a synchronizer first stage feeds, through inverters and the
+# buffers that placement repair may put between the stages
 proc next_stage {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
   while {[llength $nets]} {
@@ -58,7 +59,7 @@ proc next_stage {inst} {
       if {[[$iterm getMTerm] getName] eq "D"} {
         return $load
       }
-      if {[[$load getMaster] getName] in $::inverter_masters} {
+      if {[[$load getMaster] getName] in $::through_masters} {
         lappend nets [[$load findITerm Y] getNet]
       }
     }
@@ -96,11 +97,11 @@ proc chain_order {flops} {
 }
 
 # scan flops by clock
-set inverter_masters {}
+set through_masters {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match INV* [$master getName]]} {
-      lappend inverter_masters [$master getName]
+    if {[string match INV* [$master getName]] || [string match BUF* [$master getName]]} {
+      lappend through_masters [$master getName]
     }
   }
 }
