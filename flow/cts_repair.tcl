@@ -35,10 +35,10 @@ proc leaf_buffers {net} {
 # SRAM clock pins on the register tree
 # Each SRAM gets a copy of the leaf buffer nearest its clock pin, driven from
 # the same net, so that it sees the insertion delay of the registers around it.
-# The copy stands beside that leaf buffer and drives the wire to the SRAM
-# itself, because the leaf nets' drivers were already slow with their own load.
-# It is one size up from the tree's buffer, since a BUFx12f over the 38 um to
-# the tracking SRAM gave its pin 71 ps of slew at SS.
+# The copy stands halfway between that leaf buffer and the SRAM, because the
+# leaf nets' drivers were already slow with their own load. It is one size up
+# from the tree's buffer, and even so the whole 41 um to the tracking SRAM gave
+# its pin 73 ps of slew at SS.
 set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set index 0
 foreach {name net_name} $::sram_clock_nets {
@@ -69,11 +69,63 @@ foreach {name net_name} $::sram_clock_nets {
   $leaf_net setSigType CLOCK
   [$buffer findITerm Y] connect $leaf_net
   $clock_pin connect $leaf_net
-  $buffer setLocation {*}[$nearest getLocation]
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   utl::info FLW 943 "$name clocked by a copy of [$nearest getName], [expr {$best / 1000.0}] um away"
   incr index
 }
+# Register clock pins far from an upper-level buffer
+# The tree builder leaves a few registers on a buffer above the leaves. One
+# such pin 100 um from its driver had 159 ps of slew at TT (run route-3), so
+# each pin over 30 um away moves to the nearest leaf buffer under that net.
+set far_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![is_register_clock $iterm]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $far_limit} {
+      continue
+    }
+    if {$leaves eq ""} {
+      set leaves [lsearch -all -inline -not -exact [leaf_buffers $net] $driver]
+    }
+    set nearest NULL
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "NULL" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest eq "NULL" || $best >= abs($pin_x - $driver_x) + abs($pin_y - $driver_y)} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr moved
+  }
+}
+utl::info FLW 944 "$moved register clock pins moved from upper-level buffers to a nearby leaf"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -94,6 +146,10 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
+# With the 15 ps of config.mk, hold at a scan input ended at -0.5 ps at SS
+# after routing (run route-3), a drop of 15.5 ps, so the repairs after the
+# tree and after global routing take 20 ps.
+set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -90,11 +90,22 @@ dict for {chain chain_units} $units {
     }
     lappend keys [list [expr {double($sum) / [llength $members]}] $leaf]
   }
+  # The flops next to the scan ports keep the chain's ends, so that the port
+  # wires stay short. With the first flop 100 um from scan_in, the routed
+  # wire took hold at the port 15 ps down, to -0.5 ps (run route-3).
+  set first_unit [lindex $chain_units 0]
+  set last_unit [lindex $chain_units end]
   set order {}
   foreach key [lsort -real -index 0 $keys] {
     foreach unit [dict get $groups [lindex $key 1]] {
-      lappend order {*}[lrange $unit 1 end]
+      if {$unit ne $first_unit && $unit ne $last_unit} {
+        lappend order {*}[lrange $unit 1 end]
+      }
     }
+  }
+  set order [concat [lrange $first_unit 1 end] $order]
+  if {$last_unit ne $first_unit} {
+    lappend order {*}[lrange $last_unit 1 end]
   }
 
   set previous_leaf ""
