@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the first layouts raised L1 to L3. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the first layouts raised L1 to L3 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -122,7 +122,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - L3
      - Repair after the tree adds 10,049 hold buffers, 11% of the cells (run route-2). Eight in ten sit on scan paths. 3,509 chain links inside one leaf need a buffer only because of the 20 ps flow margin, and 2,499 links between leaves miss hold by up to 86 ps on the skew between branches.
      - moderate
-     - Chains are stitched again after the tree, one leaf after the other (666 links between leaves remain), and the flow margin is 15 ps, the largest drop of hold slack from the tree to sign-off in run route-1 (12.5 ps).
+     - Chains are stitched again after the tree, one leaf after the other (666 links between leaves remain), keeping the flops next to the scan ports at the chain ends. The flow margin stays at 20 ps. A margin of 15 ps was tried in run route-3 (4,405 hold buffers), and hold fell by 15.5 ps to -0.5 ps at sign-off.
      - hold buffer count in the run record; signoff slack at FF; own check scan_shift
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.

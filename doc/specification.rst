@@ -371,7 +371,7 @@ Clock gates sit at unit level: ZC store and despread lanes, transform and crossb
 Test
 ----
 
-Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops and ports and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
+Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
 
 The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
 
@@ -408,9 +408,9 @@ Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins
 
 A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. Leaves hold at most 24 sinks within 60 um: leaves of 40 sinks reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
 
-The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net, so that it sees the insertion delay of the registers around it. The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
+The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net and placed halfway to the pin, so that it sees the insertion delay of the registers around it. A register clock pin that the tree builder leaves on a buffer above the leaves, more than 30 um away, moves to the nearest leaf under that buffer, since one such pin 100 um from its driver had 159 ps of slew at TT (run route-3). The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
 
-Hold is repaired after the tree with a margin of 15 ps in the flow, on top of the SDC's 10 ps hold uncertainty. From the tree to the routed database of run route-1 the worst hold slack fell by 12.5 ps (20.0 ps after repair, 7.5 ps at sign-off), and the margin covers that drop. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
+Hold is repaired after the tree and after global routing with a margin of 20 ps in the flow, on top of the SDC's 10 ps hold uncertainty. From the tree to sign-off the worst hold slack fell by 12.5 ps in run route-1 (20.0 ps to 7.5 ps) and by 15.5 ps in run route-3 (15.0 ps to -0.5 ps), and the margin covers that drop. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
 
 Power
 ~~~~~

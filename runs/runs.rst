@@ -94,3 +94,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 85,400
      - 48.7%
      - cts-2.rst
+   * - route-3
+     - 12bed1a (RTL), 47c520d (flow)
+     - final (routed, GDS)
+     - +106.4
+     - 0
+     - -1.8 (slow), +0.5 (fast)
+     - 0 (global route)
+     - 0
+     - 86,333
+     - 48.9%
+     - route-3.rst
+   * - signoff-2
+     - 12bed1a (RTL), 47c520d (flow)
+     - whole sign-off run on route-3
+     - +107.7
+     - 0
+     - -0.5 (SS)
+     - 0 (global route)
+     - 0
+     - 86,333
+     - 48.9%
+     - route-3.rst
