@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. So far the views have been built from the routed database of run route-1 only, which is not signed off.
+``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views and the routed database of run release-1, which is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -29,28 +29,33 @@ Views
      - copies of ``constraints/pca_func.sdc`` and ``constraints/pca_shift.sdc``
    * - ``clock_insertion.csv``
      - clock arrivals by clock, sink group and corner (see Clock table below)
+   * - ``scan_chains.txt``
+     - order of the flops in each scan chain (see Scan below)
 
 Each timing view is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded, because a view written with several corners loaded gets the slow clock-to-output. The session reads the routed database, the kit's libraries of that corner with the SRAMs' one typical view, the final extraction, and the constraints of mode func without ``set_driving_cell`` and ``set_load``, with propagated clocks. ``write_timing_model`` lists VDD and VSS as plain input pins, so ``scripts/liberty_pg_pins.py`` rewrites them as ``pg_pin`` groups on a voltage map at the corner's supply and relates each signal pin to them. There is no view of mode shift.
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, and the clock table must have rows for both clocks at every corner. On the views of run route-1 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, and the clock table must have rows for both clocks at every corner, and the chain file must list the nine chains with their positions in order. On the 14 views of run release-1 it passed with these notes:
 
 .. code-block:: text
 
-   check_handoff: pca_lvs.v has 132601 tap, fill and decap cells
+   check_handoff: pca_lvs.v has 131333 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 88981 nets
+   check_handoff: pca_slow.spef has 85337 nets
+   check_handoff: pca_typical.spef has 85337 nets
+   check_handoff: pca_fast.spef has 85337 nets
+   check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run route-1 holds 221,055 instances. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-1 holds 216,158 instances, of which 84,825 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Pins
 ----
 
 Ports, registers and the order of events at the ports are given in the interface description (Fatehabad-PCA interface). Coordinates here are in um from the lower-left corner of the outline. Each signal pin is a shape of 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges.
 
-The table is for the next layout (run route-3), which moves ``clk`` and ``rst_n`` to the middle of the south edge. The other pins keep their edges but are set along them by the placer, so their spans are those of run route-1 until the next layout's views replace them.
+``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge. The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-1.
 
 .. list-table::
    :header-rows: 1
@@ -65,39 +70,39 @@ The table is for the next layout (run route-3), which moves ``clk`` and ``rst_n`
      - ``s_axis_*`` (113 bits)
      - west
      - M4
-     - y = 27.9 to 63.8
-     - route-1
+     - y = 25.1 to 63.8
+     - release-1
    * - results
      - ``m_axis_*`` (67 bits)
      - east
      - M4
-     - y = 22.6 to 39.4
-     - route-1
+     - y = 20.6 to 47.9
+     - release-1
    * - host
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
      - north
      - M5
-     - x = 27.2 to 48.3, and ``ahb_htrans[0]`` at x = 134.0
-     - route-1
+     - x = 33.2 to 58.0, and ``ahb_htrans[0]`` at x = 134.0
+     - release-1
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south
      - M5
-     - ``clk`` at x = 126.048, ``rst_n`` at x = 124.032
-     - route-3 (flow setting)
+     - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
+     - release-1 (flow setting)
    * - scan
      - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
      - south
      - M5
-     - x = 25.0 to 26.8
-     - route-1
+     - x = 25.0 to 26.7
+     - release-1
 
-``hclk`` enters at x = 34.5 um (run route-1). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus. In run route-1 ``clk`` stood at x = 25.8 um among the scan pins and ``rst_n`` at x = 83.4 um.
+``hclk`` enters at x = 56.7 um (run release-1). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
 
 Supply pins
 ~~~~~~~~~~~
 
-VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run route-1).
+VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-1).
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +192,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run route-1 each interface mean lay within 6 ps of the mean over all registers of its clock.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-1 each interface mean lay within 11.3 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run route-1 in ps, as min, mean and max, and is to be replaced with the signed-off run's. Run route-1 had ``clk`` at x = 25.8 um and no buffer at the pin. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run release-1 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -202,55 +207,55 @@ The table gives the clock arrivals of run route-1 in ps, as min, mean and max, a
      - FF
    * - ``clk``
      - registers
-     - 8,537
-     - 238.7, 262.7, 305.9
-     - 186.2, 207.4, 249.1
-     - 158.9, 179.1, 222.2
+     - 8,554
+     - 234.1, 258.5, 291.9
+     - 183.4, 204.2, 236.9
+     - 156.9, 176.4, 211.5
    * - ``clk``
      - SRAMs (estimate)
      - 6
-     - 273.1, 292.8, 314.3
-     - 215.2, 236.7, 258.0
-     - 184.7, 208.8, 230.6
+     - 275.5, 283.2, 290.2
+     - 219.9, 228.1, 236.4
+     - 190.2, 200.9, 210.6
    * - ``clk``
      - ingress
-     - 152
-     - 251.7, 262.0, 284.5
-     - 196.0, 206.6, 224.5
-     - 167.7, 178.8, 194.0
+     - 151
+     - 236.7, 247.2, 281.7
+     - 187.0, 196.3, 220.6
+     - 162.3, 171.1, 189.0
    * - ``clk``
      - results
      - 75
-     - 262.6, 268.6, 272.2
-     - 205.5, 211.2, 215.2
-     - 175.8, 181.3, 185.9
+     - 248.1, 261.4, 265.2
+     - 194.1, 205.7, 209.4
+     - 167.2, 176.6, 180.5
    * - ``hclk``
      - registers
-     - 106
-     - 44.5, 46.4, 48.0
-     - 34.7, 36.4, 38.1
-     - 29.5, 31.3, 33.0
+     - 97
+     - 45.5, 46.3, 47.2
+     - 35.7, 36.5, 37.3
+     - 30.5, 31.4, 32.2
    * - ``hclk``
      - host
-     - 90
-     - 44.5, 46.4, 48.0
-     - 34.7, 36.5, 38.1
-     - 29.5, 31.4, 33.0
+     - 87
+     - 45.5, 46.4, 47.2
+     - 35.7, 36.5, 37.3
+     - 30.5, 31.4, 32.2
 
 Limits of the timing views
 --------------------------
 
-The views of run route-1 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
+The views of run release-1 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
 
 ``write_timing_model`` leaves the 5% OCV derates out of the arcs. The top's own derates apply to the model as to any cell.
 
-Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 256 ps later than in flat timing at SS, worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
+Each output has only the late clock-to-output arc. Early outputs therefore come out 16 to 194 ps later than in flat timing at SS (run release-1), worst on ``s_axis_tready`` and ``m_axis_tvalid``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
 
-``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model accepts ``rst_n`` 240.9 ps and ``hresetn`` 40.9 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run route-1 the bound leaves 961.6 ps (``rst_n``) and 960.2 ps (``hresetn``) at SS for the path up to the pin.
+``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-1 accepts ``rst_n`` 238.5 ps and ``hresetn`` 40.8 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-1 the bound leaves 958.6 ps (``rst_n``) and 958.7 ps (``hresetn``) at SS for the path up to the pin.
 
 The views are written from an SDC without ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the driving cell of a clock port and the load of an output into each arc. The top's own drivers and loads apply.
 
-No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run route-1, over 177 data inputs (the resets apart) and 111 outputs:
+No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-1, over 177 data inputs (the resets apart) and 111 outputs:
 
 .. list-table::
    :header-rows: 1
@@ -262,23 +267,23 @@ No port path of the comparison runs through an SRAM arc, since the SRAM inputs a
      - Outputs, early
      - ``rst_n``, ``hresetn``, late
    * - SS
-     - +6.7 to +27.7
-     - -21.5 to -6.3
-     - -37.6 to -8.0
-     - +15.5 to +256.5
-     - +240.9, +40.9
+     - +6.3 to +26.7
+     - -20.0 to -5.5
+     - -33.8 to -8.1
+     - +15.8 to +193.9
+     - +238.5, +40.8
    * - TT
-     - +4.7 to +21.1
-     - -16.5 to -4.6
-     - -28.9 to -5.7
-     - +10.7 to +185.7
-     - +190.8, +32.4
+     - +4.4 to +20.6
+     - -15.5 to -4.2
+     - -25.8 to -5.9
+     - +10.9 to +141.4
+     - +192.3, +32.4
    * - FF
-     - +3.5 to +17.8
-     - -13.3 to -3.6
-     - -24.1 to -4.5
-     - +7.8 to +157.9
-     - +165.7, +28.0
+     - +3.6 to +17.2
+     - -13.0 to -3.6
+     - -21.5 to -4.6
+     - +8.0 to +119.5
+     - +169.7, +28.0
 
 All the differences are optimistic. The model accepts late inputs later and early inputs earlier than the flat design, and gives late outputs earlier and early outputs later.
 
@@ -340,24 +345,24 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 1,067 or 1,068 each (run route-1)
+     - 1,069 or 1,070 each (run release-1)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
-     - 106 (run route-1), 97 (run route-2, frozen RTL)
+     - 97 (run release-1)
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Both constraint sets hold ``scan_en`` constant, so its delay through its buffer tree (807 buffers in run route-1) is not timed, and the tester must allow for it between shift and capture.
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Both constraint sets hold ``scan_en`` constant, so its delay through its buffer tree (794 buffers in ``pca.v`` of run release-1) is not timed, and the tester must allow for it between shift and capture.
 
 The ASAP7 scan flop has only an inverted output, and each flop's scan input is fed from the QN of the one before it. The flop at position ``p`` (0 next to ``scan_in``) therefore holds ``b xor (p mod 2)`` for a bit ``b`` applied at ``scan_in``, and after ``n`` shift clocks, ``n`` the chain length, ``scan_out`` shows the bit applied before the first of them xor ``(n mod 2)``. A chain of odd length returns its input inverted.
 
-The chain order is written to ``scan_chains.txt`` in the flow's results folder, beside the final database, and is not among the views in ``build/handoff/``. It has a header line per chain with its ports, clock and length, then one line per flop with the chain, the position, the instance named as in the flat netlist without the escape, and the clock.
+The chain order is written to ``scan_chains.txt`` in the flow's results folder, beside the final database, and ``make handoff`` copies it into ``build/handoff/``. It has a header line per chain with its ports, clock and length, then one line per flop with the chain, the position, the instance named as in the flat netlist without the escape, and the clock.
 
 Power and IR drop
 -----------------
 
-The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. Each SRAM is taken at 3 mW, an estimate (the specification, section Power). The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
+The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 
-The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. The power check of run signoff-1 failed, so no figure exists yet.
+The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. Both checks passed in run release-1, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -365,16 +370,16 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
    * - Figure
      - Value
    * - power at the workload, total (mW)
-     - to be filled from the signed-off run
+     - 52.6
    * - of it clock (mW)
-     - to be filled from the signed-off run
+     - 4.97
    * - of it leakage (mW)
-     - to be filled from the signed-off run
+     - 1.06
    * - of it SRAMs (mW)
-     - 6 x 3, an estimate
+     - 33.1, an estimate (15.1 from the SRAM timing views and 6 x 3 added)
    * - workload window (ns)
-     - to be filled from the signed-off run
+     - 79,884
    * - static IR drop on VDD (% and mV)
-     - to be filled from the signed-off run
+     - 1.27, 8.92
    * - static IR drop on VSS (% and mV)
-     - to be filled from the signed-off run
+     - 0.91, 6.39

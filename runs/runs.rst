@@ -116,3 +116,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 86,333
      - 48.9%
      - route-3.rst
+   * - release-1
+     - d49097c (flow), 41c9832 (verdict)
+     - whole sign-off run from an empty build, --release
+     - +88.1
+     - 0
+     - -3.0 (FF), 1 endpoint
+     - 0 (global route)
+     - 0
+     - 88,953
+     - 49.4%
+     - release-1.rst

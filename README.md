@@ -6,11 +6,11 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.0, not signed off.** The release run (release-1, runs/release-1.rst) rebuilt the block from an empty build folder with `make signoff` and then ran `signoff run signoff/pca.toml --release`; its flow and sign-off inputs are those of commit d49097c. Sign-off gave SIGNOFF FAIL with 25 checks passed. Three items stay open in `signoff/pending`, each with its best figure, cause and the attempts behind it:
+**State: release 1.0, not signed off.** The release run (release-1, runs/release-1.rst) rebuilt the block in a clean checkout with an empty build folder by `make signoff`, with the flow and sign-off inputs of commit d49097c, and then ran `signoff run signoff/pca.toml --release` at commit 41c9832, which changes only documents and the pending list. The release verdict is SIGNOFF FAIL with 25 checks passed and slack, clocks and record failed, since a release counts every pending row as a failure. Those three items stand in `signoff/pending`, each with its best figure, cause and the attempts behind it:
 
 - `pca:slack:hold/*`: hold misses by 3 ps at FF on one of 17,886 endpoints, from `scan_in[5]` to the first flop of chain 5, which lies 100 um from the scan pins. Three repair settings were tried (runs signoff-1, signoff-2, release-1).
 - `pca:clocks:slew/*`: one of 8,651 clock pins has 62.5 ps of slew at TT against 60 ps. Three trees were tried.
-- `pca:record:run`: the figures of release-1 are recorded in `runs/signoff.csv` by the release run itself, so this row is closed in the next whole run.
+- `pca:record:run`: no run is recorded yet. A run is recorded with `--record` once it passes the layout checks, which release-1 does not.
 
 Everything else passes in release-1: setup at every mode and corner (WNS +88.1 ps at SS), the RTL comparison on the layout, equivalence, gate-level simulation, crossings, routing, DRC, LVS, power (52.6 mW on the workload at TT) and IR drop (1.27% on VDD, 0.91% on VSS), as do the own checks. The hand-off views are described in the integration notes (Fatehabad-PCA integration notes).
 
@@ -27,7 +27,7 @@ Figures are from run release-1 (flow and sign-off inputs of commit d49097c) unle
 | Throughput | at most 408 cycles a branch-symbol | 408 | release-1, bench run workload | met |
 | Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-1 | met |
 | RTL against the final netlist | every register proved or on random runs | pass | release-1 | met |
-| Placed cells | about 50,000 | 84,819 (78,871 at synthesis) | release-1 | over the plan, inside the ceiling |
+| Placed cells | about 50,000 | 84,819 in sign-off's count, 88,953 with taps (78,871 at synthesis) | release-1 | over the plan, inside the ceiling |
 | Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-1 | met |
 | Utilization | 46% at the start | 46.9% placed, 49.4% routed | release-1 | met |
 | SLVT share | at most 28% of cells | 25.4% | own check, release-1 | met |
