@@ -124,6 +124,16 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - moderate
      - Chains are stitched again after the tree, one leaf after the other (666 links between leaves remain), keeping the flops next to the scan ports at the chain ends. The flow margin stays at 20 ps. A margin of 15 ps was tried in run route-3 (4,405 hold buffers), and hold fell by 15.5 ps to -0.5 ps at sign-off.
      - hold buffer count in the run record; signoff slack at FF; own check scan_shift
+   * - L4
+     - All 18 scan ports stand together at x = 25 um on the south edge, because the pin placer sets them before they have loads, while the chains of the east strips begin and end up to 201 um away. The port wire moves hold by up to 56 ps at FF between the tree and the routed database, and release 1.0 misses hold by 3 ps at FF from ``scan_in[5]`` (run release-1).
+     - serious
+     - The scan stage moves each ``scan_in`` and ``scan_out`` to the M5 track nearest its chain's first and last flop, the ``hclk`` chain's on the north edge. No chain begins or ends on a synchronizer, whose second stage can sit far from the port. The longest port-to-flop distance falls from 200.6 to 21.2 um on the placement of release-1.
+     - signoff slack in both modes; own check scan_shift; floorplan check in CI
+   * - L5
+     - The flow has no repair on the routed database. The last picoseconds of hold and clock slew are left to margins set after the tree, which cost 7,726 hold buffers and still missed hold by 3 ps and slew by 2.5 ps at TT (run release-1).
+     - moderate
+     - The stage ``eco`` after detailed routing repairs hold to 8 ps at every corner on extracted parasitics, splits clock leaves whose sinks pass 55 ps at TT, and routes only the changed nets. The hold margin before routing falls to 12 ps.
+     - the stage's report ``5_2_eco.txt``; signoff slack and clocks
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

@@ -333,7 +333,7 @@ Bring-up after both resets:
 Scan
 ----
 
-Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement, each climbing the west half of its strip and returning down the east half, so both of its ends lie near the scan pins. Once the clock tree is built, each chain keeps its flops and ports and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain ends on a synchronizer's first stage, which is always followed by its own second stage.
+Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement. Each ``clk`` chain climbs the west half of its strip from the south edge and returns down the east half, and the ``hclk`` chain does the same from the north edge, so both ends of a chain lie near one edge. The scan stage then moves each ``scan_in`` and ``scan_out`` to the free M5 track nearest the chain's first and last flop, on the south edge for chains 0 to 7 and on the north edge for chain 8, so the scan pins' positions follow the placement. Once the clock tree is built, each chain keeps its flops, its ports and its end flops and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain begins or ends on a synchronizer, and each first stage is followed directly by its own second stage.
 
 .. list-table::
    :header-rows: 1

@@ -169,13 +169,13 @@ Ports
      - in
      - 9
      -
-     - south
+     - south, north for bit 8
      - chain inputs, eight chains on ``clk`` and chain 8 on ``hclk``
    * - ``scan_out``
      - out
      - 9
      -
-     - south
+     - south, north for bit 8
      - chain outputs
 
 Ingress

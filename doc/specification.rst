@@ -371,7 +371,7 @@ Clock gates sit at unit level: ZC store and despread lanes, transform and crossb
 Test
 ----
 
-Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
+Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
 
 The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
 
@@ -385,7 +385,7 @@ The outline is a 3:2 rectangle, wider than tall, sized for 46% utilization (stan
 
 .. code-block:: text
 
-    north: hclk hresetn ahb_* irq
+    north: hclk hresetn ahb_* irq scan_in[8] scan_out[8]
     +---------------------------------------------------------------+
     | ZC   | despread   |                  | E0 ><| E1  | tracking   |
     | SRAM | lanes      |   port_transform |      |     | SRAM       |
@@ -397,7 +397,9 @@ The outline is a 3:2 rectangle, wider than tall, sized for 46% utilization (stan
 
 The ZC SRAM stands against the west edge in the north-west corner with its pins facing east, and the ingress pins use the west edge below it. The lanes sit east of it. The transform and crossbar take the centre, where the lanes converge and fan out again, and have a lower placement density. The estimate SRAMs stand in facing pairs against the north edge (E0, E1) and the south edge (E2, E3), pins toward a shared channel that holds their write and capture registers. The port lanes and de-rotators fill the band between the pairs. The tracking SRAM stands against the east edge in the north-east corner with its pins facing west, above the CORDIC, filter and egress, whose pins use the east edge below it.
 
-``clk`` enters on M5 at x = 126.06 um on the south edge, below the centroid of its registers (x = 128.7 um in the placement of run route-2), and ``rst_n`` stands 2 um west of it at 124.044 um. Both sit on M5 tracks, because a pin between tracks has no access point for the router. The other pins take their edge, and the placer sets them along it: the streams on the west and east edges below the corner SRAMs, and the host bus, ``hclk``, ``hresetn``, ``irq`` and the scan pins between the ZC SRAM and the estimate pairs on the north and south edges. Pins on the west and east edges use M4, and pins on the north and south edges M5.
+``clk`` enters on M5 at x = 126.06 um on the south edge, below the centroid of its registers (x = 128.7 um in the placement of run route-2), and ``rst_n`` stands 2 um west of it at 124.044 um. Both sit on M5 tracks, because a pin between tracks has no access point for the router. The other pins take their edge, and the placer sets them along it: the streams on the west and east edges below the corner SRAMs, and the host bus, ``hclk``, ``hresetn``, ``irq`` and ``scan_en`` between the ZC SRAM and the estimate pairs on the north and south edges. Pins on the west and east edges use M4, and pins on the north and south edges M5.
+
+The scan ports are placed when the chains are stitched, since they have no loads before. Each ``scan_in`` moves to the free M5 track nearest the first flop of its chain and each ``scan_out`` to the track nearest the last flop, on the south edge for the ``clk`` chains 0 to 7 and on the north edge for the ``hclk`` chain 8, whose flops lie near that edge. A scan pin keeps three tracks from any other pin and four from ``clk`` and ``rst_n``, and never stands in front of an SRAM on its edge, the SRAM's halo or an M5 strap. Release 1.0 left all 18 scan ports together at x = 25 um, up to 201 um from their chain ends, and those port wires moved hold by up to 56 ps at FF between the tree and the routed database (runs route-3 and release-1). On the same placement the longest port-to-flop distance is now 21.2 um.
 
 Macros are never rotated by 90 degrees, because their pins lie on M4 along one vertical edge. Each pin edge has about 20 um of channel for the hold buffers that the 50 ps SRAM hold time needs. Macros sit flush against the core edge or at least 14 um from it, so that every row gets taps.
 
@@ -410,7 +412,55 @@ A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the t
 
 The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net and placed halfway to the pin, so that it sees the insertion delay of the registers around it. A register clock pin that the tree builder leaves on a buffer above the leaves, more than 30 um away, moves to the nearest leaf under that buffer, since one such pin 100 um from its driver had 159 ps of slew at TT (run route-3). The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
 
-Hold is repaired after the tree and after global routing with a margin of 20 ps in the flow, on top of the SDC's 10 ps hold uncertainty. From the tree to sign-off the worst hold slack fell by 12.5 ps in run route-1 (20.0 ps to 7.5 ps) and by 15.5 ps in run route-3 (15.0 ps to -0.5 ps), and the margin covers that drop. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
+Hold is repaired after the tree and after global routing with a margin of 12 ps in the flow, on top of the SDC's 10 ps hold uncertainty, and the rest on the routed database (ECO below). The margin comes from the hold slack that each class of endpoint lost between the tree and the routed database of runs route-3 (15 ps margin) and release-1 (20 ps margin), at FF in mode func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Loss, median (ps)
+     - Loss, 99.9th percentile (ps)
+     - Loss, largest (ps)
+   * - scan links inside one leaf
+     - 7,984
+     - 0.4
+     - 6.5 to 7.2
+     - 10.3 to 13.6
+   * - scan links between leaves
+     - 658
+     - 0.8
+     - 23.8 to 31.9
+     - 24.5 to 35.8
+   * - scan port paths
+     - 18
+     - 3.2 to 8.7
+     - 36.1 to 56.3
+     - 36.3 to 56.7
+   * - functional paths
+     - 8,663
+     - 0.2
+     - 24.2 to 28.0
+     - 38.7 to 49.1
+   * - SRAM inputs
+     - 572
+     - -1.1 to 0.2
+     - 24.4 to 26.6
+     - 25.1 to 27.1
+
+Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data leaves about a dozen endpoints to the routed database. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing the stage ``eco`` (``flow/eco.tcl``) extracts the routed wires, reads them at SS, TT and FF with the functional constraints and ``scan_en`` free, and repairs what the routed database still misses:
+
+- A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
+- An endpoint under 5 ps of hold at any corner is repaired to 8 ps by ``repair_timing -hold`` with a setup floor of 50 ps at SS. An endpoint that it leaves gets a delay cell (BUFx2 RVT) beside it, where setup allows.
+- The new and changed cells are legalized with every other cell locked, and only their nets are routed again. The detailed router takes every other net's wires as they are, because the stage clears those nets' guides after global routing. Kept, the guides made the router route the whole block again over the old wires (772,691 violations at 30% of its first pass on release-1's database).
+- The changed database is extracted again and checked. A second round follows if a target is still missed.
+
+The report ``5_2_eco.txt`` lists every change (cell, master before and after, the endpoint or pin, and the slack or slew before and after), and the stage writes ``5_2_eco.odb``, which fill and the final report read.
 
 Power
 ~~~~~

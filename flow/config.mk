@@ -53,8 +53,10 @@ export PCA_SYNTH_AREA_UM2 = 10032.4
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The first pattern that matches a port gives its edge, and [[] matches a
+# bracket. The hclk chain's scan ports take the north edge, above its flops.
 export PCA_PIN_EDGES = s_axis_*:west m_axis_*:east \
-                       ahb_*:north irq:north hclk:north hresetn:north \
+                       ahb_*:north irq:north hclk:north hresetn:north scan_*[[]8]:north \
                        clk:south rst_n:south scan_*:south
 export IO_CONSTRAINTS = $(PCA_FLOW)/io_pins.tcl
 # The clk registers' centroid lies at x = 128.7 um (placement of run
@@ -79,11 +81,15 @@ export POST_RESIZE_TCL = $(PCA_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
 
 # repair, margin in ps
-# From the tree to the routed database of run route-1, hold slack fell by
-# 12.5 ps at most (20.0 ps after repair, 7.5 ps at sign-off), and 20 endpoints
-# ended under 15 ps. The margin covers that drop on top of the SDC's 10 ps
-# hold uncertainty.
-export HOLD_SLACK_MARGIN = 15
+# The margin holds for the repairs after the tree and after global routing.
+# From the tree to the routed database of runs route-3 and release-1, hold at
+# FF fell by at most 7 ps (99.9th percentile) on scan links inside one leaf,
+# the eight in ten of the hold endpoints, and by up to 36 ps on links between
+# leaves, 56 ps on scan port wires, 49 ps on functional paths and 27 ps on
+# SRAM inputs. A margin that covered those tails took 7,726 hold buffers at
+# 20 ps (release-1). At 12 ps the links inside a leaf keep their slack, and
+# the ECO stage on the routed database repairs the few tails that are left.
+export HOLD_SLACK_MARGIN = 12
 
 # clock tree
 # Timing is repaired in POST_CTS_TCL, after the SRAMs are back on the tree and

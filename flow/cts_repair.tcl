@@ -146,10 +146,6 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
-# With the 15 ps of config.mk, hold at a scan input ended at -0.5 ps at SS
-# after routing (run route-3), a drop of 15.5 ps, so the repairs after the
-# tree and after global routing take 20 ps.
-set ::env(HOLD_SLACK_MARGIN) 20
 repair_timing_helper
 detailed_placement
 check_placement -verbose

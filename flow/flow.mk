@@ -16,6 +16,7 @@ FLOW_PLACE_SCRIPTS := flow/report_placed.tcl flow/summary.py flow/snapshot.py fl
 FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
 FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/report_stage.tcl scripts/check_insertion.tcl
 FLOW_GRT_SCRIPTS := flow/route_layers.tcl
+FLOW_ECO_SCRIPTS := flow/eco.tcl flow/route_layers.tcl
 FLOW_FINAL_SCRIPTS := flow/layout_picture.py
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
 
@@ -23,7 +24,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
 # gives, and each costs minutes.
 FLOW_ORFS_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan global-place place scan cts grt route final check-floorplan check-global-place flow-clean flow-inputs
+.PHONY: synth floorplan global-place place scan cts grt route eco final check-floorplan check-global-place flow-clean flow-inputs
 
 # content hashes of each stage's inputs
 flow-inputs:
@@ -33,9 +34,10 @@ flow-inputs:
 	flow/hash_inputs.sh $(FLOW_STAMPS)/scan.inputs $(FLOW_SCAN_SCRIPTS)
 	flow/hash_inputs.sh $(FLOW_STAMPS)/cts.inputs $(FLOW_CTS_SCRIPTS)
 	flow/hash_inputs.sh $(FLOW_STAMPS)/grt.inputs $(FLOW_GRT_SCRIPTS)
+	flow/hash_inputs.sh $(FLOW_STAMPS)/eco.inputs $(FLOW_ECO_SCRIPTS)
 	flow/hash_inputs.sh $(FLOW_STAMPS)/final.inputs $(FLOW_FINAL_SCRIPTS)
 
-$(addprefix $(FLOW_STAMPS)/,$(addsuffix .inputs,synth floorplan place scan cts grt final)): flow-inputs
+$(addprefix $(FLOW_STAMPS)/,$(addsuffix .inputs,synth floorplan place scan cts grt eco final)): flow-inputs
 	@true
 
 synth: $(FLOW_STAMPS)/synth
@@ -45,6 +47,7 @@ scan: $(FLOW_STAMPS)/scan
 cts: $(FLOW_STAMPS)/cts
 grt: $(FLOW_STAMPS)/grt
 route: $(FLOW_STAMPS)/route
+eco: $(FLOW_STAMPS)/eco
 final: $(FLOW_STAMPS)/final
 
 $(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.inputs
@@ -105,13 +108,26 @@ $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/grt.inputs
 	python3 flow/summary.py grt $(FLOW_BUILD)
 	touch $@
 
+# 5_2_detail.odb keeps the detailed route as routed, which the ECO stage reads.
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt
-	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
-	$(FLOW_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb
+	$(FLOW_ORFS_LATE) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_detail.odb
 	python3 flow/summary.py route $(FLOW_BUILD)
 	touch $@
 
-$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/route $(FLOW_STAMPS)/final.inputs
+# Hold and clock slew are repaired on the extracted routed database, and the
+# changed nets are routed again. The result replaces 5_2_route.odb, which the
+# fill step reads.
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route $(FLOW_STAMPS)/eco.inputs
+	rm -f $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
+	PCA_ECO_INPUT=5_2_detail.odb $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+	python3 flow/summary.py eco $(FLOW_BUILD)
+	touch $@
+
+$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/final.inputs
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) do-final
 	$(FLOW_ORFS) do-gds

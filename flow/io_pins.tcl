@@ -62,10 +62,17 @@ foreach {name x} [list clk $clock_x rst_n [expr {$clock_x - 2.0}]] {
     -pin_size [list $pin_width $pin_depth]
 }
 
+# the first pattern that matches a port gives its edge
 set groups [dict create]
+set planned {clk rst_n}
 foreach entry $::env(PCA_PIN_EDGES) {
   lassign [split $entry :] pattern edge
-  dict lappend groups $edge {*}[lsearch -all -inline -not -regexp [port_names $pattern] {^(clk|rst_n)$}]
+  foreach name [port_names $pattern] {
+    if {$name ni $planned} {
+      dict lappend groups $edge $name
+      lappend planned $name
+    }
+  }
 }
 dict for {edge names} $groups {
   set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]

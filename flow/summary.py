@@ -78,7 +78,21 @@ else:
         text = (logs / "5_2_route.log").read_text()
         counts = re.findall(r"Number of violations = (\d+)", text)
         lines.append(f"route drc_markers {counts[-1] if counts else 'unread'} (detailed route, last iteration)")
-        lines.append(minutes("5_2_route", "5_3_fillcell"))
+        lines.append(minutes("5_2_route"))
+    elif stage == "eco":
+        text = (reports / "5_2_eco.txt").read_text()
+        for label, corner, setup, hold in re.findall(
+                r"^(before|after|func) (\w+) setup_wns_ps (\S+) hold_wns_ps (\S+)", text, re.M):
+            lines.append(f"eco {label} {corner} setup_wns_ps {setup} hold_wns_ps {hold}")
+        rounds = len(re.findall(r"^round \d+ touched_cells [1-9]", text, re.M))
+        added = len(re.findall(r"^round \d+ added ", text, re.M))
+        changed = len(re.findall(r"^round \d+ changed ", text, re.M))
+        lines.append(f"eco rounds {rounds} cells_added {added} cells_changed {changed}")
+        for key in ("hold_miss", "slew_miss"):
+            lines.append(f"eco {key}es {len(re.findall(rf'^{key} ', text, re.M))}")
+        counts = re.findall(r"Number of violations = (\d+)", (logs / "5_2_eco.log").read_text())
+        lines.append(f"eco drc_markers {counts[-1] if counts else 'none routed'} (detailed route, last iteration)")
+        lines.append(minutes("5_2_eco", "5_3_fillcell"))
     else:
         lines += figures("6_final")
         lines += insertion("6")

@@ -63,6 +63,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | Target | Result |
 |---|---|
 | `make` or `make place` | synthesis, floorplan and placement under `build/flow/` |
+| `make eco` | the flow to the routed database and its ECO stage (hold and clock slew repair on extracted parasitics, `5_2_eco.txt`) |
 | `make final` | the flow to the routed, filled database and GDS |
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-local` | the bench in Verilator without sign-off, with a run-time copy of the SRAM models |
