@@ -9,6 +9,8 @@ foreach {corner files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NL
   }
 }
 read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(PCA_ECO_INPUT)
+# the flow's barred cells, HB delay cells among them
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] route_layers.tcl]
 
@@ -125,7 +127,7 @@ proc loads_of {name} {
     }
   }
   if {[llength $loads] > 3} {
-    set loads [concat [lrange $loads 0 2] "and [expr {[llength $loads] - 3}] more"]
+    set loads [lreplace $loads 3 end "[expr {[llength $loads] - 3}] more"]
   }
   return [join $loads ", "]
 }
@@ -308,9 +310,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     if {![dict exists $before $name]} {
       dict set touched $name 1
       puts $report "round $round added $name [lindex $entry 0] to [loads_of $name]"
+    } elseif {[lindex [dict get $before $name] 0] ne [lindex $entry 0]} {
+      dict set touched $name 1
+      puts $report "round $round resized $name [lindex [dict get $before $name] 0] -> [lindex $entry 0] to [loads_of $name]"
     } elseif {[dict get $before $name] ne $entry} {
       dict set touched $name 1
-      puts $report "round $round changed $name [lindex [dict get $before $name] 0] -> [lindex $entry 0] to [loads_of $name]"
+      puts $report "round $round reconnected $name"
     }
   }
   puts $report "round $round touched_cells [dict size $touched]"

@@ -86,8 +86,9 @@ else:
             lines.append(f"eco {label} {corner} setup_wns_ps {setup} hold_wns_ps {hold}")
         rounds = len(re.findall(r"^round \d+ touched_cells [1-9]", text, re.M))
         added = len(re.findall(r"^round \d+ added ", text, re.M))
-        changed = len(re.findall(r"^round \d+ changed ", text, re.M))
-        lines.append(f"eco rounds {rounds} cells_added {added} cells_changed {changed}")
+        resized = len(re.findall(r"^round \d+ resized ", text, re.M))
+        rewired = len(re.findall(r"^round \d+ reconnected ", text, re.M))
+        lines.append(f"eco rounds {rounds} cells_added {added} cells_resized {resized} cells_reconnected {rewired}")
         for key in ("hold_miss", "slew_miss"):
             lines.append(f"eco {key}es {len(re.findall(rf'^{key} ', text, re.M))}")
         counts = re.findall(r"Number of violations = (\d+)", (logs / "5_2_eco.log").read_text())
