@@ -132,7 +132,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - L5
      - The flow has no repair on the routed database. The last picoseconds of hold and clock slew are left to margins set after the tree, which cost 7,726 hold buffers and still missed hold by 3 ps and slew by 2.5 ps at TT (run release-1).
      - moderate
-     - The stage ``eco`` after detailed routing repairs hold to 8 ps at every corner on extracted parasitics, splits clock leaves whose sinks pass 55 ps at TT, and routes only the changed nets. The hold margin before routing falls to 12 ps.
+     - The stage ``eco`` after detailed routing repairs hold to 8 ps at every corner on extracted parasitics, splits clock leaves whose sinks pass 55 ps at TT, routes the changed nets globally and the block again in detail from the kept guides. The hold margin before routing falls to 12 ps.
      - the stage's report ``5_2_eco.txt``; signoff slack and clocks
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.

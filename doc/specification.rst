@@ -457,7 +457,7 @@ After detailed routing the stage ``eco`` (``flow/eco.tcl``) extracts the routed 
 
 - A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
 - An endpoint under 5 ps of hold at any corner is repaired to 8 ps by ``repair_timing -hold`` with a setup floor of 50 ps at SS. An endpoint that it leaves gets a delay cell (BUFx2 RVT) beside it, where setup allows.
-- The new and changed cells are legalized with every other cell locked, and only their nets are routed again. The detailed router takes every other net's wires as they are, because the stage clears those nets' guides after global routing. Kept, the guides made the router route the whole block again over the old wires (772,691 violations at 30% of its first pass on release-1's database).
+- The new and changed cells are legalized with every other cell locked. The global router routes only the changed nets, and every other net keeps the guides that it was routed with. The detailed router then routes the block again from those guides, since it cannot add wires among kept ones: with the old wires in place it routed every net a second time over them, and with only the changed nets' guides it could not move the fixed wires around them (run eco-1).
 - The changed database is extracted again and checked. A second round follows if a target is still missed.
 
 The report ``5_2_eco.txt`` lists every change (cell, master before and after, the endpoint or pin, and the slack or slew before and after), and the stage writes ``5_2_eco.odb``, which fill and the final report read.

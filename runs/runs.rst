@@ -127,3 +127,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 88,953
      - 49.4%
      - release-1.rst
+   * - eco-1
+     - ac67074, 951a7a5 (flow) on release-1's database
+     - ECO stage trial, routing stopped in the third pass
+     - +87.7 (stage's extraction)
+     - 0
+     - -3.76 (fast, before the stage)
+     - 0 (global route)
+     - 2,077 (second pass, stopped)
+     - 88,953
+     - 49.4%
+     - eco-1.rst
