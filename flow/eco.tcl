@@ -20,15 +20,21 @@ set report [open $::env(REPORTS_DIR)/5_2_eco.txt w]
 fconfigure $report -buffering line
 
 # targets in ps
-# Hold is repaired to 8 ps so that the 5 ps of the target survive the new
-# wires of the changed nets. Leaves are split at 55 ps, 5 ps inside the
-# specification's 60 ps at TT.
+# Hold is repaired to 12 ps so that the 5 ps of the target survive the new
+# routing: repaired to 8 ps, the worst endpoint came out at 3.8 ps (run
+# release-2). Leaves are split at 55 ps, 5 ps inside the specification's
+# 60 ps at TT.
 set hold_target 5.0
-set hold_repair 8.0
+set hold_repair 12.0
 set setup_floor 50.0
 set slew_target 55.0
 set delay_cell BUFx2_ASAP7_75t_R
-set max_rounds 2
+
+# One round of changes only. After detailed routing in the same session, the
+# next repair crashed in the global router's callback on a reconnected net
+# (Signal 11 in GlobalRouter::addDirtyNet, run release-2), so what the round
+# leaves is reported and not repaired.
+set max_rounds 1
 
 # Parasitics are extracted from the routed wires, as at sign-off, and read
 # before the constraints, whose port budgets count from the clock arrivals.
@@ -329,7 +335,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   figures "round$round"
   dict for {name entry} $hold_before {
     puts $report [format "round %d hold_after %s %.2f" $round $name \
-      [sta::format_time [get_property [lindex $entry 2] slack_min] 2]]
+      [get_property [lindex $entry 2] slack_min]]
   }
   foreach miss [slew_misses $slew_target] {
     puts $report [format "round %d slew_after %s %.2f" $round {*}[lrange $miss 0 1]]
