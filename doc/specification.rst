@@ -456,9 +456,9 @@ ECO on the routed database
 After detailed routing the stage ``eco`` (``flow/eco.tcl``) extracts the routed wires, reads them at SS, TT and FF with the functional constraints and ``scan_en`` free, and repairs what the routed database still misses:
 
 - A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
-- An endpoint under 5 ps of hold at any corner is repaired to 8 ps by ``repair_timing -hold`` with a setup floor of 50 ps at SS. An endpoint that it leaves gets a delay cell (BUFx2 RVT) beside it, where setup allows.
+- An endpoint under 5 ps of hold at any corner is repaired to 12 ps by ``repair_timing -hold`` with a setup floor of 50 ps at SS. An endpoint that it leaves gets a delay cell (BUFx2 RVT) beside it, where setup allows. Repaired to 8 ps, the worst of 70 endpoints came out of the new routing at 3.8 ps (run release-2), so the repair aims 7 ps above the target.
 - The new and changed cells are legalized with every other cell locked. The global router routes only the changed nets, and every other net keeps the guides that it was routed with. The detailed router then routes the block again from those guides, since it cannot add wires among kept ones: with the old wires in place it routed every net a second time over them, and with only the changed nets' guides it could not move the fixed wires around them (run eco-1).
-- The changed database is extracted again and checked. A second round follows if a target is still missed.
+- The changed database is extracted again and checked, and what is still missed is reported. The stage makes one round of changes, because a repair after detailed routing in the same session crashed in the global router's callback (run release-2).
 
 The report ``5_2_eco.txt`` lists every change (cell, master before and after, the endpoint or pin, and the slack or slew before and after), and the stage writes ``5_2_eco.odb``, which fill and the final report read.
 

@@ -41,7 +41,7 @@ Three ways of routing the 44 changed nets were tried:
      - the whole block again from the guides, as in the stage's first routing
      - 20,668 violations after the first pass (20,628 in release-1's own routing) and 2,077 after the second, peak 30.6 GB
 
-The third method is the stage's. Its run was stopped in the third pass, when the release run's detailed routing started, because the two would not fit into the machine's 47 GB together. The stage's steps after routing were then run once on the same database with routing left out (``eco_dry``), which exercised the second round, the extraction, the reports and the database write without a fault. It showed that the change list printed the after-slack of each repaired endpoint through the wrong unit conversion, which is corrected after the release commit (the figures of ``hold_after`` lines in the release run's report are in error, all others are right).
+The third method is the stage's. Its run was stopped in the third pass, when the release run's detailed routing started, because the two would not fit into the machine's 47 GB together. The stage's steps after routing were then run once on the same database with routing left out (``eco_dry``), which exercised the second round, the extraction, the reports and the database write without a fault. It showed that the change list printed the after-slack of each repaired endpoint through the wrong unit conversion, which commit d612c5a corrects.
 
 Not run here: the stage's figures on routed wires, DRC and LVS of its result, and sign-off. These come from the release run (release-2), which runs the stage in the flow.
 
