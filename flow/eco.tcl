@@ -264,8 +264,14 @@ proc route_changes {touched} {
   if {![design_is_routed]} {
     utl::error FLW 961 "nets left unrouted after the ECO"
   }
+
+  # extract_parasitics drops the router's patches from the wires, so the
+  # database is written before the next extraction
+  write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  set ::routed 1
 }
 
+set routed 0
 extract 5_2_eco_before
 figures before
 set split_index 0
@@ -357,7 +363,11 @@ set_case_analysis 0 [get_ports scan_en]
 figures func
 close $report
 
-write_db $::env(RESULTS_DIR)/5_2_eco.odb
+# Without changes the input stands, since the extraction above took the
+# patches off this session's wires.
+if {!$routed} {
+  file copy -force $::env(RESULTS_DIR)/$::env(PCA_ECO_INPUT) $::env(RESULTS_DIR)/5_2_eco.odb
+}
 if {[dict size $hold_misses] || [llength $slew_left]} {
   utl::warn FLW 962 "[dict size $hold_misses] hold endpoints under $hold_target ps and [llength $slew_left] clock pins over 60 ps remain"
 }
