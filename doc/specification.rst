@@ -448,7 +448,7 @@ Hold is repaired after the tree and after global routing with a margin of 12 ps 
      - 24.4 to 26.6
      - 25.1 to 27.1
 
-Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data leaves about a dozen endpoints to the routed database. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
+Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data left about a dozen endpoints to the routed database. Run release-2 left 70 (2,180 hold buffers before routing, against 7,726 in release-1), 68 of them SRAM inputs, which lost up to 25 ps between the tree and routing. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +460,7 @@ After detailed routing the stage ``eco`` (``flow/eco.tcl``) extracts the routed 
 - The new and changed cells are legalized with every other cell locked. The global router routes only the changed nets, and every other net keeps the guides that it was routed with. The detailed router then routes the block again from those guides, since it cannot add wires among kept ones: with the old wires in place it routed every net a second time over them, and with only the changed nets' guides it could not move the fixed wires around them (run eco-1).
 - The changed database is extracted again and checked, and what is still missed is reported. The stage makes one round of changes, because a repair after detailed routing in the same session crashed in the global router's callback (run release-2).
 
-The report ``5_2_eco.txt`` lists every change (cell, master before and after, the endpoint or pin, and the slack or slew before and after), and the stage writes ``5_2_eco.odb``, which fill and the final report read.
+The report ``5_2_eco.txt`` lists every change (cell, master before and after, the endpoint or pin, and the slack or slew before and after), and the stage writes ``5_2_eco.odb``, which fill and the final report read. The database is written right after routing, because ``extract_parasitics`` takes the router's patch shapes off the wires; written after the extraction, it failed routing, DRC and LVS in run release-2. In that run the second routing, which routes the clock nets again too, moved hold by up to 13 ps, and one scan link came out at -0.56 ps at FF.
 
 Power
 ~~~~~

@@ -46,6 +46,28 @@ No leaf needed a split: the tree of this placement had no clock pin over 55 ps a
 
 The ECO stage's second detailed routing routes every net again, clock nets included, and that moved hold by up to 13 ps. The scan link into ``u_estimate_buffer/queue_last[28]`` stood above 5 ps before the stage and came out at -0.56 ps, and six SRAM inputs repaired to 12 ps came out between 2.5 and 3.9 ps. In the first attempt (repair to 8 ps) the worst came out at 3.8 ps. Keeping the clock wires through that routing is the next step.
 
+Sign-off
+--------
+
+.. code-block:: text
+
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000559 ns (at least 0), u_cordic/result_angle[15]$_DFF_P_/QN to u_estimate_buffer/queue_last[28]$_DFFE_PP_/SI; 1 of 17886 endpoints miss
+   FAIL  lvs          6 of 7 items passed
+         fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 60.996 51.345 um, ...
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row pca:clocks:slew/*: remove the row
+   FAIL  routing      5 of 21 items passed
+         fail rules/Min_Area/M2: 24973 ...
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc          2 of 8 items passed
+         fail rule/V1.M2.EN.2: 20358 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   SIGNOFF FAIL pca (not signed off): 22 passed; failed: routing, drc, lvs, clocks; open: slack, record
+
+The sign-off extraction read the hold miss exactly as the ECO stage had (-0.56 ps). The routing, DRC and LVS faults have one cause, which the routing check names: the ECO stage wrote its database after ``extract_parasitics``, which takes the detailed router's patch shapes off every wire. The DEF of release-2 has no patch rectangle, where release-1's had 133,483, and the GDS streamed from it lacks 14 shapes of the database. Commit a9155b6 writes the database right after routing. It was not run through a whole flow before the landing, since a rerun of the ECO stage and sign-off takes about 80 minutes.
+
+The clocks check fails only on its pending row, which nothing fails under: the worst clock pin at TT is at 49.6 ps. The row was removed for the release verdict. Setup at SS is +109.2 ps (release-1: +88.1 ps), and power (52.4 mW at TT), IR drop (1.37% VDD, 0.99% VSS), equivalence, the RTL comparison, gate-level simulation, crossings, bench, coverage and mutants pass. The own checks pass: scan shift through all nine chains, the four-state reset check, SLVT at 27.1% of cells against 28%, the outline and the floorplan. ``check_handoff.py`` passed on the 14 views.
+
 Scan ports
 ----------
 

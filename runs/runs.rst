@@ -138,3 +138,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 88,953
      - 49.4%
      - eco-1.rst
+   * - release-2
+     - 951a7a5, resumed at d612c5a from the ECO stage; 1073cee (verdict)
+     - whole sign-off run from an empty build, --release
+     - +109.2
+     - 0
+     - -0.56 (FF), 1 endpoint
+     - 0 (global route)
+     - 32,429 (no patches in the ECO database)
+     - 83,598
+     - 48.3%
+     - release-2.rst

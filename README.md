@@ -2,49 +2,49 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
 
-![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, pin sides (run release-1)](doc/images/pca_floorplan.png)
+![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, pin sides (run release-2)](doc/images/pca_floorplan.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.0, not signed off.** The release run (release-1, runs/release-1.rst) rebuilt the block in a clean checkout with an empty build folder by `make signoff`, with the flow and sign-off inputs of commit d49097c, and then ran `signoff run signoff/pca.toml --release` at commit 41c9832, which changes only documents and the pending list. The release verdict is SIGNOFF FAIL with 25 checks passed and slack, clocks and record failed, since a release counts every pending row as a failure. Those three items stand in `signoff/pending`, each with its best figure, cause and the attempts behind it:
+**State: release 1.1 is not signed off.** The release run (release-2, runs/release-2.rst) rebuilt the block in a clean checkout with an empty build folder by `make signoff`, started at commit 951a7a5. Its new ECO stage crashed in a second round of repairs, and the run was resumed once, from that stage, at commit d612c5a, which changes only the ECO script. `make signoff` gave SIGNOFF FAIL with 22 checks passed, and `signoff run signoff/pca.toml --release` ran on the same build at commit 1073cee, which adds only documents and the pending rows. Nothing was recorded with `--record`, because the run fails the layout checks. Each miss stands in `signoff/pending` with its figure and cause:
 
-- `pca:slack:hold/*`: hold misses by 3 ps at FF on one of 17,886 endpoints, from `scan_in[5]` to the first flop of chain 5, which lies 100 um from the scan pins. Three repair settings were tried (runs signoff-1, signoff-2, release-1).
-- `pca:clocks:slew/*`: one of 8,651 clock pins has 62.5 ps of slew at TT against 60 ps. Three trees were tried.
-- `pca:record:run`: no run is recorded yet. A run is recorded with `--record` once it passes the layout checks, which release-1 does not.
+- `pca:slack:hold/*`: hold misses by 0.56 ps at FF on one of 17,886 endpoints, the scan link from `u_cordic/result_angle[15]` to `u_estimate_buffer/queue_last[28]`. The ECO stage repaired 70 endpoints to 12 ps on the routed database, but its second detailed routing routes the clock nets again too, which moved this link from over 5 ps to -0.56 ps. This is the fourth repair tried (runs signoff-1, signoff-2, release-1, release-2).
+- `pca:routing:rules/*`, `pca:drc:rule/*`, `pca:drc:gds/wires`, `pca:lvs:gds/wires`: the ECO stage wrote its database after extracting parasitics, which takes the detailed router's patch shapes off the wires. Routing shows 24,973 minimum-area markers on M2, DRC shows 22,028 markers, and 14 database shapes are missing from the GDS. Commit a9155b6 writes the database before the extraction. It has not yet been run through a whole flow.
+- `pca:record:run`: no run is recorded yet, since none has passed the layout checks.
 
-Everything else passes in release-1: setup at every mode and corner (WNS +88.1 ps at SS), the RTL comparison on the layout, equivalence, gate-level simulation, crossings, routing, DRC, LVS, power (52.6 mW on the workload at TT) and IR drop (1.27% on VDD, 0.91% on VSS), as do the own checks. The hand-off views are described in the integration notes (Fatehabad-PCA integration notes).
+Everything else passes in release-2: setup at every mode and corner (WNS +109.2 ps at SS), hold at SS (+28.7 ps) and TT (+17.9 ps), clock-pin slew at TT (49.6 ps against 60), the RTL comparison on the layout, equivalence, gate-level simulation, crossings, power (52.4 mW on the workload at TT) and IR drop (1.37% on VDD, 0.99% on VSS), as do the own checks. The scan ports now stand beside their chains (the longest port-to-flop wire is 21.7 um, against 200.6 um in release-1), and hold repair takes 2,387 buffers in all, against 7,726 in release-1. Release 1.0 (run release-1, commit 9a9b15d) was not signed off either: it missed hold by 3 ps at FF and slew by 2.5 ps at TT, but its database has none of the routing faults above. The hand-off views are described in the integration notes (Fatehabad-PCA integration notes); those of release-2 carry the database faults above.
 
-![Routed layout of pca, signal metals M4 and M7 (run release-1)](doc/images/pca_routed.png)
+![Routed layout of pca, signal metals M4 and M7 (run release-2)](doc/images/pca_routed.png)
 
 ## Targets
 
-Figures are from run release-1 (flow and sign-off inputs of commit d49097c) unless another run is named.
+Figures are from run release-2 (started at commit 951a7a5, resumed at d612c5a) unless another run is named.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +88.1 ps, TNS 0 | release-1 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +0.01 ps (SS), +0.03 ps (TT), -3.0 ps (FF), 1 endpoint | release-1 | open |
-| Throughput | at most 408 cycles a branch-symbol | 408 | release-1, bench run workload | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-1 | met |
-| RTL against the final netlist | every register proved or on random runs | pass | release-1 | met |
-| Placed cells | about 50,000 | 84,819 in sign-off's count, 88,953 with taps (78,871 at synthesis) | release-1 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-1 | met |
-| Utilization | 46% at the start | 46.9% placed, 49.4% routed | release-1 | met |
-| SLVT share | at most 28% of cells | 25.4% | own check, release-1 | met |
-| Clock insertion delay | at most 350 ps at every clock pin | 306.8 ps (SS), 218.5 ps (FF) | own check, release-1 | met |
-| Clock-pin slew at TT | at most 60 ps | 62.5 ps on 1 of 8,651 pins | release-1 | open |
-| Static IR drop | at most 2% per rail | 1.27% VDD, 0.91% VSS (SRAM power an estimate) | release-1 | met |
-| Power on the workload | reported | 52.6 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-1 | reported |
-| Routing, DRC, LVS | no marker | 0, pass, pass | release-1 | met |
-| CI | about 20 minutes | 16 minutes (957 s) on commit ef4594f | CI dry run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +109.2 ps, TNS 0 | release-2 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +28.7 ps (SS), +17.9 ps (TT), -0.56 ps (FF), 1 endpoint | release-2 | open |
+| Throughput | at most 408 cycles a branch-symbol | 408 | release-2, bench run workload | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-2 | met |
+| RTL against the final netlist | every register proved or on random runs | pass | release-2 | met |
+| Placed cells | about 50,000 | 79,464 in sign-off's count, 83,598 with taps (78,871 at synthesis) | release-2 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-2 | met |
+| Utilization | 46% at the start | 46.9% placed, 48.3% routed | release-2 | met |
+| SLVT share | at most 28% of cells | 27.1% | own check, release-2 | met |
+| Clock insertion delay | at most 350 ps at every clock pin | 287.8 ps (SS), 212.4 ps (FF) | own check, release-2 | met |
+| Clock-pin slew at TT | at most 60 ps | 49.6 ps | release-2 | met |
+| Static IR drop | at most 2% per rail | 1.37% VDD, 0.99% VSS (SRAM power an estimate) | release-2 | met |
+| Power on the workload | reported | 52.4 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-2 | reported |
+| Routing, DRC, LVS | no marker | 32,429 router markers, 22,028 DRC markers, 14 shapes missing from the GDS (ECO database without patches) | release-2 | open |
+| CI | about 20 minutes | 16 minutes (958 s) on commit 951a7a5 | CI dry run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to (run release-1, from `build/handoff/clock_insertion.csv`):
+Mean clock arrival at the port registers, which the neighbours balance to (run release-2, from `build/handoff/clock_insertion.csv`):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
-| SS | 234.1 / 258.5 / 291.9 ps | 247.2 ps | 261.4 ps | 46.4 ps |
-| TT | 183.4 / 204.2 / 236.9 ps | 196.3 ps | 205.7 ps | 36.5 ps |
-| FF | 156.9 / 176.4 / 211.5 ps | 171.1 ps | 176.6 ps | 31.4 ps |
+| SS | 205.6 / 232.3 / 271.4 ps | 218.4 ps | 242.2 ps | 45.5 ps |
+| TT | 160.9 / 183.7 / 225.9 ps | 174.7 ps | 190.6 ps | 35.7 ps |
+| FF | 138.5 / 158.9 / 204.5 ps | 153.0 ps | 163.8 ps | 30.6 ps |
 
 ## Tools
 
