@@ -66,6 +66,12 @@ Sign-off
 
 The sign-off extraction read the hold miss exactly as the ECO stage had (-0.56 ps). The routing, DRC and LVS faults have one cause, which the routing check names: the ECO stage wrote its database after ``extract_parasitics``, which takes the detailed router's patch shapes off every wire. The DEF of release-2 has no patch rectangle, where release-1's had 133,483, and the GDS streamed from it lacks 14 shapes of the database. Commit a9155b6 writes the database right after routing. It was not run through a whole flow before the landing, since a rerun of the ECO stage and sign-off takes about 80 minutes.
 
+``signoff run signoff/pca.toml --release`` then ran on the same build at commit 1073cee, which adds only documents and the pending rows (the clock-slew row removed, the routing, DRC and LVS rows added):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pca (not signed off): 23 passed; failed: routing, drc, lvs, slack, record
+
 The clocks check fails only on its pending row, which nothing fails under: the worst clock pin at TT is at 49.6 ps. The row was removed for the release verdict. Setup at SS is +109.2 ps (release-1: +88.1 ps), and power (52.4 mW at TT), IR drop (1.37% VDD, 0.99% VSS), equivalence, the RTL comparison, gate-level simulation, crossings, bench, coverage and mutants pass. The own checks pass: scan shift through all nine chains, the four-state reset check, SLVT at 27.1% of cells against 28%, the outline and the floorplan. ``check_handoff.py`` passed on the 14 views.
 
 Scan ports

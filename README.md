@@ -6,7 +6,7 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.1 is not signed off.** The release run (release-2, runs/release-2.rst) rebuilt the block in a clean checkout with an empty build folder by `make signoff`, started at commit 951a7a5. Its new ECO stage crashed in a second round of repairs, and the run was resumed once, from that stage, at commit d612c5a, which changes only the ECO script. `make signoff` gave SIGNOFF FAIL with 22 checks passed, and `signoff run signoff/pca.toml --release` ran on the same build at commit 1073cee, which adds only documents and the pending rows. Nothing was recorded with `--record`, because the run fails the layout checks. Each miss stands in `signoff/pending` with its figure and cause:
+**State: release 1.1 is not signed off.** The release run (release-2, runs/release-2.rst) rebuilt the block in a clean checkout with an empty build folder by `make signoff`, started at commit 951a7a5. Its new ECO stage crashed in a second round of repairs, and the run was resumed once, from that stage, at commit d612c5a, which changes only the ECO script. `make signoff` gave SIGNOFF FAIL with 22 checks passed, and `signoff run signoff/pca.toml --release` on the same build, at commit 1073cee, which adds only documents and the pending rows, gave SIGNOFF FAIL with 23 checks passed and routing, DRC, LVS, slack and record failed, since a release counts every pending row as a failure. Nothing was recorded with `--record`, because the run fails the layout checks. Each miss stands in `signoff/pending` with its figure and cause:
 
 - `pca:slack:hold/*`: hold misses by 0.56 ps at FF on one of 17,886 endpoints, the scan link from `u_cordic/result_angle[15]` to `u_estimate_buffer/queue_last[28]`. The ECO stage repaired 70 endpoints to 12 ps on the routed database, but its second detailed routing routes the clock nets again too, which moved this link from over 5 ps to -0.56 ps. This is the fourth repair tried (runs signoff-1, signoff-2, release-1, release-2).
 - `pca:routing:rules/*`, `pca:drc:rule/*`, `pca:drc:gds/wires`, `pca:lvs:gds/wires`: the ECO stage wrote its database after extracting parasitics, which takes the detailed router's patch shapes off the wires. Routing shows 24,973 minimum-area markers on M2, DRC shows 22,028 markers, and 14 database shapes are missing from the GDS. Commit a9155b6 writes the database before the extraction. It has not yet been run through a whole flow.
@@ -36,7 +36,7 @@ Figures are from run release-2 (started at commit 951a7a5, resumed at d612c5a) u
 | Static IR drop | at most 2% per rail | 1.37% VDD, 0.99% VSS (SRAM power an estimate) | release-2 | met |
 | Power on the workload | reported | 52.4 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-2 | reported |
 | Routing, DRC, LVS | no marker | 32,429 router markers, 22,028 DRC markers, 14 shapes missing from the GDS (ECO database without patches) | release-2 | open |
-| CI | about 20 minutes | 16 minutes (958 s) on commit 951a7a5 | CI dry run | met |
+| CI | about 20 minutes | 15 minutes (875 s) on commit 927e12b | CI dry run | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to (run release-2, from `build/handoff/clock_insertion.csv`):
 
