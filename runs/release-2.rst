@@ -64,7 +64,7 @@ Sign-off
          fail rule/V1.M2.EN.2: 20358 of 'enclosure of V1 by M2 on one side : 5nm' ...
    SIGNOFF FAIL pca (not signed off): 22 passed; failed: routing, drc, lvs, clocks; open: slack, record
 
-The sign-off extraction read the hold miss exactly as the ECO stage had (-0.56 ps). The routing, DRC and LVS faults have one cause, which the routing check names: the ECO stage wrote its database after ``extract_parasitics``, which takes the detailed router's patch shapes off every wire. The DEF of release-2 has no patch rectangle, where release-1's had 133,483, and the GDS streamed from it lacks 14 shapes of the database. Commit a9155b6 writes the database right after routing. It was not run through a whole flow before the landing, since a rerun of the ECO stage and sign-off takes about 80 minutes.
+The sign-off extraction read the hold miss exactly as the ECO stage had (-0.56 ps). The routing, DRC and LVS faults have one cause, which the routing check names: the ECO stage wrote its database after ``extract_parasitics``, which takes the detailed router's patch shapes off every wire. The DEF of release-2 has no patch rectangle, where release-1's had 133,483, and the GDS streamed from it lacks 14 shapes of the database. The cause was confirmed on release-2's own detailed route (``5_2_detail.odb``): its DEF has 128,709 patch rectangles and no stacked ``VIA12 VIA23`` sequence, and after ``extract_parasitics`` in the same session it has none and 26,163. Commit a9155b6 writes the database right after routing. It was not run through a whole flow before the landing, since a rerun of the ECO stage and sign-off takes about 80 minutes.
 
 ``signoff run signoff/pca.toml --release`` then ran on the same build at commit 1073cee, which adds only documents and the pending rows (the clock-slew row removed, the routing, DRC and LVS rows added):
 
