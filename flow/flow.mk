@@ -135,9 +135,7 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/final.inputs
 	-PCA_DATABASE=$(FLOW_RESULTS)/6_final.odb PCA_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/6_insertion.log 2>&1
 	cat $(FLOW_LOGS)/6_insertion.log
-	klayout -zz -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
-	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd image_file=$(FLOW_BUILD)/6_final.png -r flow/layout_picture.py
+	openroad -python -exit flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/6_final.png
 	python3 flow/summary.py final $(FLOW_BUILD)
 	touch $@
 
