@@ -1,109 +1,18 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
-# corners of sign-off
-define_corners slow typical fast
-foreach {corner files} [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES) \
-                          fast $::env(BC_NLDM_LIB_FILES)] {
-  foreach file [concat $files $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner $corner $file
-  }
-}
-read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(PCA_ECO_INPUT)
-# the flow's barred cells, HB delay cells among them
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(LAYER_PARASITICS_FILE)
-source [file join [file dirname [info script]] route_layers.tcl]
-
-set block [ord::get_db_block]
-set db [ord::get_db]
+source [file join [file dirname [info script]] eco_setup.tcl]
 set report [open $::env(REPORTS_DIR)/5_2_eco.txt w]
 fconfigure $report -buffering line
 
 # targets in ps
-# Hold is repaired to 12 ps so that the 5 ps of the target survive the new
-# routing: repaired to 8 ps, the worst endpoint came out at 3.8 ps (run
-# release-2). Leaves are split at 55 ps, 5 ps inside the specification's
-# 60 ps at TT.
+# Threshold swaps move no wire, so what they reach is what the routed database
+# keeps, and 2 ps cover the difference to sign-off's extraction. Delay cells
+# get 5 ps more, since their own wires are estimated until they are routed.
+# Leaves are split at 55 ps, 5 ps inside the specification's 60 ps at TT.
 set hold_target 5.0
-set hold_repair 12.0
+set hold_swap 7.0
+set hold_repair 10.0
 set setup_floor 50.0
 set slew_target 55.0
 set delay_cell BUFx2_ASAP7_75t_R
-
-# One round of changes only. After detailed routing in the same session, the
-# next repair crashed in the global router's callback on a reconnected net
-# (Signal 11 in GlobalRouter::addDirtyNet, run release-2), so what the round
-# leaves is reported and not repaired.
-set max_rounds 1
-
-# Parasitics are extracted from the routed wires, as at sign-off, and read
-# before the constraints, whose port budgets count from the clock arrivals.
-# scan_en is left free, as in the flow's repairs, so that the shift paths are
-# repaired in the same session.
-proc extract {name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(PCA_SDC_FILE)
-  set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-}
-
-proc figures {label} {
-  foreach corner {slow typical fast} {
-    set scene [sta::find_scene $corner]
-    set setup [sta::format_time [sta::worst_slack_scene $scene max] 2]
-    set hold [sta::format_time [sta::worst_slack_scene $scene min] 2]
-    puts $::report "$label $corner setup_wns_ps $setup hold_wns_ps $hold"
-  }
-}
-
-proc pin_slew {pin corner} {
-  sta::redirect_string_begin
-  report_slews -scenes $corner $pin
-  set text [sta::redirect_string_end]
-  set worst 0.0
-  foreach {match value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
-    set worst [expr {max($worst, $value)}]
-  }
-  return $worst
-}
-
-# register, SRAM and clock-gate clock pins at TT over the limit
-proc slew_misses {limit} {
-  set pins [concat [all_registers -clock_pins] \
-              [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
-                 -filter "direction == input && name == CLK"]]
-  set misses {}
-  foreach pin $pins {
-    set slew [pin_slew $pin typical]
-    if {$slew > $limit} {
-      lappend misses [list [get_full_name $pin] $slew $pin]
-    }
-  }
-  return $misses
-}
-
-# worst hold slack under the limit at each endpoint, over the corners
-proc hold_ends {limit} {
-  set ends {}
-  foreach corner {slow typical fast} {
-    foreach path [find_timing_paths -path_delay min -slack_max $limit -group_path_count 100000 \
-                    -endpoint_path_count 1 -scenes $corner] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      set slack [get_property $path slack]
-      if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} {
-        dict set ends $name [list $corner $slack $pin]
-      }
-    }
-  }
-  return $ends
-}
 
 # master and nets of every cell, to find what a repair changed
 proc signatures {} {
@@ -203,18 +112,82 @@ proc delay_endpoint {pin index} {
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
 }
 
-# The changed nets get new guides from the global router, and every other
-# net keeps the guides that it was routed with. The detailed router then
-# routes the whole block again from those guides, since with the old wires in
-# place it routed every net a second time over them (772,691 violations at
-# 30% of its first pass), and with only the changed nets' guides it could not
-# move the fixed wires around them (252 violations after the first pass and
-# 186 after the second, on release-1's database).
-proc route_changes {touched} {
+# threshold flavours of one cell, slowest last
+# In the platform's LEFs the R, L and SL variants of a cell have the same size
+# and pin shapes, so a swap between them keeps every wire.
+proc slower_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] match base flavour]} {
+    return NULL
+  }
+  set next [expr {$flavour eq "SL" ? "L" : "R"}]
+  set slower [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] ||
+      [$slower getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $slower
+}
+
+# cells on the worst hold path to a pin that drive data, launching flop included
+proc path_cells {pin} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      lappend cells [list [$iterm getInst] [get_full_name [get_property $point pin]]]
+    }
+  }
+  return $cells
+}
+
+# Cells on a failing path move to a slower threshold, one step at a time, while
+# setup at every corner through the cell stays above the floor.
+proc swap_thresholds {ends} {
+  set swaps 0
+  set refused {}
+  dict for {name entry} $ends {
+    set pin [lindex $entry 2]
+    while {[get_property $pin slack_min] < $::hold_swap} {
+      set candidates {}
+      foreach cell [path_cells $pin] {
+        lassign $cell inst output
+        if {[dict exists $refused [$inst getName]] || [slower_master [$inst getMaster]] eq "NULL"} {
+          continue
+        }
+        lappend candidates [list $inst $output [get_property [get_pins $output] slack_max]]
+      }
+      if {![llength $candidates]} {
+        break
+      }
+      lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] inst output
+      set master [$inst getMaster]
+      $inst swapMaster [slower_master $master]
+      if {[get_property [get_pins $output] slack_max] < $::setup_floor} {
+        $inst swapMaster $master
+        dict set refused [$inst getName] 1
+        continue
+      }
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
+# Only the changed nets are routed again, and every other net keeps its wires.
+# Markers that the router cannot clear against kept wires free the signal nets
+# that they touch, which are then routed again with the changed nets.
+proc route_changes {changed added} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $touched [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -230,144 +203,170 @@ proc route_changes {touched} {
   global_connect
 
   set nets {}
-  dict for {name unused} $touched {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
+  }
+  puts $::report "changed_nets [dict size $nets]"
+
+  set drc_file $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    foreach net [$block getNets] {
+      if {[dict exists $nets [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      } else {
+        $net clearGuides
       }
     }
-  }
-  dict for {name net} $nets {
-    grt::add_net_to_route $net
-  }
-  puts $::report "rerouted_nets [dict size $nets]"
-  global_route -verbose
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set_nets_to_route [dict keys $nets]
+    global_route -verbose
+    file delete $drc_file
+    detailed_route -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+      -droute_end_iter 64 -verbose 1
+
+    set freed {}
+    set markers 0
+    if {[file exists $drc_file]} {
+      set text [read [set channel [open $drc_file]]]
+      close $channel
+      foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        incr markers
+        foreach {unused name} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+            dict set freed [$net getName] $net
+          }
+        }
+      }
     }
+    puts $::report "route pass $pass nets [dict size $nets] markers $markers freed [dict size $freed]"
+    if {!$markers} {
+      break
+    }
+    if {![dict size $freed]} {
+      break
+    }
+    set nets [dict merge $nets $freed]
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-    incr antenna_rounds
+  if {$markers} {
+    utl::warn FLW 964 "$markers routing markers remain after the ECO"
   }
   if {![design_is_routed]} {
     utl::error FLW 961 "nets left unrouted after the ECO"
   }
+  if {[check_antennas]} {
+    utl::warn FLW 965 "antenna violations on the rerouted nets"
+  }
+  puts $::report "rerouted_nets [dict size $nets]"
+  set ::changed_nets [dict values $nets]
 
-  # extract_parasitics drops the router's patches from the wires, so the
-  # database is written before the next extraction
-  write_db $::env(RESULTS_DIR)/5_2_eco.odb
-  set ::routed 1
 }
 
-set routed 0
-extract 5_2_eco_before
+set changed_nets {}
+read_timing $::env(RESULTS_DIR)/5_2_eco_before.spef
 figures before
+puts $report "slvt_before [slvt_share]"
+set before [signatures]
+set snapshot [open $::env(RESULTS_DIR)/5_2_eco_snapshot.tcl w]
+puts $snapshot [list set snapshot_before [timing_snapshot]]
+
+# clock leaves
+set split_nets {}
+foreach miss [slew_misses $slew_target] {
+  lassign $miss name slew pin
+  puts $report [format "slew %s %.2f" $name $slew]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[lsearch -exact $split_nets $net] < 0} {
+    lappend split_nets $net
+  }
+}
 set split_index 0
+foreach net $split_nets {
+  split_leaf $net [incr split_index]
+}
+
+# hold by threshold swaps
+set hold_before [hold_ends $hold_target]
+dict for {name entry} $hold_before {
+  puts $report [format "hold %s %s %.2f" $name {*}[lrange $entry 0 1]]
+}
+puts $report "swapped_cells [swap_thresholds $hold_before]"
+puts $report "slvt_after_swaps [slvt_share]"
+
+# hold by delay cells
+# Each endpoint that the swaps leave under the target gets delay cells beside
+# it, one a pass, until it reaches the repair figure.
 set hold_index 0
-for {set round 1} {$round <= $max_rounds} {incr round} {
-  set before [signatures]
-
-  # clock leaves
-  set split_nets {}
-  foreach miss [slew_misses $slew_target] {
-    lassign $miss name slew pin
-    puts $report [format "round %d slew %s %.2f" $round $name $slew]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {[lsearch -exact $split_nets $net] < 0} {
-      lappend split_nets $net
+set delayed [hold_ends $hold_target]
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {name entry} $delayed {
+    set pin [lindex $entry 2]
+    if {[get_property $pin slack_min] < $hold_repair &&
+        [get_property $pin slack_max] > $setup_floor + 20} {
+      delay_endpoint $pin [incr hold_index]
     }
   }
-  foreach net $split_nets {
-    split_leaf $net [incr split_index]
-  }
+}
+puts $report "delay_cells $hold_index"
+dict for {name entry} $hold_before {
+  puts $report [format "hold_estimate %s %.2f" $name [get_property [lindex $entry 2] slack_min]]
+}
 
-  # hold
-  # The repair adds delay on the data side only and keeps setup at SS above
-  # its floor. What it leaves gets a delay cell at the endpoint.
-  set hold_before [hold_ends $hold_target]
-  dict for {name entry} $hold_before {
-    puts $report [format "round %d hold %s %s %.2f" $round $name {*}[lrange $entry 0 1]]
-  }
-  if {[dict size $hold_before]} {
-    repair_timing -hold -hold_margin $hold_repair -setup_margin $setup_floor -verbose
-  }
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set left [hold_ends $hold_repair]
-    if {![dict size $left]} {
-      break
+# changes
+# Added cells bring all their nets, and reconnected cells the nets on the pins
+# that changed, the net that a pin left included.
+set added {}
+set reconnected 0
+set swapped {}
+set changed {}
+dict for {name entry} [signatures] {
+  lassign $entry master nets
+  if {![dict exists $before $name]} {
+    lappend added $name
+    foreach net $nets {
+      dict set changed $net 1
     }
-    dict for {name entry} $left {
-      set pin [lindex $entry 2]
-      if {[get_property $pin slack_max] > $setup_floor + 20} {
-        delay_endpoint $pin [incr hold_index]
+    puts $report "added $name $master to [loads_of $name]"
+    continue
+  }
+  lassign [dict get $before $name] old_master old_nets
+  if {$old_nets ne $nets} {
+    incr reconnected
+    foreach old $old_nets net $nets {
+      if {$old ne $net} {
+        dict set changed $old 1
+        dict set changed $net 1
       }
     }
+    puts $report "reconnected $name"
   }
-
-  # changes
-  set touched {}
-  dict for {name entry} [signatures] {
-    if {![dict exists $before $name]} {
-      dict set touched $name 1
-      puts $report "round $round added $name [lindex $entry 0] to [loads_of $name]"
-    } elseif {[lindex [dict get $before $name] 0] ne [lindex $entry 0]} {
-      dict set touched $name 1
-      puts $report "round $round resized $name [lindex [dict get $before $name] 0] -> [lindex $entry 0] to [loads_of $name]"
-    } elseif {[dict get $before $name] ne $entry} {
-      dict set touched $name 1
-      puts $report "round $round reconnected $name"
-    }
+  if {[regsub {_ASAP7_75t_.*} $old_master ""] ne [regsub {_ASAP7_75t_.*} $master ""]} {
+    utl::error FLW 966 "$name was resized from $old_master to $master, which changes its pins"
   }
-  puts $report "round $round touched_cells [dict size $touched]"
-  if {![dict size $touched]} {
-    break
-  }
-  route_changes $touched
-
-  # results on the new wires
-  extract 5_2_eco_round$round
-  figures "round$round"
-  dict for {name entry} $hold_before {
-    puts $report [format "round %d hold_after %s %.2f" $round $name \
-      [get_property [lindex $entry 2] slack_min]]
-  }
-  foreach miss [slew_misses $slew_target] {
-    puts $report [format "round %d slew_after %s %.2f" $round {*}[lrange $miss 0 1]]
+  if {$old_master ne $master} {
+    lappend swapped $name
+    puts $report "swapped $name $old_master -> $master"
   }
 }
-
-figures after
-set hold_misses [hold_ends $hold_target]
-dict for {name entry} $hold_misses {
-  puts $report [format "hold_miss %s %s %.2f" $name {*}[lrange $entry 0 1]]
-}
-set slew_left [slew_misses 60.0]
-foreach miss $slew_left {
-  puts $report [format "slew_miss %s %.2f" {*}[lrange $miss 0 1]]
+dict unset changed ""
+puts $report "changed_cells added [llength $added] reconnected $reconnected swapped [llength $swapped]"
+if {[dict size $changed]} {
+  route_changes [dict keys $changed] $added
 }
 
-# mode func as signed off
-set_case_analysis 0 [get_ports scan_en]
-figures func
+# This session read no extraction of its own, so the wires keep the router's
+# patches. Without changes the input stands as it is.
+if {[dict size $changed] || [llength $swapped]} {
+  write_db $::env(RESULTS_DIR)/5_2_eco.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/$::env(PCA_ECO_DATABASE) $::env(RESULTS_DIR)/5_2_eco.odb
+}
+puts $snapshot [list set changed_nets [lmap net $changed_nets {$net getName}]]
+puts $snapshot [list set swapped $swapped]
+puts $snapshot [list set hold_before [dict map {name entry} $hold_before {lrange $entry 0 1}]]
+close $snapshot
 close $report
-
-# Without changes the input stands, since the extraction above took the
-# patches off this session's wires.
-if {!$routed} {
-  file copy -force $::env(RESULTS_DIR)/$::env(PCA_ECO_INPUT) $::env(RESULTS_DIR)/5_2_eco.odb
-}
-if {[dict size $hold_misses] || [llength $slew_left]} {
-  utl::warn FLW 962 "[dict size $hold_misses] hold endpoints under $hold_target ps and [llength $slew_left] clock pins over 60 ps remain"
-}

@@ -16,13 +16,17 @@ FLOW_PLACE_SCRIPTS := flow/report_placed.tcl flow/summary.py flow/snapshot.py fl
 FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
 FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/report_stage.tcl scripts/check_insertion.tcl
 FLOW_GRT_SCRIPTS := flow/route_layers.tcl
-FLOW_ECO_SCRIPTS := flow/eco.tcl flow/route_layers.tcl
+FLOW_ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_setup.tcl flow/eco.tcl flow/eco_check.tcl flow/route_layers.tcl
 FLOW_FINAL_SCRIPTS := flow/layout_picture.py
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
 
 # ORFS's metrics reports after the tree only repeat what flow/report_stage.tcl
 # gives, and each costs minutes.
 FLOW_ORFS_LATE = $(FLOW_ORFS) SKIP_REPORT_METRICS=1
+
+# ORFS's run target logs no elapsed time, so each of the project's own steps
+# appends one to its log in ORFS's form, for flow/summary.py.
+FLOW_TIME = /usr/bin/time -a -f 'Elapsed time: %E[h:]min:sec.' -o
 
 .PHONY: synth floorplan global-place place scan cts grt route eco final check-floorplan check-global-place flow-clean flow-inputs
 
@@ -60,6 +64,7 @@ $(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.inputs
 $(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_STAMPS)/floorplan.inputs
 	$(FLOW_ORFS) clean_floorplan
 	$(FLOW_ORFS) floorplan
+	python3 flow/summary.py floorplan $(FLOW_BUILD)
 	touch $@
 
 # CI stops after global placement, which is enough for the constraint,
@@ -74,7 +79,7 @@ $(FLOW_STAMPS)/global-place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.input
 $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.inputs
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) place
-	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report
+	$(FLOW_TIME) $(FLOW_LOGS)/3_report.log $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_report
 	python3 flow/summary.py place $(FLOW_BUILD)
 	python3 flow/snapshot.py $(FLOW_BUILD)/reports/asap7/pca/base/3_place_boxes.txt $(FLOW_BUILD)/3_place.png
 	touch $@
@@ -82,7 +87,7 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/place.inputs
 # The stitched database replaces 3_place.odb, which the tree stage reads.
 # 3_5_place_dp.odb keeps the placement before stitching.
 $(FLOW_STAMPS)/scan: $(FLOW_STAMPS)/place $(FLOW_STAMPS)/scan.inputs
-	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan
+	$(FLOW_TIME) $(FLOW_LOGS)/3_6_scan.log $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan
 	cp $(FLOW_RESULTS)/3_6_scan.odb $(FLOW_RESULTS)/3_place.odb
 	python3 flow/summary.py scan $(FLOW_BUILD)
 	touch $@
@@ -92,9 +97,9 @@ $(FLOW_STAMPS)/scan: $(FLOW_STAMPS)/place $(FLOW_STAMPS)/scan.inputs
 $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/scan $(FLOW_STAMPS)/cts.inputs
 	$(FLOW_ORFS) clean_cts
 	$(FLOW_ORFS_LATE) do-cts
-	PCA_STAGE=4_cts $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report
+	PCA_STAGE=4_cts $(FLOW_TIME) $(FLOW_LOGS)/4_report.log $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report
 	-PCA_DATABASE=$(FLOW_RESULTS)/4_cts.odb PCA_SPEF=$(FLOW_RESULTS)/4_cts_slow.spef \
-	  openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/4_insertion.log 2>&1
+	  $(FLOW_TIME) $(FLOW_LOGS)/4_insertion.log openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/4_insertion.log 2>&1
 	cat $(FLOW_LOGS)/4_insertion.log
 	python3 flow/summary.py cts $(FLOW_BUILD)
 	touch $@
@@ -104,7 +109,7 @@ $(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/scan $(FLOW_STAMPS)/cts.inputs
 $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/grt.inputs
 	$(FLOW_ORFS) clean_route
 	$(FLOW_ORFS_LATE) do-5_1_grt
-	PCA_STAGE=5_1_grt $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report
+	PCA_STAGE=5_1_grt $(FLOW_TIME) $(FLOW_LOGS)/5_report.log $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report
 	python3 flow/summary.py grt $(FLOW_BUILD)
 	touch $@
 
@@ -116,12 +121,15 @@ $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt
 	python3 flow/summary.py route $(FLOW_BUILD)
 	touch $@
 
-# Hold and clock slew are repaired on the extracted routed database, and the
-# changed nets are routed again. The result replaces 5_2_route.odb, which the
-# fill step reads.
+# Hold and clock slew are repaired on the extracted routed database, and only
+# the changed nets are routed again. Extraction drops the router's patches
+# from the wires, so it runs in sessions that write no database. The result
+# replaces 5_2_route.odb, which the fill step reads.
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route $(FLOW_STAMPS)/eco.inputs
 	rm -f $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
-	PCA_ECO_INPUT=5_2_detail.odb $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	PCA_ECO_DATABASE=5_2_detail.odb $(FLOW_TIME) $(FLOW_LOGS)/5_2_eco_extract.log $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	PCA_ECO_DATABASE=5_2_detail.odb $(FLOW_TIME) $(FLOW_LOGS)/5_2_eco.log $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	PCA_ECO_DATABASE=5_2_eco.odb $(FLOW_TIME) $(FLOW_LOGS)/5_2_eco_check.log $(FLOW_ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_2_eco_check
 	cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(FLOW_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 	python3 flow/summary.py eco $(FLOW_BUILD)
@@ -131,9 +139,9 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/eco $(FLOW_STAMPS)/final.inputs
 	rm -f $(FLOW_RESULTS)/6_*
 	$(FLOW_ORFS) do-final
 	$(FLOW_ORFS) do-gds
-	PCA_STAGE=6_final $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_figures
+	PCA_STAGE=6_final $(FLOW_TIME) $(FLOW_LOGS)/6_figures.log $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_figures
 	-PCA_DATABASE=$(FLOW_RESULTS)/6_final.odb PCA_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/6_insertion.log 2>&1
+	  $(FLOW_TIME) $(FLOW_LOGS)/6_insertion.log openroad -exit scripts/check_insertion.tcl > $(FLOW_LOGS)/6_insertion.log 2>&1
 	cat $(FLOW_LOGS)/6_insertion.log
 	openroad -python -exit flow/layout_picture.py $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/6_final.png
 	python3 flow/summary.py final $(FLOW_BUILD)

@@ -13,14 +13,38 @@ lines = summary.read_text().splitlines() if summary.exists() else []
 lines = [line for line in lines if not line.startswith(stage + " ")]
 
 
-def minutes(*names):
+# each stage's logs, ORFS's steps and the project's own
+stage_logs = {
+    "synth": ["1_*"],
+    "floorplan": ["2_*"],
+    "place": ["3_[1-5]_*", "3_report"],
+    "scan": ["3_6_*"],
+    "cts": ["4_*"],
+    "grt": ["5_1_*", "5_report"],
+    "route": ["5_2_route"],
+    "eco": ["5_2_eco*", "5_3_*"],
+    "final": ["6_*"],
+}
+
+
+# ORFS's run target writes no elapsed time, so flow/flow.mk adds the line to
+# the logs of the project's own steps. A log without one is named in the
+# summary rather than counted as zero.
+def minutes(patterns):
     total = 0.0
-    for name in names:
-        path = logs / f"{name}.log"
-        for match in re.finditer(r"Elapsed time: (?:(\d+):)?(\d+):([0-9.]+)", path.read_text()):
-            hours, mins, secs = match.groups()
-            total += int(hours or 0) * 60 + int(mins) + float(secs) / 60
-    return f"{stage} runtime_min {total:.1f}"
+    unread = []
+    for pattern in patterns:
+        paths = sorted(logs.glob(f"{pattern}.log"))
+        if not paths:
+            unread.append(f"{pattern}.log")
+        for path in paths:
+            found = re.findall(r"^Elapsed time: (?:(\d+):)?(\d+):([0-9.]+)", path.read_text(), re.M)
+            if not found:
+                unread.append(path.name)
+            for hours, mins, secs in found:
+                total += int(hours or 0) * 60 + int(mins) + float(secs) / 60
+    note = f" (no elapsed time in {', '.join(unread)})" if unread else ""
+    return f"{stage} runtime_min {total:.1f}{note}"
 
 
 def figures(name):
@@ -46,6 +70,8 @@ if stage == "synth":
     area = re.search(r"Chip area for top module '\\pca_top': ([0-9.]+)", stat)
     lines.append(f"synth cells {top.group(1)} (six SRAMs included)")
     lines.append(f"synth area_um2 {float(area.group(1)):.1f} (Liberty areas, SRAMs included)")
+elif stage == "floorplan":
+    pass
 elif stage == "place":
     for line in (reports / "3_place_figures.txt").read_text().splitlines():
         lines.append(f"place {line}")
@@ -65,20 +91,17 @@ elif stage == "scan":
 elif stage == "cts":
     lines += figures("4_cts")
     lines += insertion("4")
-    lines.append(minutes("4_1_cts"))
 elif stage == "grt":
     lines += figures("5_1_grt")
     text = (logs / "5_1_grt.log").read_text()
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", text, re.M)
     overflow = totals[-1][2] if totals else "unread"
     lines.append(f"grt overflow {overflow} (global route, after repair)")
-    lines.append(minutes("5_1_grt"))
 else:
     if stage == "route":
         text = (logs / "5_2_route.log").read_text()
         counts = re.findall(r"Number of violations = (\d+)", text)
         lines.append(f"route drc_markers {counts[-1] if counts else 'unread'} (detailed route, last iteration)")
-        lines.append(minutes("5_2_route"))
     elif stage == "eco":
         text = (reports / "5_2_eco.txt").read_text()
         for label, corner, setup, hold in re.findall(
@@ -93,11 +116,10 @@ else:
             lines.append(f"eco {key}es {len(re.findall(rf'^{key} ', text, re.M))}")
         counts = re.findall(r"Number of violations = (\d+)", (logs / "5_2_eco.log").read_text())
         lines.append(f"eco drc_markers {counts[-1] if counts else 'none routed'} (detailed route, last iteration)")
-        lines.append(minutes("5_2_eco", "5_3_fillcell"))
     else:
         lines += figures("6_final")
         lines += insertion("6")
-        lines.append(minutes("6_1_fill", "6_report", "6_1_merge"))
+lines.append(minutes(stage_logs.get(stage, stage_logs["final"])))
 
 summary.write_text("\n".join(lines) + "\n")
 print(summary.read_text(), end="")
