@@ -90,6 +90,16 @@ export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
 # 20 ps (release-1). At 12 ps the links inside a leaf keep their slack, and
 # the ECO stage on the routed database repairs the few tails that are left.
 export HOLD_SLACK_MARGIN = 12
+# The estimate SRAMs' inputs lost 25 ps of hold at FF (median, 43 ps at most)
+# from the global-route estimate to the extracted routed database of
+# release-2, against 2 ps at the tracking and ZC SRAMs. The estimate puts 1.5
+# to 2 times the extracted capacitance on the wires, so the cell-heavy
+# clock and data paths from the bin crossbar speed up after routing, while
+# these SRAMs' clock ends on a 40 to 55 ps wire that extraction leaves as slow.
+# Their clock pins therefore carry 26 ps more hold uncertainty in the flow's
+# repairs. Repaired so from release-2's tree, with 233 more hold buffers, none
+# of those endpoints was expected under 5 ps after routing, against 65.
+export PCA_ESTIMATE_SRAM_HOLD_MARGIN = 26
 
 # clock tree
 # Timing is repaired in POST_CTS_TCL, after the SRAMs are back on the tree and

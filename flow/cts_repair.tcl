@@ -144,6 +144,13 @@ read_sdc $::env(PCA_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# estimate SRAMs' hold margin
+# A pin's uncertainty replaces the clock's 10 ps. It goes into the constraints
+# written for global routing, and the ECO stage and sign-off read the
+# constraints afresh without it.
+set_clock_uncertainty -hold [expr {10 + $::env(PCA_ESTIMATE_SRAM_HOLD_MARGIN)}] \
+  [get_pins u_estimate_buffer/g_macro*/u_macro/clk]
+
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
