@@ -10,9 +10,10 @@ set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # mode
-# scan_en is held high in shift mode, so every flop loads its scan input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held high at the scan flops only. A constant 1 on SE makes OpenSTA
+# drop the rising CLK to GCLK arc of the kit's clock gates, which would leave
+# every register behind a gate untimed.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SE"]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -75,6 +76,10 @@ set_input_delay {*}$host_clock -max 2000 [get_ports {scan_in[8]}]
 set_input_delay {*}$host_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$host_clock -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$host_clock -min 0 [get_ports {scan_out[8]}]
+
+# scan enable, timed into the clock gates only
+set_input_delay {*}$core_clock -max 400 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # asynchronous resets
 set_input_delay {*}$core_clock 0 [get_ports rst_n]

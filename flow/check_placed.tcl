@@ -16,8 +16,8 @@ foreach line [split $setup_log "\n"] {
   }
 }
 
-# The shift constraints are read for their names only. Their scan_en case
-# analysis stops every gated clock in OpenSTA, so they would fail check_setup.
+# The shift constraints are read for their names only, on top of the
+# functional ones.
 tee -variable shift_log -quiet [list read_sdc $::env(PCA_SHIFT_SDC_FILE)]
 foreach line [split $shift_log "\n"] {
   if {[regexp {STA-[0-9]+} $line]} {
