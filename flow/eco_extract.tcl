@@ -1,5 +1,3 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/$::env(PCA_ECO_DATABASE)
-source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] eco_setup.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
