@@ -107,11 +107,13 @@ else:
         for label, corner, setup, hold in re.findall(
                 r"^(before|after|func) (\w+) setup_wns_ps (\S+) hold_wns_ps (\S+)", text, re.M):
             lines.append(f"eco {label} {corner} setup_wns_ps {setup} hold_wns_ps {hold}")
-        rounds = len(re.findall(r"^round \d+ touched_cells [1-9]", text, re.M))
-        added = len(re.findall(r"^round \d+ added ", text, re.M))
-        resized = len(re.findall(r"^round \d+ resized ", text, re.M))
-        rewired = len(re.findall(r"^round \d+ reconnected ", text, re.M))
-        lines.append(f"eco rounds {rounds} cells_added {added} cells_resized {resized} cells_reconnected {rewired}")
+        endpoints = len(re.findall(r"^hold \S+ \w+ \S+$", text, re.M))
+        classes = re.search(r"^hold_classes (.*)$", text, re.M)
+        lines.append(f"eco hold_endpoints {endpoints} ({classes.group(1) if classes else 'no classes'})")
+        changed = re.search(r"^changed_cells (.*)$", text, re.M)
+        lines.append(f"eco {changed.group(1) if changed else 'changed_cells unread'}")
+        for key in ("slvt_before", "slvt_after", "route pass", "untouched_endpoints", "clock_pins"):
+            lines += [f"eco {line}" for line in re.findall(rf"^{key} .*$", text, re.M)]
         for key in ("hold_miss", "slew_miss"):
             lines.append(f"eco {key}es {len(re.findall(rf'^{key} ', text, re.M))}")
         counts = re.findall(r"Number of violations = (\d+)", (logs / "5_2_eco.log").read_text())
