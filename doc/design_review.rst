@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the first layouts raised L1 to L3 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L8 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -134,6 +134,21 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - moderate
      - The stage ``eco`` after detailed routing repairs hold to 8 ps at every corner on extracted parasitics, splits clock leaves whose sinks pass 55 ps at TT, routes the changed nets globally and the block again in detail from the kept guides. The hold margin before routing falls to 12 ps.
      - the stage's report ``5_2_eco.txt``; signoff slack and clocks
+   * - L6
+     - The ECO stage writes its database after ``extract_parasitics``, which takes the detailed router's patch shapes off every wire. The routed database, the DEF and the GDS then miss 128,709 patch rectangles, and routing (24,973 minimum-area markers on M2), DRC (22,028 markers) and LVS (14 shapes missing from the GDS) fail (run release-2).
+     - serious
+     - The stage runs in three sessions, and only the one that extracts nothing writes the database (``eco_extract.tcl``, ``eco.tcl``, ``eco_check.tcl``). Its DEF keeps the router's 128,719 patch rectangles on release-2's routed database (run eco-2).
+     - signoff routing, drc and lvs on the stage's result (runs eco-2 and release-3)
+   * - L7
+     - The ECO stage routes the whole block again from the kept guides after adding 207 delay cells, the clock nets included. Hold moves by up to 13 ps at endpoints that the stage did not touch, and one scan link falls from over 5 ps to -0.56 ps at FF (run release-2).
+     - serious
+     - Hold is repaired first by threshold swaps, which move no wire, and the delay cells that remain have only their own nets routed, every other net keeping its wires and no clock net routed again. The stage reports the largest hold change at untouched endpoints and the largest clock-arrival change (0.06 and 0.05 ps on release-2's routed database, run eco-2, and the same in release-3, where six endpoints took seven swaps and no cell was added). Where swaps fall short, the delay cells' routing with the touched nets freed did not converge on release-2's database (run eco-2), which stays a known weakness.
+     - the stage's report ``5_2_eco.txt``; signoff slack (run release-3)
+   * - L8
+     - The shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising clock edge through the kit's clock gate (ICGx1_ASAP7_75t_R), so the shift mode times 1,179 endpoints and no flop behind a gate, although 8,651 flops shift (release-2's final database, the kit's Liberty).
+     - moderate
+     - The shift constraints hold the scan enable of each scan flop at 1 and leave ``scan_en`` free at the port with the scan ports' budget, so the clocks pass the gates. The shift mode then times 18,017 hold endpoints, every scan input among them.
+     - signoff slack, sdc, constrained and exceptions in mode shift (release-3, and a run of those checks on release-2's final database)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

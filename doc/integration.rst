@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views and the routed database of run release-2, which is not signed off. The views of run release-2 come from a routed database without the detailed router's patch shapes, which fails routing, DRC and LVS at sign-off. Its GDS and DEF must not be taped out, and its netlists, abstract, SPEF and timing views serve for integration studies only.
+``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views and the routed database of run release-3 (commit 19e776f), release 1.2, which is signed off: the release run at commit 41b3ea9 on the same build gave SIGNOFF PASS. Its routed database keeps the detailed router's patch shapes, and routing, DRC and LVS pass on it.
 
 .. list-table::
    :header-rows: 1
@@ -36,26 +36,26 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD session of 
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, and the clock table must have rows for both clocks at every corner, and the chain file must list the nine chains with their positions in order. On the 14 views of run release-2 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, and the clock table must have rows for both clocks at every corner, and the chain file must list the nine chains with their positions in order. On the 14 views of run release-3 it passed with these notes:
 
 .. code-block:: text
 
-   check_handoff: pca_lvs.v has 129811 tap, fill and decap cells
+   check_handoff: pca_lvs.v has 129770 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 80002 nets
-   check_handoff: pca_typical.spef has 80002 nets
-   check_handoff: pca_fast.spef has 80002 nets
+   check_handoff: pca_slow.spef has 80014 nets
+   check_handoff: pca_typical.spef has 80014 nets
+   check_handoff: pca_fast.spef has 80014 nets
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-2 holds 209,281 instances, of which 79,470 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-3 holds 209,252 instances, of which 79,482 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Pins
 ----
 
 Ports, registers and the order of events at the ports are given in the interface description (Fatehabad-PCA interface). Coordinates here are in um from the lower-left corner of the outline. Each signal pin is a shape of 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges.
 
-``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-2.
+``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-3.
 
 .. list-table::
    :header-rows: 1
@@ -71,38 +71,38 @@ Ports, registers and the order of events at the ports are given in the interface
      - west
      - M4
      - y = 25.1 to 63.8
-     - release-2
+     - release-3
    * - results
      - ``m_axis_*`` (67 bits)
      - east
      - M4
      - y = 20.6 to 47.9
-     - release-2
+     - release-3
    * - host
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
      - north
      - M5
      - x = 33.2 to 58.0, and ``ahb_htrans[0]`` at x = 134.0
-     - release-2
+     - release-3
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south
      - M5
      - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
-     - release-2 (flow setting)
+     - release-3 (flow setting)
    * - scan
      - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
      - south, and north for chain 8
      - M5
      - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 10.6, 45.9, 91.9, 114.1, 131.1, 158.8, 171.8 and 202.5, ``scan_out[0]`` to ``scan_out[7]`` at x = 29.6, 83.2, 113.4, 129.8, 136.6, 161.0, 195.8 and 219.4, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 39.0 and ``scan_out[8]`` at x = 45.3
-     - release-2
+     - release-3
 
-``hclk`` enters at x = 56.7 um (run release-2). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
+``hclk`` enters at x = 56.7 um (run release-3). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
 
 Supply pins
 ~~~~~~~~~~~
 
-VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-2).
+VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-3).
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +192,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-2 each interface mean lay within 13.9 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-3 each interface mean lay within 14.5 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run release-2 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run release-3 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -208,54 +208,54 @@ The table gives the clock arrivals of run release-2 in ps, as min, mean and max.
    * - ``clk``
      - registers
      - 8,554
-     - 205.6, 232.3, 271.4
-     - 160.9, 183.7, 225.9
-     - 138.5, 158.9, 204.5
+     - 205.3, 232.6, 265.1
+     - 160.8, 184.0, 219.3
+     - 138.4, 159.1, 197.6
    * - ``clk``
      - SRAMs (estimate)
      - 6
-     - 239.2, 258.9, 272.7
-     - 188.9, 211.3, 227.0
-     - 162.9, 187.9, 205.3
+     - 239.6, 254.9, 266.1
+     - 189.2, 207.0, 220.1
+     - 163.2, 183.4, 198.2
    * - ``clk``
      - ingress
      - 151
-     - 211.3, 218.4, 253.9
-     - 167.5, 174.7, 208.8
-     - 145.6, 153.0, 187.2
+     - 211.0, 218.1, 249.3
+     - 167.3, 174.4, 204.0
+     - 145.5, 152.7, 182.0
    * - ``clk``
      - results
      - 75
-     - 239.9, 242.2, 253.9
-     - 188.4, 190.6, 208.8
-     - 161.5, 163.8, 187.2
+     - 241.6, 243.7, 249.3
+     - 189.9, 191.9, 204.0
+     - 162.8, 164.9, 182.0
    * - ``hclk``
      - registers
      - 97
-     - 44.8, 45.5, 46.2
-     - 35.1, 35.7, 36.4
-     - 29.9, 30.6, 31.4
+     - 45.0, 45.6, 46.3
+     - 35.3, 35.8, 36.5
+     - 30.2, 30.7, 31.5
    * - ``hclk``
      - host
      - 87
-     - 44.9, 45.5, 46.2
-     - 35.1, 35.7, 36.4
-     - 30.0, 30.6, 31.4
+     - 45.0, 45.6, 46.3
+     - 35.3, 35.8, 36.5
+     - 30.2, 30.7, 31.5
 
 Limits of the timing views
 --------------------------
 
-The views of run release-2 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
+The views of run release-3 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
 
 ``write_timing_model`` leaves the 5% OCV derates out of the arcs. The top's own derates apply to the model as to any cell.
 
-Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 175 ps later than in flat timing at SS (run release-2), worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
+Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 164 ps later than in flat timing at SS (run release-3), worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
 
-``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-2 accepts ``rst_n`` 230.0 ps and ``hresetn`` 40.3 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-2 the bound leaves 963.2 ps (``rst_n``) and 958.9 ps (``hresetn``) at SS for the path up to the pin.
+``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-3 accepts ``rst_n`` 226.2 ps and ``hresetn`` 40.5 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-3 the bound leaves 963.2 ps (``rst_n``) and 958.9 ps (``hresetn``) at SS for the path up to the pin.
 
 The views are written from an SDC without ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the driving cell of a clock port and the load of an output into each arc. The top's own drivers and loads apply.
 
-No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-2, over 177 data inputs (the resets apart) and 111 outputs:
+No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-3, over 177 data inputs (the resets apart) and 111 outputs:
 
 .. list-table::
    :header-rows: 1
@@ -267,23 +267,23 @@ No port path of the comparison runs through an SRAM arc, since the SRAM inputs a
      - Outputs, early
      - ``rst_n``, ``hresetn``, late
    * - SS
-     - +4.8 to +25.2
-     - -19.5 to -4.9
+     - +4.7 to +25.2
+     - -19.6 to -4.9
      - -31.5 to -8.4
-     - +14.9 to +174.8
-     - +230.0, +40.3
+     - +14.9 to +163.7
+     - +226.2, +40.5
    * - TT
-     - +3.7 to +19.4
-     - -15.3 to -3.7
-     - -24.6 to -6.1
-     - +10.1 to +139.7
-     - +189.6, +31.9
+     - +3.6 to +19.4
+     - -15.4 to -3.6
+     - -24.5 to -6.1
+     - +10.1 to +130.2
+     - +185.5, +32.1
    * - FF
-     - +3.0 to +16.4
-     - -12.4 to -3.0
-     - -21.2 to -4.8
-     - +7.4 to +121.4
-     - +170.5, +27.5
+     - +2.9 to +16.4
+     - -12.5 to -2.9
+     - -21.0 to -4.8
+     - +7.4 to +113.9
+     - +166.1, +27.7
 
 All the differences are optimistic. The model accepts late inputs later and early inputs earlier than the flat design, and gives late outputs earlier and early outputs later.
 
@@ -345,13 +345,13 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 1,069 or 1,070 each (run release-2)
+     - 1,069 or 1,070 each (run release-3)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
-     - 97 (run release-2)
+     - 97 (run release-3)
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Both constraint sets hold ``scan_en`` constant, so its delay through its buffer tree (798 buffers in ``pca.v`` of run release-2) is not timed, and the tester must allow for it between shift and capture.
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. The delay of ``scan_en`` to the flops through its buffer tree (798 buffers in ``pca.v`` of run release-3) is therefore not timed, and the tester must allow for it between shift and capture.
 
 The ASAP7 scan flop has only an inverted output, and each flop's scan input is fed from the QN of the one before it. The flop at position ``p`` (0 next to ``scan_in``) therefore holds ``b xor (p mod 2)`` for a bit ``b`` applied at ``scan_in``, and after ``n`` shift clocks, ``n`` the chain length, ``scan_out`` shows the bit applied before the first of them xor ``(n mod 2)``. A chain of odd length returns its input inverted.
 
@@ -362,7 +362,7 @@ Power and IR drop
 
 The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 
-The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. Both checks passed in run release-2, with these figures:
+The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. Both checks passed in run release-3, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +380,6 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
    * - workload window (ns)
      - 79,884
    * - static IR drop on VDD (% and mV)
-     - 1.37, 9.56
+     - 1.34, 9.41
    * - static IR drop on VSS (% and mV)
-     - 0.99, 6.90
+     - 0.97, 6.76

@@ -371,7 +371,7 @@ Clock gates sit at unit level: ZC store and despread lanes, transform and crossb
 Test
 ----
 
-Scan is full. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
+Scan is full. In mode shift, at 100 MHz, the scan enables of the flops are held at 1 while ``scan_en`` stays free at the port, since OpenSTA passes no rising clock edge through the kit's clock gate once its test enable is constant at 1. With ``scan_en`` held at the port, the shift mode timed 1,179 endpoints of release-2 and no flop behind a gate, and with the constants on the flops it times 18,017 hold endpoints, every scan input among them. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
 
 The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
 
@@ -448,19 +448,22 @@ Hold is repaired after the tree and after global routing with a margin of 12 ps 
      - 24.4 to 26.6
      - 25.1 to 27.1
 
-Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data left about a dozen endpoints to the routed database. Run release-2 left 70 (2,180 hold buffers before routing, against 7,726 in release-1), 68 of them SRAM inputs, which lost up to 25 ps between the tree and routing. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
+Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data left about a dozen endpoints to the routed database. Run release-2 left 70 (2,180 hold buffers before routing, against 7,726 in release-1), 65 of them write-data inputs of the estimate SRAMs, which lost 25 ps at FF (median) from the global-route estimate to the routed database. The estimate puts 1.5 to 2 times the extracted capacitance on the wires, so the launch clock and the cell-heavy data paths from the bin crossbar speed up after routing, while these SRAMs' clock ends on a 40 to 55 ps wire that stays as slow. The tracking and ZC SRAMs, whose clock copies hang on leaf nets, lost 2 ps. The flow's repairs therefore give the estimate SRAMs' clock pins a hold uncertainty of 36 ps (26 ps above the clock's), which on release-2's tree left none of their inputs under 5 ps by the measured losses, for 233 more hold buffers. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After detailed routing the stage ``eco`` (``flow/eco.tcl``) extracts the routed wires, reads them at SS, TT and FF with the functional constraints and ``scan_en`` free, and repairs what the routed database still misses:
+After detailed routing the stage ``eco`` repairs what the routed database still misses, in three sessions. ``flow/eco_extract.tcl`` extracts the routed wires. ``flow/eco.tcl`` reads that extraction at SS, TT and FF with the functional constraints and ``scan_en`` free, makes the changes and writes ``5_2_eco.odb``, which fill and the final report read. ``flow/eco_check.tcl`` extracts the result, times it again and reports what is left. The session that writes the database extracts nothing, because ``extract_parasitics`` takes the detailed router's patch shapes off the wires. Release-2's stage wrote its database after an extraction, and routing, DRC and LVS failed on it.
+
+The changes, in order:
 
 - A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
-- An endpoint under 5 ps of hold at any corner is repaired to 12 ps by ``repair_timing -hold`` with a setup floor of 50 ps at SS. An endpoint that it leaves gets a delay cell (BUFx2 RVT) beside it, where setup allows. Repaired to 8 ps, the worst of 70 endpoints came out of the new routing at 3.8 ps (run release-2), so the repair aims 7 ps above the target.
-- The new and changed cells are legalized with every other cell locked. The global router routes only the changed nets, and every other net keeps the guides that it was routed with. The detailed router then routes the block again from those guides, since it cannot add wires among kept ones: with the old wires in place it routed every net a second time over them, and with only the changed nets' guides it could not move the fixed wires around them (run eco-1).
-- The changed database is extracted again and checked, and what is still missed is reported. The stage makes one round of changes, because a repair after detailed routing in the same session crashed in the global router's callback (run release-2).
+- An endpoint under 5 ps of hold at any corner is repaired first by threshold swaps. The cells on its worst hold path, the launching flop included, move one step slower (SLVT to LVT to RVT), the cell with the most setup slack first, and a swap that takes setup through the cell under 50 ps at any corner is undone. The three flavours of a cell have the same size and pin shapes, so a swap moves no wire and its figure is final. Swaps stop at 7 ps.
+- An endpoint that the swaps leave under 5 ps gets delay cells (BUFx2 RVT) beside it, one a pass, up to 10 ps, where setup allows. The new cells are legalized with every other cell locked. Only the changed nets are routed again, globally and in detail, while every other net keeps its wires and has its guides cleared, so that no clock net is routed again unless a leaf was split. Each pass of the detailed router ends after eight iterations, and the nets that its remaining markers touch are freed and routed again with the changed nets in the next pass, up to four passes. On release-2's routed database, with the swaps left out, 136 delay cells left 104 markers after the first pass and 199 after the second (run eco-2), so this step does not converge where many delay cells crowd the SRAM pins.
 
-The report ``5_2_eco.txt`` lists every change (cell, master before and after, the endpoint or pin, and the slack or slew before and after), and the stage writes ``5_2_eco.odb``, which fill and the final report read. The database is written right after routing, because ``extract_parasitics`` takes the router's patch shapes off the wires; written after the extraction, it failed routing, DRC and LVS in run release-2. In that run the second routing, which routes the clock nets again too, moved hold by up to 13 ps, and one scan link came out at -0.56 ps at FF.
+The report ``5_2_eco.txt`` lists every endpoint repaired, every swap and added cell, the share of SLVT cells before and after, and the hold at each repaired endpoint after the new extraction. It also gives the largest change of hold at any endpoint outside the fanout of a changed net or swapped cell, and the largest change of clock arrival at any clock pin, between the extraction before the stage and the one after. With nothing to repair the stage copies its input unchanged.
+
+In release-3 the stage found six endpoints under 5 ps and repaired them with seven swaps on six cells, with no cell added. On release-2's routed database the swaps alone repaired all 70 endpoints (worst -12.85 ps to +5.16 ps at FF), with 55 swaps and no new cell, and the DEF kept its 128,719 patch rectangles (run eco-2). In release-2 itself the whole block had been routed again from its guides after 207 delay cells, which moved hold elsewhere by up to 13 ps and left one scan link at -0.56 ps at FF.
 
 Power
 ~~~~~

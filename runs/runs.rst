@@ -149,3 +149,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 83,598
      - 48.3%
      - release-2.rst
+   * - eco-2
+     - c6ec7ef to 19e776f (flow) on release-2's routed database
+     - ECO stage: swaps alone, then fill, final and signoff routing, drc, lvs; delay cells routed alone (trial)
+     - +106.9 (stage's extraction)
+     - 0
+     - +5.16 (fast, after the swaps)
+     - 0 (global route)
+     - 0 (signoff routing, drc, lvs pass)
+     - 83,385
+     - 48.3%
+     - eco-2.rst
+   * - release-3
+     - 19e776f; 5018e40 (--record), 41b3ea9 (--release)
+     - whole sign-off run from an empty build, --record, --release
+     - +111.8
+     - 0
+     - +6.5 (FF)
+     - 0 (global route)
+     - 0
+     - 83,610
+     - 48.3%
+     - release-3.rst

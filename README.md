@@ -2,49 +2,45 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
 
-![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, pin sides (run release-2)](doc/images/pca_floorplan.png)
+![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, pin sides (run release-3)](doc/images/pca_floorplan.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.1 is not signed off.** The release run (release-2, runs/release-2.rst) rebuilt the block in a clean checkout with an empty build folder by `make signoff`, started at commit 951a7a5. Its new ECO stage crashed in a second round of repairs, and the run was resumed once, from that stage, at commit d612c5a, which changes only the ECO script. `make signoff` gave SIGNOFF FAIL with 22 checks passed, and `signoff run signoff/pca.toml --release` on the same build, at commit 1073cee, which adds only documents and the pending rows, gave SIGNOFF FAIL with 23 checks passed and routing, DRC, LVS, slack and record failed, since a release counts every pending row as a failure. Nothing was recorded with `--record`, because the run fails the layout checks. Each miss stands in `signoff/pending` with its figure and cause:
+**State: release 1.2 is signed off.** The release run (release-3, runs/release-3.rst) rebuilt the block by `make signoff` in a clean checkout of commit 19e776f with an empty build folder, once and without moving the checkout. Every check that judges the design passed in that run, and its verdict was SIGNOFF FAIL only because the pending rows for hold, routing, DRC and LVS still stood with nothing failing under them, and record was open because no run had been recorded. Those rows were removed (commit 5018e40), the run was recorded with `signoff run signoff/pca.toml --record` on the same build (`runs/signoff.csv`, commit 41b3ea9), and `signoff run signoff/pca.toml --release` on the same build at commit 41b3ea9 gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). `signoff/pending` is empty. The own checks passed in the same run: scan shift through all nine chains, the four-state reset simulation, SLVT share, outline, floorplan and scan targets, and clock insertion delay.
 
-- `pca:slack:hold/*`: hold misses by 0.56 ps at FF on one of 17,886 endpoints, the scan link from `u_cordic/result_angle[15]` to `u_estimate_buffer/queue_last[28]`. The ECO stage repaired 70 endpoints to 12 ps on the routed database, but its second detailed routing routes the clock nets again too, which moved this link from over 5 ps to -0.56 ps. This is the fourth repair tried (runs signoff-1, signoff-2, release-1, release-2).
-- `pca:routing:rules/*`, `pca:drc:rule/*`, `pca:drc:gds/wires`, `pca:lvs:gds/wires`: the ECO stage wrote its database after extracting parasitics, which takes the detailed router's patch shapes off the wires. Routing shows 24,973 minimum-area markers on M2, DRC shows 22,028 markers, and 14 database shapes are missing from the GDS. Commit a9155b6 writes the database before the extraction. It has not yet been run through a whole flow.
-- `pca:record:run`: no run is recorded yet, since none has passed the layout checks.
+The ECO stage on the routed database found six endpoints under 5 ps of hold (two scan links, three SRAM inputs, one functional path) and repaired them with seven threshold swaps on six cells, which move no wire, so no cell was added and no net was routed again. The largest change of hold at an endpoint outside the swapped cells' fanout was 0.06 ps, and of clock arrival 0.05 ps. A known weakness of the stage remains, though release-3 did not need that step: where swaps fall short, it adds delay cells and routes only their nets, and on release-2's routed database, with the swaps left out, that routing did not converge (104 markers after the first pass, 199 after the second with the touched nets freed, runs/eco-2.rst).
 
-Everything else passes in release-2: setup at every mode and corner (WNS +109.2 ps at SS), hold at SS (+28.7 ps) and TT (+17.9 ps), clock-pin slew at TT (49.6 ps against 60), the RTL comparison on the layout, equivalence, gate-level simulation, crossings, power (52.4 mW on the workload at TT) and IR drop (1.37% on VDD, 0.99% on VSS), as do the own checks. The scan ports now stand beside their chains (the longest port-to-flop wire is 21.7 um, against 200.6 um in release-1), and hold repair takes 2,387 buffers in all, against 7,726 in release-1. Release 1.0 (run release-1, commit 9a9b15d) was not signed off either: it missed hold by 3 ps at FF and slew by 2.5 ps at TT, but its database has none of the routing faults above. The hand-off views are described in the integration notes (Fatehabad-PCA integration notes); those of release-2 carry the database faults above.
-
-![Routed layout of pca, signal metals M4 and M7 (run release-2)](doc/images/pca_routed.png)
+![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-3)](doc/images/pca_routed.png)
 
 ## Targets
 
-Figures are from run release-2 (started at commit 951a7a5, resumed at d612c5a) unless another run is named.
+Figures are from run release-3 (commit 19e776f) unless another run is named.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +109.2 ps, TNS 0 | release-2 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +28.7 ps (SS), +17.9 ps (TT), -0.56 ps (FF), 1 endpoint | release-2 | open |
-| Throughput | at most 408 cycles a branch-symbol | 408 | release-2, bench run workload | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-2 | met |
-| RTL against the final netlist | every register proved or on random runs | pass | release-2 | met |
-| Placed cells | about 50,000 | 79,464 in sign-off's count, 83,598 with taps (78,871 at synthesis) | release-2 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-2 | met |
-| Utilization | 46% at the start | 46.9% placed, 48.3% routed | release-2 | met |
-| SLVT share | at most 28% of cells | 27.1% | own check, release-2 | met |
-| Clock insertion delay | at most 350 ps at every clock pin | 287.8 ps (SS), 212.4 ps (FF) | own check, release-2 | met |
-| Clock-pin slew at TT | at most 60 ps | 49.6 ps | release-2 | met |
-| Static IR drop | at most 2% per rail | 1.37% VDD, 0.99% VSS (SRAM power an estimate) | release-2 | met |
-| Power on the workload | reported | 52.4 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-2 | reported |
-| Routing, DRC, LVS | no marker | 32,429 router markers, 22,028 DRC markers, 14 shapes missing from the GDS (ECO database without patches) | release-2 | open |
-| CI | about 20 minutes | 15 minutes (875 s) on commit 927e12b | CI dry run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +111.8 ps, TNS 0 | release-3 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +28.2 ps (SS), +17.6 ps (TT), +6.5 ps (FF) | release-3 | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | release-3, bench run workload | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-3 | met |
+| RTL against the final netlist | every register proved or on random runs | pass | release-3 | met |
+| Placed cells | about 50,000 | 79,476 in sign-off's count, 83,610 with taps (78,871 at synthesis) | release-3 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-3 | met |
+| Utilization | 46% at the start | 46.9% placed, 48.3% routed | release-3 | met |
+| SLVT share | at most 28% of cells | 27.10% | own check, release-3 | met |
+| Clock insertion delay | at most 350 ps at every clock pin | 281.2 ps (SS), 205.3 ps (FF) | own check, release-3 | met |
+| Clock-pin slew at TT | at most 60 ps | 49.5 ps | release-3 | met |
+| Static IR drop | at most 2% per rail | 1.34% VDD, 0.97% VSS (SRAM power an estimate) | release-3 | met |
+| Power on the workload | reported | 52.4 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-3 | reported |
+| Routing, DRC, LVS | no marker | 0 router markers, 0 judged DRC markers, no short or open | release-3 | met |
+| CI | about 20 minutes | 14 minutes (834 s) on commit 19e776f | CI dry run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to (run release-2, from `build/handoff/clock_insertion.csv`):
+Mean clock arrival at the port registers, which the neighbours balance to (run release-3, from `build/handoff/clock_insertion.csv`):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
-| SS | 205.6 / 232.3 / 271.4 ps | 218.4 ps | 242.2 ps | 45.5 ps |
-| TT | 160.9 / 183.7 / 225.9 ps | 174.7 ps | 190.6 ps | 35.7 ps |
-| FF | 138.5 / 158.9 / 204.5 ps | 153.0 ps | 163.8 ps | 30.6 ps |
+| SS | 205.3 / 232.6 / 265.1 ps | 218.1 ps | 243.7 ps | 45.6 ps |
+| TT | 160.8 / 184.0 / 219.3 ps | 174.4 ps | 191.9 ps | 35.8 ps |
+| FF | 138.4 / 159.1 / 197.6 ps | 152.7 ps | 164.9 ps | 30.7 ps |
 
 ## Tools
 
