@@ -26,6 +26,34 @@ Flow
    final setup_wns_ps_slow 112.5   hold_wns_ps_fast 6.5   final runtime_min 6.4
    final insertion_ps_clk_slow max 281.2   insertion_ps_clk_fast max 205.3
 
+Each stage's elapsed time, from the elapsed-time lines that every log of the stage now ends with (``flow/summary.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - synth
+     - floorplan
+     - place
+     - scan
+     - cts
+     - grt
+     - route
+     - eco
+     - final
+   * - Minutes
+     - 3.1
+     - 1.4
+     - 9.8
+     - 0.8
+     - 3.0
+     - 5.1
+     - 33.4
+     - 4.7
+     - 6.4
+
+The ECO stage's 4.7 minutes are its three sessions (extraction 0.6, repair 1.7, check 2.1) and fill. The hand-off views and the sign-off run took the rest of the 90 minutes.
+
 The repairs before routing inserted 2,400 hold buffers, 220 more than release-2, for the margin at the estimate SRAMs. The ECO stage then found six endpoints under 5 ps, against 70 in release-2, and none of them on an estimate SRAM:
 
 .. list-table::
