@@ -214,6 +214,7 @@ proc route_changes {changed added} {
   puts $::report "changed_nets [dict size $nets]"
 
   set drc_file $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+  set ::local_guides 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     foreach net [$block getNets] {
       if {[dict exists $nets [$net getName]]} {
@@ -227,17 +228,57 @@ proc route_changes {changed added} {
     set_nets_to_route [dict keys $nets]
     global_route -verbose
     file delete $drc_file
+
+    # A net whose pins share one routing cell gets no guide from the global
+    # router in this mode, and the detailed router then leaves it unrouted, so
+    # it gets a guide over its pins on M1 to M3.
+    set tech [[ord::get_db] getTech]
+    dict for {name net} $nets {
+      if {[llength [$net getGuides]]} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {![llength $xs]} {
+        continue
+      }
+      set step 570
+      set box [odb::Rect]
+      $box init [expr {[tcl::mathfunc::min {*}$xs] / $step * $step - $step}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / $step * $step - $step}] \
+        [expr {([tcl::mathfunc::max {*}$xs] / $step + 2) * $step}] \
+        [expr {([tcl::mathfunc::max {*}$ys] / $step + 2) * $step}]
+      foreach layer {M1 M2 M3} {
+        set tech_layer [$tech findLayer $layer]
+        odb::dbGuide_create $net $tech_layer $tech_layer $box 0
+      }
+      incr ::local_guides
+    }
     detailed_route -output_drc $drc_file -output_maze $::env(RESULTS_DIR)/eco_maze.log \
       -droute_end_iter 8 -verbose 1
 
     set freed {}
     set markers 0
+    set kept_markers 0
     if {[file exists $drc_file]} {
       set text [read [set channel [open $drc_file]]]
       close $channel
+      # Markers among kept wires alone, such as the clock nets' against the
+      # rails (104 on release-2's routed database, run eco-2), are the
+      # router's view of wires that it may not move, and are counted apart.
       foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        set names [lmap {unused name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+        if {![llength [lmap name $names {expr {[dict exists $nets $name] ? $name : [continue]}}]]} {
+          incr kept_markers
+          continue
+        }
         incr markers
-        foreach {unused name} [regexp -all -inline {net:(\S+)} $sources] {
+        foreach name $names {
           set net [$block findNet $name]
           if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
             dict set freed [$net getName] $net
@@ -245,7 +286,7 @@ proc route_changes {changed added} {
         }
       }
     }
-    puts $::report "route pass $pass nets [dict size $nets] markers $markers freed [dict size $freed]"
+    puts $::report "route pass $pass nets [dict size $nets] local_guides $::local_guides markers $markers kept_markers $kept_markers freed [dict size $freed]"
     if {!$markers} {
       break
     }
