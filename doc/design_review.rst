@@ -142,7 +142,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - L7
      - The ECO stage routes the whole block again from the kept guides after adding 207 delay cells, the clock nets included. Hold moves by up to 13 ps at endpoints that the stage did not touch, and one scan link falls from over 5 ps to -0.56 ps at FF (run release-2).
      - serious
-     - Hold is repaired first by threshold swaps, which move no wire, and the delay cells that remain have only their own nets routed, every other net keeping its wires and no clock net routed again. The stage reports the largest hold change at untouched endpoints and the largest clock-arrival change (0.06 and 0.05 ps on release-2's routed database, run eco-2, and the same in release-3, where six endpoints took seven swaps and no cell was added). Where swaps fall short, the delay cells' routing with the touched nets freed did not converge on release-2's database (run eco-2), which stays a known weakness.
+     - Hold is repaired first by threshold swaps, which move no wire, and the delay cells that remain have only their own nets routed, every other net keeping its wires and no clock net routed again. The stage reports the largest hold change at untouched endpoints and the largest clock-arrival change (0.06 and 0.05 ps on release-2's routed database, run eco-2, and the same in release-3, where six endpoints took seven swaps and no cell was added). Where swaps fall short, the delay cells' nets alone are routed. On release-2's database that routed 174 nets in one pass and passed routing, DRC and LVS once local nets got guides and markers among kept clock wires were counted apart (run eco-2), but one untouched endpoint moved by 1.42 ps.
      - the stage's report ``5_2_eco.txt``; signoff slack (run release-3)
    * - L8
      - The shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising clock edge through the kit's clock gate (ICGx1_ASAP7_75t_R), so the shift mode times 1,179 endpoints and no flop behind a gate, although 8,651 flops shift (release-2's final database, the kit's Liberty).

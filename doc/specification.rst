@@ -459,7 +459,7 @@ The changes, in order:
 
 - A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
 - An endpoint under 5 ps of hold at any corner is repaired first by threshold swaps. The cells on its worst hold path, the launching flop included, move one step slower (SLVT to LVT to RVT), the cell with the most setup slack first, and a swap that takes setup through the cell under 50 ps at any corner is undone. The three flavours of a cell have the same size and pin shapes, so a swap moves no wire and its figure is final. Swaps stop at 7 ps.
-- An endpoint that the swaps leave under 5 ps gets delay cells (BUFx2 RVT) beside it, one a pass, up to 10 ps, where setup allows. The new cells are legalized with every other cell locked. Only the changed nets are routed again, globally and in detail, while every other net keeps its wires and has its guides cleared, so that no clock net is routed again unless a leaf was split. Each pass of the detailed router ends after eight iterations, and the nets that its remaining markers touch are freed and routed again with the changed nets in the next pass, up to four passes. On release-2's routed database, with the swaps left out, 136 delay cells left 104 markers after the first pass and 199 after the second (run eco-2), so this step does not converge where many delay cells crowd the SRAM pins.
+- An endpoint that the swaps leave under 5 ps gets delay cells (BUFx2 RVT) beside it, one a pass, up to 10 ps, where setup allows. The new cells are legalized with every other cell locked. Only the changed nets are routed again, globally and in detail, while every other net keeps its wires and has its guides cleared, so that no clock net is routed again unless a leaf was split. A changed net whose pins share one routing cell gets a guide over its pins on M1 to M3, since the global router gives it none in this mode. Each pass of the detailed router ends after eight iterations. The nets that its remaining markers touch are freed and routed again with the changed nets in the next pass, up to four passes, while markers that touch only kept wires are reported apart: the router keeps about a hundred of them between the kept clock wires and the rails, which sign-off passes. On release-2's routed database, with the swaps left out, 136 delay cells on 174 nets routed in one pass (run eco-2).
 
 The report ``5_2_eco.txt`` lists every endpoint repaired, every swap and added cell, the share of SLVT cells before and after, and the hold at each repaired endpoint after the new extraction. It also gives the largest change of hold at any endpoint outside the fanout of a changed net or swapped cell, and the largest change of clock arrival at any clock pin, between the extraction before the stage and the one after. With nothing to repair the stage copies its input unchanged.
 

@@ -88,5 +88,21 @@ Run again with eight iterations a pass, the method freed the nets that the remai
      - 184 (10 freed)
      - 258, then 199 at the end
 
-Each pass took about 21 minutes, most of it in the router's first two iterations, which visit the whole die. The rerouted neighbours met other kept wires in turn, so the markers grew instead of falling, and the run was stopped at the start of its third pass, because the release run's detailed routing was waiting for the memory (it was paused for 1 min 50 s). Routing only the changed nets, with the nets that the markers touch freed pass by pass, therefore does not converge on this database. The stage keeps the method, because the release run needed no delay cells, and the non-convergence is listed in the README as a weakness of the stage.
+Each pass took about 21 minutes, most of it in the router's first two iterations, which visit the whole die. The rerouted neighbours met other kept wires in turn, so the markers grew instead of falling, and the run was stopped at the start of its third pass, because the release run's detailed routing was waiting for the memory (it was paused for 1 min 50 s). Freeing the nets that the markers touch, pass by pass, did not converge on this database. 
+A third try freed, before the first pass, every signal net with a global-route guide on M1 to M3 within 2 um of a new cell (671 nets, 845 routed in all). The router went from 1,764 markers to 142, 119 and then 104 from the fourth to the ninth iteration. The report of that pass shows the same 104 markers as in the first try, all of them metal spacing (93 on M2, 11 on M1), and every one of them touches a clock-tree net kept with its wires (``clknet_0_*`` and the gated clock nets, which carry the tree's non-default rule, and ``delaynet_*_clk``), mostly against VDD or VSS. None touches a delay cell's net. The markers are therefore the router's view of the kept clock wires in a session that routes only some nets, and not faults of the new routing, and freeing the signal nets beside them only moved other wires into the clock nets' way.
+
+Run with one pass only, the stage then stopped on ``FLW-0961``: nets were left unrouted. The global router had routed 41 of the 174 changed nets, and gave no guide to the others, whose pins share one routing cell, mostly the nets between delay cells placed side by side. The detailed router does not route a net without a guide. Commit 1aed5e3 therefore gives such a net a guide over its pins on M1 to M3, and counts the markers that touch no routed net apart, since freeing the signal nets beside kept clock wires cannot clear them. The stage of that commit, with the swaps left out again, gave:
+
+.. code-block:: text
+
+   changed_nets 174
+   route pass 1 nets 174 local_guides 131 markers 0 kept_markers 104 freed 0
+   rerouted_nets 174
+   after fast setup_wns_ps 248.44 hold_wns_ps 5.17
+   untouched_endpoints 17850 of 26636 largest_hold_change_ps 1.420 at u_cordic/sum_angle[3]$_DFF_P_/D
+   clock_pins 8677 largest_arrival_change_ps 0.134 at u_cordic/product_info[7]$_DFF_P_/CLK
+
+One pass of 23 minutes routed every changed net, with no marker on a routed net, and the 70 endpoints came out between 12.37 and 27.82 ps at FF. The largest hold change at an endpoint outside the changes' fanout, 1.42 ps, is above the 1 ps that the issue asks for. Its cause was not traced: the endpoint is in the CORDIC, away from the delay cells, and coupling to a rerouted wire is only a guess.
+
+After fill and the final stage, ``signoff run signoff/pca.toml --only routing,drc,lvs`` with its own ``--out`` passed on that result (routing 6 of 6, DRC 3 of 3, LVS 7 of 7). The 104 markers that the router kept reporting are therefore not faults of the layout. Release-3 was built with the stage of 19e776f, before this fix, and needed no delay cell, so the fix has been run only in this trial and not in a whole flow.
 

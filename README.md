@@ -8,7 +8,7 @@ The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the ro
 
 **State: release 1.2 is signed off.** The release run (release-3, runs/release-3.rst) rebuilt the block by `make signoff` in a clean checkout of commit 19e776f with an empty build folder, once and without moving the checkout. Every check that judges the design passed in that run, and its verdict was SIGNOFF FAIL only because the pending rows for hold, routing, DRC and LVS still stood with nothing failing under them, and record was open because no run had been recorded. Those rows were removed (commit 5018e40), the run was recorded with `signoff run signoff/pca.toml --record` on the same build (`runs/signoff.csv`, commit 41b3ea9), and `signoff run signoff/pca.toml --release` on the same build at commit 41b3ea9 gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). `signoff/pending` is empty. The own checks passed in the same run: scan shift through all nine chains, the four-state reset simulation, SLVT share, outline, floorplan and scan targets, and clock insertion delay.
 
-The ECO stage on the routed database found six endpoints under 5 ps of hold (two scan links, three SRAM inputs, one functional path) and repaired them with seven threshold swaps on six cells, which move no wire, so no cell was added and no net was routed again. The largest change of hold at an endpoint outside the swapped cells' fanout was 0.06 ps, and of clock arrival 0.05 ps. A known weakness of the stage remains, though release-3 did not need that step: where swaps fall short, it adds delay cells and routes only their nets, and on release-2's routed database, with the swaps left out, that routing did not converge (104 markers after the first pass, 199 after the second with the touched nets freed, runs/eco-2.rst).
+The ECO stage on the routed database found six endpoints under 5 ps of hold (two scan links, three SRAM inputs, one functional path) and repaired them with seven threshold swaps on six cells, which move no wire, so no cell was added and no net was routed again. The largest change of hold at an endpoint outside the swapped cells' fanout was 0.06 ps, and of clock arrival 0.05 ps. Where swaps fall short, the stage adds delay cells and routes only their nets. Release-3 did not need that step. It was tried on release-2's routed database with the swaps left out (runs/eco-2.rst): 136 delay cells on 174 nets routed in one pass of 23 minutes, with every other wire kept, and signoff's routing, DRC and LVS passed on the result. That needed two fixes after release-3's commit (1aed5e3): a guide for each changed net inside one routing cell, which the global router leaves without one, and markers that touch only kept clock wires counted apart. The stage of 1aed5e3 has not yet been through a whole flow, and in that trial the hold of one endpoint outside the changes moved by 1.42 ps, more than the 1 ps aimed at.
 
 ![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-3)](doc/images/pca_routed.png)
 
