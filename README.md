@@ -32,7 +32,7 @@ Figures are from run release-3 (commit 19e776f) unless another run is named.
 | Static IR drop | at most 2% per rail | 1.34% VDD, 0.97% VSS (SRAM power an estimate) | release-3 | met |
 | Power on the workload | reported | 52.4 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-3 | reported |
 | Routing, DRC, LVS | no marker | 0 router markers, 0 judged DRC markers, no short or open | release-3 | met |
-| CI | about 20 minutes | 14 minutes (834 s) on commit 19e776f | CI dry run | met |
+| CI | about 20 minutes | 14 minutes (834 s on commit 19e776f, 838 s on 5b79993) | CI dry run | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to (run release-3, from `build/handoff/clock_insertion.csv`):
 
