@@ -75,10 +75,26 @@ export LAYER_PARASITICS_FILE = $(PCA_FLOW)/layer_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PCA_FLOW)/check_placed.tcl
+# Spare islands go in after global placement, and the placement check follows.
+export POST_GLOBAL_PLACE_TCL = $(PCA_FLOW)/spares.tcl
 export PRE_RESIZE_TCL = $(PCA_FLOW)/release_density.tcl
 export POST_RESIZE_TCL = $(PCA_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
+
+# spare cells for metal-only fixes
+# One island at each point of a 15 by 10 grid over the core, about 15 um
+# apart, moved off the SRAMs. The inputs share one tie cell and the outputs
+# are left open. LVT, the flops' threshold, closes a 20 um net and a few gates
+# at 1.0 GHz at SS.
+export PCA_SPARE_PREFIX = spare_
+export PCA_SPARE_GRID = 15 10
+export PCA_SPARE_ISLAND = inv:INVx2_ASAP7_75t_L:2 buf:BUFx4f_ASAP7_75t_L:1 \
+                          nand:NAND2x1_ASAP7_75t_L:2 nor:NOR2x1_ASAP7_75t_L:2 \
+                          aoi:AOI21x1_ASAP7_75t_L:1 oai:OAI21x1_ASAP7_75t_L:1 \
+                          aoi22:AOI22x1_ASAP7_75t_L:1 xnor:XNOR2x1_ASAP7_75t_L:1 \
+                          ff:DFFHQNx1_ASAP7_75t_L:1
+export PCA_SPARE_TIE = TIELOx1_ASAP7_75t_L
+export PCA_SPARE_DISTANCE_UM = 20
 
 # repair, margin in ps
 # The margin holds for the repairs after the tree and after global routing.

@@ -1,8 +1,10 @@
 set block [ord::get_db_block]
 
 proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[$master findMTerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
+  set inst [$iterm getInst]
+  set register [expr {[[$inst getMaster] findMTerm SI] ne "NULL"
+                      || [string match $::env(PCA_SPARE_PREFIX)* [$inst getName]]}]
+  return [expr {$register && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
 # tree buffers under a clock net whose outputs reach register clock pins
@@ -135,6 +137,16 @@ estimate_parasitics -placement
 # wires are left to the repair after global routing.
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
+
+# spare flops stay as the tree left them
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(PCA_SPARE_PREFIX)* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::info FLW 945 "$spare_flops spare flops set dont_touch"
 
 # constraints again, now with the tree's latencies behind the port budgets
 set ::clock_tree_built 1

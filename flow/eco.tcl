@@ -65,7 +65,8 @@ proc split_leaf {net index} {
   lassign [$leaf getLocation] leaf_x leaf_y
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    # spare flops are dont_touch and stay on the leaf
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $x $y $iterm]
     }

@@ -85,15 +85,23 @@ proc hold_ends {limit} {
 
 proc slvt_share {} {
   set counts {R 0 L 0 SL 0}
+  set spares {R 0 L 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(TAPCELL|FILLER|DECAP)} $master] &&
         [regexp {_ASAP7_75t_(R|L|SL)$} $master match flavour]} {
       dict incr counts $flavour
+      if {[string match $::env(PCA_SPARE_PREFIX)* [$inst getName]]} {
+        dict incr spares $flavour
+      }
     }
   }
   set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
-  return [format "%.2f%% of %d standard cells" [expr {100.0 * [dict get $counts SL] / $total}] $total]
+  set spare_total [expr {[dict get $spares R] + [dict get $spares L] + [dict get $spares SL]}]
+  set logic_slvt [expr {[dict get $counts SL] - [dict get $spares SL]}]
+  return [format "%.2f%% of %d standard cells, %.2f%% of %d without spares" \
+    [expr {100.0 * [dict get $counts SL] / $total}] $total \
+    [expr {100.0 * $logic_slvt / ($total - $spare_total)}] [expr {$total - $spare_total}]]
 }
 
 # endpoints and clock pins for the comparison before and after

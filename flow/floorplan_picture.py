@@ -23,6 +23,9 @@ PALETTE = [
     0xad494a, 0xe7ba52, 0x17becf, 0x393b79, 0xd62728, 0xcedb9c, 0x8c564b, 0x637939,
 ]
 GREY = 0xc4c4c4
+SPARE = 0x000000
+SPARE_PREFIX = "spare_"
+SPARE_MARK = 3.0  # um, so that an island of 3 x 0.5 um shows
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -60,6 +63,7 @@ def macro_role(inst):
 # join them in the grey group.
 srams = {}
 cells = {}
+islands = {}
 unplaced = 0
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -73,6 +77,9 @@ for inst in block.getInsts():
         srams[role] = microns(inst.getBBox())
         continue
     name = inst.getName().replace("\\", "")
+    if name.startswith(SPARE_PREFIX):
+        islands.setdefault(name.split("_")[1], []).append(microns(inst.getBBox()))
+        continue
     if str(inst.getSourceType()) in ("TIMING", "DIST") or "/" not in name:
         group = PHYSICAL
     else:
@@ -196,6 +203,19 @@ for group in [PHYSICAL] + sorted(group for group in cells if group != PHYSICAL):
     for box in cells[group]:
         region.insert(kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     shapes.insert(region.merged())
+
+# spare islands as squares over their cells
+spare_marks = add_layer(SPARE)
+for boxes in islands.values():
+    centre = boxes[0]
+    for box in boxes[1:]:
+        centre = centre + box
+    centre = centre.center()
+    half = SPARE_MARK / 2
+    spare_marks.insert(box_shape(kdb.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)))
+if islands:
+    legend.append(("spare islands (%d)" % len(islands), [SPARE]))
+    layer_shapes[SPARE] = spare_marks
 
 sram_fill = add_layer(0xf2f2f2)
 outline = add_layer(0x000000)

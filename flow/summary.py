@@ -79,6 +79,8 @@ elif stage == "place":
     finished = gp_log.index("GPL-1001")
     rows = re.findall(r"^\s*\d+\s*\|\s*([0-9.]+)\s*\|", gp_log[:finished], re.M)
     lines.append(f"place overflow {rows[-1]} (global placement, last iteration)")
+    spares = re.search(r"FLW-0951\] (.*)$", gp_log, re.M)
+    lines.append(f"place spares {spares.group(1) if spares else 'unread'}")
 elif stage == "scan":
     chains = {}
     for line in (results / "scan_chains.txt").read_text().splitlines():

@@ -8,6 +8,7 @@ from collections import Counter
 LIMIT_PCT = 28.0
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "wand", "wor"}
 STATEMENT = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(", re.S)
 
@@ -29,23 +30,31 @@ text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
 text = re.sub(r"//[^\n]*", " ", text)
 text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
 modules = {}
+spares = {}
 for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
     name, body = match.group(1).lstrip("\\"), match.group(2)
     instances = Counter()
+    spare = Counter()
     for statement in body.split(";")[1:]:
         found = STATEMENT.match(statement)
         if found and found.group(1) not in KEYWORDS:
             instances[found.group(1).lstrip("\\")] += 1
+            if found.group(2).lstrip("\\").startswith(SPARE_PREFIX):
+                spare[found.group(1).lstrip("\\")] += 1
     modules[name] = instances
+    spares[name] = spare
 if top not in modules:
     fail(f"no module {top} in {netlist}")
 
-# flattened count of each cell below the top
+# flattened count of each cell below the top, spare cells apart
 cells = Counter()
+spare_cells = Counter()
 unknown = set()
 stack = [(top, 1)]
 while stack:
     module, copies = stack.pop()
+    for master, count in spares[module].items():
+        spare_cells[master] += copies * count
     for master, count in modules[module].items():
         if master in modules:
             stack.append((master, copies * count))
@@ -57,17 +66,29 @@ if unknown:
     fail(f"instances of unknown masters {sorted(unknown)[:5]}")
 
 physical = sum(count for master, count in cells.items() if PHYSICAL.match(master))
-flavours = Counter()
-for master, count in cells.items():
-    if not PHYSICAL.match(master):
-        flavours[CELL.match(master).group(1)] += count
+
+
+def flavours_of(counts):
+    flavours = Counter()
+    for master, count in counts.items():
+        if not PHYSICAL.match(master):
+            flavours[CELL.match(master).group(1)] += count
+    return flavours
+
+
+flavours = flavours_of(cells)
+logic = flavours - flavours_of(spare_cells)
 total = sum(flavours.values())
-if total == 0:
+logic_total = sum(logic.values())
+if logic_total == 0:
     fail(f"no standard cells in {netlist}")
 
+# The spares are LVT, so the limit is judged on the logic without them.
 share = 100.0 * flavours["SL"] / total
+logic_share = 100.0 * logic["SL"] / logic_total
 print(f"{netlist}: {total} standard cells, LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']}"
       f" ({physical} tap, filler and decap cells left out)")
-if share > LIMIT_PCT:
-    fail(f"SLVT is {share:.2f}% of standard cells, limit {LIMIT_PCT:.0f}%")
-print(f"check_slvt: PASS SLVT is {share:.2f}% of standard cells, limit {LIMIT_PCT:.0f}%")
+print(f"{total - logic_total} spare cells; SLVT {share:.2f}% with them, {logic_share:.2f}% of the {logic_total} other cells")
+if logic_share > LIMIT_PCT:
+    fail(f"SLVT is {logic_share:.2f}% of standard cells without the spares, limit {LIMIT_PCT:.0f}%")
+print(f"check_slvt: PASS SLVT is {logic_share:.2f}% of standard cells without the spares ({share:.2f}% with), limit {LIMIT_PCT:.0f}%")

@@ -12,6 +12,7 @@ module pca_top (clk, a, b, y);
   wire n7;
   wire n8;
   wire n9;
+  wire spare_000_lo;
 
   NAND2xp5_ASAP7_75t_SL u1 (.A(a), .B(b), .Y(n1));
   INVx2_ASAP7_75t_SL u2 (.A(n1), .Y(n2));
@@ -23,6 +24,8 @@ module pca_top (clk, a, b, y);
   INVx1_ASAP7_75t_L u8 (.A(n7), .Y(n8));
   BUFx2_ASAP7_75t_L u9 (.A(n8), .Y(n9));
   DFFHQNx1_ASAP7_75t_R u10 (.CLK(clk), .D(n9), .QN(y));
+  TIELOx1_ASAP7_75t_L spare_000_tie (.L(spare_000_lo));
+  NAND2x1_ASAP7_75t_L spare_000_nand0 (.A(spare_000_lo), .B(spare_000_lo), .Y());
   TAPCELL_ASAP7_75t_R tap1 ();
   TAPCELL_ASAP7_75t_R tap2 ();
   FILLERxp5_ASAP7_75t_R fill1 ();
