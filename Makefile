@@ -38,8 +38,10 @@ bad-inputs: final
 	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/6_final.odb'
 	! scripts/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/pca.def
 	! tests/cases/floorplan_bad/run.sh
+	! tests/cases/spares_bad/run.sh
 	! scripts/xcheck.sh --reset-cycles 0
 	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v
+	! tests/cases/scan_en_bad/run.sh
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 
@@ -53,6 +55,7 @@ ci-function:
 
 ci-floorplan: check-global-place
 	! PCA_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/floorplan_bad/run.sh
+	! PCA_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/spares_bad/run.sh
 
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early

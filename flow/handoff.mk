@@ -11,7 +11,7 @@ HANDOFF_OPENROAD = PCA_DATABASE=$(HANDOFF_DATABASE) PCA_HANDOFF=$(HANDOFF) PCA_W
 # not run for it. make signoff always builds the final stage first.
 HANDOFF_FLOW := $(if $(filter command line,$(origin HANDOFF_DATABASE)),,$(FLOW_STAMPS)/final)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_chains.txt \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_en_arrival.csv scan_chains.txt pca_spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).lib pca_$(corner).spef))
 
 .PHONY: handoff handoff-inputs
@@ -29,12 +29,17 @@ handoff-inputs: $(HANDOFF_FLOW)
 	flow/hash_inputs.sh $(HANDOFF_WORK)/timing.inputs scripts/read_views.tcl scripts/port_timing.tcl \
 	  scripts/liberty_pg_pins.py scripts/liberty_compare.tcl
 	flow/hash_inputs.sh $(HANDOFF_WORK)/clock.inputs scripts/read_views.tcl scripts/port_timing.tcl scripts/clock_table.tcl
+	flow/hash_inputs.sh $(HANDOFF_WORK)/scan_en.inputs scripts/read_views.tcl scripts/scan_en_arrival.tcl
 
-$(addprefix $(HANDOFF_WORK)/,$(addsuffix .inputs,database gds spef constraints timing clock)): handoff-inputs
+$(addprefix $(HANDOFF_WORK)/,$(addsuffix .inputs,database gds spef constraints timing clock scan_en)): handoff-inputs
 	@true
 
 $(HANDOFF)/pca.gds: $(HANDOFF_WORK)/gds.inputs
 	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF)/pca_spares.csv: $(HANDOFF_WORK)/database.inputs scripts/spare_list.py flow/config.mk
+	openroad -no_splash -threads 1 -python -exit scripts/spare_list.py $(HANDOFF_DATABASE) $@ > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spares.log; exit 1; }
+	grep '^spare_list:' $(HANDOFF_WORK)/spares.log
 
 $(HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/database.inputs
 	cp $(dir $(HANDOFF_DATABASE))scan_chains.txt $@
@@ -90,3 +95,16 @@ $(HANDOFF_WORK)/clock_%.csv $(HANDOFF_WORK)/ports_%_flat.txt: $(HANDOFF)/pca_%.s
 
 $(HANDOFF)/clock_insertion.csv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_$(corner).csv)
 	awk 'FNR > 1 || NR == 1' $^ > $@
+
+# The scan enables are not timed in either mode, so the tester gets their
+# arrival from the port. The constraints keep their driving cells here.
+$(HANDOFF)/scan_en_arrival.csv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pca_$(corner).spef) $(HANDOFF)/pca_func.sdc \
+    $(HANDOFF_WORK)/database.inputs $(HANDOFF_WORK)/scan_en.inputs
+	rm -f $(HANDOFF_WORK)/scan_en_arrival.csv
+	for corner in $(HANDOFF_CORNERS); do \
+	  PCA_CORNER=$$corner PCA_DATABASE=$(HANDOFF_DATABASE) PCA_SDC=$(HANDOFF)/pca_func.sdc PCA_SPEF=$(HANDOFF)/pca_$$corner.spef \
+	    PCA_ARRIVAL=$(HANDOFF_WORK)/scan_en_arrival.csv openroad -no_splash -threads 4 -exit scripts/scan_en_arrival.tcl \
+	    > $(HANDOFF_WORK)/scan_en_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/scan_en_$$corner.log; exit 1; }; \
+	  grep '^scan_en_arrival:' $(HANDOFF_WORK)/scan_en_$$corner.log; \
+	done
+	mv $(HANDOFF_WORK)/scan_en_arrival.csv $@

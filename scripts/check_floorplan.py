@@ -15,6 +15,9 @@ SIGNAL_TOP_LAYER = "M7"
 
 
 SCAN_CHAINS = 9
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+BUCKET = 10.0  # um, side of the nearest-spare search grid
+SHOWN = 10  # findings printed of each kind
 
 
 def read_settings(path):
@@ -29,6 +32,240 @@ def read_settings(path):
 
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
+
+
+def spare_plan(settings):
+    cells = {}
+    for entry in settings["PCA_SPARE_ISLAND"].split():
+        kind, master, count = entry.split(":")
+        for index in range(int(count)):
+            cells[f"{kind}{index}"] = (kind, master)
+    cells["tie"] = ("tie", settings["PCA_SPARE_TIE"])
+    return cells
+
+
+def physical(master):
+    return master.isBlock() or master.getName().startswith(PHYSICAL_CELLS)
+
+
+class SpareGrid:
+    """Nearest spare of one type by Manhattan distance, searched ring by ring over square buckets."""
+
+    def __init__(self, points, bucket):
+        self.bucket = bucket
+        self.buckets = {}
+        for point in points:
+            self.buckets.setdefault(self.key(point[0], point[1]), []).append(point)
+        columns = [key[0] for key in self.buckets] or [0]
+        rows = [key[1] for key in self.buckets] or [0]
+        self.low = (min(columns), min(rows))
+        self.high = (max(columns), max(rows))
+
+    def key(self, x, y):
+        return int(x // self.bucket), int(y // self.bucket)
+
+    def nearest(self, x, y):
+        column, row = self.key(x, y)
+        reach = max(column - self.low[0], self.high[0] - column, row - self.low[1], self.high[1] - row)
+        best, found = None, None
+        for ring in range(reach + 1):
+            # nothing in this ring or beyond lies closer than (ring - 1) buckets
+            if best is not None and best <= (ring - 1) * self.bucket:
+                break
+            if ring == 0:
+                keys = [(column, row)]
+            else:
+                keys = [(column + step, row + side) for step in range(-ring, ring + 1) for side in (-ring, ring)]
+                keys += [(column + side, row + step) for step in range(1 - ring, ring) for side in (-ring, ring)]
+            for key in keys:
+                for point in self.buckets.get(key, ()):
+                    distance = abs(point[0] - x) + abs(point[1] - y)
+                    if best is None or distance < best:
+                        best, found = distance, point
+        return best, found
+
+
+def traces_to_clock(net, seen):
+    """True when the net is the clk port's or hangs below it through buffers alone."""
+    name = net.getName()
+    if name not in seen:
+        seen[name] = False
+        if any(bterm.getName() == "clk" for bterm in net.getBTerms()):
+            seen[name] = True
+        else:
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) == 1 and drivers[0].getMaster().getName().startswith(("BUF", "HB")):
+                inputs = [iterm for iterm in drivers[0].getITerms() if iterm.isInputSignal()]
+                seen[name] = len(inputs) == 1 and inputs[0].getNet() is not None \
+                    and traces_to_clock(inputs[0].getNet(), seen)
+    return seen[name]
+
+
+def check_spares(block, settings, report):
+    prefix = settings["PCA_SPARE_PREFIX"]
+    plan = spare_plan(settings)
+    limit = float(settings["PCA_SPARE_DISTANCE_UM"])
+    dbu = block.getDbUnitsPerMicron()
+    pattern = re.compile(rf"^{re.escape(prefix)}(\d{{3}})_(.+)$")
+
+    # islands against the plan
+    islands, unplanned, cells = {}, [], []
+    cell_area = spare_area = 0
+    scan_nets = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = inst.getName()
+        if physical(master):
+            continue
+        area = master.getWidth() * master.getHeight()
+        cell_area += area
+        match = pattern.match(name)
+        if match and match.group(2) in plan:
+            islands.setdefault(int(match.group(1)), {})[match.group(2)] = inst
+            spare_area += area
+        elif name.startswith(prefix):
+            unplanned.append(f"{name}: not a cell of the island plan")
+        else:
+            box = inst.getBBox()
+            cells.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2, name))
+            scan_input = inst.findITerm("SI") if master.isSequential() else None
+            if scan_input is not None and scan_input.getNet() is not None:
+                scan_nets.add(scan_input.getNet().getName())
+    missing = []
+    if not islands:
+        missing.append(f"no instance named {prefix}NNN_<cell> of the island plan")
+    last = max(islands, default=-1)
+    for number in range(last + 1):
+        island = f"{prefix}{number:03d}"
+        if number not in islands:
+            missing.append(f"{island}: island missing (islands run from {prefix}000 to {prefix}{last:03d})")
+            continue
+        for cell, (kind, master) in plan.items():
+            inst = islands[number].get(cell)
+            if inst is None:
+                missing.append(f"{island}_{cell}: missing")
+            elif inst.getMaster().getName() != master:
+                missing.append(f"{island}_{cell}: {inst.getMaster().getName()}, planned {master}")
+    report(f"every island has the planned {len(plan)} cells", missing + unplanned)
+
+    # placement and dont_touch
+    spares = [(number, cell, inst) for number, island in sorted(islands.items()) for cell, inst in island.items()]
+    report("every spare placed FIRM", [f"{inst.getName()}: {inst.getPlacementStatus()}"
+                                       for _, _, inst in spares if inst.getPlacementStatus() != "FIRM"])
+    clock_port = block.findBTerm("clk")
+    tree_built = clock_port is not None and clock_port.getNet() is not None and not any(
+        iterm.getInst().getMaster().isSequential() for iterm in clock_port.getNet().getITerms())
+    untouched = [f"{inst.getName()}: no dont_touch" for _, _, inst in spares
+                 if not inst.isDoNotTouch() and (tree_built or not inst.getMaster().isSequential())]
+    tie_nets = {}
+    for net in block.getNets():
+        if net.getName().startswith(prefix):
+            tie_nets[net.getName()] = net
+            if not net.isDoNotTouch():
+                untouched.append(f"{net.getName()}: no dont_touch")
+    report("every spare and tie net dont_touch (the tree is built, so the flops too)" if tree_built else
+           "every spare but the flops and every tie net dont_touch (the flops only after the tree)", untouched)
+
+    # inputs on the island's own tie net, flops on the ungated clock, outputs open
+    wrong_inputs, clocks, outputs, scan = [], [], [], []
+    seen = {}
+    for number, cell, inst in spares:
+        tie_name = f"{prefix}{number:03d}_lo"
+        sequential = inst.getMaster().isSequential()
+        for mterm in inst.getMaster().getMTerms():
+            if sequential and mterm.getName() in ("SI", "SE"):
+                scan.append(f"{inst.getName()}: {inst.getMaster().getName()} has the scan pin {mterm.getName()}")
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            net = iterm.getNet()
+            pin = f"{inst.getName()}/{mterm.getName()}"
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if net is not None and net.getName() in scan_nets:
+                scan.append(f"{pin}: on {net.getName()}, the net of a scan flop's SI")
+            if mterm.getIoType() == "OUTPUT":
+                if cell == "tie":
+                    if net is None or net.getName() != tie_name:
+                        wrong_inputs.append(f"{pin}: drives {net.getName() if net else 'no net'}, not {tie_name}")
+                elif net is not None and net.getITermCount() + net.getBTermCount() > 1:
+                    outputs.append(f"{pin}: on {net.getName()} with {net.getITermCount() - 1} more pins"
+                                   f" and {net.getBTermCount()} ports")
+            elif sequential and mterm.getSigType() == "CLOCK":
+                if net is None or not traces_to_clock(net, seen):
+                    clocks.append(f"{pin}: on {net.getName() if net else 'no net'}, which does not come from the clk"
+                                  f" port through buffers alone")
+            elif net is None or net.getName() != tie_name:
+                wrong_inputs.append(f"{pin}: on {net.getName() if net else 'no net'}, not {tie_name}")
+    for name, net in sorted(tie_nets.items()):
+        match = re.match(rf"^{re.escape(prefix)}(\d{{3}})_lo$", name)
+        if not match or int(match.group(1)) not in islands:
+            wrong_inputs.append(f"{name}: a net with the spare prefix on no island")
+            continue
+        island = f"{prefix}{match.group(1)}_"
+        for bterm in net.getBTerms():
+            wrong_inputs.append(f"{name}: carries the port {bterm.getName()}")
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            mterm = iterm.getMTerm()
+            tie = inst.getName() == island + "tie" and mterm.getIoType() == "OUTPUT"
+            spare_input = inst.getName().startswith(island) and mterm.getIoType() == "INPUT" \
+                and mterm.getSigType() != "CLOCK"
+            if not (tie or spare_input):
+                wrong_inputs.append(f"{name}: carries {inst.getName()}/{mterm.getName()}")
+    for number in islands:
+        if f"{prefix}{number:03d}_lo" not in tie_nets:
+            wrong_inputs.append(f"{prefix}{number:03d}_lo: missing")
+    report("every spare input on its own island's tie net, and the tie nets on nothing else", wrong_inputs)
+    report("every spare flop clocked from the clk port through buffers alone", clocks)
+    report("every spare output open", outputs)
+    report("no spare flop with scan pins, and no spare on the net of a scan flop's SI", scan)
+
+    # distance from every standard cell to the nearest spare of each type
+    kinds = list(dict.fromkeys(kind for kind, _ in plan.values() if kind != "tie"))
+    grids, counts = {}, {}
+    for kind in kinds:
+        points = []
+        for number, cell, inst in spares:
+            if plan[cell] == (kind, inst.getMaster().getName()):
+                box = inst.getBBox()
+                points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+        counts[kind] = len(points)
+        grids[kind] = SpareGrid(points, BUCKET * dbu)
+    # Cells are taken row by row and each type's last nearest spare is tried
+    # first, so the full search runs only for cells that could raise the largest distance.
+    cells.sort(key=lambda cell: (int(cell[1] // (BUCKET * dbu)), cell[0]))
+    worst = {kind: (0.0, None) for kind in kinds}
+    last = {kind: None for kind in kinds}
+    for x, y, name in cells:
+        for kind in kinds:
+            if not counts[kind]:
+                continue
+            largest = worst[kind][0]
+            point = last[kind]
+            if point is not None and abs(point[0] - x) + abs(point[1] - y) <= largest:
+                continue
+            distance, point = grids[kind].nearest(x, y)
+            last[kind] = point
+            if distance > largest:
+                worst[kind] = (distance, (name, x / dbu, y / dbu))
+    far = []
+    for kind in kinds:
+        distance, cell = worst[kind]
+        if not counts[kind]:
+            far.append(f"{kind}: no spare of this type")
+        elif distance / dbu > limit:
+            far.append(f"{kind}: {cell[0]} at ({cell[1]:.2f}, {cell[2]:.2f}) um is {distance / dbu:.2f} um from the"
+                       f" nearest, limit {limit:g}")
+    report(f"every standard cell within {limit:g} um of a spare of each type", far)
+    if not cells:
+        report("standard cells found for the spare distance", ["none found"])
+
+    spread = ", ".join(f"{kind} {worst[kind][0] / dbu:.2f} um at {worst[kind][1][0]} ({worst[kind][1][1]:.2f},"
+                       f" {worst[kind][1][2]:.2f})" for kind in kinds if worst[kind][1] is not None)
+    tally = ", ".join(f"{kind} {sum(1 for _, cell, _ in spares if plan[cell][0] == kind)}" for kind in kinds + ["tie"])
+    print(f"info  spares: {len(islands)} islands, {tally}; {spare_area / dbu ** 2:.1f} um2, "
+          f"{100 * spare_area / max(cell_area, 1):.2f}% of {cell_area / dbu ** 2:.1f} um2 of standard cells "
+          f"(spares in, SRAMs, taps, fillers and decaps out); largest distance centre to centre: {spread or 'none'}")
 
 
 def macro_role(inst):
@@ -62,6 +299,15 @@ def main():
         print(("pass  " if condition else "FAIL  ") + message)
         if not condition:
             failures.append(message)
+
+    def report(label, findings):
+        if not findings:
+            print("pass  " + label)
+        for finding in findings[:SHOWN]:
+            print("FAIL  " + finding)
+        if len(findings) > SHOWN:
+            print(f"FAIL  {len(findings) - SHOWN} more like these ({label})")
+        failures.extend(findings)
 
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -198,8 +444,10 @@ def main():
 
     # scan: every flop a scan flop with its enable on scan_en, and once
     # stitched, nine chains with none ending on a synchronizer's first stage
+    spare_prefix = settings.get("PCA_SPARE_PREFIX") or None
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
-             and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
+             and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")
+             and not (spare_prefix and inst.getName().startswith(spare_prefix))]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     check(flops and not plain, f"every flop is a scan flop ({len(flops)} flops, {len(plain)} plain {plain[:3]})")
     reaches = {}
@@ -248,6 +496,12 @@ def main():
         check(not ends, f"no chain ends on a synchronizer's first stage {ends}")
     else:
         print("info  chains not stitched yet, so chain count and ends were not checked")
+
+    # spare islands, whose flops are left out of the scan checks above
+    if spare_prefix:
+        check_spares(block, settings, report)
+    else:
+        print("info  PCA_SPARE_PREFIX not set, so no spare islands were checked")
 
     print(f"{len(failures)} failed" if failures else "floorplan check passed")
     sys.exit(1 if failures else 0)

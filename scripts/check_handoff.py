@@ -16,9 +16,11 @@ CLOCKS = ("clk", "hclk")
 SCAN_CHAINS = 9
 INTERFACES = ("ingress", "results", "host")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+SPARE_COLUMNS = ["instance", "island", "type", "master", "x_um", "y_um", "orient", "tie_net", "clock_net"]
+SPARE_FAULTS = 20
 PHYSICAL = re.compile(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", re.M)
 VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "clock_insertion.csv",
-         "scan_chains.txt"] \
+         "scan_en_arrival.csv", "scan_chains.txt", "pca_spares.csv"] \
     + [f"pca_{corner}.lib" for corner in CORNERS] + [f"pca_{corner}.spef" for corner in CORNERS]
 
 faults = []
@@ -396,6 +398,154 @@ def check_chains(folder):
     return lengths
 
 
+# spare cells
+def read_settings(path):
+    settings = {}
+    text = open(path).read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def def_spares(path, prefix, wanted):
+    """Placed spares of the DEF by name, and which of the wanted nets it has, or None without a COMPONENTS section."""
+    component = re.compile(rf"^\s*- ({re.escape(prefix)}\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) "
+                           r"\( (-?\d+) (-?\d+) \) (\w+)")
+    net_name = re.compile(r"^\s*- (\S+)")
+    spares, nets, section, components = {}, set(), None, False
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if line.startswith(("COMPONENTS ", "NETS ")):
+                section = line.split()[0]
+                components = components or section == "COMPONENTS"
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS" and prefix in line:
+                match = component.match(line)
+                if match:
+                    spares[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+                elif re.match(rf"^\s*- {re.escape(prefix)}", line):
+                    fault(f"{path}: cannot place the component '{line.strip()[:60]}'")
+            elif section == "NETS" and line.lstrip().startswith("- "):
+                match = net_name.match(line)
+                if match and match.group(1) in wanted:
+                    nets.add(match.group(1))
+    if not components:
+        fault(f"{path}: no COMPONENTS section")
+        return None, nets
+    return spares, nets
+
+
+def placement(master, x, y, orient):
+    return f"{master} at ({x / 1000:.3f}, {y / 1000:.3f}) {orient}"
+
+
+def check_spares(folder, layout):
+    path = f"{folder}/pca_spares.csv"
+    settings = read_settings(f"{ROOT}/flow/config.mk")
+    prefix = settings["PCA_SPARE_PREFIX"]
+    plan = {"tie": ("tie", settings["PCA_SPARE_TIE"])}
+    for entry in settings["PCA_SPARE_ISLAND"].split():
+        kind, master, count = entry.split(":")
+        plan.update({f"{kind}{index}": (kind, master) for index in range(int(count))})
+    problems = []
+
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != SPARE_COLUMNS:
+        fault(f"{path}: the header is not {','.join(SPARE_COLUMNS)}")
+        return None
+    listed, islands, wanted = {}, {}, set()
+    for number, row in enumerate(rows[1:], start=2):
+        try:
+            instance, island, kind, master, x, y, orient, tie_net, clock_net = row
+            cell = instance[len(f"{prefix}{island}_"):]
+            if not re.fullmatch(r"\d{3}", island) or not instance.startswith(f"{prefix}{island}_") \
+                    or plan.get(cell, (None,))[0] != kind or instance in listed:
+                raise ValueError
+            location = (round(float(x) * 1000), round(float(y) * 1000))
+        except ValueError:
+            problems.append(f"{path}: cannot read line {number}: {','.join(row)}")
+            continue
+        listed[instance] = (master, *location, orient)
+        islands.setdefault(int(island), {})[cell] = master
+        wanted.update(tie_net.split() + clock_net.split())
+        expected_tie = f"{prefix}{island}_lo"
+        if tie_net != expected_tie:
+            problems.append(f"{path}: {instance} lists the tie net '{tie_net}', planned {expected_tie}")
+        if kind == "ff" and not clock_net:
+            problems.append(f"{path}: {instance} lists no clock net")
+        elif kind != "ff" and clock_net:
+            problems.append(f"{path}: {instance} lists the clock net {clock_net}, which only a flop has")
+
+    # every island with the planned cells
+    if not islands:
+        problems.append(f"{path}: no spares listed")
+    last = max(islands, default=-1)
+    for number in range(last + 1):
+        island = f"{prefix}{number:03d}"
+        if number not in islands:
+            problems.append(f"{path}: island {island} missing (islands run from {prefix}000 to {prefix}{last:03d})")
+            continue
+        for cell, (kind, master) in plan.items():
+            found = islands[number].get(cell)
+            if found is None:
+                problems.append(f"{path}: {island}_{cell} missing")
+            elif found != master:
+                problems.append(f"{path}: {island}_{cell} is {found}, planned {master}")
+
+    # against the layout
+    placed, nets = def_spares(layout, prefix, wanted)
+    if placed is not None:
+        for instance in sorted(set(listed) | set(placed)):
+            if instance not in placed:
+                problems.append(f"{path}: {instance} is not in {layout}")
+            elif instance not in listed:
+                problems.append(f"{path}: {instance} of {layout} is not listed")
+            elif listed[instance] != placed[instance]:
+                problems.append(f"{path}: {instance} is {placement(*listed[instance])}, {layout} has "
+                                f"{placement(*placed[instance])}")
+    for net in sorted(wanted - nets):
+        problems.append(f"{path}: the net {net} is not in {layout}")
+
+    for problem in problems[:SPARE_FAULTS]:
+        fault(problem)
+    if len(problems) > SPARE_FAULTS:
+        fault(f"{path}: {len(problems) - SPARE_FAULTS} more faults")
+    return len(listed), len(islands)
+
+
+def check_scan_enable(folder, flops):
+    path = f"{folder}/scan_en_arrival.csv"
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    header = ["corner", "se_pins", "earliest_ps", "earliest_pin", "latest_ps", "latest_pin", "gate_pins",
+              "gate_earliest_ps", "gate_latest_ps", "clock_earliest_ps", "clock_latest_ps"]
+    if not rows or rows[0] != header:
+        fault(f"{path}: the header is not {','.join(header)}")
+        return
+    corners = {}
+    for number, row in enumerate(rows[1:], start=2):
+        try:
+            if len(row) != len(header):
+                raise ValueError
+            pins, gates = int(row[1]), int(row[6])
+            times = [float(row[index]) for index in (2, 4, 7, 8, 9, 10)]
+            if not 0 <= times[0] <= times[1] or not 0 <= times[2] <= times[3] or not 0 <= times[4] <= times[5]:
+                raise ValueError
+        except ValueError:
+            fault(f"{path}: cannot read line {number}: {','.join(row)}")
+            continue
+        corners[row[0]] = pins
+        if flops and pins != flops:
+            fault(f"{path}: {pins} scan enables reached at {row[0]}, and scan_chains.txt has {flops} flops")
+    for corner in ("SS", "TT", "FF"):
+        if corner not in corners:
+            fault(f"{path}: no row for {corner}")
+
+
 if len(sys.argv) != 3:
     sys.exit("usage: scripts/check_handoff.py HANDOFF DEF")
 folder, layout = sys.argv[1].rstrip("/"), sys.argv[2]
@@ -437,12 +587,19 @@ if "pca_func.sdc" in present and "pca_shift.sdc" in present:
     check_constraints(folder)
 if "clock_insertion.csv" in present:
     check_clock_table(folder)
+if "pca_spares.csv" in present and os.path.isfile(layout):
+    spares = check_spares(folder, layout)
+    if spares:
+        notes.append(f"pca_spares.csv lists {spares[0]} spare and tie cells in {spares[1]} islands, "
+                     f"as placed in {layout}")
 if "scan_chains.txt" in present:
     lengths = check_chains(folder)
     notes.append(f"scan_chains.txt has {len(lengths)} chains of {min(lengths.values(), default=0)} to "
                  f"{max(lengths.values(), default=0)} flops")
+if "scan_en_arrival.csv" in present:
+    check_scan_enable(folder, sum(lengths.values()) if "scan_chains.txt" in present else 0)
 
-for message in faults[:60]:
+for message in faults[:100]:
     print(f"check_handoff: {message}")
 if faults:
     print(f"check_handoff: FAIL {len(faults)} faults")
