@@ -5,15 +5,13 @@ import re
 import sys
 
 import klayout.db as kdb
-import klayout.lay as klay
-import odb
+
+import pictures
 
 # openroad -python -exit flow/floorplan_picture.py DATABASE IMAGE
 if len(sys.argv) != 3:
     sys.exit("usage: floorplan_picture.py DATABASE IMAGE")
 database_path, image_path = sys.argv[1:]
-if not os.path.isfile(database_path):
-    sys.exit("floorplan_picture: no database %s" % database_path)
 
 IMAGE_WIDTH = 1000  # pixels
 PHYSICAL = "clock, repair and physical cells"
@@ -27,9 +25,7 @@ SPARE = 0x000000
 SPARE_PREFIX = "spare_"
 SPARE_MARK = 3.0  # um, so that an island of 3 x 0.5 um shows
 
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
-block = database.getChip().getBlock()
+block = pictures.read_block(database_path, "floorplan_picture")
 dbu = block.getDbUnitsPerMicron()
 
 
@@ -39,29 +35,14 @@ def microns(box):
 
 die = microns(block.getDieArea())
 core = microns(block.getCoreArea())
-
-
-# SRAM roles, by the same names as flow/macros.tcl
-def macro_role(inst):
-    name = inst.getName().lower()
-    master = inst.getMaster().getName()
-    if master == "fakeram_256x128":
-        if "zc" in name:
-            return "ZC"
-        if "track" in name:
-            return "tracking"
-    if master == "fakeram_256x64":
-        match = re.search(r"(?:^|[^a-z])e([0-3])(?![0-9])", name) or re.search(r"\[([0-3])\\?\]", name)
-        if match:
-            return "E" + match.group(1)
-    return None
-
+srams = {}
+for role, box in pictures.sram_boxes(block, "floorplan_picture").items():
+    srams[role if role == "tracking" else role.upper()] = microns(box)
 
 # The flow's own buffers (hold, repair, clock tree, I/O) carry the source type
 # TIMING and the taps and fill DIST, whatever hierarchy they were put in. The
 # few cells outside every unit (scan and SRAM clock buffers, reset inverters)
 # join them in the grey group.
-srams = {}
 cells = {}
 islands = {}
 unplaced = 0
@@ -71,10 +52,6 @@ for inst in block.getInsts():
         unplaced += 1
         continue
     if master.isBlock():
-        role = macro_role(inst)
-        if role is None or role in srams:
-            sys.exit("floorplan_picture: no single role for SRAM %s" % inst.getName())
-        srams[role] = microns(inst.getBBox())
         continue
     name = inst.getName().replace("\\", "")
     if name.startswith(SPARE_PREFIX):
@@ -87,9 +64,6 @@ for inst in block.getInsts():
     cells.setdefault(group, []).append(inst.getBBox())
 if unplaced:
     sys.exit("floorplan_picture: %d instances not placed in %s" % (unplaced, database_path))
-missing = {"ZC", "tracking", "E0", "E1", "E2", "E3"} - set(srams)
-if missing:
-    sys.exit("floorplan_picture: no SRAM for %s" % ", ".join(sorted(missing)))
 if len(cells) < 2:
     sys.exit("floorplan_picture: no placed standard cells in %s" % database_path)
 
@@ -118,45 +92,7 @@ if not edges:
     sys.exit("floorplan_picture: no signal pins in %s" % database_path)
 
 # drawing
-layout = kdb.Layout()
-layout.dbu = 1.0 / dbu
-top = layout.create_cell(block.getName())
-layers = []
-
-
-def add_layer(color, frame=None):
-    index = layout.layer(len(layers) + 1, 0)
-    properties = klay.LayerPropertiesNode()
-    properties.source = "%d/0" % (len(layers) + 1)
-    properties.fill_color = color
-    properties.frame_color = color if frame is None else frame
-    properties.dither_pattern = 0
-    layers.append(properties)
-    return top.shapes(index)
-
-
-# KLayout's stroke font 2 has lower case and is about 0.8 of its size a
-# character. Its strokes are one pixel, so each label is drawn three times,
-# a fraction of a pixel apart, to make it bold enough to read.
-def text(shapes, string, x, y, height, align="left", rotate=False):
-    rotation = kdb.DTrans.R90 if rotate else kdb.DTrans.R0
-    for dx, dy in ((0.0, 0.0), (0.12, 0.0), (0.0, 0.12)):
-        label = kdb.DText(string, kdb.DTrans(rotation, kdb.DVector(x + dx, y + dy)))
-        label.size = height
-        label.font = 2
-        label.halign = {"left": kdb.HAlign.HAlignLeft, "centre": kdb.HAlign.HAlignCenter}[align]
-        label.valign = kdb.VAlign.VAlignBottom
-        shapes.insert(label)
-
-
-def frame(shapes, box, width):
-    ring = kdb.Region(box_shape(box)) - kdb.Region(box_shape(box.enlarged(-width, -width)))
-    shapes.insert(ring)
-
-
-def box_shape(box):
-    return kdb.Box(round(box.left / layout.dbu), round(box.bottom / layout.dbu),
-                   round(box.right / layout.dbu), round(box.top / layout.dbu))
+picture = pictures.Picture(block.getName(), dbu, 0.12)
 
 
 def unit_label(group):
@@ -197,7 +133,7 @@ for family in sorted(families):
 
 layer_shapes = {}
 for group in [PHYSICAL] + sorted(group for group in cells if group != PHYSICAL):
-    shapes = add_layer(colors[group])
+    shapes = picture.layer(colors[group])
     layer_shapes[colors[group]] = shapes
     region = kdb.Region()
     for box in cells[group]:
@@ -205,37 +141,35 @@ for group in [PHYSICAL] + sorted(group for group in cells if group != PHYSICAL):
     shapes.insert(region.merged())
 
 # spare islands as squares over their cells
-spare_marks = add_layer(SPARE)
+spare_marks = picture.layer(SPARE)
 for boxes in islands.values():
     centre = boxes[0]
     for box in boxes[1:]:
         centre = centre + box
     centre = centre.center()
     half = SPARE_MARK / 2
-    spare_marks.insert(box_shape(kdb.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)))
+    spare_marks.insert(picture.box(kdb.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)))
 if islands:
     legend.append(("spare islands (%d)" % len(islands), [SPARE]))
     layer_shapes[SPARE] = spare_marks
 
-sram_fill = add_layer(0xf2f2f2)
-outline = add_layer(0x000000)
-core_outline = add_layer(0x808080)
-pins = add_layer(0xc00000)
+sram_fill = picture.layer(0xf2f2f2)
+outline = picture.layer(0x000000)
+core_outline = picture.layer(0x808080)
+pins = picture.layer(0xc00000)
 
-# KLayout marks a text origin with a dot in the frame colour, which is set to
-# the colour under the text to hide it
-ink = add_layer(0x000000, 0xffffff)
-sram_ink = add_layer(0x000000, 0xf2f2f2)
+ink = picture.layer(0x000000, 0xffffff)
+sram_ink = picture.layer(0x000000, 0xf2f2f2)
 
-frame(outline, die, 0.6)
-frame(core_outline, core, 0.3)
+picture.frame(outline, die, 0.6)
+picture.frame(core_outline, core, 0.3)
 for role, box in srams.items():
-    sram_fill.insert(box_shape(box))
-    frame(outline, box, 0.5)
+    sram_fill.insert(picture.box(box))
+    picture.frame(outline, box, 0.5)
     if len(role) * 0.8 * 6.0 > box.width() - 2.0:
-        text(sram_ink, role, box.center().x + 3.0, box.center().y, 6.0, "centre", True)
+        picture.text(sram_ink, role, box.center().x + 3.0, box.center().y, 6.0, "centre", rotate=True)
     else:
-        text(sram_ink, role, box.center().x, box.center().y - 3.0, 6.0, "centre")
+        picture.text(sram_ink, role, box.center().x, box.center().y - 3.0, 6.0, "centre")
 
 # pin ticks, and a label for each edge that lists its interfaces along the edge
 tick = 2.0
@@ -258,20 +192,20 @@ for edge, interfaces in edges.items():
                 marker = kdb.DBox(point.x - 0.15, die.bottom - tick, point.x + 0.15, die.bottom)
             else:
                 marker = kdb.DBox(point.x - 0.15, die.top, point.x + 0.15, die.top + tick)
-            pins.insert(box_shape(marker))
+            pins.insert(picture.box(marker))
     string = ", ".join(interface for _, interface in sorted(order))
     positions.sort()
     half = len(string) * 0.8 * label_height / 2
     low, high = (die.bottom, die.top) if vertical else (die.left, die.right)
     middle = min(max(positions[len(positions) // 2], low + half), high - half)
     if edge == "west":
-        text(ink, string, die.left - tick - gap, middle, label_height, "centre", True)
+        picture.text(ink, string, die.left - tick - gap, middle, label_height, "centre", rotate=True)
     elif edge == "east":
-        text(ink, string, die.right + tick + gap + label_height, middle, label_height, "centre", True)
+        picture.text(ink, string, die.right + tick + gap + label_height, middle, label_height, "centre", rotate=True)
     elif edge == "south":
-        text(ink, string, middle, die.bottom - tick - gap - label_height, label_height, "centre")
+        picture.text(ink, string, middle, die.bottom - tick - gap - label_height, label_height, "centre")
     else:
-        text(ink, string, middle, die.top + tick + gap, label_height, "centre")
+        picture.text(ink, string, middle, die.top + tick + gap, label_height, "centre")
 margin = tick + gap + label_height + 2.0
 
 # legend under the die, the grey group on a row of its own
@@ -289,35 +223,17 @@ for (label, swatches), (column, row) in zip(legend + [(PHYSICAL, [GREY])], slots
     stripe = 6.0 / len(swatches)
     for step, color in enumerate(swatches):
         swatch = kdb.DBox(x + step * stripe, y, x + (step + 1) * stripe, y + 4.0)
-        layer_shapes[color].insert(box_shape(swatch))
-    text(ink, label, x + 8.0, y, legend_height)
+        layer_shapes[color].insert(picture.box(swatch))
+    picture.text(ink, label, x + 8.0, y, legend_height)
 legend_bottom = legend_top - (slots[-1][1] + 1) * row_pitch
 
 footer = "%s, die %.2f x %.2f um, drawn from %s by flow/floorplan_picture.py" % (
     block.getName(), die.width(), die.height(), os.path.basename(database_path))
-text(ink, footer, legend_left, legend_bottom - 6.0, 3.2)
+picture.text(ink, footer, legend_left, legend_bottom - 6.0, 3.2)
 
 # image
 extent = kdb.DBox(die.left - margin, legend_bottom - 9.0, die.right + margin, die.top + margin)
-view = klay.LayoutView()
-view.show_layout(layout, False)
-for properties in layers:
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-settings = {
-    "background-color": "#ffffff",
-    "grid-visible": "false",
-    "cell-box-visible": "false",
-    "text-visible": "true",
-    "apply-text-trans": "true",
-    "text-color": "#000000",
-}
-for name, value in settings.items():
-    view.set_config(name, value)
 height = round(IMAGE_WIDTH * extent.height() / extent.width())
-if os.path.exists(image_path):
-    os.remove(image_path)
-view.save_image_with_options(image_path, IMAGE_WIDTH, height, 0, 3, 0, extent, False)
-if not os.path.isfile(image_path):
+if not picture.save(image_path, IMAGE_WIDTH, height, extent, 0xffffff, 0x000000):
     sys.exit("floorplan_picture: no image written to %s" % image_path)
 print("floorplan_picture: %s, %d x %d pixels, %d units" % (image_path, IMAGE_WIDTH, height, len(families)))

@@ -15,9 +15,9 @@ FLOW_FLOORPLAN_SCRIPTS := flow/io_pins.tcl flow/macros.tcl flow/scan_swap.tcl fl
 FLOW_PLACE_SCRIPTS := flow/spares.tcl flow/report_placed.tcl flow/summary.py flow/snapshot.py flow/check_placed.tcl flow/release_density.tcl flow/repair_placed.tcl flow/supply_check.tcl
 FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
 FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/report_stage.tcl scripts/check_insertion.tcl
-FLOW_GRT_SCRIPTS := flow/route_layers.tcl
+FLOW_GRT_SCRIPTS := flow/route_layers.tcl flow/congestion_map.py flow/pictures.py flow/sram_roles.py
 FLOW_ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_setup.tcl flow/eco.tcl flow/eco_check.tcl flow/route_layers.tcl
-FLOW_FINAL_SCRIPTS := flow/layout_picture.py
+FLOW_FINAL_SCRIPTS := flow/layout_picture.py flow/pictures.py flow/sram_roles.py
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/pca/base
 
 # ORFS's metrics reports after the tree only repeat what flow/report_stage.tcl
@@ -110,6 +110,7 @@ $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/grt.inputs
 	$(FLOW_ORFS) clean_route
 	$(FLOW_ORFS_LATE) do-5_1_grt
 	PCA_STAGE=5_1_grt $(FLOW_TIME) $(FLOW_LOGS)/5_report.log $(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report
+	openroad -python -exit flow/congestion_map.py $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/5_1_grt_congestion.png
 	python3 flow/summary.py grt $(FLOW_BUILD)
 	touch $@
 

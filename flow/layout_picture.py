@@ -1,21 +1,18 @@
 #!/usr/bin/env python3
 import math
 import os
-import re
-import struct
 import sys
-import zlib
 
 import klayout.db as kdb
 import klayout.lay as klay
 import odb
 
+import pictures
+
 # openroad -python -exit flow/layout_picture.py DATABASE IMAGE
 if len(sys.argv) != 3:
     sys.exit("usage: layout_picture.py DATABASE IMAGE")
 database_path, image_path = sys.argv[1:]
-if not os.path.isfile(database_path):
-    sys.exit("layout_picture: no database %s" % database_path)
 
 IMAGE_WIDTH = 1600  # pixels, about
 BACKGROUND = 0x111318
@@ -31,9 +28,7 @@ METALS = [
 SATURATION = 0.3
 STEPS = 2
 
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
-block = database.getChip().getBlock()
+block = pictures.read_block(database_path, "layout_picture")
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 die = kdb.Box(die.xMin(), die.yMin(), die.xMax(), die.yMax())
@@ -43,33 +38,13 @@ def um(value):
     return round(value * dbu)
 
 
-# SRAM roles, by the same names as flow/macros.tcl
-def macro_role(inst):
-    name = inst.getName().lower()
-    master = inst.getMaster().getName()
-    if master == "fakeram_256x128":
-        if "zc" in name:
-            return "zc"
-        if "track" in name:
-            return "tracking"
-    if master == "fakeram_256x64":
-        match = re.search(r"(?:^|[^a-z])e([0-3])(?![0-9])", name) or re.search(r"\[([0-3])\\?\]", name)
-        if match:
-            return "e" + match.group(1)
-    return None
+def microns(box):
+    return kdb.DBox(box.left / dbu, box.bottom / dbu, box.right / dbu, box.top / dbu)
 
 
 srams = {}
-for inst in block.getInsts():
-    if inst.getMaster().isBlock():
-        role = macro_role(inst)
-        if role is None or role in srams:
-            sys.exit("layout_picture: no single role for SRAM %s" % inst.getName())
-        box = inst.getBBox()
-        srams[role] = kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-missing = {"zc", "tracking", "e0", "e1", "e2", "e3"} - set(srams)
-if missing:
-    sys.exit("layout_picture: no SRAM for %s" % ", ".join(sorted(missing)))
+for role, box in pictures.sram_boxes(block, "layout_picture").items():
+    srams[role] = kdb.Box(box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 # routed signal wires, without the supply grid
 wires = {name: kdb.Region() for name, _, _ in METALS}
@@ -97,40 +72,18 @@ if not any(lengths.values()):
 margin = um(4.0)
 pixel = max(1, round((die.width() + 2 * margin) / IMAGE_WIDTH))
 
-# frames and text, drawn by KLayout over the wires
-layout = kdb.Layout()
-layout.dbu = 1.0 / dbu
-top = layout.create_cell(block.getName())
-frames = top.shapes(layout.layer(1, 0))
-legend_labels = top.shapes(layout.layer(2, 0))
-sram_labels = top.shapes(layout.layer(3, 0))
+# frames and text, drawn by KLayout over the wires, with text strokes a pixel apart
+picture = pictures.Picture(block.getName(), dbu, pixel / dbu)
+frames = picture.layer(0xd8dce3)
+legend_labels = picture.layer(INK, BACKGROUND)
+sram_labels = picture.layer(INK, SRAM_FILL)
 fills = kdb.Region()
-
-
-# KLayout's stroke font 2 has lower case and is about 0.75 of its size a
-# character. Its strokes are one pixel, so each label is drawn three times,
-# a pixel apart, to make it bold enough to read.
-def text(labels, string, x, y, height, centre=False, rotate=False):
-    rotation = kdb.DTrans.R90 if rotate else kdb.DTrans.R0
-    for dx, dy in ((0, 0), (pixel, 0), (0, pixel)):
-        label = kdb.DText(string, kdb.DTrans(rotation, kdb.DVector((x + dx) / dbu, (y + dy) / dbu)))
-        label.size = height
-        label.font = 2
-        label.halign = kdb.HAlign.HAlignCenter if centre else kdb.HAlign.HAlignLeft
-        label.valign = kdb.VAlign.VAlignCenter if centre else kdb.VAlign.VAlignBottom
-        labels.insert(label)
-
-
-def frame(box, width):
-    frames.insert(kdb.Region(box) - kdb.Region(box.enlarged(-width, -width)))
-
-
-frame(die, um(0.4))
+picture.frame(frames, microns(die), 0.4)
 for role, box in srams.items():
     fills.insert(box)
-    frame(box, um(0.5))
+    picture.frame(frames, microns(box), 0.5)
     rotate = len(role) * 0.75 * 7.0 > box.width() / dbu - 3.0
-    text(sram_labels, role, box.center().x, box.center().y, 7.0, True, rotate)
+    picture.text(sram_labels, role, box.center().x / dbu, box.center().y / dbu, 7.0, "centre", "centre", rotate)
 
 # legend under the die, a swatch of each layer as it is drawn
 columns = 3
@@ -144,15 +97,16 @@ for index, (name, _, _) in enumerate(METALS):
     y = legend_top - (index // columns + 1) * row_pitch
     wires[name].insert(swatch.moved(x, y))
     direction = block.getTech().findLayer(name).getDirection().lower()
-    text(legend_labels, "%s %s, %.1f mm" % (name, direction, lengths[name] / dbu / 1000), x + um(9.0), y, 3.5)
+    label = "%s %s, %.1f mm" % (name, direction, lengths[name] / dbu / 1000)
+    picture.text(legend_labels, label, (x + um(9.0)) / dbu, y / dbu, 3.5)
 y = legend_top - ((len(METALS) - 1) // columns + 2) * row_pitch
 fills.insert(swatch.moved(legend_left, y))
-frame(swatch.moved(legend_left, y), um(0.5))
-text(legend_labels, "SRAM, by role", legend_left + um(9.0), y, 3.5)
-text(legend_labels, "supply grid not drawn", legend_left + column_width + um(9.0), y, 3.5)
-text(legend_labels, "%s, die %.2f x %.2f um, signal wires of %s by flow/layout_picture.py" % (
-    block.getName(), die.width() / dbu, die.height() / dbu, os.path.basename(database_path)),
-    legend_left, y - row_pitch, 3.2)
+picture.frame(frames, microns(swatch.moved(legend_left, y)), 0.5)
+picture.text(legend_labels, "SRAM, by role", (legend_left + um(9.0)) / dbu, y / dbu, 3.5)
+picture.text(legend_labels, "supply grid not drawn", (legend_left + column_width + um(9.0)) / dbu, y / dbu, 3.5)
+footer = "%s, die %.2f x %.2f um, signal wires of %s by flow/layout_picture.py" % (
+    block.getName(), die.width() / dbu, die.height() / dbu, os.path.basename(database_path))
+picture.text(legend_labels, footer, legend_left / dbu, (y - row_pitch) / dbu, 3.2)
 legend_bottom = y - row_pitch - um(2.5)
 
 # wire density
@@ -192,50 +146,9 @@ raster = klay.Image(width, height, kdb.DCplxTrans(pixel / dbu, 0, False, kdb.DVe
                     red, green, blue)
 
 # drawing
-view = klay.LayoutView()
-view.show_layout(layout, False)
-view.insert_image(raster)
-
-# KLayout marks a text origin with a dot in the frame colour, which is set to
-# the colour under the text to hide it
-for source, color, frame_color in (("1/0", 0xd8dce3, 0xd8dce3), ("2/0", INK, BACKGROUND), ("3/0", INK, SRAM_FILL)):
-    properties = klay.LayerPropertiesNode()
-    properties.source = source
-    properties.fill_color = color
-    properties.frame_color = frame_color
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-settings = {
-    "background-color": "#%06x" % BACKGROUND,
-    "grid-visible": "false",
-    "cell-box-visible": "false",
-    "text-visible": "true",
-    "apply-text-trans": "true",
-    "text-color": "#%06x" % INK,
-}
-for name, value in settings.items():
-    view.set_config(name, value)
+view = picture.view(BACKGROUND, INK, [raster])
 pixels = view.get_pixels_with_options(width, height, 0, 1, 0, kdb.DBox(extent) * (1.0 / dbu))
-
-# KLayout's own PNG writer filters every row, which makes this image about
-# twice as large, so the rows are written here unfiltered.
-raw = bytearray()
-for line in range(height):
-    raw.append(0)
-    for column in range(width):
-        raw += (pixels.pixel(column, line) & 0xffffff).to_bytes(3, "big")
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-
-with open(image_path, "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n")
-    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    image.write(chunk(b"IDAT", zlib.compress(bytes(raw), 9)))
-    image.write(chunk(b"IEND", b""))
+pictures.write_png(image_path, pixels, width, height)
 print("layout_picture: %s, %d x %d pixels, %d kB, signal wire %s" % (
     image_path, width, height, os.path.getsize(image_path) // 1000,
     ", ".join("%s %.1f mm" % (name, lengths[name] / dbu / 1000) for name, _, _ in METALS)))

@@ -5,6 +5,10 @@ import sys
 
 import odb
 
+sys.path.insert(0, sys.path[0] + "/../flow")
+from sram_roles import macro_role  # noqa: E402
+from flow_settings import island_gaps, read_settings, spare_plan  # noqa: E402
+
 TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 0.5  # percentage points
 ASPECT_TOLERANCE = 0.001  # relative, on the die
@@ -20,28 +24,8 @@ BUCKET = 10.0  # um, side of the nearest-spare search grid
 SHOWN = 10  # findings printed of each kind
 
 
-def read_settings(path):
-    settings = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
-
-
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
-
-
-def spare_plan(settings):
-    cells = {}
-    for entry in settings["PCA_SPARE_ISLAND"].split():
-        kind, master, count = entry.split(":")
-        for index in range(int(count)):
-            cells[f"{kind}{index}"] = (kind, master)
-    cells["tie"] = ("tie", settings["PCA_SPARE_TIE"])
-    return cells
 
 
 def physical(master):
@@ -134,18 +118,8 @@ def check_spares(block, settings, report):
     missing = []
     if not islands:
         missing.append(f"no instance named {prefix}NNN_<cell> of the island plan")
-    last = max(islands, default=-1)
-    for number in range(last + 1):
-        island = f"{prefix}{number:03d}"
-        if number not in islands:
-            missing.append(f"{island}: island missing (islands run from {prefix}000 to {prefix}{last:03d})")
-            continue
-        for cell, (kind, master) in plan.items():
-            inst = islands[number].get(cell)
-            if inst is None:
-                missing.append(f"{island}_{cell}: missing")
-            elif inst.getMaster().getName() != master:
-                missing.append(f"{island}_{cell}: {inst.getMaster().getName()}, planned {master}")
+    missing += island_gaps({number: {cell: inst.getMaster().getName() for cell, inst in island.items()}
+                            for number, island in islands.items()}, plan, prefix)
     report(f"every island has the planned {len(plan)} cells", missing + unplanned)
 
     # placement and dont_touch
@@ -266,21 +240,6 @@ def check_spares(block, settings, report):
     print(f"info  spares: {len(islands)} islands, {tally}; {spare_area / dbu ** 2:.1f} um2, "
           f"{100 * spare_area / max(cell_area, 1):.2f}% of {cell_area / dbu ** 2:.1f} um2 of standard cells "
           f"(spares in, SRAMs, taps, fillers and decaps out); largest distance centre to centre: {spread or 'none'}")
-
-
-def macro_role(inst):
-    name = inst.getName().lower()
-    master = inst.getMaster().getName()
-    if master == "fakeram_256x128":
-        if "zc" in name:
-            return "zc"
-        if "track" in name:
-            return "tracking"
-    if master == "fakeram_256x64":
-        match = re.search(r"(?:^|[^a-z])e([0-3])(?![0-9])", name) or re.search(r"\[([0-3])\\?\]", name)
-        if match:
-            return "e" + match.group(1)
-    return None
 
 
 def main():

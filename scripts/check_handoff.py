@@ -9,6 +9,8 @@ import subprocess
 import sys
 import tempfile
 
+from flow_settings import island_gaps, read_settings, spare_plan
+
 TOP = "pca_top"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -398,17 +400,6 @@ def check_chains(folder):
     return lengths
 
 
-# spare cells
-def read_settings(path):
-    settings = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
-
-
 def def_spares(path, prefix, wanted):
     """Placed spares of the DEF by name, and which of the wanted nets it has, or None without a COMPONENTS section."""
     component = re.compile(rf"^\s*- ({re.escape(prefix)}\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) "
@@ -446,10 +437,7 @@ def check_spares(folder, layout):
     path = f"{folder}/pca_spares.csv"
     settings = read_settings(f"{ROOT}/flow/config.mk")
     prefix = settings["PCA_SPARE_PREFIX"]
-    plan = {"tie": ("tie", settings["PCA_SPARE_TIE"])}
-    for entry in settings["PCA_SPARE_ISLAND"].split():
-        kind, master, count = entry.split(":")
-        plan.update({f"{kind}{index}": (kind, master) for index in range(int(count))})
+    plan = spare_plan(settings)
     problems = []
 
     with open(path, newline="") as handle:
@@ -483,18 +471,7 @@ def check_spares(folder, layout):
     # every island with the planned cells
     if not islands:
         problems.append(f"{path}: no spares listed")
-    last = max(islands, default=-1)
-    for number in range(last + 1):
-        island = f"{prefix}{number:03d}"
-        if number not in islands:
-            problems.append(f"{path}: island {island} missing (islands run from {prefix}000 to {prefix}{last:03d})")
-            continue
-        for cell, (kind, master) in plan.items():
-            found = islands[number].get(cell)
-            if found is None:
-                problems.append(f"{path}: {island}_{cell} missing")
-            elif found != master:
-                problems.append(f"{path}: {island}_{cell} is {found}, planned {master}")
+    problems += [f"{path}: {gap}" for gap in island_gaps(islands, plan, prefix)]
 
     # against the layout
     placed, nets = def_spares(layout, prefix, wanted)

@@ -6,6 +6,7 @@ import re
 import sys
 
 import odb
+from flow_settings import read_settings
 
 ASPECT = 1.5
 TARGET_UTILIZATION = 46.0
@@ -15,16 +16,6 @@ UTILIZATION_TOLERANCE = 0.5  # percentage points
 def fail(message):
     print(f"check_outline: FAIL {message}")
     sys.exit(1)
-
-
-def read_settings(path):
-    settings = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
 
 
 if len(sys.argv) < 2:

@@ -12,17 +12,7 @@ proc fail {message} {
 
 source [file join [file dirname [info script]] read_views.tcl]
 source [file join [file dirname [info script]] port_timing.tcl]
-foreach path [list $::env(PCA_SDC) $::env(PCA_SPEF)] {
-  if {![file readable $path]} { fail "cannot read $path" }
-}
-read_layout $platform $::env(PCA_DATABASE)
-set pvt [dict get {slow SS typical TT fast FF} $corner]
-read_corner_liberty $platform $pvt
-read_spef $::env(PCA_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(PCA_SDC)
-set_propagated_clock [all_clocks]
+set pvt [read_timed_layout $platform $corner]
 
 # clock pins by clock, SRAMs apart from flip-flops; clock gates are left out
 set srams {}

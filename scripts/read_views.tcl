@@ -37,3 +37,19 @@ proc read_parasitics {platform database} {
   estimate_parasitics -placement
   return "estimated from placement"
 }
+
+# the routed layout at one corner, with its extraction and constraints; returns SS, TT or FF
+proc read_timed_layout {platform corner} {
+  foreach path [list $::env(PCA_SDC) $::env(PCA_SPEF)] {
+    if {![file readable $path]} { fail "cannot read $path" }
+  }
+  read_layout $platform $::env(PCA_DATABASE)
+  set pvt [dict get {slow SS typical TT fast FF} $corner]
+  read_corner_liberty $platform $pvt
+  read_spef $::env(PCA_SPEF)
+
+  set ::clock_tree_built 1
+  read_sdc $::env(PCA_SDC)
+  set_propagated_clock [all_clocks]
+  return $pvt
+}

@@ -6,30 +6,18 @@ import re
 import sys
 
 import odb
+from flow_settings import read_settings, spare_plan
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COLUMNS = ["instance", "island", "type", "master", "x_um", "y_um", "orient", "tie_net", "clock_net"]
 DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 
-def read_settings(path):
-    settings = {}
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
-
-
 if len(sys.argv) != 3:
     sys.exit("usage: spare_list.py DATABASE SPARES.csv")
 settings = read_settings(f"{ROOT}/flow/config.mk")
 prefix = settings["PCA_SPARE_PREFIX"]
-cells = {"tie": "tie"}
-for entry in settings["PCA_SPARE_ISLAND"].split():
-    kind, _, count = entry.split(":")
-    cells.update({f"{kind}{index}": kind for index in range(int(count))})
+cells = {cell: kind for cell, (kind, _) in spare_plan(settings).items()}
 
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
