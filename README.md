@@ -52,7 +52,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan and scan targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan, and runs `signoff run --early` on the same database.
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database.
 
 ## Make targets
 
@@ -60,6 +60,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 |---|---|
 | `make` or `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make eco` | the flow to the routed database and its ECO stage (hold and clock slew repair on extracted parasitics, `5_2_eco.txt`) |
+| `make grt` | the flow to global routing, with its congestion map `build/flow/5_1_grt_congestion.png` |
 | `make final` | the flow to the routed, filled database and GDS |
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-local` | the bench in Verilator without sign-off, with a run-time copy of the SRAM models |
@@ -69,7 +70,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make bad-inputs` | every own check run on its bad input, each expected to fail |
 | `make handoff` | the hand-off views under `build/handoff/` (integration notes, section Views) |
-| `make picture` | the floorplan picture under `build/flow/` |
+| `make picture` | the floorplan picture under `build/flow/`, spare islands included |
 | `make signoff` | the flow to GDS, the hand-off views, the picture, the whole sign-off run and the own checks |
 
 A stage of the flow is redone when the content of its inputs changes. Synthesis drops the source paths from the netlist, so a checkout anywhere maps the same cells.
