@@ -77,7 +77,7 @@ export LAYER_PARASITICS_FILE = $(PCA_FLOW)/layer_rc.tcl
 export PLACE_DENSITY = 0.60
 # Spare islands go in after global placement, and the placement check follows.
 export POST_GLOBAL_PLACE_TCL = $(PCA_FLOW)/spares.tcl
-export PRE_RESIZE_TCL = $(PCA_FLOW)/release_density.tcl
+export PRE_RESIZE_TCL = $(PCA_FLOW)/resize_prepare.tcl
 export POST_RESIZE_TCL = $(PCA_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
 

@@ -15,7 +15,9 @@ dict for {name entry} $hold_before {
 
 # endpoints in the fanout of what the stage changed
 # The walk goes from each changed net through combinational cells to the
-# endpoints of the comparison.
+# endpoints of the comparison. A changed clock net moves the clock of every
+# register below it, so their endpoints and the data they launch count as
+# touched too, and their clock pins are compared apart.
 set endpoints {}
 foreach pin [endpoint_pins] {
   if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL"} {
@@ -38,6 +40,7 @@ foreach name $swapped {
   }
 }
 set touched {}
+set clocked {}
 set seen {}
 while {[llength $nets]} {
   set nets [lassign $nets net]
@@ -46,6 +49,20 @@ while {[llength $nets]} {
   }
   dict set seen [$net getName] 1
   if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      dict set clocked [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName] 1
+      foreach other [$inst getITerms] {
+        if {[dict exists $endpoints $other]} {
+          dict set touched [dict get $endpoints $other] 1
+        } elseif {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
     continue
   }
   foreach port [$net getBTerms] {
@@ -87,27 +104,31 @@ dict for {name slack} [dict get $snapshot_before end] {
     set end_worst $name
   }
 }
-set clock_change 0.0
-set clock_worst none
+set clock_change {under 0.0 away 0.0}
+set clock_count {under 0 away 0}
 dict for {name arrivals} [dict get $snapshot_before clock] {
   if {![dict exists $snapshot_after clock $name]} {
     continue
   }
+  set side [expr {[dict exists $clocked [string map {\\ ""} $name]] ? "under" : "away"}]
+  dict incr clock_count $side
   foreach old $arrivals new [dict get $snapshot_after clock $name] {
     if {abs($old) > 1e6 || abs($new) > 1e6} {
       continue
     }
     set change [expr {abs($new - $old)}]
-    if {$change > $clock_change} {
-      set clock_change $change
-      set clock_worst $name
+    if {$change > [dict get $clock_change $side]} {
+      dict set clock_change $side $change
+      dict set clock_change ${side}_pin $name
     }
   }
 }
 puts $report [format "untouched_endpoints %d of %d largest_hold_change_ps %.3f at %s" \
   $untouched [dict size [dict get $snapshot_before end]] $end_change $end_worst]
-puts $report [format "clock_pins %d largest_arrival_change_ps %.3f at %s" \
-  [dict size [dict get $snapshot_before clock]] $clock_change $clock_worst]
+foreach {side label} {away clock_pins under clock_pins_under_changes} {
+  puts $report [format "%s %d largest_arrival_change_ps %.3f at %s" $label [dict get $clock_count $side] \
+    [dict get $clock_change $side] [expr {[dict exists $clock_change ${side}_pin] ? [dict get $clock_change ${side}_pin] : "none"}]]
+}
 
 # what is left
 set hold_misses [hold_ends 5.0]
