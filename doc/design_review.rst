@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L8 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L10 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -142,13 +142,23 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - L7
      - The ECO stage routes the whole block again from the kept guides after adding 207 delay cells, the clock nets included. Hold moves by up to 13 ps at endpoints that the stage did not touch, and one scan link falls from over 5 ps to -0.56 ps at FF (run release-2).
      - serious
-     - Hold is repaired first by threshold swaps, which move no wire, and the delay cells that remain have only their own nets routed, every other net keeping its wires and no clock net routed again. The stage reports the largest hold change at untouched endpoints and the largest clock-arrival change (0.06 and 0.05 ps on release-2's routed database, run eco-2, and the same in release-3, where six endpoints took seven swaps and no cell was added). Where swaps fall short, the delay cells' nets alone are routed. On release-2's database that routed 174 nets in one pass and passed routing, DRC and LVS once local nets got guides and markers among kept clock wires were counted apart (run eco-2), but one untouched endpoint moved by 1.42 ps.
-     - the stage's report ``5_2_eco.txt``; signoff slack (run release-3)
+     - Hold is repaired first by threshold swaps, which move no wire, and the delay cells that remain have only their own nets routed, every other net keeping its wires and no clock net routed again. The stage reports the largest hold change at untouched endpoints and the largest clock-arrival change (0.06 and 0.05 ps on release-2's routed database, run eco-2, and the same in release-3, where six endpoints took seven swaps and no cell was added). Where swaps fall short, the delay cells' nets alone are routed. On release-2's database that routed 174 nets in one pass and passed routing, DRC and LVS once local nets got guides and markers among kept clock wires were counted apart (run eco-2). One untouched endpoint, ``u_cordic/sum_angle[3]$_DFF_P_/D``, moved by 1.42 ps at FF, and the cause is coupling to a rerouted neighbour. Its hold path from ``u_cordic/product_angle[3]$_DFF_P_`` through one inverter keeps its cells, pins and wires, and every net on it has the same resistance in both extractions. The flop's output net ran for 4.6 um on the M4 track next to the write data of estimate SRAMs 2 and 3 (``wd_in[9]``), which took two delay cells and was routed again on M2 and M3, so the coupling between the two nets fell from 0.51 to 0.03 fF and the output net's capacitance from 1.67 to 1.28 fF. The clock-to-output delay fell from 35.53 to 34.41 ps and the inverter's from 7.56 to 7.36 ps, while the clock paths moved by 0.01 ps. Of the 17,850 untouched endpoints 19 moved by more than 0.5 ps and 4 by more than 1 ps, each through a net with unchanged wires whose capacitance moved by 0.14 to 0.53 fF next to a rerouted net, and the six that lost slack kept at least 17.3 ps at FF. The nets that moved them had new pins and had to be routed again, so the stage is left as it is. The stage's figure is the change of the worst slack over the corners, which FF sets; at SS the same endpoint moved by 3.21 ps. In release-4 the stage split a clock leaf and its report called an endpoint under that leaf untouched (10.77 ps, its clock 8.4 ps earlier), because the walk from the changes skipped clock nets. Registers under a changed clock net and the data that they launch now count as touched, and their clock pins are reported apart (0.34 ps at the other endpoints of release-4's result).
+     - the stage's report ``5_2_eco.txt``; signoff slack (run release-3); the cause from timing both states of run eco-2 at FF with the stage's set-up and comparing the two extractions net by net
    * - L8
      - The shift constraints hold ``scan_en`` at 1, and OpenSTA then passes no rising clock edge through the kit's clock gate (ICGx1_ASAP7_75t_R), so the shift mode times 1,179 endpoints and no flop behind a gate, although 8,651 flops shift (release-2's final database, the kit's Liberty).
      - moderate
      - The shift constraints hold the scan enable of each scan flop at 1 and leave ``scan_en`` free at the port with the scan ports' budget, so the clocks pass the gates. The shift mode then times 18,017 hold endpoints, every scan input among them.
      - signoff slack, sdc, constrained and exceptions in mode shift (release-3, and a run of those checks on release-2's final database)
+   * - L9
+     - The signed-off base layout of release 1.2 carries no spare cells, so a functional fix found after tape-out needs new base layers and every mask.
+     - serious
+     - 136 islands of twelve LVT spare cells and a tie cell, one at each point of a 15 by 10 grid over the core, go in after global placement, the flops on the ``clk`` tree and the rest dont_touch (the specification, section Spare cells). The placement check holds the database to the plan, and the hand-off lists every spare.
+     - floorplan check in CI and on the final database; the spare list in ``make handoff``; runs spares-1 and release-5
+   * - L10
+     - ``scan_en`` has no port buffer, because ORFS's port buffering skips an input under case analysis. Whether the port meets logic then depends on how the repair after placement buffers the tree: release-3 got a buffer at the port by chance, and release-4 left SE pins of the first despread lane on the port net, which fails sign-off's electrical check (port_buffers).
+     - moderate
+     - A BUFx2 LVT goes in at the ``scan_en`` pin ahead of the repair after placement (``flow/resize_prepare.tcl``).
+     - signoff electrical (run release-5)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

@@ -371,7 +371,7 @@ Clock gates sit at unit level: ZC store and despread lanes, transform and crossb
 Test
 ----
 
-Scan is full. In mode shift, at 100 MHz, the scan enables of the flops are held at 1 while ``scan_en`` stays free at the port, since OpenSTA passes no rising clock edge through the kit's clock gate once its test enable is constant at 1. With ``scan_en`` held at the port, the shift mode timed 1,179 endpoints of release-2 and no flop behind a gate, and with the constants on the flops it times 18,017 hold endpoints, every scan input among them. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
+Scan is full. In mode shift, at 100 MHz, the scan enables of the flops are held at 1 while ``scan_en`` stays free at the port, since OpenSTA passes no rising clock edge through the kit's clock gate once its test enable is constant at 1. With ``scan_en`` held at the port, the shift mode timed 1,179 endpoints of release-2 and no flop behind a gate, and with the constants on the flops it times 18,017 hold endpoints, every scan input among them. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. ``scan_en`` gets a BUFx2 at its pin ahead of the repair after placement, like the other inputs' port buffers, because ORFS's port buffering skips an input under case analysis. Without it the repair of release-4 left scan flops on the port net, which sign-off's electrical check fails. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
 
 The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
 
@@ -464,6 +464,59 @@ The changes, in order:
 The report ``5_2_eco.txt`` lists every endpoint repaired, every swap and added cell, the share of SLVT cells before and after, and the hold at each repaired endpoint after the new extraction. It also gives the largest change of hold at any endpoint outside the fanout of a changed net or swapped cell, and the largest change of clock arrival at any clock pin, between the extraction before the stage and the one after. With nothing to repair the stage copies its input unchanged.
 
 In release-3 the stage found six endpoints under 5 ps and repaired them with seven swaps on six cells, with no cell added. On release-2's routed database the swaps alone repaired all 70 endpoints (worst -12.85 ps to +5.16 ps at FF), with 55 swaps and no new cell, and the DEF kept its 128,719 patch rectangles (run eco-2). In release-2 itself the whole block had been routed again from its guides after 207 delay cells, which moved hold elsewhere by up to 13 ps and left one scan link at -0.56 ps at FF.
+
+Spare cells
+~~~~~~~~~~~
+
+A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at 1.0 GHz.
+
+After global placement ``flow/spares.tcl`` places an island of spare cells at each point of a 15 by 10 grid over the core, 15.07 um apart in both directions. A point that falls on an SRAM moves to the nearest free place in the rows, and a point that then lies within half a pitch of an island already placed is dropped, so the channels between the SRAMs and the crossbar and de-rotator area at the centre get islands like the rest. Each island is two rows high and 2.81 um wide, placed FIRM, and legalization moves the placed cells out of its way. Its instances are named ``spare_NNN_TYPE`` and its tie cell ``spare_NNN_tie`` on net ``spare_NNN_lo``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In each island
+     - Cells of that kind in release-3
+   * - inverter
+     - INVx2_ASAP7_75t_L
+     - 2
+     - 7,806 inverters (9.8%)
+   * - buffer
+     - BUFx4f_ASAP7_75t_L
+     - 1
+     - 5,686 buffers, mostly tree and hold buffers
+   * - NAND2, NOR2
+     - NAND2x1_ASAP7_75t_L, NOR2x1_ASAP7_75t_L
+     - 2 each
+     - 4,102 NAND, 3,698 NOR
+   * - AOI21, OAI21
+     - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - 1 each
+     - 3,211 AOI and OAI, and 16,791 AO and OA (21%)
+   * - AOI22
+     - AOI22x1_ASAP7_75t_L
+     - 1
+     - (a 2:1 select with an inverter)
+   * - XNOR2
+     - XNOR2x1_ASAP7_75t_L
+     - 1
+     - 11,229 XOR and XNOR (14%)
+   * - flop
+     - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - 8,651 scan flops (11%)
+   * - tie
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - drives every spare input of the island
+
+The mix follows the netlist. Inverters, NAND2 and NOR2 build any function and are the most frequent in a patch, so each island has two of each. The and-or gates are a fifth of the netlist and carry its selects, which AOI21, OAI21 and AOI22 give in one stage. XOR and XNOR are 14% of the cells in the arithmetic of the de-rotators, correlators and CORDIC. The BUFx4f drives a long ECO net or several loads. One flop an island puts a register within 20 um of any cell, and no synthesized flop has a reset pin, so a plain D flop serves. All spares use LVT, the flops' own threshold. A seven-gate chain of these cells from flop to flop, each net loaded with 4 fF (about 20 um of M2 or M3), takes 353 ps at SS in OpenSTA with the kit's Liberty and no wire resistance, against the 1,000 ps period. A spare cannot change its threshold in a metal-only fix, and SLVT spares would use up the SLVT budget, so LVT is the compromise. Each island takes 1.47 um2, and the 136 islands of release-3's placement take 200 um2, 1.9% of the standard-cell area at global placement.
+
+Every input of an island's cells is on its own TIELO, and the outputs are open. The cells and the tie nets are dont_touch, so repair, buffer removal and the tree builder leave them alone. The spare flops are the exception. Their clock pins are on ``clk`` from the start, the tree builder gives them a leaf like any register, and they become dont_touch once the tree is built, because the tree builder stops on a dont_touch flop. A clock pin tied off instead would be an unclocked register for OpenSTA's ``check_setup`` (shown on a three-cell netlist), which sign-off's constrained check requires to be clean, and an ECO that joined it to a leaf would change the clock tree that a frozen check holds. The cost is 136 more clock pins on the ``clk`` tree (1.6% of its sinks), their share of the tree's buffers and of the clock power, given with the release figures in the run records. The flops have no scan input, so the chains leave them out, and their D pins are tied low.
+
+The SLVT limit is judged on the cells without the spares (``scripts/check_slvt.py``), so that the LVT spares do not hide an increase in the logic, and the share with them is given beside it.
 
 Power
 ~~~~~

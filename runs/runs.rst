@@ -171,3 +171,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 83,610
      - 48.3%
      - release-3.rst
+   * - spares-1
+     - c71cf33
+     - global route with the spare islands; continued to the ECO stage, whose routing was stopped by the memory limit
+     - +93.0 (global route)
+     - 0
+     - +12.0 (fast, global route)
+     - 0 (global route)
+     - 0 (detailed route)
+     - 85,368
+     - 48.9%
+     - spares-1.rst
+   * - release-4
+     - 6e2618b
+     - whole sign-off run from an empty build; failed electrical (scan_en port buffer)
+     - +104.2
+     - 0
+     - +5.5 (FF)
+     - 0 (global route)
+     - 0
+     - 85,369
+     - 48.9%
+     - release-4.rst

@@ -66,6 +66,11 @@ Congestion
 
 The map (``openroad -python -exit flow/congestion_map.py`` on both ``5_1_grt.odb``) counts the nets whose guides cover each GCell of 0.57 um against the layer's tracks, so it reads higher than ORFS's report, which takes off the layer adjustment. It serves only to compare the two runs. The hot regions are the same in both: the port-transform cluster west of centre, the de-rotator blocks along the south edge and the channel between the estimate SRAM pairs. Over windows of 20 by 20 GCells the mean usage differs by at most 2.1 points, and windows that hold an island are 0.18 points higher on average. No hot spot forms at an island.
 
+Beyond global route
+-------------------
+
+The same build was then taken on with ``make final``. Detailed routing ended with no marker in 36.1 minutes. The ECO stage split one clock leaf and swapped seven cells, and its routing session was killed by the kernel's out-of-memory handler at 28 GB, when the detailed routing of run release-4 had started beside it. Nothing of this build is used further, since release-4 repeats its flow from the same inputs.
+
 Decision
 --------
 
