@@ -1,16 +1,16 @@
 name,figure,value
 pca,bench_cycles_per_branch,408
-pca,cell_area_um2,10695.6
+pca,cell_area_um2,10870.2
 pca,core_area_um2,34047.7
 pca,die_area_um2,36028.2
 pca,die_aspect,1.5
 pca,excepted_endpoints,352
 pca,exceptions,14
-pca,hold_slack_ns,0.006537
+pca,hold_slack_ns,0.005493
 pca,max_delays_ns,1
 pca,period_ns,1
-pca,power_mw,52.3795
-pca,setup_slack_ns,0.111753
+pca,power_mw,52.8682
+pca,setup_slack_ns,0.106608
 pca,synth_cells,78871
 pca,timed_endpoints,36026
-pca,wire_length_um,365365
+pca,wire_length_um,366180
