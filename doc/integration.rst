@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views and the routed database of run release-3 (commit 19e776f), release 1.2, which is signed off: the release run at commit 41b3ea9 on the same build gave SIGNOFF PASS. Its routed database keeps the detailed router's patch shapes, and routing, DRC and LVS pass on it.
+``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views and the routed database of run release-5 (commit 572219d), release 1.3, which is signed off: its ``make signoff`` gave SIGNOFF PASS, and the release run at commit fe1d55e on the same build, after the figures were recorded, gave SIGNOFF PASS as well. Its routed database keeps the detailed router's patch shapes, and routing, DRC and LVS pass on it.
 
 .. list-table::
    :header-rows: 1
@@ -31,31 +31,36 @@ Views
      - clock arrivals by clock, sink group and corner (see Clock table below)
    * - ``scan_chains.txt``
      - order of the flops in each scan chain (see Scan below)
+   * - ``scan_en_arrival.csv``
+     - arrival of ``scan_en`` at the scan enables and of the clock at the flops, by corner (see Scan below)
+   * - ``pca_spares.csv``
+     - every spare cell with its master, origin, orientation, tie net and clock net (see Spare cells below)
 
 Each timing view is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded, because a view written with several corners loaded gets the slow clock-to-output. The session reads the routed database, the kit's libraries of that corner with the SRAMs' one typical view, the final extraction, and the constraints of mode func without ``set_driving_cell`` and ``set_load``, with propagated clocks. ``write_timing_model`` lists VDD and VSS as plain input pins, so ``scripts/liberty_pg_pins.py`` rewrites them as ``pg_pin`` groups on a voltage map at the corner's supply and relates each signal pin to them. There is no view of mode shift.
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, and the clock table must have rows for both clocks at every corner, and the chain file must list the nine chains with their positions in order. On the 14 views of run release-3 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 16 views of run release-5 it passed with these notes:
 
 .. code-block:: text
 
-   check_handoff: pca_lvs.v has 129770 tap, fill and decap cells
+   check_handoff: pca_lvs.v has 128387 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 80014 nets
-   check_handoff: pca_typical.spef has 80014 nets
-   check_handoff: pca_fast.spef has 80014 nets
+   check_handoff: pca_slow.spef has 79489 nets
+   check_handoff: pca_typical.spef has 79489 nets
+   check_handoff: pca_fast.spef has 79489 nets
+   check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, as placed in build/flow/results/asap7/pca/base/6_final.def
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-3 holds 209,252 instances, of which 79,482 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-5 holds 209,001 instances, of which 80,614 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Pins
 ----
 
 Ports, registers and the order of events at the ports are given in the interface description (Fatehabad-PCA interface). Coordinates here are in um from the lower-left corner of the outline. Each signal pin is a shape of 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges.
 
-``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-3.
+``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-5.
 
 .. list-table::
    :header-rows: 1
@@ -71,38 +76,38 @@ Ports, registers and the order of events at the ports are given in the interface
      - west
      - M4
      - y = 25.1 to 63.8
-     - release-3
+     - release-5
    * - results
      - ``m_axis_*`` (67 bits)
      - east
      - M4
      - y = 20.6 to 47.9
-     - release-3
+     - release-5
    * - host
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
      - north
      - M5
      - x = 33.2 to 58.0, and ``ahb_htrans[0]`` at x = 134.0
-     - release-3
+     - release-5
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south
      - M5
      - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
-     - release-3 (flow setting)
+     - release-5 (flow setting)
    * - scan
      - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
      - south, and north for chain 8
      - M5
-     - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 10.6, 45.9, 91.9, 114.1, 131.1, 158.8, 171.8 and 202.5, ``scan_out[0]`` to ``scan_out[7]`` at x = 29.6, 83.2, 113.4, 129.8, 136.6, 161.0, 195.8 and 219.4, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 39.0 and ``scan_out[8]`` at x = 45.3
-     - release-3
+     - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 10.6, 46.0, 90.7, 114.1, 131.1, 159.7, 171.7 and 202.4, ``scan_out[0]`` to ``scan_out[7]`` at x = 29.7, 83.2, 113.5, 123.0, 136.6, 161.0, 202.6 and 219.4, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 39.0 and ``scan_out[8]`` at x = 45.3
+     - release-5
 
-``hclk`` enters at x = 56.7 um (run release-3). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
+``hclk`` enters at x = 56.7 um (run release-5). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
 
 Supply pins
 ~~~~~~~~~~~
 
-VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-3).
+VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-5).
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +197,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-3 each interface mean lay within 14.5 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-5 each interface mean lay within 10.4 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run release-3 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run release-5 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -207,55 +212,55 @@ The table gives the clock arrivals of run release-3 in ps, as min, mean and max.
      - FF
    * - ``clk``
      - registers
-     - 8,554
-     - 205.3, 232.6, 265.1
-     - 160.8, 184.0, 219.3
-     - 138.4, 159.1, 197.6
+     - 8,690
+     - 210.3, 236.0, 264.2
+     - 164.0, 186.4, 212.1
+     - 139.8, 160.9, 186.4
    * - ``clk``
      - SRAMs (estimate)
      - 6
-     - 239.6, 254.9, 266.1
-     - 189.2, 207.0, 220.1
-     - 163.2, 183.4, 198.2
+     - 255.5, 259.9, 263.0
+     - 202.5, 206.4, 209.3
+     - 174.4, 179.5, 182.4
    * - ``clk``
      - ingress
      - 151
-     - 211.0, 218.1, 249.3
-     - 167.3, 174.4, 204.0
-     - 145.5, 152.7, 182.0
+     - 232.7, 246.4, 258.6
+     - 181.8, 195.3, 206.7
+     - 155.9, 169.7, 181.1
    * - ``clk``
      - results
      - 75
-     - 241.6, 243.7, 249.3
-     - 189.9, 191.9, 204.0
-     - 162.8, 164.9, 182.0
+     - 240.0, 242.6, 258.6
+     - 188.5, 191.0, 205.5
+     - 161.4, 163.9, 178.9
    * - ``hclk``
      - registers
      - 97
-     - 45.0, 45.6, 46.3
-     - 35.3, 35.8, 36.5
-     - 30.2, 30.7, 31.5
+     - 44.3, 46.1, 47.2
+     - 34.5, 36.2, 37.5
+     - 29.3, 31.2, 32.5
    * - ``hclk``
      - host
      - 87
-     - 45.0, 45.6, 46.3
-     - 35.3, 35.8, 36.5
-     - 30.2, 30.7, 31.5
+     - 44.3, 46.0, 47.2
+     - 34.5, 36.2, 37.5
+     - 29.3, 31.1, 32.5
 
 Limits of the timing views
 --------------------------
 
-The views of run release-3 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
+The views of run release-5 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
 
 ``write_timing_model`` leaves the 5% OCV derates out of the arcs. The top's own derates apply to the model as to any cell.
 
-Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 164 ps later than in flat timing at SS (run release-3), worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
+Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 185 ps later than in flat timing at SS (run release-5), worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
 
-``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-3 accepts ``rst_n`` 226.2 ps and ``hresetn`` 40.5 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-3 the bound leaves 963.2 ps (``rst_n``) and 958.9 ps (``hresetn``) at SS for the path up to the pin.
+``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-5 accepts ``rst_n`` 239.6 ps and ``hresetn`` 41.5 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-5 the bound leaves 962.5 ps (``rst_n``) and 959.8 ps (``hresetn``) at SS for the path up to the pin.
 
 The views are written from an SDC without ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the driving cell of a clock port and the load of an output into each arc. The top's own drivers and loads apply.
 
-No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-3, over 177 data inputs (the resets apart) and 111 outputs:
+No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-5, over 177 data inputs (the resets apart) and 111 outputs:
 
 .. list-table::
    :header-rows: 1
@@ -267,23 +272,23 @@ No port path of the comparison runs through an SRAM arc, since the SRAM inputs a
      - Outputs, early
      - ``rst_n``, ``hresetn``, late
    * - SS
-     - +4.7 to +25.2
-     - -19.6 to -4.9
-     - -31.5 to -8.4
-     - +14.9 to +163.7
-     - +226.2, +40.5
+     - +4.8 to +25.4
+     - -20.3 to -4.8
+     - -31.3 to -8.4
+     - +15.1 to +185.2
+     - +239.6, +41.5
    * - TT
-     - +3.6 to +19.4
-     - -15.4 to -3.6
-     - -24.5 to -6.1
-     - +10.1 to +130.2
-     - +185.5, +32.1
+     - +3.6 to +19.6
+     - -15.8 to -3.7
+     - -24.0 to -6.1
+     - +10.2 to +142.7
+     - +191.5, +33.1
    * - FF
-     - +2.9 to +16.4
-     - -12.5 to -2.9
-     - -21.0 to -4.8
-     - +7.4 to +113.9
-     - +166.1, +27.7
+     - +3.0 to +16.6
+     - -12.9 to -3.0
+     - -20.4 to -4.8
+     - +7.6 to +120.4
+     - +167.6, +28.8
 
 All the differences are optimistic. The model accepts late inputs later and early inputs earlier than the flat design, and gives late outputs earlier and early outputs later.
 
@@ -345,24 +350,129 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 1,069 or 1,070 each (run release-3)
+     - 1,069 or 1,070 each (run release-5)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
-     - 97 (run release-3)
+     - 97 (run release-5)
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. The delay of ``scan_en`` to the flops through its buffer tree (798 buffers in ``pca.v`` of run release-3) is therefore not timed, and the tester must allow for it between shift and capture.
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. The delay of ``scan_en`` to the flops through its buffer tree (175 buffers in ``pca.v`` of run release-5) is therefore not timed, and the tester must allow for it between shift and capture.
+
+``make handoff`` writes the arrival of ``scan_en`` at the scan enables to ``scan_en_arrival.csv`` (``scripts/scan_en_arrival.tcl``), one row per corner, from the final database and its extraction with the constraints of mode func. For this table the case on ``scan_en`` is lifted and the port gets a zero input delay against ``clk`` behind the driving cell of the other inputs, so every time counts from the edge at the port, both edges and the 5% derates included. A row gives the earliest and latest arrival at the SE pins of the scan flops with the pin that sees each, the same for the clock gates, and the earliest and latest rising clock edge at the flops' clock pins, both clocks together.
+
+Arrivals in run release-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SE pins reached
+     - Earliest at an SE pin (ps)
+     - Latest at an SE pin (ps)
+     - Clock gates, earliest and latest (ps)
+     - Clock, earliest and latest (ps)
+   * - SS
+     - 8,651
+     - 77.3 (``g_lane[0].u_despread_lane/carry_i[13]$_DFF_P_/SE``)
+     - 2,008.5 (``u_result_egress/fifo_data[2][37]$_DFFE_PP_/SE``)
+     - 258.4, 1,835.6 (20 pins)
+     - 56.6, 277.8
+   * - TT
+     - 8,651
+     - 57.7 (``g_lane[0].u_despread_lane/carry_i[13]$_DFF_P_/SE``)
+     - 1,663.9 (``u_result_egress/fifo_data[2][37]$_DFFE_PP_/SE``)
+     - 207.7, 1,509.5 (20 pins)
+     - 41.7, 220.1
+   * - FF
+     - 8,651
+     - 47.3 (``g_lane[0].u_despread_lane/carry_i[13]$_DFF_P_/SE``)
+     - 1,454.0 (``u_result_egress/fifo_data[2][37]$_DFFE_PP_/SE``)
+     - 180.8, 1,310.4 (20 pins)
+     - 33.6, 191.0
+
+At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,951.9 ps (2,008.5 less 56.6 ps).
+
+``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. The latest path passes 19 buffers in series.
+
+The spare flops (Spare cells below) have no scan input and are in no chain. Their D pins are tied low and their outputs are open, so their faults cannot be tested, and ATPG should exclude the cells named ``spare_*``.
 
 The ASAP7 scan flop has only an inverted output, and each flop's scan input is fed from the QN of the one before it. The flop at position ``p`` (0 next to ``scan_in``) therefore holds ``b xor (p mod 2)`` for a bit ``b`` applied at ``scan_in``, and after ``n`` shift clocks, ``n`` the chain length, ``scan_out`` shows the bit applied before the first of them xor ``(n mod 2)``. A chain of odd length returns its input inverted.
 
 The chain order is written to ``scan_chains.txt`` in the flow's results folder, beside the final database, and ``make handoff`` copies it into ``build/handoff/``. It has a header line per chain with its ports, clock and length, then one line per flop with the chain, the position, the instance named as in the flat netlist without the escape, and the clock.
+
+Spare cells
+-----------
+
+The base layers carry 136 islands of spare cells for a metal-only fix, placed on a 15 by 10 grid over the core (the specification, section Spare cells). A grid point on an SRAM moves to the nearest free place in the rows and is dropped when an island already lies within half a pitch, so the channels between the SRAMs get islands too. Each island holds two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that drives every input of the island except the flop's clock. The outputs are open. Instances are named ``spare_NNN_TYPE`` (for example ``spare_042_nand1``) and the tie net ``spare_NNN_lo``. ``pca_spares.csv`` in the hand-off lists every spare with its master, origin, orientation and tie net, and the flop's clock net.
+
+The figures of run release-5 come from the floorplan check on the final database, the SLVT check and sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Run release-3 had no spares, so its figures (in parentheses) also differ by every other change between the two runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - islands
+     - 136
+   * - cells
+     - 272 INVx2, 136 BUFx4f, 272 NAND2x1, 272 NOR2x1, 136 AOI21x1, 136 OAI21x1, 136 AOI22x1, 136 XNOR2x1, 136 DFFHQNx1, 136 TIELOx1, 1,768 in all
+   * - area (um2)
+     - 200.3, 1.84% of the 10,870.2 um2 of standard cells, spares included and SRAMs, taps, fillers and decaps left out
+   * - spare flops' clock pins
+     - 136 of the 8,696 clock pins on the ``clk`` tree (1.6%), SRAMs included
+   * - ``clk`` tree buffers and dummy loads
+     - 609 and 175 (598 and 149)
+   * - clock power at the workload (mW)
+     - 5.24 (4.92)
+   * - SLVT share of the standard cells, without and with the spares
+     - 27.34%, 26.74%
+
+The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. The largest distances in run release-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Largest distance (um)
+     - Farthest cell, at (x, y) in um
+   * - INVx2
+     - 16.61
+     - ``u_core_regs/hold6194`` at (32.75, 122.72)
+   * - BUFx4f
+     - 16.52
+     - ``g_derotator[1].u_derotator/_4564_`` at (183.76, 45.49)
+   * - NAND2x1
+     - 16.44
+     - ``hold7395`` at (32.37, 122.72)
+   * - NOR2x1
+     - 16.47
+     - ``g_derotator[1].u_derotator/_5189_`` at (184.84, 45.49)
+   * - AOI21x1
+     - 16.63
+     - ``g_derotator[1].u_derotator/_4560_`` at (184.14, 45.77)
+   * - OAI21x1
+     - 16.66
+     - ``u_core_regs/zc_held[1][17]$_DFFE_PP_`` at (31.94, 122.44)
+   * - AOI22x1
+     - 16.63
+     - ``clkbuf_4_12_0_u_core_regs/gated_clk`` at (31.10, 122.72)
+   * - XNOR2x1
+     - 16.50
+     - ``u_tracking_filter/hold5836`` at (183.03, 109.48)
+   * - DFFHQNx1
+     - 16.74
+     - ``clkload60`` at (30.89, 122.44)
+
+The spare flops are sinks of the ``clk`` tree from the start, on ordinary leaves, so a fix that uses one changes no clock net. Their D pins are tied low. A register of the fix that needs a gated clock must move the flop's clock pin from its leaf to a leaf of that gate, which changes the clock tree.
+
+A metal-only change keeps every base layer and changes only the interconnect above the cells. The cells' own layers, from the wells and fins up to M1 and V0, stay as they are, since the cells' pins are drawn on M1 and the router uses M1 only inside the cells. V1 and M2 to M7 with their vias may change, and M8 and M9 carry only the supply mesh, which the fix leaves alone. To use a spare, the fix cuts the pins that it needs off the tie net, which means removing the tie net's V1 and M2 to M3 segments to those pins, and routes them to the new nets. Unused inputs stay on the tie, and an output joins its new net. A fix is held by sign-off's frozen check with the base layers kept, and it must pass every other check of this release again.
 
 Power and IR drop
 -----------------
 
 The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 
-The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. Both checks passed in run release-3, with these figures:
+The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. Both checks passed in run release-5, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +480,9 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
    * - Figure
      - Value
    * - power at the workload, total (mW)
-     - 52.4
+     - 52.9
    * - of it clock (mW)
-     - 4.92
+     - 5.24
    * - of it leakage (mW)
      - 1.06
    * - of it SRAMs (mW)
@@ -380,6 +490,6 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
    * - workload window (ns)
      - 79,884
    * - static IR drop on VDD (% and mV)
-     - 1.34, 9.41
+     - 1.35, 9.46
    * - static IR drop on VSS (% and mV)
-     - 0.97, 6.76
+     - 0.91, 6.38

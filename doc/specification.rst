@@ -371,7 +371,7 @@ Clock gates sit at unit level: ZC store and despread lanes, transform and crossb
 Test
 ----
 
-Scan is full. In mode shift, at 100 MHz, the scan enables of the flops are held at 1 while ``scan_en`` stays free at the port, since OpenSTA passes no rising clock edge through the kit's clock gate once its test enable is constant at 1. With ``scan_en`` held at the port, the shift mode timed 1,179 endpoints of release-2 and no flop behind a gate, and with the constants on the flops it times 18,017 hold endpoints, every scan input among them. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. ``scan_en`` gets a BUFx2 at its pin ahead of the repair after placement, like the other inputs' port buffers, because ORFS's port buffering skips an input under case analysis. Without it the repair of release-4 left scan flops on the port net, which sign-off's electrical check fails. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
+Scan is full. In mode shift, at 100 MHz, the scan enables of the flops are held at 1 while ``scan_en`` stays free at the port, since OpenSTA passes no rising clock edge through the kit's clock gate once its test enable is constant at 1. With ``scan_en`` held at the port, the shift mode timed 1,179 endpoints of release-2 and no flop behind a gate, and with the constants on the flops it times 18,017 hold endpoints, every scan input among them. Nine chains, eight on ``clk`` and one on ``hclk``, are stitched by placement, and no chain begins or ends on a synchronizer. The scan ports stand in the RTL with their outputs tied low until stitching. ``scan_en`` gets a BUFx2 at its pin ahead of the repair after placement, which may size it up (BUFx12 RVT in release-5), like the other inputs' port buffers, because ORFS's port buffering skips an input under case analysis. Without it the repair of release-4 left scan flops on the port net, which sign-off's electrical check fails. Once the clock tree is built, each chain keeps its flops, its ports and its two end flops and is stitched again one leaf after the other, because links between leaves miss hold on the skew between branches. On the placement of run route-2 that took the links between leaves from 3,510 to 666.
 
 The Python reference model generates the stimulus and expected results in ``tests/cases/`` with ``model/gen_cases.py``. The self-checking testbench reads those vectors and checks every result bit-exactly. Its runs are listed in the testbench plan (Fatehabad-PCA testbench). The workload run sends all 64 branches for two symbols at full rate and prints ``FIGURE cycles_per_branch N``, the ingress cycles per branch-symbol, which must be at most 408.
 
@@ -463,7 +463,7 @@ The changes, in order:
 
 The report ``5_2_eco.txt`` lists every endpoint repaired, every swap and added cell, the share of SLVT cells before and after, and the hold at each repaired endpoint after the new extraction. It also gives the largest change of hold at any endpoint outside the fanout of a changed net or swapped cell, and the largest change of clock arrival at any clock pin, between the extraction before the stage and the one after. With nothing to repair the stage copies its input unchanged.
 
-In release-3 the stage found six endpoints under 5 ps and repaired them with seven swaps on six cells, with no cell added. On release-2's routed database the swaps alone repaired all 70 endpoints (worst -12.85 ps to +5.16 ps at FF), with 55 swaps and no new cell, and the DEF kept its 128,719 patch rectangles (run eco-2). In release-2 itself the whole block had been routed again from its guides after 207 delay cells, which moved hold elsewhere by up to 13 ps and left one scan link at -0.56 ps at FF.
+In release-3 the stage found six endpoints under 5 ps and repaired them with seven swaps on six cells, with no cell added. In release-5 (release 1.3) it split one CORDIC clock leaf, 24 sinks into 12 and 12, repaired three endpoints with three swaps and routed the split's three clock nets in one pass with every other wire kept, so the route-only-the-changes path has now run in a whole flow, while the delay-cell path has run only in the trial of run eco-2. A changed clock net moves the clock of every register below it, so the report counts those registers' endpoints and launched paths as touched and gives their clock pins apart: in release-5 the other endpoints moved by at most 0.61 ps and the clock pins away from the split by 0.04 ps, while the registers under it saw up to 15.5 ps. On release-2's routed database the swaps alone repaired all 70 endpoints (worst -12.85 ps to +5.16 ps at FF), with 55 swaps and no new cell, and the DEF kept its 128,719 patch rectangles (run eco-2). In release-2 itself the whole block had been routed again from its guides after 207 delay cells, which moved hold elsewhere by up to 13 ps and left one scan link at -0.56 ps at FF.
 
 Spare cells
 ~~~~~~~~~~~
@@ -514,7 +514,7 @@ After global placement ``flow/spares.tcl`` places an island of spare cells at ea
 
 The mix follows the netlist. Inverters, NAND2 and NOR2 build any function and are the most frequent in a patch, so each island has two of each. The and-or gates are a fifth of the netlist and carry its selects, which AOI21, OAI21 and AOI22 give in one stage. XOR and XNOR are 14% of the cells in the arithmetic of the de-rotators, correlators and CORDIC. The BUFx4f drives a long ECO net or several loads. One flop an island puts a register within 20 um of any cell, and no synthesized flop has a reset pin, so a plain D flop serves. All spares use LVT, the flops' own threshold. A seven-gate chain of these cells from flop to flop, each net loaded with 4 fF (about 20 um of M2 or M3), takes 353 ps at SS in OpenSTA with the kit's Liberty and no wire resistance, against the 1,000 ps period. A spare cannot change its threshold in a metal-only fix, and SLVT spares would use up the SLVT budget, so LVT is the compromise. Each island takes 1.47 um2, and the 136 islands of release-3's placement take 200 um2, 1.9% of the standard-cell area at global placement.
 
-Every input of an island's cells is on its own TIELO, and the outputs are open. The cells and the tie nets are dont_touch, so repair, buffer removal and the tree builder leave them alone. The spare flops are the exception. Their clock pins are on ``clk`` from the start, the tree builder gives them a leaf like any register, and they become dont_touch once the tree is built, because the tree builder stops on a dont_touch flop. A clock pin tied off instead would be an unclocked register for OpenSTA's ``check_setup`` (shown on a three-cell netlist), which sign-off's constrained check requires to be clean, and an ECO that joined it to a leaf would change the clock tree that a frozen check holds. The cost is 136 more clock pins on the ``clk`` tree (1.6% of its sinks), their share of the tree's buffers and of the clock power, given with the release figures in the run records. The flops have no scan input, so the chains leave them out, and their D pins are tied low.
+Every input of an island's cells is on its own TIELO, and the outputs are open. The cells and the tie nets are dont_touch, so repair, buffer removal and the tree builder leave them alone. The spare flops are the exception. Their clock pins are on ``clk`` from the start, the tree builder gives them a leaf like any register, and they become dont_touch once the tree is built, because the tree builder stops on a dont_touch flop. A clock pin tied off instead would be an unclocked register for OpenSTA's ``check_setup`` (shown on a three-cell netlist), which sign-off's constrained check requires to be clean, and an ECO that joined it to a leaf would change the clock tree that a frozen check holds. The cost is 136 more clock pins, which the ungated ``clk`` register tree takes beside its 461 registers (597 sinks, 1.6% of all clock pins). In release-5 the tree builder created 589 buffers against 582 in release-3, the largest insertion delay at SS is 279.4 ps against 281.2 ps, and the clock power on the workload at TT is 5.24 mW against 4.92 mW, so the spares and the changed placement cost about 0.3 mW of clock power. The flops have no scan input, so the chains leave them out, and their D pins are tied low.
 
 The SLVT limit is judged on the cells without the spares (``scripts/check_slvt.py``), so that the LVT spares do not hide an increase in the logic, and the share with them is given beside it.
 

@@ -193,3 +193,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 85,369
      - 48.9%
      - release-4.rst
+   * - release-5
+     - 572219d; fe1d55e (--record, --release)
+     - whole sign-off run from an empty build, --record, --release
+     - +106.6
+     - 0
+     - +5.5 (FF)
+     - 0 (global route)
+     - 0
+     - 84,742
+     - 48.8%
+     - release-5.rst

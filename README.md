@@ -2,45 +2,50 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
 
-![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, pin sides (run release-3)](doc/images/pca_floorplan.png)
+![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, spare islands, pin sides (run release-5)](doc/images/pca_floorplan.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.2 is signed off.** The release run (release-3, runs/release-3.rst) rebuilt the block by `make signoff` in a clean checkout of commit 19e776f with an empty build folder, once and without moving the checkout. Every check that judges the design passed in that run, and its verdict was SIGNOFF FAIL only because the pending rows for hold, routing, DRC and LVS still stood with nothing failing under them, and record was open because no run had been recorded. Those rows were removed (commit 5018e40), the run was recorded with `signoff run signoff/pca.toml --record` on the same build (`runs/signoff.csv`, commit 41b3ea9), and `signoff run signoff/pca.toml --release` on the same build at commit 41b3ea9 gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). `signoff/pending` is empty. The own checks passed in the same run: scan shift through all nine chains, the four-state reset simulation, SLVT share, outline, floorplan and scan targets, and clock insertion delay.
+**State: release 1.3 is signed off.** The release run (release-5, runs/release-5.rst) rebuilt the block by `make signoff` in a clean checkout of commit 572219d with an empty build folder, once and without moving the checkout, and its verdict was SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). `signoff run signoff/pca.toml --record` on the same build wrote the new main figures to `runs/signoff.csv` (commit fe1d55e), and `signoff run signoff/pca.toml --release` on the same build at that commit gave SIGNOFF PASS with 28 checks passed. `signoff/pending` is empty. The own checks passed in the same run: scan shift through all nine chains, the four-state reset simulation, SLVT share, outline, floorplan, scan and spare-cell targets, and clock insertion delay.
 
-The ECO stage on the routed database found six endpoints under 5 ps of hold (two scan links, three SRAM inputs, one functional path) and repaired them with seven threshold swaps on six cells, which move no wire, so no cell was added and no net was routed again. The largest change of hold at an endpoint outside the swapped cells' fanout was 0.06 ps, and of clock arrival 0.05 ps. Where swaps fall short, the stage adds delay cells and routes only their nets. Release-3 did not need that step. It was tried on release-2's routed database with the swaps left out (runs/eco-2.rst): 136 delay cells on 174 nets routed in one pass of 23 minutes, with every other wire kept, and signoff's routing, DRC and LVS passed on the result. That needed two fixes after release-3's commit (1aed5e3): a guide for each changed net inside one routing cell, which the global router leaves without one, and markers that touch only kept clock wires counted apart. The stage of 1aed5e3 has not yet been through a whole flow, and in that trial the hold of one endpoint outside the changes moved by 1.42 ps, more than the 1 ps aimed at.
+Release 1.3 adds spare cells for metal-only fixes: 136 islands, one at each point of a 15 by 10 grid over the core, each with two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that ties every input but the flop's clock. They take 200.3 um2, 1.84% of the standard-cell area, and every cell lies within 16.74 um of a spare of each type. The flops are on the `clk` tree from the start and out of the scan chains (specification, section Spare cells; integration notes, section Spare cells; `pca_spares.csv` in the hand-off). An earlier release run, release-4, failed only sign-off's electrical check, because `scan_en` met the scan enables without a port buffer. The flow now inserts one (design review L10).
 
-![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-3)](doc/images/pca_routed.png)
+The ECO stage on the routed database split one clock leaf of the CORDIC whose sink passed 55 ps of slew at TT, repaired three endpoints under 5 ps of hold by three threshold swaps, and routed the split's three clock nets in one pass with every other wire kept. No delay cell was needed, so the stage's delay-cell path is still proven only by its trial on release-2's routed database (runs/eco-2.rst). The largest hold change at an endpoint outside the changes was 0.61 ps, and the clock arrival moved by 0.04 ps away from the split and by up to 15.5 ps at the registers under it.
+
+![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-5)](doc/images/pca_routed.png)
 
 ## Targets
 
-Figures are from run release-3 (commit 19e776f) unless another run is named.
+Figures are from run release-5 (commit 572219d) unless another run is named.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +111.8 ps, TNS 0 | release-3 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +28.2 ps (SS), +17.6 ps (TT), +6.5 ps (FF) | release-3 | met |
-| Throughput | at most 408 cycles a branch-symbol | 408 | release-3, bench run workload | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-3 | met |
-| RTL against the final netlist | every register proved or on random runs | pass | release-3 | met |
-| Placed cells | about 50,000 | 79,476 in sign-off's count, 83,610 with taps (78,871 at synthesis) | release-3 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-3 | met |
-| Utilization | 46% at the start | 46.9% placed, 48.3% routed | release-3 | met |
-| SLVT share | at most 28% of cells | 27.10% | own check, release-3 | met |
-| Clock insertion delay | at most 350 ps at every clock pin | 281.2 ps (SS), 205.3 ps (FF) | own check, release-3 | met |
-| Clock-pin slew at TT | at most 60 ps | 49.5 ps | release-3 | met |
-| Static IR drop | at most 2% per rail | 1.34% VDD, 0.97% VSS (SRAM power an estimate) | release-3 | met |
-| Power on the workload | reported | 52.4 mW at TT, 33.1 mW of it in the SRAMs (estimate) | release-3 | reported |
-| Routing, DRC, LVS | no marker | 0 router markers, 0 judged DRC markers, no short or open | release-3 | met |
-| CI | about 20 minutes | 14 minutes (834 s on commit 19e776f, 838 s on 5b79993) | CI dry run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +106.6 ps, TNS 0 | release-5 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +22.1 ps (SS), +13.5 ps (TT), +5.5 ps (FF) | release-5 | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | release-5, bench run workload | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-5 | met |
+| RTL against the final netlist | every register proved or on random runs | pass | release-5 | met |
+| Placed cells | about 50,000 | 80,608 in sign-off's count, 1,768 spare cells among them, 84,742 with taps (78,871 at synthesis) | release-5 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-5 | met |
+| Utilization | 46% at the start | 47.5% placed, 48.8% routed, spares included | release-5 | met |
+| SLVT share | at most 28% of cells | 27.34% without the spares, 26.74% with them | own check, release-5 | met |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.84%, at most 16.74 um | own check, release-5 | met |
+| Clock insertion delay | at most 350 ps at every clock pin | 279.4 ps (SS), 193.5 ps (FF) | own check, release-5 | met |
+| Clock-pin slew at TT | at most 60 ps | 51.9 ps | release-5 | met |
+| Static IR drop | at most 2% per rail | 1.35% VDD, 0.91% VSS (SRAM power an estimate) | release-5 | met |
+| Power on the workload | reported | 52.9 mW at TT, 5.24 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-5 | reported |
+| Routing, DRC, LVS | no marker | 0 router markers, 0 judged DRC markers, no short or open | release-5 | met |
+| CI | about 20 minutes | 14 minutes (858 s on commit 16eb709) | CI dry run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to (run release-3, from `build/handoff/clock_insertion.csv`):
+Mean clock arrival at the port registers, which the neighbours balance to (run release-5, from `build/handoff/clock_insertion.csv`):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
-| SS | 205.3 / 232.6 / 265.1 ps | 218.1 ps | 243.7 ps | 45.6 ps |
-| TT | 160.8 / 184.0 / 219.3 ps | 174.4 ps | 191.9 ps | 35.8 ps |
-| FF | 138.4 / 159.1 / 197.6 ps | 152.7 ps | 164.9 ps | 30.7 ps |
+| SS | 210.3 / 236.0 / 264.2 ps | 246.4 ps | 242.6 ps | 46.0 ps |
+| TT | 164.0 / 186.4 / 212.1 ps | 195.3 ps | 191.0 ps | 36.2 ps |
+| FF | 139.8 / 160.9 / 186.4 ps | 169.7 ps | 163.9 ps | 31.1 ps |
+
+`scan_en` reaches the scan enables 77.3 to 2,008.5 ps after the port at SS, 47.3 to 1,454.0 ps at FF (run release-5, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
 
 ## Tools
 
