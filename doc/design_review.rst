@@ -152,7 +152,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - L9
      - The signed-off base layout of release 1.2 carries no spare cells, so a functional fix found after tape-out needs new base layers and every mask.
      - serious
-     - 136 islands of twelve LVT spare cells and a tie cell, one at each point of a 15 by 10 grid over the core, go in after global placement, the flops on the ``clk`` tree and the rest dont_touch (the specification, section Spare cells). The placement check holds the database to the plan, and the hand-off lists every spare.
+     - 136 islands of twelve LVT spare cells and a tie cell on a 15 by 10 grid over the core, go in after global placement, the flops on the ``clk`` tree and the rest dont_touch (the specification, section Spare cells). The placement check holds the database to the plan, and the hand-off lists every spare.
      - floorplan check in CI and on the final database; the spare list in ``make handoff``; runs spares-1 and release-5
    * - L10
      - ``scan_en`` has no port buffer, because ORFS's port buffering skips an input under case analysis. Whether the port meets logic then depends on how the repair after placement buffers the tree: release-3 got a buffer at the port by chance, and release-4 left SE pins of the first despread lane on the port net, which fails sign-off's electrical check (port_buffers).

@@ -8,7 +8,7 @@ The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the ro
 
 **State: release 1.3 is signed off.** The release run (release-5, runs/release-5.rst) rebuilt the block by `make signoff` in a clean checkout of commit 572219d with an empty build folder, once and without moving the checkout, and its verdict was SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). `signoff run signoff/pca.toml --record` on the same build wrote the new main figures to `runs/signoff.csv` (commit fe1d55e), and `signoff run signoff/pca.toml --release` on the same build at that commit gave SIGNOFF PASS with 28 checks passed. `signoff/pending` is empty. The own checks passed in the same run: scan shift through all nine chains, the four-state reset simulation, SLVT share, outline, floorplan, scan and spare-cell targets, and clock insertion delay.
 
-Release 1.3 adds spare cells for metal-only fixes: 136 islands, one at each point of a 15 by 10 grid over the core, each with two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that ties every input but the flop's clock. They take 200.3 um2, 1.84% of the standard-cell area, and every cell lies within 16.74 um of a spare of each type. The flops are on the `clk` tree from the start and out of the scan chains (specification, section Spare cells; integration notes, section Spare cells; `pca_spares.csv` in the hand-off). An earlier release run, release-4, failed only sign-off's electrical check, because `scan_en` met the scan enables without a port buffer. The flow now inserts one (design review L10).
+Release 1.3 adds spare cells for metal-only fixes: 136 islands on a 15 by 10 grid over the core, each with two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that ties every input but the flop's clock. They take 200.3 um2, 1.84% of the standard-cell area, and every cell lies within 16.74 um of a spare of each type. The flops are on the `clk` tree from the start and out of the scan chains (specification, section Spare cells; integration notes, section Spare cells; `pca_spares.csv` in the hand-off). An earlier release run, release-4, failed only sign-off's electrical check, because `scan_en` met the scan enables without a port buffer. The flow now inserts one (design review L10).
 
 The ECO stage on the routed database split one clock leaf of the CORDIC whose sink passed 55 ps of slew at TT, repaired three endpoints under 5 ps of hold by three threshold swaps, and routed the split's three clock nets in one pass with every other wire kept. No delay cell was needed, so the stage's delay-cell path is still proven only by its trial on release-2's routed database (runs/eco-2.rst). The largest hold change at an endpoint outside the changes was 0.61 ps, and the clock arrival moved by 0.04 ps away from the split and by up to 15.5 ps at the registers under it.
 
