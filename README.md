@@ -35,7 +35,7 @@ Figures are from run release-5 (commit 572219d) unless another run is named.
 | Static IR drop | at most 2% per rail | 1.35% VDD, 0.91% VSS (SRAM power an estimate) | release-5 | met |
 | Power on the workload | reported | 52.9 mW at TT, 5.24 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-5 | reported |
 | Routing, DRC, LVS | no marker | 0 router markers, 0 judged DRC markers, no short or open | release-5 | met |
-| CI | about 20 minutes | 14 minutes (858 s on commit 16eb709) | CI dry run | met |
+| CI | about 20 minutes | 15 minutes (858 s on commit 16eb709, 877 s on f0a5c7a) | CI dry run | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to (run release-5, from `build/handoff/clock_insertion.csv`):
 
