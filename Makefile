@@ -5,6 +5,7 @@ SIGNOFF_CONFIG := signoff/pca.toml
 all: place
 
 include flow/flow.mk
+include flow/base.mk
 include flow/handoff.mk
 include flow/picture.mk
 

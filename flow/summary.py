@@ -114,7 +114,8 @@ else:
         lines.append(f"eco hold_endpoints {endpoints} ({classes.group(1) if classes else 'no classes'})")
         changed = re.search(r"^changed_cells (.*)$", text, re.M)
         lines.append(f"eco {changed.group(1) if changed else 'changed_cells unread'}")
-        for key in ("slvt_before", "slvt_after", "route pass", "untouched_endpoints", "clock_pins"):
+        for key in ("slvt_before", "slvt_after", "route pass", "untouched_endpoints", "clock_pins",
+                    "clock_pins_under_changes"):
             lines += [f"eco {line}" for line in re.findall(rf"^{key} .*$", text, re.M)]
         for key in ("hold_miss", "slew_miss"):
             lines.append(f"eco {key}es {len(re.findall(rf'^{key} ', text, re.M))}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import fnmatch
+import math
 import re
 import sys
 
@@ -85,6 +86,85 @@ def traces_to_clock(net, seen):
     return seen[name]
 
 
+def tcl_round(value):
+    return math.floor(value + 0.5) if value >= 0 else math.ceil(value - 0.5)
+
+
+def planned_islands(block, settings, plan):
+    """Island origins as flow/spares.tcl places them on the grid, replayed step for step."""
+    prefix = settings["PCA_SPARE_PREFIX"]
+    columns, grid_rows = (int(value) for value in settings["PCA_SPARE_GRID"].split())
+    database = block.getDb()
+    core = block.getCoreArea()
+
+    # island width, the cells in two rows balanced by width
+    widths = sorted((database.findMaster(master).getWidth() for _, master in plan.values()), reverse=True)
+    lower_width = upper_width = 0
+    for width in widths:
+        if lower_width <= upper_width:
+            lower_width += width
+        else:
+            upper_width += width
+    island_width = max(lower_width, upper_width)
+
+    # free stretches of each row, less the cells that were fixed before the spares
+    site = block.getRows()[0].getSite()
+    site_width, row_height = site.getWidth(), site.getHeight()
+    stretches, taken = {}, {}
+    for row in block.getRows():
+        box = row.getBBox()
+        stretches.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() not in ("LOCKED", "FIRM", "COVER") or inst.getName().startswith(prefix):
+            continue
+        box = inst.getBBox()
+        for y in range(box.yMin(), box.yMax(), row_height):
+            taken.setdefault(y, []).append((box.xMin(), box.xMax()))
+
+    def free(y, x):
+        for low, high in stretches[y]:
+            if low <= x and x + island_width <= high:
+                return not any(x < span_high and span_low < x + island_width for span_low, span_high in taken.get(y, ()))
+        return False
+
+    pitch_x = (core.xMax() - core.xMin()) / columns
+    pitch_y = (core.yMax() - core.yMin()) / grid_rows
+    islands = []
+    for row in range(grid_rows):
+        for column in range(columns):
+            target_x = core.xMin() + (column + 0.5) * pitch_x
+            target_y = core.yMin() + (row + 0.5) * pitch_y
+            best = None
+            for y in sorted(stretches):
+                if y + row_height not in stretches:
+                    continue
+                dy = abs(y + row_height - target_y)
+                if best is not None and dy >= best[0]:
+                    continue
+                start = tcl_round((target_x - island_width / 2 - core.xMin()) / site_width) * site_width + core.xMin()
+                step = 0
+                while step * site_width < pitch_x:
+                    found = False
+                    for x in (start - step * site_width, start + step * site_width):
+                        if free(y, x) and free(y + row_height, x):
+                            cost = dy + abs(x + island_width / 2 - target_x)
+                            if best is None or cost < best[0]:
+                                best = (cost, x, y)
+                            found = True
+                    if found:
+                        break
+                    step += 1
+            if best is None:
+                continue
+            _, x, y = best
+            if any(abs(other_x - x) < pitch_x / 2 and abs(other_y - y) < pitch_y / 2 for other_x, other_y in islands):
+                continue
+            islands.append((x, y))
+            for row_y in (y, y + row_height):
+                taken.setdefault(row_y, []).append((x, x + island_width))
+    return islands
+
+
 def check_spares(block, settings, report):
     prefix = settings["PCA_SPARE_PREFIX"]
     plan = spare_plan(settings)
@@ -121,6 +201,11 @@ def check_spares(block, settings, report):
     missing += island_gaps({number: {cell: inst.getMaster().getName() for cell, inst in island.items()}
                             for number, island in islands.items()}, plan, prefix)
     report(f"every island has the planned {len(plan)} cells", missing + unplanned)
+    planned = len(planned_islands(block, settings, plan))
+    columns, grid_rows = settings["PCA_SPARE_GRID"].split()
+    count = [] if len(islands) == planned else [f"spare islands: {len(islands)} found, {planned} planned on the"
+                                                 f" {columns} by {grid_rows} grid"]
+    report(f"{planned} islands, as many as the {columns} by {grid_rows} grid places", count)
 
     # placement and dont_touch
     spares = [(number, cell, inst) for number, island in sorted(islands.items()) for cell, inst in island.items()]

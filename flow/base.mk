@@ -1,0 +1,31 @@
+# Release 1.3's base, rebuilt with its own tree, Makefile, flow and RTL from
+# this repository's history. Its inner make keeps its own content stamps, so
+# a finished base costs nothing on a second run.
+BASE_COMMIT := 572219d
+BASE_TREE := $(CURDIR)/build/base/src
+BASE_RESULTS := $(BASE_TREE)/build/flow/results/asap7/pca/base
+BASE_DATABASE := $(BASE_RESULTS)/6_final.odb
+
+.PHONY: base base-tree
+
+base-tree:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
+	  echo "base: commit $(BASE_COMMIT) (release 1.3) is not in this checkout's history, so its base cannot be rebuilt; clone with full history"; exit 1; }
+	@commit=$$(git rev-parse $(BASE_COMMIT)^{commit}); \
+	if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
+	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
+	  git archive $$commit | tar -x -C $(BASE_TREE) && echo $$commit > $(BASE_TREE)/.commit; \
+	fi
+
+base: base-tree
+	$(MAKE) -C $(BASE_TREE) final
+
+$(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
+	@test -f $@
+
+# sign-off's rebuilt check compares this with signoff/base_view.txt, which was
+# made by the same script from release-5's own database
+BASE_VIEW := $(CURDIR)/build/base/base_view.txt
+
+$(BASE_VIEW): $(BASE_DATABASE) scripts/base_view.py
+	openroad -python -exit scripts/base_view.py $(BASE_DATABASE) $@ > build/base/base_view.log 2>&1 || { tail -n 20 build/base/base_view.log; exit 1; }

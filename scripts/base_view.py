@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+import hashlib
+import os
+import sys
+
+import odb
+
+# openroad -python -exit scripts/base_view.py DATABASE VIEW
+if len(sys.argv) != 3:
+    sys.exit("usage: base_view.py DATABASE VIEW")
+database_path, view_path = sys.argv[1], sys.argv[2]
+
+
+def fail(message):
+    print(f"base_view: FAIL {message}")
+    sys.exit(1)
+
+
+# A stale view must not outlive a failed run, and read_db aborts the whole
+# process on a file that is not a database, so the file is tried first.
+if os.path.lexists(view_path):
+    os.remove(view_path)
+try:
+    with open(database_path, "rb") as stream:
+        magic = stream.read(8)
+except OSError as error:
+    fail(f"cannot read {database_path} ({error.strerror})")
+if magic != b"EHTABDAN":
+    fail(f"{database_path} is not an OpenDB database")
+
+database = odb.dbDatabase.create()
+odb.read_db(database, database_path)
+tech = database.getTech()
+chip = database.getChip()
+block = chip.getBlock() if chip else None
+if tech is None or block is None:
+    fail(f"{database_path} holds no block")
+
+
+def digest(records):
+    return hashlib.sha256("\n".join(sorted(records)).encode()).hexdigest()
+
+
+def rectangle(box):
+    return f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}"
+
+
+# shapes by layer name, each "kind net x1 y1 x2 y2"
+shapes = {}
+
+
+def add(layer, kind, net, text):
+    shapes.setdefault(layer, []).append(f"{kind} {net} {text}")
+
+
+# via boxes about the via's origin, once for each via
+via_boxes = {}
+
+
+def boxes_of(via):
+    key = (via.getObjectType(), via.getId())
+    if key not in via_boxes:
+        via_boxes[key] = [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                          for box in via.getBoxes()]
+    return via_boxes[key]
+
+
+def add_via(via, x, y, kind, net):
+    for layer, x1, y1, x2, y2 in boxes_of(via):
+        add(layer, kind, net, f"{x1 + x} {y1 + y} {x2 + x} {y2 + y}")
+
+
+# signal wires
+# The Python module has no dbWireShapeItr, so the path iterator walks the
+# same shapes. A via shape is its bounding box, so the origin is recovered
+# from the via's own bounding box.
+path = odb.dbWirePath()
+path_shape = odb.dbWirePathShape()
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    name = net.getName()
+    walker = odb.dbWirePathItr()
+    walker.begin(wire)
+    while walker.getNextPath(path):
+        while walker.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                bounds = via.getBBox()
+                add_via(via, shape.xMin() - bounds.xMin(), shape.yMin() - bounds.yMin(), "via", name)
+            else:
+                add(shape.getTechLayer().getName(), "wire", name, rectangle(shape))
+
+# special wires
+for net in block.getNets():
+    name = net.getName()
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                x, y = box.getViaXY()
+                add_via(box.getTechVia() or box.getBlockVia(), x, y, "special_via", name)
+            else:
+                add(box.getTechLayer().getName(), "special_wire", name, rectangle(box))
+
+# block terminals, and their pin shapes on the layers
+terminals = []
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    net_name = net.getName() if net else "-"
+    pins = []
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            layer = box.getTechLayer().getName()
+            add(layer, "pin", net_name, rectangle(box))
+            pins.append(f"{layer} {rectangle(box)} {bpin.getPlacementStatus()}")
+    terminals.append(f"{bterm.getName()} {bterm.getIoType()} {bterm.getSigType()} {net_name} "
+                     + " ".join(sorted(pins)))
+
+# obstructions and metal fill
+for obstruction in block.getObstructions():
+    box = obstruction.getBBox()
+    add(box.getTechLayer().getName(), "obstruction", "-", rectangle(box))
+for fill in block.getFills():
+    add(fill.getTechLayer().getName(), "fill", "-", rectangle(fill.getRect()))
+
+# placement blockages have no layer
+blockages = [f"{rectangle(blockage.getBBox())} {blockage.isSoft()} {blockage.getMaxDensity()}"
+             for blockage in block.getBlockages()]
+
+instances = []
+for inst in block.getInsts():
+    x, y = inst.getLocation()
+    instances.append(f"{inst.getName()} {inst.getMaster().getName()} {x} {y} {inst.getOrient()} "
+                     f"{inst.getPlacementStatus()}")
+
+rows = []
+for row in block.getRows():
+    x, y = row.getOrigin()
+    rows.append(f"{row.getName()} {row.getSite().getName()} {x} {y} {row.getOrient()} {row.getDirection()} "
+                f"{row.getSiteCount()} {row.getSpacing()}")
+
+# the view, every routing and cut layer listed even when empty
+layers = [layer.getName() for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
+layers += sorted(set(shapes) - set(layers))
+lines = [f"# generated by scripts/base_view.py from {os.path.basename(database_path)}",
+         f"dbu_per_micron {block.getDbUnitsPerMicron()}",
+         f"die {rectangle(block.getDieArea())}",
+         f"core {rectangle(block.getCoreArea())}",
+         f"rows {len(rows)} {digest(rows)}",
+         f"instances {len(instances)} {digest(instances)}",
+         f"bterms {len(terminals)} {digest(terminals)}",
+         f"placement_blockages {len(blockages)} {digest(blockages)}"]
+for layer in layers:
+    records = shapes.get(layer, [])
+    line = f"layer {layer} {len(records)} {digest(records)}"
+    lines.append(line)
+    print(line)
+
+partial = view_path + ".partial"
+with open(partial, "w") as stream:
+    stream.write("\n".join(lines) + "\n")
+os.replace(partial, view_path)
+print(f"base_view: {len(instances)} instances, {sum(len(records) for records in shapes.values())} shapes "
+      f"on {len(shapes)} layers, written to {view_path}")
