@@ -11,7 +11,7 @@ HANDOFF_OPENROAD = PCA_DATABASE=$(HANDOFF_DATABASE) PCA_HANDOFF=$(HANDOFF) PCA_W
 # not run for it. make signoff always builds the final stage first.
 HANDOFF_FLOW := $(if $(filter command line,$(origin HANDOFF_DATABASE)),,$(FLOW_STAMPS)/final)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_en_arrival.csv scan_chains.txt pca_spares.csv \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_en_arrival.csv scan_chains.txt pca_spares.csv pca_spares_free.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).lib pca_$(corner).spef))
 
 .PHONY: handoff handoff-inputs
@@ -37,8 +37,8 @@ $(addprefix $(HANDOFF_WORK)/,$(addsuffix .inputs,database gds spef constraints t
 $(HANDOFF)/pca.gds: $(HANDOFF_WORK)/gds.inputs
 	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF)/pca_spares.csv: $(HANDOFF_WORK)/database.inputs scripts/spare_list.py flow/config.mk
-	openroad -no_splash -threads 1 -python -exit scripts/spare_list.py $(HANDOFF_DATABASE) $@ > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spares.log; exit 1; }
+$(HANDOFF)/pca_spares.csv $(HANDOFF)/pca_spares_free.csv &: $(HANDOFF_WORK)/database.inputs scripts/spare_list.py scripts/spare_distance.py flow/config.mk
+	openroad -no_splash -threads 1 -python -exit scripts/spare_list.py $(HANDOFF_DATABASE) $(HANDOFF)/pca_spares.csv > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	grep '^spare_list:' $(HANDOFF_WORK)/spares.log
 
 $(HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/database.inputs

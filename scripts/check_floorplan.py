@@ -9,6 +9,7 @@ import odb
 sys.path.insert(0, sys.path[0] + "/../flow")
 from sram_roles import macro_role  # noqa: E402
 from flow_settings import island_gaps, read_settings, spare_plan  # noqa: E402
+from spare_distance import BUCKET, centre, largest_distances, physical  # noqa: E402
 
 TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 0.5  # percentage points
@@ -20,54 +21,11 @@ SIGNAL_TOP_LAYER = "M7"
 
 
 SCAN_CHAINS = 9
-PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
-BUCKET = 10.0  # um, side of the nearest-spare search grid
 SHOWN = 10  # findings printed of each kind
 
 
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
-
-
-def physical(master):
-    return master.isBlock() or master.getName().startswith(PHYSICAL_CELLS)
-
-
-class SpareGrid:
-    """Nearest spare of one type by Manhattan distance, searched ring by ring over square buckets."""
-
-    def __init__(self, points, bucket):
-        self.bucket = bucket
-        self.buckets = {}
-        for point in points:
-            self.buckets.setdefault(self.key(point[0], point[1]), []).append(point)
-        columns = [key[0] for key in self.buckets] or [0]
-        rows = [key[1] for key in self.buckets] or [0]
-        self.low = (min(columns), min(rows))
-        self.high = (max(columns), max(rows))
-
-    def key(self, x, y):
-        return int(x // self.bucket), int(y // self.bucket)
-
-    def nearest(self, x, y):
-        column, row = self.key(x, y)
-        reach = max(column - self.low[0], self.high[0] - column, row - self.low[1], self.high[1] - row)
-        best, found = None, None
-        for ring in range(reach + 1):
-            # nothing in this ring or beyond lies closer than (ring - 1) buckets
-            if best is not None and best <= (ring - 1) * self.bucket:
-                break
-            if ring == 0:
-                keys = [(column, row)]
-            else:
-                keys = [(column + step, row + side) for step in range(-ring, ring + 1) for side in (-ring, ring)]
-                keys += [(column + side, row + step) for step in range(1 - ring, ring) for side in (-ring, ring)]
-            for key in keys:
-                for point in self.buckets.get(key, ()):
-                    distance = abs(point[0] - x) + abs(point[1] - y)
-                    if best is None or distance < best:
-                        best, found = distance, point
-        return best, found
 
 
 def traces_to_clock(net, seen):
@@ -190,8 +148,7 @@ def check_spares(block, settings, report):
         elif name.startswith(prefix):
             unplanned.append(f"{name}: not a cell of the island plan")
         else:
-            box = inst.getBBox()
-            cells.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2, name))
+            cells.append((*centre(inst), name))
             scan_input = inst.findITerm("SI") if master.isSequential() else None
             if scan_input is not None and scan_input.getNet() is not None:
                 scan_nets.add(scan_input.getNet().getName())
@@ -281,32 +238,11 @@ def check_spares(block, settings, report):
 
     # distance from every standard cell to the nearest spare of each type
     kinds = list(dict.fromkeys(kind for kind, _ in plan.values() if kind != "tie"))
-    grids, counts = {}, {}
-    for kind in kinds:
-        points = []
-        for number, cell, inst in spares:
-            if plan[cell] == (kind, inst.getMaster().getName()):
-                box = inst.getBBox()
-                points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
-        counts[kind] = len(points)
-        grids[kind] = SpareGrid(points, BUCKET * dbu)
-    # Cells are taken row by row and each type's last nearest spare is tried
-    # first, so the full search runs only for cells that could raise the largest distance.
-    cells.sort(key=lambda cell: (int(cell[1] // (BUCKET * dbu)), cell[0]))
-    worst = {kind: (0.0, None) for kind in kinds}
-    last = {kind: None for kind in kinds}
-    for x, y, name in cells:
-        for kind in kinds:
-            if not counts[kind]:
-                continue
-            largest = worst[kind][0]
-            point = last[kind]
-            if point is not None and abs(point[0] - x) + abs(point[1] - y) <= largest:
-                continue
-            distance, point = grids[kind].nearest(x, y)
-            last[kind] = point
-            if distance > largest:
-                worst[kind] = (distance, (name, x / dbu, y / dbu))
+    points = {kind: [centre(inst) for _, cell, inst in spares if plan[cell] == (kind, inst.getMaster().getName())]
+              for kind in kinds}
+    counts = {kind: len(points[kind]) for kind in kinds}
+    worst = {kind: (distance, cell and (cell[2], cell[0] / dbu, cell[1] / dbu))
+             for kind, (distance, cell) in largest_distances(cells, points, BUCKET * dbu).items()}
     far = []
     for kind in kinds:
         distance, cell = worst[kind]

@@ -3,6 +3,7 @@
 # HANDOFF is the folder of views that make handoff writes, DEF the routed layout
 # that they were taken from.
 import csv
+import glob
 import os
 import re
 import subprocess
@@ -18,11 +19,12 @@ CLOCKS = ("clk", "hclk")
 SCAN_CHAINS = 9
 INTERFACES = ("ingress", "results", "host")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
-SPARE_COLUMNS = ["instance", "island", "type", "master", "x_um", "y_um", "orient", "tie_net", "clock_net"]
+SPARE_COLUMNS = ["instance", "island", "type", "master", "x_um", "y_um", "orient", "tie_net", "clock_net", "use"]
+FREE_COLUMNS = ["type", "master", "total", "used", "free", "largest_distance_um"]
 SPARE_FAULTS = 20
 PHYSICAL = re.compile(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", re.M)
 VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "clock_insertion.csv",
-         "scan_en_arrival.csv", "scan_chains.txt", "pca_spares.csv"] \
+         "scan_en_arrival.csv", "scan_chains.txt", "pca_spares.csv", "pca_spares_free.csv"] \
     + [f"pca_{corner}.lib" for corner in CORNERS] + [f"pca_{corner}.spef" for corner in CORNERS]
 
 faults = []
@@ -400,12 +402,36 @@ def check_chains(folder):
     return lengths
 
 
+def kit_pins(masters):
+    """Pins of the kit's standard cells by master, each with its direction and use."""
+    found = {}
+    folder = f"{os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/platforms/asap7/lef"
+    for path in sorted(glob.glob(f"{folder}/asap7sc7p5t_28_*_1x_*.lef")):
+        text = open(path).read()
+        for master in sorted(set(masters) - set(found)):
+            macro = re.search(rf"^MACRO {re.escape(master)}\n(.*?)^END {re.escape(master)}$", text, re.M | re.S)
+            if not macro:
+                continue
+            pins = {}
+            for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1$", macro.group(1), re.M | re.S):
+                direction = re.search(r"DIRECTION (\w+) ;", body)
+                use = re.search(r"USE (\w+) ;", body)
+                pins[name] = (direction.group(1) if direction else None, use.group(1) if use else "SIGNAL")
+            found[master] = pins
+    return found
+
+
 def def_spares(path, prefix, wanted):
-    """Placed spares of the DEF by name, and which of the wanted nets it has, or None without a COMPONENTS section."""
+    """Placed spares of the DEF by name, which of the wanted nets it has, and the spares' pins with their nets.
+
+    The spares are None without a COMPONENTS section.
+    """
     component = re.compile(rf"^\s*- ({re.escape(prefix)}\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) "
                            r"\( (-?\d+) (-?\d+) \) (\w+)")
     net_name = re.compile(r"^\s*- (\S+)")
-    spares, nets, section, components = {}, set(), None, False
+    connection = re.compile(r"\( (\S+) (\S+) \)")
+    spares, nets, pins, section, components = {}, set(), {}, None, False
+    net, connecting = None, False
     with open(path, errors="replace") as handle:
         for line in handle:
             if line.startswith(("COMPONENTS ", "NETS ")):
@@ -419,18 +445,67 @@ def def_spares(path, prefix, wanted):
                     spares[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
                 elif re.match(rf"^\s*- {re.escape(prefix)}", line):
                     fault(f"{path}: cannot place the component '{line.strip()[:60]}'")
-            elif section == "NETS" and line.lstrip().startswith("- "):
-                match = net_name.match(line)
-                if match and match.group(1) in wanted:
-                    nets.add(match.group(1))
+            elif section == "NETS":
+                if line.lstrip().startswith("- "):
+                    match = net_name.match(line)
+                    net, connecting = match.group(1) if match else None, True
+                    if net in wanted:
+                        nets.add(net)
+                if not connecting:
+                    continue
+                # the pins come before the first property or the end of the entry
+                head = re.split(r"(?:^|\s)\+\s|;", line, maxsplit=1)[0]
+                if prefix in head:
+                    for instance, pin in connection.findall(head):
+                        if not instance.startswith(prefix):
+                            continue
+                        if pin in pins.setdefault(instance, {}):
+                            fault(f"{path}: {instance}/{pin} is on {pins[instance][pin]} and {net}")
+                        pins[instance][pin] = net
+                if len(head) < len(line.rstrip("\n")):
+                    connecting = False
     if not components:
         fault(f"{path}: no COMPONENTS section")
-        return None, nets
-    return spares, nets
+        return None, nets, pins
+    return spares, nets, pins
 
 
 def placement(master, x, y, orient):
     return f"{master} at ({x / 1000:.3f}, {y / 1000:.3f}) {orient}"
+
+
+def spare_use(text):
+    """The pins and nets of a used spare as a sorted list, an empty list for a free one."""
+    fields = text.split()
+    if fields == ["free"]:
+        return []
+    pairs = [field.split(":", 1) for field in fields[1:]]
+    if fields[:1] != ["used"] or not pairs or any(len(pair) != 2 or not all(pair) for pair in pairs):
+        raise ValueError
+    return sorted(fields[1:])
+
+
+def connections(cell, tie_name, pins, nets):
+    """Tie net, clock net and use of a spare as its DEF connections give them, and its open inputs."""
+    ties, clocks, used, open_inputs = set(), set(), [], []
+    for pin, (direction, use) in sorted(pins.items()):
+        net = nets.get(pin)
+        if use in ("POWER", "GROUND"):
+            continue
+        if net is None:
+            if direction == "INPUT":
+                open_inputs.append(pin)
+        elif use == "CLOCK":
+            clocks.add(net)
+        elif net == tie_name and (direction == "INPUT" or cell == "tie"):
+            ties.add(net)
+        else:
+            used.append(f"{pin}:{net}")
+    return " ".join(sorted(ties)), " ".join(sorted(clocks)), sorted(used), open_inputs
+
+
+def use_text(used):
+    return " ".join(["used"] + used) if used else "free"
 
 
 def check_spares(folder, layout):
@@ -445,23 +520,30 @@ def check_spares(folder, layout):
     if not rows or rows[0] != SPARE_COLUMNS:
         fault(f"{path}: the header is not {','.join(SPARE_COLUMNS)}")
         return None
-    listed, islands, wanted = {}, {}, set()
+    listed, islands, wanted, uses, tallies = {}, {}, set(), {}, {}
     for number, row in enumerate(rows[1:], start=2):
         try:
-            instance, island, kind, master, x, y, orient, tie_net, clock_net = row
+            instance, island, kind, master, x, y, orient, tie_net, clock_net, use = row
             cell = instance[len(f"{prefix}{island}_"):]
             if not re.fullmatch(r"\d{3}", island) or not instance.startswith(f"{prefix}{island}_") \
                     or plan.get(cell, (None,))[0] != kind or instance in listed:
                 raise ValueError
             location = (round(float(x) * 1000), round(float(y) * 1000))
+            used = spare_use(use)
         except ValueError:
             problems.append(f"{path}: cannot read line {number}: {','.join(row)}")
             continue
         listed[instance] = (master, *location, orient)
+        uses[instance] = (cell, f"{prefix}{island}_lo", tie_net, clock_net, used)
+        tally = tallies.setdefault(kind, [0, 0])
+        tally[0] += 1
+        tally[1] += bool(used)
         islands.setdefault(int(island), {})[cell] = master
-        wanted.update(tie_net.split() + clock_net.split())
+        wanted.update(tie_net.split() + clock_net.split() + [pair.split(":", 1)[1] for pair in used])
+
+        # A used spare keeps the tie net on its unused inputs, or has none left.
         expected_tie = f"{prefix}{island}_lo"
-        if tie_net != expected_tie:
+        if tie_net != expected_tie and not (used and not tie_net):
             problems.append(f"{path}: {instance} lists the tie net '{tie_net}', planned {expected_tie}")
         if kind == "ff" and not clock_net:
             problems.append(f"{path}: {instance} lists no clock net")
@@ -474,7 +556,7 @@ def check_spares(folder, layout):
     problems += [f"{path}: {gap}" for gap in island_gaps(islands, plan, prefix)]
 
     # against the layout
-    placed, nets = def_spares(layout, prefix, wanted)
+    placed, nets, connected = def_spares(layout, prefix, wanted)
     if placed is not None:
         for instance in sorted(set(listed) | set(placed)):
             if instance not in placed:
@@ -487,11 +569,91 @@ def check_spares(folder, layout):
     for net in sorted(wanted - nets):
         problems.append(f"{path}: the net {net} is not in {layout}")
 
+    # connections and use against the layout
+    masters = {master for master, _, _, _ in (placed or {}).values()}
+    library = kit_pins(masters)
+    for master in sorted(masters - set(library)):
+        problems.append(f"{layout}: no kit LEF has the spare master {master}, so its pins cannot be checked")
+    for instance in sorted(set(listed) & set(placed or {})):
+        pins = library.get(placed[instance][0])
+        if pins is None:
+            continue
+        cell, tie_name, tie_net, clock_net, used = uses[instance]
+        found = connected.get(instance, {})
+        for pin in sorted(set(found) - set(pins)):
+            problems.append(f"{layout}: {instance} has no pin {pin}, which is on {found[pin]}")
+        ties, clocks, def_used, open_inputs = connections(cell, tie_name, pins, found)
+        for pin in open_inputs:
+            problems.append(f"{layout}: {instance}/{pin} is on no net")
+        if used != def_used:
+            problems.append(f"{path}: {instance} is listed {use_text(used)}, {layout} has it {use_text(def_used)}")
+        if tie_net != ties:
+            problems.append(f"{path}: {instance} lists the tie net '{tie_net}', {layout} has '{ties}'")
+        if clock_net != clocks:
+            problems.append(f"{path}: {instance} lists the clock net '{clock_net}', {layout} has '{clocks}'")
+
+    # every tie net that still holds spare inputs driven by its own tie cell
+    held = {}
+    for instance, found in connected.items():
+        for pin, net in found.items():
+            match = re.fullmatch(rf"{re.escape(prefix)}(\d{{3}})_lo", net)
+            if match and instance != f"{prefix}{match.group(1)}_tie":
+                held.setdefault(net, []).append(f"{instance}/{pin}")
+    for net, members in sorted(held.items()):
+        tie = f"{net[:-len('_lo')]}_tie"
+        master = (placed or {}).get(tie, ("",))[0]
+        if master not in library:
+            continue
+        outputs = [pin for pin, (direction, _) in library[master].items() if direction == "OUTPUT"]
+        if not any(connected.get(tie, {}).get(pin) == net for pin in outputs):
+            problems.append(f"{layout}: {net} holds {members[0]} and {len(members) - 1} more spare pins, "
+                            f"but not the output of {tie}")
+
     for problem in problems[:SPARE_FAULTS]:
         fault(problem)
     if len(problems) > SPARE_FAULTS:
         fault(f"{path}: {len(problems) - SPARE_FAULTS} more faults")
-    return len(listed), len(islands)
+    return len(listed), len(islands), tallies
+
+
+def check_free_spares(folder, tallies):
+    path = f"{folder}/pca_spares_free.csv"
+    plan = spare_plan(read_settings(f"{ROOT}/flow/config.mk"))
+    masters = {kind: master for kind, master in plan.values()}
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != FREE_COLUMNS:
+        fault(f"{path}: the header is not {','.join(FREE_COLUMNS)}")
+        return None
+    counts, distances = {}, {}
+    for number, row in enumerate(rows[1:], start=2):
+        try:
+            kind, master, total, used, free, distance = row
+            total, used, free = int(total), int(used), int(free)
+            if min(total, used, free) < 0 or not re.fullmatch(r"\d+\.\d+|none", distance):
+                raise ValueError
+        except ValueError:
+            fault(f"{path}: cannot read line {number}: {','.join(row)}")
+            continue
+        if kind not in masters or kind in counts:
+            fault(f"{path}: line {number} has the type '{kind}', " +
+                  ("listed before" if kind in counts else "which is not in the island plan"))
+            continue
+        counts[kind] = (total, used, free)
+        distances[kind] = distance
+        if master != masters[kind]:
+            fault(f"{path}: {kind} is {master}, planned {masters[kind]}")
+        if used + free != total:
+            fault(f"{path}: {kind} has {used} used and {free} free, which is not its total of {total}")
+        if tallies is not None and [total, used] != tallies.get(kind, [0, 0]):
+            listed, taken = tallies.get(kind, [0, 0])
+            fault(f"{path}: {kind} has {total} in all and {used} used, pca_spares.csv lists {listed} and {taken}")
+        if (distance == "none") != (free == 0):
+            fault(f"{path}: {kind} has {free} free and the largest distance {distance}")
+    for kind in masters:
+        if kind not in counts:
+            fault(f"{path}: no row for {kind}")
+    return counts, distances
 
 
 def check_scan_enable(folder, flops):
@@ -564,11 +726,18 @@ if "pca_func.sdc" in present and "pca_shift.sdc" in present:
     check_constraints(folder)
 if "clock_insertion.csv" in present:
     check_clock_table(folder)
+spares = None
 if "pca_spares.csv" in present and os.path.isfile(layout):
     spares = check_spares(folder, layout)
     if spares:
         notes.append(f"pca_spares.csv lists {spares[0]} spare and tie cells in {spares[1]} islands, "
-                     f"as placed in {layout}")
+                     f"{sum(used for _, used in spares[2].values())} used, as placed and connected in {layout}")
+if "pca_spares_free.csv" in present:
+    free = check_free_spares(folder, spares[2] if spares else None)
+    if free:
+        notes.append("pca_spares_free.csv has free spares and the largest distance to one: " + ", ".join(
+            f"{kind} {counts[2]} {free[1][kind]}{' um' if free[1][kind] != 'none' else ''}"
+            for kind, counts in free[0].items()))
 if "scan_chains.txt" in present:
     lengths = check_chains(folder)
     notes.append(f"scan_chains.txt has {len(lengths)} chains of {min(lengths.values(), default=0)} to "

@@ -53,11 +53,12 @@ PINS 8 ;
         + LAYER M3 ( -42 -12 ) ( 42 12 )
         + PLACED ( 19958 6900 ) N ;
 END PINS
-NETS 2 ;
+NETS 3 ;
     - clk ( PIN clk ) ( spare_000_ff0 CLK ) + USE CLOCK ;
     - spare_000_lo ( spare_000_inv1 A ) ( spare_000_inv0 A ) ( spare_000_nor0 B ) ( spare_000_nor0 A ) ( spare_000_nand0 B ) ( spare_000_nand0 A ) ( spare_000_aoi0 B )
       ( spare_000_aoi0 A2 ) ( spare_000_aoi0 A1 ) ( spare_000_aoi220 B2 ) ( spare_000_aoi220 B1 ) ( spare_000_aoi220 A2 ) ( spare_000_aoi220 A1 ) ( spare_000_xnor0 A ) ( spare_000_xnor0 B )
-      ( spare_000_tie L ) ( spare_000_nor1 B ) ( spare_000_nor1 A ) ( spare_000_nand1 B ) ( spare_000_nand1 A ) ( spare_000_oai0 B ) ( spare_000_oai0 A2 ) ( spare_000_oai0 A1 )
+      ( spare_000_tie L ) ( spare_000_nor1 A ) ( spare_000_nand1 B ) ( spare_000_nand1 A ) ( spare_000_oai0 B ) ( spare_000_oai0 A2 ) ( spare_000_oai0 A1 )
       ( spare_000_buf0 A ) ( spare_000_ff0 D ) + USE SIGNAL ;
+    - s_axis_tvalid ( PIN s_axis_tvalid ) ( spare_000_nor1 B ) + USE SIGNAL ;
 END NETS
 END DESIGN
