@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/pca.toml
 
-.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs
+.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed
 
 all: place
 
@@ -34,6 +34,10 @@ early: place
 xcheck:
 	scripts/xcheck.sh
 
+# mutants of the lines that release 1.4 changed, against the register block's own bench
+mutants-changed:
+	scripts/mutants_changed.py
+
 # each own check fails on its bad input
 bad-inputs: final
 	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/6_final.odb'
@@ -43,6 +47,7 @@ bad-inputs: final
 	! scripts/xcheck.sh --reset-cycles 0
 	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v
 	! tests/cases/scan_en_bad/run.sh
+	! scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt --build build/mutants-bad
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 
@@ -61,4 +66,4 @@ ci-floorplan: check-global-place
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-ci: model-check xcheck ci-function ci-floorplan ci-early
+ci: model-check xcheck mutants-changed ci-function ci-floorplan ci-early

@@ -62,7 +62,7 @@
       "+test=basic +seed=1",
       "+test=backpressure +seed=1",
       "+test=gaps +seed=1",
-      "+test=framing +seed=1",
+      "+test=frame_clear +seed=1",
       "+test=saturation +seed=1",
       "+test=shifts +seed=1",
       "+test=settings_clear +seed=1",

@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L10 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L13 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -53,7 +53,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - A branch-symbol dropped for a framing error never releases its macros, and the ingress stops after the next one.
      - serious
      - An errored branch-symbol goes through pass 2 with its results suppressed and its tracking entries untouched. A core reset releases every macro.
-     - bench run framing
+     - bench run frame_clear
    * - D9
      - The lag sums are needed after two later branch-symbols have overwritten the accumulators.
      - minor
@@ -73,7 +73,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - ``irq`` can still be high one ``hclk`` cycle after its clearing write completes, so the interrupt is taken twice.
      - minor
      - A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` completes 3 ``hclk`` cycles after the acknowledgement.
-     - bench run framing (register checks)
+     - bench run frame_clear (register checks)
    * - D13
      - ``s_axis_tready`` stays high for the synchronizer's two cycles after ``rst_n`` falls.
      - minor
@@ -159,6 +159,21 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - moderate
      - A BUFx2 LVT goes in at the ``scan_en`` pin ahead of the repair after placement (``flow/resize_prepare.tcl``).
      - signoff electrical (run release-5)
+   * - L11
+     - A metal revision is made on a base other than the released one, such as a full-mask build of the current tree or a rebuild whose placement moved by one cell. Its masks then fit no wafer of the released base, and every frozen check passes, because each compares the revision with its own start.
+     - serious
+     - The base is rebuilt on every run from release 1.3's own tree, commit 572219d, taken from history into the build folder, and a checkout without that commit stops. A base view of the instances, rows, terminals and every layer (``scripts/base_view.py``), made from release-5's own database, is committed, and sign-off's rebuilt check compares it with the one made from the run's start database.
+     - signoff rebuilt and frozen (runs metal-1 and release-6)
+   * - L12
+     - The detailed router of the ECO stage rewrites nets that it was not asked to route, the clock nets among them, and drops their taper flags. In a metal revision every such net would change masks outside the patch.
+     - serious
+     - Every net outside the patch is made special with its own shapes in a scratch session before the patch nets are routed, and only the patch nets' wiring is copied back. ``flow/metal_compare.py`` compares the revision with the base net by net and layer by layer and fails unless the changed nets are exactly the patch's.
+     - metal_compare in ``make signoff`` and its bad case; signoff frozen, nets_rerouted (runs metal-1 and release-6)
+   * - L13
+     - The spare flop that holds ``SATURATED`` has no scan input and stays out of the chains, so ATPG can neither load nor unload it.
+     - minor
+     - None in the layout. The integration notes (section Metal revision 1.4) name the flop and the patch gates around it, and give the faults that ATPG can only reach through functional capture.
+     - unit bench of ``core_regs`` and the changed-line mutants (function); the scan shift simulation (chains unchanged)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

@@ -231,8 +231,8 @@ Every register is 32 bits wide at a word-aligned byte address. Only accesses wit
    * - 0x0000
      - ``ID``
      - RO
-     - 0x50434101
-     - block identifier and version
+     - 0x50434102
+     - block identifier and version (0x50434101 up to release 1.3)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -265,9 +265,9 @@ Every register is 32 bits wide at a word-aligned byte address. Only accesses wit
      - [0] write 1 to clear every seeded flag and mark the branch-symbols in flight
    * - 0x001C
      - ``FRAME_ERRORS``
-     - RO
+     - RW, write clears
      - 0x00000000
-     - [15:0] branch-symbols closed with a framing error, saturating
+     - [15:0] ``COUNT``, branch-symbols closed with a framing error, saturating at 0xFFFF; [16] ``SATURATED``
    * - 0x1000 to 0x1FFF
      - ZC window
      - RW
@@ -277,6 +277,8 @@ Every register is 32 bits wide at a word-aligned byte address. Only accesses wit
 The reset values of ``CONFIG`` give four active ports, the identity bin map, an estimate shift of 4 and a filter shift of 4. ``STATUS`` resets to ingress idle.
 
 ``BRANCH_DONE`` is set when the last result of a branch-symbol enters the egress FIFO. ``FRAME_ERROR`` is set when a branch-symbol closes with a framing error. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. A write of 1 clears a bit of ``IRQ_STATUS``, and an event in the same cycle as the clearing write leaves the bit set.
+
+A write to ``FRAME_ERRORS`` with an OKAY response, of any data, sets ``COUNT`` to 0 and clears ``SATURATED``, so that a measurement can count framing errors from zero without a core reset. ``SATURATED`` is set when a branch-symbol closes with a framing error while ``COUNT`` is 0xFFFF, which tells the host that the count has lost errors. It stays set through later errors and is cleared only by that write and by the core reset. A framing error in the same cycle as the clearing write counts after the clear, giving a ``COUNT`` of 1 and ``SATURATED`` clear, by the rule of ``IRQ_STATUS``. The write changes nothing else, and its bus timing is that of any other register write.
 
 ZC window
 ~~~~~~~~~
@@ -320,6 +322,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Slope requests go first. Result conversions follow in admission order.
    * - ``IRQ_STATUS`` clearing write and a new event in one cycle
      - The bit stays set.
+   * - ``FRAME_ERRORS`` clearing write and a framing error in one cycle
+     - The error counts after the clear: ``COUNT`` is 1 and ``SATURATED`` is clear.
    * - write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` and ``irq``
      - The write completes only once ``irq`` shows its effect.
    * - framing error

@@ -518,6 +518,13 @@ Every input of an island's cells is on its own TIELO, and the outputs are open. 
 
 The SLVT limit is judged on the cells without the spares (``scripts/check_slvt.py``), so that the LVT spares do not hide an increase in the logic, and the share with them is given beside it.
 
+Metal revision 1.4
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes ``FRAME_ERRORS`` clearable and adds its ``SATURATED`` bit (interface description, section Registers), so that a measurement can count framing errors from zero without a core reset and the host can tell when the count has lost errors. ``ID`` becomes 0x50434102. The RTL freeze is lifted for this change alone, which is made in ``rtl/core_regs.sv`` so that a later full-mask build carries it natively.
+
+Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays exactly as it is, and the change is made with its spare cells in the interconnect alone. The base is rebuilt on every run from release 1.3's own tree, commit 572219d, and a base view of its instances and layers (``signoff/base_view.txt``) must equal the one made from the rebuild. ``SATURATED`` sits in a spare DFFHQNx1, which has no reset pin and is clocked by its ``clk`` leaf, so the RTL writes it on ``clk`` with a synchronous reset, like every other register of ``core_regs``. The gated clock of the register block would not change its behaviour, since the bit changes only in cycles in which that clock runs.
+
 Power
 ~~~~~
 
@@ -530,6 +537,6 @@ The plan assumed 50,000 cells (about 7,000 um2) and 5,618 um2 of macros, which a
 
 The first synthesis of the full design at four lanes (flow run place-1, see the run table) gave 80,265 cells and 10,032 um2 of standard cells, 60% above the planned count. The largest units are the CORDIC (14,000 cells), the four de-rotators (3,700 each), the four despread lanes (3,200 each), the four lag correlators (2,300 each) and the pass-2 control (5,000). Two lanes would remove about 10,000 cells, which is nearer the planned count, but would take 816 cycles a branch-symbol against the required 408, so LANES stays at 4. The count stays inside the ceiling of twice the plan.
 
-The RTL is frozen at commit 7e2edcc with this outline: a die of 232.47 x 154.98 um (36,028 um2) around a core of 225.99 x 150.66 um (34,048 um2). From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 7e2edcc with this outline: a die of 232.47 x 154.98 um (36,028 um2) around a core of 225.99 x 150.66 um (34,048 um2). From then on an RTL change needs a reason from a report, a review or a failing test. The one change since is that of release 1.4 (section Metal revision 1.4).
 
 The core is sized from the synthesized area: (10,032 + 5,618) / 0.46 = 34,020 um2, which at 3:2 is 225.99 x 150.66 um. The die adds a margin of 3.24 um at each side and 2.16 um at top and bottom, for 232.47 x 154.98 um.

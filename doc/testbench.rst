@@ -10,7 +10,7 @@ Clocks, resets and stimulus
 
 A case folder holds ``zc.hex``, ``stream.txt`` and ``expected.txt``. The bench writes ZC word ``w`` as four writes to 0x1000 + 16 ``w`` + 4 ``i`` for ``i`` = 0 to 3, with ``CTRL.INGRESS_ENABLE`` clear. A ``B`` line of the stream is one beat. A ``C`` line is a register write, made with ``s_axis_tvalid`` low once every earlier beat has been accepted, so a ``TRACK_CLEAR`` that follows the last beat of a branch-symbol goes out at once. Every stream starts by writing ``CONFIG`` and then ``CTRL`` = 1.
 
-Gaps in ``s_axis_tvalid`` and the pattern of ``m_axis_tready`` come from a xorshift generator seeded with ``+seed`` (default 1), so a run repeats exactly. The bench counts the branch-symbols and framing errors of a stream with the framing rules of the specification (section Branch-symbols and settings).
+Gaps in ``s_axis_tvalid`` and the pattern of ``m_axis_tready`` come from a xorshift generator seeded with ``+seed`` (default 1), so a run repeats exactly. The bench counts the branch-symbols and framing errors of a stream with the framing rules of the specification (section Branch-symbols and settings). The reference model has no registers. It follows the ``CONFIG``, ``CTRL`` and ``TRACK_CLEAR`` writes of a stream and drops the results of a branch-symbol with a framing error, but keeps no ``FRAME_ERRORS`` count, ``ID`` or ``IRQ_STATUS``, so the benches derive every expected register value themselves.
 
 Checks
 ------
@@ -67,7 +67,7 @@ Runs
      - D2, D9, D14
    * - basic
      - basic
-     - Register map: ``ID``, writes to read-only registers, reserved bits, unmapped addresses and sizes other than 2 with ERROR and no effect, IDLE, BUSY and unselected transfers. ZC read-back. ``BRANCH_DONE``, ``irq`` with ``IRQ_ENABLE`` and clearing writes. A gap before the last beat of each branch-symbol, from 8 to 77 cycles in steps of 3, moves its slope requests across the conversion requests of the branch-symbol before, and the CORDIC arbiter then holds back the delay and the intercept request of the tracking filter. Full rate.
+     - Register map: ``ID``, writes to read-only registers, a clearing write to ``FRAME_ERRORS``, reserved bits, unmapped addresses and sizes other than 2 with ERROR and no effect, IDLE, BUSY and unselected transfers. ZC read-back. ``BRANCH_DONE``, ``irq`` with ``IRQ_ENABLE`` and clearing writes. A gap before the last beat of each branch-symbol, from 8 to 77 cycles in steps of 3, moves its slope requests across the conversion requests of the branch-symbol before, and the CORDIC arbiter then holds back the delay and the intercept request of the tracking filter. Full rate.
      - D3, D10, D12
    * - backpressure
      - basic
@@ -80,6 +80,10 @@ Runs
    * - framing
      - framing
      - Early ``s_axis_tlast``, missing ``s_axis_tlast`` and a ``s_axis_tuser`` change, each followed at full rate by good branch-symbols. ``FRAME_ERRORS`` against the count from the stream, ``FRAME_ERROR`` with ``irq``.
+     - D8, D12
+   * - frame_clear
+     - framing
+     - The framing run, then clearing writes to ``FRAME_ERRORS``. A write of 0xFFFFFFFF with the ingress idle reads back as 0 at once and 40 ``hclk`` cycles later. The case is then played again after a core reset, which keeps the ZC. The first branch-symbol that follows a framing error and has its ``s_axis_tuser`` change at least 100 beats before it closes is chosen (branch-symbol 7 of case framing, after 3 errors). Once its change has been accepted, ``FRAME_ERRORS`` must read the errors before it and is cleared, and the write must end before the branch-symbol closes. At the end the count must be the errors from that branch-symbol on (6). Every read shows ``SATURATED`` clear.
      - D8, D12
    * - saturation
      - saturation
@@ -110,12 +114,64 @@ Runs
      - Both resets together during the ZC load, then three times in mid-traffic with gaps, back-pressure and host accesses running. The first write after each comes as the resets rise or at the next edge and reads back, and every register is at its reset value. A last clean run must be bit-exact and full rate.
      - D5, D13, R1, R4
 
-The plusargs of a run are ``+test=NAME``, with ``+seed=1`` added for backpressure, gaps and the three reset runs, which draw random numbers.
+Sign-off gives every run ``+test=NAME +seed=1``, and only backpressure, gaps and the three reset runs draw random numbers. Sign-off takes twelve runs at most, so its list has frame_clear in place of framing, whose checks frame_clear makes first.
+
+Register block bench
+--------------------
+
+The bench ``core_regs_tb`` (``tb/core_regs_tb.sv``) holds ``core_regs`` alone as ``dut`` and drives its request port and ``frame_error_event`` directly, with a 1 ns ``clk`` and inputs changed 0.1 ns after its rising edge. A request lasts one cycle and its response is checked after the next edge. Every read is compared on all 32 bits. The clock gate comes from the kit's sequential cell models, as in the top-level build. The bench can place a framing error in the same cycle as a clearing write and reach 65,535 errors in as many cycles, which the ports cannot do in a short run. It ends with ``BENCH PASS`` or ``BENCH FAIL`` like ``pca_tb`` and takes about 197,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Rule
+   * - reset values
+     - ``ID`` reads 0x50434102, also after a write, and ``FRAME_ERRORS`` reads 0.
+   * - count and clear
+     - Five errors read 5, twice. A write of 0 gives 0, and one more error gives 1.
+   * - other writes
+     - With a count of 3, OKAY writes to every other register and to ZC part 3 at 0x101C, and ERROR writes to 0x003C, 0x001E and 0x801C, leave it at 3. These addresses share the register index of ``FRAME_ERRORS``.
+   * - clear with an error
+     - A clearing write and a framing error in one cycle give 1, from a count of 3.
+   * - saturation
+     - From 0, 65,534 errors read 0xFFFE and one more 0xFFFF with ``SATURATED`` clear, also 10 cycles later. The next error gives 0x1FFFF. Ten more errors, writes to ``IRQ_STATUS`` and ``CTRL`` and an ERROR write leave 0x1FFFF.
+   * - saturated clear
+     - A clearing write of 0x0001FFFF gives 0, and the next error gives 1.
+   * - saturated clear with an error
+     - From 0x1FFFF, a clearing write and a framing error in one cycle give 1.
+   * - saturated reset
+     - From 0x1FFFF, one cycle of ``rst`` gives 0 and ``ID`` reads back. The next error gives 1.
+
+Changed-line mutants
+--------------------
+
+``scripts/mutants_changed.py`` holds the register block bench to the lines of ``rtl/core_regs.sv`` that release 1.4 changed. Its list, ``tests/mutants/core_regs.txt``, gives one mutant a line as an exact fragment of the RTL, then `` ==> `` and the replacement. Lines that begin with ``#`` are labels. The script builds the bench on the RTL as it stands and then on each mutant, every build in its own copy under ``build/mutants-changed/`` (``--build DIR`` names another folder), so ``rtl/`` is never written. Four mutants are built and run at once, with one compile job each. A mutant is killed when its run prints ``BENCH FAIL``, ends without ``BENCH PASS`` or runs for more than 60 s. The script prints one line for each mutant. It fails when the bench fails on the unchanged RTL, when a line of the list cannot be read or changes nothing, when a fragment is not found exactly once, when a mutant does not build, and when any mutant survives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - RTL
+     - Mutants
+   * - ``BLOCK_ID``
+     - 0x50434101 (the release 1.3 value) and 0x50434103.
+   * - ``frame_errors_clear``
+     - Stuck at 0 and at 1, ``==`` to ``!=``, ``&`` to ``|``, ``register_write`` replaced by ``req_valid`` (a read clears) and by ``req_valid & req_write`` (an ERROR write clears), and the index of ``TRACK_CLEAR``.
+   * - read of ``FRAME_ERRORS``
+     - ``SATURATED`` left out, stuck at 1 and inverted, and bit 17 set.
+   * - ``COUNT``
+     - Clear condition stuck at 0 and at 1, clear value 0 whatever the error, the error inverted and bit 1 set, the increment no longer behind the clear (``else`` removed), ``&&`` to ``||`` in the increment condition, and a hold value of 0x7FFF.
+   * - ``SATURATED``
+     - Reset lost, clear lost, ``||`` to ``&&``, reset value 1, set value 0, set condition stuck at 0 and at 1, ``&&`` to ``||``, set without a framing error, ``==`` to ``!=``, and a compare with 0xFFFE and with 0x7FFF.
+
+All 33 mutants are killed. ``tests/cases/mutants_bad/core_regs.txt`` holds one mutant, which moves ``SATURATED`` onto the gated clock of the register block. That clock runs in every cycle that can change the bit (specification, section Metal revision 1.4), so the mutant survives and the script must fail on that list.
 
 Not covered
 -----------
 
-* ``FRAME_ERRORS`` saturating at 65,535.
+* ``FRAME_ERRORS`` saturating at 65,535, and a clearing write in the same cycle as a framing error, at the ports. The register block bench covers both.
 * A clearing write to ``IRQ_STATUS`` in the same cycle as a new event, which the ports cannot place.
 * That ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
 * Resets shorter than the minimum, and clock periods other than 1.0 ns and 4.0 ns.
@@ -146,4 +202,15 @@ The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules a
 Local runs
 ----------
 
-``tb/run.sh [NAME ...]`` builds the bench with Verilator under ``build/tb/`` and runs the named runs, or all of them. It makes a run-time copy of the kit SRAM models with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Sign-off builds the bench with its own SRAM and cell models.
+``tb/run.sh [NAME ...]`` builds the bench with Verilator under ``build/tb/`` and runs the named runs, or all of them. It makes a run-time copy of the kit SRAM models with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Its default list names framing, so frame_clear is run by name. Sign-off builds the bench with its own SRAM and cell models.
+
+The register block bench is built and run from the root with:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 --timescale 1ns/1ps \
+     --top-module core_regs_tb -Mdir build/core_regs_tb/obj rtl/core_regs.sv rtl/clock_gate.sv tb/core_regs_tb.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/core_regs_tb/obj/Vcore_regs_tb
+
+``scripts/mutants_changed.py`` runs in about two minutes on four threads, and ``scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt`` must fail.

@@ -28,7 +28,7 @@ module core_regs (
   input  logic         host_read_valid
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h50434101;
+  localparam logic [31:0] BLOCK_ID = 32'h50434102;
   localparam logic [15:0] CONFIG_RESET = 16'h9393;
 
   localparam logic [2:0] ID = 3'd0;
@@ -60,6 +60,8 @@ module core_regs (
   logic [1:0]  irq_status_next;
   logic [1:0]  irq_enable_next;
   logic [15:0] frame_errors;
+  logic        frame_errors_clear;
+  logic        frame_errors_saturated;
   logic [31:0] zc_held [3];
 
   assign gate_enable = rst | req_valid | resp_valid | host_valid | zc_read_waiting | track_clear
@@ -80,6 +82,7 @@ module core_regs (
   assign register_index = req_address[4:2];
   assign zc_part = req_address[3:2];
   assign register_write = req_valid & req_write & register_hit;
+  assign frame_errors_clear = register_write & (register_index == FRAME_ERRORS);
 
   always_comb begin
     case (register_index)
@@ -89,7 +92,7 @@ module core_regs (
       STATUS: register_read_data = {30'd0, branch_open, ingress_idle};
       IRQ_STATUS: register_read_data = {30'd0, irq_status};
       IRQ_ENABLE: register_read_data = {30'd0, irq_enable};
-      FRAME_ERRORS: register_read_data = {16'd0, frame_errors};
+      FRAME_ERRORS: register_read_data = {15'd0, frame_errors_saturated, frame_errors};
       default: register_read_data = 32'd0;
     endcase
   end
@@ -123,9 +126,20 @@ module core_regs (
       irq_enable <= irq_enable_next;
       irq_level <= |(irq_status_next & irq_enable_next);
       track_clear <= register_write & (register_index == TRACK_CLEAR) & req_write_data[0];
-      if (frame_error_event && frame_errors != 16'hffff)
+      if (frame_errors_clear)
+        frame_errors <= {15'd0, frame_error_event};
+      else if (frame_error_event && frame_errors != 16'hffff)
         frame_errors <= frame_errors + 16'd1;
     end
+  end
+
+  // on the free clock, since release 1.4 carries this bit in a spare flop
+  // that has no reset pin and sits on a clk leaf
+  always_ff @(posedge clk) begin
+    if (rst || frame_errors_clear)
+      frame_errors_saturated <= 1'b0;
+    else if (frame_error_event && frame_errors == 16'hffff)
+      frame_errors_saturated <= 1'b1;
   end
 
   assign port_count = configuration[1:0];

@@ -12,7 +12,7 @@ module pca_tb;
   localparam logic [15:0] FRAME_ERRORS_ADDRESS = 16'h001c;
   localparam logic [15:0] ZC_ADDRESS = 16'h1000;
 
-  localparam logic [31:0] ID_VALUE = 32'h50434101;
+  localparam logic [31:0] ID_VALUE = 32'h50434102;
   localparam logic [31:0] CONFIG_RESET = 32'h00009393;
 
   localparam int BEATS = 408;
@@ -177,6 +177,8 @@ module pca_tb;
   string case_name = "";
   int case_branch_symbols = 0;
   int case_frame_errors = 0;
+  int frame_error_known[$];
+  int frame_error_closings[$];
 
   function automatic bit skipped_line(input string line);
     if (line.len() == 0) return 1'b1;
@@ -250,34 +252,50 @@ module pca_tb;
     $fclose(file);
   endtask
 
-  // framing as the specification defines it, to know the branch-symbol and error counts
+  // Framing as the specification defines it, to know the branch-symbol and error counts. Beats are numbered
+  // from 1 in stream order, and each framing error keeps the beat that decides it and the beat that closes it.
   function automatic void count_branch_symbols();
     bit open;
     bit bad;
     int beat;
+    int beats;
+    int known;
     logic [13:0] first_tuser;
     open = 1'b0;
     bad = 1'b0;
     beat = 0;
+    beats = 0;
+    known = 0;
     first_tuser = '0;
     case_branch_symbols = 0;
     case_frame_errors = 0;
+    frame_error_known.delete();
+    frame_error_closings.delete();
     foreach (steps[index]) begin
       if (steps[index].host) continue;
+      beats++;
       if (!open) begin
         open = 1'b1;
         beat = 0;
         bad = 1'b0;
+        known = 0;
         first_tuser = steps[index].tuser;
       end else begin
         beat++;
       end
-      if (steps[index].tuser != first_tuser) bad = 1'b1;
+      if (!bad && steps[index].tuser != first_tuser) begin
+        bad = 1'b1;
+        known = beats;
+      end
       if (steps[index].tlast || beat == BEATS - 1) begin
         if (beat != BEATS - 1 || !steps[index].tlast) bad = 1'b1;
         open = 1'b0;
         case_branch_symbols++;
-        if (bad) case_frame_errors++;
+        if (bad) begin
+          case_frame_errors++;
+          frame_error_known.push_back(known == 0 ? beats : known);
+          frame_error_closings.push_back(beats);
+        end
       end
     end
   endfunction
@@ -777,7 +795,7 @@ module pca_tb;
     host_write(STATUS_ADDRESS, 32'h0);
     expect_register(STATUS_ADDRESS, 32'h1, "STATUS after a write");
     host_write(FRAME_ERRORS_ADDRESS, 32'hffff);
-    expect_register(FRAME_ERRORS_ADDRESS, 32'h0, "FRAME_ERRORS after a write");
+    expect_register(FRAME_ERRORS_ADDRESS, 32'h0, "FRAME_ERRORS after a clearing write");
 
     // reserved bits
     host_write(CONFIG_ADDRESS, 32'hffffffff);
@@ -942,6 +960,51 @@ module pca_tb;
     if (!irq) fail("irq low with FRAME_ERROR set and enabled");
     check_interrupts(expected.size() > 0 ? 32'h3 : 32'h1);
     expect_register(FRAME_ERRORS_ADDRESS, 32'(case_frame_errors), "FRAME_ERRORS after clearing IRQ_STATUS");
+  endtask
+
+  // the framing run, then clearing writes to FRAME_ERRORS
+  task automatic test_frame_clear();
+    int chosen;
+
+    expect_register(ID_ADDRESS, ID_VALUE, "ID");
+    test_framing();
+
+    // clear with the ingress idle
+    host_write(FRAME_ERRORS_ADDRESS, 32'hffffffff);
+    expect_register(FRAME_ERRORS_ADDRESS, 32'h0, "FRAME_ERRORS after a clearing write");
+    repeat (40) @(posedge hclk);
+    expect_register(FRAME_ERRORS_ADDRESS, 32'h0, "FRAME_ERRORS some time after a clearing write");
+
+    // The clear goes out once a branch-symbol has a tuser change but before it closes, so its error must
+    // count after the clear. That branch-symbol follows an earlier error, and its change comes at least 100
+    // beats before it closes.
+    chosen = -1;
+    foreach (frame_error_closings[error]) begin
+      if (chosen < 0 && error > 0 && frame_error_closings[error] - frame_error_known[error] >= 100) chosen = error;
+    end
+    if (chosen < 0) fail("case framing holds no branch-symbol that is known bad 100 beats before it closes");
+
+    // replay after a core reset, which keeps the ZC
+    @(posedge clk);
+    #0.2;
+    core_reset_pulse();
+    wait_core_out_of_reset();
+    expect_reset_values("core reset before the replay");
+    clear_counters();
+    start_source();
+    wait (beats_accepted >= frame_error_known[chosen]);
+    expect_register(FRAME_ERRORS_ADDRESS, 32'(chosen), "FRAME_ERRORS before the clear");
+    host_write(FRAME_ERRORS_ADDRESS, 32'h0);
+    $display("FRAME_ERRORS cleared at beat %0d, framing error %0d known at beat %0d and closed at beat %0d",
+             beats_accepted, chosen, frame_error_known[chosen], frame_error_closings[chosen]);
+    if (beats_accepted >= frame_error_closings[chosen]) begin
+      fail($sformatf("clearing write ended at beat %0d, not before the branch-symbol closed at beat %0d",
+                     beats_accepted, frame_error_closings[chosen]));
+    end
+    wait_results();
+    expect_register(STATUS_ADDRESS, 32'h0, "STATUS after the replay");
+    expect_register(FRAME_ERRORS_ADDRESS, 32'(case_frame_errors - chosen),
+                    "FRAME_ERRORS after a clear with a framing error on its way");
   endtask
 
   task automatic test_saturation();
@@ -1260,6 +1323,7 @@ module pca_tb;
       "backpressure": test_backpressure();
       "gaps": test_gaps();
       "framing": test_framing();
+      "frame_clear": test_frame_clear();
       "saturation": test_saturation();
       "shifts": test_shifts();
       "settings_clear": test_settings_clear();

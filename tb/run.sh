@@ -27,7 +27,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4
 }
 
 # runs
-tests=${*:-"workload basic backpressure gaps framing saturation shifts settings_clear disable reset_core reset_fabric reset_both"}
+tests=${*:-"workload basic backpressure gaps frame_clear saturation shifts settings_clear disable reset_core reset_fabric reset_both"}
 status=0
 for test in $tests; do
   start=$(date +%s.%N)
