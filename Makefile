@@ -6,6 +6,12 @@ all: place
 
 include flow/flow.mk
 include flow/base.mk
+
+# metal revision 1.4: the committed patch on release 1.3's rebuilt base
+METAL_BASE := $(BASE_RESULTS)
+METAL_PATCH := eco/metal_1_4.patch
+include flow/metal.mk
+
 include flow/handoff.mk
 include flow/picture.mk
 
@@ -39,8 +45,8 @@ mutants-changed:
 	scripts/mutants_changed.py
 
 # each own check fails on its bad input
-bad-inputs: final
-	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/6_final.odb'
+bad-inputs: metal
+	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(METAL_BASE)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(METAL_RESULTS)/6_final.odb'
 	! scripts/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/pca.def
 	! tests/cases/floorplan_bad/run.sh
 	! tests/cases/spares_bad/run.sh
@@ -48,11 +54,25 @@ bad-inputs: final
 	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v
 	! tests/cases/scan_en_bad/run.sh
 	! scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt --build build/mutants-bad
+	$(MAKE) metal-bad-input
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 
+# The patch is made again from the two netlists and the base on every run and
+# must equal the committed file, which is what the revision applies.
+METAL_PATCH_BUILT := $(METAL_BUILD)/patch/metal_1_4.patch
+
+$(METAL_PATCH_BUILT): $(BASE_RESULTS)/1_2_yosys.v $(BASE_DATABASE) $(FLOW_STAMPS)/synth scripts/metal_patch.py
+	mkdir -p $(dir $@)
+	openroad -python -exit scripts/metal_patch.py $(BASE_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v $(BASE_DATABASE) \
+	  $@.new $(METAL_BUILD)/patch/metal_1_4.txt > $(METAL_BUILD)/patch/metal_patch.log 2>&1 || { tail -n 20 $(METAL_BUILD)/patch/metal_patch.log; exit 1; }
+	cmp $@.new $(METAL_PATCH) || { echo "metal_patch: the patch made from the netlists differs from $(METAL_PATCH)"; exit 1; }
+	mv $@.new $@
+
+$(METAL_STAMPS)/apply: $(METAL_PATCH_BUILT)
+
 # the whole sign-off from a clean checkout, then the own checks
-signoff: final handoff picture
+signoff: metal $(BASE_VIEW) handoff picture
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8; status=$$?; scripts/own_checks.sh && exit $$status
 
 # the checks of every landing

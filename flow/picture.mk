@@ -1,4 +1,4 @@
-PICTURE_DATABASE ?= build/flow/results/asap7/pca/base/6_final.odb
+PICTURE_DATABASE ?= $(METAL_RESULTS)/6_final.odb
 PICTURE_IMAGE ?= build/flow/pca_floorplan.png
 
 .PHONY: picture

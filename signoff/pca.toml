@@ -5,13 +5,25 @@ patience = 4
 [vars]
 # the database that the layout checks read; -D stage=3_place tries them early
 stage = "6_final"
-# the synthesized netlist that the layout was made from
-synth = "build/flow/results/asap7/pca/base/1_2_yosys.v"
+# the patched logical netlist of metal revision 1.4, written from its database
+synth = "build/metal/results/asap7/pca/metal/6_final.v"
 
 [files]
 synth = "$synth"
-odb = "build/flow/results/asap7/pca/base/$stage.odb"
-gds = "build/flow/results/asap7/pca/base/6_final.gds"
+odb = "build/metal/results/asap7/pca/metal/$stage.odb"
+gds = "build/metal/results/asap7/pca/metal/6_final.gds"
+
+# release 1.4 changes release 1.3 in the interconnect alone
+[frozen]
+start = "build/base/src/build/flow/results/asap7/pca/base/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "metal revision 1.4 keeps every base layer of release 1.3; its patch is routed on V1 to V3 and M2 to M4, touches M1 only with via pads at cell pins, and removes the old V4 and M5 wires of the three patch nets that had them"
+
+# the start database is release 1.3's base, rebuilt from commit 572219d
+[[rebuilt]]
+committed = "signoff/base_view.txt"
+built = "build/base/base_view.txt"
 
 [[mode]]
 name = "func"

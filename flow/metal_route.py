@@ -1,0 +1,208 @@
+import os
+import re
+import subprocess
+import sys
+import time
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import metal_wires  # noqa: E402
+
+results = os.environ["RESULTS_DIR"]
+reports = os.environ["REPORTS_DIR"]
+report = open(f"{reports}/6_metal_route.txt", "w", buffering=1)
+
+
+def note(text):
+    print(text, flush=True)
+    report.write(text + "\n")
+
+
+def fail(text):
+    note(f"error: {text}")
+    sys.exit(1)
+
+
+# The router's session reads the patched DEF, since the router crashes in a
+# session read from the flow's database.
+started = time.time()
+tech = Tech()
+for lef in [os.environ["TECH_LEF"], os.environ["SC_LEF"], *os.environ.get("ADDITIONAL_LEFS", "").split()]:
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(f"{results}/6_metal_patched.def")
+block = design.getBlock()
+db_tech = block.getDataBase().getTech()
+
+
+def tcl(command):
+    """A Tcl command of the session, which stops the script when it fails."""
+    if design.evalTclString(f"catch {{{command}}} metal_message") != "0":
+        fail(f"{command.split()[0]}: {design.evalTclString('set metal_message')}")
+    return design.evalTclString("set metal_message")
+
+
+with open(f"{results}/6_metal_nets.txt") as channel:
+    patch_names = set(channel.read().split())
+patch_nets = []
+for name in sorted(patch_names):
+    net = block.findNet(name)
+    if net is None:
+        fail(f"patch net {name} is not in the patched DEF")
+    if net.getWire():
+        fail(f"patch net {name} still has a wire")
+    patch_nets.append(net)
+
+# held nets
+# Every other net becomes special with its own shapes as special wires, so
+# that both routers see them as fixed and route nothing else.
+held = 0
+held_shapes = 0
+for net in block.getNets():
+    if net.getName() in patch_names or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire:
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for shape in metal_wires.wire_shapes(wire):
+            if shape[0] == "via":
+                odb.dbSBox_create(swire, metal_wires.find_via(block, shape[1]), shape[2], shape[3], "NONE")
+            else:
+                odb.dbSBox_create(swire, db_tech.findLayer(shape[0]), *shape[1:], "NONE")
+            held_shapes += 1
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+note(f"held_nets {held} held_shapes {held_shapes} patch_nets {len(patch_nets)}")
+
+# layers
+# The patch routes on M2 to M4 unless a pin lies higher. A pin that has a
+# shape on a routing layer at or below the top is reached from there.
+routing_layers = [layer.getName() for layer in db_tech.getLayers() if layer.getType() == "ROUTING"]
+bottom = os.environ.get("PCA_METAL_BOTTOM_LAYER", "M2")
+top = os.environ.get("PCA_METAL_TOP_LAYER", "M4")
+highest = os.environ.get("MAX_ROUTING_LAYER", "M7")
+reasons = []
+
+
+def pin_layers(net):
+    for iterm in net.getITerms():
+        layers = set()
+        for mpin in iterm.getMTerm().getMPins():
+            layers |= {box.getTechLayer().getName() for box in mpin.getGeometry() if box.getTechLayer()}
+        yield f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", layers
+    for bterm in net.getBTerms():
+        layers = set()
+        for bpin in bterm.getBPins():
+            layers |= {box.getTechLayer().getName() for box in bpin.getBoxes()}
+        yield bterm.getName(), layers
+
+
+for net in patch_nets:
+    for pin, layers in pin_layers(net):
+        lowest = min((routing_layers.index(layer) for layer in layers if layer in routing_layers), default=None)
+        if lowest is not None and lowest > routing_layers.index(top):
+            top = routing_layers[lowest]
+            reasons.append(f"pin {pin} of {net.getName()} lies on {top}")
+
+
+def wait_for_machine():
+    """Detailed routing starts only with 20 GB free and no other detailed route running."""
+    last = None
+    while True:
+        free = subprocess.run(["free", "-g"], capture_output=True, text=True, check=True).stdout
+        available = int(free.splitlines()[1].split()[6])
+        listing = subprocess.run(["pgrep", "-af", "detail_route"], capture_output=True, text=True).stdout
+        others = [line.split()[0] for line in listing.splitlines()]
+        if available >= 20 and not others:
+            note(f"machine: {available} GB available, no other detailed route")
+            return
+        if (available >= 20, others) != last:
+            note(f"waiting: {available} GB available, detailed route processes {' '.join(others) or 'none'}")
+            last = (available >= 20, others)
+        time.sleep(60)
+
+
+def local_guides(net):
+    """Guides over the pins on M1 to M3 for a net that global routing gave none."""
+    points = []
+    for iterm in net.getITerms():
+        found, x, y = iterm.getAvgXY()
+        if found:
+            points.append((x, y))
+    if len(points) + len(net.getBTerms()) < 2 or net.getGuides():
+        return False
+    step = 570
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    box = odb.Rect(min(xs) // step * step - step, min(ys) // step * step - step,
+                   (max(xs) // step + 2) * step, (max(ys) // step + 2) * step)
+    for name in ("M1", "M2", "M3"):
+        layer = db_tech.findLayer(name)
+        odb.dbGuide_create(net, layer, layer, box, False)
+    return True
+
+
+def routed(net):
+    terminals = len(net.getITerms()) + len(net.getBTerms())
+    return terminals < 2 or net.getWire() is not None
+
+
+drc_file = f"{reports}/6_metal_route_drc.rpt"
+quoted = " ".join("{" + net.getName() + "}" for net in patch_nets)
+openroad.set_thread_count(int(os.environ.get("NUM_CORES", "8")))
+note(f"threads {openroad.thread_count()}")
+while True:
+    note(f"layers {bottom}-{top}" + (f" ({'; '.join(reasons)})" if reasons else ""))
+    for net in patch_nets:
+        if net.getWire():
+            odb.dbWire_destroy(net.getWire())
+        net.clearGuides()
+    tcl(f"set_routing_layers -signal {bottom}-{top} -clock {bottom}-{top}")
+    tcl(f"set_nets_to_route {{{quoted}}}")
+    tcl("global_route -verbose")
+    added = sum(local_guides(net) for net in patch_nets)
+    note(f"local_guides {added}")
+
+    wait_for_machine()
+    begun = time.time()
+    if os.path.exists(drc_file):
+        os.remove(drc_file)
+    tcl(f"detailed_route -output_drc {drc_file} -output_maze {results}/6_metal_maze.log -verbose 1")
+    markers = 0
+    held_markers = 0
+    if os.path.exists(drc_file):
+        text = open(drc_file).read()
+        for sources in re.findall(r"srcs: ([^\n]*)", text):
+            names = re.findall(r"net:(\S+)", sources)
+            if any(name in patch_names for name in names):
+                markers += 1
+            else:
+                held_markers += 1
+    unrouted = [net.getName() for net in patch_nets if not routed(net)]
+    note(f"detailed_route {time.time() - begun:.0f} s, markers on patch nets {markers}, "
+         f"markers among held nets {held_markers}, unrouted {len(unrouted)}")
+    if not markers and not unrouted:
+        break
+    if top == highest:
+        fail(f"the patch does not route clean up to {highest}")
+    reason = f"{markers} markers and {len(unrouted)} unrouted nets with {top} on top"
+    top = routing_layers[routing_layers.index(top) + 1]
+    reasons.append(reason)
+
+# wire per layer of the patch nets, in um
+lengths = {}
+for net in patch_nets:
+    if net.getWire():
+        for shape in metal_wires.wire_shapes(net.getWire()):
+            if shape[0] != "via":
+                length = max(shape[3] - shape[1], shape[4] - shape[2])
+                lengths[shape[0]] = lengths.get(shape[0], 0) + length
+dbu = block.getDbUnitsPerMicron()
+note("patch_wire_um " + " ".join(f"{layer}:{length / dbu:.2f}" for layer, length in sorted(lengths.items())))
+note(f"top_layer {top}")
+note(f"route_time {time.time() - started:.0f} s")
+design.writeDb(f"{results}/6_metal_routed.odb")
