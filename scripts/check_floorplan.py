@@ -9,7 +9,7 @@ import odb
 sys.path.insert(0, sys.path[0] + "/../flow")
 from sram_roles import macro_role  # noqa: E402
 from flow_settings import island_gaps, read_settings, spare_plan  # noqa: E402
-from spare_distance import BUCKET, centre, largest_distances, physical  # noqa: E402
+from spare_distance import BUCKET, centre, largest_distances, outside_macros, physical  # noqa: E402
 
 TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 0.5  # percentage points
@@ -134,6 +134,12 @@ def check_spares(block, settings, report):
     islands, unplanned, cells = {}, [], []
     cell_area = spare_area = 0
     scan_nets = set()
+    # Global placement leaves some cells over an SRAM, which legalization
+    # moves out, so those are measured from the SRAM's nearest edge.
+    macros = [(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+              for box in (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
+    core_area = block.getCoreArea()
+    core_box = (core_area.xMin(), core_area.yMin(), core_area.xMax(), core_area.yMax())
     for inst in block.getInsts():
         master = inst.getMaster()
         name = inst.getName()
@@ -148,7 +154,7 @@ def check_spares(block, settings, report):
         elif name.startswith(prefix):
             unplanned.append(f"{name}: not a cell of the island plan")
         else:
-            cells.append((*centre(inst), name))
+            cells.append((*outside_macros(*centre(inst), macros, core_box), name))
             scan_input = inst.findITerm("SI") if master.isSequential() else None
             if scan_input is not None and scan_input.getNet() is not None:
                 scan_nets.add(scan_input.getNet().getName())

@@ -11,6 +11,17 @@ def centre(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
+def outside_macros(x, y, macros, core):
+    """The point itself, or for a point inside a macro's box (an unlegalized cell at global
+    placement) the nearest point on that box's edges that faces into the core."""
+    for low_x, low_y, high_x, high_y in macros:
+        if low_x < x < high_x and low_y < y < high_y:
+            moves = [(x - low_x, (low_x, y)), (high_x - x, (high_x, y)), (y - low_y, (x, low_y)), (high_y - y, (x, high_y))]
+            inside = [move for move in moves if core[0] < move[1][0] < core[2] and core[1] < move[1][1] < core[3]]
+            return min(inside or moves)[1]
+    return x, y
+
+
 class SpareGrid:
     """Nearest spare of one type by Manhattan distance, searched ring by ring over square buckets."""
 
