@@ -465,7 +465,212 @@ The floorplan check requires a spare of each type within 20 um of every standard
 
 The spare flops are sinks of the ``clk`` tree from the start, on ordinary leaves, so a fix that uses one changes no clock net. Their D pins are tied low. A register of the fix that needs a gated clock must move the flop's clock pin from its leaf to a leaf of that gate, which changes the clock tree.
 
-A metal-only change keeps every base layer and changes only the interconnect above the cells. The cells' own layers, from the wells and fins up to M1 and V0, stay as they are, since the cells' pins are drawn on M1 and the router uses M1 only inside the cells. V1 and M2 to M7 with their vias may change, and M8 and M9 carry only the supply mesh, which the fix leaves alone. To use a spare, the fix cuts the pins that it needs off the tie net, which means removing the tie net's V1 and M2 to M3 segments to those pins, and routes them to the new nets. Unused inputs stay on the tie, and an output joins its new net. A fix is held by sign-off's frozen check with the base layers kept, and it must pass every other check of this release again.
+A metal-only change keeps every base layer and changes only the interconnect above the cells. The cells' own layers, from the wells and fins up to V0, stay as they are. M1 changes where a V1 landing pad reaches past a cell's pin (section Metal revision 1.4), and V1 and M2 to M7 with their vias may change, and M8 and M9 carry only the supply mesh, which the fix leaves alone. To use a spare, the fix cuts the pins that it needs off the tie net, which means removing the tie net's V1 and M2 to M3 segments to those pins, and routes them to the new nets. Unused inputs stay on the tie, and an output joins its new net. A fix is held by sign-off's frozen check with the base layers kept, and it must pass every other check of this release again.
+
+Metal revision 1.4
+------------------
+
+Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays as it is, and the change is made in the interconnect with 24 of the 1,768 spare cells. The placement, the pins, the abstract and the clock tree are those of release 1.3, so a top that holds release 1.3 takes release 1.4 without a change of its own. The figures below come from run release-6.
+
+The base is rebuilt on every run from release 1.3's own tree (commit 572219d, taken from this repository's history), and sign-off's rebuilt check compares a view of its instances, rows, terminals and every layer's shapes with ``signoff/base_view.txt``. That view was made by ``scripts/base_view.py`` from release-5's own routed database. A first rebuild in this session gave the same view and the same stage figures as release-5, to the last digit. The patch is computed by ``scripts/metal_patch.py`` from the base's and the new synthesized netlists and committed as ``eco/metal_1_4.patch``. Each run computes it again and stops if it differs. ``flow/metal.mk`` applies it to the rebuilt base, routes only its nets, and holds every other net as it is.
+
+The change
+~~~~~~~~~~
+
+A write to ``FRAME_ERRORS`` (0x001C) with an OKAY response clears the count and ``SATURATED``, which is new in bit 16 and set by a framing error at a count of 0xFFFF. ``ID`` reads 0x50434102. The interface description (section Registers) gives the rules.
+
+In the netlist the change touches only ``core_regs``. Sixteen count registers gain the clear, three bits of the read-data register gain the new ``ID`` bits and ``SATURATED``, and ``SATURATED`` is a new register. The clear is made from the base's own register-write and index-7 decode (``u_core_regs/_0756_`` and ``u_core_regs/_0466_``). For 15 count bits the patch moves 17 inputs of base gates to two new nets, one that is the base's not-reset term without the clear and one that is the reset term with it. Bit 0 gets a multiplexer of spares. ``ID``'s new bits need no constant. The base's decode of index 0 (``u_core_regs/_0408_``) sets bit 1 and clears bit 0 through a NAND2 and an inverter each, so no tie cell is used. No base cell has its output cut, since every old D net still feeds a spare. The netlist written from the revised database has 80,614 instances, the same as release 1.3's written the same way.
+
+Masks
+~~~~~
+
+The patch has 48 nets: the 24 outputs of the used spares, the five tie nets from which they were cut, and 19 base nets that gain or lose pins. Every other net keeps every wire and via, which ``flow/metal_compare.py`` checks net by net against the base. The patch is routed on M2 to M4 (219, 483 and 187 um). The layers whose shapes change are new masks of the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes removed
+     - Shapes added
+     - Cause
+   * - M1
+     - 145
+     - 170
+     - landing pads of V1 at cell pins, 55 of them reaching past a pin
+   * - V1, M2, V2, M3, V3, M4
+     - 145, 842, 351, 671, 50, 83
+     - 170, 1,187, 569, 1,429, 323, 503
+     - the patch nets' routes
+   * - V4, M5
+     - 2, 3
+     - 0
+     - old routes of three patch nets that had segments on M5, removed when those nets were routed again
+
+So the revision needs nine new masks, M1 to M5 with V1 to V4. V0 and the cell layers below it, V5 to V8 and M6 to M9 are unchanged, and sign-off's frozen check holds them (``[frozen] layers`` in ``signoff/pca.toml``). M1 changes because a V1 landing pad is wider than some of the cells' pin shapes, which the Spare cells section above did not allow for. M5 and V4 change only because each patch net is routed again whole. Routing only the new branches of the three nets that had M5 segments would keep those two masks.
+
+Spares used
+~~~~~~~~~~~
+
+The spare for each gate is the nearest free one of its function to the mean place of the gate's pins, chosen by ``scripts/metal_patch.py``, which reports each distance. The islands used are 087, 099, 100, 101 and 113, next to the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output net
+     - Distance (um)
+   * - ``spare_100_inv1``
+     - inverter
+     - ``u_core_regs/_0336_``
+     - ``m14_g01``
+     - 2.85
+   * - ``spare_087_inv0``
+     - inverter
+     - ``net4386``
+     - ``m14_g02``
+     - 10.56
+   * - ``spare_113_inv0``
+     - inverter
+     - ``u_core_regs/_0202_``
+     - ``m14_g03``
+     - 19.94
+   * - ``spare_099_inv0``
+     - inverter
+     - ``u_core_regs/_0215_``
+     - ``m14_g04``
+     - 18.50
+   * - ``spare_101_inv0``
+     - inverter
+     - ``u_core_regs/net4630``
+     - ``m14_g05``
+     - 19.68
+   * - ``spare_099_inv1``
+     - inverter
+     - ``u_core_regs/_0230_``
+     - ``m14_g06``
+     - 16.78
+   * - ``spare_100_nand1``
+     - NAND2
+     - ``u_core_regs/_0756_``, ``u_core_regs/_0466_``
+     - ``m14_g07``
+     - 2.48
+   * - ``spare_087_aoi0``
+     - AOI21
+     - ``u_core_regs/_0756_``, ``u_core_regs/_0466_``, ``net4386``
+     - ``m14_g08``
+     - 10.70
+   * - ``spare_101_nand0``
+     - NAND2
+     - ``u_core_regs/_0466_``, ``u_core_regs/net4654``
+     - ``m14_g09``
+     - 22.09
+   * - ``spare_087_nand1``
+     - NAND2
+     - ``req_address[3]``, ``net4635``
+     - ``m14_g10``
+     - 10.80
+   * - ``spare_087_oai0``
+     - OAI21
+     - ``u_core_regs/_0877_``, ``u_core_regs/_0858_``, ``m14_frame_errors_saturated``
+     - ``m14_g11``
+     - 9.57
+   * - ``spare_099_nand1``
+     - NAND2
+     - ``u_core_regs/_0408_``, ``u_core_regs/_0231_``
+     - ``m14_g12``
+     - 16.73
+   * - ``spare_087_nor0``
+     - NOR2
+     - ``m14_g01``, ``m14_g07``
+     - ``m14_g13``
+     - 13.03
+   * - ``spare_087_inv1``
+     - inverter
+     - ``m14_g08``
+     - ``m14_g14``
+     - 9.77
+   * - ``spare_099_oai0``
+     - OAI21
+     - ``m14_frame_errors_saturated``, ``m14_g09``, ``m14_g04``
+     - ``m14_g15``
+     - 18.88
+   * - ``spare_100_nor1``
+     - NOR2
+     - ``m14_g05``, ``u_core_regs/_0794_``
+     - ``m14_g16``
+     - 1.03
+   * - ``spare_100_nor0``
+     - NOR2
+     - ``u_core_regs/_0799_``, ``m14_g10``
+     - ``m14_g17``
+     - 1.09
+   * - ``spare_087_nand0``
+     - NAND2
+     - ``m14_g02``, ``m14_g11``
+     - ``m14_g18``
+     - 10.01
+   * - ``spare_099_nand0``
+     - NAND2
+     - ``u_core_regs/_0408_``, ``m14_g06``
+     - ``m14_g19``
+     - 17.78
+   * - ``spare_100_inv0``
+     - inverter
+     - ``m14_g12``
+     - ``m14_g20``
+     - 3.96
+   * - ``spare_100_nand0``
+     - NAND2
+     - ``frame_error_event``, ``m14_g13``
+     - ``m14_g21``
+     - 4.56
+   * - ``spare_100_aoi0``
+     - AOI21
+     - ``m14_g16``, ``m14_g17``, ``m14_g18``
+     - ``m14_g22``
+     - 3.17
+   * - ``spare_100_oai0``
+     - OAI21
+     - ``m14_g03``, ``m14_g13``, ``m14_g21``
+     - ``m14_g23``
+     - 3.91
+   * - ``spare_100_ff0``
+     - flop (holds SATURATED)
+     - ``m14_g22``
+     - ``m14_frame_errors_saturated``
+     - 5.39
+
+``pca_spares.csv`` in the hand-off marks each used spare with its pins and nets, and ``pca_spares_free.csv`` gives the free spares of each type and the largest distance from any cell to a free one.
+
+The spare flop
+~~~~~~~~~~~~~~
+
+``SATURATED`` is held in ``spare_100_ff0``, a DFFHQNx1 on its ``clk`` leaf with no scan input, so it stays outside the chains and its clock pin is where release 1.3 put it. ATPG cannot load or unload it. Its D input is fed by the gates on ``m14_g02``, ``m14_g05``, ``m14_g10``, ``m14_g11``, ``m14_g16``, ``m14_g17``, ``m14_g18`` and ``m14_g22``, which drive nothing else, so their 24 gate pins (about 50 stuck-at faults) are seen only through two capture cycles, into the flop and then through ``m14_g15`` into ``resp_read_data[16]``. Its output is an unknown in every scan pattern until a core reset in capture clears it. A single-capture ATPG run should treat the flop as non-scan and count those faults as untestable. Every other fault of the patch is seen through the scan flops of ``core_regs``.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+Sign-off's figures of release 1.3 (run release-5) and of release 1.4 (run release-6), mode func, with the same constraints, corners and workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup WNS at SS / TT / FF (ps)
+     - +106.6 / +197.4 / +243.1
+     - +62.3 / +197.9 / +244.2
+   * - hold WNS at SS / TT / FF (ps)
+     - +22.1 / +13.5 / +5.5
+     - +22.1 / +13.4 / +5.5
+   * - power on the workload at TT (mW)
+     - 52.87, clock 5.24
+     - 52.87, clock 5.24
+
+The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It starts at the core reset synchronizer, whose buffered tree reaches the register block 0.96 ns after the edge, and passes four spares of the count's bit 0 (``spare_100_inv1``, ``spare_087_nor0``, ``spare_100_nand0``, ``spare_100_oai0``), for +62.3 ps. Hold moved by at most 0.1 ps at any corner, since the patch adds gates to paths that ended at the same registers. Only the spares' switching is new, and the total power differs in the fifth digit.
 
 Power and IR drop
 -----------------

@@ -11,8 +11,9 @@ METAL_STAMPS := $(METAL_BUILD)/stamps
 METAL_ORFS = $(FLOW_ORFS) WORK_HOME=$(METAL_BUILD) FLOW_VARIANT=metal \
 	PCA_METAL_BASE=$(METAL_BASE) PCA_METAL_PATCH=$(abspath $(METAL_PATCH))
 METAL_COMPARE = openroad -python -exit flow/metal_compare.py $(METAL_BASE)/6_final.odb
+METAL_CHECK = openroad -python -exit flow/metal_check.py
 
-.PHONY: metal metal-apply metal-route metal-splice metal-final metal-bad-input metal-clean FORCE
+.PHONY: metal metal-apply metal-route metal-splice metal-final metal-bad-input metal-check-bad-input metal-clean FORCE
 
 metal: $(METAL_STAMPS)/final
 metal-apply: $(METAL_STAMPS)/apply
@@ -33,9 +34,10 @@ $(METAL_STAMPS)/apply: $(METAL_STAMPS)/patch $(METAL_BASE)/6_final.odb flow/meta
 	touch $@
 
 # Held nets are routed around, never moved, and the router waits for memory
-# and for any other detailed route on the machine.
-$(METAL_STAMPS)/route: $(METAL_STAMPS)/apply flow/metal_route.py flow/metal_wires.py
-	$(FLOW_TIME) $(METAL_LOGS)/6_metal_route.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_route.py RUN_LOG_NAME_STEM=6_metal_route
+# and for any other detailed route on the machine. Each round of routing is
+# spliced and checked, and a patch net with a marker is routed again.
+$(METAL_STAMPS)/route: $(METAL_STAMPS)/apply flow/metal_rounds.py flow/metal_route.py flow/metal_wires.py flow/metal_splice.py flow/metal_check.py
+	$(FLOW_TIME) $(METAL_LOGS)/6_metal_route.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_rounds.py RUN_LOG_NAME_STEM=6_metal_route
 	touch $@
 
 # The spliced database is the revision's 6_1_fill.odb, with the base's
@@ -48,12 +50,16 @@ $(METAL_STAMPS)/splice: $(METAL_STAMPS)/route flow/metal_splice.py flow/metal_co
 
 # 6_report writes 6_final.odb, .def, .v (the patched netlist) and .spef.
 # ORFS would copy 6_final.sdc from 5_route.sdc, which the revision lacks.
-$(METAL_STAMPS)/final: $(METAL_STAMPS)/splice flow/metal_antennas.tcl
+# The final check fails on any marker on a patch net, and on any marker
+# among held nets that the base lacks.
+$(METAL_STAMPS)/final: $(METAL_STAMPS)/splice flow/metal_antennas.tcl flow/metal_check.py
 	rm -f $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.v \
 	  $(METAL_RESULTS)/6_final.spef $(METAL_RESULTS)/6_final.gds $(METAL_RESULTS)/6_1_merged.*
 	$(METAL_ORFS) do-6_report
 	$(METAL_ORFS) do-gds
 	$(METAL_COMPARE) $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_metal_nets.txt --report $(METAL_REPORTS)/6_metal_compare_final.txt
+	$(FLOW_TIME) $(METAL_LOGS)/6_metal_check.log $(METAL_CHECK) $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_metal_nets.txt \
+	  --base $(METAL_BASE)/6_final.odb --report $(METAL_REPORTS)/6_metal_check_final.txt
 	$(FLOW_TIME) $(METAL_LOGS)/6_metal_antennas.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_antennas.tcl RUN_LOG_NAME_STEM=6_metal_antennas
 	touch $@
 
@@ -61,6 +67,13 @@ $(METAL_STAMPS)/final: $(METAL_STAMPS)/splice flow/metal_antennas.tcl
 metal-bad-input: $(METAL_STAMPS)/splice
 	openroad -python -exit flow/metal_shift.py $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_metal_nets.txt $(METAL_BUILD)/6_1_fill_shifted.odb
 	$(METAL_COMPARE) $(METAL_BUILD)/6_1_fill_shifted.odb $(METAL_RESULTS)/6_metal_nets.txt; test $$? -eq 1
+
+# the router's check fails on a revision with a patch wire 18.7 nm from a held
+# wire's corner
+metal-check-bad-input: $(METAL_STAMPS)/final
+	openroad -python -exit flow/metal_stub.py $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_metal_nets.txt $(METAL_BUILD)/6_final_stub.odb
+	$(METAL_CHECK) $(METAL_BUILD)/6_final_stub.odb $(METAL_RESULTS)/6_metal_nets.txt --report $(METAL_BUILD)/6_metal_check_stub.txt; test $$? -eq 1
+	grep -q "^  Corner Spacing M3 " $(METAL_BUILD)/6_metal_check_stub.txt
 
 metal-clean:
 	rm -rf $(METAL_BUILD)/results $(METAL_BUILD)/logs $(METAL_BUILD)/reports $(METAL_BUILD)/objects $(METAL_STAMPS)

@@ -204,3 +204,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 84,742
      - 48.8%
      - release-5.rst
+   * - metal-1
+     - 754d9ef and later
+     - trial of the metal revision: sign-off's frozen, rtl, slack, routing, DRC and LVS checks on the patched database
+     - +105.9 (earlier patch)
+     - 0
+     - +5.5 (FF)
+     - none (patch only)
+     - 28 corner spacing (earlier patch)
+     - 84,742
+     - 48.8%
+     - metal-1.rst
+   * - release-6
+     - 754d9ef; 442b172 (--record, --release)
+     - whole sign-off run from an empty build: base of 572219d rebuilt, metal revision 1.4, --record, --release
+     - +62.3
+     - 0
+     - +5.5 (FF)
+     - none (patch only)
+     - 13 corner spacing
+     - 84,742
+     - 48.8%
+     - release-6.rst

@@ -1,0 +1,46 @@
+metal-1: trial of the metal revision 1.4
+========================================
+
+The patched database was judged by ``signoff run --only frozen,rtl,slack,routing,drc,lvs`` before the release run, with the revision built by ``flow/metal.mk`` on a copy of release 1.3's base results and ``[frozen] start`` on the 6_final.odb of this session's first rebuild of commit 572219d. The rebuild's base view equalled ``signoff/base_view.txt``, which was made from release-5's own database, and its stage figures equalled release-5's to the last digit.
+
+First trial: an earlier patch
+-----------------------------
+
+The first trial ran on a revision that had been built from an earlier output of ``scripts/metal_patch.py``, 43 spare gates and a spare flop on 94 patch nets. Slack, frozen and LVS passed, and rtl, routing and DRC failed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 135 s
+   PASS  frozen       15 of 15 items passed, 160 s
+   PASS  lvs          7 of 7 items passed, 257 s
+   FAIL  routing      5 of 7 items passed, 698 s
+         fail rules/Corner_Spacing/M2: 4 ...
+         fail rules/Corner_Spacing/M3: 24 ...
+   FAIL  drc          3 of 4 items passed, 729 s
+         fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   FAIL  rtl          5 of 6 items passed, 742 s
+         fail registers: 14 of 8955 registers' next states differ from the RTL: u_core_regs.frame_errors[12], ...
+
+The rtl check found the count registers without the clear. That version of the script looked for changed registers by simulation alone, and the clear's decode of 16 address and control bits was never hit by 4,096 random vectors, so the count registers looked unchanged. The script now proves every endpoint that simulation calls unchanged (ABC's equivalence check and a SAT proof) and adds each counterexample to the vectors. Its committed patch has 19 changed endpoints and a new register, and it is proved against the new netlist on all 365 endpoints of ``core_regs``.
+
+The routing and DRC markers were corner-to-corner spacing between a patch wire and a held wire. The detailed router saw the held nets only as special wires, against which it does not apply the corner rule, so its own report was clean. The frozen check passed with ``nets_rerouted`` 94, no cell added, removed, resized or moved, and every held layer unchanged. Hold at FF was +5.5 ps and setup at SS +105.9 ps, as in release-5.
+
+Second trial: the committed patch
+---------------------------------
+
+The committed patch went through release-6 (runs/release-6.rst), whose sign-off passed rtl, frozen, rebuilt, slack, DRC and LVS and found 13 corner-spacing markers in the routing check. The second trial tried two fixes of the routing on the same patch and base, with the committed flow otherwise.
+
+A non-default rule of wider spacing on the patch nets, so that the router keeps their corners away from the held shapes, left 1,085, 561 and 439 router markers after its first passes, since pin access near the register block has no room for it, and was dropped.
+
+The flow now routes in rounds (``flow/metal_rounds.py``). After each round the patch nets are spliced into the database, and ``flow/metal_check.py`` runs ``drt::check_drc`` on it with every net a regular routed net, in the tile sizes that sign-off's routing check uses. A marker on a patch net puts a keep-out of 15 nm on its layer at the marker in the next round, and only the nets with markers are routed again, with the others held. Markers among held nets alone are compared with the base and must not be new.
+
+.. code-block:: text
+
+   round 1: route 619 s 4.0 GB, splice 27 s 0.7 GB, check 131 s 3.8 GB, 3 markers on patch nets
+   round 2: route 361 s 4.2 GB, splice 24 s 0.7 GB, check 131 s 3.8 GB, 1 markers on patch nets
+   round 3: route 172 s 3.9 GB, splice 23 s 0.7 GB, check 135 s 3.8 GB, 0 markers on patch nets
+   metal_compare: PASS, the changed nets are exactly the 48 patch nets
+   metal_check: PASS, no marker on a patch net
+
+The check found 3 markers after the first round where sign-off found 13 in release-6's routing, which is a different route of the same nets. Sign-off's routing check was not run on the result of the rounds in this session, so the fix is not yet shown by sign-off. The check was seen to fail on an earlier first-round route (14 markers on patch nets) and, with exit 1, on a copy of a revision with a patch wire moved to 18.7 nm from a held wire's corner (``make metal-check-bad-input``).
+

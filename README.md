@@ -6,38 +6,39 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.3 is signed off.** The release run (release-5, runs/release-5.rst) rebuilt the block by `make signoff` in a clean checkout of commit 572219d with an empty build folder, once and without moving the checkout, and its verdict was SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). `signoff run signoff/pca.toml --record` on the same build wrote the new main figures to `runs/signoff.csv` (commit fe1d55e), and `signoff run signoff/pca.toml --release` on the same build at that commit gave SIGNOFF PASS with 28 checks passed. `signoff/pending` is empty. The own checks passed in the same run: scan shift through all nine chains, the four-state reset simulation, SLVT share, outline, floorplan, scan and spare-cell targets, and clock insertion delay.
+**State: release 1.4 is not signed off. Release 1.3 stays signed off.** Release 1.4 is a metal-only revision of release 1.3. `FRAME_ERRORS` becomes clearable with a new `SATURATED` bit, and `ID` reads 0x50434102 (interface description, section Registers). The change is made with 24 spare cells in the interconnect alone, and every base layer of release 1.3 is kept. The release run (release-6, runs/release-6.rst) was `make signoff` in a clean checkout of commit 754d9ef with an empty build folder, once and without stopping it. It rebuilt release 1.3's base from its own commit 572219d, built the revision on it, and gave SIGNOFF FAIL with 28 checks passed. rtl, frozen, rebuilt, slack, drc and lvs passed, and routing failed on 13 corner-spacing markers between patch wires and held wires (2 on M2, 11 on M3), which the detailed router did not see because it held the other nets as special wires. record failed only on the figures that the revision moves (setup at SS and the netlist's count), which `signoff run --record` on the same build then wrote to `runs/signoff.csv` (commit 442b172). `signoff run signoff/pca.toml --release` on the same build at 442b172 gave SIGNOFF FAIL with 29 checks passed, failing only routing, whose row is open. The routing miss stands in `signoff/pending` with its figure and what was tried. The flow of the next commits routes the patch in rounds: after each, `drt::check_drc` runs on the spliced database as sign-off's routing check does, and each marker on a patch net gets a keep-out in the next round (runs/metal-1.rst, second trial). That flow has not yet been through a release run.
 
-Release 1.3 adds spare cells for metal-only fixes: 136 islands on a 15 by 10 grid over the core, each with two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that ties every input but the flop's clock. They take 200.3 um2, 1.84% of the standard-cell area, and every cell lies within 16.74 um of a spare of each type. The flops are on the `clk` tree from the start and out of the scan chains (specification, section Spare cells; integration notes, section Spare cells; `pca_spares.csv` in the hand-off). An earlier release run, release-4, failed only sign-off's electrical check, because `scan_en` met the scan enables without a port buffer. The flow now inserts one (design review L10).
+The base's identity with release 1.3 is checked on every run. The rebuild of 572219d gave the same base view (`signoff/base_view.txt`, made by `scripts/base_view.py` from release-5's own database) and the same stage figures as release-5, to the last digit, and sign-off's rebuilt check compares the two views. The patch (`eco/metal_1_4.patch`, written by `scripts/metal_patch.py` and checked against a fresh run on every build) changes the masks M1 to M5 and V1 to V4 and leaves V5 to M9 and the cell layers as they are. It uses the spares of islands 087, 099, 100, 101 and 113, with `SATURATED` in the spare flop `spare_100_ff0`, which is outside the scan chains. Sign-off's `nets_rerouted` is 48, the patch's nets, with no cell added, removed, moved or resized. The written netlist has 80,614 instances, as release 1.3's written the same way (sign-off's count 80,608 against 78,871 for release 1.3's synthesized netlist, which was its `files.synth`). The integration notes, section Metal revision 1.4, give the spares, the masks and the test cost of the spare flop.
 
-The ECO stage on the routed database split one clock leaf of the CORDIC whose sink passed 55 ps of slew at TT, repaired three endpoints under 5 ps of hold by three threshold swaps, and routed the split's three clock nets in one pass with every other wire kept. No delay cell was needed, so the stage's delay-cell path is still proven only by its trial on release-2's routed database (runs/eco-2.rst). The largest hold change at an endpoint outside the changes was 0.61 ps, and the clock arrival moved by 0.04 ps away from the split and by up to 15.5 ps at the registers under it.
+Release 1.3's release run (release-5, runs/release-5.rst, commit 572219d) gave SIGNOFF PASS with 28 checks passed, and `--release` at fe1d55e gave SIGNOFF PASS. Release 1.3 added the 136 spare islands that release 1.4 uses (specification, section Spare cells).
 
 ![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-5)](doc/images/pca_routed.png)
 
 ## Targets
 
-Figures are from run release-5 (commit 572219d) unless another run is named.
+Figures are from run release-6 (commit 754d9ef, release 1.4) unless another run is named.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +106.6 ps, TNS 0 | release-5 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +22.1 ps (SS), +13.5 ps (TT), +5.5 ps (FF) | release-5 | met |
-| Throughput | at most 408 cycles a branch-symbol | 408 | release-5, bench run workload | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-5 | met |
-| RTL against the final netlist | every register proved or on random runs | pass | release-5 | met |
-| Placed cells | about 50,000 | 80,608 in sign-off's count, 1,768 spare cells among them, 84,742 with taps (78,871 at synthesis) | release-5 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-5 | met |
-| Utilization | 46% at the start | 47.5% placed, 48.8% routed, spares included | release-5 | met |
-| SLVT share | at most 28% of cells | 27.34% without the spares, 26.74% with them | own check, release-5 | met |
-| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.84%, at most 16.74 um | own check, release-5 | met |
-| Clock insertion delay | at most 350 ps at every clock pin | 279.4 ps (SS), 193.5 ps (FF) | own check, release-5 | met |
-| Clock-pin slew at TT | at most 60 ps | 51.9 ps | release-5 | met |
-| Static IR drop | at most 2% per rail | 1.35% VDD, 0.91% VSS (SRAM power an estimate) | release-5 | met |
-| Power on the workload | reported | 52.9 mW at TT, 5.24 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-5 | reported |
-| Routing, DRC, LVS | no marker | 0 router markers, 0 judged DRC markers, no short or open | release-5 | met |
-| CI | about 20 minutes | 15 minutes (858 s on commit 16eb709, 877 s on f0a5c7a) | CI dry run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +62.3 ps, TNS 0 (release 1.3: +106.6 ps) | release-6 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +22.1 ps (SS), +13.4 ps (TT), +5.5 ps (FF) | release-6 | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | release-6, bench run workload | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-6 | met |
+| RTL against the final netlist | every register proved or on random runs | pass, the new RTL against the revised netlist | release-6 | met |
+| Metal revision | base layers of release 1.3 kept, only the patch's nets routed | frozen and rebuilt pass, 48 nets rerouted, no cell added, removed, moved or resized | release-6 | met |
+| Placed cells | about 50,000 | 80,608 in sign-off's count, 1,768 spare cells among them, 24 used | release-6 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-6 | met |
+| Utilization | 46% at the start | 47.5% placed, 48.8% routed, spares included | release-6 | met |
+| SLVT share | at most 28% of cells | 27.34% without the spares, 26.74% with them | own check, release-6 | met |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.84%; free spares of the used types up to 24.2 um away after the patch (16.74 um before) | own check and hand-off, release-6 | met at release 1.3, 24.2 um left free |
+| Clock insertion delay | at most 350 ps at every clock pin | 279.4 ps (SS), 193.5 ps (FF) | own check, release-6 | met |
+| Clock-pin slew at TT | at most 60 ps | 51.9 ps | release-6 | met |
+| Static IR drop | at most 2% per rail | 1.35% VDD (SRAM power an estimate) | release-6 | met |
+| Power on the workload | reported | 52.9 mW at TT, 5.24 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-6 | reported |
+| Routing, DRC, LVS | no marker | 13 corner-spacing markers in the routing check (M2 2, M3 11); DRC and LVS pass | release-6 | not met, pending |
+| CI | about 20 minutes | 18 minutes (1,093 s on commit 08d7579, with a flow run beside it) | CI dry run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to (run release-5, from `build/handoff/clock_insertion.csv`):
+Mean clock arrival at the port registers, which the neighbours balance to (run release-5, from `build/handoff/clock_insertion.csv`; the revision keeps the clock tree):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
@@ -57,7 +58,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database.
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database.
 
 ## Make targets
 
@@ -66,7 +67,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make` or `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make eco` | the flow to the routed database and its ECO stage (hold and clock slew repair on extracted parasitics, `5_2_eco.txt`) |
 | `make grt` | the flow to global routing, with its congestion map `build/flow/5_1_grt_congestion.png` |
-| `make final` | the flow to the routed, filled database and GDS |
+| `make final` | the full-mask flow of the current RTL to the routed, filled database and GDS (not part of release 1.4) |
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-local` | the bench in Verilator without sign-off, with a run-time copy of the SRAM models |
 | `make model-check` | the model's unit tests and a regeneration of the cases |
@@ -76,7 +77,10 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make bad-inputs` | every own check run on its bad input, each expected to fail |
 | `make handoff` | the hand-off views under `build/handoff/` (integration notes, section Views) |
 | `make picture` | the floorplan picture under `build/flow/`, spare islands included |
-| `make signoff` | the flow to GDS, the hand-off views, the picture, the whole sign-off run and the own checks |
+| `make base` | release 1.3's base, rebuilt from the tree of commit 572219d under `build/base/src` (a checkout without that commit stops) |
+| `make metal` | the metal revision 1.4 on that base under `build/metal/`: the patch computed again and compared, applied, its nets routed with every other net held, and the final views |
+| `make mutants-changed` | the mutants of the lines changed for release 1.4, against `tb/core_regs_tb.sv` |
+| `make signoff` | the base, the revision, the hand-off views, the picture, the whole sign-off run and the own checks |
 
 A stage of the flow is redone when the content of its inputs changes. Synthesis drops the source paths from the netlist, so a checkout anywhere maps the same cells.
 
@@ -93,4 +97,5 @@ A stage of the flow is redone when the content of its inputs changes. Synthesis 
 | `flow/` | ORFS configuration, hook scripts, hand-off and picture rules |
 | `scripts/` | own checks of targets that sign-off does not measure, and the hand-off view scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | the patch of metal revision 1.4, generated by `scripts/metal_patch.py` |
 | `runs/` | the run table, the records of runs that decided something, and the recorded sign-off figures |
