@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the flow's final routed database (``6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views and the routed database of run release-5 (commit 572219d), release 1.3, which is signed off: its ``make signoff`` gave SIGNOFF PASS, and the release run at commit fe1d55e on the same build, after the figures were recorded, gave SIGNOFF PASS as well. Its routed database keeps the detailed router's patch shapes, and routing, DRC and LVS pass on it.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database of the metal revision 1.4 (``build/metal/results/asap7/pca/metal/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-6 (commit 754d9ef), release 1.4, which is not signed off: sign-off's routing check found 13 corner-spacing markers between the patch's wires and held wires (section Metal revision 1.4). Release 1.3's views, from run release-5 (commit 572219d, signed off), differ from them only where the patch changed the layout, its netlist and its parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -34,26 +34,29 @@ Views
    * - ``scan_en_arrival.csv``
      - arrival of ``scan_en`` at the scan enables and of the clock at the flops, by corner (see Scan below)
    * - ``pca_spares.csv``
-     - every spare cell with its master, origin, orientation, tie net and clock net (see Spare cells below)
+     - every spare cell with its master, origin, orientation, tie net and clock net, and whether the revision uses it, with its pins and nets (see Spare cells below)
+   * - ``pca_spares_free.csv``
+     - each spare type with its total, used and free count and the largest distance from any cell to a free spare of the type
 
 Each timing view is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded, because a view written with several corners loaded gets the slow clock-to-output. The session reads the routed database, the kit's libraries of that corner with the SRAMs' one typical view, the final extraction, and the constraints of mode func without ``set_driving_cell`` and ``set_load``, with propagated clocks. ``write_timing_model`` lists VDD and VSS as plain input pins, so ``scripts/liberty_pg_pins.py`` rewrites them as ``pg_pin`` groups on a voltage map at the corner's supply and relates each signal pin to them. There is no view of mode shift.
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 16 views of run release-5 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 17 views of run release-6 it passed with these notes:
 
 .. code-block:: text
 
    check_handoff: pca_lvs.v has 128387 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 79489 nets
-   check_handoff: pca_typical.spef has 79489 nets
-   check_handoff: pca_fast.spef has 79489 nets
-   check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, as placed in build/flow/results/asap7/pca/base/6_final.def
+   check_handoff: pca_slow.spef has 79513 nets
+   check_handoff: pca_typical.spef has 79513 nets
+   check_handoff: pca_fast.spef has 79513 nets
+   check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, 24 used, as placed and connected in .../metal/6_final.def
+   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 264 24.11 um, buf 136 16.52 um, nand 265 24.16 um, nor 269 16.71 um, aoi 134 23.87 um, oai 133 24.16 um, aoi22 136 16.63 um, xnor 136 16.50 um, ff 135 16.74 um, tie 136 16.69 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-5 holds 209,001 instances, of which 80,614 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-6 holds 209,001 instances, of which 80,614 are in ``pca.v``, as in release-5. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Pins
 ----
@@ -427,7 +430,7 @@ The figures of run release-5 come from the floorplan check on the final database
    * - SLVT share of the standard cells, without and with the spares
      - 27.34%, 26.74%
 
-The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. The largest distances in run release-5:
+The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. At global placement a cell that still lies over an SRAM is measured from the SRAM's nearest edge that faces the core, since legalization moves it out. The largest distances in run release-5, before the revision used any spare (``pca_spares_free.csv`` gives those to the free spares after it):
 
 .. list-table::
    :header-rows: 1
