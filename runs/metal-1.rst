@@ -42,5 +42,16 @@ The flow now routes in rounds (``flow/metal_rounds.py``). After each round the p
    metal_compare: PASS, the changed nets are exactly the 48 patch nets
    metal_check: PASS, no marker on a patch net
 
-The check found 3 markers after the first round where sign-off found 13 in release-6's routing, which is a different route of the same nets. Sign-off's routing check was not run on the result of the rounds in this session, so the fix is not yet shown by sign-off. The check was seen to fail on an earlier first-round route (14 markers on patch nets) and, with exit 1, on a copy of a revision with a patch wire moved to 18.7 nm from a held wire's corner (``make metal-check-bad-input``).
+The router session of each round also gives M2 and M3 a spacing table (20 nm where two shapes do not run side by side, 18 nm where they do), which exists only in that session. Alone, the keep-outs went from 14 to 8 markers, and with the table from 3 to 1 to 0. A second clean run gave the same counts. The route step took 29 min 35 s and the whole revision 42 min.
+
+Sign-off's trial on the result (``--only frozen,rtl,slack,routing,drc,lvs``, 16.5 min) passed every check it ran, with the verdict SIGNOFF PARTIAL that ``--only`` gives:
+
+.. code-block:: text
+
+   frozen 15 of 15, rtl 7 of 7, slack 36 of 36, routing 6 of 6, drc 3 of 3, lvs 7 of 7
+   nets_rerouted 48, router_violations 0, drc_violations 0, setup_slack_ns 0.059192, hold_slack_ns 0.005493
+
+The DRC deck ran on 77 of the 384 windows, so its clean M3.S.6 result is a sample. The loop's failure after three rounds with markers left was never run on a real input. The result has not been through a release run.
+
+The check was seen to fail on an earlier first-round route (14 markers on patch nets) and, with exit 1, on a copy of a revision with a patch wire moved to 18.7 nm from a held wire's corner (``make metal-check-bad-input``).
 

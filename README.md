@@ -6,7 +6,7 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
 
-**State: release 1.4 is not signed off. Release 1.3 stays signed off.** Release 1.4 is a metal-only revision of release 1.3. `FRAME_ERRORS` becomes clearable with a new `SATURATED` bit, and `ID` reads 0x50434102 (interface description, section Registers). The change is made with 24 spare cells in the interconnect alone, and every base layer of release 1.3 is kept. The release run (release-6, runs/release-6.rst) was `make signoff` in a clean checkout of commit 754d9ef with an empty build folder, once and without stopping it. It rebuilt release 1.3's base from its own commit 572219d, built the revision on it, and gave SIGNOFF FAIL with 28 checks passed. rtl, frozen, rebuilt, slack, drc and lvs passed, and routing failed on 13 corner-spacing markers between patch wires and held wires (2 on M2, 11 on M3), which the detailed router did not see because it held the other nets as special wires. record failed only on the figures that the revision moves (setup at SS and the netlist's count), which `signoff run --record` on the same build then wrote to `runs/signoff.csv` (commit 442b172). `signoff run signoff/pca.toml --release` on the same build at 442b172 gave SIGNOFF FAIL with 29 checks passed, failing only routing, whose row is open. The routing miss stands in `signoff/pending` with its figure and what was tried. The flow of the next commits routes the patch in rounds: after each, `drt::check_drc` runs on the spliced database as sign-off's routing check does, and each marker on a patch net gets a keep-out in the next round (runs/metal-1.rst, second trial). That flow has not yet been through a release run.
+**State: release 1.4 is not signed off. Release 1.3 stays signed off.** Release 1.4 is a metal-only revision of release 1.3. `FRAME_ERRORS` becomes clearable with a new `SATURATED` bit, and `ID` reads 0x50434102 (interface description, section Registers). The change is made with 24 spare cells in the interconnect alone, and every base layer of release 1.3 is kept. The release run (release-6, runs/release-6.rst) was `make signoff` in a clean checkout of commit 754d9ef with an empty build folder, once and without stopping it. It rebuilt release 1.3's base from its own commit 572219d, built the revision on it, and gave SIGNOFF FAIL with 28 checks passed. rtl, frozen, rebuilt, slack, drc and lvs passed, and routing failed on 13 corner-spacing markers between patch wires and held wires (2 on M2, 11 on M3), which the detailed router did not see because it held the other nets as special wires. record failed only on the figures that the revision moves (setup at SS and the netlist's count), which `signoff run --record` on the same build then wrote to `runs/signoff.csv` (commit 442b172). `signoff run signoff/pca.toml --release` on the same build at 442b172 gave SIGNOFF FAIL with 29 checks passed, failing only routing, whose row is open. The routing miss stands in `signoff/pending` with its figure and what was tried. The flow of the next commits routes the patch in rounds: after each, `drt::check_drc` runs on the spliced database as sign-off's routing check does, and each marker on a patch net gets a keep-out in the next round (runs/metal-1.rst, second trial). Sign-off's trial of frozen, rtl, slack, routing, DRC and LVS passed on that flow's result (setup +59.2 ps at SS), but it has not yet been through a release run.
 
 The base's identity with release 1.3 is checked on every run. The rebuild of 572219d gave the same base view (`signoff/base_view.txt`, made by `scripts/base_view.py` from release-5's own database) and the same stage figures as release-5, to the last digit, and sign-off's rebuilt check compares the two views. The patch (`eco/metal_1_4.patch`, written by `scripts/metal_patch.py` and checked against a fresh run on every build) changes the masks M1 to M5 and V1 to V4 and leaves V5 to M9 and the cell layers as they are. It uses the spares of islands 087, 099, 100, 101 and 113, with `SATURATED` in the spare flop `spare_100_ff0`, which is outside the scan chains. Sign-off's `nets_rerouted` is 48, the patch's nets, with no cell added, removed, moved or resized. The written netlist has 80,614 instances, as release 1.3's written the same way (sign-off's count 80,608 against 78,871 for release 1.3's synthesized netlist, which was its `files.synth`). The integration notes, section Metal revision 1.4, give the spares, the masks and the test cost of the spare flop.
 
