@@ -17,8 +17,18 @@ base-tree:
 	  git archive $$commit | tar -x -C $(BASE_TREE) && echo $$commit > $(BASE_TREE)/.commit; \
 	fi
 
+# The base's make sees none of this tree's make variables or environment:
+# only the machine's tool locations pass, and it starts in the physical path
+# of its tree. Release 1.3's synth.inputs records its RTL paths relative to
+# the shell's pwd, which is the logical path when the caller's PWD names the
+# tree through a symbolic link, such as build/; the changed record then
+# restarts the base's synthesis. Command-line variables of this make, which
+# GNU make hands on in MAKEFLAGS and in the environment, would override release
+# 1.3's own settings as well.
+BASE_ENVIRONMENT := PATH HOME LANG TMPDIR TERM FLOW_HOME PDK_ROOT PYTHON_EXE
+
 base: base-tree
-	$(MAKE) -C $(BASE_TREE) final
+	cd $$(realpath $(BASE_TREE)) && env -i $(foreach name,$(BASE_ENVIRONMENT),$(if $(value $(name)),$(name)='$(value $(name))')) make final
 
 $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 	@test -f $@
