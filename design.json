@@ -50,6 +50,7 @@
   "bench": {
     "top": "pca_tb",
     "files": [
+      "tb/pca_registers_pkg.sv",
       "tb/pca_tb.sv"
     ],
     "inc": [],

@@ -204,12 +204,14 @@ Local runs
 
 ``tb/run.sh [NAME ...]`` builds the bench with Verilator under ``build/tb/`` and runs the named runs, or all of them. It makes a run-time copy of the kit SRAM models with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Its default list names framing, so frame_clear is run by name. Sign-off builds the bench with its own SRAM and cell models.
 
-The register block bench is built and run from the root with:
+Both benches take the register addresses and reset values from the package ``pca_registers_pkg`` (``tb/pca_registers_pkg.sv``). The register block bench is built and run from the root with:
 
 .. code-block:: sh
 
+   mkdir -p build/core_regs_tb
    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 --timescale 1ns/1ps \
-     --top-module core_regs_tb -Mdir build/core_regs_tb/obj rtl/core_regs.sv rtl/clock_gate.sv tb/core_regs_tb.sv \
+     --top-module core_regs_tb -Mdir build/core_regs_tb/obj rtl/core_regs.sv rtl/clock_gate.sv \
+     tb/pca_registers_pkg.sv tb/core_regs_tb.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/core_regs_tb/obj/Vcore_regs_tb
 

@@ -13,7 +13,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGET = "rtl/core_regs.sv"
 SOURCES = ["rtl/core_regs.sv", "rtl/clock_gate.sv"]
-BENCH = "tb/core_regs_tb.sv"
+BENCH = ["tb/pca_registers_pkg.sv", "tb/core_regs_tb.sv"]
 TOP = "core_regs_tb"
 SEPARATOR = " ==> "
 WORKERS = 4
@@ -67,7 +67,7 @@ def build_and_run(folder, source, kit):
     # one compile job each, since four mutants build at once
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                "-j", "1", "--timescale", "1ns/1ps", "--top-module", TOP, "-Mdir", os.path.join(folder, "obj")] \
-        + files + [os.path.join(ROOT, BENCH), kit]
+        + files + [os.path.join(ROOT, name) for name in BENCH] + [kit]
     with open(os.path.join(folder, "build.log"), "w") as log:
         try:
             built = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS)

@@ -20,7 +20,7 @@ done
 # build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 --threads 1 \
   --timescale 1ns/1ps --top-module pca_tb -Mdir $build/obj \
-  rtl/*.sv tb/pca_tb.sv $build/fakeram_256x128.v $build/fakeram_256x64.v \
+  rtl/*.sv tb/pca_registers_pkg.sv tb/pca_tb.sv $build/fakeram_256x128.v $build/fakeram_256x64.v \
   $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $build/build.log 2>&1 || {
   grep -A4 '%Error' $build/build.log | head -40 >&2
   exit 1
