@@ -33,16 +33,16 @@ $(METAL_STAMPS)/apply: $(METAL_STAMPS)/patch $(METAL_BASE)/6_final.odb flow/meta
 	$(FLOW_TIME) $(METAL_LOGS)/6_metal_apply.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_apply.tcl RUN_LOG_NAME_STEM=6_metal_apply
 	touch $@
 
-# Held nets are routed around, never moved, and the router waits for memory
-# and for any other detailed route on the machine. Each round of routing is
-# spliced and checked, and a patch net with a marker is routed again.
-$(METAL_STAMPS)/route: $(METAL_STAMPS)/apply flow/metal_rounds.py flow/metal_route.py flow/metal_wires.py flow/metal_splice.py flow/metal_check.py
+# Held nets are routed around, never moved. Each round of routing is spliced
+# and checked, and a patch net with a marker is routed again. The router's
+# session takes about 4 GB, and a round that is killed fails the stage.
+$(METAL_STAMPS)/route: $(METAL_STAMPS)/apply flow/metal_rounds.py flow/metal_route.py flow/metal_session.py flow/metal_wires.py flow/metal_splice.py flow/metal_check.py
 	$(FLOW_TIME) $(METAL_LOGS)/6_metal_route.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_rounds.py RUN_LOG_NAME_STEM=6_metal_route
 	touch $@
 
 # The spliced database is the revision's 6_1_fill.odb, with the base's
 # constraints, and it must differ from the base only on the patch nets.
-$(METAL_STAMPS)/splice: $(METAL_STAMPS)/route flow/metal_splice.py flow/metal_compare.py
+$(METAL_STAMPS)/splice: $(METAL_STAMPS)/route flow/metal_splice.py flow/metal_session.py flow/metal_compare.py
 	$(FLOW_TIME) $(METAL_LOGS)/6_metal_splice.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_splice.py RUN_LOG_NAME_STEM=6_metal_splice
 	cp $(METAL_BASE)/6_1_fill.sdc $(METAL_BASE)/6_final.sdc $(METAL_RESULTS)
 	$(METAL_COMPARE) $(METAL_RESULTS)/6_1_fill.odb $(METAL_RESULTS)/6_metal_nets.txt --report $(METAL_REPORTS)/6_metal_compare.txt

@@ -3,21 +3,14 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from metal_session import Log, reports, results  # noqa: E402
+
 here = os.path.dirname(os.path.abspath(__file__))
-results = os.environ["RESULTS_DIR"]
-reports = os.environ["REPORTS_DIR"]
-report = open(f"{reports}/6_metal_route.txt", "w", buffering=1)
+log = Log(f"{reports}/6_metal_route.txt")
+note = log.note
+fail = log.fail
 tool = os.environ.get("OPENROAD_EXE", "openroad")
-
-
-def note(text):
-    print(text, flush=True)
-    report.write(text + "\n")
-
-
-def fail(text):
-    note(f"error: {text}")
-    sys.exit(1)
 
 
 def run(command, **settings):
@@ -33,15 +26,17 @@ def run(command, **settings):
 # each round routes in a session of its own. A round's routes are spliced and
 # checked as the revision will be, and the patch nets of its markers are
 # routed again in the next round.
-rounds = 3
+rounds = int(os.environ.get("PCA_METAL_ROUNDS", "3"))
 for round_number in range(1, rounds + 1):
     status, route_time, route_memory = run([tool, "-exit", "-no_init", "-no_splash", "-threads",
                                             os.environ.get("NUM_CORES", "8"), "-python", f"{here}/metal_route.py"],
                                            PCA_METAL_ROUND=str(round_number))
+    if status < 0:
+        fail(f"routing of round {round_number} was killed by signal {-status}, for example by the kernel for memory")
     if status:
         fail(f"routing of round {round_number} failed")
     with open(f"{reports}/6_metal_route_{round_number}.txt") as channel:
-        report.write(channel.read())
+        log.channel.write(channel.read())
 
     status, splice_time, splice_memory = run([tool, "-exit", "-no_splash", "-python", f"{here}/metal_splice.py"])
     if status:

@@ -1,6 +1,5 @@
 import os
 import re
-import subprocess
 import sys
 import time
 
@@ -10,21 +9,12 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import metal_wires  # noqa: E402
+from metal_session import Log, reports, results  # noqa: E402
 
-results = os.environ["RESULTS_DIR"]
-reports = os.environ["REPORTS_DIR"]
 round_number = int(os.environ.get("PCA_METAL_ROUND", "1"))
-report = open(f"{reports}/6_metal_route_{round_number}.txt", "w", buffering=1)
-
-
-def note(text):
-    print(text, flush=True)
-    report.write(text + "\n")
-
-
-def fail(text):
-    note(f"error: {text}")
-    sys.exit(1)
+log = Log(f"{reports}/6_metal_route_{round_number}.txt")
+note = log.note
+fail = log.fail
 
 
 # The router's session reads the patched DEF, since the router crashes in a
@@ -57,6 +47,17 @@ for name in sorted(patch_names):
         fail(f"patch net {name} still has a wire")
     patch_nets.append(net)
 
+
+
+def hold_shapes(net, shapes):
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox_create(swire, metal_wires.find_via(block, shape[1]), shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox_create(swire, db_tech.findLayer(shape[0]), *shape[1:], "NONE")
+
+
 # held nets
 # Every other net becomes special with its own shapes as special wires, so
 # that both routers see them as fixed and route nothing else.
@@ -67,13 +68,9 @@ for net in block.getNets():
         continue
     wire = net.getWire()
     if wire:
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for shape in metal_wires.wire_shapes(wire):
-            if shape[0] == "via":
-                odb.dbSBox_create(swire, metal_wires.find_via(block, shape[1]), shape[2], shape[3], "NONE")
-            else:
-                odb.dbSBox_create(swire, db_tech.findLayer(shape[0]), *shape[1:], "NONE")
-            held_shapes += 1
+        shapes = metal_wires.wire_shapes(wire)
+        hold_shapes(net, shapes)
+        held_shapes += len(shapes)
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
@@ -131,23 +128,6 @@ for net in patch_nets:
             reasons.append(f"pin {pin} of {net.getName()} lies on {top}")
 
 
-def wait_for_machine():
-    """Detailed routing starts only with 20 GB free and no other detailed route running."""
-    last = None
-    while True:
-        free = subprocess.run(["free", "-g"], capture_output=True, text=True, check=True).stdout
-        available = int(free.splitlines()[1].split()[6])
-        listing = subprocess.run(["pgrep", "-af", "detail_route"], capture_output=True, text=True).stdout
-        others = [line.split()[0] for line in listing.splitlines()]
-        if available >= 20 and not others:
-            note(f"machine: {available} GB available, no other detailed route")
-            return
-        if (available >= 20, others) != last:
-            note(f"waiting: {available} GB available, detailed route processes {' '.join(others) or 'none'}")
-            last = (available >= 20, others)
-        time.sleep(60)
-
-
 def local_guides(net):
     """Guides over the pins on M1 to M3 for a net that global routing gave none."""
     points = []
@@ -195,7 +175,6 @@ def route(nets):
         added = sum(local_guides(net) for net in nets)
         note(f"local_guides {added}")
 
-        wait_for_machine()
         begun = time.time()
         if os.path.exists(drc_file):
             os.remove(drc_file)
@@ -277,12 +256,7 @@ def hold(nets):
         if wire is None:
             continue
         kept[net.getName()] = metal_wires.decode(wire)
-        swire = odb.dbSWire_create(net, "ROUTED")
-        for shape in metal_wires.wire_shapes(wire):
-            if shape[0] == "via":
-                odb.dbSBox_create(swire, metal_wires.find_via(block, shape[1]), shape[2], shape[3], "NONE")
-            else:
-                odb.dbSBox_create(swire, db_tech.findLayer(shape[0]), *shape[1:], "NONE")
+        hold_shapes(net, metal_wires.wire_shapes(wire))
         odb.dbWire_destroy(wire)
         net.clearGuides()
         net.setSpecial()
