@@ -13,7 +13,7 @@ METAL_ORFS = $(FLOW_ORFS) WORK_HOME=$(METAL_BUILD) FLOW_VARIANT=metal \
 METAL_COMPARE = openroad -python -exit flow/metal_compare.py $(METAL_BASE)/6_final.odb
 METAL_CHECK = openroad -python -exit flow/metal_check.py
 
-.PHONY: metal metal-apply metal-route metal-splice metal-final metal-bad-input metal-check-bad-input metal-clean FORCE
+.PHONY: metal metal-apply metal-route metal-splice metal-final metal-pads metal-bad-input metal-check-bad-input metal-clean FORCE
 
 metal: $(METAL_STAMPS)/final
 metal-apply: $(METAL_STAMPS)/apply
@@ -62,6 +62,14 @@ $(METAL_STAMPS)/final: $(METAL_STAMPS)/splice flow/metal_antennas.tcl flow/metal
 	  --base $(METAL_BASE)/6_final.odb --report $(METAL_REPORTS)/6_metal_check_final.txt
 	$(FLOW_TIME) $(METAL_LOGS)/6_metal_antennas.log $(METAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_antennas.tcl RUN_LOG_NAME_STEM=6_metal_antennas
 	touch $@
+
+# the patch's new M1 landing pads, each against its pin's shape and the pin's
+# stored access points
+metal-pads: $(METAL_REPORTS)/6_metal_pads.txt
+
+$(METAL_REPORTS)/6_metal_pads.txt: $(METAL_STAMPS)/final scripts/m1_pads.py flow/metal_wires.py
+	openroad -python -exit scripts/m1_pads.py $(METAL_RESULTS)/6_final.odb $(METAL_BASE)/6_final.odb \
+	  $(METAL_RESULTS)/6_metal_nets.txt $@
 
 # the compare fails on a revision with one held net moved by a track
 metal-bad-input: $(METAL_STAMPS)/splice

@@ -114,22 +114,6 @@ def m1_boxes(shape, block):
             for box in via.getBoxes() if box.getTechLayer().getName() == "M1"]
 
 
-def subtract(box, cut):
-    if cut[0] >= box[2] or cut[2] <= box[0] or cut[1] >= box[3] or cut[3] <= box[1]:
-        return [box]
-    pieces = []
-    if box[0] < cut[0]:
-        pieces.append((box[0], box[1], cut[0], box[3]))
-    if cut[2] < box[2]:
-        pieces.append((cut[2], box[1], box[2], box[3]))
-    low_x, high_x = max(box[0], cut[0]), min(box[2], cut[2])
-    if box[1] < cut[1]:
-        pieces.append((low_x, box[1], high_x, cut[1]))
-    if cut[3] < box[3]:
-        pieces.append((low_x, cut[3], high_x, box[3]))
-    return pieces
-
-
 def inside_pins(box, net):
     left = [box]
     for iterm in net.getITerms():
@@ -138,7 +122,7 @@ def inside_pins(box, net):
                 if pin.getTechLayer() is None or pin.getTechLayer().getName() != "M1":
                     continue
                 cut = placed(iterm.getInst(), (pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()))
-                left = [piece for part in left for piece in subtract(part, cut)]
+                left = [piece for part in left for piece in metal_wires.subtract(part, cut)]
     return not left
 
 

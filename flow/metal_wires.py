@@ -168,6 +168,23 @@ def encode(net, steps, source_block=None, shift=(0, 0)):
     return wire
 
 
+def subtract(box, cut):
+    """The pieces of a box (x1, y1, x2, y2) outside another."""
+    if cut[0] >= box[2] or cut[2] <= box[0] or cut[1] >= box[3] or cut[3] <= box[1]:
+        return [box]
+    pieces = []
+    if box[0] < cut[0]:
+        pieces.append((box[0], box[1], cut[0], box[3]))
+    if cut[2] < box[2]:
+        pieces.append((cut[2], box[1], box[2], box[3]))
+    low_x, high_x = max(box[0], cut[0]), min(box[2], cut[2])
+    if box[1] < cut[1]:
+        pieces.append((low_x, box[1], high_x, cut[1]))
+    if cut[3] < box[3]:
+        pieces.append((low_x, cut[3], high_x, box[3]))
+    return pieces
+
+
 def via_layers(via):
     return sorted({box.getTechLayer().getName() for box in via.getBoxes()})
 

@@ -55,3 +55,45 @@ The DRC deck ran on 77 of the 384 windows, so its clean M3.S.6 result is a sampl
 
 The check was seen to fail on an earlier first-round route (14 markers on patch nets) and, with exit 1, on a copy of a revision with a patch wire moved to 18.7 nm from a held wire's corner (``make metal-check-bad-input``).
 
+
+Third trial: keeping V4 and M5
+------------------------------
+
+Release-6 changed V4 and M5 only because every patch net was routed again whole. Of the 48 patch nets, 13 keep every base pin and only gain pins (``frame_error_event``, ``net4635``, ``req_address[3]`` and ten nets of ``u_core_regs``), and only ``req_address[3]`` has base shapes on V4 and M5 (one M5 segment and two VIA45, the 3 M5 and 2 V4 shapes that release-6 removed). The other 35 are new nets, tie nets that lose spare inputs, and nets that lose pins. The trial kept the base wire of each of the 13 nets and routed only the branches to their new pins, on the committed patch and release-6's rebuilt base, at 8 threads. Four forms were tried, each judged by the router's own count and by the check after the first splice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Router markers
+     - Check after splice
+     - Outcome
+   * - base wire as special wires of the net itself
+     - 0 after 4 iterations
+     - 74 on patch nets, shorts of other patch wires over the kept wires
+     - the router ignores special wires of a net that it routes, stopped
+   * - base wire on a special net of its own, the net routed between its new pins and the nearest old pin
+     - 1 to 2 from the 5th to the 21st iteration
+     - not reached
+     - stopped; the router writes its markers only at its end, so they were not read
+   * - as above, with a block pin laid on the nearest segment of the base wire as the anchor
+     - 15 after 6 iterations
+     - not reached
+     - stopped, markers not read
+   * - as the second, with the kept via at the anchor pin and the M2 segments on it left to the router
+     - 0 after 6 iterations (397 s)
+     - 2, 1 and 1 in three rounds
+     - failed the route stage
+
+In the last form the router's VIA12 on the anchor pin ``u_core_regs/_1168_/C`` of ``u_core_regs/_0858_`` overlapped the kept VIA12 without matching it, in all three rounds, and another patch net ran over an M2 segment that had been left to the router in the first round:
+
+.. code-block:: text
+
+   round 1: route 428 s 5.5 GB, splice 25 s 0.7 GB, check 131 s 3.8 GB, 2 markers on patch nets
+     Cut_Short V1 41544 108684 41562 108702 u_core_regs/_0858_
+     Short M2 42079 114390 42359 114408 m14_g10 u_core_regs/_0794_
+   round 2: route 100 s 2.9 GB, splice 28 s 0.7 GB, check 145 s 3.8 GB, 1 markers on patch nets
+   round 3: route 98 s 2.9 GB, splice 33 s 0.7 GB, check 148 s 3.8 GB, 1 markers on patch nets
+   error: 1 markers on patch nets after 3 rounds
+
+The stage failed there, which is the rounds loop's failure on a real input. The revision never came out of the route stage, so the sign-off trial ``--only frozen,rtl,slack,routing,drc,lvs`` was not run on it. Release 1.4 therefore keeps the rounds flow of 2793d09, which routes each patch net whole, and is released with nine new masks. The code of the four forms was not committed. A form that merges the router's via with the kept one at the anchor, or that routes to a kept via rather than to a pin, was not tried.
