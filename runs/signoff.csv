@@ -9,8 +9,8 @@ pca,exceptions,14
 pca,hold_slack_ns,0.005493
 pca,max_delays_ns,1
 pca,period_ns,1
-pca,power_mw,52.8687
-pca,setup_slack_ns,0.062346
+pca,power_mw,52.8686
+pca,setup_slack_ns,0.059192
 pca,synth_cells,80608
 pca,timed_endpoints,36028
-pca,wire_length_um,366681
+pca,wire_length_um,366679
