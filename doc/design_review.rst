@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L13 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -163,17 +163,27 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - A metal revision is made on a base other than the released one, such as a full-mask build of the current tree or a rebuild whose placement moved by one cell. Its masks then fit no wafer of the released base, and every frozen check passes, because each compares the revision with its own start.
      - serious
      - The base is rebuilt on every run from release 1.3's own tree, commit 572219d, taken from history into the build folder, and a checkout without that commit stops. A base view of the instances, rows, terminals and every layer (``scripts/base_view.py``), made from release-5's own database, is committed, and sign-off's rebuilt check compares it with the one made from the run's start database.
-     - signoff rebuilt and frozen (runs metal-1 and release-6)
+     - signoff rebuilt and frozen (runs metal-1, release-6 and release-7)
    * - L12
      - The detailed router of the ECO stage rewrites nets that it was not asked to route, the clock nets among them, and drops their taper flags. In a metal revision every such net would change masks outside the patch.
      - serious
      - Every net outside the patch is made special with its own shapes in a scratch session before the patch nets are routed, and only the patch nets' wiring is copied back. ``flow/metal_compare.py`` compares the revision with the base net by net and layer by layer and fails unless the changed nets are exactly the patch's.
-     - metal_compare in ``make signoff`` and its bad case; signoff frozen, nets_rerouted (runs metal-1 and release-6)
+     - metal_compare in ``make signoff`` and its bad case; signoff frozen, nets_rerouted (runs metal-1, release-6 and release-7)
    * - L13
      - The spare flop that holds ``SATURATED`` has no scan input and stays out of the chains, so ATPG can neither load nor unload it.
      - minor
      - None in the layout. The integration notes (section Metal revision 1.4) name the flop and the patch gates around it, and give the faults that ATPG can only reach through functional capture.
      - unit bench of ``core_regs`` and the changed-line mutants (function); the scan shift simulation (chains unchanged)
+   * - L14
+     - The router session of a metal revision holds every net outside the patch as special wires, and OpenROAD's detailed router does not apply the corner-to-corner spacing rule against special shapes. Its own report was clean, while sign-off's routing check found 13 Corner_Spacing markers between patch wires and held wires (2 on M2, 11 on M3) in release-6.
+     - serious
+     - The patch is routed in rounds (``flow/metal_rounds.py``). The router session gives M2 and M3 a spacing table of 20 nm where two shapes do not run side by side. After each round the patch is spliced into the revision and ``drt::check_drc`` runs on it with every net a regular net (``flow/metal_check.py``). The nets of a marker are routed again, with a keep-out at a held corner, for up to three rounds, and the stage fails on any marker left.
+     - metal_check in ``make signoff`` and its bad case (``make metal-check-bad-input``); the loop's failure with one round allowed (run metal-1); signoff routing (runs metal-1 and release-7)
+   * - L15
+     - The base's make inherits this tree's command-line variables and environment. Called from a shell whose ``PWD`` names the base tree through the ``build/`` link, release 1.3's stage record of its RTL takes absolute paths, and its synthesis starts again, as it did in the first rebuild of release 1.4. A variable such as ``FLOW_VARIANT`` would also reach release 1.3's settings.
+     - moderate
+     - ``flow/base.mk`` starts the base's make in the tree's real path under ``env -i``, with only the machine's tool variables.
+     - run base-make; signoff rebuilt (run release-7)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

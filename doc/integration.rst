@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database of the metal revision 1.4 (``build/metal/results/asap7/pca/metal/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-6 (commit 754d9ef), release 1.4, which is not signed off: sign-off's routing check found 13 corner-spacing markers between the patch's wires and held wires (section Metal revision 1.4). Release 1.3's views, from run release-5 (commit 572219d, signed off), differ from them only where the patch changed the layout, its netlist and its parasitics.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database of the metal revision 1.4 (``build/metal/results/asap7/pca/metal/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-7 (commit a973841), release 1.4, signed off. Release 1.3's views, from run release-5 (commit 572219d, signed off), differ from them only where the patch changed the layout, its netlist and its parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD session of 
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 17 views of run release-6 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 17 views of run release-7 it passed with these notes, the same as those of release-6:
 
 .. code-block:: text
 
@@ -56,7 +56,7 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD session of 
    check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 264 24.11 um, buf 136 16.52 um, nand 265 24.16 um, nor 269 16.71 um, aoi 134 23.87 um, oai 133 24.16 um, aoi22 136 16.63 um, xnor 136 16.50 um, ff 135 16.74 um, tie 136 16.69 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-6 holds 209,001 instances, of which 80,614 are in ``pca.v``, as in release-5. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-7 holds 209,001 instances, of which 80,614 are in ``pca.v``, as in release-5. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Pins
 ----
@@ -473,9 +473,19 @@ A metal-only change keeps every base layer and changes only the interconnect abo
 Metal revision 1.4
 ------------------
 
-Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays as it is, and the change is made in the interconnect with 24 of the 1,768 spare cells. The placement, the pins, the abstract and the clock tree are those of release 1.3, so a top that holds release 1.3 takes release 1.4 without a change of its own. The figures below come from run release-6.
+Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays as it is, and the change is made in the interconnect with 24 of the 1,768 spare cells. The placement, the pins, the abstract and the clock tree are those of release 1.3, so a top that holds release 1.3 takes release 1.4 without a change of its own. The figures below come from run release-7.
 
-The base is rebuilt on every run from release 1.3's own tree (commit 572219d, taken from this repository's history), and sign-off's rebuilt check compares a view of its instances, rows, terminals and every layer's shapes with ``signoff/base_view.txt``. That view was made by ``scripts/base_view.py`` from release-5's own routed database. A first rebuild in this session gave the same view and the same stage figures as release-5, to the last digit. The patch is computed by ``scripts/metal_patch.py`` from the base's and the new synthesized netlists and committed as ``eco/metal_1_4.patch``. Each run computes it again and stops if it differs. ``flow/metal.mk`` applies it to the rebuilt base, routes only its nets, and holds every other net as it is.
+The base is rebuilt on every run from release 1.3's own tree (commit 572219d, taken from this repository's history), and sign-off's rebuilt check compares a view of its instances, rows, terminals and every layer's shapes with ``signoff/base_view.txt``. That view was made by ``scripts/base_view.py`` from release-5's own routed database. The rebuilds of release-6 and release-7 gave the same view and the same stage figures as release-5, to the last digit. The base's make runs under ``env -i`` with only the machine's tool variables, so that this tree's make variables cannot reach it (design review, L15). The patch is computed by ``scripts/metal_patch.py`` from the base's and the new synthesized netlists and committed as ``eco/metal_1_4.patch``. Each run computes it again and stops if it differs. ``flow/metal.mk`` applies it to the rebuilt base, routes only its nets, and holds every other net as it is.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: images/pca_routed.png
+          :width: 100%
+     - .. image:: images/pca_metal_1_4.png
+          :width: 100%
+   * - Release 1.3, signal wires by layer (run release-5, ``flow/layout_picture.py``)
+     - Release 1.4, the patch's added wires by layer over the dimmed base, with the spare islands, the 24 used spares and the register block (run release-7, ``flow/metal_picture.py``)
 
 The change
 ~~~~~~~~~~
@@ -487,7 +497,7 @@ In the netlist the change touches only ``core_regs``. Sixteen count registers ga
 Masks
 ~~~~~
 
-The patch has 48 nets: the 24 outputs of the used spares, the five tie nets from which they were cut, and 19 base nets that gain or lose pins. Every other net keeps every wire and via, which ``flow/metal_compare.py`` checks net by net against the base. The patch is routed on M2 to M4 (219, 483 and 187 um). The layers whose shapes change are new masks of the revision:
+The patch has 48 nets: the 24 outputs of the used spares, the five tie nets from which they were cut, and 19 base nets that gain or lose pins. Every other net keeps every wire and via, which ``flow/metal_compare.py`` checks net by net against the base. The patch nets are routed whole on M2 to M4 (174, 478 and 233 um), in rounds that are each spliced into the revision and checked with the router's rules until no marker is left on a patch net (three rounds, with 3, 1 and 0 markers). The layers whose shapes change are new masks of the revision:
 
 .. list-table::
    :header-rows: 1
@@ -497,19 +507,23 @@ The patch has 48 nets: the 24 outputs of the used spares, the five tie nets from
      - Shapes added
      - Cause
    * - M1
-     - 145
-     - 170
-     - landing pads of V1 at cell pins, 55 of them reaching past a pin
+     - 133
+     - 157
+     - landing pads of V1 at cell pins
    * - V1, M2, V2, M3, V3, M4
-     - 145, 842, 351, 671, 50, 83
-     - 170, 1,187, 569, 1,429, 323, 503
+     - 133, 800, 330, 645, 50, 83
+     - 157, 1,098, 520, 1,356, 327, 502
      - the patch nets' routes
    * - V4, M5
      - 2, 3
      - 0
-     - old routes of three patch nets that had segments on M5, removed when those nets were routed again
+     - the old route of ``req_address[3]``, one M5 segment and two VIA45, removed when the net was routed again
 
-So the revision needs nine new masks, M1 to M5 with V1 to V4. V0 and the cell layers below it, V5 to V8 and M6 to M9 are unchanged, and sign-off's frozen check holds them (``[frozen] layers`` in ``signoff/pca.toml``). M1 changes because a V1 landing pad is wider than some of the cells' pin shapes, which the Spare cells section above did not allow for. M5 and V4 change only because each patch net is routed again whole. Routing only the new branches of the three nets that had M5 segments would keep those two masks.
+So the revision needs nine new masks, M1 to M5 with V1 to V4. V0 and the cell layers below it, V5 to V8 and M6 to M9 are unchanged, and sign-off's frozen check holds them (``[frozen] layers`` in ``signoff/pca.toml``).
+
+M1 changes in two ways. Of the 136 new V1 landing pads, 38 reach past the pin that they land on, mostly by 11 nm at the end of a short pin stub, and the old routes of the patch nets take 112 pads off M1, 22 of which reached past a pin. ``make metal-pads`` (``scripts/m1_pads.py``) tests each of the 38 pins. Every one has a stored access point whose pad stays inside the pin (7 preferred points, 3 of the same pin-access class, 28 other points of the master pin), and every one has a position on an M2 track where the pad fits inside, 13 of them on the M1 track too. No pin shape therefore forces a pad past it. The router chose the points whose pads reach past, and keeping M1 would also need the old pads kept. Neither was tried, so M1 stays a mask of the revision.
+
+V4 and M5 change only because ``req_address[3]``, which gains one pin and loses none, is routed again whole. Keeping the base wires of the 13 nets that only gain pins and routing only their new branches was tried in four forms (run metal-1, third trial). The best of them routed without router markers but left a V1 cut short at one anchor pin through three rounds, and the route stage failed. The revision therefore routes each patch net whole.
 
 Spares used
 ~~~~~~~~~~~
@@ -655,7 +669,7 @@ The spare flop
 Timing and power
 ~~~~~~~~~~~~~~~~
 
-Sign-off's figures of release 1.3 (run release-5) and of release 1.4 (run release-6), mode func, with the same constraints, corners and workload:
+Sign-off's figures of release 1.3 (run release-5) and of release 1.4 (run release-7), mode func, with the same constraints, corners and workload:
 
 .. list-table::
    :header-rows: 1
@@ -665,15 +679,15 @@ Sign-off's figures of release 1.3 (run release-5) and of release 1.4 (run releas
      - Release 1.4
    * - setup WNS at SS / TT / FF (ps)
      - +106.6 / +197.4 / +243.1
-     - +62.3 / +197.9 / +244.2
+     - +59.2 / +197.8 / +243.2
    * - hold WNS at SS / TT / FF (ps)
      - +22.1 / +13.5 / +5.5
-     - +22.1 / +13.4 / +5.5
+     - +22.1 / +13.5 / +5.5
    * - power on the workload at TT (mW)
      - 52.87, clock 5.24
      - 52.87, clock 5.24
 
-The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It starts at the core reset synchronizer, whose buffered tree reaches the register block 0.96 ns after the edge, and passes four spares of the count's bit 0 (``spare_100_inv1``, ``spare_087_nor0``, ``spare_100_nand0``, ``spare_100_oai0``), for +62.3 ps. Hold moved by at most 0.1 ps at any corner, since the patch adds gates to paths that ended at the same registers. Only the spares' switching is new, and the total power differs in the fifth digit.
+The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It starts at the core reset synchronizer, whose buffered tree reaches the register block 0.91 ns after the edge, and passes ``u_core_regs/_1813_`` and then four spares of the count's bit 0 (``spare_100_inv1``, ``spare_087_nor0``, ``spare_100_nand0``, ``spare_100_oai0``), which take 105 ps, for +59.2 ps at SS. The worst hold path at FF (+5.5 ps) is a scan path into ``u_tracking_filter``, outside the patch, as in release 1.3. In ``u_core_regs`` and the spare flop the worst hold is +11.8 ps at FF. Hold moved by at most 0.1 ps at any corner, since the patch adds gates to paths that ended at the same registers. Only the spares' switching is new, and the total power differs in the fifth digit.
 
 Power and IR drop
 -----------------

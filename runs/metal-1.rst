@@ -97,3 +97,17 @@ In the last form the router's VIA12 on the anchor pin ``u_core_regs/_1168_/C`` o
    error: 1 markers on patch nets after 3 rounds
 
 The stage failed there, which is the rounds loop's failure on a real input. The revision never came out of the route stage, so the sign-off trial ``--only frozen,rtl,slack,routing,drc,lvs`` was not run on it. Release 1.4 therefore keeps the rounds flow of 2793d09, which routes each patch net whole, and is released with nine new masks. The code of the four forms was not committed. A form that merges the router's via with the kept one at the anchor, or that routes to a kept via rather than to a pin, was not tried.
+
+The loop's failure with the committed flow
+------------------------------------------
+
+At commit a973841 (route step without the wait on the machine, rounds from ``PCA_METAL_ROUNDS``), the committed patch on release-6's rebuilt base was routed twice at 8 threads. With the three rounds of the flow it gave 3, 1 and 0 markers on patch nets, as the second trial did. With ``PCA_METAL_ROUNDS=1`` the first round left the same 3 markers and the route stage failed the build:
+
+.. code-block:: text
+
+   round 1: route 564 s 4.0 GB, splice 25 s 0.7 GB, check 142 s 3.8 GB, 3 markers on patch nets
+     Corner_Spacing M3 41022 116537 41040 116539 u_core_regs/_0799_ u_core_regs/_0848_
+     Corner_Spacing M3 41130 114077 41148 114079 u_core_regs/_0762_ u_core_regs/net4630
+     Corner_Spacing M3 41742 115229 41760 115231 m14_g12 u_core_regs/_0764_
+   error: 3 markers on patch nets after 1 rounds
+   make: *** [flow/metal.mk:40: .../stamps/route] Error 2

@@ -205,8 +205,8 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 48.8%
      - release-5.rst
    * - metal-1
-     - 754d9ef and later
-     - trial of the metal revision: sign-off's frozen, rtl, slack, routing, DRC and LVS checks on the patched database
+     - 754d9ef to a973841
+     - trials of the metal revision: sign-off's frozen, rtl, slack, routing, DRC and LVS checks on the patched database; routing in rounds; keeping V4 and M5 (route stage failed); the rounds loop failing with one round
      - +105.9 (earlier patch)
      - 0
      - +5.5 (FF)
@@ -226,3 +226,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 84,742
      - 48.8%
      - release-6.rst
+   * - base-make
+     - 0c3fabb
+     - make base with this tree's variables on a finished base: stamps and base view unchanged
+     - 
+     - 
+     - 
+     - none (base only)
+     - 
+     - 
+     - 
+     - base-make.rst
+   * - release-7
+     - a973841; b072dff (--record, --release)
+     - whole sign-off run from an empty build: base of 572219d rebuilt, metal revision 1.4 routed in three rounds, --record, --release
+     - +59.2
+     - 0
+     - +5.5 (FF)
+     - none (patch only)
+     - 0
+     - 84,742
+     - 48.8%
+     - release-7.rst
