@@ -1,6 +1,6 @@
 SIGNOFF_CONFIG := signoff/pca.toml
 
-.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed
+.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
 
 all: place
 
@@ -44,6 +44,10 @@ xcheck:
 mutants-changed:
 	scripts/mutants_changed.py
 
+# the survivors of sign-off's mutant run, against the unit benches of their modules
+mutants-survivors:
+	scripts/mutants_changed.py --list tests/mutants/survivors.txt --build build/mutants-survivors
+
 # each own check fails on its bad input
 bad-inputs: metal
 	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(METAL_BASE)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(METAL_RESULTS)/6_final.odb'
@@ -54,6 +58,7 @@ bad-inputs: metal
 	! scripts/check_slvt.py tests/cases/check_slvt_bad/netlist.v
 	! tests/cases/scan_en_bad/run.sh
 	! scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt --build build/mutants-bad
+	! scripts/mutants_changed.py --list tests/cases/mutants_bad/tracking_filter.txt --build build/mutants-survivors/bad
 	$(MAKE) metal-bad-input
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
@@ -86,4 +91,4 @@ ci-floorplan: check-global-place
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-ci: model-check xcheck mutants-changed ci-function ci-floorplan ci-early
+ci: model-check xcheck mutants-changed mutants-survivors ci-function ci-floorplan ci-early

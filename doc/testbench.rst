@@ -144,10 +144,49 @@ The bench ``core_regs_tb`` (``tb/core_regs_tb.sv``) holds ``core_regs`` alone as
    * - saturated reset
      - From 0x1FFFF, one cycle of ``rst`` gives 0 and ``ID`` reads back. The next error gives 1.
 
+Unit benches
+------------
+
+The benches ``cordic_tb``, ``derotator_tb`` and ``tracking_filter_tb`` (``tb/cordic_tb.sv``, ``tb/derotator_tb.sv`` and ``tb/tracking_filter_tb.sv``) each hold one module alone as ``dut``, with the clock, input timing and ending of the register block bench. Each compares the results of its module with a model that the bench builds from the equations of the specification. Each also checks the clock-gate enable or the SRAM pins of its module through hierarchical names, because mutants of those pins change no result. Stimulus comes from a xorshift generator with a fixed seed. Each bench takes 9,700 to 11,300 cycles and well under a second once built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bench
+     - Rules
+   * - ``cordic_tb``
+     - Every result equals the vectoring CORDIC of the specification in angle, magnitude and info, 20 cycles after its request was offered, in order. ``request_ready`` is the inverse of ``priority_valid``, and a slope request wins. The clock-gate enable is high exactly in the cycles with a request offered, an operation accepted in the 20 cycles before, or ``rst``, and low in all others. The stimulus has lone operations, groups of four slopes and two conversions, every pair of eight extreme inputs, random traffic up to a request in every cycle, and a reset with operations in flight.
+   * - ``derotator_tb``
+     - ``sum_valid`` rises once for each branch-symbol, 7 cycles after its last word, with ``sum_i`` and ``sum_q`` equal to the de-rotation and saturating sum of the specification. The clock-gate enable is high exactly in the cycles with a word offered, a word accepted in the 6 cycles before, a ``sum_valid``, or ``rst``. The stimulus has branch-symbols of 1 to 408 words back to back and with gaps, phases from slopes and arbitrary phases, saturation at both ends, and a reset in mid-symbol.
+   * - ``tracking_filter_tb``
+     - Every delay and intercept request equals the filter update of the specification, comes in order and holds until it is taken. Every SRAM read, SRAM write and ``result_reserve`` belongs to a port update, with the address and write data of the model, and an update starts only after a cycle with ``result_space``. The SRAM's write enable is high only together with its chip enable, in the write cycle. The head pointer moves only at the edge that releases its entry. The stimulus has framing errors, marked entries, clears in random cycles, back-pressure on both sides, one branch back to back, a core reset in mid-traffic and a queue overrun.
+
+The benches are built like the register block bench, with the sources and kit models that their group in ``tests/mutants/survivors.txt`` names. The tracking filter bench needs the copy of ``fakeram_256x128`` with a plain write (section Local runs).
+
 Changed-line mutants
 --------------------
 
-``scripts/mutants_changed.py`` holds the register block bench to the lines of ``rtl/core_regs.sv`` that release 1.4 changed. Its list, ``tests/mutants/core_regs.txt``, gives one mutant a line as an exact fragment of the RTL, then `` ==> `` and the replacement. Lines that begin with ``#`` are labels. The script builds the bench on the RTL as it stands and then on each mutant, every build in its own copy under ``build/mutants-changed/`` (``--build DIR`` names another folder), so ``rtl/`` is never written. Four mutants are built and run at once, with one compile job each. A mutant is killed when its run prints ``BENCH FAIL``, ends without ``BENCH PASS`` or runs for more than 60 s. The script prints one line for each mutant. It fails when the bench fails on the unchanged RTL, when a line of the list cannot be read or changes nothing, when a fragment is not found exactly once, when a mutant does not build, and when any mutant survives.
+``scripts/mutants_changed.py`` holds a unit bench to a list of mutants of its module. Its default list, ``tests/mutants/core_regs.txt`` (``make mutants-changed``), holds the register block bench to the lines of ``rtl/core_regs.sv`` that release 1.4 changed. A list gives one mutant a line as an exact fragment of the RTL, then `` ==> `` and the replacement. Lines that begin with ``#`` are labels. A list without settings mutates ``rtl/core_regs.sv`` for the register block bench. Another module is named by setting lines ahead of its mutants, each a keyword and its values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Setting
+     - Value
+   * - ``target``
+     - The RTL file that the mutants change. The line starts a new group.
+   * - ``sources``
+     - The RTL files of the build, the target among them.
+   * - ``bench``
+     - The bench files.
+   * - ``top``
+     - The top module of the bench.
+   * - ``kit``
+     - Kit models under ``$FLOW_HOME/platforms/asap7/verilog``, by default the sequential cells alone. A ``fakeram`` model is used from a copy with a plain write, as in ``tb/run.sh``.
+
+The script builds the bench of every group on the RTL as it stands and then on each mutant, every build in its own copy under ``build/mutants-changed/`` (``--build DIR`` names another folder), so ``rtl/`` is never written. Four builds run at once, with one compile job each. A mutant is killed when its run prints ``BENCH FAIL``, ends without ``BENCH PASS`` or runs for more than 60 s. The script prints one line for each mutant, with the line of the fragment. It fails when a bench fails on the unchanged RTL, when a line of the list cannot be read or changes nothing, when a group lacks a setting, a file or a mutant, when a fragment is not found exactly once, when a mutant does not build, and when any mutant survives.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +207,10 @@ Changed-line mutants
 
 All 33 mutants are killed. ``tests/cases/mutants_bad/core_regs.txt`` holds one mutant, which moves ``SATURATED`` onto the gated clock of the register block. That clock runs in every cycle that can change the bit (specification, section Metal revision 1.4), so the mutant survives and the script must fail on that list.
 
+``tests/mutants/survivors.txt`` holds the survivors of the sign-off mutant run (section Mutant survivors) in groups for the de-rotator, the CORDIC and the tracking filter. ``make mutants-survivors`` runs it into ``build/mutants-survivors/``, and CI runs it after ``make mutants-changed``. Sign-off's draw does not name the stage of the inverted CORDIC term, so the list inverts it at stages 0, 8 and 16. Each mutant changes the module itself, so the de-rotator mutants hit the only instance of the bench, not de-rotator 2 or 3 of the top. The two tracking filter mutants each add one statement ahead of the ``case`` of the update sequence, which gives the wider condition that the sign-off note describes, so the script reports them at that line (181) and the list labels them with lines 183 and 208. All 7 mutants are killed in about 50 s on four threads.
+
+``tests/cases/mutants_bad/tracking_filter.txt`` removes ``request_valid`` from the clock-gate enable of the tracking filter. ``request_valid`` is high only in the states DELAY and INTERCEPT, where ``state != IDLE`` already holds the enable, so the mutant survives and the script must fail on that list.
+
 Not covered
 -----------
 
@@ -182,29 +225,34 @@ Not covered
 Mutant survivors
 ----------------
 
-The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The five survivors were read against the RTL and none changes a port, though none was proved equal either:
+The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The five survivors were read against the RTL and none changes a port of ``pca_top``, though none was proved equal either. Sign-off runs only the locked bench, so they still survive there and its mutant figures are unchanged. The unit bench of each module kills them in ``make mutants-survivors`` (section Changed-line mutants).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 39 39
 
    * - Mutant
      - Why no port shows it
+     - Unit bench
    * - ``derotator.sv`` line 108 and 206, ``last_6`` stuck at 0 in de-rotators 2 and 3
      - ``last_6`` drives only ``sum_valid``, and the top reads ``sum_valid`` of de-rotator 0 alone, because the four run in step. The other effect is a clock-gate enable that closes one cycle earlier with nothing valid in that pipeline.
+     - ``derotator_tb``. ``sum_valid`` never rises, so the intercept that is due 7 cycles after the first single-word branch-symbol is missing.
    * - ``cordic.sv`` line 59, one ``stage_valid`` term inverted in ``pipeline_busy``
      - It changes only the CORDIC clock-gate enable, which could close only with a lone operation at that stage. Requests come in adjacent groups (four slopes, or a delay and an intercept), so the gate never closes while work is pending.
+     - ``cordic_tb``. The enable stays high with the pipeline empty, which breaks the enable rule in the first idle cycle after reset.
    * - ``tracking_filter.sv`` line 183, the IDLE match of the head advance stuck at 1
      - Outside IDLE the head entry is the one being updated, which never has a framing error, so the wider condition never holds.
+     - ``tracking_filter_tb``, only with loads that break the ``descriptor_space`` rule. An entry with a framing error and its sums are loaded onto the head entry while it waits in DELAY, and the head pointer then moves with its entry still held. The pass-2 control never loads without ``descriptor_space``, so the kill shows no fault that the ports can reach.
    * - ``tracking_filter.sv`` line 208, the UPDATE match of ``ram_write_enable`` stuck at 1
      - The write enable then follows ``write_allowed`` in states where the chip enable is low, so the SRAM does nothing with it.
+     - ``tracking_filter_tb``. The write enable is high with the chip enable low between the read and the write of the first update, which breaks the SRAM pin rule.
 
 Local runs
 ----------
 
 ``tb/run.sh [NAME ...]`` builds the bench with Verilator under ``build/tb/`` and runs the named runs, or all of them. It makes a run-time copy of the kit SRAM models with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Its default list names framing, so frame_clear is run by name. Sign-off builds the bench with its own SRAM and cell models.
 
-Both benches take the register addresses and reset values from the package ``pca_registers_pkg`` (``tb/pca_registers_pkg.sv``). The register block bench is built and run from the root with:
+The top-level bench and the register block bench take the register addresses and reset values from the package ``pca_registers_pkg`` (``tb/pca_registers_pkg.sv``). The register block bench is built and run from the root with:
 
 .. code-block:: sh
 
@@ -215,4 +263,4 @@ Both benches take the register addresses and reset values from the package ``pca
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
    build/core_regs_tb/obj/Vcore_regs_tb
 
-``scripts/mutants_changed.py`` runs in about two minutes on four threads, and ``scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt`` must fail.
+``scripts/mutants_changed.py`` runs in about two minutes on four threads, and ``scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt`` and ``scripts/mutants_changed.py --list tests/cases/mutants_bad/tracking_filter.txt`` must fail.

@@ -62,7 +62,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database.
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database.
 
 ## Make targets
 
@@ -85,6 +85,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make metal` | the metal revision 1.4 on that base under `build/metal/`: the patch computed again and compared, applied, its nets routed in checked rounds with every other net held, and the final views |
 | `make metal-pads` | the revision's new M1 landing pads against their pins' shapes and access points (`scripts/m1_pads.py`) |
 | `make mutants-changed` | the mutants of the lines changed for release 1.4, against `tb/core_regs_tb.sv` |
+| `make mutants-survivors` | the survivors of sign-off's mutant run, against the unit benches of the CORDIC, de-rotator and tracking filter |
 | `make signoff` | the base, the revision, the hand-off views, the picture, the whole sign-off run and the own checks |
 
 A stage of the flow is redone when the content of its inputs changes. Synthesis drops the source paths from the netlist, so a checkout anywhere maps the same cells.
