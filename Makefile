@@ -59,6 +59,7 @@ bad-inputs: metal
 	! tests/cases/scan_en_bad/run.sh
 	! scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt --build build/mutants-bad
 	! scripts/mutants_changed.py --list tests/cases/mutants_bad/tracking_filter.txt --build build/mutants-survivors/bad
+	! tests/cases/power_bad/run.sh
 	$(MAKE) metal-bad-input
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl

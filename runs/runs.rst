@@ -248,3 +248,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 84,742
      - 48.8%
      - release-7.rst
+   * - power-1
+     - 162f9ee (scripts only)
+     - no flow run: standard-cell power of release-7's sign-off build by class
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 80,608 (sign-off's count)
+     - n/a
+     - power-1.rst
