@@ -7,9 +7,10 @@ all: place
 include flow/flow.mk
 include flow/base.mk
 
-# metal revision 1.4: the committed patch on release 1.3's rebuilt base
+# A metal revision on a released base: BASE_COMMIT names the release and
+# METAL_PATCH its patch, and neither is set on release 1.5.
 METAL_BASE := $(BASE_RESULTS)
-METAL_PATCH := eco/metal_1_4.patch
+METAL_PATCH ?=
 include flow/metal.mk
 
 include flow/handoff.mk
@@ -49,8 +50,8 @@ mutants-survivors:
 	scripts/mutants_changed.py --list tests/mutants/survivors.txt --build build/mutants-survivors
 
 # each own check fails on its bad input
-bad-inputs: metal
-	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(METAL_BASE)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(METAL_RESULTS)/6_final.odb'
+bad-inputs: final
+	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/6_final.odb'
 	! scripts/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/pca.def
 	! tests/cases/floorplan_bad/run.sh
 	! tests/cases/spares_bad/run.sh
@@ -60,25 +61,24 @@ bad-inputs: metal
 	! scripts/mutants_changed.py --list tests/cases/mutants_bad/core_regs.txt --build build/mutants-bad
 	! scripts/mutants_changed.py --list tests/cases/mutants_bad/tracking_filter.txt --build build/mutants-survivors/bad
 	! tests/cases/power_bad/run.sh
-	$(MAKE) metal-bad-input
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 
 # The patch is made again from the two netlists and the base on every run and
 # must equal the committed file, which is what the revision applies.
-METAL_PATCH_BUILT := $(METAL_BUILD)/patch/metal_1_4.patch
+METAL_PATCH_BUILT := $(METAL_BUILD)/patch/$(notdir $(METAL_PATCH))
 
 $(METAL_PATCH_BUILT): $(BASE_RESULTS)/1_2_yosys.v $(BASE_DATABASE) $(FLOW_STAMPS)/synth scripts/metal_patch.py
 	mkdir -p $(dir $@)
 	openroad -python -exit scripts/metal_patch.py $(BASE_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.v $(BASE_DATABASE) \
-	  $@.new $(METAL_BUILD)/patch/metal_1_4.txt > $(METAL_BUILD)/patch/metal_patch.log 2>&1 || { tail -n 20 $(METAL_BUILD)/patch/metal_patch.log; exit 1; }
+	  $@.new $(basename $@).txt > $(METAL_BUILD)/patch/metal_patch.log 2>&1 || { tail -n 20 $(METAL_BUILD)/patch/metal_patch.log; exit 1; }
 	cmp $@.new $(METAL_PATCH) || { echo "metal_patch: the patch made from the netlists differs from $(METAL_PATCH)"; exit 1; }
 	mv $@.new $@
 
 $(METAL_STAMPS)/apply: $(METAL_PATCH_BUILT)
 
 # the whole sign-off from a clean checkout, then the own checks
-signoff: metal $(BASE_VIEW) handoff picture
+signoff: final handoff picture
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8; status=$$?; scripts/own_checks.sh && exit $$status
 
 # the checks of every landing

@@ -1,7 +1,7 @@
-# Release 1.3's base, rebuilt with its own tree, Makefile, flow and RTL from
-# this repository's history. Its inner make keeps its own content stamps, so
-# a finished base costs nothing on a second run.
-BASE_COMMIT := 572219d
+# A released base for a metal revision, rebuilt with its own tree, Makefile,
+# flow and RTL from this repository's history. Its inner make keeps its own
+# content stamps, so a finished base costs nothing on a second run.
+BASE_COMMIT ?=
 BASE_TREE := $(CURDIR)/build/base/src
 BASE_RESULTS := $(BASE_TREE)/build/flow/results/asap7/pca/base
 BASE_DATABASE := $(BASE_RESULTS)/6_final.odb
@@ -9,8 +9,9 @@ BASE_DATABASE := $(BASE_RESULTS)/6_final.odb
 .PHONY: base base-tree
 
 base-tree:
+	@test -n "$(BASE_COMMIT)" || { echo "base: BASE_COMMIT names no released commit"; exit 1; }
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
-	  echo "base: commit $(BASE_COMMIT) (release 1.3) is not in this checkout's history, so its base cannot be rebuilt; clone with full history"; exit 1; }
+	  echo "base: commit $(BASE_COMMIT) is not in this checkout's history, so its base cannot be rebuilt; clone with full history"; exit 1; }
 	@commit=$$(git rev-parse $(BASE_COMMIT)^{commit}); \
 	if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
 	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \

@@ -112,9 +112,10 @@ export HOLD_SLACK_MARGIN = 12
 # to 2 times the extracted capacitance on the wires, so the cell-heavy
 # clock and data paths from the bin crossbar speed up after routing, while
 # these SRAMs' clock ends on a 40 to 55 ps wire that extraction leaves as slow.
-# Their clock pins therefore carry 26 ps more hold uncertainty in the flow's
-# repairs. Repaired so from release-2's tree, with 233 more hold buffers, none
-# of those endpoints was expected under 5 ps after routing, against 65.
+# Their write-data pins therefore carry a 26 ps minimum delay in the flow's
+# repairs. As a hold uncertainty on the SRAMs' clock pins, up to release 1.4,
+# the margin also raised the 40 address and enable inputs, which had 111 hold
+# buffers in release-7.
 export PCA_ESTIMATE_SRAM_HOLD_MARGIN = 26
 
 # clock tree
@@ -128,9 +129,14 @@ export POST_CTS_TCL = $(PCA_FLOW)/cts_repair.tcl
 # slew at TT (run signoff-1). Leaves of 40 sinks within 60 um still reached
 # 58 ps at SS with 76 ps of delay, and 24 sinks cut the pins over 55 ps at SS
 # from 31 to 4 for the same insertion delay.
+# Leaf buffers are BUFx6f, whose internal power at 1 GHz is half of BUFx12f's
+# (3.25 against 6.33 uW at TT), and the leaves are cut to 20 sinks within
+# 50 um to keep their slew. Dummy loads only balance the tree's levels, and
+# each one is switched capacitance on a clock net.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
-                  -buf_list {BUFx12f_ASAP7_75t_SL} \
-                  -sink_clustering_size 24 -sink_clustering_max_diameter 60
+                  -buf_list {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                  -sink_clustering_buffer BUFx6f_ASAP7_75t_SL -dont_use_dummy_load \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 50
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PCA_FLOW)/route_layers.tcl

@@ -157,11 +157,13 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # estimate SRAMs' hold margin
-# A pin's uncertainty replaces the clock's 10 ps. It goes into the constraints
-# written for global routing, and the ECO stage and sign-off read the
-# constraints afresh without it.
-set_clock_uncertainty -hold [expr {10 + $::env(PCA_ESTIMATE_SRAM_HOLD_MARGIN)}] \
-  [get_pins u_estimate_buffer/g_macro*/u_macro/clk]
+# The margin sits on the write-data pins alone, as a minimum delay on top of
+# the clock's hold uncertainty. On the clock pin it raised the address and
+# enable inputs too, whose paths switch on every access. It goes into the
+# constraints written for global routing, and the ECO stage and sign-off read
+# the constraints afresh without it.
+set_min_delay $::env(PCA_ESTIMATE_SRAM_HOLD_MARGIN) \
+  -to [get_pins u_estimate_buffer/g_macro*/u_macro/wd_in*]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -181,6 +181,186 @@ proc swap_thresholds {ends} {
   return $swaps
 }
 
+# Power recovery moves cells to a slower threshold and buffers and inverters
+# one size down wherever setup at SS stays at or above the floor, with 3 ps
+# kept for the difference to sign-off's extraction. A cell is tried only with
+# 20 ps above the floor, and cells are changed a batch at a time, so that a
+# batch that pushes a shared path under the floor is undone cell by cell.
+# Threshold swaps keep every wire. A smaller size only narrows the cell, which
+# stays in place, and its nets are routed again.
+set recovery_floor 50.0
+set recovery_guard 3.0
+set recovery_headroom 20.0
+set recovery_batch 500
+set recovery_slew_limit 120.0
+
+# recoverable cells with the names of their signal and output pins
+proc recovery_cells {} {
+  set cells {}
+  foreach sta_inst [sta::network_leaf_instances] {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [string match $::env(PCA_SPARE_PREFIX)* [$inst getName]] ||
+        [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set signals {}
+    set outputs {}
+    set clock_driver 0
+    foreach pin [get_pins -of_objects $sta_inst] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set type [[$iterm getNet] getSigType]
+      if {[$iterm isOutputSignal]} {
+        if {$type eq "CLOCK"} {
+          set clock_driver 1
+        }
+        lappend outputs [get_full_name $pin]
+      }
+      if {$type eq "SIGNAL"} {
+        lappend signals [get_full_name $pin]
+      }
+    }
+    if {!$clock_driver && [llength $outputs] && [llength $signals]} {
+      lappend cells [list $inst $signals $outputs]
+    }
+  }
+  return $cells
+}
+
+# worst setup slack over a cell's signal pins, so that a flop's own checks count
+proc pins_slack {names} {
+  set worst 1e30
+  foreach pin [get_pins $names] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
+proc pins_slew {names} {
+  set worst 0.0
+  foreach pin [get_pins $names] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# the next smaller buffer or inverter of the same threshold, narrower only
+set size_steps {
+  BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2
+  INVx13 INVx11 INVx8 INVx6 INVx5 INVx4 INVx3 INVx2 INVx1
+}
+proc smaller_master {master} {
+  if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(SL|L|R)$} [$master getName] match size kind flavour]} {
+    return NULL
+  }
+  set index [lsearch -exact $::size_steps $size]
+  if {$index < 0 || $index == [llength $::size_steps] - 1} {
+    return NULL
+  }
+  set next [lindex $::size_steps [expr {$index + 1}]]
+  if {![string match $kind* $next]} {
+    return NULL
+  }
+  set smaller [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+  if {$smaller eq "NULL" || [$smaller getWidth] > [$master getWidth] ||
+      [$smaller getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $smaller
+}
+
+# One kind of change over all cells with room for it, a batch at a time.
+# Returns the names of the cells kept changed.
+proc recover_step {kind} {
+  set candidates {}
+  foreach cell [recovery_cells] {
+    lassign $cell inst signals outputs
+    set next [expr {$kind eq "size" ? [smaller_master [$inst getMaster]] : [slower_master [$inst getMaster]]}]
+    if {$next eq "NULL"} {
+      continue
+    }
+    set slack [pins_slack $signals]
+    if {$slack >= $::recovery_floor + $::recovery_headroom} {
+      lappend candidates [list $inst $slack $next $signals $outputs]
+    }
+  }
+  set kept {}
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  for {set start 0} {$start < [llength $candidates]} {incr start $::recovery_batch} {
+    set changed {}
+    foreach entry [lrange $candidates $start [expr {$start + $::recovery_batch - 1}]] {
+      lassign $entry inst slack next signals outputs
+      lappend changed [list $inst [$inst getMaster] $signals $outputs]
+      $inst swapMaster $next
+    }
+    while {1} {
+      set undo {}
+      set keep {}
+      foreach entry $changed {
+        lassign $entry inst old signals outputs
+        if {[pins_slack $signals] < $::recovery_floor + $::recovery_guard ||
+            ($kind eq "size" && [pins_slew $outputs] > $::recovery_slew_limit)} {
+          lappend undo $entry
+        } else {
+          lappend keep $entry
+        }
+      }
+      if {![llength $undo]} {
+        break
+      }
+      foreach entry $undo {
+        lassign $entry inst old
+        $inst swapMaster $old
+      }
+      set changed $keep
+    }
+    foreach entry $changed {
+      lappend kept [[lindex $entry 0] getName]
+    }
+  }
+  set ::recovery_pins [dict merge $::recovery_pins [dict create {*}[concat {*}[lmap entry $candidates {list [[lindex $entry 0] getName] [lindex $entry 3]}]]]]
+  return $kept
+}
+
+# setup slack at SS by bucket, in ps
+proc setup_buckets {} {
+  set edges {0 25 50 75 100 150 200 300}
+  set counts [lrepeat [expr {[llength $edges] + 1}] 0]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max 1e6 -scenes slow] {
+    set slack [get_property $path slack]
+    set index 0
+    foreach edge $edges {
+      if {$slack < $edge} {
+        break
+      }
+      incr index
+    }
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  set labels [list "<0"]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    lappend labels "$low-$high"
+  }
+  lappend labels ">=[lindex $edges end]"
+  return [join [lmap label $labels count $counts {expr {"$label:$count"}}] " "]
+}
+
+# recovered cells whose worst setup slack at SS is under the floor
+set recovery_pins {}
+proc under_floor {names} {
+  set count 0
+  foreach name $names {
+    if {[pins_slack [dict get $::recovery_pins $name]] < $::recovery_floor} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Only the changed nets are routed again, and every other net keeps its wires.
 # Markers that the router cannot clear against kept wires free the signal nets
 # that they touch, which are then routed again with the changed nets. Against
@@ -214,11 +394,15 @@ proc route_changes {changed added} {
   }
   puts $::report "changed_nets [dict size $nets]"
 
+  # After the first pass only the nets of the remaining markers are routed
+  # again, and the other changed nets keep their new wires. Routing all 909
+  # nets of trial-1's resized cells again took 25 minutes a pass.
   set drc_file $::env(REPORTS_DIR)/5_2_eco_drc.rpt
   set ::local_guides 0
+  set route $nets
   for {set pass 1} {$pass <= 4} {incr pass} {
     foreach net [$block getNets] {
-      if {[dict exists $nets [$net getName]]} {
+      if {[dict exists $route [$net getName]]} {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
@@ -226,7 +410,7 @@ proc route_changes {changed added} {
         $net clearGuides
       }
     }
-    set_nets_to_route [dict keys $nets]
+    set_nets_to_route [dict keys $route]
     global_route -verbose
     file delete $drc_file
 
@@ -234,7 +418,7 @@ proc route_changes {changed added} {
     # router in this mode, and the detailed router then leaves it unrouted, so
     # it gets a guide over its pins on M1 to M3.
     set tech [[ord::get_db] getTech]
-    dict for {name net} $nets {
+    dict for {name net} $route {
       if {[llength [$net getGuides]]} {
         continue
       }
@@ -264,6 +448,7 @@ proc route_changes {changed added} {
       -droute_end_iter 8 -verbose 1
 
     set freed {}
+    set next {}
     set markers 0
     set kept_markers 0
     if {[file exists $drc_file]} {
@@ -281,20 +466,24 @@ proc route_changes {changed added} {
         incr markers
         foreach name $names {
           set net [$block findNet $name]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+          if {$net eq "NULL"} {
+            continue
+          }
+          if {[dict exists $nets [$net getName]]} {
+            dict set next [$net getName] $net
+          } elseif {[$net getSigType] eq "SIGNAL"} {
             dict set freed [$net getName] $net
+            dict set next [$net getName] $net
           }
         }
       }
     }
-    puts $::report "route pass $pass nets [dict size $nets] local_guides $::local_guides markers $markers kept_markers $kept_markers freed [dict size $freed]"
-    if {!$markers} {
-      break
-    }
-    if {![dict size $freed]} {
+    puts $::report "route pass $pass nets [dict size $route] local_guides $::local_guides markers $markers kept_markers $kept_markers freed [dict size $freed]"
+    if {!$markers || ![dict size $next]} {
       break
     }
     set nets [dict merge $nets $freed]
+    set route $next
   }
   if {$markers} {
     utl::warn FLW 964 "$markers routing markers remain after the ECO"
@@ -332,6 +521,34 @@ set split_index 0
 foreach net $split_nets {
   split_leaf $net [incr split_index]
 }
+
+# power recovery, ahead of the hold repair
+puts $report "setup_buckets_before [setup_buckets]"
+set recovery_start [clock seconds]
+set recovered_sizes [recover_step size]
+set recovered_thresholds [recover_step threshold]
+set recovered_thresholds [concat $recovered_thresholds [recover_step threshold]]
+set recovered [lsort -unique [concat $recovered_sizes $recovered_thresholds]]
+set kinds {}
+dict for {name entry} [signatures] {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $entry 0]} {
+    set old [lindex [dict get $before $name] 0]
+    set new [lindex $entry 0]
+    if {[regsub {_ASAP7_75t_.*} $old ""] eq [regsub {_ASAP7_75t_.*} $new ""]} {
+      dict incr kinds "threshold [regsub {.*_ASAP7_75t_} $old ""]->[regsub {.*_ASAP7_75t_} $new ""]"
+    } else {
+      dict incr kinds "size [regsub {_ASAP7_75t_.*} $old ""]->[regsub {_ASAP7_75t_.*} $new ""]"
+    }
+  }
+}
+puts $report "recovered_cells [llength $recovered] seconds [expr {[clock seconds] - $recovery_start}]"
+dict for {kind count} $kinds {
+  puts $report "recovered $kind $count"
+}
+puts $report "recovered_under_floor [under_floor $recovered]"
+puts $report "slvt_after_recovery [slvt_share]"
+puts $report "setup_buckets_after [setup_buckets]"
+figures recovered
 
 # hold by threshold swaps
 set hold_before [hold_ends $hold_target]
@@ -401,7 +618,12 @@ dict for {name entry} [signatures] {
     puts $report "reconnected $name"
   }
   if {[regsub {_ASAP7_75t_.*} $old_master ""] ne [regsub {_ASAP7_75t_.*} $master ""]} {
-    utl::error FLW 966 "$name was resized from $old_master to $master, which changes its pins"
+    if {[lsearch -exact $recovered_sizes $name] < 0} {
+      utl::error FLW 966 "$name was resized from $old_master to $master outside the recovery"
+    }
+    foreach net $nets {
+      dict set changed $net 1
+    }
   }
   if {$old_master ne $master} {
     lappend swapped $name
@@ -423,6 +645,7 @@ if {[dict size $changed] || [llength $swapped]} {
 }
 puts $snapshot [list set changed_nets [lmap net $changed_nets {$net getName}]]
 puts $snapshot [list set swapped $swapped]
+puts $snapshot [list set recovered $recovered]
 puts $snapshot [list set hold_before [dict map {name entry} $hold_before {lrange $entry 0 1}]]
 close $snapshot
 close $report

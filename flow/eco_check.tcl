@@ -13,6 +13,27 @@ dict for {name entry} $hold_before {
   puts $report [format "hold_after %s %.2f" $name [get_property [get_pins $name] slack_min]]
 }
 
+# recovered cells under the floor after the new extraction
+set recovered_names {}
+foreach name $recovered {
+  dict set recovered_names $name 1
+}
+set under_floor 0
+foreach sta_inst [sta::network_leaf_instances] {
+  if {![dict exists $recovered_names [[sta::sta_to_db_inst $sta_inst] getName]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $sta_inst] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" &&
+        [get_property $pin slack_max] < 50.0} {
+      incr under_floor
+      break
+    }
+  }
+}
+puts $report "recovered_under_floor_after $under_floor of [llength $recovered]"
+
 # endpoints in the fanout of what the stage changed
 # The walk goes from each changed net through combinational cells to the
 # endpoints of the comparison. A changed clock net moves the clock of every

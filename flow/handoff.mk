@@ -1,6 +1,6 @@
 HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_DATABASE := $(METAL_RESULTS)/6_final.odb
+HANDOFF_DATABASE := $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS := $(basename $(HANDOFF_DATABASE)).gds
 HANDOFF_SPEF := $(basename $(HANDOFF_DATABASE)).spef
 HANDOFF_DEF := $(basename $(HANDOFF_DATABASE)).def
@@ -9,7 +9,7 @@ HANDOFF_OPENROAD = PCA_DATABASE=$(HANDOFF_DATABASE) PCA_HANDOFF=$(HANDOFF) PCA_W
 
 # A database named on the command line is taken as it stands, so the flow is
 # not run for it. make signoff always builds the final stage first.
-HANDOFF_FLOW := $(if $(filter command line,$(origin HANDOFF_DATABASE)),,$(METAL_STAMPS)/final)
+HANDOFF_FLOW := $(if $(filter command line,$(origin HANDOFF_DATABASE)),,$(FLOW_STAMPS)/final)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_en_arrival.csv scan_chains.txt pca_spares.csv pca_spares_free.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).lib pca_$(corner).spef))
@@ -41,8 +41,8 @@ $(HANDOFF)/pca_spares.csv $(HANDOFF)/pca_spares_free.csv &: $(HANDOFF_WORK)/data
 	openroad -no_splash -threads 1 -python -exit scripts/spare_list.py $(HANDOFF_DATABASE) $(HANDOFF)/pca_spares.csv > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	grep '^spare_list:' $(HANDOFF_WORK)/spares.log
 
-# the revision keeps the base's chains
-HANDOFF_CHAINS ?= $(METAL_BASE)/scan_chains.txt
+# the chains as the tree stage stitched them again by leaf
+HANDOFF_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 $(HANDOFF)/scan_chains.txt: $(HANDOFF_WORK)/database.inputs
 	cp $(HANDOFF_CHAINS) $@

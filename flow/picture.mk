@@ -1,10 +1,12 @@
-PICTURE_DATABASE ?= $(METAL_RESULTS)/6_final.odb
+PICTURE_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 PICTURE_IMAGE ?= build/flow/pca_floorplan.png
 METAL_PICTURE_IMAGE ?= build/flow/pca_metal_1_4.png
 
-.PHONY: picture
+.PHONY: picture metal-picture
 
-picture: $(PICTURE_IMAGE) $(METAL_PICTURE_IMAGE)
+picture: $(PICTURE_IMAGE)
+
+metal-picture: $(METAL_PICTURE_IMAGE)
 
 # doc/images/pca_floorplan.png is a copy of this picture
 $(PICTURE_IMAGE): $(PICTURE_DATABASE) flow/floorplan_picture.py flow/pictures.py flow/sram_roles.py

@@ -4,8 +4,7 @@
 # under its key in signoff/pending is reported as open, any other fails
 set -u
 cd "$(dirname "$0")/.."
-results=build/metal/results/asap7/pca/metal
-base=build/base/src/build/flow/results/asap7/pca/base
+results=build/flow/results/asap7/pca/base
 mkdir -p build/checks
 status=0
 
@@ -22,13 +21,11 @@ run() {
   fi
 }
 
-run scan_shift scripts/scan_shift.sh --chains $base/scan_chains.txt $results/6_final.odb
+run scan_shift scripts/scan_shift.sh $results/6_final.odb
 run xcheck scripts/xcheck.sh
 run slvt_share scripts/check_slvt.py $results/6_final.v
 run outline openroad -python -exit scripts/check_outline.py $results/6_final.odb
-# the revision's used spares are no longer tied, and sign-off's frozen check
-# holds its placement to the base's, so the floorplan is checked on the base
-run floorplan openroad -python -exit scripts/check_floorplan.py flow/config.mk $base/6_final.odb
+run floorplan openroad -python -exit scripts/check_floorplan.py flow/config.mk $results/6_final.odb
 for corner in slow fast; do
   run insertion_delay_$corner env PCA_DATABASE=$results/6_final.odb PCA_CORNER=$corner openroad -exit scripts/check_insertion.tcl
 done

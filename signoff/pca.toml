@@ -5,25 +5,29 @@ patience = 4
 [vars]
 # the database that the layout checks read; -D stage=3_place tries them early
 stage = "6_final"
-# the patched logical netlist of metal revision 1.4, written from its database
-synth = "build/metal/results/asap7/pca/metal/6_final.v"
+# the synthesized netlist that the layout was made from
+synth = "build/flow/results/asap7/pca/base/1_2_yosys.v"
 
 [files]
 synth = "$synth"
-odb = "build/metal/results/asap7/pca/metal/$stage.odb"
-gds = "build/metal/results/asap7/pca/metal/6_final.gds"
+odb = "build/flow/results/asap7/pca/base/$stage.odb"
+gds = "build/flow/results/asap7/pca/base/6_final.gds"
 
-# release 1.4 changes release 1.3 in the interconnect alone
-[frozen]
-start = "build/base/src/build/flow/results/asap7/pca/base/6_final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal revision 1.4 keeps every base layer of release 1.3; its patch is routed on V1 to V3 and M2 to M4, touches M1 only with via pads at cell pins, and removes the old V4 and M5 wires of the three patch nets that had them"
+# release 1.5 recovers power against release 1.4's run release-7: power_mw
+# 52.8686 mW, macro_power_mw 33.0856 mW, workload_ns 79,884.37, so the
+# standard cells took 19.7830 mW and 1,580.36 nJ over the workload
+[[goal]]
+figure = "standard_cell_energy_nj"
+value = "(power_mw - macro_power_mw) * workload_ns / 1000"
+max = 1422.32
 
-# the start database is release 1.3's base, rebuilt from commit 572219d
-[[rebuilt]]
-committed = "signoff/base_view.txt"
-built = "build/base/base_view.txt"
+[[goal]]
+figure = "workload_ns"
+max = 79884.37
+
+[[goal]]
+figure = "power_mw"
+max = 52.8686
 
 [[mode]]
 name = "func"
