@@ -249,7 +249,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 48.8%
      - release-7.rst
    * - power-1
-     - 162f9ee (scripts only)
+     - 5e3308e (scripts only)
      - no flow run: standard-cell power of release-7's sign-off build by class
      - n/a
      - n/a
@@ -259,3 +259,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 80,608 (sign-off's count)
      - n/a
      - power-1.rst
+   * - trial-1
+     - 936096c with the tree and hold levers of 925d4d8 uncommitted; its ECO stage ran the recovery of 925d4d8 without the change to later routing passes
+     - ECO stage: recovery done, stopped in its second routing pass (DRT-1231); sign-off's power on the routed database before the ECO stage
+     - +93.65 (routed), +53.01 (after recovery)
+     - 0
+     - -2.62 (FF, routed), +8.94 (FF, after recovery)
+     - 0
+     - 2 markers after the first ECO pass
+     - 80,902
+     - 48.7% (tree)
+     - trial-1.rst
