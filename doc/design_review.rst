@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15 and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -184,6 +184,51 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - moderate
      - ``flow/base.mk`` starts the base's make in the tree's real path under ``env -i``, with only the machine's tool variables.
      - run base-make; signoff rebuilt (run release-7)
+   * - P1
+     - A power target in milliwatts can be met by a longer workload window. The average falls when idle cycles are added at the end of the run, while the energy of the work stays the same.
+     - moderate
+     - Release 1.5 is held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, at most 90% of release-7's 1,580.4 nJ, and to a window of at most release-7's 79,884.37 ns, both as goals in ``signoff/pca.toml`` beside the limit on ``power_mw``.
+     - signoff goals, which no release run of release 1.5 has reached yet (release-8 stopped before sign-off)
+   * - P2
+     - The SRAM views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the four estimate SRAMs hang on the ungated register tree (2.69 mW each). A chip enable gated to access cycles saves nothing in the model, and the 18 mW that the limits add for the six SRAMs moves with no lever, so a target on ``power_mw`` alone would mostly measure an estimate.
+     - moderate
+     - SRAM power stays an estimate and outside the energy goal, which subtracts ``macro_power_mw``. The split of ``macro_power_mw`` into the views' 15.09 mW and the limits' 18 mW is recorded.
+     - run power-1; signoff goals, not yet reached by a release run
+   * - P3
+     - Recovery takes every path with slack down towards the floor. Without a floor a later metal fix could not close: release 1.4's fix through four spares cost its path 47.4 ps at SS.
+     - serious
+     - The recovery in the ECO stage keeps setup at SS through every changed cell at 50 ps or more, with 3 ps more for the difference to sign-off's extraction (specification, section ECO on the routed database). The stage counts the recovered cells under the floor, which must be 0.
+     - ``5_2_eco.txt`` (``recovered_under_floor`` 0 in runs trial-1 and release-8); signoff slack, not yet reached by a release run
+   * - P4
+     - The bench is locked, so a new mutant survivor from an RTL change for power would have no answer in it, and the five survivors of release 1.4 could not get better tests there.
+     - moderate
+     - The five survivors are killed by unit benches outside the lock (``make mutants-survivors``, in CI). RTL gating was weighed against the pending row that a new survivor would leave and was not made in release 1.5 (specification, section Power).
+     - make mutants-survivors (CI)
+   * - P5
+     - Levers judged with a default activity misjudge clock gates and hold buffers. A default toggle rate puts every gated branch at the clock's rate and every scan link at the data's, while in the workload the unit gates are open 2 to 66% of the window and the hold buffers take 0.19 mW.
+     - moderate
+     - Each lever is judged with the activity of sign-off's gate-level simulation of the workload on the trial's own netlist, read into OpenSTA's ``report_power`` on a database with its clock tree (``scripts/stage_power.tcl``), which gave 19.770 mW on release-7's build against sign-off's 19.783 mW.
+     - runs power-1 and trial-1
+   * - P6
+     - The estimate SRAMs' extra hold margin sat on their clock pins, so it also raised their 40 address and enable inputs, whose paths switch on every access. Release 1.4 had 111 hold buffers on those 40 pins.
+     - minor
+     - The margin is a 26 ps minimum delay on the write-data pins alone in the flow's repairs (specification, section Clock tree).
+     - ``scripts/hold_classes.py`` on release-7's base and trial-1
+   * - P7
+     - OpenROAD's own power recovery (``repair_timing -recover_power``) on the routed database stopped with a segmentation fault in the global router's callback for a changed cell (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), so it cannot serve as the stage's recovery.
+     - moderate
+     - The recovery is a script of the ECO stage, which swaps masters itself, checks the floor a batch at a time and routes only the nets of resized cells again.
+     - a trial of the recovery on release 1.3's routed database (run trial-1); the ECO stage of runs trial-1 and release-8
+   * - P8
+     - The recovery's 563 resized cells changed 909 nets. The ECO stage routed them with every other net kept, and then, for 2 markers left on them, routed all 909 again from the start. In that second pass the detailed router stopped on a scan input that had no access point left (DRT-1231, ``u_cordic/result_info[3]$_DFF_P_/SI``), 48 minutes into the route.
+     - serious
+     - A pass after the first routes only the nets of its remaining markers and the nets they free, and the other changed nets keep the wires of the first pass.
+     - run trial-1 (the failure); the ECO stage of release-8, whose later passes routed 4 nets each without a stop but kept the two shorts of P9
+   * - P9
+     - The recovery judges a smaller buffer or inverter with the old wires of its nets, which are then routed again. In release-8 the 911 rerouted nets took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps after the new extraction, with 96 recovered cells on paths under the 50 ps floor, and two M2 shorts between changed nets (``u_cordic/_10611_`` and ``net3862``, ``u_tracking_filter/net3288`` and ``_08517_``) stayed through four routing passes.
+     - serious
+     - None yet. The threshold swaps keep every wire, so their figures are final. The downsizing must either go, or be checked after routing with its changes undone where a path falls under the floor. Open for the next release run.
+     - run release-8 (the failure)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

@@ -6,6 +6,8 @@ Fatehabad-PCA integration notes
 Views
 -----
 
+Release 1.5, a full-mask layout of release 1.4's function with less power, is not released yet (README, section State), so the views and figures below are those of release 1.4. Release 1.5 will have its own placement, pin positions along the same edges, clock tree and timing views, so a top takes it as a new block. In the tree as it stands, ``make handoff`` reads the full-mask database ``build/flow/results/asap7/pca/base/6_final.odb``.
+
 ``make handoff`` writes the views into ``build/handoff/`` from the routed database of the metal revision 1.4 (``build/metal/results/asap7/pca/metal/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-7 (commit a973841), release 1.4, signed off. Release 1.3's views, from run release-5 (commit 572219d, signed off), differ from them only where the patch changed the layout, its netlist and its parasitics.
 
 .. list-table::
@@ -691,6 +693,8 @@ The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It 
 
 Power and IR drop
 -----------------
+
+Release 1.5 is meant to take less power in the standard cells with the same SRAM estimate. Its trial (run trial-1) drew 51.80 mW in sign-off's power check on its routed database before the recovery, 18.71 mW of it in the standard cells against 19.78 mW in release 1.4, and the recovery's threshold swaps and sizes took about 1.27 mW more in OpenSTA with the workload activity. These are not release figures, and the IR drop of release 1.5 was not measured.
 
 The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 

@@ -408,7 +408,7 @@ Clock tree
 
 Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces and are balanced to the same latency.
 
-A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. Leaves hold at most 24 sinks within 60 um: leaves of 40 sinks reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
+A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. Leaves are BUFx6f and hold at most 20 sinks within 50 um. A BUFx6f takes 3.25 uW of internal power at 1 GHz at TT against 6.33 uW for the BUFx12f of the upper levels, and the leaf buffers were 3.92 of the 5.06 mW of clock buffers in release 1.4 (run power-1), where BUFx12f leaves held 24 sinks within 60 um. With the smaller buffer the leaves are cut to keep their slew: leaves of 40 sinks had reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The tree has no dummy loads. They only balance the tree's levels, and release 1.4's 181 took 0.29 mW, their own power and the switching of their input capacitance together. The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
 
 The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net and placed halfway to the pin, so that it sees the insertion delay of the registers around it. A register clock pin that the tree builder leaves on a buffer above the leaves, more than 30 um away, moves to the nearest leaf under that buffer, since one such pin 100 um from its driver had 159 ps of slew at TT (run route-3). The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
 
@@ -448,7 +448,7 @@ Hold is repaired after the tree and after global routing with a margin of 12 ps 
      - 24.4 to 26.6
      - 25.1 to 27.1
 
-Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data left about a dozen endpoints to the routed database. Run release-2 left 70 (2,180 hold buffers before routing, against 7,726 in release-1), 65 of them write-data inputs of the estimate SRAMs, which lost 25 ps at FF (median) from the global-route estimate to the routed database. The estimate puts 1.5 to 2 times the extracted capacitance on the wires, so the launch clock and the cell-heavy data paths from the bin crossbar speed up after routing, while these SRAMs' clock ends on a 40 to 55 ps wire that stays as slow. The tracking and ZC SRAMs, whose clock copies hang on leaf nets, lost 2 ps. The flow's repairs therefore give the estimate SRAMs' clock pins a hold uncertainty of 36 ps (26 ps above the clock's), which on release-2's tree left none of their inputs under 5 ps by the measured losses, for 233 more hold buffers. The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
+Only endpoints whose paths no later repair changed are counted, with the flow's own estimate after the tree and the extracted parasitics of the routed database. Links inside one leaf are eight in ten of the endpoints and barely move, while the tails of the other classes come from the tree, which the estimate makes 15 to 35 ps slower than it is routed, and from long data wires. A margin that covers those tails costs a buffer on nearly every scan link: 7,726 hold buffers at 20 ps in release-1, 4,753 at 15 ps in route-3. At 12 ps the links inside a leaf keep their slack, and an estimate from the same data left about a dozen endpoints to the routed database. Run release-2 left 70 (2,180 hold buffers before routing, against 7,726 in release-1), 65 of them write-data inputs of the estimate SRAMs, which lost 25 ps at FF (median) from the global-route estimate to the routed database. The estimate puts 1.5 to 2 times the extracted capacitance on the wires, so the launch clock and the cell-heavy data paths from the bin crossbar speed up after routing, while these SRAMs' clock ends on a 40 to 55 ps wire that stays as slow. The tracking and ZC SRAMs, whose clock copies hang on leaf nets, lost 2 ps. The flow's repairs therefore give the estimate SRAMs' write-data pins a minimum delay of 26 ps on top of the clock's hold uncertainty. Until release 1.4 the margin was a hold uncertainty of 36 ps on the SRAMs' clock pins, which also raised their 40 address and enable inputs, whose paths switch on every access. Release 1.4 had 111 hold buffers on those 40 pins and 36 on the 256 write-data pins (``scripts/hold_classes.py`` on release-7). The shift mode's paths into the scan inputs are repaired together with the functional ones, because the flow leaves ``scan_en`` free.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,12 +458,24 @@ After detailed routing the stage ``eco`` repairs what the routed database still 
 The changes, in order:
 
 - A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
+- Power is recovered ahead of the hold repair, so that hold is repaired after it. Buffers and inverters off the clock tree move one size down, and then every cell off the clock tree moves to a slower threshold (SLVT to LVT to RVT), flops included, while setup at SS through the cell stays at or above the floor (section Power recovery below).
 - An endpoint under 5 ps of hold at any corner is repaired first by threshold swaps. The cells on its worst hold path, the launching flop included, move one step slower (SLVT to LVT to RVT), the cell with the most setup slack first, and a swap that takes setup through the cell under 50 ps at any corner is undone. The three flavours of a cell have the same size and pin shapes, so a swap moves no wire and its figure is final. Swaps stop at 7 ps.
 - An endpoint that the swaps leave under 5 ps gets delay cells (BUFx2 RVT) beside it, one a pass, up to 10 ps, where setup allows. The new cells are legalized with every other cell locked. Only the changed nets are routed again, globally and in detail, while every other net keeps its wires and has its guides cleared, so that no clock net is routed again unless a leaf was split. A changed net whose pins share one routing cell gets a guide over its pins on M1 to M3, since the global router gives it none in this mode. Each pass of the detailed router ends after eight iterations. The nets that its remaining markers touch are freed and routed again with the changed nets in the next pass, up to four passes, while markers that touch only kept wires are reported apart: the router keeps about a hundred of them between the kept clock wires and the rails, which sign-off passes. On release-2's routed database, with the swaps left out, 136 delay cells on 174 nets routed in one pass (run eco-2).
 
 The report ``5_2_eco.txt`` lists every endpoint repaired, every swap and added cell, the share of SLVT cells before and after, and the hold at each repaired endpoint after the new extraction. It also gives the largest change of hold at any endpoint outside the fanout of a changed net or swapped cell, and the largest change of clock arrival at any clock pin, between the extraction before the stage and the one after. With nothing to repair the stage copies its input unchanged.
 
 In release-3 the stage found six endpoints under 5 ps and repaired them with seven swaps on six cells, with no cell added. In release-5 (release 1.3) it split one CORDIC clock leaf, 24 sinks into 12 and 12, repaired three endpoints with three swaps and routed the split's three clock nets in one pass with every other wire kept, so the route-only-the-changes path has now run in a whole flow, while the delay-cell path has run only in the trial of run eco-2. A changed clock net moves the clock of every register below it, so the report counts those registers' endpoints and launched paths as touched and gives their clock pins apart: in release-5 the other endpoints moved by at most 0.61 ps and the clock pins away from the split by 0.04 ps, while the registers under it saw up to 15.5 ps. On release-2's routed database the swaps alone repaired all 70 endpoints (worst -12.85 ps to +5.16 ps at FF), with 55 swaps and no new cell, and the DEF kept its 128,719 patch rectangles (run eco-2). In release-2 itself the whole block had been routed again from its guides after 207 delay cells, which moved hold elsewhere by up to 13 ps and left one scan link at -0.56 ps at FF.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+The recovery floor is 50 ps of setup slack at SS. Release 1.4's metal fix through four spares cost its path 47.4 ps at SS (106.6 to 59.2 ps), and a later fix on release 1.5's base must be able to close at 1.0 GHz in the same way, so every path through a recovered cell keeps at least that much. The ECO stage's threshold swaps for hold use the same floor. The recovery keeps 3 ps more, for the difference between the stage's extraction and sign-off's, as the hold swaps keep 2 ps.
+
+The recovery works on the extracted routed database, with SS, TT and FF loaded. A cell is a candidate when it is off the clock tree (no clock net at an output), not a spare, a clock gate or an SRAM, and not dont_touch, and when the worst setup slack over its signal pins is at least 20 ps above the floor. Its own checks count, so that a flop's setup at D and SI is held to the floor too. Candidates change in batches of 500, from the most slack down. After each batch every changed cell whose slack fell under the floor plus 3 ps, or whose output slew passed 120 ps after a resize, goes back to its master, until none is left. Sizes go first (BUFx24 to BUFx16f, BUFx6f to BUFx5, INVx2 to INVx1 and so on, one step, the same threshold), then two passes of threshold swaps. The three flavours of a cell have the same size and pin shapes, so a swap keeps every wire. A smaller buffer or inverter is never wider, so it stays in place, and only its nets are routed again with the hold repair's. The stage reports the swaps by kind, the SLVT share, setup at SS by bucket before and after, and the count of recovered cells under the floor, which must be 0.
+
+OpenROAD's ``repair_timing -recover_power`` could not serve: on the routed database it stopped with a segmentation fault in the global router's callback for a changed cell (design review, P7).
+
+The downsizing does not hold the floor as it stands. A smaller cell is judged with the old wires of its nets, and in release-8 the 911 nets of the 563 resized cells, routed again, took setup at SS from +53.0 to +36.4 ps, with 96 recovered cells on paths under the floor, and left two M2 shorts (design review, P9). The threshold swaps alone keep every wire and hold the floor exactly.
 
 Spare cells
 ~~~~~~~~~~~
@@ -525,10 +537,16 @@ Release 1.4 makes ``FRAME_ERRORS`` clearable and adds its ``SATURATED`` bit (int
 
 Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays exactly as it is, and the change is made with its spare cells in the interconnect alone. The base is rebuilt on every run from release 1.3's own tree, commit 572219d, and a base view of its instances and layers (``signoff/base_view.txt``) must equal the one made from the rebuild. ``SATURATED`` sits in a spare DFFHQNx1, which has no reset pin and is clocked by its ``clk`` leaf, so the RTL writes it on ``clk`` with a synchronous reset, like every other register of ``core_regs``. The gated clock of the register block would not change its behaviour, since the bit changes only in cycles in which that clock runs.
 
+Release 1.5 lays out release 1.4's function again as a full-mask release, so the spares of release 1.5's own placement serve a later metal fix, and its base is release 1.5's commit.
+
 Power
 ~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Static IR drop must stay at or below 2% per rail with each SRAM taken at 3 mW, an estimate. The block is the only level of this specification, so the whole 2% is its own. Cells use LVT, RVT and SLVT, with SLVT at most 28% of cells because of the instrument's thermal budget.
+
+Power is signed off at TT on the testbench's workload run, with the activity of a gate-level simulation of the final netlist. The SRAM timing views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the limits add 3 mW for each SRAM, so the SRAMs' 33.1 mW (sign-off's ``macro_power_mw``) is an estimate that no lever of the layout moves. Release 1.5 is therefore held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, which must be at most 90% of release 1.4's 1,580.4 nJ (run release-7), that is 1,422.3 nJ. ``workload_ns`` must stay at or below release 1.4's 79,884.37 ns, so that the average cannot fall by a longer window, and ``power_mw`` must stay below release 1.4's 52.87 mW.
+
+In release 1.4 the standard cells took 19.78 mW: the clock tree 5.24 mW (its buffers 5.06, 181 dummy loads 0.12, and 20 clock gates 0.06), the flops' clock pins 4.63 mW, the flops' data 1.40 mW, logic 7.24 mW, repair buffers 0.86 mW and hold buffers 0.19 mW, with 0.29 mW of leakage, 88% of it in SLVT cells (run power-1). Release 1.5 takes power from the clock tree (section Clock tree), from the recovery of sizes and thresholds in the ECO stage (section Power recovery), and from fewer hold buffers on the estimate SRAMs' address and enable inputs. The RTL is unchanged. Of the 8,651 flops, 8,050 already sit behind the 20 unit clock gates. Their enables are high for 65% of the workload's window in the lanes, de-rotators, port transform, crossbar, ZC store and tracking filter, which run whenever traffic flows, and for 2 to 11% in the CORDIC, pass-2 control, egress and register block. The largest share left behind one gate is the tracking filter's 1,627 flops (1.26 mW), many of them wide registers that load once an update, such as ``seeded`` and the entry registers, which a finer gate could take. Such a change would need the locked bench, coverage and mutants again, and a new mutant survivor would have no answer in the locked bench (design review, P4), so it is left to a later release.
 
 Size
 ~~~~

@@ -270,3 +270,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 80,902
      - 48.7% (tree)
      - trial-1.rst
+   * - release-8
+     - 925d4d8
+     - release run of release 1.5, stopped after the ECO stage at the session's landing; no sign-off
+     - +36.41 (ECO check), +53.01 (after recovery)
+     - 0
+     - +9.42 (FF, ECO check)
+     - 0
+     - 2 M2 shorts left by the ECO stage
+     - 80,902
+     - 48.7% (tree)
+     - release-8.rst

@@ -1,8 +1,9 @@
-# usage: PCA_DATABASE=ODB PCA_ACTIVITY=TCL [PCA_SPEF=SPEF] PCA_POWER=TSV openroad -exit scripts/stage_power.tcl
+# usage: PCA_DATABASE=ODB PCA_ACTIVITY=TCL [PCA_SPEF=SPEF] [PCA_SWAPS=REPORT] PCA_POWER=TSV openroad -exit scripts/stage_power.tcl
 # Power of each instance at TT with the pin activity of a workload simulation
 # (the activity.tcl that sign-off's activity step writes), on any stage's
 # database, to judge a lever before routing. Without PCA_SPEF the wires are
-# estimated from placement.
+# estimated from placement. PCA_SWAPS names an ECO report whose "swapped"
+# lines are applied first, with the wires as they were.
 foreach name {PCA_DATABASE PCA_ACTIVITY PCA_POWER} {
   if {![info exists ::env($name)]} {
     puts "stage_power: FAIL $name is not set"
@@ -18,6 +19,24 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 read_liberty $platform/fakeram_256x128.lib
 read_liberty $platform/fakeram_256x64.lib
 read_db $::env(PCA_DATABASE)
+if {[info exists ::env(PCA_SWAPS)]} {
+  set swaps 0
+  set report [open $::env(PCA_SWAPS)]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^swapped (\S+) (\S+) -> (\S+)$} $line match name old new]} {
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[ord::get_db] findMaster $new]
+      if {$inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        puts "stage_power: FAIL cannot apply: $line"
+        exit 1
+      }
+      $inst swapMaster $master
+      incr swaps
+    }
+  }
+  close $report
+  puts "stage_power: $swaps swaps applied"
+}
 if {[info exists ::env(PCA_SPEF)]} {
   # the extractor's divider, or hierarchical net names find no parasitics
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(PCA_SPEF)] 1]

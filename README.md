@@ -2,25 +2,23 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
 
+**State: release 1.4 is signed off, and release 1.5 is not signed off yet.** Release 1.5 lays out release 1.4's function again from its RTL, as a full-mask release that takes less power, at the same 1.0 GHz, in the same outline and under the same limits. The RTL, the register map and `ID` (0x50434102) are release 1.4's. The power comes from three levers chosen from the breakdown of release 1.4's power by class (runs/power-1.rst): a clock tree with BUFx6f leaves of at most 20 sinks within 50 um and no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone, and a recovery of sizes and thresholds on the routed database ahead of the hold repair, which keeps setup at SS at 50 ps or more (specification, sections Clock tree, Power recovery and Power). `make signoff` builds release 1.5.
+
+The trial (trial-1, runs/trial-1.rst) measured the tree and hold levers with sign-off's power check on its routed database: 18.71 mW of standard cells, or 1,494.6 nJ over the workload, against 1,580.4 nJ for release 1.4 (94.6%). The recovery's swaps took 1.27 mW more in OpenSTA with the workload activity on the same database, about 88% of release 1.4's energy, against the goal of at most 90%. The release run (release-8, runs/release-8.rst), `make signoff` in a clean checkout of commit 925d4d8, did not reach sign-off before this session had to land. Its ECO stage showed two faults of the recovery's downsizing, which is judged with the old wires of the resized cells' nets: once those 911 nets were routed again, setup at SS fell from +53.0 to +36.4 ps, with 96 recovered cells on paths under the 50 ps floor, and the router left two M2 shorts between changed nets through four passes. Release 1.5 therefore has no sign-off verdict, and its next release run needs the recovery without downsizing, or with a check after routing (design review, P9). `signoff/pending` lists nothing that a verdict has shown.
+
+Release 1.4 (run release-7, commit a973841, `--release` at b072dff) is a metal-only revision of release 1.3, made with 24 spare cells in the interconnect alone, and remains signed off. Its record is runs/release-7.rst, and the section Releases below says how each release is built.
+
 ![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, spare islands, pin sides (run release-5)](doc/images/pca_floorplan.png)
-
-The picture is drawn by `flow/floorplan_picture.py` (`make picture`) from the routed database.
-
-**State: release 1.4 is signed off.** Release 1.4 is a metal-only revision of release 1.3. `FRAME_ERRORS` becomes clearable with a new `SATURATED` bit, and `ID` reads 0x50434102 (interface description, section Registers). The change is made with 24 spare cells in the interconnect alone, and every base layer of release 1.3 is kept. The release run (release-7, runs/release-7.rst) was `make signoff` in a clean checkout of commit a973841 with an empty build folder, once and without stopping it. It rebuilt release 1.3's base from its own commit 572219d, built the revision on it, and routed the patch in three checked rounds (3, 1 and 0 markers on patch nets). Sign-off gave SIGNOFF FAIL with 29 checks passed, failing only on the pending routing row of release-6, which nothing failed under any more. `signoff run --record` on the same build wrote `runs/signoff.csv`, and the row was removed (commit b072dff). `signoff run signoff/pca.toml --release` on the same build at b072dff gave SIGNOFF PASS with 30 checks passed, and `signoff/pending` is empty. Release-6 (commit 754d9ef), whose patch nets were routed in one pass, had failed routing on 13 corner-spacing markers between patch wires and held wires (design review, L14).
-
-The base's identity with release 1.3 is checked on every run. The rebuilds of 572219d gave the same base view (`signoff/base_view.txt`, made by `scripts/base_view.py` from release-5's own database) and the same stage figures as release-5, to the last digit, and sign-off's rebuilt check compares the two views. The base's make runs under `env -i`, so that none of this tree's make variables reach it (runs/base-make.rst). The patch (`eco/metal_1_4.patch`, written by `scripts/metal_patch.py` and checked against a fresh run on every build) changes the masks M1 to M5 and V1 to V4 and leaves V5 to M9 and the cell layers as they are. V4 and M5 change only because `req_address[3]` is routed again whole. Keeping its base wire and routing only the new branches was tried and failed in the route stage (runs/metal-1.rst, third trial). M1 changes at 38 new landing pads that reach past their pins and at 112 old pads removed, although every such pin has an access point whose pad stays inside it (`make metal-pads`). The patch uses the spares of islands 087, 099, 100, 101 and 113, with `SATURATED` in the spare flop `spare_100_ff0`, which is outside the scan chains. Sign-off's `nets_rerouted` is 48, the patch's nets, with no cell added, removed, moved or resized. The written netlist has 80,614 instances, as release 1.3's written the same way (sign-off's count 80,608 against 78,871 for release 1.3's synthesized netlist, which was its `files.synth`). The integration notes, section Metal revision 1.4, give the spares, the masks, the worst path through the patch and the test cost of the spare flop.
-
-Release 1.3's release run (release-5, runs/release-5.rst, commit 572219d) gave SIGNOFF PASS with 28 checks passed, and `--release` at fe1d55e gave SIGNOFF PASS. Release 1.3 added the 136 spare islands that release 1.4 uses (specification, section Spare cells).
 
 | Release 1.3 (run release-5) | Release 1.4 (run release-7) |
 |---|---|
 | ![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-5)](doc/images/pca_routed.png) | ![Metal revision 1.4: the patch's added wires by layer over the dimmed base, spare islands, the 24 used spares and the register block (run release-7)](doc/images/pca_metal_1_4.png) |
 
-The revision's picture is drawn by `flow/metal_picture.py` (`make picture`) from its database and release 1.3's base.
+The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`), the routed picture by `flow/layout_picture.py` in the final stage, and the revision's picture by `flow/metal_picture.py` (`make metal-picture`), all from routed databases.
 
 ## Targets
 
-Figures are from run release-7 (commit a973841, release 1.4) unless another run is named.
+Figures are from run release-7 (commit a973841, release 1.4), the last signed-off release, unless another run is named. Release 1.5 has no figures of a finished release run yet (section State above).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -40,7 +38,7 @@ Figures are from run release-7 (commit a973841, release 1.4) unless another run 
 | Static IR drop | at most 2% per rail | 1.35% VDD (SRAM power an estimate) | release-7 | met |
 | Power on the workload | reported | 52.9 mW at TT, 5.24 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-7 | reported |
 | Routing, DRC, LVS | no marker | routing, DRC and LVS pass (release-6: 13 corner-spacing markers in the routing check) | release-7 | met |
-| CI | about 20 minutes | 17 minutes (1,039 s on commit 0af957e, beside the release run) | CI dry run | met |
+| CI | about 20 minutes | 18 minutes (1,054 s on commit 925d4d8, beside release-8) | CI dry run | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to (run release-5, from `build/handoff/clock_insertion.csv`; the revision keeps the clock tree):
 
@@ -51,6 +49,18 @@ Mean clock arrival at the port registers, which the neighbours balance to (run r
 | FF | 139.8 / 160.9 / 186.4 ps | 169.7 ps | 163.9 ps | 31.1 ps |
 
 `scan_en` reaches the scan enables 77.3 to 2,008.5 ps after the port at SS, 47.3 to 1,454.0 ps at FF (run release-5, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
+
+## Releases
+
+| Release | Commit | Release run | Built by |
+|---|---|---|---|
+| 1.5 | not released | release-8 (925d4d8) stopped before sign-off | `make signoff` on this tree |
+| 1.4 | b072dff | release-7 (a973841, `--release` at b072dff) | `git checkout b072dff && make signoff`, which rebuilds release 1.3's base from commit 572219d and the metal revision on it (about 3 h on 8 threads) |
+| 1.3 | fe1d55e | release-5 (572219d, `--release` at fe1d55e) | `git checkout fe1d55e && make signoff` |
+
+Each release is built from its own commit in a clean checkout with full history and an empty `build/`, as its release run was.
+
+The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on release 1.5's base. It needs `BASE_COMMIT` set to release 1.5's commit, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `signoff/base_view.txt`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. `signoff/base_view.txt` still holds release 1.3's base view, and must be made again by `scripts/base_view.py` from release 1.5's released database.
 
 ## Tools
 
@@ -69,9 +79,9 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | Target | Result |
 |---|---|
 | `make` or `make place` | synthesis, floorplan and placement under `build/flow/` |
-| `make eco` | the flow to the routed database and its ECO stage (hold and clock slew repair on extracted parasitics, `5_2_eco.txt`) |
+| `make eco` | the flow to the routed database and its ECO stage (clock slew repair, power recovery and hold repair on extracted parasitics, `5_2_eco.txt`) |
 | `make grt` | the flow to global routing, with its congestion map `build/flow/5_1_grt_congestion.png` |
-| `make final` | the full-mask flow of the current RTL to the routed, filled database and GDS (not part of release 1.4) |
+| `make final` | the full-mask flow of the current RTL to the routed, filled database and GDS |
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-local` | the bench in Verilator without sign-off, with a run-time copy of the SRAM models |
 | `make model-check` | the model's unit tests and a regeneration of the cases |
@@ -80,13 +90,13 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make early` | sign-off's constraint and tap checks on the placed database |
 | `make bad-inputs` | every own check run on its bad input, each expected to fail |
 | `make handoff` | the hand-off views under `build/handoff/` (integration notes, section Views) |
-| `make picture` | the floorplan picture and the picture of the metal revision under `build/flow/` |
-| `make base` | release 1.3's base, rebuilt from the tree of commit 572219d under `build/base/src` by that tree's own make, which sees none of this tree's make variables (a checkout without that commit stops) |
-| `make metal` | the metal revision 1.4 on that base under `build/metal/`: the patch computed again and compared, applied, its nets routed in checked rounds with every other net held, and the final views |
-| `make metal-pads` | the revision's new M1 landing pads against their pins' shapes and access points (`scripts/m1_pads.py`) |
+| `make picture` | the floorplan picture under `build/flow/` (the final stage draws `build/flow/6_final.png`) |
+| `make base BASE_COMMIT=C` | a released base, rebuilt from the tree of commit C under `build/base/src` by that tree's own make, which sees none of this tree's make variables (a checkout without that commit stops) |
+| `make metal BASE_COMMIT=C METAL_PATCH=P` | a metal revision on that base under `build/metal/`: the patch computed again and compared with P, applied, its nets routed in checked rounds with every other net held, and the final views |
+| `make metal-pads`, `make metal-picture` | a revision's new M1 landing pads against their pins' shapes and access points (`scripts/m1_pads.py`), and its picture |
 | `make mutants-changed` | the mutants of the lines changed for release 1.4, against `tb/core_regs_tb.sv` |
 | `make mutants-survivors` | the survivors of sign-off's mutant run, against the unit benches of the CORDIC, de-rotator and tracking filter |
-| `make signoff` | the base, the revision, the hand-off views, the picture, the whole sign-off run and the own checks |
+| `make signoff` | the full-mask flow, the hand-off views, the picture, the whole sign-off run and the own checks |
 
 A stage of the flow is redone when the content of its inputs changes. Synthesis drops the source paths from the netlist, so a checkout anywhere maps the same cells.
 
@@ -103,5 +113,5 @@ A stage of the flow is redone when the content of its inputs changes. Synthesis 
 | `flow/` | ORFS configuration, hook scripts, hand-off and picture rules |
 | `scripts/` | own checks of targets that sign-off does not measure, and the hand-off view scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `eco/` | the patch of metal revision 1.4, generated by `scripts/metal_patch.py` |
+| `eco/` | the patch of metal revision 1.4 (release 1.4 only), generated by `scripts/metal_patch.py` |
 | `runs/` | the run table, the records of runs that decided something, and the recorded sign-off figures |
