@@ -188,7 +188,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - A power target in milliwatts can be met by a longer workload window. The average falls when idle cycles are added at the end of the run, while the energy of the work stays the same.
      - moderate
      - Release 1.5 is held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, at most 90% of release-7's 1,580.4 nJ, and to a window of at most release-7's 79,884.37 ns, both as goals in ``signoff/pca.toml`` beside the limit on ``power_mw``.
-     - signoff goals, which no release run of release 1.5 has reached yet (release-8 stopped before sign-off)
+     - signoff goals, not yet reached by a finished release run; sign-off's power check of release-8's ``--record`` run gave 1,393.0 nJ in the same 79,884.37 ns window
    * - P2
      - The SRAM views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the four estimate SRAMs hang on the ungated register tree (2.69 mW each). A chip enable gated to access cycles saves nothing in the model, and the 18 mW that the limits add for the six SRAMs moves with no lever, so a target on ``power_mw`` alone would mostly measure an estimate.
      - moderate
@@ -223,12 +223,12 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - The recovery's 563 resized cells changed 909 nets. The ECO stage routed them with every other net kept, and then, for 2 markers left on them, routed all 909 again from the start. In that second pass the detailed router stopped on a scan input that had no access point left (DRT-1231, ``u_cordic/result_info[3]$_DFF_P_/SI``), 48 minutes into the route.
      - serious
      - A pass after the first routes only the nets of its remaining markers and the nets they free, and the other changed nets keep the wires of the first pass.
-     - run trial-1 (the failure); the ECO stage of release-8, whose later passes routed 4 nets each without a stop but kept the two shorts of P9
+     - run trial-1 (the failure); the ECO stage of release-8, whose later passes routed 4 nets each without a stop but kept reporting two M2 shorts, which sign-off's routing, DRC and LVS did not find
    * - P9
-     - The recovery judges a smaller buffer or inverter with the old wires of its nets, which are then routed again. In release-8 the 911 rerouted nets took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps after the new extraction, with 96 recovered cells on paths under the 50 ps floor, and two M2 shorts between changed nets (``u_cordic/_10611_`` and ``net3862``, ``u_tracking_filter/net3288`` and ``_08517_``) stayed through four routing passes.
+     - The recovery judges a smaller buffer or inverter with the old wires of its nets, which are then routed again. In release-8 the 911 rerouted nets took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps after the new extraction, with 96 recovered cells on paths under the 50 ps floor, and sign-off's electrical check found 45 pins over the 320 ps max slew at SS behind resized buffers (``u_estimate_buffer/place4856/A``, 352.8 ps).
      - serious
-     - None yet. The threshold swaps keep every wire, so their figures are final. The downsizing must either go, or be checked after routing with its changes undone where a path falls under the floor. Open for the next release run.
-     - run release-8 (the failure)
+     - None yet. The threshold swaps keep every wire, so their figures are final. The downsizing must either go, or be checked after routing with its changes undone where a path falls under the floor or a slew over the limit. Open for the next release run.
+     - run release-8 (the failure: ECO check and sign-off electrical of the ``--record`` run)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

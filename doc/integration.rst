@@ -694,7 +694,7 @@ The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It 
 Power and IR drop
 -----------------
 
-Release 1.5 is meant to take less power in the standard cells with the same SRAM estimate. Its trial (run trial-1) drew 51.80 mW in sign-off's power check on its routed database before the recovery, 18.71 mW of it in the standard cells against 19.78 mW in release 1.4, and the recovery's threshold swaps and sizes took about 1.27 mW more in OpenSTA with the workload activity. These are not release figures, and the IR drop of release 1.5 was not measured.
+Release 1.5 is meant to take less power in the standard cells with the same SRAM estimate. Its trial (run trial-1) drew 51.80 mW in sign-off's power check on its routed database before the recovery, 18.71 mW of it in the standard cells against 19.78 mW in release 1.4, and the recovery's threshold swaps and sizes took about 1.27 mW more in OpenSTA with the workload activity. In release-8, whose sign-off had not finished when this was written, sign-off's power check of the ``--record`` run gave 50.52 mW for the block and 17.44 mW for the standard cells on the same workload window, and its IR check passed. These are not release figures.
 
 The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 

@@ -475,7 +475,7 @@ The recovery works on the extracted routed database, with SS, TT and FF loaded. 
 
 OpenROAD's ``repair_timing -recover_power`` could not serve: on the routed database it stopped with a segmentation fault in the global router's callback for a changed cell (design review, P7).
 
-The downsizing does not hold the floor as it stands. A smaller cell is judged with the old wires of its nets, and in release-8 the 911 nets of the 563 resized cells, routed again, took setup at SS from +53.0 to +36.4 ps, with 96 recovered cells on paths under the floor, and left two M2 shorts (design review, P9). The threshold swaps alone keep every wire and hold the floor exactly.
+The downsizing does not hold the floor as it stands. A smaller cell is judged with the old wires of its nets, and in release-8 the 911 nets of the 563 resized cells, routed again, took setup at SS from +53.0 to +36.4 ps, with 96 recovered cells on paths under the floor, and left 45 pins over the 320 ps max slew at SS (design review, P9). The threshold swaps alone keep every wire and hold the floor exactly.
 
 Spare cells
 ~~~~~~~~~~~

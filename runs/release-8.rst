@@ -1,7 +1,7 @@
 release-8: release run of release 1.5
 =====================================
 
-``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. It did not finish: its ECO stage took 132 minutes against 31 in release-7's base, and the session had to land before the final stage and sign-off could run, so release 1.5 has no verdict from it. Two results of the ECO stage already show that it would not have been signed off as it stands (section ECO stage).
+``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base, and the session had to land while its own sign-off run was still going, so release 1.5 has no verdict. ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, had passed every check it had finished by 00:34 except electrical, which failed on max slew at SS behind resized buffers (section Sign-off, partial).
 
 Stage times
 -----------
@@ -33,9 +33,12 @@ Stage times
    * - ECO stage: extraction, recovery (587 s), four routing passes, new extraction and check
      - 21:52
      - 132 min
-   * - fill and final, hand-off views, pictures, sign-off, own checks
+   * - fill and final
      - 00:04
-     - stopped at the landing of this session, before sign-off
+     - 10 min (setup at SS +36.4 ps, hold at FF +9.5 ps)
+   * - hand-off views (``check_handoff.py`` passed on 17 views), pictures, sign-off, own checks
+     - 00:14
+     - sign-off still running when this session landed
 
 Up to the routed database every figure equals trial-1's, which ran the same flow on the same RTL with the same thread count: setup at SS +93.65 ps, hold at FF -2.62 ps, 80,902 cells, SLVT 26.46% without spares, 2,099 hold buffers.
 
@@ -83,10 +86,28 @@ The stage's check then extracted the result again and timed it:
    after fast setup_wns_ps 249.20 hold_wns_ps 9.42
    recovered_under_floor_after 96 of 33546
 
-Setup at SS fell from +53.01 ps in the recovery's own timing to +36.41 ps once the 911 nets of the resized cells had new wires, and 96 recovered cells now lie on paths under the 50 ps floor. The threshold swaps keep every wire, so their figure is final. The sizes are not: the recovery judged them with the old wires of their nets. Downsizing on the routed database therefore failed twice in this run, on the floor and on the two shorts, and the recovery without it was not run.
+Setup at SS fell from +53.01 ps in the recovery's own timing to +36.41 ps once the 911 nets of the resized cells had new wires, and 96 recovered cells now lie on paths under the 50 ps floor. The threshold swaps keep every wire, so their figure is final. The sizes are not: the recovery judged them with the old wires of their nets. Downsizing on the routed database therefore failed in this run, on the floor here and on max slew at sign-off (section Sign-off, partial), and the recovery without it was not run.
 
+
+Sign-off, partial
+-----------------
+
+The ``--record`` run on the same build (``build/signoff/record``), from 00:17, had these results when this record was written at 00:35. Mutants, the goals and the record itself had not finished.
+
+.. code-block:: text
+
+   PASS  placement, size, structure, grid, design, equiv, crossings, lvs, macros, coverage, parasitics,
+         slack (36 of 36), corners, bench (16 of 16), power, constrained, exceptions, clocks, sdc, ir,
+         routing (6 of 6), gatesim (24 of 24), rtl, drc
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 45 pins over; worst u_estimate_buffer/place4856/A 0.3528 ns (at most 0.32)
+         fail slew/shift/SS: 45 pins over; worst u_estimate_buffer/place4857/A 0.3526 ns (at most 0.32)
+
+Sign-off's routing, DRC and LVS passed, so the two M2 shorts that the ECO stage's router kept reporting were not in the layout that sign-off reads. The slew misses sit behind the recovery's smaller buffers, whose output slew the recovery held to 120 ps in its own timing before their nets were routed again.
+
+Sign-off's power check passed on the workload run of 79,884.37 ns, the same window as release-7. Its ``power/instances.tsv`` gives 17.437 mW for the standard cells and 15.086 mW for the SRAM views, so with the 18 mW that the limits add the block takes 50.52 mW against 52.87 mW in release-7. The standard cells' energy is 17.437 x 79.88437 = 1,393.0 nJ, 88.1% of release-7's 1,580.4 nJ, inside the goal of at most 1,422.3 nJ. The goals check itself had not run.
 
 Not run
 -------
 
-The final stage, the hand-off views, the pictures, sign-off, the own checks, ``--record`` and ``--release``. The power and energy by class, the worst paths and the verdicts of release 1.5 are therefore not known from a release run. Trial-1 gives the closest figures (runs/trial-1.rst).
+The end of both sign-off runs, the own checks and ``--release``. The power by class (``scripts/power_breakdown.py`` needs the finished ``report.json``), the worst paths and the verdicts of release 1.5 are therefore not known from this run.
