@@ -1,7 +1,7 @@
 release-8: release run of release 1.5
 =====================================
 
-``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base, and the session had to land while its own sign-off run was still going, so release 1.5 has no verdict. ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, had passed every check it had finished by 00:34 except electrical, which failed on max slew at SS behind resized buffers (section Sign-off, partial).
+``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base, and the session had to land while its own sign-off run was still going. ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, gave SIGNOFF FAIL with 26 checks passed, failing only electrical on max slew at SS behind resized buffers (section Sign-off, partial), so release 1.5 is not signed off.
 
 Stage times
 -----------
@@ -92,22 +92,25 @@ Setup at SS fell from +53.01 ps in the recovery's own timing to +36.41 ps once t
 Sign-off, partial
 -----------------
 
-The ``--record`` run on the same build (``build/signoff/record``), from 00:17, had these results when this record was written at 00:35. Mutants, the goals and the record itself had not finished.
+The ``--record`` run on the same build (``build/signoff/record``) ran from 00:17 to 00:38 and wrote ``runs/signoff.csv``:
 
 .. code-block:: text
 
    PASS  placement, size, structure, grid, design, equiv, crossings, lvs, macros, coverage, parasitics,
          slack (36 of 36), corners, bench (16 of 16), power, constrained, exceptions, clocks, sdc, ir,
-         routing (6 of 6), gatesim (24 of 24), rtl, drc
+         routing (6 of 6), gatesim (24 of 24), rtl, drc, mutants, goals (8 of 8)
    FAIL  electrical   11 of 13 items passed
          fail slew/func/SS: 45 pins over; worst u_estimate_buffer/place4856/A 0.3528 ns (at most 0.32)
          fail slew/shift/SS: 45 pins over; worst u_estimate_buffer/place4857/A 0.3526 ns (at most 0.32)
+   SIGNOFF FAIL pca (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +36.4 ps, hold +36.4, +21.1 and +9.1 ps at SS, TT and FF, clock-pin slew 46.0 ps at TT, IR drop 1.24% and 80,902 placed cells. The electrical miss is listed in ``signoff/pending``. ``make signoff``'s own sign-off run and ``--release`` had not finished or started when this session landed.
 
 Sign-off's routing, DRC and LVS passed, so the two M2 shorts that the ECO stage's router kept reporting were not in the layout that sign-off reads. The slew misses sit behind the recovery's smaller buffers, whose output slew the recovery held to 120 ps in its own timing before their nets were routed again.
 
-Sign-off's power check passed on the workload run of 79,884.37 ns, the same window as release-7. Its ``power/instances.tsv`` gives 17.437 mW for the standard cells and 15.086 mW for the SRAM views, so with the 18 mW that the limits add the block takes 50.52 mW against 52.87 mW in release-7. The standard cells' energy is 17.437 x 79.88437 = 1,393.0 nJ, 88.1% of release-7's 1,580.4 nJ, inside the goal of at most 1,422.3 nJ. The goals check itself had not run.
+Sign-off's power check passed on the workload run of 79,884.37 ns, the same window as release-7. Its ``power/instances.tsv`` gives 17.437 mW for the standard cells and 15.086 mW for the SRAM views, so with the 18 mW that the limits add the block takes 50.52 mW against 52.87 mW in release-7. The standard cells' energy is 17.437 x 79.88437 = 1,393.0 nJ, 88.1% of release-7's 1,580.4 nJ, inside the goal of at most 1,422.3 nJ. The goals check passed on all three goals (``standard_cell_energy_nj`` 1,392.98).
 
 Not run
 -------
 
-The end of both sign-off runs, the own checks and ``--release``. The power by class (``scripts/power_breakdown.py`` needs the finished ``report.json``), the worst paths and the verdicts of release 1.5 are therefore not known from this run.
+The end of ``make signoff``'s own sign-off run, the own checks and ``--release``. The power by class (``scripts/power_breakdown.py`` on the ``--record`` folder was not run for lack of time), the worst paths and the verdicts of release 1.5 are therefore not known from this run.

@@ -1,16 +1,17 @@
 name,figure,value
 pca,bench_cycles_per_branch,408
-pca,cell_area_um2,10870.2
+pca,cell_area_um2,10828.8
 pca,core_area_um2,34047.7
 pca,die_area_um2,36028.2
 pca,die_aspect,1.5
 pca,excepted_endpoints,352
 pca,exceptions,14
-pca,hold_slack_ns,0.005493
+pca,hold_slack_ns,0.009128
 pca,max_delays_ns,1
 pca,period_ns,1
-pca,power_mw,52.8686
-pca,setup_slack_ns,0.059192
-pca,synth_cells,80608
-pca,timed_endpoints,36028
-pca,wire_length_um,366679
+pca,power_mw,50.523
+pca,setup_slack_ns,0.036408
+pca,standard_cell_energy_nj,1392.98
+pca,synth_cells,79571
+pca,timed_endpoints,36030
+pca,wire_length_um,370977
