@@ -1,7 +1,7 @@
 release-8: release run of release 1.5
 =====================================
 
-``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base, and the session had to land while its own sign-off run was still going. ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, gave SIGNOFF FAIL with 26 checks passed, failing only electrical on max slew at SS behind resized buffers (section Sign-off, partial), so release 1.5 is not signed off.
+``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base. ``make signoff`` gave SIGNOFF FAIL with 27 checks passed, failing only electrical, and ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, gave SIGNOFF FAIL with 26 checks passed, failing only electrical on max slew at SS behind resized buffers (section Sign-off, partial), so release 1.5 is not signed off.
 
 Stage times
 -----------
@@ -104,7 +104,7 @@ The ``--record`` run on the same build (``build/signoff/record``) ran from 00:17
          fail slew/shift/SS: 45 pins over; worst u_estimate_buffer/place4857/A 0.3526 ns (at most 0.32)
    SIGNOFF FAIL pca (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Setup at SS is +36.4 ps, hold +36.4, +21.1 and +9.1 ps at SS, TT and FF, clock-pin slew 46.0 ps at TT, IR drop 1.24% and 80,902 placed cells. The electrical miss is listed in ``signoff/pending``. ``make signoff``'s own sign-off run and ``--release`` had not finished or started when this session landed.
+Setup at SS is +36.4 ps, hold +36.4, +21.1 and +9.1 ps at SS, TT and FF, clock-pin slew 46.0 ps at TT, IR drop 1.24% and 80,902 placed cells. The electrical miss is listed in ``signoff/pending``. ``make signoff``'s own sign-off run ended at 00:43 with ``SIGNOFF FAIL pca (not signed off): 27 passed; failed: electrical``, on the same 45 pins, and its own checks gave scan shift, four-state reset, SLVT (1.72% without spares), outline and floorplan PASS and insertion at most 288.2 ps at SS. ``--release`` was not run before this session landed.
 
 Sign-off's routing, DRC and LVS passed, so the two M2 shorts that the ECO stage's router kept reporting were not in the layout that sign-off reads. The slew misses sit behind the recovery's smaller buffers, whose output slew the recovery held to 120 ps in its own timing before their nets were routed again.
 
@@ -113,4 +113,4 @@ Sign-off's power check passed on the workload run of 79,884.37 ns, the same wind
 Not run
 -------
 
-The end of ``make signoff``'s own sign-off run, the own checks and ``--release``. The power by class (``scripts/power_breakdown.py`` on the ``--record`` folder was not run for lack of time), the worst paths and the verdicts of release 1.5 are therefore not known from this run.
+``--release``, and the own check of insertion delay at FF, which was still running when this session landed. The power by class (``scripts/power_breakdown.py`` on the ``--record`` folder was not run for lack of time), the worst paths and the verdicts of release 1.5 are therefore not known from this run.

@@ -4,7 +4,7 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 **State: release 1.4 is signed off, and release 1.5 is not signed off yet.** Release 1.5 lays out release 1.4's function again from its RTL, as a full-mask release that takes less power, at the same 1.0 GHz, in the same outline and under the same limits. The RTL, the register map and `ID` (0x50434102) are release 1.4's. The power comes from three levers chosen from the breakdown of release 1.4's power by class (runs/power-1.rst): a clock tree with BUFx6f leaves of at most 20 sinks within 50 um and no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone, and a recovery of sizes and thresholds on the routed database ahead of the hold repair, which keeps setup at SS at 50 ps or more (specification, sections Clock tree, Power recovery and Power). `make signoff` builds release 1.5.
 
-The trial (trial-1, runs/trial-1.rst) measured the tree and hold levers with sign-off's power check on its routed database: 18.71 mW of standard cells, or 1,494.6 nJ over the workload, against 1,580.4 nJ for release 1.4 (94.6%). The recovery's swaps took 1.27 mW more in OpenSTA with the workload activity on the same database, about 88% of release 1.4's energy, against the goal of at most 90%. The release run (release-8, runs/release-8.rst), `make signoff` in a clean checkout of commit 925d4d8, was still in sign-off when this session had to land, so release 1.5 has no verdict. `signoff run --record` beside it gave SIGNOFF FAIL with 26 checks passed, the goals, routing, DRC, LVS, slack, clocks, power and IR among them, and failed only electrical: 45 pins over the 320 ps max slew at SS behind buffers that the recovery made smaller (pending row in `signoff/pending`). Setup at SS is +36.4 ps and hold at FF +9.1 ps. Its power check gave 50.52 mW for the block and 17.44 mW for the standard cells, 1,393.0 nJ over the same 79,884.37 ns window, 88.1% of release 1.4's 1,580.4 nJ, inside the 90% goal. The downsizing was judged with the old wires of the resized cells' nets, which were then routed again: setup at SS fell from +53.0 to +36.4 ps, with 96 recovered cells under the 50 ps floor. The next release run needs the recovery without downsizing, or with a check after routing (design review, P9). 
+The trial (trial-1, runs/trial-1.rst) measured the tree and hold levers with sign-off's power check on its routed database: 18.71 mW of standard cells, or 1,494.6 nJ over the workload, against 1,580.4 nJ for release 1.4 (94.6%). The recovery's swaps took 1.27 mW more in OpenSTA with the workload activity on the same database, about 88% of release 1.4's energy, against the goal of at most 90%. The release run (release-8, runs/release-8.rst), `make signoff` in a clean checkout of commit 925d4d8, gave SIGNOFF FAIL with 27 checks passed, failing only electrical, so release 1.5 is not signed off. `signoff run --record` beside it gave SIGNOFF FAIL with 26 checks passed, the goals, routing, DRC, LVS, slack, clocks, power and IR among them, and failed only electrical: 45 pins over the 320 ps max slew at SS behind buffers that the recovery made smaller (pending row in `signoff/pending`). Setup at SS is +36.4 ps and hold at FF +9.1 ps. Its power check gave 50.52 mW for the block and 17.44 mW for the standard cells, 1,393.0 nJ over the same 79,884.37 ns window, 88.1% of release 1.4's 1,580.4 nJ, inside the 90% goal. The downsizing was judged with the old wires of the resized cells' nets, which were then routed again: setup at SS fell from +53.0 to +36.4 ps, with 96 recovered cells under the 50 ps floor. The next release run needs the recovery without downsizing, or with a check after routing (design review, P9). 
 
 Release 1.4 (run release-7, commit a973841, `--release` at b072dff) is a metal-only revision of release 1.3, made with 24 spare cells in the interconnect alone, and remains signed off. Its record is runs/release-7.rst, and the section Releases below says how each release is built.
 
