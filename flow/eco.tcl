@@ -181,20 +181,25 @@ proc swap_thresholds {ends} {
   return $swaps
 }
 
-# Power recovery moves cells to a slower threshold and buffers and inverters
-# one size down wherever setup at SS stays at or above the floor, with 3 ps
-# kept for the difference to sign-off's extraction. A cell is tried only with
-# 20 ps above the floor, and cells are changed a batch at a time, so that a
-# batch that pushes a shared path under the floor is undone cell by cell.
-# Threshold swaps keep every wire. A smaller size only narrows the cell, which
-# stays in place, and its nets are routed again.
+# Power recovery moves cells to a slower threshold wherever setup at SS stays
+# at or above the floor, with 3 ps kept for the difference to sign-off's
+# extraction. A cell is tried only with 20 ps above the floor, and cells are
+# changed a batch at a time, so that a batch that pushes a shared path under
+# the floor is undone cell by cell. A swap is undone too where any pin of the
+# cell's output nets goes over 280 ps of slew, 40 ps inside the 320 ps limit
+# at SS: in run release-8, flops moved from L to R with fanouts of 4 to 21
+# left 45 pins at up to 352.8 ps.
+# Threshold swaps keep every wire, so no net is routed again. Downsizing was
+# dropped after release-8: the narrower cells' nets had to be routed again,
+# which took setup at SS from 53.0 to 36.4 ps, under the floor.
 set recovery_floor 50.0
 set recovery_guard 3.0
 set recovery_headroom 20.0
 set recovery_batch 500
-set recovery_slew_limit 120.0
+set recovery_slew_limit 280.0
 
-# recoverable cells with the names of their signal and output pins
+# recoverable cells with the names of their signal pins and of every pin on
+# their output nets
 proc recovery_cells {} {
   set cells {}
   foreach sta_inst [sta::network_leaf_instances] {
@@ -217,7 +222,9 @@ proc recovery_cells {} {
         if {$type eq "CLOCK"} {
           set clock_driver 1
         }
-        lappend outputs [get_full_name $pin]
+        foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+          lappend outputs [get_full_name $net_pin]
+        }
       }
       if {$type eq "SIGNAL"} {
         lappend signals [get_full_name $pin]
@@ -247,38 +254,13 @@ proc pins_slew {names} {
   return $worst
 }
 
-# the next smaller buffer or inverter of the same threshold, narrower only
-set size_steps {
-  BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2
-  INVx13 INVx11 INVx8 INVx6 INVx5 INVx4 INVx3 INVx2 INVx1
-}
-proc smaller_master {master} {
-  if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(SL|L|R)$} [$master getName] match size kind flavour]} {
-    return NULL
-  }
-  set index [lsearch -exact $::size_steps $size]
-  if {$index < 0 || $index == [llength $::size_steps] - 1} {
-    return NULL
-  }
-  set next [lindex $::size_steps [expr {$index + 1}]]
-  if {![string match $kind* $next]} {
-    return NULL
-  }
-  set smaller [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
-  if {$smaller eq "NULL" || [$smaller getWidth] > [$master getWidth] ||
-      [$smaller getHeight] != [$master getHeight]} {
-    return NULL
-  }
-  return $smaller
-}
-
-# One kind of change over all cells with room for it, a batch at a time.
+# One threshold step over all cells with room for it, a batch at a time.
 # Returns the names of the cells kept changed.
-proc recover_step {kind} {
+proc recover_step {} {
   set candidates {}
   foreach cell [recovery_cells] {
     lassign $cell inst signals outputs
-    set next [expr {$kind eq "size" ? [smaller_master [$inst getMaster]] : [slower_master [$inst getMaster]]}]
+    set next [slower_master [$inst getMaster]]
     if {$next eq "NULL"} {
       continue
     }
@@ -302,7 +284,7 @@ proc recover_step {kind} {
       foreach entry $changed {
         lassign $entry inst old signals outputs
         if {[pins_slack $signals] < $::recovery_floor + $::recovery_guard ||
-            ($kind eq "size" && [pins_slew $outputs] > $::recovery_slew_limit)} {
+            [pins_slew $outputs] > $::recovery_slew_limit} {
           lappend undo $entry
         } else {
           lappend keep $entry
@@ -525,20 +507,13 @@ foreach net $split_nets {
 # power recovery, ahead of the hold repair
 puts $report "setup_buckets_before [setup_buckets]"
 set recovery_start [clock seconds]
-set recovered_sizes [recover_step size]
-set recovered_thresholds [recover_step threshold]
-set recovered_thresholds [concat $recovered_thresholds [recover_step threshold]]
-set recovered [lsort -unique [concat $recovered_sizes $recovered_thresholds]]
+set recovered [lsort -unique [concat [recover_step] [recover_step]]]
 set kinds {}
 dict for {name entry} [signatures] {
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $entry 0]} {
     set old [lindex [dict get $before $name] 0]
     set new [lindex $entry 0]
-    if {[regsub {_ASAP7_75t_.*} $old ""] eq [regsub {_ASAP7_75t_.*} $new ""]} {
-      dict incr kinds "threshold [regsub {.*_ASAP7_75t_} $old ""]->[regsub {.*_ASAP7_75t_} $new ""]"
-    } else {
-      dict incr kinds "size [regsub {_ASAP7_75t_.*} $old ""]->[regsub {_ASAP7_75t_.*} $new ""]"
-    }
+    dict incr kinds "threshold [regsub {.*_ASAP7_75t_} $old ""]->[regsub {.*_ASAP7_75t_} $new ""]"
   }
 }
 puts $report "recovered_cells [llength $recovered] seconds [expr {[clock seconds] - $recovery_start}]"
@@ -618,12 +593,7 @@ dict for {name entry} [signatures] {
     puts $report "reconnected $name"
   }
   if {[regsub {_ASAP7_75t_.*} $old_master ""] ne [regsub {_ASAP7_75t_.*} $master ""]} {
-    if {[lsearch -exact $recovered_sizes $name] < 0} {
-      utl::error FLW 966 "$name was resized from $old_master to $master outside the recovery"
-    }
-    foreach net $nets {
-      dict set changed $net 1
-    }
+    utl::error FLW 966 "$name was resized from $old_master to $master; the stage changes thresholds only"
   }
   if {$old_master ne $master} {
     lappend swapped $name
