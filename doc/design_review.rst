@@ -217,7 +217,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - P7
      - OpenROAD's own power recovery (``repair_timing -recover_power``) on the routed database stopped with a segmentation fault in the global router's callback for a changed cell (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), so it cannot serve as the stage's recovery.
      - moderate
-     - The recovery is a script of the ECO stage, which swaps masters itself, checks the floor a batch at a time and routes only the nets of resized cells again.
+     - The recovery is a script of the ECO stage, which swaps masters itself and checks the floor a batch at a time. Since it moves thresholds only, it routes no net again.
      - a trial of the recovery on release 1.3's routed database (run trial-1); the ECO stage of runs trial-1 and release-8
    * - P8
      - The recovery's 563 resized cells changed 909 nets. The ECO stage routed them with every other net kept, and then, for 2 markers left on them, routed all 909 again from the start. In that second pass the detailed router stopped on a scan input that had no access point left (DRT-1231, ``u_cordic/result_info[3]$_DFF_P_/SI``), 48 minutes into the route.
@@ -225,10 +225,10 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - A pass after the first routes only the nets of its remaining markers and the nets they free, and the other changed nets keep the wires of the first pass.
      - run trial-1 (the failure); the ECO stage of release-8, whose later passes routed 4 nets each without a stop but kept reporting two M2 shorts, which sign-off's routing, DRC and LVS did not find
    * - P9
-     - The recovery judges a smaller buffer or inverter with the old wires of its nets, which are then routed again. In release-8 the 911 rerouted nets took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps after the new extraction, with 96 recovered cells on paths under the 50 ps floor, and sign-off's electrical check found 45 pins over the 320 ps max slew at SS behind resized buffers (``u_estimate_buffer/place4856/A``, 352.8 ps).
+     - The recovery of release-8 judged a smaller buffer or inverter with the old wires of its nets, which were then routed again: the 911 rerouted nets took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps after the new extraction, with 96 recovered cells on paths under the 50 ps floor. Its threshold swaps had no slew guard, and sign-off's electrical check found 45 pins over the 320 ps max slew at SS (worst ``u_estimate_buffer/place4856/A``, 352.8 ps), all loads of five flops (SDFHx1, fanouts 4 to 21) that the recovery had moved from LVT to RVT. The pending row of release-8's record put those pins behind resized buffers; the drivers, read from release-8's final database, showed otherwise.
      - serious
-     - None yet. The threshold swaps keep every wire, so their figures are final. The downsizing must either go, or be checked after routing with its changes undone where a path falls under the floor or a slew over the limit. Open for the next release run.
-     - run release-8 (the failure: ECO check and sign-off electrical of the ``--record`` run)
+     - Downsizing is dropped, so the recovery keeps every wire and its timing is that of the routed wires. A threshold swap is undone where any pin on the cell's output nets goes over 280 ps of slew at any corner (specification, section Power recovery).
+     - run release-8 (the failure: ECO check and sign-off electrical of the ``--record`` run); run trial-2 (the fix on release-8's routed database)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious

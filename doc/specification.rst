@@ -458,7 +458,7 @@ After detailed routing the stage ``eco`` repairs what the routed database still 
 The changes, in order:
 
 - A clock leaf with a sink over 55 ps of slew at TT is split. Its far half of the sinks moves to a copy of the leaf buffer placed among them and driven from the same net. Upsizing the leaf buffer of release-1's worst pin to BUFx24 took it only from 62.5 to 60.3 ps, since the leaf's wire gives most of the slew.
-- Power is recovered ahead of the hold repair, so that hold is repaired after it. Buffers and inverters off the clock tree move one size down, and then every cell off the clock tree moves to a slower threshold (SLVT to LVT to RVT), flops included, while setup at SS through the cell stays at or above the floor (section Power recovery below).
+- Power is recovered ahead of the hold repair, so that hold is repaired after it. Every cell off the clock tree moves to a slower threshold (SLVT to LVT to RVT), flops included, while setup at SS through the cell stays at or above the floor and the slew on its output nets stays within 280 ps (section Power recovery below).
 - An endpoint under 5 ps of hold at any corner is repaired first by threshold swaps. The cells on its worst hold path, the launching flop included, move one step slower (SLVT to LVT to RVT), the cell with the most setup slack first, and a swap that takes setup through the cell under 50 ps at any corner is undone. The three flavours of a cell have the same size and pin shapes, so a swap moves no wire and its figure is final. Swaps stop at 7 ps.
 - An endpoint that the swaps leave under 5 ps gets delay cells (BUFx2 RVT) beside it, one a pass, up to 10 ps, where setup allows. The new cells are legalized with every other cell locked. Only the changed nets are routed again, globally and in detail, while every other net keeps its wires and has its guides cleared, so that no clock net is routed again unless a leaf was split. A changed net whose pins share one routing cell gets a guide over its pins on M1 to M3, since the global router gives it none in this mode. Each pass of the detailed router ends after eight iterations. The nets that its remaining markers touch are freed and routed again with the changed nets in the next pass, up to four passes, while markers that touch only kept wires are reported apart: the router keeps about a hundred of them between the kept clock wires and the rails, which sign-off passes. On release-2's routed database, with the swaps left out, 136 delay cells on 174 nets routed in one pass (run eco-2).
 
@@ -471,11 +471,11 @@ Power recovery
 
 The recovery floor is 50 ps of setup slack at SS. Release 1.4's metal fix through four spares cost its path 47.4 ps at SS (106.6 to 59.2 ps), and a later fix on release 1.5's base must be able to close at 1.0 GHz in the same way, so every path through a recovered cell keeps at least that much. The ECO stage's threshold swaps for hold use the same floor. The recovery keeps 3 ps more, for the difference between the stage's extraction and sign-off's, as the hold swaps keep 2 ps.
 
-The recovery works on the extracted routed database, with SS, TT and FF loaded. A cell is a candidate when it is off the clock tree (no clock net at an output), not a spare, a clock gate or an SRAM, and not dont_touch, and when the worst setup slack over its signal pins is at least 20 ps above the floor. Its own checks count, so that a flop's setup at D and SI is held to the floor too. Candidates change in batches of 500, from the most slack down. After each batch every changed cell whose slack fell under the floor plus 3 ps, or whose output slew passed 120 ps after a resize, goes back to its master, until none is left. Sizes go first (BUFx24 to BUFx16f, BUFx6f to BUFx5, INVx2 to INVx1 and so on, one step, the same threshold), then two passes of threshold swaps. The three flavours of a cell have the same size and pin shapes, so a swap keeps every wire. A smaller buffer or inverter is never wider, so it stays in place, and only its nets are routed again with the hold repair's. The stage reports the swaps by kind, the SLVT share, setup at SS by bucket before and after, and the count of recovered cells under the floor, which must be 0.
+The recovery works on the extracted routed database, with SS, TT and FF loaded. A cell is a candidate when it is off the clock tree (no clock net at an output), not a spare, a clock gate or an SRAM, and not dont_touch, and when the worst setup slack over its signal pins is at least 20 ps above the floor. Its own checks count, so that a flop's setup at D and SI is held to the floor too. Candidates move one threshold step (SLVT to LVT, LVT to RVT) in batches of 500, from the most slack down, in two passes. After each batch every changed cell goes back to its master, until none is left, where its slack fell under the floor plus 3 ps or where any pin on its output nets went over 280 ps of slew. That slew limit is 40 ps inside the 320 ps max slew at SS: a flop with a fanout of 4 to 21 loses drive from LVT to RVT, and in release-8, whose recovery had no slew guard on threshold swaps, 45 load pins of five such flops ended at up to 352.8 ps (design review, P9). The three flavours of a cell have the same size and pin shapes, so a swap keeps every wire, no net is routed again, and the stage's extraction stays that of the routed wires. The stage reports the swaps by kind, the SLVT share, setup at SS by bucket before and after, and the count of recovered cells under the floor, which must be 0; ``flow/eco_check.tcl`` counts them again after its own extraction.
 
 OpenROAD's ``repair_timing -recover_power`` could not serve: on the routed database it stopped with a segmentation fault in the global router's callback for a changed cell (design review, P7).
 
-The downsizing does not hold the floor as it stands. A smaller cell is judged with the old wires of its nets, and in release-8 the 911 nets of the 563 resized cells, routed again, took setup at SS from +53.0 to +36.4 ps, with 96 recovered cells on paths under the floor, and left 45 pins over the 320 ps max slew at SS (design review, P9). The threshold swaps alone keep every wire and hold the floor exactly.
+Downsizing is not part of the recovery. Release-8 moved 563 buffers and inverters one size down (BUFx24 to BUFx16f, INVx2 to INVx1 and the like) before the threshold passes. A narrower cell has other pin shapes, so its 911 nets were routed again in four passes of 25 to 29 minutes, and the new wires took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps, with 96 recovered cells on paths under the floor (design review, P9). A size step can be judged only after routing, and an undo after routing would route those nets again.
 
 Spare cells
 ~~~~~~~~~~~
@@ -546,7 +546,7 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rai
 
 Power is signed off at TT on the testbench's workload run, with the activity of a gate-level simulation of the final netlist. The SRAM timing views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the limits add 3 mW for each SRAM, so the SRAMs' 33.1 mW (sign-off's ``macro_power_mw``) is an estimate that no lever of the layout moves. Release 1.5 is therefore held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, which must be at most 90% of release 1.4's 1,580.4 nJ (run release-7), that is 1,422.3 nJ. ``workload_ns`` must stay at or below release 1.4's 79,884.37 ns, so that the average cannot fall by a longer window, and ``power_mw`` must stay below release 1.4's 52.87 mW.
 
-In release 1.4 the standard cells took 19.78 mW: the clock tree 5.24 mW (its buffers 5.06, 181 dummy loads 0.12, and 20 clock gates 0.06), the flops' clock pins 4.63 mW, the flops' data 1.40 mW, logic 7.24 mW, repair buffers 0.86 mW and hold buffers 0.19 mW, with 0.29 mW of leakage, 88% of it in SLVT cells (run power-1). Release 1.5 takes power from the clock tree (section Clock tree), from the recovery of sizes and thresholds in the ECO stage (section Power recovery), and from fewer hold buffers on the estimate SRAMs' address and enable inputs. The RTL is unchanged. Of the 8,651 flops, 8,050 already sit behind the 20 unit clock gates. Their enables are high for 65% of the workload's window in the lanes, de-rotators, port transform, crossbar, ZC store and tracking filter, which run whenever traffic flows, and for 2 to 11% in the CORDIC, pass-2 control, egress and register block. The largest share left behind one gate is the tracking filter's 1,627 flops (1.26 mW), many of them wide registers that load once an update, such as ``seeded`` and the entry registers, which a finer gate could take. Such a change would need the locked bench, coverage and mutants again, and a new mutant survivor would have no answer in the locked bench (design review, P4), so it is left to a later release.
+In release 1.4 the standard cells took 19.78 mW: the clock tree 5.24 mW (its buffers 5.06, 181 dummy loads 0.12, and 20 clock gates 0.06), the flops' clock pins 4.63 mW, the flops' data 1.40 mW, logic 7.24 mW, repair buffers 0.86 mW and hold buffers 0.19 mW, with 0.29 mW of leakage, 88% of it in SLVT cells (run power-1). Release 1.5 takes power from the clock tree (section Clock tree), from the threshold recovery in the ECO stage (section Power recovery), and from fewer hold buffers on the estimate SRAMs' address and enable inputs. The RTL is unchanged. Of the 8,651 flops, 8,050 already sit behind the 20 unit clock gates. Their enables are high for 65% of the workload's window in the lanes, de-rotators, port transform, crossbar, ZC store and tracking filter, which run whenever traffic flows, and for 2 to 11% in the CORDIC, pass-2 control, egress and register block. The largest share left behind one gate is the tracking filter's 1,627 flops (1.26 mW), many of them wide registers that load once an update, such as ``seeded`` and the entry registers, which a finer gate could take. Such a change would need the locked bench, coverage and mutants again, and a new mutant survivor would have no answer in the locked bench (design review, P4), so it is left to a later release.
 
 Size
 ~~~~

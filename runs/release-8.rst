@@ -86,7 +86,7 @@ The stage's check then extracted the result again and timed it:
    after fast setup_wns_ps 249.20 hold_wns_ps 9.42
    recovered_under_floor_after 96 of 33546
 
-Setup at SS fell from +53.01 ps in the recovery's own timing to +36.41 ps once the 911 nets of the resized cells had new wires, and 96 recovered cells now lie on paths under the 50 ps floor. The threshold swaps keep every wire, so their figure is final. The sizes are not: the recovery judged them with the old wires of their nets. Downsizing on the routed database therefore failed in this run, on the floor here and on max slew at sign-off (section Sign-off, partial), and the recovery without it was not run.
+Setup at SS fell from +53.01 ps in the recovery's own timing to +36.41 ps once the 911 nets of the resized cells had new wires, and 96 recovered cells now lie on paths under the 50 ps floor. The threshold swaps keep every wire, so their figure is final. The sizes are not: the recovery judged them with the old wires of their nets. Downsizing on the routed database therefore failed the floor in this run, and the recovery without it was not run here.
 
 
 Sign-off, partial
@@ -106,7 +106,7 @@ The ``--record`` run on the same build (``build/signoff/record``) ran from 00:17
 
 Setup at SS is +36.4 ps, hold +36.4, +21.1 and +9.1 ps at SS, TT and FF, clock-pin slew 46.0 ps at TT, IR drop 1.24% and 80,902 placed cells. The electrical miss is listed in ``signoff/pending``. ``make signoff``'s own sign-off run ended at 00:43 with ``SIGNOFF FAIL pca (not signed off): 27 passed; failed: electrical``, on the same 45 pins, and its own checks gave scan shift, four-state reset, SLVT (1.72% without spares), outline and floorplan PASS and insertion at most 288.2 ps at SS and 199.7 ps at FF, all PASS. ``--release`` was not run before this session landed.
 
-Sign-off's routing, DRC and LVS passed, so the two M2 shorts that the ECO stage's router kept reporting were not in the layout that sign-off reads. The slew misses sit behind the recovery's smaller buffers, whose output slew the recovery held to 120 ps in its own timing before their nets were routed again.
+Sign-off's routing, DRC and LVS passed, so the two M2 shorts that the ECO stage's router kept reporting were not in the layout that sign-off reads. The slew misses are not behind the smaller buffers, as this record first said. The drivers of all 45 pins, read from this run's ``6_final.odb``, are five scan flops (SDFHx1) with fanouts of 4 to 21, each moved from LVT to RVT by the recovery's threshold swaps, which had no slew guard: ``u_estimate_buffer/walk_word[8]`` (7 pins, among them ``place4856/A`` and ``place4857/A``, buffers that were themselves only moved to RVT), ``g_derotator[2].u_derotator/q_cos_low[14]`` (21), ``u_cordic/stage_y[13][16]`` (15), ``u_tracking_filter/seeded[115]`` and ``g_derotator[2].u_derotator/i_cos_high[1]`` (one each). Commit 5c32684 adds a 280 ps slew guard on every pin of a swapped cell's output nets and drops the downsizing (run trial-2).
 
 Sign-off's power check passed on the workload run of 79,884.37 ns, the same window as release-7. Its ``power/instances.tsv`` gives 17.437 mW for the standard cells and 15.086 mW for the SRAM views, so with the 18 mW that the limits add the block takes 50.52 mW against 52.87 mW in release-7. The standard cells' energy is 17.437 x 79.88437 = 1,393.0 nJ, 88.1% of release-7's 1,580.4 nJ, inside the goal of at most 1,422.3 nJ. The goals check passed on all three goals (``standard_cell_energy_nj`` 1,392.98).
 
