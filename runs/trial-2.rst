@@ -45,6 +45,6 @@ Sign-off, partial
 
 Max slew at SS is 278.6 ps (``u_tracking_filter/entry_lag_i[115]$_DFFE_PP_/SI``), with no pin over 320 ps in either mode at any corner: release-8's 45 misses are gone, and only the pending row is left to remove. Setup at SS is +53.0 ps (``u_cordic/stage_y[6][25]`` to ``u_cordic/stage_x[7][21]/D``), against +36.4 ps in release-8, hold +36.4, +21.0 and +7.8 ps at SS, TT and FF, clock-pin slew 45.8 ps at TT.
 
-Power at TT on the workload of 79,884.37 ns: 50.53 mW for the block and 50.53 - 33.09 = 17.45 mW for the standard cells, so their energy is 1,393.7 nJ, 88.2% of release-7's 1,580.4 nJ, against 1,393.0 nJ with the downsizing in release-8. The 563 smaller buffers and inverters of release-8 therefore took about 0.01 mW, which the 280 ps slew guard's kept-back swaps nearly equal.
+Power at TT on the workload of 79,884.37 ns: 50.53 mW for the block and 50.53 - 33.09 = 17.45 mW for the standard cells, so their energy is 1,393.7 nJ, 88.2% of release-7's 1,580.4 nJ, against 1,393.0 nJ with the downsizing in release-8. Without release-8's 563 smaller buffers and inverters, and with the swaps that the slew guard keeps back, the energy is 0.7 nJ (0.05%) above release-8's.
 
 Decision: the release run (release-9) runs commit 5c32684.
