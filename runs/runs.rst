@@ -272,12 +272,23 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - trial-1.rst
    * - release-8
      - 925d4d8
-     - release run of release 1.5, stopped after the ECO stage at the session's landing; no sign-off
-     - +36.41 (ECO check), +53.01 (after recovery)
+     - release run of release 1.5, final and sign-off: SIGNOFF FAIL (make signoff 27 passed, --record 26 passed), failed electrical (45 pins over 320 ps slew at SS)
+     - +36.4 (sign-off), +53.01 (after recovery)
      - 0
-     - +9.42 (FF, ECO check)
+     - +9.1 (FF, sign-off)
      - 0
-     - 2 M2 shorts left by the ECO stage
+     - 0 in sign-off (the ECO stage's router kept reporting 2 M2 shorts)
      - 80,902
      - 48.7% (tree)
      - release-8.rst
+   * - trial-2
+     - 5c32684 on release-8's routed database
+     - ECO stage (threshold recovery only, slew guard), final, sign-off's slack, electrical, power and clocks: electrical passed but for the stale pending row
+     - +53.0 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - not run (no net routed again)
+     - 80,902
+     - 48.7% (tree)
+     - trial-2.rst
