@@ -1,7 +1,7 @@
 release-8: release run of release 1.5
 =====================================
 
-``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base. ``make signoff`` gave SIGNOFF FAIL with 27 checks passed, failing only electrical, and ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, gave SIGNOFF FAIL with 26 checks passed, failing only electrical on max slew at SS behind resized buffers (section Sign-off, partial), so release 1.5 is not signed off.
+``make signoff`` ran in a clean checkout of commit 925d4d8 with an empty build folder, on 8 threads, from 20:52 UTC. It built release 1.4's RTL as a full-mask layout with the levers of release 1.5 (BUFx6f clock leaves and no dummy loads, the estimate SRAMs' hold margin on their write-data pins, and the power recovery of the ECO stage), and was to build the hand-off views, the pictures, sign-off and the own checks. Its ECO stage took 132 minutes against 31 in release-7's base. ``make signoff`` gave SIGNOFF FAIL with 27 checks passed, failing only electrical, and ``signoff run --record`` on the same build, started beside it at 00:17 once the final stage was done, gave SIGNOFF FAIL with 26 checks passed, failing only electrical on max slew at SS at the loads of five flops that the recovery moved from LVT to RVT (section Sign-off, partial), so release 1.5 is not signed off.
 
 Stage times
 -----------
