@@ -60,7 +60,7 @@ Mean clock arrival at the port registers, which the neighbours balance to (run r
 
 Each release is built from its own commit in a clean checkout with full history and an empty `build/`, as its release run was.
 
-The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on release 1.5's base. It needs `BASE_COMMIT` set to release 1.5's commit, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `signoff/base_view.txt`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. `signoff/base_view.txt` still holds release 1.3's base view, and must be made again by `scripts/base_view.py` from release 1.5's released database.
+The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on release 1.5's base. It needs `BASE_COMMIT` set to release 1.5's commit, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `signoff/base_view.txt`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. `signoff/base_view.txt` holds release 1.5's base view, made by `scripts/base_view.py` from the final database of run release-9.
 
 ## Tools
 
