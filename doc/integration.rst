@@ -6,9 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-Release 1.5, a full-mask layout of release 1.4's function with less power, is not released yet (README, section State), so the views and figures below are those of release 1.4. Release 1.5 will have its own placement, pin positions along the same edges, clock tree and timing views, so a top takes it as a new block. In the tree as it stands, ``make handoff`` reads the full-mask database ``build/flow/results/asap7/pca/base/6_final.odb``.
-
-``make handoff`` writes the views into ``build/handoff/`` from the routed database of the metal revision 1.4 (``build/metal/results/asap7/pca/metal/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-7 (commit a973841), release 1.4, signed off. Release 1.3's views, from run release-5 (commit 572219d, signed off), differ from them only where the patch changed the layout, its netlist and its parasitics.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-9 (commit 5c32684), the release run of release 1.5. Its sign-off gave SIGNOFF FAIL in the run of ``make signoff`` (27 checks passed) and in the ``--record`` run (26 passed). Both failed only electrical, on the pending row of release-8's slew misses, under which nothing fails any more, so release 1.5 is not signed off yet. It is a new layout of release 1.4's function, and its views replace those of release 1.4 (run release-7) and release 1.3 (run release-5) as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +34,7 @@ Release 1.5, a full-mask layout of release 1.4's function with less power, is no
    * - ``scan_en_arrival.csv``
      - arrival of ``scan_en`` at the scan enables and of the clock at the flops, by corner (see Scan below)
    * - ``pca_spares.csv``
-     - every spare cell with its master, origin, orientation, tie net and clock net, and whether the revision uses it, with its pins and nets (see Spare cells below)
+     - every spare cell with its master, origin, orientation, tie net and clock net, and whether a metal fix uses it, with its pins and nets (see Spare cells below)
    * - ``pca_spares_free.csv``
      - each spare type with its total, used and free count and the largest distance from any cell to a free spare of the type
 
@@ -44,28 +42,28 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD session of 
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 17 views of run release-7 it passed with these notes, the same as those of release-6:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 17 views of run release-9 it passed with these notes:
 
 .. code-block:: text
 
-   check_handoff: pca_lvs.v has 128387 tap, fill and decap cells
+   check_handoff: pca_lvs.v has 128800 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 79513 nets
-   check_handoff: pca_typical.spef has 79513 nets
-   check_handoff: pca_fast.spef has 79513 nets
-   check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, 24 used, as placed and connected in .../metal/6_final.def
-   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 264 24.11 um, buf 136 16.52 um, nand 265 24.16 um, nor 269 16.71 um, aoi 134 23.87 um, oai 133 24.16 um, aoi22 136 16.63 um, xnor 136 16.50 um, ff 135 16.74 um, tie 136 16.69 um
+   check_handoff: pca_slow.spef has 79964 nets
+   check_handoff: pca_typical.spef has 79964 nets
+   check_handoff: pca_fast.spef has 79964 nets
+   check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, 0 used, as placed and connected in .../base/6_final.def
+   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 272 16.44 um, buf 136 16.74 um, nand 272 16.39 um, nor 272 16.36 um, aoi 136 16.44 um, oai 136 16.66 um, aoi22 136 16.50 um, xnor 136 16.50 um, ff 136 16.50 um, tie 136 16.69 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-7 holds 209,001 instances, of which 80,614 are in ``pca.v``, as in release-5. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-9 holds 209,708 instances, of which 80,908 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Pins
 ----
 
 Ports, registers and the order of events at the ports are given in the interface description (Fatehabad-PCA interface). Coordinates here are in um from the lower-left corner of the outline. Each signal pin is a shape of 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges.
 
-``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-5.
+``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-9.
 
 .. list-table::
    :header-rows: 1
@@ -80,39 +78,39 @@ Ports, registers and the order of events at the ports are given in the interface
      - ``s_axis_*`` (113 bits)
      - west
      - M4
-     - y = 25.1 to 63.8
-     - release-5
+     - y = 34.1 to 63.8
+     - release-9
    * - results
      - ``m_axis_*`` (67 bits)
      - east
      - M4
-     - y = 20.6 to 47.9
-     - release-5
+     - y = 24.2 to 44.2
+     - release-9
    * - host
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
      - north
      - M5
-     - x = 33.2 to 58.0, and ``ahb_htrans[0]`` at x = 134.0
-     - release-5
+     - x = 34.9 to 62.1, and ``ahb_htrans[0]`` at x = 134.0
+     - release-9
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south
      - M5
      - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
-     - release-5 (flow setting)
+     - release-9 (flow setting)
    * - scan
      - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
      - south, and north for chain 8
      - M5
-     - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 10.6, 46.0, 90.7, 114.1, 131.1, 159.7, 171.7 and 202.4, ``scan_out[0]`` to ``scan_out[7]`` at x = 29.7, 83.2, 113.5, 123.0, 136.6, 161.0, 202.6 and 219.4, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 39.0 and ``scan_out[8]`` at x = 45.3
-     - release-5
+     - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 6.8, 43.4, 89.8, 110.1, 127.3, 157.8, 172.2 and 200.7, ``scan_out[0]`` to ``scan_out[7]`` at x = 36.3, 79.9, 99.8, 120.4, 135.2, 168.6, 195.7 and 219.9, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 31.8 and ``scan_out[8]`` at x = 44.4
+     - release-9
 
-``hclk`` enters at x = 56.7 um (run release-5). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
+``hclk`` enters at x = 57.2 um (run release-9). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
 
 Supply pins
 ~~~~~~~~~~~
 
-VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-5).
+VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-9, as in release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +138,7 @@ The abstract obstructs all routing layers from M1 to M9 over the whole outline, 
 Clocks
 ------
 
-``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks, and each SRAM clock pin is fed from a copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
+``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks. The flow asks the tree builder for BUFx6f leaves of at most 20 sinks within 50 um and for no dummy loads. Each SRAM clock pin is fed from a BUFx16f copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. In ``pca.v`` of run release-9 the ``clk`` tree has 669 buffers and no dummy loads. Of its 553 leaves, 369 are BUFx6f with at most 20 clock pins each, under the root and under the nine clock gates of 273 to 1,739 flops. The other 11 gates, of 67 to 177 flops, have BUFx12f leaves, 168 in all with up to 23 clock pins, so the limit of 20 sinks does not hold under them. The remaining leaves are 10 BUFx12f buffers whose only clock pins are clock gates' and the SRAMs' six BUFx16f copies. The ``hclk`` tree has 9 buffers and no dummy loads. The largest insertion delay is 286.1 ps at SS and 198.1 ps at FF (own check on the final database), and the largest clock-pin slew at TT is 45.8 ps against the 60 ps limit (sign-off). The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -202,9 +200,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-5 each interface mean lay within 10.4 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-9 each interface mean lay within 9.0 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run release-5 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run release-9 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -217,55 +215,55 @@ The table gives the clock arrivals of run release-5 in ps, as min, mean and max.
      - FF
    * - ``clk``
      - registers
-     - 8,690
-     - 210.3, 236.0, 264.2
-     - 164.0, 186.4, 212.1
-     - 139.8, 160.9, 186.4
+     - 8,691
+     - 218.0, 240.0, 270.5
+     - 171.0, 188.0, 213.3
+     - 145.4, 161.0, 186.0
    * - ``clk``
      - SRAMs (estimate)
      - 6
-     - 255.5, 259.9, 263.0
-     - 202.5, 206.4, 209.3
-     - 174.4, 179.5, 182.4
+     - 244.3, 260.2, 271.1
+     - 192.7, 207.0, 217.8
+     - 166.0, 179.9, 191.1
    * - ``clk``
      - ingress
      - 151
-     - 232.7, 246.4, 258.6
-     - 181.8, 195.3, 206.7
-     - 155.9, 169.7, 181.1
+     - 235.1, 249.0, 265.9
+     - 183.7, 196.4, 211.2
+     - 157.4, 169.5, 183.2
    * - ``clk``
      - results
      - 75
-     - 240.0, 242.6, 258.6
-     - 188.5, 191.0, 205.5
-     - 161.4, 163.9, 178.9
+     - 230.6, 235.3, 252.0
+     - 180.4, 183.7, 196.6
+     - 154.1, 156.5, 168.1
    * - ``hclk``
      - registers
      - 97
-     - 44.3, 46.1, 47.2
-     - 34.5, 36.2, 37.5
-     - 29.3, 31.2, 32.5
+     - 43.4, 45.1, 46.9
+     - 34.1, 35.4, 37.1
+     - 29.3, 30.5, 32.0
    * - ``hclk``
      - host
      - 87
-     - 44.3, 46.0, 47.2
-     - 34.5, 36.2, 37.5
-     - 29.3, 31.1, 32.5
+     - 43.5, 45.2, 46.9
+     - 34.2, 35.5, 37.1
+     - 29.4, 30.5, 32.0
 
 Limits of the timing views
 --------------------------
 
-The views of run release-5 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
+The views of run release-9 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
 
 ``write_timing_model`` leaves the 5% OCV derates out of the arcs. The top's own derates apply to the model as to any cell.
 
-Each output has only the late clock-to-output arc. Early outputs therefore come out 15 to 185 ps later than in flat timing at SS (run release-5), worst on ``m_axis_tvalid`` and ``s_axis_tready``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
+Each output has only the late clock-to-output arc. Early outputs therefore come out 17 to 157 ps later than in flat timing at SS (run release-9), worst on ``s_axis_tready`` and ``m_axis_tvalid``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
 
-``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-5 accepts ``rst_n`` 239.6 ps and ``hresetn`` 41.5 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-5 the bound leaves 962.5 ps (``rst_n``) and 959.8 ps (``hresetn``) at SS for the path up to the pin.
+``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-9 accepts ``rst_n`` 236.5 ps and ``hresetn`` 39.4 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-9 the bound leaves 955.9 ps (``rst_n``) and 942.5 ps (``hresetn``) at SS for the path up to the pin.
 
 The views are written from an SDC without ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the driving cell of a clock port and the load of an output into each arc. The top's own drivers and loads apply.
 
-No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-5, over 177 data inputs (the resets apart) and 111 outputs:
+No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-9, over 177 data inputs (the resets apart) and 111 outputs:
 
 .. list-table::
    :header-rows: 1
@@ -277,23 +275,23 @@ No port path of the comparison runs through an SRAM arc, since the SRAM inputs a
      - Outputs, early
      - ``rst_n``, ``hresetn``, late
    * - SS
-     - +4.8 to +25.4
-     - -20.3 to -4.8
-     - -31.3 to -8.4
-     - +15.1 to +185.2
-     - +239.6, +41.5
+     - +6.0 to +26.4
+     - -22.2 to -5.9
+     - -35.9 to -9.8
+     - +17.3 to +156.5
+     - +236.5, +39.4
    * - TT
-     - +3.6 to +19.6
-     - -15.8 to -3.7
-     - -24.0 to -6.1
-     - +10.2 to +142.7
-     - +191.5, +33.1
+     - +3.9 to +19.3
+     - -16.2 to -4.2
+     - -26.5 to -6.9
+     - +11.4 to +128.2
+     - +185.8, +31.2
    * - FF
-     - +3.0 to +16.6
-     - -12.9 to -3.0
-     - -20.4 to -4.8
-     - +7.6 to +120.4
-     - +167.6, +28.8
+     - +3.0 to +15.8
+     - -13.1 to -3.2
+     - -22.5 to -5.3
+     - +8.1 to +110.1
+     - +159.8, +26.9
 
 All the differences are optimistic. The model accepts late inputs later and early inputs earlier than the flat design, and gives late outputs earlier and early outputs later.
 
@@ -316,7 +314,7 @@ Bring-up after both resets:
    * - 1
      - read
      - ``ID`` (0x0000)
-     - 0x50434101
+     - 0x50434102
    * - 2
      - read
      - ``STATUS`` (0x000C)
@@ -343,7 +341,7 @@ Bring-up after both resets:
 Scan
 ----
 
-Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement. Each ``clk`` chain climbs the west half of its strip from the south edge and returns down the east half, and the ``hclk`` chain does the same from the north edge, so both ends of a chain lie near one edge. The scan stage then moves each ``scan_in`` and ``scan_out`` to the free M5 track nearest the chain's first and last flop, on the south edge for chains 0 to 7 and on the north edge for chain 8, so the scan pins' positions follow the placement. Once the clock tree is built, each chain keeps its flops, its ports and its end flops and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain begins or ends on a synchronizer, and each first stage is followed directly by its own second stage.
+Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement. Each ``clk`` chain climbs the west half of its strip from the south edge and returns down the east half, and the ``hclk`` chain does the same from the north edge, so both ends of a chain lie near one edge. The scan stage then moves each ``scan_in`` and ``scan_out`` to the free M5 track nearest the chain's first and last flop, on the south edge for chains 0 to 7 and on the north edge for chain 8, so the scan pins' positions follow the placement. Once the clock tree is built, each chain keeps its flops, its ports and its end flops and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain begins or ends on a synchronizer, and each first stage is followed directly by its own second stage. The chains of run release-9 hold 8,652 flops, ``SATURATED`` among them, which release 1.4 kept in a spare flop outside the chains.
 
 .. list-table::
    :header-rows: 1
@@ -355,17 +353,17 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 1,069 or 1,070 each (run release-5)
+     - 1,069 or 1,070 each (run release-9)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
-     - 97 (run release-5)
+     - 97 (run release-9)
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. The delay of ``scan_en`` to the flops through its buffer tree (175 buffers in ``pca.v`` of run release-5) is therefore not timed, and the tester must allow for it between shift and capture.
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. The delay of ``scan_en`` to the flops through its buffer tree (173 buffers in ``pca.v`` of run release-9) is therefore not timed, and the tester must allow for it between shift and capture.
 
 ``make handoff`` writes the arrival of ``scan_en`` at the scan enables to ``scan_en_arrival.csv`` (``scripts/scan_en_arrival.tcl``), one row per corner, from the final database and its extraction with the constraints of mode func. For this table the case on ``scan_en`` is lifted and the port gets a zero input delay against ``clk`` behind the driving cell of the other inputs, so every time counts from the edge at the port, both edges and the 5% derates included. A row gives the earliest and latest arrival at the SE pins of the scan flops with the pin that sees each, the same for the clock gates, and the earliest and latest rising clock edge at the flops' clock pins, both clocks together.
 
-Arrivals in run release-5:
+Arrivals in run release-9:
 
 .. list-table::
    :header-rows: 1
@@ -377,27 +375,27 @@ Arrivals in run release-5:
      - Clock gates, earliest and latest (ps)
      - Clock, earliest and latest (ps)
    * - SS
-     - 8,651
-     - 77.3 (``g_lane[0].u_despread_lane/carry_i[13]$_DFF_P_/SE``)
-     - 2,008.5 (``u_result_egress/fifo_data[2][37]$_DFFE_PP_/SE``)
-     - 258.4, 1,835.6 (20 pins)
-     - 56.6, 277.8
+     - 8,652
+     - 84.7 (``g_lane[0].u_despread_lane/sum_i[20]$_DFF_P_/SE``)
+     - 1,886.9 (``u_result_egress/fifo_data[1][34]$_DFFE_PP_/SE``)
+     - 559.0, 1,538.3 (20 pins)
+     - 54.7, 285.4
    * - TT
-     - 8,651
-     - 57.7 (``g_lane[0].u_despread_lane/carry_i[13]$_DFF_P_/SE``)
-     - 1,663.9 (``u_result_egress/fifo_data[2][37]$_DFFE_PP_/SE``)
-     - 207.7, 1,509.5 (20 pins)
-     - 41.7, 220.1
+     - 8,652
+     - 66.4 (``g_lane[0].u_despread_lane/sum_i[20]$_DFF_P_/SE``)
+     - 1,568.5 (``u_result_egress/fifo_data[1][34]$_DFFE_PP_/SE``)
+     - 450.0, 1,278.6 (20 pins)
+     - 40.8, 223.3
    * - FF
-     - 8,651
-     - 47.3 (``g_lane[0].u_despread_lane/carry_i[13]$_DFF_P_/SE``)
-     - 1,454.0 (``u_result_egress/fifo_data[2][37]$_DFFE_PP_/SE``)
-     - 180.8, 1,310.4 (20 pins)
-     - 33.6, 191.0
+     - 8,652
+     - 57.1 (``g_lane[0].u_despread_lane/sum_i[20]$_DFF_P_/SE``)
+     - 1,373.2 (``u_result_egress/fifo_data[1][34]$_DFFE_PP_/SE``)
+     - 387.3, 1,118.2 (20 pins)
+     - 33.1, 193.0
 
-At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,951.9 ps (2,008.5 less 56.6 ps).
+At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,832.2 ps (1,886.9 less 54.7 ps).
 
-``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. The latest path passes 19 buffers in series.
+``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. The latest path passes 17 buffers in series.
 
 The spare flops (Spare cells below) have no scan input and are in no chain. Their D pins are tied low and their outputs are open, so their faults cannot be tested, and ATPG should exclude the cells named ``spare_*``.
 
@@ -410,7 +408,7 @@ Spare cells
 
 The base layers carry 136 islands of spare cells for a metal-only fix, placed on a 15 by 10 grid over the core (the specification, section Spare cells). A grid point on an SRAM moves to the nearest free place in the rows and is dropped when an island already lies within half a pitch, so the channels between the SRAMs get islands too. Each island holds two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that drives every input of the island except the flop's clock. The outputs are open. Instances are named ``spare_NNN_TYPE`` (for example ``spare_042_nand1``) and the tie net ``spare_NNN_lo``. ``pca_spares.csv`` in the hand-off lists every spare with its master, origin, orientation and tie net, and the flop's clock net.
 
-The figures of run release-5 come from the floorplan check on the final database, the SLVT check and sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Run release-3 had no spares, so its figures (in parentheses) also differ by every other change between the two runs.
+Release 1.5 uses no spare, so all 1,768 are free. The figures of run release-9 come from the floorplan check on the final database, the SLVT check and sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Release 1.4's figures (run release-7) are given in parentheses where they differ. They belong to release 1.3's layout, which release 1.4 kept, with BUFx12f leaves and dummy loads in its tree and no power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -422,17 +420,17 @@ The figures of run release-5 come from the floorplan check on the final database
    * - cells
      - 272 INVx2, 136 BUFx4f, 272 NAND2x1, 272 NOR2x1, 136 AOI21x1, 136 OAI21x1, 136 AOI22x1, 136 XNOR2x1, 136 DFFHQNx1, 136 TIELOx1, 1,768 in all
    * - area (um2)
-     - 200.3, 1.84% of the 10,870.2 um2 of standard cells, spares included and SRAMs, taps, fillers and decaps left out
+     - 200.3, 1.85% of the 10,853.7 um2 of standard cells, spares included and SRAMs, taps, fillers and decaps left out (200.3, 1.84% of 10,870.2 um2)
    * - spare flops' clock pins
-     - 136 of the 8,696 clock pins on the ``clk`` tree (1.6%), SRAMs included
+     - 136 of the 8,697 clock pins on the ``clk`` tree (1.6%), SRAMs included (136 of 8,696)
    * - ``clk`` tree buffers and dummy loads
-     - 609 and 175 (598 and 149)
+     - 669 and 0 (609 and 175)
    * - clock power at the workload (mW)
-     - 5.24 (4.92)
+     - 4.40 (5.24)
    * - SLVT share of the standard cells, without and with the spares
-     - 27.34%, 26.74%
+     - 1.73%, 1.69% (27.34%, 26.74%)
 
-The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. At global placement a cell that still lies over an SRAM is measured from the SRAM's nearest edge that faces the core, since legalization moves it out. The largest distances in run release-5, before the revision used any spare (``pca_spares_free.csv`` gives those to the free spares after it):
+The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. At global placement a cell that still lies over an SRAM is measured from the SRAM's nearest edge that faces the core, since legalization moves it out. The largest distances in run release-9 follow. No spare is used, and ``pca_spares_free.csv`` gives the same distances to the free spares.
 
 .. list-table::
    :header-rows: 1
@@ -441,32 +439,32 @@ The floorplan check requires a spare of each type within 20 um of every standard
      - Largest distance (um)
      - Farthest cell, at (x, y) in um
    * - INVx2
-     - 16.61
-     - ``u_core_regs/hold6194`` at (32.75, 122.72)
-   * - BUFx4f
-     - 16.52
-     - ``g_derotator[1].u_derotator/_4564_`` at (183.76, 45.49)
-   * - NAND2x1
      - 16.44
-     - ``hold7395`` at (32.37, 122.72)
+     - ``u_core_regs/_1670_`` at (33.02, 122.72)
+   * - BUFx4f
+     - 16.74
+     - ``u_core_regs/_1862_`` at (31.64, 92.47)
+   * - NAND2x1
+     - 16.39
+     - ``u_cordic/_23796_`` at (184.71, 45.77)
    * - NOR2x1
-     - 16.47
-     - ``g_derotator[1].u_derotator/_5189_`` at (184.84, 45.49)
+     - 16.36
+     - ``clkbuf_leaf_51_u_cordic/gated_clk`` at (184.73, 45.49)
    * - AOI21x1
-     - 16.63
-     - ``g_derotator[1].u_derotator/_4560_`` at (184.14, 45.77)
+     - 16.44
+     - ``u_cordic/_21062_`` at (183.79, 45.77)
    * - OAI21x1
      - 16.66
-     - ``u_core_regs/zc_held[1][17]$_DFFE_PP_`` at (31.94, 122.44)
+     - ``scan_in_buffer_8`` at (31.94, 152.69)
    * - AOI22x1
-     - 16.63
-     - ``clkbuf_4_12_0_u_core_regs/gated_clk`` at (31.10, 122.72)
+     - 16.50
+     - ``u_cordic/stage_z[11][2]$_DFF_P_`` at (183.74, 45.49)
    * - XNOR2x1
      - 16.50
-     - ``u_tracking_filter/hold5836`` at (183.03, 109.48)
+     - ``u_zc_store/_0755_`` at (30.38, 92.75)
    * - DFFHQNx1
-     - 16.74
-     - ``clkload60`` at (30.89, 122.44)
+     - 16.50
+     - ``u_zc_store/hold6862`` at (30.86, 122.17)
 
 The spare flops are sinks of the ``clk`` tree from the start, on ordinary leaves, so a fix that uses one changes no clock net. Their D pins are tied low. A register of the fix that needs a gated clock must move the flop's clock pin from its leaf to a leaf of that gate, which changes the clock tree.
 
@@ -474,6 +472,8 @@ A metal-only change keeps every base layer and changes only the interconnect abo
 
 Metal revision 1.4
 ------------------
+
+Release 1.5 is a full-mask layout again, made from release 1.4's RTL. A top that holds release 1.4 therefore takes release 1.5 as a new block, with a new placement, its pins at new positions along the same edges, and a new clock tree and timing views. A later metal fix starts from release 1.5's base (Fatehabad-PCA, section Releases). The rest of this section describes release 1.4 as it was built.
 
 Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays as it is, and the change is made in the interconnect with 24 of the 1,768 spare cells. The placement, the pins, the abstract and the clock tree are those of release 1.3, so a top that holds release 1.3 takes release 1.4 without a change of its own. The figures below come from run release-7.
 
@@ -694,28 +694,78 @@ The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It 
 Power and IR drop
 -----------------
 
-Release 1.5 is meant to take less power in the standard cells with the same SRAM estimate. Its trial (run trial-1) drew 51.80 mW in sign-off's power check on its routed database before the recovery, 18.71 mW of it in the standard cells against 19.78 mW in release 1.4, and the recovery's threshold swaps and sizes took about 1.27 mW more in OpenSTA with the workload activity. In release-8, whose sign-off had not finished when this was written, sign-off's power check of the ``--record`` run gave 50.52 mW for the block and 17.44 mW for the standard cells on the same workload window, and its IR check passed. These are not release figures.
-
 The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 
-The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. Both checks passed in run release-5, with these figures:
+The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. The specification also holds release 1.5 to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, at most 90% of release 1.4's 1,580.4 nJ, that is 1,422.3 nJ. Both checks passed in the ``--record`` run of release-9, with these figures beside those of release 1.4:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.4 (run release-7)
+     - Release 1.5 (run release-9)
    * - power at the workload, total (mW)
-     - 52.9
+     - 52.87
+     - 50.53
    * - of it clock (mW)
      - 5.24
+     - 4.40
    * - of it leakage (mW)
      - 1.06
+     - 0.82
    * - of it SRAMs (mW)
-     - 33.1, an estimate (15.1 from the SRAM timing views and 6 x 3 added)
+     - 33.09, an estimate (15.09 from the SRAM timing views and 6 x 3 added)
+     - 33.09, the same estimate
    * - workload window (ns)
-     - 79,884
+     - 79,884.37
+     - 79,884.37
+   * - standard cells' energy over the workload (nJ)
+     - 1,580.4
+     - 1,393.7 (88.2% of release 1.4's)
    * - static IR drop on VDD (% and mV)
      - 1.35, 9.46
+     - 1.24, 8.71
    * - static IR drop on VSS (% and mV)
      - 0.91, 6.38
+     - 0.91, 6.38
+
+``scripts/power_breakdown.py`` splits the standard cells' power by class from sign-off's power folder, every instance with sign-off's own figure. Release 1.4's split is that of run power-1, and release 1.5's is taken from the ``--record`` run of release-9. In mW at TT on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4 (run release-7)
+     - Release 1.5 (run release-9)
+   * - clock buffers
+     - 5.063 (618 cells)
+     - 4.339 (678 cells)
+   * - dummy loads
+     - 0.122 (181 cells)
+     - none
+   * - clock gates
+     - 0.058
+     - 0.060
+   * - flops, clock pin
+     - 4.631
+     - 4.481
+   * - flops, data and leakage
+     - 1.427
+     - 1.337
+   * - hold buffers
+     - 0.190 (2,347 cells)
+     - 0.179 (2,099 cells)
+   * - repair and port buffers
+     - 0.886
+     - 0.811
+   * - spare cells
+     - 0.170
+     - 0.169
+   * - logic
+     - 7.236
+     - 6.071
+   * - standard cells
+     - 19.783
+     - 17.447
+
+Release 1.5 draws 50.53 mW on the workload, and its standard cells take 1,393.7 nJ over the same window, 88.2% of release 1.4's and within the specification's 1,422.3 nJ. The RTL is that of release 1.4, so the power was taken in the layout, by three levers. The clock tree's BUFx6f leaves take the clock buffers from 5.063 to 4.339 mW, although there are 60 more of them, and the 181 dummy loads of release 1.4 (0.122 mW) are gone. The estimate SRAMs' hold margin, now a minimum delay on their write-data pins alone, leaves 2,099 hold buffers (0.179 mW) against 2,347 (0.190 mW). With these two levers, sign-off's power check gave 18.71 mW of standard cells on trial-1's routed database (run trial-1), whose stage figures up to routing equal those of release-9. The ECO stage's power recovery then moved 33,277 cells to a slower threshold (14,747 SLVT to RVT, 13,707 LVT to RVT and 4,823 SLVT to LVT) and resized none. That took the other 1.26 mW, brought the SLVT share of the cells without spares from 26.46% to 1.73% and left setup at SS at +53.00 ps in the stage's timing, with no recovered cell under the 50 ps floor after the stage's new extraction (``5_2_eco.txt``). Against release 1.4 the logic falls from 7.236 to 6.071 mW and the standard cells' leakage from 0.289 to 0.050 mW. Sign-off's setup slack at SS is +53.0 ps, and hold is +36.4, +21.0 and +7.8 ps at SS, TT and FF. The SRAMs' 33.09 mW stays an estimate that no lever of the layout moves, since their timing views charge 1.345 pJ on every clock edge whatever the chip enable does and the limits add 3 mW to each SRAM.
