@@ -408,7 +408,7 @@ Clock tree
 
 Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces and are balanced to the same latency.
 
-A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. Leaves are BUFx6f and hold at most 20 sinks within 50 um. A BUFx6f takes 3.25 uW of internal power at 1 GHz at TT against 6.33 uW for the BUFx12f of the upper levels, and the leaf buffers were 3.92 of the 5.06 mW of clock buffers in release 1.4 (run power-1), where BUFx12f leaves held 24 sinks within 60 um. With the smaller buffer the leaves are cut to keep their slew: leaves of 40 sinks had reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The tree has no dummy loads. They only balance the tree's levels, and release 1.4's 181 took 0.29 mW, their own power and the switching of their input capacitance together. The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
+A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. The tree builder is asked for BUFx6f leaves of at most 20 sinks within 50 um. In release-9 it gave 369 such leaves, while 168 leaves in the clock gates' subtrees stayed BUFx12f, with up to 23 sinks. A BUFx6f takes 3.25 uW of internal power at 1 GHz at TT against 6.33 uW for the BUFx12f of the upper levels, and the leaf buffers were 3.92 of the 5.06 mW of clock buffers in release 1.4 (run power-1), where BUFx12f leaves held 24 sinks within 60 um. With the smaller buffer the leaves are cut to keep their slew: leaves of 40 sinks had reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The tree has no dummy loads. They only balance the tree's levels, and release 1.4's 181 took 0.29 mW, their own power and the switching of their input capacitance together. The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
 
 The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net and placed halfway to the pin, so that it sees the insertion delay of the registers around it. A register clock pin that the tree builder leaves on a buffer above the leaves, more than 30 um away, moves to the nearest leaf under that buffer, since one such pin 100 um from its driver had 159 ps of slew at TT (run route-3). The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
 
