@@ -2,59 +2,62 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
 
-**State: release 1.4 is signed off, and release 1.5 is not signed off yet.** Release 1.5 lays out release 1.4's function again from its RTL, as a full-mask release that takes less power, at the same 1.0 GHz, in the same outline and under the same limits. The RTL, the register map and `ID` (0x50434102) are release 1.4's. The power comes from three levers chosen from the breakdown of release 1.4's power by class (runs/power-1.rst): a clock tree with BUFx6f leaves of at most 20 sinks within 50 um and no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone, and a recovery of sizes and thresholds on the routed database ahead of the hold repair, which keeps setup at SS at 50 ps or more (specification, sections Clock tree, Power recovery and Power). `make signoff` builds release 1.5.
+**State: release 1.5 is signed off.** Release 1.5 lays out release 1.4's function again from its RTL, as a full-mask release that takes less power, at the same 1.0 GHz, in the same outline and under the same limits. The RTL, the register map and `ID` (0x50434102) are release 1.4's. The power comes from three levers chosen from the breakdown of release 1.4's power by class (runs/power-1.rst): a clock tree with BUFx6f leaves of at most 20 sinks within 50 um and no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone, and a recovery of thresholds on the routed database ahead of the hold repair, which keeps setup at SS at 50 ps or more and the slew on each swapped cell's output nets within 280 ps (specification, sections Clock tree, Power recovery and Power). `make signoff` builds release 1.5.
 
-The trial (trial-1, runs/trial-1.rst) measured the tree and hold levers with sign-off's power check on its routed database: 18.71 mW of standard cells, or 1,494.6 nJ over the workload, against 1,580.4 nJ for release 1.4 (94.6%). The recovery's swaps took 1.27 mW more in OpenSTA with the workload activity on the same database, about 88% of release 1.4's energy, against the goal of at most 90%. The release run (release-8, runs/release-8.rst), `make signoff` in a clean checkout of commit 925d4d8, gave SIGNOFF FAIL with 27 checks passed, failing only electrical, so release 1.5 is not signed off. `signoff run --record` beside it gave SIGNOFF FAIL with 26 checks passed, the goals, routing, DRC, LVS, slack, clocks, power and IR among them, and failed only electrical: 45 pins over the 320 ps max slew at SS behind buffers that the recovery made smaller (pending row in `signoff/pending`). Setup at SS is +36.4 ps and hold at FF +9.1 ps. Its power check gave 50.52 mW for the block and 17.44 mW for the standard cells, 1,393.0 nJ over the same 79,884.37 ns window, 88.1% of release 1.4's 1,580.4 nJ, inside the 90% goal. The downsizing was judged with the old wires of the resized cells' nets, which were then routed again: setup at SS fell from +53.0 to +36.4 ps, with 96 recovered cells under the 50 ps floor. The next release run needs the recovery without downsizing, or with a check after routing (design review, P9). 
+The release run (release-9, runs/release-9.rst) was `make signoff` in a clean checkout of commit 5c32684 with an empty build, on 8 threads. `signoff run --record` on its build failed only on the pending row left by release-8, under which nothing failed any more. The record and the row's removal are commit 2adf8fe, and `signoff run --release` at 2adf8fe gave SIGNOFF PASS with 28 checks passed. The block takes 50.53 mW on sign-off's workload against 52.87 mW in release 1.4. The standard cells take 1,393.7 nJ over the same 79,884.37 ns window, 88.2% of release 1.4's 1,580.4 nJ, within the goal of 90%. Setup at SS is +53.0 ps, above the 50 ps floor that a later metal fix needs, and hold at FF +7.8 ps. The first release run, release-8 (runs/release-8.rst), also downsized buffers and inverters. Their nets had to be routed again, which took setup at SS to +36.4 ps, and its threshold swaps with no slew guard left 45 pins over the 320 ps max slew at SS, so it failed electrical (design review, P9). The fix was tried on release-8's routed database (trial-2, runs/trial-2.rst) before release-9.
 
-Release 1.4 (run release-7, commit a973841, `--release` at b072dff) is a metal-only revision of release 1.3, made with 24 spare cells in the interconnect alone, and remains signed off. Its record is runs/release-7.rst, and the section Releases below says how each release is built.
+Release 1.4 (run release-7, commit a973841, `--release` at b072dff) was a metal-only revision of release 1.3, made with 24 spare cells in the interconnect alone. The section Releases below says how each release is built.
 
-![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, spare islands, pin sides (run release-5)](doc/images/pca_floorplan.png)
+![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, spare islands, pin sides (run release-9)](doc/images/pca_floorplan.png)
 
-| Release 1.3 (run release-5) | Release 1.4 (run release-7) |
+| Release 1.5 (run release-9) | Release 1.4 (run release-7) |
 |---|---|
-| ![Routed layout of pca: signal wires on M2 to M7 by layer, SRAMs by role (run release-5)](doc/images/pca_routed.png) | ![Metal revision 1.4: the patch's added wires by layer over the dimmed base, spare islands, the 24 used spares and the register block (run release-7)](doc/images/pca_metal_1_4.png) |
+| ![Routed layout of pca release 1.5: signal wires on M2 to M7 by layer, SRAMs by role (run release-9)](doc/images/pca_routed_1_5.png) | ![Metal revision 1.4: the patch's added wires by layer over the dimmed base, spare islands, the 24 used spares and the register block (run release-7)](doc/images/pca_metal_1_4.png) |
 
-The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`), the routed picture by `flow/layout_picture.py` in the final stage, and the revision's picture by `flow/metal_picture.py` (`make metal-picture`), all from routed databases.
+The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`), the routed picture by `flow/layout_picture.py` in the final stage, and the revision's picture by `flow/metal_picture.py` (`make metal-picture`), all from routed databases. Release 1.3's routed picture (run release-5) is kept in the integration notes, section Metal revision 1.4.
 
 ## Targets
 
-Figures are from run release-7 (commit a973841, release 1.4), the last signed-off release, unless another run is named. Release 1.5 has no figures of a finished release run yet (section State above).
+Figures are from run release-9 (commit 5c32684, `--release` at 2adf8fe, release 1.5), unless another run is named.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +59.2 ps, TNS 0 (release 1.3: +106.6 ps) | release-7 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +22.1 ps (SS), +13.5 ps (TT), +5.5 ps (FF) | release-7 | met |
-| Throughput | at most 408 cycles a branch-symbol | 408 | release-7, bench run workload | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-7 | met |
-| RTL against the final netlist | every register proved or on random runs | pass, the new RTL against the revised netlist | release-7 | met |
-| Metal revision | base layers of release 1.3 kept, only the patch's nets routed | frozen and rebuilt pass, 48 nets rerouted, no cell added, removed, moved or resized | release-7 | met |
-| Placed cells | about 50,000 | 80,608 in sign-off's count, 1,768 spare cells among them, 24 used | release-7 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-7 | met |
-| Utilization | 46% at the start | 47.5% placed, 48.8% routed, spares included | release-7 | met |
-| SLVT share | at most 28% of cells | 27.34% without the spares, 26.74% with them | own check, release-7 | met |
-| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.84%; free spares of the used types up to 24.2 um away after the patch (16.74 um before) | own check and hand-off, release-7 | met at release 1.3, 24.2 um left free |
-| Clock insertion delay | at most 350 ps at every clock pin | 279.4 ps (SS), 193.5 ps (FF) | own check, release-7 | met |
-| Clock-pin slew at TT | at most 60 ps | 51.9 ps | release-7 | met |
-| Static IR drop | at most 2% per rail | 1.35% VDD (SRAM power an estimate) | release-7 | met |
-| Power on the workload | reported | 52.9 mW at TT, 5.24 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-7 | reported |
-| Routing, DRC, LVS | no marker | routing, DRC and LVS pass (release-6: 13 corner-spacing markers in the routing check) | release-7 | met |
-| CI | about 20 minutes | 18 minutes (1,054 s on commit 925d4d8, beside release-8) | CI dry run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +53.0 ps, TNS 0 (release 1.4: +59.2 ps) | release-9 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +36.4 ps (SS), +21.0 ps (TT), +7.8 ps (FF) | release-9 | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | release-9, bench run workload | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-9 | met |
+| RTL against the final netlist | every register proved or on random runs | pass | release-9 | met |
+| Standard cells' energy on the workload | at most 90% of release 1.4's 1,580.4 nJ (1,422.3 nJ) | 1,393.7 nJ (88.2%), 17.45 mW over 79,884.37 ns | release-9 | met |
+| Workload window | at most release 1.4's 79,884.37 ns | 79,884.37 ns | release-9 | met |
+| Power on the workload | below release 1.4's 52.87 mW | 50.53 mW at TT, 4.40 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-9 | met |
+| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 33,277 recovered cells under the floor after the ECO stage's own extraction | release-9 | met |
+| Placed cells | about 50,000 | 80,902 in sign-off's count, 1,768 spare cells among them | release-9 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-9 | met |
+| Utilization | 46% at the start | 47.7% placed, 48.7% routed, spares included | release-9 | met |
+| SLVT share | at most 28% of cells | 1.73% without the spares, 1.69% with them | own check, release-9 | met |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.85%, a spare of each type within 16.74 um | own check and hand-off, release-9 | met |
+| Clock insertion delay | at most 350 ps at every clock pin | 286.1 ps (SS), 198.1 ps (FF) | own check, release-9 | met |
+| Clock-pin slew at TT | at most 60 ps | 45.8 ps | release-9 | met |
+| Max slew | at most 320 ps | 278.6 ps at SS | release-9 | met |
+| Static IR drop | at most 2% per rail | 1.24% VDD, 0.91% VSS (SRAM power an estimate) | release-9 | met |
+| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | release-9 | met |
+| CI | about 20 minutes | 22 minutes (1,325 s on commit 73dcdc5, beside release-9's detailed route) | CI dry run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to (run release-5, from `build/handoff/clock_insertion.csv`; the revision keeps the clock tree):
+Mean clock arrival at the port registers, which the neighbours balance to (run release-9, from `build/handoff/clock_insertion.csv`):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
-| SS | 210.3 / 236.0 / 264.2 ps | 246.4 ps | 242.6 ps | 46.0 ps |
-| TT | 164.0 / 186.4 / 212.1 ps | 195.3 ps | 191.0 ps | 36.2 ps |
-| FF | 139.8 / 160.9 / 186.4 ps | 169.7 ps | 163.9 ps | 31.1 ps |
+| SS | 218.0 / 240.0 / 270.5 ps | 249.0 ps | 235.3 ps | 45.2 ps |
+| TT | 171.0 / 188.0 / 213.3 ps | 196.4 ps | 183.7 ps | 35.5 ps |
+| FF | 145.4 / 161.0 / 186.0 ps | 169.5 ps | 156.5 ps | 30.5 ps |
 
-`scan_en` reaches the scan enables 77.3 to 2,008.5 ps after the port at SS, 47.3 to 1,454.0 ps at FF (run release-5, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
+`scan_en` reaches the scan enables 84.7 to 1,886.9 ps after the port at SS, 57.1 to 1,373.2 ps at FF (run release-9, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
 
 ## Releases
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
-| 1.5 | not released | release-8 (925d4d8) stopped before sign-off | `make signoff` on this tree |
+| 1.5 | 2adf8fe | release-9 (5c32684, `--release` at 2adf8fe) | `git checkout 2adf8fe && make signoff` (about 2 h 10 min on 8 threads) |
 | 1.4 | b072dff | release-7 (a973841, `--release` at b072dff) | `git checkout b072dff && make signoff`, which rebuilds release 1.3's base from commit 572219d and the metal revision on it (about 3 h on 8 threads) |
 | 1.3 | fe1d55e | release-5 (572219d, `--release` at fe1d55e) | `git checkout fe1d55e && make signoff` |
 
