@@ -188,17 +188,17 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - A power target in milliwatts can be met by a longer workload window. The average falls when idle cycles are added at the end of the run, while the energy of the work stays the same.
      - moderate
      - Release 1.5 is held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, at most 90% of release-7's 1,580.4 nJ, and to a window of at most release-7's 79,884.37 ns, both as goals in ``signoff/pca.toml`` beside the limit on ``power_mw``.
-     - signoff goals, not yet reached by a finished release run; sign-off's power check of release-8's ``--record`` run gave 1,393.0 nJ in the same 79,884.37 ns window
+     - signoff goals in run release-9 (``--release`` at 2adf8fe): 1,393.7 nJ in the same 79,884.37 ns window
    * - P2
      - The SRAM views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the four estimate SRAMs hang on the ungated register tree (2.69 mW each). A chip enable gated to access cycles saves nothing in the model, and the 18 mW that the limits add for the six SRAMs moves with no lever, so a target on ``power_mw`` alone would mostly measure an estimate.
      - moderate
      - SRAM power stays an estimate and outside the energy goal, which subtracts ``macro_power_mw``. The split of ``macro_power_mw`` into the views' 15.09 mW and the limits' 18 mW is recorded.
-     - run power-1; signoff goals, not yet reached by a release run
+     - run power-1; signoff goals in run release-9
    * - P3
      - Recovery takes every path with slack down towards the floor. Without a floor a later metal fix could not close: release 1.4's fix through four spares cost its path 47.4 ps at SS.
      - serious
      - The recovery in the ECO stage keeps setup at SS through every changed cell at 50 ps or more, with 3 ps more for the difference to sign-off's extraction (specification, section ECO on the routed database). The stage counts the recovered cells under the floor, which must be 0.
-     - ``5_2_eco.txt`` (``recovered_under_floor`` 0 in runs trial-1 and release-8); signoff slack, not yet reached by a release run
+     - ``5_2_eco.txt`` (``recovered_under_floor`` 0 and ``recovered_under_floor_after`` 0 in runs trial-2 and release-9); signoff slack of release-9, +53.0 ps at SS
    * - P4
      - The bench is locked, so a new mutant survivor from an RTL change for power would have no answer in it, and the five survivors of release 1.4 could not get better tests there.
      - moderate
@@ -213,22 +213,22 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - The estimate SRAMs' extra hold margin sat on their clock pins, so it also raised their 40 address and enable inputs, whose paths switch on every access. Release 1.4 had 111 hold buffers on those 40 pins.
      - minor
      - The margin is a 26 ps minimum delay on the write-data pins alone in the flow's repairs (specification, section Clock tree).
-     - ``scripts/hold_classes.py`` on release-7's base and trial-1
+     - ``scripts/hold_classes.py`` on release-7's base, trial-1 and release-9 (37 hold buffers on those 40 pins)
    * - P7
      - OpenROAD's own power recovery (``repair_timing -recover_power``) on the routed database stopped with a segmentation fault in the global router's callback for a changed cell (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), so it cannot serve as the stage's recovery.
      - moderate
      - The recovery is a script of the ECO stage, which swaps masters itself and checks the floor a batch at a time. Since it moves thresholds only, it routes no net again.
-     - a trial of the recovery on release 1.3's routed database (run trial-1); the ECO stage of runs trial-1 and release-8
+     - a trial of the recovery on release 1.3's routed database (run trial-1); the ECO stage of runs trial-1, release-8, trial-2 and release-9
    * - P8
      - The recovery's 563 resized cells changed 909 nets. The ECO stage routed them with every other net kept, and then, for 2 markers left on them, routed all 909 again from the start. In that second pass the detailed router stopped on a scan input that had no access point left (DRT-1231, ``u_cordic/result_info[3]$_DFF_P_/SI``), 48 minutes into the route.
      - serious
      - A pass after the first routes only the nets of its remaining markers and the nets they free, and the other changed nets keep the wires of the first pass.
-     - run trial-1 (the failure); the ECO stage of release-8, whose later passes routed 4 nets each without a stop but kept reporting two M2 shorts, which sign-off's routing, DRC and LVS did not find
+     - run trial-1 (the failure); the ECO stage of release-8, whose later passes routed 4 nets each without a stop but kept reporting two M2 shorts, which sign-off's routing, DRC and LVS did not find. Since release-9 the recovery resizes nothing, so the routing passes serve only the hold repair's delay cells and split clock leaves
    * - P9
      - The recovery of release-8 judged a smaller buffer or inverter with the old wires of its nets, which were then routed again: the 911 rerouted nets took setup at SS from +53.0 ps in the recovery's timing to +36.4 ps after the new extraction, with 96 recovered cells on paths under the 50 ps floor. Its threshold swaps had no slew guard, and sign-off's electrical check found 45 pins over the 320 ps max slew at SS (worst ``u_estimate_buffer/place4856/A``, 352.8 ps), all loads of five flops (SDFHx1, fanouts 4 to 21) that the recovery had moved from LVT to RVT. The pending row of release-8's record put those pins behind resized buffers; the drivers, read from release-8's final database, showed otherwise.
      - serious
      - Downsizing is dropped, so the recovery keeps every wire and its timing is that of the routed wires. A threshold swap is undone where any pin on the cell's output nets goes over 280 ps of slew at any corner (specification, section Power recovery).
-     - run release-8 (the failure: ECO check and sign-off electrical of the ``--record`` run); run trial-2 (the fix on release-8's routed database)
+     - run release-8 (the failure: ECO check and sign-off electrical of the ``--record`` run); run trial-2 (the fix on release-8's routed database); run release-9 (electrical and slack of ``--release``, max slew 278.6 ps at SS)
    * - H1
      - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
      - serious
