@@ -546,7 +546,7 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rai
 
 Power is signed off at TT on the testbench's workload run, with the activity of a gate-level simulation of the final netlist. The SRAM timing views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the limits add 3 mW for each SRAM, so the SRAMs' 33.1 mW (sign-off's ``macro_power_mw``) is an estimate that no lever of the layout moves. Release 1.5 is therefore held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, which must be at most 90% of release 1.4's 1,580.4 nJ (run release-7), that is 1,422.3 nJ. ``workload_ns`` must stay at or below release 1.4's 79,884.37 ns, so that the average cannot fall by a longer window, and ``power_mw`` must stay below release 1.4's 52.87 mW.
 
-In release 1.4 the standard cells took 19.78 mW: the clock tree 5.24 mW (its buffers 5.06, 181 dummy loads 0.12, and 20 clock gates 0.06), the flops' clock pins 4.63 mW, the flops' data 1.40 mW, logic 7.24 mW, repair buffers 0.86 mW and hold buffers 0.19 mW, with 0.29 mW of leakage, 88% of it in SLVT cells (run power-1). Release 1.5 takes power from the clock tree (section Clock tree), from the threshold recovery in the ECO stage (section Power recovery), and from fewer hold buffers on the estimate SRAMs' address and enable inputs. The RTL is unchanged. Of the 8,651 flops, 8,050 already sit behind the 20 unit clock gates. Their enables are high for 65% of the workload's window in the lanes, de-rotators, port transform, crossbar, ZC store and tracking filter, which run whenever traffic flows, and for 2 to 11% in the CORDIC, pass-2 control, egress and register block. The largest share left behind one gate is the tracking filter's 1,627 flops (1.26 mW), many of them wide registers that load once an update, such as ``seeded`` and the entry registers, which a finer gate could take. Such a change would need the locked bench, coverage and mutants again, and a new mutant survivor would have no answer in the locked bench (design review, P4), so it is left to a later release.
+In release 1.4 the standard cells took 19.78 mW: the clock tree 5.24 mW (its buffers 5.06, 181 dummy loads 0.12, and 20 clock gates 0.06), the flops' clock pins 4.63 mW, the flops' data 1.40 mW, logic 7.24 mW, repair buffers 0.86 mW and hold buffers 0.19 mW, with 0.29 mW of leakage, 88% of it in SLVT cells (run power-1). Release 1.5 takes power from the clock tree (section Clock tree), from the threshold recovery in the ECO stage (section Power recovery), and from fewer hold buffers on the estimate SRAMs' address and enable inputs. In its release run (release-9) the block took 50.53 mW and the standard cells 17.45 mW, or 1,393.7 nJ over the workload, 88.2% of release 1.4's: the clock buffers 4.34 mW, no dummy loads, the flops' clock pins 4.48 mW, logic 6.07 mW and hold buffers 0.18 mW, with 0.05 mW of leakage. The RTL is unchanged. Of the 8,651 flops, 8,050 already sit behind the 20 unit clock gates. Their enables are high for 65% of the workload's window in the lanes, de-rotators, port transform, crossbar, ZC store and tracking filter, which run whenever traffic flows, and for 2 to 11% in the CORDIC, pass-2 control, egress and register block. The largest share left behind one gate is the tracking filter's 1,627 flops (1.26 mW), many of them wide registers that load once an update, such as ``seeded`` and the entry registers, which a finer gate could take. Such a change would need the locked bench, coverage and mutants again, and a new mutant survivor would have no answer in the locked bench (design review, P4), so it is left to a later release.
 
 Size
 ~~~~

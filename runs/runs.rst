@@ -292,3 +292,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 80,902
      - 48.7% (tree)
      - trial-2.rst
+   * - release-9
+     - 5c32684 (``--release`` at 2adf8fe)
+     - release run of release 1.5, final and sign-off: SIGNOFF PASS, 28 passed
+     - +53.0 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 80,902
+     - 48.7% (routed)
+     - release-9.rst
