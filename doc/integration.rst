@@ -250,6 +250,37 @@ The table gives the clock arrivals of run release-9 in ps, as min, mean and max.
      - 34.2, 35.5, 37.1
      - 29.4, 30.5, 32.0
 
+Timing at sign-off
+------------------
+
+Release 1.5 is signed off at 1.0 GHz on ``clk`` and 250 MHz on ``hclk`` with the 5% derates and the SDC's uncertainty, on the extracted parasitics of the routed database. Worst slack of run release-9 in ps, mode func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Setup at the outputs
+     - Hold at the outputs
+   * - SS
+     - +53.0
+     - +36.4
+     - +95.9
+     - +97.5
+   * - TT
+     - +182.1
+     - +21.0
+     - +232.4
+     - +61.4
+   * - FF
+     - +248.3
+     - +7.8
+     - +285.7
+     - +39.6
+
+The worst setup path at SS runs inside the CORDIC, from ``u_cordic/stage_y[6][25]`` through two fan-out buffers and a carry chain to ``u_cordic/stage_x[7][21]``. The worst hold path at FF is a scan link into ``u_estimate_buffer/read_data[22]/SI``. Mode shift has the same hold figures and at least 693 ps of setup at SS. Every swap of the power recovery kept setup at SS through the swapped cell at 50 ps or more (specification, section Power recovery), so a later metal fix has about that much room on any path through a recovered cell. Max slew is 278.6 ps at SS against 320 ps, and clock-pin slew 45.8 ps at TT against 60 ps.
+
 Limits of the timing views
 --------------------------
 
