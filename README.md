@@ -41,7 +41,7 @@ Figures are from run release-9 (commit 5c32684, `--release` at 2adf8fe, release 
 | Max slew | at most 320 ps | 278.6 ps at SS | release-9 | met |
 | Static IR drop | at most 2% per rail | 1.24% VDD, 0.91% VSS (SRAM power an estimate) | release-9 | met |
 | Routing, DRC, LVS | no marker | routing, DRC and LVS pass | release-9 | met |
-| CI | about 20 minutes | 22 minutes (1,325 s on commit 73dcdc5, beside release-9's detailed route) | CI dry run | met |
+| CI | about 20 minutes | 20 minutes (1,225 s on commit 14083c1 in a clean clone with an empty HOME) | CI dry run | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to (run release-9, from `build/handoff/clock_insertion.csv`):
 
