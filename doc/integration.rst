@@ -138,7 +138,7 @@ The abstract obstructs all routing layers from M1 to M9 over the whole outline, 
 Clocks
 ------
 
-``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks. The flow asks the tree builder for BUFx6f leaves of at most 20 sinks within 50 um and for no dummy loads. Each SRAM clock pin is fed from a BUFx16f copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. In ``pca.v`` of run release-9 the ``clk`` tree has 669 buffers and no dummy loads. Of its 553 leaves, 369 are BUFx6f with at most 20 clock pins each, under the root and under the nine clock gates of 273 to 1,739 flops. The other 11 gates, of 67 to 177 flops, have BUFx12f leaves, 168 in all with up to 23 clock pins, so the limit of 20 sinks does not hold under them. The remaining leaves are 10 BUFx12f buffers whose only clock pins are clock gates' and the SRAMs' six BUFx16f copies. The ``hclk`` tree has 9 buffers and no dummy loads. The largest insertion delay is 286.1 ps at SS and 198.1 ps at FF (own check on the final database), and the largest clock-pin slew at TT is 45.8 ps against the 60 ps limit (sign-off). The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
+``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks. The flow asks the tree builder for BUFx6f leaves of at most 20 sinks within 50 um and for no dummy loads. Each SRAM clock pin is fed from a BUFx16f copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. In ``pca.v`` of run release-9 the ``clk`` tree has 669 buffers and no dummy loads. Of its 553 leaves, 369 are BUFx6f with at most 20 clock pins each, under the root and under the nine clock gates of 273 to 1,739 flops. The other 11 gates, of 67 to 177 flops, have BUFx12f leaves, 168 in all with up to 23 clock pins, so the limit of 20 sinks does not hold under them. The remaining leaves are 10 BUFx12f buffers whose only clock pins are clock gates' and the SRAMs' six BUFx16f copies. The largest distance between two flop clock pins on one leaf is 65.7 um on the BUFx6f leaves, with nine of them over 50 um and 45.2 um at the 95th percentile, and 46.1 um on the BUFx12f leaves (``scripts/clock_leaves.py`` on run release-9). The ``hclk`` tree has 9 buffers and no dummy loads. The largest insertion delay is 286.1 ps at SS and 198.1 ps at FF (own check on the final database), and the largest clock-pin slew at TT is 45.8 ps against the 60 ps limit (sign-off). The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -799,4 +799,4 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
      - 19.783
      - 17.447
 
-Release 1.5 draws 50.53 mW on the workload, and its standard cells take 1,393.7 nJ over the same window, 88.2% of release 1.4's and within the specification's 1,422.3 nJ. The RTL is that of release 1.4, so the power was taken in the layout, by three levers. The clock tree's BUFx6f leaves take the clock buffers from 5.063 to 4.339 mW, although there are 60 more of them, and the 181 dummy loads of release 1.4 (0.122 mW) are gone. The estimate SRAMs' hold margin, now a minimum delay on their write-data pins alone, leaves 2,099 hold buffers (0.179 mW) against 2,347 (0.190 mW). With these two levers, sign-off's power check gave 18.71 mW of standard cells on trial-1's routed database (run trial-1), whose stage figures up to routing equal those of release-9. The ECO stage's power recovery then moved 33,277 cells to a slower threshold (14,747 SLVT to RVT, 13,707 LVT to RVT and 4,823 SLVT to LVT) and resized none. That took the other 1.26 mW, brought the SLVT share of the cells without spares from 26.46% to 1.73% and left setup at SS at +53.00 ps in the stage's timing, with no recovered cell under the 50 ps floor after the stage's new extraction (``5_2_eco.txt``). Against release 1.4 the logic falls from 7.236 to 6.071 mW and the standard cells' leakage from 0.289 to 0.050 mW. Sign-off's setup slack at SS is +53.0 ps, and hold is +36.4, +21.0 and +7.8 ps at SS, TT and FF. The SRAMs' 33.09 mW stays an estimate that no lever of the layout moves, since their timing views charge 1.345 pJ on every clock edge whatever the chip enable does and the limits add 3 mW to each SRAM.
+Release 1.5 draws 50.53 mW on the workload, and its standard cells take 1,393.7 nJ over the same window, 88.2% of release 1.4's and within the specification's 1,422.3 nJ. The RTL is that of release 1.4, so the power was taken in the layout, by three levers. The clock tree's BUFx6f leaves take the clock buffers from 5.063 to 4.339 mW, although there are 60 more of them, and the 181 dummy loads of release 1.4 (0.122 mW) are gone. The estimate SRAMs' hold margin, now a minimum delay on their write-data pins alone, leaves 2,099 hold buffers (0.179 mW) against 2,347 (0.190 mW). With these two levers, sign-off's power check gave 18.71 mW of standard cells on trial-1's routed database (run trial-1), whose stage figures up to routing equal those of release-9. The split between the levers therefore compares two runs, trial-1 before its ECO stage and release-9 after it, and was not measured on two states of one database. The ECO stage's power recovery then moved 33,277 cells to a slower threshold (14,747 SLVT to RVT, 13,707 LVT to RVT and 4,823 SLVT to LVT) and resized none. That took the other 1.26 mW, brought the SLVT share of the cells without spares from 26.46% to 1.73% and left setup at SS at +53.00 ps in the stage's timing, with no recovered cell under the 50 ps floor after the stage's new extraction (``5_2_eco.txt``). Against release 1.4 the logic falls from 7.236 to 6.071 mW and the standard cells' leakage from 0.289 to 0.050 mW. Sign-off's setup slack at SS is +53.0 ps, and hold is +36.4, +21.0 and +7.8 ps at SS, TT and FF. The SRAMs' 33.09 mW stays an estimate that no lever of the layout moves, since their timing views charge 1.345 pJ on every clock edge whatever the chip enable does and the limits add 3 mW to each SRAM.

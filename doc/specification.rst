@@ -3,7 +3,7 @@ Fatehabad-PCA specification
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. The ASIC carries two instances, one a bank. The block takes frequency-domain SRS from the upstream FFT over AXI4-Stream, despreads it by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port as 64-bit AXI4-Stream results. The host configures it over AHB-Lite.
 
-The block is signed off on ASAP7 at 1.0 GHz as one flat level named ``pca`` with top module ``pca_top``. It holds about 50,000 placed cells, two 256x128 SRAMs and four 256x64 SRAMs. Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
+The block is signed off on ASAP7 at 1.0 GHz as one flat level named ``pca`` with top module ``pca_top``. It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
 
 Function
 --------
@@ -408,7 +408,7 @@ Clock tree
 
 Insertion delay must stay at or below 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces and are balanced to the same latency.
 
-A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. The tree builder is asked for BUFx6f leaves of at most 20 sinks within 50 um. In release-9 it gave 369 such leaves, while 168 leaves in the clock gates' subtrees stayed BUFx12f, with up to 23 sinks. A BUFx6f takes 3.25 uW of internal power at 1 GHz at TT against 6.33 uW for the BUFx12f of the upper levels, and the leaf buffers were 3.92 of the 5.06 mW of clock buffers in release 1.4 (run power-1), where BUFx12f leaves held 24 sinks within 60 um. With the smaller buffer the leaves are cut to keep their slew: leaves of 40 sinks had reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The tree has no dummy loads. They only balance the tree's levels, and release 1.4's 181 took 0.29 mW, their own power and the switching of their input capacitance together. The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
+A BUFx12f beside the ``clk`` pin drives the wire to the tree's root, which the tree builder places near the centroid of the ``clk`` sinks. Unbuffered, the port's driver took 94 ps at SS for that wire alone. Each clock gate roots a subtree of its own. The tree builder is asked for BUFx6f leaves of at most 20 sinks within 50 um. In release-9 it gave 369 such leaves, while 168 leaves in the clock gates' subtrees stayed BUFx12f, with up to 23 sinks. Measured between the centres of their clock pins on the routed database (``scripts/clock_leaves.py`` on run release-9), the BUFx6f leaves that drive flops have a diameter of 11.3 um at the median, 45.2 um at the 95th percentile and 65.7 um at most, and nine of them exceed 50 um. A BUFx6f takes 3.25 uW of internal power at 1 GHz at TT against 6.33 uW for the BUFx12f of the upper levels, and the leaf buffers were 3.92 of the 5.06 mW of clock buffers in release 1.4 (run power-1), where BUFx12f leaves held 24 sinks within 60 um. With the smaller buffer the leaves are cut to keep their slew: leaves of 40 sinks had reached 58 ps of slew at SS, and a diameter of 80 um left a leaf at 70 ps at TT against the 60 ps limit (run signoff-1). The tree has no dummy loads. They only balance the tree's levels, and release 1.4's 181 took 0.29 mW, their own power and the switching of their input capacitance together. The ``hclk`` tree serves the 97 bridge registers near the north-west corner and is rooted among them, not at the die centre, which keeps it to about 80 ps at SS.
 
 The SRAM clock pins are taken off the clock nets before the tree is built, since the tree builder would otherwise put them on a macro tree of their own. Each SRAM then gets a BUFx16f copy of the leaf buffer nearest its clock pin, driven from the same net and placed halfway to the pin, so that it sees the insertion delay of the registers around it. A register clock pin that the tree builder leaves on a buffer above the leaves, more than 30 um away, moves to the nearest leaf under that buffer, since one such pin 100 um from its driver had 159 ps of slew at TT (run route-3). The tree is estimated and routed on M5 and above, with a non-default rule on its upper levels.
 
