@@ -50,9 +50,10 @@ mutants-survivors:
 	scripts/mutants_changed.py --list tests/mutants/survivors.txt --build build/mutants-survivors
 
 # each own check fails on its bad input
-bad-inputs: final
+bad-inputs: final handoff
 	! sh -c 'mkdir -p build/scan && awk -f tests/cases/scan_shift_bad/shorten.awk $(FLOW_RESULTS)/scan_chains.txt > build/scan/short_chains.txt && scripts/scan_shift.sh --chains build/scan/short_chains.txt $(FLOW_RESULTS)/6_final.odb'
 	! scripts/check_handoff.py tests/cases/handoff_bad tests/cases/handoff_bad/pca.def
+	! tests/cases/views_bad/run.sh
 	! tests/cases/floorplan_bad/run.sh
 	! tests/cases/spares_bad/run.sh
 	! scripts/xcheck.sh --reset-cycles 0

@@ -11,13 +11,21 @@ HANDOFF_OPENROAD = PCA_DATABASE=$(HANDOFF_DATABASE) PCA_HANDOFF=$(HANDOFF) PCA_W
 # not run for it. make signoff always builds the final stage first.
 HANDOFF_FLOW := $(if $(filter command line,$(origin HANDOFF_DATABASE)),,$(FLOW_STAMPS)/final)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc clock_insertion.csv scan_en_arrival.csv scan_chains.txt pca_spares.csv pca_spares_free.csv \
-	$(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).lib pca_$(corner).spef))
+HANDOFF_MODES := func shift
+HANDOFF_LIBRARIES := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(foreach side,late early,pca_$(corner)_$(mode)_$(side).lib)))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_func.sdc pca_shift.sdc pca_instance.sdc clock_insertion.csv \
+	scan_en_arrival.csv scan_chains.txt pca_spares.csv pca_spares_free.csv $(HANDOFF_LIBRARIES) $(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).spef))
+HANDOFF_COMPARISONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/compare_$(corner)_$(mode).txt))
+
+# The timing views hold at these slews (ps) at the clock and data inputs.
+VIEW_SLEW_CLOCK := 20
+VIEW_SLEW_DATA := 20
+VIEW_LOADS := 0.5 1 2 3 5 10 20 40 80
 
 .PHONY: handoff handoff-inputs
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports_$(corner)_flat.txt)
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) $(HANDOFF_WORK)/top/two_instance_top.txt
 	scripts/check_handoff.py $(HANDOFF) $(HANDOFF_DEF)
 
 # content hashes, so that a view is written again only when its source changes
@@ -25,9 +33,8 @@ handoff-inputs: $(HANDOFF_FLOW)
 	flow/hash_inputs.sh $(HANDOFF_WORK)/database.inputs $(HANDOFF_DATABASE) flow/handoff.tcl
 	flow/hash_inputs.sh $(HANDOFF_WORK)/gds.inputs $(HANDOFF_GDS)
 	flow/hash_inputs.sh $(HANDOFF_WORK)/spef.inputs $(HANDOFF_SPEF)
-	flow/hash_inputs.sh $(HANDOFF_WORK)/constraints.inputs constraints/pca_func.sdc constraints/pca_shift.sdc
-	flow/hash_inputs.sh $(HANDOFF_WORK)/timing.inputs scripts/read_views.tcl scripts/port_timing.tcl \
-	  scripts/liberty_pg_pins.py scripts/liberty_compare.tcl
+	flow/hash_inputs.sh $(HANDOFF_WORK)/constraints.inputs constraints/pca_func.sdc constraints/pca_shift.sdc flow/views_shift.sdc flow/handoff.mk
+	flow/hash_inputs.sh $(HANDOFF_WORK)/timing.inputs scripts/read_views.tcl scripts/port_timing.tcl scripts/view_figures.tcl
 	flow/hash_inputs.sh $(HANDOFF_WORK)/clock.inputs scripts/read_views.tcl scripts/port_timing.tcl scripts/clock_table.tcl
 	flow/hash_inputs.sh $(HANDOFF_WORK)/scan_en.inputs scripts/read_views.tcl scripts/scan_en_arrival.tcl
 
@@ -62,34 +69,60 @@ $(HANDOFF)/pca.v $(HANDOFF)/pca_lvs.v &: $(HANDOFF_WORK)/database.inputs
 	PCA_VIEW=verilog $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/verilog.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/verilog.log; exit 1; }
 	grep '^handoff:' $(HANDOFF_WORK)/verilog.log
 
-# write_timing_model counts the driving cell of a clock port and the load of an
-# output port into every arc, so the timing views are written without either.
-# The clock table and the flat figures that the views are compared against
-# keep the loads. write_timing_model leaves the derates out of the arcs, and
-# the model is timed without them, so the comparison shows what they add.
+# The views are written from flat timing of the routed block at the stated
+# slews, with plain port budgets against the clock port, and without the
+# block's uncertainty, which the top replaces by its own. In shift mode the
+# scan enables of the flops are left free, so that scan_en gets its checks into
+# the scan flops and the clock gates of both clocks.
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_WORK)/constraints.inputs
+	grep -q '^set_driving_cell' constraints/pca_$*.sdc
+	grep -q 'at_mean_arrival' constraints/pca_$*.sdc
+	sed -e '/^set_driving_cell/d' -e '/^source \/opt\/signoff\/sdc.tcl/d' -e 's/\[at_mean_arrival \([a-z]*\)\]/[list -clock \1]/' \
+	  -e '/^set_case_analysis 1 \[get_pins/d' constraints/pca_$*.sdc > $@
+	! grep -q 'at_mean_arrival\|get_pins' $@
+	printf 'set_input_transition $(VIEW_SLEW_DATA) [all_inputs]\nset_input_transition $(VIEW_SLEW_CLOCK) [get_ports {clk hclk}]\n' >> $@
+	if [ $* = shift ]; then cat flow/views_shift.sdc >> $@; fi
+
+# the sign-off constraints at the stated slews, for the clock table and the reset bounds
 $(HANDOFF_WORK)/flat.sdc: $(HANDOFF_WORK)/constraints.inputs
 	grep -q '^set_driving_cell' constraints/pca_func.sdc
 	sed '/^set_driving_cell/d' constraints/pca_func.sdc > $@
+	printf 'set_input_transition $(VIEW_SLEW_DATA) [all_inputs]\nset_input_transition $(VIEW_SLEW_CLOCK) [get_ports {clk hclk}]\n' >> $@
 
-$(HANDOFF_WORK)/views.sdc: $(HANDOFF_WORK)/flat.sdc
-	grep -q '^set_load' $<
-	sed '/^set_load/d' $< > $@
+# one session for each corner and mode, since a view written with several corners loaded gets the slow delays
+define view_figures
+$(HANDOFF_WORK)/figures_$(1)_$(2).txt $(HANDOFF_WORK)/flat_$(1)_$(2).txt $(if $(filter func,$(2)),$(HANDOFF_WORK)/model_$(1).lib) &: \
+    $(HANDOFF)/pca.v $(HANDOFF)/pca_$(1).spef $(HANDOFF_WORK)/views_$(2).sdc $(HANDOFF_WORK)/timing.inputs
+	PCA_CORNER=$(1) PCA_MODE=$(2) PCA_NETLIST=$(HANDOFF)/pca.v PCA_SPEF=$(HANDOFF)/pca_$(1).spef PCA_SDC=$(HANDOFF_WORK)/views_$(2).sdc \
+	  PCA_LOADS="$(VIEW_LOADS)" PCA_RESETS="rst_n hresetn" PCA_FIGURES=$(HANDOFF_WORK)/figures_$(1)_$(2).txt \
+	  PCA_FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).txt $(if $(filter func,$(2)),PCA_MODEL=$(HANDOFF_WORK)/model_$(1).lib) \
+	  sta -no_splash -threads 4 -exit scripts/view_figures.tcl > $(HANDOFF_WORK)/figures_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/figures_$(1)_$(2).log; exit 1; }
+	grep '^view_figures:' $(HANDOFF_WORK)/figures_$(1)_$(2).log
 
-$(HANDOFF_WORK)/model.sdc: $(HANDOFF_WORK)/flat.sdc
-	grep -q '^set_timing_derate' $<
-	sed '/^set_timing_derate/d' $< > $@
+$(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF)/pca_$(1)_$(2)_late.lib $(HANDOFF)/pca_$(1)_$(2)_early.lib $(HANDOFF)/pca_instance.sdc \
+    $(HANDOFF_WORK)/flat_$(1)_$(2).txt $(HANDOFF_WORK)/ports_$(1)_flat.txt scripts/compare_views.tcl
+	PCA_CORNER=$(1) PCA_MODE=$(2) PCA_LATE=$(HANDOFF)/pca_$(1)_$(2)_late.lib PCA_EARLY=$(HANDOFF)/pca_$(1)_$(2)_early.lib \
+	  PCA_INSTANCE=$(HANDOFF)/pca_instance.sdc PCA_SDC=$(HANDOFF_WORK)/views_$(2).sdc PCA_FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).txt \
+	  PCA_SIGNOFF=$(HANDOFF_WORK)/ports_$(1)_flat.txt PCA_COMPARE=$(HANDOFF_WORK)/compare_$(1)_$(2).new \
+	  sta -no_splash -exit scripts/compare_views.tcl > $(HANDOFF_WORK)/compare_$(1)_$(2).log 2>&1; \
+	  status=$$$$?; grep '^compare_views:' $(HANDOFF_WORK)/compare_$(1)_$(2).log | grep -v 'largest safe'; \
+	  [ $$$$status -eq 0 ] || { tail -n 5 $(HANDOFF_WORK)/compare_$(1)_$(2).log; exit 1; }
+	mv $(HANDOFF_WORK)/compare_$(1)_$(2).new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call view_figures,$(corner),$(mode)))))
 
-# one session for each corner, since a view written with several corners loaded
-# gets the slow clock-to-output
-$(HANDOFF)/pca_%.lib: $(HANDOFF)/pca_%.spef $(HANDOFF_WORK)/ports_%_flat.txt $(HANDOFF_WORK)/database.inputs \
-    $(HANDOFF_WORK)/timing.inputs $(HANDOFF_WORK)/views.sdc $(HANDOFF_WORK)/model.sdc
-	PCA_VIEW=$* PCA_SDC=$(HANDOFF_WORK)/views.sdc PCA_SPEF=$< $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$*.log; exit 1; }
-	python3 scripts/liberty_pg_pins.py $(HANDOFF_WORK)/pca_$*_raw.lib $@
-	PCA_LIBERTY=$@ PCA_SDC=$(HANDOFF_WORK)/model.sdc PCA_FLAT=$(HANDOFF_WORK)/ports_$*_flat.txt PCA_COMPARE=$(HANDOFF_WORK)/ports_$*_compare.txt \
-	  sta -no_splash -threads 4 -exit scripts/liberty_compare.tcl > $(HANDOFF_WORK)/compare_$*.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/compare_$*.log; exit 1; }
-	grep '^liberty_compare:' $(HANDOFF_WORK)/compare_$*.log
+$(addprefix $(HANDOFF)/,$(HANDOFF_LIBRARIES) pca_instance.sdc) &: scripts/write_views.py \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/figures_$(corner)_$(mode).txt $(HANDOFF_WORK)/flat_$(corner)_$(mode).txt))
+	python3 scripts/write_views.py $(HANDOFF_WORK) $(HANDOFF) $(VIEW_SLEW_CLOCK) $(VIEW_SLEW_DATA)
 
-$(HANDOFF_WORK)/clock_%.csv $(HANDOFF_WORK)/ports_%_flat.txt: $(HANDOFF)/pca_%.spef $(HANDOFF_WORK)/database.inputs \
+# two instances in a small top, timed with the views and flat
+$(HANDOFF_WORK)/top/two_instance_top.txt: scripts/two_instance_top.py $(addprefix $(HANDOFF)/,$(HANDOFF_LIBRARIES) pca_instance.sdc pca.v clock_insertion.csv) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pca_$(corner).spef)
+	mkdir -p $(dir $@)
+	scripts/two_instance_top.py $(HANDOFF) $(dir $@)
+
+$(HANDOFF_WORK)/clock_%.csv $(HANDOFF_WORK)/ports_%_flat.txt &: $(HANDOFF)/pca_%.spef $(HANDOFF_WORK)/database.inputs \
     $(HANDOFF_WORK)/clock.inputs $(HANDOFF_WORK)/flat.sdc
 	PCA_CORNER=$* PCA_DATABASE=$(HANDOFF_DATABASE) PCA_SDC=$(HANDOFF_WORK)/flat.sdc PCA_SPEF=$< \
 	  PCA_TABLE=$(HANDOFF_WORK)/clock_$*.csv PCA_PORTS=$(HANDOFF_WORK)/ports_$*_flat.txt \

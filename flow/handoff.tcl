@@ -1,6 +1,5 @@
 # usage: openroad -no_splash -threads 4 -exit flow/handoff.tcl
-# PCA_VIEW (lef, verilog, slow, typical or fast), PCA_DATABASE, PCA_HANDOFF (the views) and PCA_WORK come from the
-# environment, and the corners also need PCA_SDC and PCA_SPEF.
+# PCA_VIEW (lef or verilog), PCA_DATABASE, PCA_HANDOFF (the views) and PCA_WORK come from the environment.
 set view $::env(PCA_VIEW)
 set database $::env(PCA_DATABASE)
 set handoff $::env(PCA_HANDOFF)
@@ -112,18 +111,4 @@ if {$view eq "verilog"} {
   exit 0
 }
 
-# timing view of one corner
-source [file join [file dirname [info script]] .. scripts read_views.tcl]
-set pvt [dict get {slow SS typical TT fast FF} $view]
-read_corner_liberty $platform $pvt
-
-# the routed database with its final extraction
-set spef $::env(PCA_SPEF)
-if {![file readable $spef] || [file size $spef] == 0} { fail "cannot read $spef" }
-read_spef $spef
-
-# The constraints are read after the parasitics, because the port budgets are taken from the clock arrivals.
-set ::clock_tree_built 1
-read_sdc $::env(PCA_SDC)
-set_propagated_clock [all_clocks]
-write_timing_model -library_name pca_$view -cell_name pca_top $work/pca_${view}_raw.lib
+fail "unknown view $view"

@@ -23,9 +23,13 @@ SPARE_COLUMNS = ["instance", "island", "type", "master", "x_um", "y_um", "orient
 FREE_COLUMNS = ["type", "master", "total", "used", "free", "largest_distance_um"]
 SPARE_FAULTS = 20
 PHYSICAL = re.compile(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", re.M)
-VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "clock_insertion.csv",
-         "scan_en_arrival.csv", "scan_chains.txt", "pca_spares.csv", "pca_spares_free.csv"] \
-    + [f"pca_{corner}.lib" for corner in CORNERS] + [f"pca_{corner}.spef" for corner in CORNERS]
+MODES = ("func", "shift")
+SIDES = ("late", "early")
+RESETS = ("rst_n", "hresetn")
+LIBRARIES = [f"pca_{corner}_{mode}_{side}" for corner in CORNERS for mode in MODES for side in SIDES]
+VIEWS = ["pca.gds", "pca.lef", "pca.v", "pca_lvs.v", "pca_func.sdc", "pca_shift.sdc", "pca_instance.sdc",
+         "clock_insertion.csv", "scan_en_arrival.csv", "scan_chains.txt", "pca_spares.csv", "pca_spares_free.csv"] \
+    + [f"{name}.lib" for name in LIBRARIES] + [f"pca_{corner}.spef" for corner in CORNERS]
 
 faults = []
 notes = []
@@ -264,17 +268,29 @@ def liberty_view(path):
     nominal = re.search(r"nom_voltage\s*:\s*([0-9.]+)", text)
     return {"library": library.group(1) if library else None, "pins": pins, "supplies": supplies,
             "voltages": voltages, "nominal": float(nominal.group(1)) if nominal else None,
-            "generator": "scripts/liberty_pg_pins.py" in text,
-            "arcs": re.findall(r"timing_type\s*:\s*(\w+)", text)}
+            "generator": "scripts/write_views.py" in text,
+            "arcs": re.findall(r"timing_type\s*:\s*(\w+)", text), "groups": timing_groups(text)}
 
 
-def check_liberty(folder, corner, ports, declarations):
-    path = f"{folder}/pca_{corner}.lib"
+def timing_groups(text):
+    """The (pin, related pin, timing type) of every timing group."""
+    found = []
+    for pin, body in re.findall(r'\bpin\s*\(\s*"?([^")]+?)"?\s*\)\s*\{(.*?)(?=\bpin\s*\(|\bbus\s*\(|\bpg_pin\s*\(|\Z)',
+                                text, re.S):
+        for group in re.findall(r"\btiming\s*\(\s*\)\s*\{(.*?)\n\s*\}", body, re.S):
+            related = re.search(r'related_pin\s*:\s*"?(\w+)"?', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            found.append((pin, related.group(1) if related else "", kind.group(1) if kind else ""))
+    return found
+
+
+def check_liberty(folder, name, ports, declarations):
+    path = f"{folder}/{name}.lib"
     view = liberty_view(path)
     if view is None:
         return None
-    if view["library"] != f"pca_{corner}":
-        fault(f"{path}: library {view['library']}, expected pca_{corner}")
+    if view["library"] != name:
+        fault(f"{path}: library {view['library']}, expected {name}")
     compare(path, ports, view["pins"])
     expected = {"VDD": "primary_power", "VSS": "primary_ground"}
     for name, kind in expected.items():
@@ -284,13 +300,15 @@ def check_liberty(folder, corner, ports, declarations):
             or float(view["voltages"]["VDD"]) != view["nominal"]:
         fault(f"{path}: no voltage_map VDD at the nom_voltage")
     if not view["generator"]:
-        fault(f"{path}: no comment names scripts/liberty_pg_pins.py")
+        fault(f"{path}: no comment names scripts/write_views.py")
     for arc in ("rising_edge", "setup_rising", "hold_rising"):
         if arc not in view["arcs"]:
             fault(f"{path}: no {arc} arc")
+    for pin, related, kind in view["groups"]:
+        if pin in RESETS:
+            fault(f"{path}: {pin} has a {kind} arc from {related}, where the resets carry no clocked check")
 
-    # Read back into OpenSTA on a wrapper of the netlist's ports. report_lib_cell is left out, because
-    # OpenSTA 3.1.0 crashes on the clock pins' arcs without related_pin that write_timing_model writes.
+    # read back into OpenSTA on a wrapper of the netlist's ports
     with tempfile.TemporaryDirectory() as work:
         wrapper = f"{work}/wrapper.v"
         with open(wrapper, "w") as handle:
@@ -319,6 +337,69 @@ puts "linked [llength [get_ports *]] [llength [get_pins u_pca/*]]"
             fault(f"{path}: the wrapper links {' and '.join(linked.groups()) + ' pins' if linked else 'nothing'}, "
                   f"expected {len(ports)} signal pins")
     return view
+
+
+def check_scenes(folder, views, declarations):
+    """Every library has the same timing groups, and OpenSTA reads them all as a top does, a scene a corner and mode."""
+    reference = views.get(LIBRARIES[0])
+    for name, view in views.items():
+        if reference is None or view is None:
+            continue
+        for group in sorted(set(reference["groups"]) - set(view["groups"])):
+            fault(f"{name}.lib: missing arc {' '.join(group)} that {LIBRARIES[0]}.lib has")
+        for group in sorted(set(view["groups"]) - set(reference["groups"])):
+            fault(f"{name}.lib: arc {' '.join(group)} that {LIBRARIES[0]}.lib lacks")
+    if len(views) != len(LIBRARIES):
+        return
+    with tempfile.TemporaryDirectory() as work:
+        wrapper = f"{work}/wrapper.v"
+        with open(wrapper, "w") as handle:
+            names = [name for _, _, _, name in declarations]
+            handle.write(f"module pca_wrapper ({', '.join(names)});\n")
+            for direction, msb, lsb, name in declarations:
+                handle.write(f" {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};\n")
+            handle.write(f" {TOP} u_pca ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+        script = "".join(f"read_liberty {os.path.abspath(folder)}/{name}.lib\n" for name in LIBRARIES)
+        script += f"read_verilog {wrapper}\nlink_design pca_wrapper\n"
+        for mode in MODES:
+            script += f"set_mode {mode}\n"
+            for corner in CORNERS:
+                late, early = (f"{os.path.abspath(folder)}/pca_{corner}_{mode}_{side}.lib" for side in SIDES)
+                script += f"define_scene {corner}_{mode} -mode {mode} -liberty_max {late} -liberty_min {early}\n"
+            script += (f"create_clock -name clk -period 1000 [get_ports clk]\n"
+                       f"create_clock -name hclk -period 4000 [get_ports hclk]\n"
+                       f"set_input_delay -clock clk 0 [get_ports -filter \"direction == input\" s_axis_*]\n"
+                       f"set_output_delay -clock clk 0 [get_ports -filter \"direction == output\" m_axis_*]\n")
+        script += ("set ends [llength [find_timing_paths -path_delay min_max -group_path_count 1000]]\n"
+                   "puts \"scenes [llength [get_scenes *]] ends $ends\"\n")
+        output = run(["sta", "-no_splash", "-exit"], script, "scenes")
+    if output is None:
+        return
+    for line in output.splitlines():
+        if line.startswith("Warning 1111"):
+            fault(f"scenes: {line.strip()}")
+    found = re.search(r"^scenes (\d+) ends (\d+)$", output, re.M)
+    if not found or int(found.group(1)) != len(CORNERS) * len(MODES) or int(found.group(2)) == 0:
+        fault(f"scenes: OpenSTA did not time the {len(CORNERS) * len(MODES)} scenes of the views")
+    else:
+        notes.append(f"the {len(LIBRARIES)} timing views read in one OpenSTA session as {found.group(1)} scenes, "
+                     f"with {len(reference['groups'])} timing groups in each and no Warning 1111")
+
+
+def check_instance_constraints(folder):
+    path = f"{folder}/pca_instance.sdc"
+    text = open(path).read()
+    for side in ("early", "late"):
+        for kind in ("cell_delay", "cell_check"):
+            if not re.search(rf"^set_timing_derate -{side} -{kind} 1\.0 \[get_cells \$pca_instance\]$", text, re.M):
+                fault(f"{path}: no {side} {kind} derate of 1.0 on the instance")
+    for reset in RESETS:
+        bound = re.search(rf"^set_max_delay ([0-9.]+) -ignore_clock_latency -to \[get_pins \$pca_instance/{reset}\]$",
+                          text, re.M)
+        if not bound:
+            fault(f"{path}: no bound on {reset}")
+        else:
+            notes.append(f"pca_instance.sdc bounds {reset} at {bound.group(1)} ps")
 
 
 def check_parasitics(folder, corner):
@@ -713,15 +794,22 @@ if "pca.gds" in present:
     check_layout(folder)
 
 voltages = {}
+views = {}
+for name in LIBRARIES:
+    if f"{name}.lib" in present and ports:
+        views[name] = check_liberty(folder, name, ports, declarations)
 for corner in CORNERS:
-    if f"pca_{corner}.lib" in present and ports:
-        view = check_liberty(folder, corner, ports, declarations)
-        if view and view["nominal"] is not None:
-            voltages[corner] = view["nominal"]
+    view = views.get(f"pca_{corner}_func_late")
+    if view and view["nominal"] is not None:
+        voltages[corner] = view["nominal"]
     if f"pca_{corner}.spef" in present:
         notes.append(f"pca_{corner}.spef has {check_parasitics(folder, corner)} nets")
 if len(voltages) == len(CORNERS) and not voltages["slow"] < voltages["typical"] < voltages["fast"]:
     fault(f"{folder}: the Liberty views' nominal supplies {voltages} do not rise from slow to fast")
+if ports:
+    check_scenes(folder, views, declarations)
+if "pca_instance.sdc" in present:
+    check_instance_constraints(folder)
 if "pca_func.sdc" in present and "pca_shift.sdc" in present:
     check_constraints(folder)
 if "clock_insertion.csv" in present:
@@ -753,4 +841,4 @@ if faults:
 for message in notes:
     print(f"check_handoff: {message}")
 print(f"check_handoff: PASS {len(VIEWS)} views, {len(ports)} port bits agree in the netlists, the abstract, "
-      f"{layout} and {len(CORNERS)} Liberty views")
+      f"{layout} and {len(LIBRARIES)} Liberty views")

@@ -1,6 +1,6 @@
 # usage: openroad -no_splash -threads 4 -exit scripts/clock_table.tcl
 # PCA_CORNER (slow, typical or fast), PCA_DATABASE, PCA_SPEF, PCA_SDC, PCA_TABLE (the CSV written) and PCA_PORTS
-# (the port figures that the Liberty view is compared against) come from the environment. Arrivals are the late
+# (the port figures under the sign-off constraints, for the reset bounds) come from the environment. Arrivals are the late
 # arrival of the rising edge, from the clock port.
 set corner $::env(PCA_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -1,0 +1,65 @@
+#!/bin/sh
+# expected to exit 1: the comparison with flat timing fails on each planted fault of the SS func views (a late
+# output earlier, an early output later, a looser setup or hold, a looser reset bound, a missing arc), and
+# check_handoff fails on a set of views in which one library lacks an arc that the others have.
+# It exits 0 when a planted copy cannot be made, a check passes on one or a finding is absent, so that "! run.sh"
+# fails then.
+handoff=${PCA_HANDOFF:-build/handoff}
+work=build/views_bad
+failed=1
+
+case_fails() {
+  kind=$1
+  finding=$2
+  rm -rf "$work/$kind"
+  mkdir -p "$work/$kind"
+  if ! tests/cases/views_bad/plant.py "$kind" "$handoff" "$work/$kind"; then
+    echo "views_bad: no planted copy $kind"
+    failed=0
+    return
+  fi
+  PCA_CORNER=slow PCA_MODE=func PCA_LATE="$work/$kind/pca_slow_func_late.lib" PCA_EARLY="$work/$kind/pca_slow_func_early.lib" \
+    PCA_INSTANCE="$work/$kind/pca_instance.sdc" PCA_SDC="$handoff/work/views_func.sdc" PCA_FLAT="$handoff/work/flat_slow_func.txt" \
+    PCA_SIGNOFF="$handoff/work/ports_slow_flat.txt" PCA_COMPARE="$work/$kind/compare.txt" \
+    sta -no_splash -exit scripts/compare_views.tcl > "$work/$kind/check.log" 2>&1
+  status=$?
+  grep '^compare_views:' "$work/$kind/check.log" | grep -v 'largest safe'
+  if [ $status -eq 0 ]; then
+    echo "views_bad: the comparison passed on $kind"
+    failed=0
+  fi
+  if ! grep -q "$finding" "$work/$kind/check.log"; then
+    echo "views_bad: no line \"$finding\" on $kind"
+    failed=0
+  fi
+}
+
+case_fails late_output_early "unsafe m_axis_tlast output max"
+case_fails early_output_late "unsafe m_axis_tlast output min"
+case_fails setup_loose "unsafe s_axis_tlast input max"
+case_fails hold_loose "unsafe s_axis_tlast input min"
+case_fails reset_loose "unsafe rst_n bound"
+case_fails missing_arc "missing irq output"
+
+# one library without an arc that the others have
+rm -rf "$work/one_library"
+mkdir -p "$work/one_library"
+for file in "$handoff"/*; do
+  [ -f "$file" ] && ln -s "$(realpath "$file")" "$work/one_library/"
+done
+rm -f "$work/one_library/pca_slow_func_early.lib"
+cp "$work/missing_arc/pca_slow_func_early.lib" "$work/one_library/"
+scripts/check_handoff.py "$work/one_library" "${PCA_DEF:-build/flow/results/asap7/pca/base/6_final.def}" > "$work/one_library/check.log" 2>&1
+status=$?
+grep 'missing arc\|Warning 1111\|FAIL\|PASS' "$work/one_library/check.log"
+if [ $status -eq 0 ]; then
+  echo "views_bad: check_handoff passed on one_library"
+  failed=0
+fi
+for finding in "pca_slow_func_early.lib: missing arc irq hclk rising_edge" "Warning 1111"; do
+  if ! grep -q "$finding" "$work/one_library/check.log"; then
+    echo "views_bad: no line \"$finding\" on one_library"
+    failed=0
+  fi
+done
+exit $failed
