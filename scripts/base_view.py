@@ -4,6 +4,7 @@ import os
 import sys
 
 import odb
+from database_file import read_database
 
 # openroad -python -exit scripts/base_view.py DATABASE VIEW
 if len(sys.argv) != 3:
@@ -16,20 +17,10 @@ def fail(message):
     sys.exit(1)
 
 
-# A stale view must not outlive a failed run, and read_db aborts the whole
-# process on a file that is not a database, so the file is tried first.
+# a stale view must not outlive a failed run
 if os.path.lexists(view_path):
     os.remove(view_path)
-try:
-    with open(database_path, "rb") as stream:
-        magic = stream.read(8)
-except OSError as error:
-    fail(f"cannot read {database_path} ({error.strerror})")
-if magic != b"EHTABDAN":
-    fail(f"{database_path} is not an OpenDB database")
-
-database = odb.dbDatabase.create()
-odb.read_db(database, database_path)
+database = read_database(database_path, fail)
 tech = database.getTech()
 chip = database.getChip()
 block = chip.getBlock() if chip else None

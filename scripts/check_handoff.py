@@ -284,6 +284,18 @@ def timing_groups(text):
     return found
 
 
+def write_wrapper(work, declarations):
+    """A netlist with one instance of the view on the netlist's ports."""
+    wrapper = f"{work}/wrapper.v"
+    with open(wrapper, "w") as handle:
+        names = [name for _, _, _, name in declarations]
+        handle.write(f"module pca_wrapper ({', '.join(names)});\n")
+        for direction, msb, lsb, name in declarations:
+            handle.write(f" {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};\n")
+        handle.write(f" {TOP} u_pca ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+    return wrapper
+
+
 def check_liberty(folder, name, ports, declarations):
     path = f"{folder}/{name}.lib"
     view = liberty_view(path)
@@ -310,13 +322,7 @@ def check_liberty(folder, name, ports, declarations):
 
     # read back into OpenSTA on a wrapper of the netlist's ports
     with tempfile.TemporaryDirectory() as work:
-        wrapper = f"{work}/wrapper.v"
-        with open(wrapper, "w") as handle:
-            names = [name for _, _, _, name in declarations]
-            handle.write(f"module pca_wrapper ({', '.join(names)});\n")
-            for direction, msb, lsb, name in declarations:
-                handle.write(f" {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};\n")
-            handle.write(f" {TOP} u_pca ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+        wrapper = write_wrapper(work, declarations)
         output = run(["sta", "-no_splash", "-exit"], f"""
 read_liberty {os.path.abspath(path)}
 read_verilog {wrapper}
@@ -352,13 +358,7 @@ def check_scenes(folder, views, declarations):
     if len(views) != len(LIBRARIES):
         return
     with tempfile.TemporaryDirectory() as work:
-        wrapper = f"{work}/wrapper.v"
-        with open(wrapper, "w") as handle:
-            names = [name for _, _, _, name in declarations]
-            handle.write(f"module pca_wrapper ({', '.join(names)});\n")
-            for direction, msb, lsb, name in declarations:
-                handle.write(f" {direction} {f'[{msb}:{lsb}] ' if msb else ''}{name};\n")
-            handle.write(f" {TOP} u_pca ({', '.join(f'.{name}({name})' for name in names)});\nendmodule\n")
+        wrapper = write_wrapper(work, declarations)
         script = "".join(f"read_liberty {os.path.abspath(folder)}/{name}.lib\n" for name in LIBRARIES)
         script += f"read_verilog {wrapper}\nlink_design pca_wrapper\n"
         for mode in MODES:

@@ -10,6 +10,7 @@ import statistics
 import sys
 
 import odb
+from database_file import read_database
 
 if len(sys.argv) not in (2, 3):
     sys.exit("usage: clock_leaves.py DATABASE [REPORT]")
@@ -21,18 +22,7 @@ def fail(message):
     sys.exit(1)
 
 
-# read_db aborts the whole process on a file that is not a database
-try:
-    with open(database_path, "rb") as stream:
-        magic = stream.read(8)
-except OSError as error:
-    fail(f"cannot read {database_path} ({error.strerror})")
-if magic != b"EHTABDAN":
-    fail(f"{database_path} is not an OpenDB database")
-
-database = odb.dbDatabase.create()
-if odb.read_db(database, database_path) is None or database.getChip() is None:
-    fail(f"cannot read {database_path}")
+database = read_database(database_path, fail)
 block = database.getChip().getBlock()
 if block is None:
     fail(f"{database_path} holds no block")
