@@ -145,17 +145,16 @@ def main():
                 fail(f"{corner} {mode}: {key[0]} has loads {sorted(table)}, expected {loads}")
 
     # a group without a path in one mode or for one edge takes the nearest figure that has one
-    fills = []
+    fills = set()
 
     def find(corner, mode, table, key, edge):
         other_mode = MODES[1 - MODES.index(mode)]
         other_edge = "fall" if edge == "rise" else "rise"
         for source_mode, source_edge in ((mode, edge), (mode, other_edge), (other_mode, edge), (other_mode, other_edge)):
-            found = figures[(corner, source_mode)][table].get(key[:-1] + (source_edge,) if table == "checks" else
-                                                              key + (source_edge,))
+            found = figures[(corner, source_mode)][table].get(key + (source_edge,))
             if found is not None:
                 if (source_mode, source_edge) != (mode, edge):
-                    fills.append(f"{corner} {mode} {' '.join(key)} {edge}: from {source_mode} {source_edge}")
+                    fills.add(f"{corner} {mode} {' '.join(key)} {edge}: from {source_mode} {source_edge}")
                 return found
         fail(f"{corner} {mode}: no figure for {' '.join(key)} {edge}")
 
@@ -209,7 +208,7 @@ def main():
             bound = int(bounds[reset] * 10) / 10
             output.write(f"set_max_delay {bound:.1f} -ignore_clock_latency -to [get_pins $pca_instance/{reset}]\n")
     with open(f"{work}/fills.txt", "w") as output:
-        output.write("".join(f"{line}\n" for line in fills))
+        output.write("".join(f"{line}\n" for line in sorted(fills)))
     print(f"write_views: {len(CORNERS) * len(MODES) * len(SIDES)} views in {handoff}, {len(check_groups)} check groups, "
           f"{len(output_groups)} output groups, {len(clocks)} clocks, {len(fills)} figures taken from another mode "
           f"or edge (list in {work}/fills.txt), reset bounds "
@@ -242,6 +241,7 @@ def write_library(library, cell, name, corner, mode, side, view, voltage, check_
     checks_by_port = {}
     for port, clock, kind in check_groups:
         checks_by_port.setdefault(port, []).append((clock, kind))
+    clock_pins = {view["clocks"][clock]["port"]: clock for clock in view["clocks"]}
     outputs_by_port = {}
     for port, clock in output_groups:
         outputs_by_port.setdefault(port, []).append(clock)
@@ -264,9 +264,16 @@ def write_library(library, cell, name, corner, mode, side, view, voltage, check_
                 items.append(item)
         if pin[0] == "bus":
             return [pin[0], pin[1], items[2:]]
+        if port in clock_pins:
+            clock = clock_pins[port]
+            for kind, side_of_tree in (("min", "early"), ("max", "late")):
+                value = number(view["clocks"][clock][side_of_tree])
+                items.append(["timing", "", ["timing_sense : positive_unate;", f"timing_type : {kind}_clock_tree_path;",
+                                             ["cell_rise", "scalar", [f'values ("{value}");']],
+                                             ["cell_fall", "scalar", [f'values ("{value}");']]]])
         for clock, kind in checks_by_port.get(port, []):
-            rise = find(corner, mode, "checks", (port, clock, kind, "rise"), "rise")
-            fall = find(corner, mode, "checks", (port, clock, kind, "fall"), "fall")
+            rise = find(corner, mode, "checks", (port, clock, kind), "rise")
+            fall = find(corner, mode, "checks", (port, clock, kind), "fall")
             items.append(["timing", "", [f'related_pin : "{clock}";', f"timing_type : {kind}_rising;",
                                          ["rise_constraint", "scalar", [f'values ("{number(rise)}");']],
                                          ["fall_constraint", "scalar", [f'values ("{number(fall)}");']]]])
