@@ -17,16 +17,26 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,pca.gds pca.lef pca.v pca_lvs.v pca_fun
 	scan_en_arrival.csv scan_chains.txt pca_spares.csv pca_spares_free.csv $(HANDOFF_LIBRARIES) $(foreach corner,$(HANDOFF_CORNERS),pca_$(corner).spef))
 HANDOFF_COMPARISONS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/compare_$(corner)_$(mode).txt))
 
-# The timing views hold at these slews (ps) at the clock and data inputs.
+# The timing views hold at these slews (ps) at the clock and data inputs, and
+# their checks are tabled over the slew at the data input.
 VIEW_SLEW_CLOCK := 20
 VIEW_SLEW_DATA := 20
+VIEW_SLEW_RESET := 80
 VIEW_LOADS := 0.5 1 2 3 5 10 20 40 80
+VIEW_SLEWS := 5 10 20 40 80 160
 
-.PHONY: handoff handoff-inputs
+.PHONY: handoff handoff-inputs handoff-timing
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports_$(corner)_flat.txt)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) $(HANDOFF_WORK)/top/two_instance_top.txt
+handoff: handoff-timing $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) $(HANDOFF_WORK)/top/two_instance_top.txt
 	scripts/check_handoff.py $(HANDOFF) $(HANDOFF_DEF)
+
+# the flat timing sessions, two at a time on four threads each
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_$(corner).csv \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/figures_$(corner)_$(mode).txt))
+
+handoff-timing: handoff-inputs
+	$(MAKE) -j2 $(HANDOFF_TIMING)
 
 # content hashes, so that a view is written again only when its source changes
 handoff-inputs: $(HANDOFF_FLOW)
@@ -83,18 +93,21 @@ $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_WORK)/constraints.inputs
 	printf 'set_input_transition $(VIEW_SLEW_DATA) [all_inputs]\nset_input_transition $(VIEW_SLEW_CLOCK) [get_ports {clk hclk}]\n' >> $@
 	if [ $* = shift ]; then cat flow/views_shift.sdc >> $@; fi
 
-# the sign-off constraints at the stated slews, for the clock table and the reset bounds
+# The sign-off constraints at the stated slews, for the clock table and the
+# reset bounds. The bounds are taken at a slower slew, since a reset is often
+# driven from far away.
 $(HANDOFF_WORK)/flat.sdc: $(HANDOFF_WORK)/constraints.inputs
 	grep -q '^set_driving_cell' constraints/pca_func.sdc
 	sed '/^set_driving_cell/d' constraints/pca_func.sdc > $@
 	printf 'set_input_transition $(VIEW_SLEW_DATA) [all_inputs]\nset_input_transition $(VIEW_SLEW_CLOCK) [get_ports {clk hclk}]\n' >> $@
+	printf 'set_input_transition $(VIEW_SLEW_RESET) [get_ports {rst_n hresetn}]\n' >> $@
 
 # one session for each corner and mode, since a view written with several corners loaded gets the slow delays
 define view_figures
 $(HANDOFF_WORK)/figures_$(1)_$(2).txt $(HANDOFF_WORK)/flat_$(1)_$(2).txt $(if $(filter func,$(2)),$(HANDOFF_WORK)/model_$(1).lib) &: \
     $(HANDOFF)/pca.v $(HANDOFF)/pca_$(1).spef $(HANDOFF_WORK)/views_$(2).sdc $(HANDOFF_WORK)/timing.inputs
 	PCA_CORNER=$(1) PCA_MODE=$(2) PCA_NETLIST=$(HANDOFF)/pca.v PCA_SPEF=$(HANDOFF)/pca_$(1).spef PCA_SDC=$(HANDOFF_WORK)/views_$(2).sdc \
-	  PCA_LOADS="$(VIEW_LOADS)" PCA_RESETS="rst_n hresetn" PCA_FIGURES=$(HANDOFF_WORK)/figures_$(1)_$(2).txt \
+	  PCA_LOADS="$(VIEW_LOADS)" PCA_SLEWS="$(VIEW_SLEWS)" PCA_SLEW_DATA=$(VIEW_SLEW_DATA) PCA_RESETS="rst_n hresetn" PCA_FIGURES=$(HANDOFF_WORK)/figures_$(1)_$(2).txt \
 	  PCA_FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).txt $(if $(filter func,$(2)),PCA_MODEL=$(HANDOFF_WORK)/model_$(1).lib) \
 	  sta -no_splash -threads 4 -exit scripts/view_figures.tcl > $(HANDOFF_WORK)/figures_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/figures_$(1)_$(2).log; exit 1; }
@@ -113,11 +126,12 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call view_figures,$(corner),$(mode)))))
 
 $(addprefix $(HANDOFF)/,$(HANDOFF_LIBRARIES) pca_instance.sdc) &: scripts/write_views.py \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/figures_$(corner)_$(mode).txt $(HANDOFF_WORK)/flat_$(corner)_$(mode).txt))
-	python3 scripts/write_views.py $(HANDOFF_WORK) $(HANDOFF) $(VIEW_SLEW_CLOCK) $(VIEW_SLEW_DATA)
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib $(HANDOFF_WORK)/ports_$(corner)_flat.txt \
+      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/figures_$(corner)_$(mode).txt))
+	python3 scripts/write_views.py $(HANDOFF_WORK) $(HANDOFF) $(VIEW_SLEW_CLOCK) $(VIEW_SLEW_DATA) $(VIEW_SLEW_RESET)
 
 # two instances in a small top, timed with the views and flat
-$(HANDOFF_WORK)/top/two_instance_top.txt: scripts/two_instance_top.py $(addprefix $(HANDOFF)/,$(HANDOFF_LIBRARIES) pca_instance.sdc pca.v clock_insertion.csv) \
+$(HANDOFF_WORK)/top/two_instance_top.txt: scripts/two_instance_top.py scripts/two_instance_top.tcl $(addprefix $(HANDOFF)/,$(HANDOFF_LIBRARIES) pca_instance.sdc pca.v clock_insertion.csv) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/pca_$(corner).spef)
 	mkdir -p $(dir $@)
 	scripts/two_instance_top.py $(HANDOFF) $(dir $@)

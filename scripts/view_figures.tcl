@@ -1,6 +1,6 @@
 # usage: sta -no_splash -threads 4 -exit scripts/view_figures.tcl
 # PCA_CORNER (slow, typical or fast), PCA_MODE, PCA_NETLIST, PCA_SPEF, PCA_SDC (the mode's constraints at the
-# stated slews), PCA_LOADS (fF), PCA_RESETS, PCA_FIGURES (the arcs for scripts/write_views.py), PCA_FLAT (port
+# stated slews), PCA_SLEW_DATA (the stated slew at the data inputs), PCA_SLEWS (ps), PCA_LOADS (fF), PCA_RESETS, PCA_FIGURES (the arcs for scripts/write_views.py), PCA_FLAT (port
 # figures of the flat design for scripts/compare_views.tcl) and, optionally, PCA_MODEL (write_timing_model's
 # view, which gives the pins and their capacitance) come from the environment. Times are in ps.
 set corner $::env(PCA_CORNER)
@@ -71,34 +71,57 @@ foreach clock [all_clocks] {
   set_clock_uncertainty -setup 0 $clock
   set_clock_uncertainty -hold 0 $clock
 }
-set crossings 0
-set checks 0
+# over a range of slews at the data inputs, the clocks staying at theirs
+set data_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
   set name [get_full_name $port]
-  if {[dict exists $clock_ports $name] || $name in $::env(PCA_RESETS)} { continue }
-  foreach rf {rise fall} {
-    foreach delay {max min} {
-      set values {}
-      foreach end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-        if {[$end is_path_delay] || [$end target_clk] eq "NULL"} { incr crossings; continue }
-        set clock [get_name [$end target_clk]]
-        if {[launch_clock $end] ne $clock} { incr crossings; continue }
-        set start [expr {[[[$end path] start_path] arrival] * 1e12}]
-        set slack [expr {[$end slack] * 1e12}]
-        if {$delay eq "max"} {
-          set value [expr {[get_property [get_clocks $clock] period] - ($start + $slack)}]
-        } else {
-          set value [expr {$start - $slack}]
+  if {![dict exists $clock_ports $name] && $name ni $::env(PCA_RESETS)} { lappend data_inputs $port }
+}
+# gate capacitance on each data input, which the early views give as the pin's
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {[llength $net] != 1} { fail "no net $name on the port" }
+  set capacitance 0
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "input" && [$pin liberty_port] ne "NULL"} {
+      set capacitance [expr {$capacitance + [get_property [$pin liberty_port] capacitance]}]
+    }
+  }
+  puts $figures [format "pin %s %.4f" $name $capacitance]
+}
+
+set crossings 0
+set checks 0
+foreach slew $::env(PCA_SLEWS) {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach delay {max min} {
+        set values {}
+        foreach end [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+          if {[$end is_path_delay] || [$end target_clk] eq "NULL"} { incr crossings; continue }
+          set clock [get_name [$end target_clk]]
+          if {[launch_clock $end] ne $clock} { incr crossings; continue }
+          set start [expr {[[[$end path] start_path] arrival] * 1e12}]
+          set slack [expr {[$end slack] * 1e12}]
+          if {$delay eq "max"} {
+            set value [expr {[get_property [get_clocks $clock] period] - ($start + $slack)}]
+          } else {
+            set value [expr {$start - $slack}]
+          }
+          if {![dict exists $values $clock] || $value > [dict get $values $clock]} { dict set values $clock $value }
         }
-        if {![dict exists $values $clock] || $value > [dict get $values $clock]} { dict set values $clock $value }
-      }
-      dict for {clock value} $values {
-        puts $figures [format "check %s %s %s %s %.3f" $name $clock [dict get {max setup min hold} $delay] $rf $value]
-        incr checks
+        dict for {clock value} $values {
+          puts $figures [format "check %s %s %s %s %g %.3f" $name $clock [dict get {max setup min hold} $delay] $rf $slew $value]
+          incr checks
+        }
       }
     }
   }
 }
+set_input_transition $::env(PCA_SLEW_DATA) $data_inputs
 
 # The output nets' parasitics are read again after each change of load,
 # because OpenSTA keeps their reduced networks from the first load.
@@ -158,4 +181,4 @@ close $figures
 if {[info exists ::env(PCA_MODEL)]} {
   write_timing_model -library_name pca_$corner -cell_name pca_top $::env(PCA_MODEL)
 }
-puts "view_figures: $corner $mode: $checks input checks, $arcs output arcs over [llength $::env(PCA_LOADS)] loads, $crossings paths between clocks left out"
+puts "view_figures: $corner $mode: $checks input checks over [llength $::env(PCA_SLEWS)] slews, $arcs output arcs over [llength $::env(PCA_LOADS)] loads, $crossings paths between clocks left out"

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# usage: scripts/write_views.py WORK HANDOFF SLEW_CLOCK SLEW_DATA
-# WORK holds figures_CORNER_MODE.txt and flat_CORNER_MODE.txt of scripts/view_figures.tcl and model_CORNER.lib of
-# write_timing_model. The late and early views of every corner and mode and pca_instance.sdc go to HANDOFF.
+# usage: scripts/write_views.py WORK HANDOFF SLEW_CLOCK SLEW_DATA SLEW_RESET
+# WORK holds figures_CORNER_MODE.txt of scripts/view_figures.tcl, model_CORNER.lib of write_timing_model and
+# ports_CORNER_flat.txt of scripts/clock_table.tcl, whose reset figures are taken at SLEW_RESET. The late and early
+# views of every corner and mode and pca_instance.sdc go to HANDOFF.
 import re
 import sys
 
@@ -83,7 +84,7 @@ def pin_name(group):
 
 # figures of one corner and mode
 def read_figures(path):
-    figures = {"clocks": {}, "checks": {}, "outputs": {}}
+    figures = {"clocks": {}, "checks": {}, "outputs": {}, "gates": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -95,9 +96,11 @@ def read_figures(path):
         if fields[0] == "clock" and len(fields) == 8:
             figures["clocks"][fields[1]] = {"port": fields[2], "period": float(fields[4]),
                                             "early": float(fields[6]), "late": float(fields[7])}
-        elif fields[0] == "check" and len(fields) == 6:
-            port, clock, kind, edge, value = fields[1:]
-            figures["checks"][(port, clock, kind, edge)] = float(value)
+        elif fields[0] == "pin" and len(fields) == 3:
+            figures["gates"][fields[1]] = float(fields[2])
+        elif fields[0] == "check" and len(fields) == 7:
+            port, clock, kind, edge, slew, value = fields[1:]
+            figures["checks"].setdefault((port, clock, kind, edge), {})[float(slew)] = float(value)
         elif fields[0] == "output" and len(fields) == 8:
             port, clock, side, edge, load, delay, slew = fields[1:]
             figures["outputs"].setdefault((port, clock, side, edge), {})[float(load)] = (float(delay), float(slew))
@@ -125,10 +128,10 @@ def number(value):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: scripts/write_views.py WORK HANDOFF SLEW_CLOCK SLEW_DATA")
+    if len(sys.argv) != 6:
+        sys.exit("usage: scripts/write_views.py WORK HANDOFF SLEW_CLOCK SLEW_DATA SLEW_RESET")
     work, handoff = sys.argv[1], sys.argv[2]
-    slew_clock, slew_data = float(sys.argv[3]), float(sys.argv[4])
+    slew_clock, slew_data, slew_reset = (float(value) for value in sys.argv[3:6])
     figures = {(corner, mode): read_figures(f"{work}/figures_{corner}_{mode}.txt")
                for corner in CORNERS for mode in MODES}
 
@@ -137,12 +140,16 @@ def main():
     output_groups = sorted({(port, clock) for view in figures.values() for port, clock, _, _ in view["outputs"]})
     clocks = sorted({clock for view in figures.values() for clock in view["clocks"]})
     loads = sorted({load for view in figures.values() for table in view["outputs"].values() for load in table})
+    slews = sorted({slew for view in figures.values() for table in view["checks"].values() for slew in table})
     for (corner, mode), view in figures.items():
         if sorted(view["clocks"]) != clocks:
             fail(f"{corner} {mode} has clocks {sorted(view['clocks'])}, others {clocks}")
         for key, table in view["outputs"].items():
             if sorted(table) != loads:
                 fail(f"{corner} {mode}: {key[0]} has loads {sorted(table)}, expected {loads}")
+        for key, table in view["checks"].items():
+            if sorted(table) != slews:
+                fail(f"{corner} {mode}: {key[0]} has slews {sorted(table)}, expected {slews}")
 
     # a group without a path in one mode or for one edge takes the nearest figure that has one
     fills = set()
@@ -181,20 +188,19 @@ def main():
             for side in SIDES:
                 name = f"pca_{corner}_{mode}_{side}"
                 text = write_library(library, cells[0], name, corner, mode, side, view, voltage, check_groups,
-                                     output_groups, loads, find, slew_clock, slew_data)
+                                     output_groups, loads, slews, find, slew_clock, slew_data)
                 with open(f"{handoff}/{name}.lib", "w") as output:
                     output.write(text)
 
-    # reset bounds as the block's sign-off takes them, at the tightest corner and mode
+    # reset bounds as the block's sign-off takes them, at the tightest corner, the same in both modes
     bounds = {}
     for corner in CORNERS:
-        for mode in MODES:
-            flat = read_flat(f"{work}/flat_{corner}_{mode}.txt")
-            for reset in RESETS:
-                value = flat.get((reset, "input", "max"))
-                if value is None:
-                    fail(f"flat_{corner}_{mode}.txt has no bound at {reset}")
-                bounds[reset] = min(bounds.get(reset, value), value)
+        flat = read_flat(f"{work}/ports_{corner}_flat.txt")
+        for reset in RESETS:
+            value = flat.get((reset, "input", "max"))
+            if value is None:
+                fail(f"ports_{corner}_flat.txt has no bound at {reset}")
+            bounds[reset] = min(bounds.get(reset, value), value)
     with open(f"{handoff}/pca_instance.sdc", "w") as output:
         output.write(f"# generated by {GENERATOR} from the flat timing of the routed block\n"
                      f"# The timing views hold with {slew_clock:g} ps of slew at clk and hclk and {slew_data:g} ps at the\n"
@@ -203,7 +209,8 @@ def main():
         for side in ("early", "late"):
             for kind in ("cell_delay", "cell_check"):
                 output.write(f"set_timing_derate -{side} -{kind} 1.0 [get_cells $pca_instance]\n")
-        output.write("\n# asynchronous resets, bounded as the block's sign-off bounds them\n")
+        output.write(f"\n# Asynchronous resets, bounded as the block's sign-off bounds them, with up to {slew_reset:g} ps of\n"
+                     "# slew at the pin.\n")
         for reset in RESETS:
             bound = int(bounds[reset] * 10) / 10
             output.write(f"set_max_delay {bound:.1f} -ignore_clock_latency -to [get_pins $pca_instance/{reset}]\n")
@@ -215,10 +222,11 @@ def main():
           + ", ".join(f"{reset} {int(bounds[reset] * 10) / 10:.1f} ps" for reset in RESETS))
 
 
-def write_library(library, cell, name, corner, mode, side, view, voltage, check_groups, output_groups, loads, find,
-                  slew_clock, slew_data):
+def write_library(library, cell, name, corner, mode, side, view, voltage, check_groups, output_groups, loads, slews,
+                  find, slew_clock, slew_data):
     note = (f"written by {GENERATOR} from the flat timing of the routed block, {mode} mode, {side} arcs; "
-            f"holds with {slew_clock:g} ps of slew at clk and hclk and {slew_data:g} ps at the data inputs")
+            f"holds with {slew_clock:g} ps of slew at clk and hclk and {slew_data:g} ps at the data inputs, "
+            f"its checks tabled over the slew at the data input")
     index = ", ".join(f"{load:g}" for load in loads)
     head = []
     for item in library[2]:
@@ -237,6 +245,8 @@ def write_library(library, cell, name, corner, mode, side, view, voltage, check_
                 head.append("voltage_map (VSS, 0);")
     head.append(["lu_table_template", "load", [f'variable_1 : total_output_net_capacitance;',
                                                f'index_1 ("{index}");']])
+    head.append(["lu_table_template", "slew", [f'variable_1 : constrained_pin_transition;',
+                                               f'index_1 ("{", ".join(f"{slew:g}" for slew in slews)}");']])
 
     checks_by_port = {}
     for port, clock, kind in check_groups:
@@ -246,6 +256,9 @@ def write_library(library, cell, name, corner, mode, side, view, voltage, check_
     for port, clock in output_groups:
         outputs_by_port.setdefault(port, []).append(clock)
     written = set()
+
+    def constraints(table):
+        return ", ".join(number(table[slew]) for slew in slews)
 
     def convert(pin):
         port = pin_name(pin)
@@ -260,6 +273,10 @@ def write_library(library, cell, name, corner, mode, side, view, voltage, check_
             elif output and item.startswith("capacitance"):
                 # the tables count the load from the port outwards
                 items.append("capacitance : 0;")
+            elif side == "early" and item.startswith("capacitance") and port in view["gates"]:
+                # The early views give an input its gates alone, without the wire inside
+                # the block, since a driver sees less than the wire's whole capacitance.
+                items.append(f"capacitance : {view['gates'][port]:.4f};")
             else:
                 items.append(item)
         if pin[0] == "bus":
@@ -275,8 +292,8 @@ def write_library(library, cell, name, corner, mode, side, view, voltage, check_
             rise = find(corner, mode, "checks", (port, clock, kind), "rise")
             fall = find(corner, mode, "checks", (port, clock, kind), "fall")
             items.append(["timing", "", [f'related_pin : "{clock}";', f"timing_type : {kind}_rising;",
-                                         ["rise_constraint", "scalar", [f'values ("{number(rise)}");']],
-                                         ["fall_constraint", "scalar", [f'values ("{number(fall)}");']]]])
+                                         ["rise_constraint", "slew", [f'values ("{constraints(rise)}");']],
+                                         ["fall_constraint", "slew", [f'values ("{constraints(fall)}");']]]])
         for clock in outputs_by_port.get(port, []):
             tables = []
             for edge in ("rise", "fall"):

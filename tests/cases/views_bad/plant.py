@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 # usage: tests/cases/views_bad/plant.py KIND SOURCE TARGET
-# Copies the SS func views and pca_instance.sdc from SOURCE to TARGET with one fault of the given kind.
+# Copies the SS func views (FF func for the two-instance top) and pca_instance.sdc from SOURCE to TARGET with one
+# fault of the given kind.
 import re
 import shutil
 import sys
 
 kind, source, target = sys.argv[1:4]
 late, early = "pca_slow_func_late.lib", "pca_slow_func_early.lib"
+if kind == "fast_early_outputs_late":
+    late, early = "pca_fast_func_late.lib", "pca_fast_func_early.lib"
 for name in (late, early, "pca_instance.sdc"):
     shutil.copy(f"{source}/{name}", f"{target}/{name}")
 
@@ -26,7 +29,7 @@ def edit(name, pin, timing_type, change):
 
 def shift(picoseconds, table):
     def change(group):
-        return re.sub(rf'({table} \((?:scalar|load)\) \{{\n\s*values \(")([^"]+)"',
+        return re.sub(rf'({table} \((?:scalar|load|slew)\) \{{\n\s*values \(")([^"]+)"',
                       lambda match: match.group(1) + ", ".join(f"{float(value) + picoseconds:.4f}"
                                                                for value in match.group(2).split(",")) + '"', group)
     return change
@@ -47,6 +50,15 @@ elif kind == "reset_loose":
                           lambda match: f"set_max_delay {float(match.group(1)) + 20:.1f} {match.group(2)}", text)
     if count != 1:
         sys.exit(f"plant: no bound on rst_n in {path}")
+    open(path, "w").write(text)
+elif kind == "fast_early_outputs_late":
+    path = f"{target}/{early}"
+    text = open(path).read()
+    text, count = re.subn(r'(cell_(?:rise|fall) \(load\) \{\n\s*values \(")([^"]+)"',
+                          lambda match: match.group(1) + ", ".join(f"{float(value) + 30:.4f}"
+                                                                   for value in match.group(2).split(",")) + '"', text)
+    if count == 0:
+        sys.exit(f"plant: no clock-to-output table in {path}")
     open(path, "w").write(text)
 elif kind == "missing_arc":
     for name in (late, early):

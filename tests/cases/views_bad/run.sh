@@ -1,7 +1,8 @@
 #!/bin/sh
 # expected to exit 1: the comparison with flat timing fails on each planted fault of the SS func views (a late
 # output earlier, an early output later, a looser setup or hold, a looser reset bound, a missing arc), and
-# check_handoff fails on a set of views in which one library lacks an arc that the others have.
+# check_handoff fails on a set of views in which one library lacks an arc that the others have, and the two-instance
+# top fails on views whose early clock-to-output is 30 ps late.
 # It exits 0 when a planted copy cannot be made, a check passes on one or a finding is absent, so that "! run.sh"
 # fails then.
 handoff=${PCA_HANDOFF:-build/handoff}
@@ -62,4 +63,27 @@ for finding in "pca_slow_func_early.lib: missing arc irq hclk rising_edge" "Warn
     failed=0
   fi
 done
+# the two-instance top on views whose early clock-to-output at FF in mode func is 30 ps late
+rm -rf "$work/top"
+mkdir -p "$work/top/handoff"
+for file in "$handoff"/*; do
+  [ -f "$file" ] && ln -s "$(realpath "$file")" "$work/top/handoff/"
+done
+rm -f "$work/top/handoff/pca_fast_func_late.lib" "$work/top/handoff/pca_fast_func_early.lib" "$work/top/handoff/pca_instance.sdc"
+if tests/cases/views_bad/plant.py fast_early_outputs_late "$handoff" "$work/top/handoff"; then
+  scripts/two_instance_top.py "$work/top/handoff" "$work/top/run" > "$work/top/check.log" 2>&1
+  status=$?
+  grep 'two_instance_top: FF func.*miss\|FAIL\|PASS' "$work/top/check.log"
+  if [ $status -eq 0 ]; then
+    echo "views_bad: the two-instance top passed on late early outputs"
+    failed=0
+  fi
+  if ! grep -q "the views miss" "$work/top/check.log"; then
+    echo "views_bad: no line \"the views miss\" from the two-instance top"
+    failed=0
+  fi
+else
+  echo "views_bad: no planted copy for the two-instance top"
+  failed=0
+fi
 exit $failed
