@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, and the hand-off views H1 to H4. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, the hand-off views H1 to H4, and a reading of the release 1.5.1 plan for timing views V1 to V5, each shown on small libraries in OpenSTA 3.1.0 before the work began. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -230,22 +230,47 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - Downsizing is dropped, so the recovery keeps every wire and its timing is that of the routed wires. A threshold swap is undone where any pin on the cell's output nets goes over 280 ps of slew at any corner (specification, section Power recovery).
      - run release-8 (the failure: ECO check and sign-off electrical of the ``--record`` run); run trial-2 (the fix on release-8's routed database); run release-9 (electrical and slack of ``--release``, max slew 278.6 ps at SS)
    * - H1
-     - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 15 to 256 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst), which hides hold misses at the top.
+     - The timing views carry no OCV derate, and each output has only the late clock-to-output arc. At SS an early output comes 17 to 157 ps later than in flat timing (``m_axis_tvalid``, ``s_axis_tready`` worst, run release-9), which hides hold misses at the top.
      - serious
-     - None in the views, which ``write_timing_model`` writes. The integration notes say that hold across the block's edge is checked flat with the netlist and SPEF, and that the top's derates apply to the model.
-     - per-port comparison of each view with flat timing (``make handoff``)
+     - Release 1.5.1 writes a late and an early library for each corner and mode from flat timing of the routed block, with the block's derates in every arc, and the top sets derate 1.0 on the block's instances (integration notes, section Timing views).
+     - ``scripts/compare_views.tcl`` in ``make handoff``, which fails on an early output later than flat; the two-instance top's hold-miss case (runs views-1 and release-10)
    * - H2
      - ``write_timing_model`` counts the SDC's driving cell on ``clk`` (about 25 ps) and the output loads (up to 28 ps on ``m_axis_tdata``) into every arc.
      - moderate
-     - The views are written from an SDC without ``set_driving_cell`` and ``set_load``.
+     - The views are no longer taken from ``write_timing_model``. Their arcs are flat timing at stated slews, and the output arcs are tables over the load outside the pin.
      - per-port comparison of each view with flat timing
    * - H3
      - ``write_timing_model`` writes VDD and VSS as plain input pins, so the views have no supply pins for power-aware tools.
      - minor
-     - ``scripts/liberty_pg_pins.py`` turns them into ``pg_pin`` groups.
+     - ``scripts/write_views.py`` writes ``pg_pin`` groups on a voltage map at the corner's supply.
      - own check check_handoff
    * - H4
-     - ``rst_n`` and ``hresetn`` are bounded by ``set_max_delay`` without clock latency in sign-off, but the views give them a clocked setup arc, which accepts ``rst_n`` 241 ps and ``hresetn`` 41 ps later than flat timing at SS.
+     - ``rst_n`` and ``hresetn`` are bounded by ``set_max_delay`` without clock latency in sign-off, but the views gave them a clocked setup arc, which accepted ``rst_n`` 236.5 ps and ``hresetn`` 39.4 ps later than flat timing at SS (run release-9).
      - minor
-     - None. The integration notes give the reset timing.
-     - per-port comparison of each view with flat timing
+     - The views carry no arc on either reset. ``pca_instance.sdc`` bounds each reset pin by sign-off's figure at the tightest corner and mode.
+     - ``scripts/compare_views.tcl``, which fails on a bound looser than flat or sign-off timing; check_handoff, which fails on any arc on a reset (runs views-1 and release-10)
+   * - V1
+     - OpenSTA builds the timing graph from the cell of the library that the link binds, and a scene's other library only supplies values for arcs that this cell has. With setup in a late library and hold in an early one, ``define_scene -liberty_max LATE -liberty_min EARLY`` reports no hold path, with only Warning 1111. A shift library's ``scan_en`` arcs that the func library lacks are dropped the same way, and two plain ``rising_edge`` groups in one library keep the first for both.
+     - serious
+     - Every library of the views has the same cell, pins and timing groups, written from one list over all corners and modes. Only the values differ. A group with no flat path in one mode or for one edge takes the figure of the other edge or mode, which can only add a check.
+     - check_handoff reads all twelve libraries in one session with a scene for each corner and mode and fails on Warning 1111 or a missing arc; its bad case in ``make bad-inputs`` (runs views-1 and release-10)
+   * - V2
+     - Derates left to the top cannot match flat timing. A view's setup value is D + s - C, while flat timing at SS needs 1.05 D - 0.95 C. For an ingress flop with D = 100, s = 10 and C = 237 ps the view accepts data 16.9 ps later than flat, and ``-cell_check 1.05`` makes it 23.2 ps.
+     - serious
+     - The block's 1.05 and 0.95 derates (1.10 and 0.90 on the SRAMs) are in every arc, late and early, and ``pca_instance.sdc`` sets derate 1.0 on the instance for cell delays and checks.
+     - ``scripts/compare_views.tcl`` at every corner and mode, under the block's derates on the flat side (runs views-1 and release-10)
+   * - V3
+     - A hand-off constraint cannot undo a clocked reset arc, since the arc holds the internal clock latency that ``-ignore_clock_latency`` does not remove, so the top accepted ``rst_n`` up to 1,192.4 ps where sign-off allows 955.9 ps.
+     - moderate
+     - The views have no clocked check on ``rst_n`` or ``hresetn``, and ``pca_instance.sdc`` bounds each pin by ``set_max_delay -ignore_clock_latency`` at sign-off's figure at the tightest corner and mode.
+     - ``scripts/compare_views.tcl`` (bound against flat and sign-off figures); the two-instance top's reset paths (runs views-1 and release-10)
+   * - V4
+     - The views were written with no slew at the clock pins. The BUFx12f behind ``clk`` takes 28.1 ps at SS with a 0 ps input slew and 44.3 ps with 50 ps, so late outputs came 7 to 16 ps earlier than flat with sign-off's BUFx2 on ``clk``, and hold requirements were looser by as much.
+     - moderate
+     - The views are written at a stated slew of 20 ps at ``clk``, ``hclk`` and the data inputs, and so are ``clock_insertion.csv``, the comparison and the two-instance top. The notes give the error away from that slew.
+     - the comparison and the two-instance top at the stated slews (runs views-1 and release-10)
+   * - V5
+     - A bad view planted in one direction leaves the others unchecked. A check that flags only views later than flat catches an early output moved 20 ps later, but passes release-9's late outputs, which were 9.8 to 35.9 ps early at SS.
+     - moderate
+     - The comparison fails on each unsafe direction, and ``make bad-inputs`` plants one bad view for each: a late output earlier, an early output later, a looser setup, a looser hold, a looser reset bound and a missing arc, and a set in which one library lacks an arc.
+     - ``tests/cases/views_bad/run.sh`` in ``make bad-inputs`` (runs views-1 and release-10)

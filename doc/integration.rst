@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. The figures below are from the views of run release-9 (commit 5c32684), the release run of release 1.5. Its sign-off gave SIGNOFF FAIL in the run of ``make signoff`` (27 checks passed) and in the ``--record`` run (26 passed). Both failed only electrical, on the pending row of release-8's slew misses, under which nothing fails any more, so release 1.5 is not signed off yet. It is a new layout of release 1.4's function, and its views replace those of release 1.4 (run release-7) and release 1.3 (run release-5) as a whole.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 1.5 was signed off with run release-9 (``--release`` at commit 2adf8fe). Release 1.5.1 keeps that layout and gives it new timing views, which time setup and hold at the top in both modes and at every corner. The figures below are from run views-1, ``make handoff`` at commit 8f32710 on release-9's routed database. The views replace those of release 1.5 as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,10 @@ Views
      - netlist for simulation and STA, without the tap, fill and decap cells
    * - ``pca_lvs.v``
      - netlist for LVS, with the tap, fill and decap cells and with the VDD and VSS ports and connections
-   * - ``pca_slow.lib``, ``pca_typical.lib``, ``pca_fast.lib``
-     - timing views of mode func at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), libraries ``pca_slow``, ``pca_typical`` and ``pca_fast``
+   * - ``pca_<corner>_<mode>_late.lib``, ``pca_<corner>_<mode>_early.lib``
+     - timing views for each corner (``slow`` at SS, 0.63 V, 100 C, ``typical`` at TT, 0.70 V, 25 C, ``fast`` at FF, 0.77 V, 0 C) and mode (``func``, ``shift``), with the late clock-to-output arcs or the early ones, libraries named as the files (see Timing views below)
+   * - ``pca_instance.sdc``
+     - constraints that a top sources once for each instance of the block, with derate 1.0 on the instance and the bounds of the resets
    * - ``pca_slow.spef``, ``pca_typical.spef``, ``pca_fast.spef``
      - parasitics, three copies of the one final extraction, because the kit has one set of extraction rules
    * - ``pca_func.sdc``, ``pca_shift.sdc``
@@ -38,11 +40,9 @@ Views
    * - ``pca_spares_free.csv``
      - each spare type with its total, used and free count and the largest distance from any cell to a free spare of the type
 
-Each timing view is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded, because a view written with several corners loaded gets the slow clock-to-output. The session reads the routed database, the kit's libraries of that corner with the SRAMs' one typical view, the final extraction, and the constraints of mode func without ``set_driving_cell`` and ``set_load``, with propagated clocks. ``write_timing_model`` lists VDD and VSS as plain input pins, so ``scripts/liberty_pg_pins.py`` rewrites them as ``pg_pin`` groups on a voltage map at the corner's supply and relates each signal pin to them. There is no view of mode shift.
-
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the three Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 17 views of run release-9 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the twelve Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, every library must hold the same timing groups and none on a reset, all twelve must read in one OpenSTA session with a scene for each corner and mode and without Warning 1111, ``pca_instance.sdc`` must set the derates and bound both resets, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 27 views of run views-1 it passed with these notes:
 
 .. code-block:: text
 
@@ -52,11 +52,58 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD session of 
    check_handoff: pca_slow.spef has 79964 nets
    check_handoff: pca_typical.spef has 79964 nets
    check_handoff: pca_fast.spef has 79964 nets
+   check_handoff: the 12 timing views read in one OpenSTA session as 6 scenes, with 473 timing groups in each and no Warning 1111
+   check_handoff: pca_instance.sdc bounds rst_n at 929.6 ps
+   check_handoff: pca_instance.sdc bounds hresetn at 916.4 ps
    check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, 0 used, as placed and connected in .../base/6_final.def
    check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 272 16.44 um, buf 136 16.74 um, nand 272 16.39 um, nor 272 16.36 um, aoi 136 16.44 um, oai 136 16.66 um, aoi22 136 16.50 um, xnor 136 16.50 um, ff 136 16.50 um, tie 136 16.69 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-9 holds 209,708 instances, of which 80,908 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run views-1 holds 209,708 instances, of which 80,908 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+
+Timing views
+~~~~~~~~~~~~
+
+Each view is taken from flat timing of the routed block, ``pca.v`` with the corner's SPEF, in an OpenSTA session of its own for each corner and mode (``scripts/view_figures.tcl``), because a view written with several corners loaded gets the slow delays. The session reads the kit's libraries of the corner with the SRAMs' one typical view, and the mode's constraints with four changes. The driving cells give way to a stated slew of 20 ps at ``clk``, ``hclk`` and every data input. The port budgets count from the clock edge at the clock port, not from a reference register. The clocks are propagated. In mode shift the scan enables of the flops are left free, so that ``scan_en`` is timed into the scan flops as well as the clock gates, with an input delay against each clock and its paths between the two clocks false (``flow/views_shift.sdc``). The derates of the block stay, 1.05 late and 0.95 early on cells and nets and 1.10 and 0.90 on the SRAMs.
+
+At each data input the session takes, for each edge and capturing clock, the latest arrival at the pin that leaves zero setup slack and the earliest that leaves zero hold slack, without the block's clock uncertainty, which the top replaces by its own. The setup value of the view is the clock period less the latest arrival, and the hold value is the earliest arrival, both counted from the clock edge at the block's clock pin. At each output it takes the late and the early arrival of each edge at nine loads from 0.5 to 80 fF, with the slew at the pin. The load is the capacitance outside the pin, added to the block's own extracted port net, and each output pin has a capacitance of 0 in the views, so that a top's load indexes the tables directly. Paths between the two clocks are bounded by the block's own constraints and have no arc. There is no path from an input to an output.
+
+``scripts/write_views.py`` writes a late and an early library for each corner and mode from these figures, twelve in all. Every library has the cell ``pca_top`` with the same pins and the same timing groups, written from one list over all corners and modes, and only the values differ. The late library holds the late clock-to-output tables, the early one the early tables, and both hold the same setup and hold values, so that either read alone keeps its checks. A group with no path in one mode or for one edge takes the figure of the other edge or mode at the same corner, which can only add a check. In run views-1 these were the ``scan_en`` checks of mode func, where ``scan_en`` is held at 0. The clock pins carry their minimum and maximum clock-tree path, the earliest early and the latest late arrival at the block's registers and SRAMs, for a top's clock tree. VDD and VSS are ``pg_pin`` groups on a voltage map at the corner's supply. The resets have no arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Library
+     - Arcs read by a top
+     - Groups in every library (run views-1)
+   * - ``pca_<corner>_<mode>_late``
+     - late clock-to-output (``rising_edge``), ``setup_rising``
+     - 358 check groups (setup and hold of 177 data inputs against their clock, and of ``scan_en`` against both clocks), 111 output groups, and the clock-tree paths of ``clk`` and ``hclk``
+   * - ``pca_<corner>_<mode>_early``
+     - early clock-to-output (``rising_edge``), ``hold_rising``
+     - the same
+
+Reading the views at a top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top reads both libraries of a corner and mode into one scene, with the kit's libraries for its own cells in both lists, and times with propagated clocks. OpenSTA builds the timing graph from the library that the link binds and takes only the values of the other, so the two must hold the same groups, which ``scripts/check_handoff.py`` checks. With ideal clocks OpenSTA takes the clock-tree path out of the block's arcs.
+
+.. code-block:: tcl
+
+   read_liberty pca_slow_func_late.lib
+   read_liberty pca_slow_func_early.lib
+   read_verilog top.v
+   link_design top
+   set_mode func
+   define_scene ss_func -mode func -liberty_max {pca_slow_func_late.lib KIT_SS...} -liberty_min {pca_slow_func_early.lib KIT_SS...}
+   read_sdc -mode func top_func.sdc
+   foreach pca_instance {u_bank0 u_bank1} { source pca_instance.sdc }
+
+The block's derates are in its arcs, so ``pca_instance.sdc`` sets derate 1.0 on the instance for cell delays and checks, and the top's own derates apply to its own cells and nets. The views hold at 20 ps of slew at ``clk``, ``hclk`` and the data inputs. Section Limits of the timing views gives the error at other slews.
+
+``rst_n`` and ``hresetn`` reach only the first stage of their synchronizers and are bounded in sign-off by ``set_max_delay 1000 -ignore_clock_latency`` with no hold check. The views give them no arc, and ``pca_instance.sdc`` bounds the path up to each pin, ignoring clock latency, by the same budget. It is taken from flat timing under the sign-off constraints at the tightest corner, with 80 ps of slew at the reset pin, because a reset usually comes from far away and a slower edge takes budget: 929.6 ps for ``rst_n`` and 916.4 ps for ``hresetn`` (run views-1, both at SS). At the stated 20 ps the figures are 948.1 and 934.8 ps (release-9's 955.9 and 942.5 ps were taken with no slew at the pin). A constraint cannot remove a clocked reset arc's internal clock latency, which is why the views have none (design review, V3).
+
+In mode func ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` keep their arcs, since the scan inputs of the flops are timed in that mode too. Mode shift runs both clocks at 10 ns (100 MHz). Its views time ``scan_in`` into the first flop of each chain, ``scan_out`` from the last, and ``scan_en`` into every scan flop and clock gate against each clock. Because the flops' scan enables are free there, the shift views also hold the functional arcs of every port, which a top at 100 MHz meets with room.
 
 Pins
 ----
@@ -182,7 +229,7 @@ The constraints give each interface a budget outside the block. An input delay i
 Clock table
 ~~~~~~~~~~~
 
-``scripts/clock_table.tcl`` writes the rows of ``clock_insertion.csv`` at each corner from the routed database and the final extraction, with propagated clocks and the constraints of mode func without ``set_driving_cell``, derates included. Arrivals are therefore taken from the clock port with no driving cell, and the chip adds its own driver and wire up to the port.
+``scripts/clock_table.tcl`` writes the rows of ``clock_insertion.csv`` at each corner from the routed database and the final extraction, with propagated clocks and the constraints of mode func, derates included, with the stated 20 ps of slew at ``clk`` and ``hclk`` in place of the driving cell. Arrivals are therefore taken from the clock pin, and the chip adds its own driver and wire up to it.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +247,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-9 each interface mean lay within 9.0 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run views-1 each interface mean lay within 9.1 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run release-9 in ps, as min, mean and max. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run views-1 in ps, as min, mean and max. They are 2.7 to 4.9 ps later than release 1.5's table, which was taken with no slew at the clock pin. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -216,39 +263,39 @@ The table gives the clock arrivals of run release-9 in ps, as min, mean and max.
    * - ``clk``
      - registers
      - 8,691
-     - 218.0, 240.0, 270.5
-     - 171.0, 188.0, 213.3
-     - 145.4, 161.0, 186.0
+     - 222.7, 244.7, 275.2
+     - 174.9, 192.0, 217.4
+     - 148.4, 164.0, 189.2
    * - ``clk``
      - SRAMs (estimate)
      - 6
-     - 244.3, 260.2, 271.1
-     - 192.7, 207.0, 217.8
-     - 166.0, 179.9, 191.1
+     - 249.0, 265.0, 275.9
+     - 196.6, 211.0, 221.9
+     - 169.0, 183.0, 194.3
    * - ``clk``
      - ingress
      - 151
-     - 235.1, 249.0, 265.9
-     - 183.7, 196.4, 211.2
-     - 157.4, 169.5, 183.2
+     - 240.0, 253.8, 270.7
+     - 187.7, 200.5, 215.3
+     - 160.6, 172.7, 186.4
    * - ``clk``
      - results
      - 75
-     - 230.6, 235.3, 252.0
-     - 180.4, 183.7, 196.6
-     - 154.1, 156.5, 168.1
+     - 235.3, 240.0, 256.8
+     - 184.3, 187.6, 200.7
+     - 157.1, 159.5, 171.3
    * - ``hclk``
      - registers
      - 97
-     - 43.4, 45.1, 46.9
-     - 34.1, 35.4, 37.1
-     - 29.3, 30.5, 32.0
+     - 47.8, 49.4, 51.3
+     - 37.7, 39.0, 40.6
+     - 32.1, 33.2, 34.8
    * - ``hclk``
      - host
      - 87
-     - 43.5, 45.2, 46.9
-     - 34.2, 35.5, 37.1
-     - 29.4, 30.5, 32.0
+     - 47.9, 49.5, 51.3
+     - 37.8, 39.1, 40.6
+     - 32.1, 33.3, 34.8
 
 Timing at sign-off
 ------------------
@@ -281,50 +328,100 @@ Release 1.5 is signed off at 1.0 GHz on ``clk`` and 250 MHz on ``hclk`` with the
 
 The worst setup path at SS runs inside the CORDIC, from ``u_cordic/stage_y[6][25]`` through two fan-out buffers and a carry chain to ``u_cordic/stage_x[7][21]``. The worst hold path at FF is a scan link into ``u_estimate_buffer/read_data[22]/SI``. Mode shift has the same hold figures and at least 693 ps of setup at SS. Every swap of the power recovery kept setup at SS through the swapped cell at 50 ps or more (specification, section Power recovery), so a later metal fix has about that much room on any path through a recovered cell. Max slew is 278.6 ps at SS against 320 ps, and clock-pin slew 45.8 ps at TT against 60 ps.
 
-Limits of the timing views
+Comparison with flat timing
 --------------------------
 
-The views of run release-9 were compared port by port with flat timing of the routed design when they were built. ``scripts/liberty_compare.tcl`` links each view on a wrapper of one instance and times it with the constraints of mode func without the driving cells and the derates. The flat design is timed with the derates, so the comparison shows what the views leave out. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The tables are ``build/handoff/work/ports_<corner>_compare.txt``, one line per port and figure with the flat value, the model's value and their difference, largest first. The script reports differences beyond 5 ps and does not fail on them.
+``scripts/compare_views.tcl`` checks each pair of views against flat timing of the routed block in ``make handoff``, at every corner and mode. It links the pair on a wrapper of one instance, reads it with ``define_scene`` as a top would, sources ``pca_instance.sdc``, and times it with the same constraints as the flat design: the mode's clocks and uncertainty, the stated slews, the output loads of the port budgets (3, 10 and 5 fF), and the block's derates on the flat side. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The script fails on a difference of more than 5 ps in the unsafe direction: a late output earlier than flat, an early output later, a setup that accepts data later, a hold that accepts data earlier, a reset bound looser than the flat or the sign-off figure, or an arc that flat timing has and the views lack. It lists the ten largest safe differences of each kind, and the tables are ``build/handoff/work/compare_<corner>_<mode>.txt``. ``make bad-inputs`` plants one bad view of each kind, a set of libraries in which one lacks an arc, and views whose early outputs are 30 ps late for the two-instance test below, and each of them fails (``tests/cases/views_bad/run.sh``).
 
-``write_timing_model`` leaves the 5% OCV derates out of the arcs. The top's own derates apply to the model as to any cell.
-
-Each output has only the late clock-to-output arc. Early outputs therefore come out 17 to 157 ps later than in flat timing at SS (run release-9), worst on ``s_axis_tready`` and ``m_axis_tvalid``, which hides hold misses at the top. Hold across the block boundary must be checked flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path INSTANCE pca_fast.spef``), and with the block's derates from ``pca_func.sdc``.
-
-``rst_n`` and ``hresetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency`` in sign-off, with no hold check, but the model gives them a clocked setup arc. At SS the model of run release-9 accepts ``rst_n`` 236.5 ps and ``hresetn`` 39.4 ps later than flat timing, close to the clock insertion delay of each domain. The top times its reset nets to the block by the same bound, not by the model's arc. In flat timing of run release-9 the bound leaves 955.9 ps (``rst_n``) and 942.5 ps (``hresetn``) at SS for the path up to the pin.
-
-The views are written from an SDC without ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the driving cell of a clock port and the load of an output into each arc. The top's own drivers and loads apply.
-
-No port path of the comparison runs through an SRAM arc, since the SRAM inputs are driven from registers and the SRAM outputs are captured by registers (the specification, section Memories). Model minus flat in ps, run release-9, over 177 data inputs (the resets apart) and 111 outputs:
+In run views-1 all six comparisons passed. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing. The views are written from the same flat timing at the same slews and loads, so this shows that the values are written, read and combined as a top reads them, which release 1.5's views were not (design review, H1 and V1 to V5). The error of the method lies away from those points. It was measured at SS in mode func on the views of run views-1, with the flat design timed again under each condition. Figures are view minus flat in ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Inputs, late
-     - Inputs, early
-     - Outputs, late
-     - Outputs, early
-     - ``rst_n``, ``hresetn``, late
-   * - SS
-     - +6.0 to +26.4
-     - -22.2 to -5.9
-     - -35.9 to -9.8
-     - +17.3 to +156.5
-     - +236.5, +39.4
-   * - TT
-     - +3.9 to +19.3
-     - -16.2 to -4.2
-     - -26.5 to -6.9
-     - +11.4 to +128.2
-     - +185.8, +31.2
-   * - FF
-     - +3.0 to +15.8
-     - -13.1 to -3.2
-     - -22.5 to -5.3
-     - +8.1 to +110.1
-     - +159.8, +26.9
+   * - Condition
+     - Setup at the inputs
+     - Hold at the inputs
+     - Late outputs
+     - Early outputs
+   * - 7 fF on every output, between two table points
+     - 0.0
+     - 0.0
+     - -0.1 to +0.2
+     - -0.1 to +0.2
+   * - 40 ps at the data inputs, a table point
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - 10 ps at ``clk`` and ``hclk``
+     - +1.8 to +2.0
+     - +1.9 to +2.2
+     - +1.9 to +2.2
+     - +1.8 to +2.0
+   * - 40 ps at ``clk`` and ``hclk``
+     - -2.9 to -2.6
+     - -3.2 to -2.9
+     - -3.2 to -2.9
+     - -2.8 to -2.6
 
-All the differences are optimistic. The model accepts late inputs later and early inputs earlier than the flat design, and gives late outputs earlier and early outputs later.
+A clock slew at the block's pins between 10 and 40 ps at SS therefore moves every figure by at most 3.2 ps, within the 5 ps of the check, and the top must keep ``clk`` and ``hclk`` in that range or add the difference to its margin.
+
+Two-instance test
+-----------------
+
+``scripts/two_instance_top.py`` (``make handoff``) builds a small top, ``pca_asic``, with two ``pca_top`` instances, one per bank, each with its own clocks and resets. Each block pin has a neighbour register (DFFHQNx1, RVT) wired straight to it: the FFT at the ingress, the capture block at the results, the host on AHB-Lite and ``irq``, and a tester on the scan ports, ``scan_en`` and the resets. Each neighbour group is clocked by an ideal clock of the block clock's period and waveform whose latency is the mean arrival of its row in ``clock_insertion.csv`` (FFT ``ingress``, capture ``results``, host ``host``, tester ``registers``), and the block clocks are propagated from their own ports at 20 ps. The top is timed at SS and FF in both modes, each in a session of its own, once with the views and ``pca_instance.sdc`` and once flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path``) and the block's own exceptions repeated for each. ``read_spef -path`` annotates a net that crosses an instance's edge without the top's pin on it, so the flat run reads the 586 such nets again under their top names, with the neighbour's pin in place of the port. Every interface path's setup and hold slack, taken per block pin, must agree with flat timing within 5 ps or be lower in the views, and the reset paths are held to the same rule.
+
+Views minus flat in ps, with the worst slack as views and flat (run views-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup, inputs
+     - Setup, outputs
+     - Hold, inputs
+     - Hold, outputs
+     - Resets
+   * - SS func
+     - -6.2 to +0.1 (356.9, 361.3)
+     - 0.0 (495.3, 495.3)
+     - -100.3 to 0.0 (131.5, 133.3)
+     - 0.0 (38.7, 38.7)
+     - -15.6 to -11.0 (833.6, 844.6)
+   * - SS shift
+     - -6.2 to +0.1 (7,875.2, 7,875.5)
+     - 0.0 (9,495.3, 9,495.3)
+     - -100.3 to +2.6 (131.5, 133.3)
+     - 0.0 (38.7, 38.7)
+     - -15.6 to -11.0 (833.6, 844.6)
+   * - FF func
+     - -5.0 to -0.1 (640.1, 645.1)
+     - 0.0 (715.8, 715.8)
+     - -41.4 to -0.1 (55.9, 56.3)
+     - -0.1 to 0.0 (2.8, 2.8)
+     - -48.6 to -42.0 (877.3, 925.9)
+   * - FF shift
+     - -5.0 to -0.1 (8,486.1, 8,486.2)
+     - 0.0 (9,715.8, 9,715.8)
+     - -41.4 to +1.1 (55.9, 56.3)
+     - -0.1 to 0.0 (2.8, 2.8)
+     - -48.6 to -42.0 (877.3, 925.9)
+
+The x1 neighbours drive the ingress pins at 45 to 228 ps at SS, far from the stated 20 ps, and the checks follow them through their tables over the input slew. The largest differences are on the safe side and come from the pin capacitance. The late views give an input its whole capacitance with the wire inside the block as one load (up to 13.4 fF on ``s_axis_tuser``), which a driver sees as slower than the extracted wire, so setup is up to 6.2 ps low. The early views give it the gates alone (0.5 fF on ``s_axis_tuser[5]``), so the neighbour's early clock-to-output is fast and hold is up to 100.3 ps low at SS and 41.4 ps at FF on those pins. ``ahb_htrans[0]`` has no net in the block and no path in either run.
+
+To show a hold miss at the block's edge, the FF func case is timed again with the capture block's clock late by the worst flat hold slack at ``m_axis_*`` plus 10 ps, rounded up, 28 ps. Flat timing then finds 118 of the 132 results pins missing hold, worst ``m_axis_tdata[49]`` at -10.66 ps, and the views find the same 118 at the same slack, as the script requires. Release 1.5's FF view, read alone with the top's derates on it as its notes said, found 48 of them, worst -3.93 ps (run views-1, timed by hand), because its single clock-to-output arc was the late one.
+
+Limits of the timing views
+--------------------------
+
+- The views hold at 20 ps of slew at ``clk`` and ``hclk``. Between 10 and 40 ps at SS every figure moves by at most 3.2 ps (section Comparison with flat timing).
+- The checks are tables over the slew at the data input from 5 to 160 ps and the clock-to-output arcs tables over the load outside the pin from 0.5 to 80 fF. OpenSTA extrapolates beyond them.
+- An input's capacitance is the whole load with the wire in the late views and the gates alone in the early views. Both err to the safe side, by up to 6.2 ps in setup and 100.3 ps in hold at the ingress pins with an x1 driver at SS (section Two-instance test). A top that needs the hold margin back must time those paths flat.
+- The reset bounds are taken at SS with 80 ps of slew at the pin and serve every corner, so they leave 42 to 49 ps more than needed at FF.
+- The three corners share one extraction, since the kit has one set of extraction rules, and there is no crosstalk analysis.
+- The views must be timed with propagated clocks. With ideal clocks OpenSTA takes the clock-tree path out of the block's arcs.
+- In mode func ``scan_en`` is held at 0 and its checks are those of mode shift, which a constant disables. In mode shift the scan enables of the flops are free, so the views also hold the functional arcs, met with room at 100 MHz.
+- Paths between ``clk`` and ``hclk`` are bounded inside the block by its own constraints and have no arc.
 
 Resets and bring-up
 -------------------
@@ -390,7 +487,7 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
      - ``hclk``
      - 97 (run release-9)
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. The delay of ``scan_en`` to the flops through its buffer tree (173 buffers in ``pca.v`` of run release-9) is therefore not timed, and the tester must allow for it between shift and capture.
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. Sign-off therefore does not time the delay of ``scan_en`` to the flops through its buffer tree (173 buffers in ``pca.v`` of run release-9). The shift views do: their ``scan_en`` checks against each clock cover every scan flop and clock gate (section Timing views), and the tester must allow for them between shift and capture.
 
 ``make handoff`` writes the arrival of ``scan_en`` at the scan enables to ``scan_en_arrival.csv`` (``scripts/scan_en_arrival.tcl``), one row per corner, from the final database and its extraction with the constraints of mode func. For this table the case on ``scan_en`` is lifted and the port gets a zero input delay against ``clk`` behind the driving cell of the other inputs, so every time counts from the edge at the port, both edges and the 5% derates included. A row gives the earliest and latest arrival at the SE pins of the scan flops with the pin that sees each, the same for the clock gates, and the earliest and latest rising clock edge at the flops' clock pins, both clocks together.
 

@@ -303,3 +303,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 80,902
      - 48.7% (routed)
      - release-9.rst
+   * - views-1
+     - 8f32710 on release-9's routed database
+     - hand-off of release 1.5.1's views: six comparisons with flat timing and the two-instance top passed
+     - +53.0 (release-9's sign-off)
+     - 0
+     - +7.8 (FF, release-9's sign-off)
+     - 0
+     - not run (layout of release-9)
+     - 80,902
+     - 48.7% (routed)
+     - views-1.rst
