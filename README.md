@@ -91,8 +91,8 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make lint` | Verilator lint of the RTL |
 | `make xcheck` | the four-state Icarus simulation of both resets |
 | `make early` | sign-off's constraint and tap checks on the placed database |
-| `make bad-inputs` | every own check run on its bad input, each expected to fail |
-| `make handoff` | the hand-off views under `build/handoff/` (integration notes, section Views) |
+| `make bad-inputs` | every own check run on its bad input, each expected to fail, with one planted bad timing view of each kind |
+| `make handoff` | the hand-off views under `build/handoff/`, the late and early timing views of every corner and mode checked against flat timing, and the two-instance top (integration notes, sections Views, Comparison with flat timing and Two-instance test) |
 | `make picture` | the floorplan picture under `build/flow/` (the final stage draws `build/flow/6_final.png`) |
 | `make base BASE_COMMIT=C` | a released base, rebuilt from the tree of commit C under `build/base/src` by that tree's own make, which sees none of this tree's make variables (a checkout without that commit stops) |
 | `make metal BASE_COMMIT=C METAL_PATCH=P` | a metal revision on that base under `build/metal/`: the patch computed again and compared with P, applied, its nets routed in checked rounds with every other net held, and the final views |
