@@ -90,13 +90,16 @@ A top reads both libraries of a corner and mode into one scene, with the kit's l
 
 .. code-block:: tcl
 
-   read_liberty pca_slow_func_late.lib
-   read_liberty pca_slow_func_early.lib
+   # the kit's SS libraries (AO, INVBUF, OA, SIMPLE, SEQ in RVT, LVT, SLVT) and the SRAM views
+   set kit $ss_libraries
+   foreach library [list pca_slow_func_late.lib pca_slow_func_early.lib {*}$kit] { read_liberty $library }
    read_verilog top.v
    link_design top
    set_mode func
-   define_scene ss_func -mode func -liberty_max {pca_slow_func_late.lib KIT_SS...} -liberty_min {pca_slow_func_early.lib KIT_SS...}
+   define_scene ss_func -mode func -liberty_max [list pca_slow_func_late.lib {*}$kit] \
+     -liberty_min [list pca_slow_func_early.lib {*}$kit]
    read_sdc -mode func top_func.sdc
+   set_propagated_clock [all_clocks]
    foreach pca_instance {u_bank0 u_bank1} { source pca_instance.sdc }
 
 The block's derates are in its arcs, so ``pca_instance.sdc`` sets derate 1.0 on the instance for cell delays and checks, and the top's own derates apply to its own cells and nets. The views hold at 20 ps of slew at ``clk``, ``hclk`` and the data inputs. Section Limits of the timing views gives the error at other slews.
