@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 1.5 was signed off with run release-9 (``--release`` at commit 2adf8fe). Release 1.5.1 keeps that layout and gives it new timing views, which time setup and hold at the top in both modes and at every corner. The figures below are from run views-1, ``make handoff`` at commit 8f32710 on release-9's routed database. The views replace those of release 1.5 as a whole.
+``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 1.5 was signed off with run release-9 (``--release`` at commit 2adf8fe). Release 1.5.1 keeps that layout and gives it new timing views, which time setup and hold at the top in both modes and at every corner. The figures below are from run release-10, the release run of release 1.5.1, whose routed database equals release-9's and whose views equal those of run views-1, ``make handoff`` of the same commit on release-9's database. The views replace those of release 1.5 as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ Views
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the twelve Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, every library must hold the same timing groups and none on a reset, all twelve must read in one OpenSTA session with a scene for each corner and mode and without Warning 1111, ``pca_instance.sdc`` must set the derates and bound both resets, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 27 views of run views-1 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the twelve Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, every library must hold the same timing groups and none on a reset, all twelve must read in one OpenSTA session with a scene for each corner and mode and without Warning 1111, ``pca_instance.sdc`` must set the derates and bound both resets, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 27 views of run release-10 it passed with these notes:
 
 .. code-block:: text
 
@@ -59,7 +59,7 @@ Views
    check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 272 16.44 um, buf 136 16.74 um, nand 272 16.39 um, nor 272 16.36 um, aoi 136 16.44 um, oai 136 16.66 um, aoi22 136 16.50 um, xnor 136 16.50 um, ff 136 16.50 um, tie 136 16.69 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run views-1 holds 209,708 instances, of which 80,908 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-10 holds 209,708 instances, of which 80,908 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Timing views
 ~~~~~~~~~~~~
@@ -68,14 +68,14 @@ Each view is taken from flat timing of the routed block, ``pca.v`` with the corn
 
 At each data input the session takes, for each edge and capturing clock, the latest arrival at the pin that leaves zero setup slack and the earliest that leaves zero hold slack, without the block's clock uncertainty, which the top replaces by its own. The setup value of the view is the clock period less the latest arrival, and the hold value is the earliest arrival, both counted from the clock edge at the block's clock pin. At each output it takes the late and the early arrival of each edge at nine loads from 0.5 to 80 fF, with the slew at the pin. The load is the capacitance outside the pin, added to the block's own extracted port net, and each output pin has a capacitance of 0 in the views, so that a top's load indexes the tables directly. Paths between the two clocks are bounded by the block's own constraints and have no arc. There is no path from an input to an output.
 
-``scripts/write_views.py`` writes a late and an early library for each corner and mode from these figures, twelve in all. Every library has the cell ``pca_top`` with the same pins and the same timing groups, written from one list over all corners and modes, and only the values differ. The late library holds the late clock-to-output tables, the early one the early tables, and both hold the same setup and hold values, so that either read alone keeps its checks. A group with no path in one mode or for one edge takes the figure of the other edge or mode at the same corner, which can only add a check. In run views-1 these were the ``scan_en`` checks of mode func, where ``scan_en`` is held at 0. The clock pins carry their minimum and maximum clock-tree path, the earliest early and the latest late arrival at the block's registers and SRAMs, for a top's clock tree. VDD and VSS are ``pg_pin`` groups on a voltage map at the corner's supply. The resets have no arc.
+``scripts/write_views.py`` writes a late and an early library for each corner and mode from these figures, twelve in all. Every library has the cell ``pca_top`` with the same pins and the same timing groups, written from one list over all corners and modes, and only the values differ. The late library holds the late clock-to-output tables, the early one the early tables, and both hold the same setup and hold values, so that either read alone keeps its checks. A group with no path in one mode or for one edge takes the figure of the other edge or mode at the same corner, which can only add a check. In run release-10 these were the ``scan_en`` checks of mode func, where ``scan_en`` is held at 0. The clock pins carry their minimum and maximum clock-tree path, the earliest early and the latest late arrival at the block's registers and SRAMs, for a top's clock tree. VDD and VSS are ``pg_pin`` groups on a voltage map at the corner's supply. The resets have no arc.
 
 .. list-table::
    :header-rows: 1
 
    * - Library
      - Arcs read by a top
-     - Groups in every library (run views-1)
+     - Groups in every library (run release-10)
    * - ``pca_<corner>_<mode>_late``
      - late clock-to-output (``rising_edge``), ``setup_rising``
      - 358 check groups (setup and hold of 177 data inputs against their clock, and of ``scan_en`` against both clocks), 111 output groups, and the clock-tree paths of ``clk`` and ``hclk``
@@ -104,7 +104,7 @@ A top reads both libraries of a corner and mode into one scene, with the kit's l
 
 The block's derates are in its arcs, so ``pca_instance.sdc`` sets derate 1.0 on the instance for cell delays and checks, and the top's own derates apply to its own cells and nets. The views hold at 20 ps of slew at ``clk``, ``hclk`` and the data inputs. Section Limits of the timing views gives the error at other slews.
 
-``rst_n`` and ``hresetn`` reach only the first stage of their synchronizers and are bounded in sign-off by ``set_max_delay 1000 -ignore_clock_latency`` with no hold check. The views give them no arc, and ``pca_instance.sdc`` bounds the path up to each pin, ignoring clock latency, by the same budget. It is taken from flat timing under the sign-off constraints at the tightest corner, with 80 ps of slew at the reset pin, because a reset usually comes from far away and a slower edge takes budget: 929.6 ps for ``rst_n`` and 916.4 ps for ``hresetn`` (run views-1, both at SS). At the stated 20 ps the figures are 948.1 and 934.8 ps (release-9's 955.9 and 942.5 ps were taken with no slew at the pin). A constraint cannot remove a clocked reset arc's internal clock latency, which is why the views have none (design review, V3).
+``rst_n`` and ``hresetn`` reach only the first stage of their synchronizers and are bounded in sign-off by ``set_max_delay 1000 -ignore_clock_latency`` with no hold check. The views give them no arc, and ``pca_instance.sdc`` bounds the path up to each pin, ignoring clock latency, by the same budget. It is taken from flat timing under the sign-off constraints at the tightest corner, with 80 ps of slew at the reset pin, because a reset usually comes from far away and a slower edge takes budget: 929.6 ps for ``rst_n`` and 916.4 ps for ``hresetn`` (run release-10, both at SS). At the stated 20 ps the figures are 948.1 and 934.8 ps (release-9's 955.9 and 942.5 ps were taken with no slew at the pin). A constraint cannot remove a clocked reset arc's internal clock latency, which is why the views have none (design review, V3).
 
 In mode func ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` keep their arcs, since the scan inputs of the flops are timed in that mode too. Mode shift runs both clocks at 10 ns (100 MHz). Its views time ``scan_in`` into the first flop of each chain, ``scan_out`` from the last, and ``scan_en`` into every scan flop and clock gate against each clock. Because the flops' scan enables are free there, the shift views also hold the functional arcs of every port, which a top at 100 MHz meets with room.
 
@@ -250,9 +250,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run views-1 each interface mean lay within 9.1 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-10 each interface mean lay within 9.1 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run views-1 in ps, as min, mean and max. They are 2.7 to 4.9 ps later than release 1.5's table, which was taken with no slew at the clock pin. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run release-10 in ps, as min, mean and max. They are 2.7 to 4.9 ps later than release 1.5's table, which was taken with no slew at the clock pin. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ Comparison with flat timing
 
 ``scripts/compare_views.tcl`` checks each pair of views against flat timing of the routed block in ``make handoff``, at every corner and mode. It links the pair on a wrapper of one instance, reads it with ``define_scene`` as a top would, sources ``pca_instance.sdc``, and times it with the same constraints as the flat design: the mode's clocks and uncertainty, the stated slews, the output loads of the port budgets (3, 10 and 5 fF), and the block's derates on the flat side. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The script fails on a difference of more than 5 ps in the unsafe direction: a late output earlier than flat, an early output later, a setup that accepts data later, a hold that accepts data earlier, a reset bound looser than the flat or the sign-off figure, or an arc that flat timing has and the views lack. It lists the ten largest safe differences of each kind, and the tables are ``build/handoff/work/compare_<corner>_<mode>.txt``. ``make bad-inputs`` plants one bad view of each kind, a set of libraries in which one lacks an arc, and views whose early outputs are 30 ps late for the two-instance test below, and each of them fails (``tests/cases/views_bad/run.sh``).
 
-In run views-1 all six comparisons passed. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing. The views are written from the same flat timing at the same slews and loads, so this shows that the values are written, read and combined as a top reads them, which release 1.5's views were not (design review, H1 and V1 to V5). The error of the method lies away from those points. It was measured at SS in mode func on the views of run views-1, with the flat design timed again under each condition. Figures are view minus flat in ps.
+In run release-10 all six comparisons passed. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing. The views are written from the same flat timing at the same slews and loads, so this shows that the values are written, read and combined as a top reads them, which release 1.5's views were not (design review, H1 and V1 to V5). The error of the method lies away from those points. It was measured at SS in mode func on the views of run views-1, with the flat design timed again under each condition. Figures are view minus flat in ps.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ Two-instance test
 
 ``scripts/two_instance_top.py`` (``make handoff``) builds a small top, ``pca_asic``, with two ``pca_top`` instances, one per bank, each with its own clocks and resets. Each block pin has a neighbour register (DFFHQNx1, RVT) wired straight to it: the FFT at the ingress, the capture block at the results, the host on AHB-Lite and ``irq``, and a tester on the scan ports, ``scan_en`` and the resets. Each neighbour group is clocked by an ideal clock of the block clock's period and waveform whose latency is the mean arrival of its row in ``clock_insertion.csv`` (FFT ``ingress``, capture ``results``, host ``host``, tester ``registers``), and the block clocks are propagated from their own ports at 20 ps. The top is timed at SS and FF in both modes, each in a session of its own, once with the views and ``pca_instance.sdc`` and once flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path``) and the block's own exceptions repeated for each. ``read_spef -path`` annotates a net that crosses an instance's edge without the top's pin on it, so the flat run reads the 586 such nets again under their top names, with the neighbour's pin in place of the port. Every interface path's setup and hold slack, taken per block pin, must agree with flat timing within 5 ps or be lower in the views, and the reset paths are held to the same rule.
 
-Views minus flat in ps, with the worst slack as views and flat (run views-1):
+Views minus flat in ps, with the worst slack as views and flat (run release-10):
 
 .. list-table::
    :header-rows: 1

@@ -314,3 +314,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 80,902
      - 48.7% (routed)
      - views-1.rst
+   * - release-10
+     - 8f32710
+     - release run of release 1.5.1, final, hand-off with the new views and sign-off: SIGNOFF PASS, 28 passed; layout equal to release-9's
+     - +53.0 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0
+     - 0
+     - 80,902
+     - 48.7% (routed)
+     - release-10.rst

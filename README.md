@@ -2,9 +2,11 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
 
-**State: release 1.5 is signed off.** Release 1.5 lays out release 1.4's function again from its RTL, as a full-mask release that takes less power, at the same 1.0 GHz, in the same outline and under the same limits. The RTL, the register map and `ID` (0x50434102) are release 1.4's. The power comes from three levers chosen from the breakdown of release 1.4's power by class (runs/power-1.rst): a clock tree with BUFx6f leaves of at most 20 sinks within 50 um and no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone, and a recovery of thresholds on the routed database ahead of the hold repair, which keeps setup at SS at 50 ps or more and the slew on each swapped cell's output nets within 280 ps (specification, sections Clock tree, Power recovery and Power). `make signoff` builds release 1.5.
+**State: release 1.5.1 is signed off.** Release 1.5.1 keeps release 1.5's layout and gives it timing views with which a top times setup and hold across the block's edge in both modes and at every corner. Each corner (SS, TT, FF) and mode (func, shift) has a late and an early library with the same timing groups, taken from flat timing of the routed block with its derates in every arc and at a stated slew of 20 ps, with checks tabled over the input slew and no arc on the resets. `pca_instance.sdc` sets derate 1.0 on an instance and bounds its resets. `make handoff` fails where the views are unsafe against flat timing by more than 5 ps at any corner and mode, and times a top of two instances with the views and flat (integration notes, sections Views to Limits of the timing views). The RTL, the constraints, the limits and the flow up to the routed database are release 1.5's, and `make signoff` builds release 1.5.1.
 
-The release run (release-9, runs/release-9.rst) was `make signoff` in a clean checkout of commit 5c32684 with an empty build, on 8 threads. `signoff run --record` on its build failed only on the pending row left by release-8, under which nothing failed any more. The record and the row's removal are commit 2adf8fe, and `signoff run --release` at 2adf8fe gave SIGNOFF PASS with 28 checks passed. The block takes 50.53 mW on sign-off's workload against 52.87 mW in release 1.4. The standard cells take 1,393.7 nJ over the same 79,884.37 ns window, 88.2% of release 1.4's 1,580.4 nJ, within the goal of 90%. Setup at SS is +53.0 ps, above the 50 ps floor that a later metal fix needs, and hold at FF +7.8 ps. The first release run, release-8 (runs/release-8.rst), also downsized buffers and inverters. Their nets had to be routed again, which took setup at SS to +36.4 ps, and its threshold swaps with no slew guard left 45 pins over the 320 ps max slew at SS, so it failed electrical (design review, P9). The fix was tried on release-8's routed database (trial-2, runs/trial-2.rst) before release-9.
+The release run (release-10, runs/release-10.rst) was `make signoff` in a clean checkout of commit 8f32710 with an empty build, on 8 threads. Its routed database equals release-9's: `scripts/base_view.py` on its final database gives `signoff/base_view.txt` to the byte, and its sign-off figures are release-9's. `make signoff` gave SIGNOFF PASS with 28 checks passed, and `signoff run --record` on its build gave SIGNOFF PASS and left `runs/signoff.csv` unchanged.
+
+Release 1.5 (run release-9, commit 5c32684, `--release` at 2adf8fe) laid out release 1.4's function again as a full-mask release that takes 50.53 mW on sign-off's workload against 52.87 mW in release 1.4, with BUFx6f clock leaves, no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone and a recovery of thresholds on the routed database (specification, sections Clock tree, Power recovery and Power; runs/release-9.rst). Its views had only late clock-to-output arcs, no derates and no mode shift (design review, H1 to H4 and V1 to V5).
 
 Release 1.4 (run release-7, commit a973841, `--release` at b072dff) was a metal-only revision of release 1.3, made with 24 spare cells in the interconnect alone. The section Releases below says how each release is built.
 
@@ -18,7 +20,7 @@ The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`), 
 
 ## Targets
 
-Figures are from run release-9 (commit 5c32684, `--release` at 2adf8fe, release 1.5), unless another run is named.
+Figures are from run release-9 (commit 5c32684, `--release` at 2adf8fe, release 1.5), whose layout release 1.5.1 keeps, unless another run is named. Run release-10 (release 1.5.1) gave the same sign-off figures, all 93 of its report but the RTL simulation's run time.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -41,15 +43,17 @@ Figures are from run release-9 (commit 5c32684, `--release` at 2adf8fe, release 
 | Max slew | at most 320 ps | 278.6 ps at SS | release-9 | met |
 | Static IR drop | at most 2% per rail | 1.24% VDD, 0.91% VSS (SRAM power an estimate) | release-9 | met |
 | Routing, DRC, LVS | no marker | routing, DRC and LVS pass | release-9 | met |
-| CI | about 20 minutes | 20 minutes (1,225 s on commit 14083c1 in a clean clone with an empty HOME) | CI dry run | met |
+| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes; at most 3.2 ps at 10 to 40 ps of clock slew (SS) | release-10, probes in views-1 | met |
+| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -6.2 to +0.1 ps, hold -100.3 to +2.6 ps, resets lower by 11.0 to 48.6 ps; 118 of 118 hold misses found with the capture clock 28 ps late at FF | release-10 | met |
+| CI | about 20 minutes | 23 minutes (1,405 s on commit 8f32710 in a clean clone with an empty HOME, beside release-10's flow) | CI dry run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to (run release-9, from `build/handoff/clock_insertion.csv`):
+Mean clock arrival at the port registers, which the neighbours balance to, with 20 ps of slew at the clock pins (run release-10, from `build/handoff/clock_insertion.csv`):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
-| SS | 218.0 / 240.0 / 270.5 ps | 249.0 ps | 235.3 ps | 45.2 ps |
-| TT | 171.0 / 188.0 / 213.3 ps | 196.4 ps | 183.7 ps | 35.5 ps |
-| FF | 145.4 / 161.0 / 186.0 ps | 169.5 ps | 156.5 ps | 30.5 ps |
+| SS | 222.7 / 244.7 / 275.2 ps | 253.8 ps | 240.0 ps | 49.5 ps |
+| TT | 174.9 / 192.0 / 217.4 ps | 200.5 ps | 187.6 ps | 39.1 ps |
+| FF | 148.4 / 164.0 / 189.2 ps | 172.7 ps | 159.5 ps | 33.3 ps |
 
 `scan_en` reaches the scan enables 84.7 to 1,886.9 ps after the port at SS, 57.1 to 1,373.2 ps at FF (run release-9, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
 
