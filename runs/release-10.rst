@@ -3,7 +3,7 @@ release-10: release run of release 1.5.1
 
 ``make signoff`` ran in a clean checkout of commit 8f32710 with an empty build folder, on 8 threads, from 06:43 to 09:33 UTC (2 h 49 min). It built release 1.5's RTL with release 1.5's flow, which this job did not change, and then the hand-off with the new timing views, their comparison with flat timing and the two-instance top, the pictures, sign-off and the own checks.
 
-``make signoff`` gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults), and the own checks passed: scan shift through all nine chains, the four-state reset check, SLVT 1.73% without the spares, outline, floorplan, and clock insertion at most 286.1 ps at SS and 198.1 ps at FF. ``signoff run --record`` on the same build, from 08:42 to 09:04 beside the hand-off, gave SIGNOFF PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) and wrote ``runs/signoff.csv`` unchanged.
+``make signoff`` gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults), and the own checks passed: scan shift through all nine chains, the four-state reset check, SLVT 1.73% without the spares, outline, floorplan, and clock insertion at most 286.1 ps at SS and 198.1 ps at FF. ``signoff run --record`` on the same build, from 08:42 to 09:04 beside the hand-off, gave SIGNOFF PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) and wrote ``runs/signoff.csv`` unchanged. ``signoff run --release`` on the same build at commit 1cc9391, which holds this record's first version, from 09:34 to 09:52, gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults). Release 1.5.1 is signed off.
 
 Stage times
 -----------
@@ -132,4 +132,4 @@ check_handoff
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
    check_handoff: PASS 27 views, 294 port bits agree in the netlists, the abstract, .../base/6_final.def and 12 Liberty views
 
-Not run on this build: ``make bad-inputs`` (its planted views failed as they must on run views-1's folder, which equals this one), and the two-instance top at TT.
+``tests/cases/views_bad/run.sh`` on this build's hand-off, beside the ``--release`` run, failed as it must: each of the six planted views failed the comparison with its own line, check_handoff failed on the set with one library short of an arc, and the two-instance top on views with FF func early outputs 30 ps late reported that the views miss 118 of the hold misses. The rest of ``make bad-inputs`` and the two-instance top at TT were not run on this build.

@@ -315,7 +315,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 48.7% (routed)
      - views-1.rst
    * - release-10
-     - 8f32710
+     - 8f32710 (``--release`` at 1cc9391)
      - release run of release 1.5.1, final, hand-off with the new views and sign-off: SIGNOFF PASS, 28 passed; layout equal to release-9's
      - +53.0 (sign-off)
      - 0

@@ -4,7 +4,7 @@ Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank 
 
 **State: release 1.5.1 is signed off.** Release 1.5.1 keeps release 1.5's layout and gives it timing views with which a top times setup and hold across the block's edge in both modes and at every corner. Each corner (SS, TT, FF) and mode (func, shift) has a late and an early library with the same timing groups, taken from flat timing of the routed block with its derates in every arc and at a stated slew of 20 ps, with checks tabled over the input slew and no arc on the resets. `pca_instance.sdc` sets derate 1.0 on an instance and bounds its resets. `make handoff` fails where the views are unsafe against flat timing by more than 5 ps at any corner and mode, and times a top of two instances with the views and flat (integration notes, sections Views to Limits of the timing views). The RTL, the constraints, the limits and the flow up to the routed database are release 1.5's, and `make signoff` builds release 1.5.1.
 
-The release run (release-10, runs/release-10.rst) was `make signoff` in a clean checkout of commit 8f32710 with an empty build, on 8 threads. Its routed database equals release-9's: `scripts/base_view.py` on its final database gives `signoff/base_view.txt` to the byte, and its sign-off figures are release-9's. `make signoff` gave SIGNOFF PASS with 28 checks passed, and `signoff run --record` on its build gave SIGNOFF PASS and left `runs/signoff.csv` unchanged.
+The release run (release-10, runs/release-10.rst) was `make signoff` in a clean checkout of commit 8f32710 with an empty build, on 8 threads. Its routed database equals release-9's: `scripts/base_view.py` on its final database gives `signoff/base_view.txt` to the byte, and its sign-off figures are release-9's. `make signoff` gave SIGNOFF PASS with 28 checks passed, and `signoff run --record` on its build gave SIGNOFF PASS and left `runs/signoff.csv` unchanged. `signoff run --release` on the same build at commit 1cc9391, which holds release-10's records, gave SIGNOFF PASS with 28 checks passed.
 
 Release 1.5 (run release-9, commit 5c32684, `--release` at 2adf8fe) laid out release 1.4's function again as a full-mask release that takes 50.53 mW on sign-off's workload against 52.87 mW in release 1.4, with BUFx6f clock leaves, no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone and a recovery of thresholds on the routed database (specification, sections Clock tree, Power recovery and Power; runs/release-9.rst). Its views had only late clock-to-output arcs, no derates and no mode shift (design review, H1 to H4 and V1 to V5).
 
@@ -61,6 +61,7 @@ Mean clock arrival at the port registers, which the neighbours balance to, with 
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
+| 1.5.1 | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
 | 1.5 | 2adf8fe | release-9 (5c32684, `--release` at 2adf8fe) | `git checkout 2adf8fe && make signoff` (about 2 h 10 min on 8 threads) |
 | 1.4 | b072dff | release-7 (a973841, `--release` at b072dff) | `git checkout b072dff && make signoff`, which rebuilds release 1.3's base from commit 572219d and the metal revision on it (about 3 h on 8 threads) |
 | 1.3 | fe1d55e | release-5 (572219d, `--release` at fe1d55e) | `git checkout fe1d55e && make signoff` |
