@@ -86,7 +86,7 @@ set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$host_clock 0 [get_ports hresetn]
 # rst_n and hresetn are asserted asynchronously and reach only the first stage
 # of their synchronizers, so they get a bound instead of a clocked budget.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # no hold check applies at a synchronizer input
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
@@ -94,8 +94,8 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # The clocks are asynchronous. Every path between them ends at a synchronizer
 # first stage or at a register that loads held payload after a synchronized
 # toggle, so the delay is bounded to one core period instead of being timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # no hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

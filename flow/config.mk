@@ -29,7 +29,7 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = 833
 # ABC's mapping followed the source paths in the netlist's attributes, so one
 # RTL synthesized to different cells in another checkout (the CORDIC by up to
 # 1,400 cells). The flow drops those attributes.

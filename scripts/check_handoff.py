@@ -366,7 +366,7 @@ def check_scenes(folder, views, declarations):
             for corner in CORNERS:
                 late, early = (f"{os.path.abspath(folder)}/pca_{corner}_{mode}_{side}.lib" for side in SIDES)
                 script += f"define_scene {corner}_{mode} -mode {mode} -liberty_max {late} -liberty_min {early}\n"
-            script += (f"create_clock -name clk -period 1000 [get_ports clk]\n"
+            script += (f"create_clock -name clk -period 833 [get_ports clk]\n"
                        f"create_clock -name hclk -period 4000 [get_ports hclk]\n"
                        f"set_input_delay -clock clk 0 [get_ports -filter \"direction == input\" s_axis_*]\n"
                        f"set_output_delay -clock clk 0 [get_ports -filter \"direction == output\" m_axis_*]\n")

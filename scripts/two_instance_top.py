@@ -12,7 +12,7 @@ import sys
 import time
 
 CORNERS = {"slow": "SS", "fast": "FF"}
-MODES = {"func": {"clk": 1000, "hclk": 4000}, "shift": {"clk": 10000, "hclk": 10000}}
+MODES = {"func": {"clk": 833, "hclk": 4000}, "shift": {"clk": 10000, "hclk": 10000}}
 UNCERTAINTY = {"clk": (30, 10), "hclk": (120, 10)}
 BANKS = (0, 1)
 REGISTER = "DFFHQNx1_ASAP7_75t_R"
@@ -214,7 +214,7 @@ def write_constraints(path, corner, mode, means, slew_clock):
         # synchronous to both, so a neighbour path is timed against the block pin's own clock.
         lines.append(f"# bank {bank}, crossings between clk and hclk")
         for launch, capture in ((f"clk{bank}", f"hclk{bank}"), (f"hclk{bank}", f"clk{bank}")):
-            lines.append(f"set_max_delay 1000 -ignore_clock_latency -from [get_clocks {launch}] -to [get_clocks {capture}]")
+            lines.append(f"set_max_delay 833 -ignore_clock_latency -from [get_clocks {launch}] -to [get_clocks {capture}]")
             lines.append(f"set_false_path -hold -from [get_clocks {launch}] -to [get_clocks {capture}]")
 
         if mode == "func":

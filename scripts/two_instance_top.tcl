@@ -111,7 +111,7 @@ foreach bank {0 1} {
     source $handoff/pca_instance.sdc
   } elseif {$kind eq "flat"} {
     # the reset exceptions of the block's sign-off, whose clock crossings are in the top's constraints
-    set_max_delay 1000 -ignore_clock_latency -through [get_pins [list $pca_instance/rst_n $pca_instance/hresetn]]
+    set_max_delay 833 -ignore_clock_latency -through [get_pins [list $pca_instance/rst_n $pca_instance/hresetn]]
     set_false_path -hold -through [get_pins [list $pca_instance/rst_n $pca_instance/hresetn]]
   }
 }

@@ -13,21 +13,22 @@ synth = "$synth"
 odb = "build/flow/results/asap7/pca/base/$stage.odb"
 gds = "build/flow/results/asap7/pca/base/6_final.gds"
 
-# release 1.5 recovers power against release 1.4's run release-7: power_mw
-# 52.8686 mW, macro_power_mw 33.0856 mW, workload_ns 79,884.37, so the
-# standard cells took 19.7830 mW and 1,580.36 nJ over the workload
+# Release 2.0 is the 1.2 GHz grade. Its standard cells may spend, over the
+# workload, no more energy than release 1.5's RTL and layout before the power
+# recovery: 18.710 mW over 79,884.37 ns, sign-off's power check on trial-1's
+# routed database, gives 1,494.6 nJ (release 1.5 itself: 1,393.7 nJ).
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[goal]]
 figure = "standard_cell_energy_nj"
 value = "(power_mw - macro_power_mw) * workload_ns / 1000"
-max = 1422.32
+max = 1494.6
 
 [[goal]]
 figure = "workload_ns"
 max = 79884.37
-
-[[goal]]
-figure = "power_mw"
-max = 52.8686
 
 [[mode]]
 name = "func"
