@@ -5,10 +5,11 @@ SIGNOFF_CONFIG := signoff/pca.toml
 all: place
 
 include flow/flow.mk
+include flow/trial.mk
 include flow/base.mk
 
 # A metal revision on a released base: BASE_COMMIT names the release and
-# METAL_PATCH its patch, and neither is set on release 1.5.
+# METAL_PATCH its patch, and neither is set on a full-mask release.
 METAL_BASE := $(BASE_RESULTS)
 METAL_PATCH ?=
 include flow/metal.mk
@@ -80,7 +81,7 @@ $(METAL_STAMPS)/apply: $(METAL_PATCH_BUILT)
 
 # the whole sign-off from a clean checkout, then the own checks
 signoff: final handoff picture
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8; status=$$?; scripts/own_checks.sh && exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8 $(if $(BASE_COMMIT),-D base_view=$(BASE_VIEW_COMMITTED)); status=$$?; scripts/own_checks.sh && exit $$status
 
 # the checks of every landing
 ci-function:

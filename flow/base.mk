@@ -34,9 +34,16 @@ base: base-tree
 $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 	@test -f $@
 
-# sign-off's rebuilt check compares this with signoff/base_view.txt, which was
-# made by the same script from release-5's own database
+# Each grade keeps its own committed base view, made by scripts/base_view.py
+# from the grade's released final database, and sign-off's rebuilt check
+# compares the rebuilt base's view with the one of the commit that it rebuilds
+# (make signoff passes it as the variable base_view). Release 1.5's view, from
+# run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1.
 BASE_VIEW := $(CURDIR)/build/base/base_view.txt
+BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt
+BASE_VIEW_COMMITTED = $(patsubst $(BASE_SHORT):%,%,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
+BASE_SHORT = $(shell git rev-parse --short=7 $(BASE_COMMIT)^{commit} 2>/dev/null)
 
 $(BASE_VIEW): $(BASE_DATABASE) scripts/base_view.py
+	@test -n "$(BASE_VIEW_COMMITTED)" || { echo "base: no committed base view for $(BASE_COMMIT)"; exit 1; }
 	openroad -python -exit scripts/base_view.py $(BASE_DATABASE) $@ > build/base/base_view.log 2>&1 || { tail -n 20 build/base/base_view.log; exit 1; }
