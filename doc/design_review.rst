@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, the hand-off views H1 to H4, and a reading of the release 1.5.1 plan for timing views V1 to V5, each shown on small libraries in OpenSTA 3.1.0 before the work began. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, the hand-off views H1 to H4, a reading of the release 1.5.1 plan for timing views V1 to V5, each shown on small libraries in OpenSTA 3.1.0 before the work began, and a reading of the release 2.0 plan for the 1.2 GHz grade S1 to S4, made while the plan stood at 1.1 GHz. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -274,3 +274,23 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - moderate
      - The comparison fails on each unsafe direction, and ``make bad-inputs`` plants one bad view for each: a late output earlier, an early output later, a looser setup, a looser hold, a looser reset bound and a missing arc, and a set in which one library lacks an arc.
      - ``tests/cases/views_bad/run.sh`` in ``make bad-inputs`` (runs views-1 and release-10)
+   * - S1
+     - A gate before detailed route on global-route setup blocks a layout that would close, and then leaves nothing to release. Global route read +63.9 ps at SS against +93.65 ps routed in trial-1, and +70.9 against +106.44 ps on release 1.3's base, because the estimate puts 1.5 to 2 times the extracted capacitance on the wires. An SLVT limit at the same gate fails the same way, since release-9 was at 26.46% before its recovery took it to 1.73%.
+     - serious
+     - Detailed route starts with no overflow and a global-route setup at SS no worse than the negative of the gap between global route and routed, measured again by routing the trial. SLVT is held on the final database, and the routed database before the recovery is reported. After three attempts the best database is routed and released as not signed off.
+     - run trial-3, which routed the trial: +0.5 ps at global route and +19.26 ps routed, a gap of 18.8 ps, so the gate is -18.8 ps; SLVT 26.35% routed and 7.13% on the final database (release-11)
+   * - S2
+     - A recovery floor lowered with the period leaves a metal fix no room. Release 1.4's fix through four LVT spares cost its path 47.4 ps at SS (106.6 to 59.2 ps). Spare cells keep their delays at any period, so a path left at a 45 ps floor ends at -2.4 ps after the same fix on the grade's base.
+     - serious
+     - The floor stays 50 ps at SS with the 3 ps guard, and the specification's section Spare cells says that a fix on release 2.0's base must close at 833 ps, and what room the paths that no recovery touched leave.
+     - run release-11: 0 of 27,952 recovered cells under the floor in the recovery's timing and after the ECO stage's own extraction
+   * - S3
+     - Moving the only base view to the new grade breaks metal fixes on the signed-off grade. ``signoff/base_view.txt`` held release 1.5's base, and the metal flow's rebuilt check compares a rebuild of ``BASE_COMMIT`` with it, so a view of the new grade, even one not signed off, makes a fix on release 1.5.1 fail that check.
+     - moderate
+     - Each grade keeps its own committed base view (``signoff/base_view_1_5.txt`` for the 1.0 GHz grade), the new grade's only once it is signed off. ``flow/base.mk`` maps each base commit to its view, ``make signoff`` hands that view to sign-off, and a base commit without a view stops the metal flow. The README names each grade's base commit and view.
+     - the README's releases and metal-revision sections; ``flow/base.mk`` with ``BASE_COMMIT`` set to 1cc9391 names ``signoff/base_view_1_5.txt``, and to a commit without a view it stops (run release-11 builds no revision, so sign-off's rebuilt check was not run)
+   * - S4
+     - An energy goal at release 1.4's 1,580.4 nJ passes a grade whose recovery does nothing. Energy over the workload hardly moves with the clock, since dynamic power rises with the frequency while the window shortens. Trial-1's routed database before recovery took 18.710 mW over 79,884.37 ns, 1,494.6 nJ, so a grade without recovery lands near that plus its repair and passes 1,580.4 nJ.
+     - serious
+     - The goal is 1,494.6 nJ, release 1.5's layout before its recovery, so the faster grade may spend part of what the recovery saved but no more. The specification derives it (section Power).
+     - run release-11: 1,418.9 nJ over 68,908.37 ns against the goal of 1,494.6 nJ in sign-off's goals check, after a recovery of 27,952 cells (the goals check of ``--release``)

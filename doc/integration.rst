@@ -1,12 +1,14 @@
 Fatehabad-PCA integration notes
 ===============================
 
-``pca`` (top module ``pca_top``) is the SRS phase-coherence analyzer of one 64-branch capture bank, a flat hard block of 232.47 x 154.98 um on ASAP7 that holds two 256x128 and four 256x64 SRAMs and runs on ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz. The ASIC carries two instances, one per bank, each with its own clocks, resets and supply pins, and the two share nothing.
+``pca`` (top module ``pca_top``) is the SRS phase-coherence analyzer of one 64-branch capture bank, a flat hard block of 232.47 x 154.98 um on ASAP7 that holds two 256x128 and four 256x64 SRAMs and runs on ``clk`` at 1.2 GHz (833 ps) in release 2.0, or at 1.0 GHz in release 1.5.1, and on ``hclk`` at 250 MHz. The ASIC carries two instances, one per bank, each with its own clocks, resets and supply pins, and the two share nothing.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 1.5 was signed off with run release-9 (``--release`` at commit 2adf8fe). Release 1.5.1 keeps that layout and gives it new timing views, which time setup and hold at the top in both modes and at every corner. The figures below are from run release-10, the release run of release 1.5.1, whose routed database equals release-9's and whose views equal those of run views-1, ``make handoff`` of the same commit on release-9's database. The views replace those of release 1.5 as a whole.
+Sections Pins, Supply pins and Spare cells give release 1.5's figures (run release-9), since release 2.0 keeps the outline, the pin sides and the flow's pin settings, and were not measured again on release 2.0's layout except where a run is named.
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 2.0 is the block's 1.2 GHz grade, laid out from release 1.5.1's RTL with ``clk`` at 833 ps, and its figures below are from its release run, release-11. Release 1.5.1 stays the 1.0 GHz grade, with release 1.5's layout (run release-9) and the timing views of run release-10, and a chip that takes that grade uses the views built from release 1.5.1's own commit. The two grades have different layouts, so their views are not interchangeable.
 
 .. list-table::
    :header-rows: 1
@@ -42,24 +44,24 @@ Views
 
 ``pca_func.sdc`` and ``pca_shift.sdc`` source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the reference of the port budgets, so they are read where that command is installed.
 
-``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the twelve Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, every library must hold the same timing groups and none on a reset, all twelve must read in one OpenSTA session with a scene for each corner and mode and without Warning 1111, ``pca_instance.sdc`` must set the derates and bound both resets, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 27 views of run release-10 it passed with these notes:
+``scripts/check_handoff.py`` fails on a view that is missing, empty or unreadable. It holds the signal ports of both netlists, the abstract, the DEF and the twelve Liberty views to one another and requires that ``pca.v`` has no physical cell, that the abstract's pins reach the outline and have the DEF's shapes, and that VDD and VSS are POWER and GROUND pins on M9 alone. KLayout must find the single top cell ``pca_top`` in the GDS, OpenROAD must read the abstract back and OpenSTA each Liberty view, the views' supplies must rise from slow to fast, every library must hold the same timing groups and none on a reset, all twelve must read in one OpenSTA session with a scene for each corner and mode and without Warning 1111, ``pca_instance.sdc`` must set the derates and bound both resets, the SDCs must equal the constraints, the clock table must have rows for both clocks at every corner, the chain file must list the nine chains with their positions in order, the ``scan_en`` table must have a row for each corner that reaches every flop of the chains, and the spare list must match the DEF's spare cells, master, place and orientation, with every island complete and every net it names present. On the 27 views of run release-11 it passed with these notes:
 
 .. code-block:: text
 
-   check_handoff: pca_lvs.v has 128800 tap, fill and decap cells
+   check_handoff: pca_lvs.v has 129542 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 79964 nets
-   check_handoff: pca_typical.spef has 79964 nets
-   check_handoff: pca_fast.spef has 79964 nets
+   check_handoff: pca_slow.spef has 80283 nets
+   check_handoff: pca_typical.spef has 80283 nets
+   check_handoff: pca_fast.spef has 80283 nets
    check_handoff: the 12 timing views read in one OpenSTA session as 6 scenes, with 473 timing groups in each and no Warning 1111
-   check_handoff: pca_instance.sdc bounds rst_n at 929.6 ps
-   check_handoff: pca_instance.sdc bounds hresetn at 916.4 ps
+   check_handoff: pca_instance.sdc bounds rst_n at 762.8 ps
+   check_handoff: pca_instance.sdc bounds hresetn at 748.7 ps
    check_handoff: pca_spares.csv lists 1768 spare and tie cells in 136 islands, 0 used, as placed and connected in .../base/6_final.def
-   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 272 16.44 um, buf 136 16.74 um, nand 272 16.39 um, nor 272 16.36 um, aoi 136 16.44 um, oai 136 16.66 um, aoi22 136 16.50 um, xnor 136 16.50 um, ff 136 16.50 um, tie 136 16.69 um
+   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 272 16.61 um, buf 136 16.61 um, nand 272 16.44 um, nor 272 16.44 um, aoi 136 16.44 um, oai 136 16.61 um, aoi22 136 16.71 um, xnor 136 16.71 um, ff 136 16.44 um, tie 136 16.39 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of run release-10 holds 209,708 instances, of which 80,908 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
+``pca_lvs.v`` of run release-11 holds 210,769 instances, of which 81,227 are in ``pca.v``. The 296 pins of the abstract are the 294 signal port bits, VDD and VSS.
 
 Timing views
 ~~~~~~~~~~~~
@@ -68,14 +70,14 @@ Each view is taken from flat timing of the routed block, ``pca.v`` with the corn
 
 At each data input the session takes, for each edge and capturing clock, the latest arrival at the pin that leaves zero setup slack and the earliest that leaves zero hold slack, without the block's clock uncertainty, which the top replaces by its own. The setup value of the view is the clock period less the latest arrival, and the hold value is the earliest arrival, both counted from the clock edge at the block's clock pin. At each output it takes the late and the early arrival of each edge at nine loads from 0.5 to 80 fF, with the slew at the pin. The load is the capacitance outside the pin, added to the block's own extracted port net, and each output pin has a capacitance of 0 in the views, so that a top's load indexes the tables directly. Paths between the two clocks are bounded by the block's own constraints and have no arc. There is no path from an input to an output.
 
-``scripts/write_views.py`` writes a late and an early library for each corner and mode from these figures, twelve in all. Every library has the cell ``pca_top`` with the same pins and the same timing groups, written from one list over all corners and modes, and only the values differ. The late library holds the late clock-to-output tables, the early one the early tables, and both hold the same setup and hold values, so that either read alone keeps its checks. A group with no path in one mode or for one edge takes the figure of the other edge or mode at the same corner, which can only add a check. In run release-10 these were the ``scan_en`` checks of mode func, where ``scan_en`` is held at 0. The clock pins carry their minimum and maximum clock-tree path, the earliest early and the latest late arrival at the block's registers and SRAMs, for a top's clock tree. VDD and VSS are ``pg_pin`` groups on a voltage map at the corner's supply. The resets have no arc.
+``scripts/write_views.py`` writes a late and an early library for each corner and mode from these figures, twelve in all. Every library has the cell ``pca_top`` with the same pins and the same timing groups, written from one list over all corners and modes, and only the values differ. The late library holds the late clock-to-output tables, the early one the early tables, and both hold the same setup and hold values, so that either read alone keeps its checks. A group with no path in one mode or for one edge takes the figure of the other edge or mode at the same corner, which can only add a check. In runs release-10 and release-11 these were the ``scan_en`` checks of mode func, where ``scan_en`` is held at 0. The clock pins carry their minimum and maximum clock-tree path, the earliest early and the latest late arrival at the block's registers and SRAMs, for a top's clock tree. VDD and VSS are ``pg_pin`` groups on a voltage map at the corner's supply. The resets have no arc.
 
 .. list-table::
    :header-rows: 1
 
    * - Library
      - Arcs read by a top
-     - Groups in every library (run release-10)
+     - Groups in every library (run release-11)
    * - ``pca_<corner>_<mode>_late``
      - late clock-to-output (``rising_edge``), ``setup_rising``
      - 358 check groups (setup and hold of 177 data inputs against their clock, and of ``scan_en`` against both clocks), 111 output groups, and the clock-tree paths of ``clk`` and ``hclk``
@@ -104,7 +106,7 @@ A top reads both libraries of a corner and mode into one scene, with the kit's l
 
 The block's derates are in its arcs, so ``pca_instance.sdc`` sets derate 1.0 on the instance for cell delays and checks, and the top's own derates apply to its own cells and nets. The views hold at 20 ps of slew at ``clk``, ``hclk`` and the data inputs. Section Limits of the timing views gives the error at other slews.
 
-``rst_n`` and ``hresetn`` reach only the first stage of their synchronizers and are bounded in sign-off by ``set_max_delay 1000 -ignore_clock_latency`` with no hold check. The views give them no arc, and ``pca_instance.sdc`` bounds the path up to each pin, ignoring clock latency, by the same budget. It is taken from flat timing under the sign-off constraints at the tightest corner, with 80 ps of slew at the reset pin, because a reset usually comes from far away and a slower edge takes budget: 929.6 ps for ``rst_n`` and 916.4 ps for ``hresetn`` (run release-10, both at SS). At the stated 20 ps the figures are 948.1 and 934.8 ps (release-9's 955.9 and 942.5 ps were taken with no slew at the pin). A constraint cannot remove a clocked reset arc's internal clock latency, which is why the views have none (design review, V3).
+``rst_n`` and ``hresetn`` reach only the first stage of their synchronizers and are bounded in sign-off by ``set_max_delay 833 -ignore_clock_latency`` (one core period) with no hold check. The views give them no arc, and ``pca_instance.sdc`` bounds the path up to each pin, ignoring clock latency, by the same budget. It is taken from flat timing under the sign-off constraints at the tightest corner, with 80 ps of slew at the reset pin, because a reset usually comes from far away and a slower edge takes budget: 762.8 ps for ``rst_n`` and 748.7 ps for ``hresetn`` (run release-11, both at SS). Release 1.5.1's views, at 1.0 ns, bound them at 929.6 and 916.4 ps (run release-10). A constraint cannot remove a clocked reset arc's internal clock latency, which is why the views have none (design review, V3).
 
 In mode func ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` keep their arcs, since the scan inputs of the flops are timed in that mode too. Mode shift runs both clocks at 10 ns (100 MHz). Its views time ``scan_in`` into the first flop of each chain, ``scan_out`` from the last, and ``scan_en`` into every scan flop and clock gate against each clock. Because the flops' scan enables are free there, the shift views also hold the functional arcs of every port, which a top at 100 MHz meets with room.
 
@@ -188,7 +190,7 @@ The abstract obstructs all routing layers from M1 to M9 over the whole outline, 
 Clocks
 ------
 
-``clk`` (1.0 GHz) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks. The flow asks the tree builder for BUFx6f leaves of at most 20 sinks within 50 um and for no dummy loads. Each SRAM clock pin is fed from a BUFx16f copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. In ``pca.v`` of run release-9 the ``clk`` tree has 669 buffers and no dummy loads. Of its 553 leaves, 369 are BUFx6f with at most 20 clock pins each, under the root and under the nine clock gates of 273 to 1,739 flops. The other 11 gates, of 67 to 177 flops, have BUFx12f leaves, 168 in all with up to 23 clock pins, so the limit of 20 sinks does not hold under them. The remaining leaves are 10 BUFx12f buffers whose only clock pins are clock gates' and the SRAMs' six BUFx16f copies. The largest distance between two flop clock pins on one leaf is 65.7 um on the BUFx6f leaves, with nine of them over 50 um and 45.2 um at the 95th percentile, and 46.1 um on the BUFx12f leaves (``scripts/clock_leaves.py`` on run release-9). The ``hclk`` tree has 9 buffers and no dummy loads. The largest insertion delay is 286.1 ps at SS and 198.1 ps at FF (own check on the final database), and the largest clock-pin slew at TT is 45.8 ps against the 60 ps limit (sign-off). The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
+``clk`` (1.2 GHz in release 2.0) enters on the south edge and ``hclk`` (250 MHz) on the north edge. A BUFx12f beside the ``clk`` pin drives the wire to the root of the ``clk`` tree, which lies near the centroid of its sinks. The flow asks the tree builder for BUFx6f leaves of at most 20 sinks within 50 um and for no dummy loads. Each SRAM clock pin is fed from a BUFx16f copy of its nearest leaf buffer, so that the SRAMs sit on the register tree. The ``hclk`` tree is rooted among the bridge registers near the north-west corner. In run release-11 the ``clk`` tree has 538 leaves (``scripts/clock_leaves.py`` on the final database): 363 BUFx6f with at most 20 clock pins each, 169 BUFx12f in the clock gates' subtrees with up to 21, since the limit of 20 sinks does not hold under every gate, and the SRAMs' six BUFx16f copies. The largest distance between two clock pins on one leaf is 58.8 um on the BUFx6f leaves, with nine of them over 50 um and 44.4 um at the 95th percentile, and 44.0 um on the BUFx12f leaves. The ``hclk`` tree has 8 leaves and no dummy loads. The largest insertion delay is 288.3 ps at SS and 200.1 ps at FF (own check on the final database of run release-11; 286.1 and 198.1 ps in release 1.5.1), and the largest clock-pin slew at TT is 50.7 ps against the 60 ps limit (sign-off). The specification (Fatehabad-PCA specification, section Clock tree) bounds the insertion delay at 350 ps at every clock pin, SRAM clock pins included, because the FFT and the capture block exchange data with this block over unretimed interfaces.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -250,9 +252,9 @@ Clock table
    * - ``min_ps``, ``mean_ps``, ``max_ps``
      - earliest, mean and latest arrival of the rising edge over those pins, in ps, each the late arrival at its pin
 
-A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-10 each interface mean lay within 9.1 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+A neighbour balances its clock to the mean at the port registers of its interface, at every corner: the FFT to the ``ingress`` row of ``clk``, the capture block to the ``results`` row of ``clk``, and the host fabric to the ``host`` row of ``hclk``. The spread about the mean is the block's own, because its sign-off times every port register with its own propagated arrival. In run release-11 each interface mean lay within 10.6 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
 
-The table gives the clock arrivals of run release-10 in ps, as min, mean and max. They are 2.7 to 4.9 ps later than release 1.5's table, which was taken with no slew at the clock pin. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
+The table gives the clock arrivals of run release-11 in ps, as min, mean and max. The means over all registers are 2.1 to 3.7 ps earlier than release 1.5.1's (run release-10), whose layout is another. The ``srams`` row is an estimate, because the SRAMs have one typical timing view, whose clock pin load serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -266,44 +268,44 @@ The table gives the clock arrivals of run release-10 in ps, as min, mean and max
    * - ``clk``
      - registers
      - 8,691
-     - 222.7, 244.7, 275.2
-     - 174.9, 192.0, 217.4
-     - 148.4, 164.0, 189.2
+     - 219.6, 241.0, 276.2
+     - 171.9, 189.3, 220.8
+     - 145.7, 161.9, 192.4
    * - ``clk``
      - SRAMs (estimate)
      - 6
-     - 249.0, 265.0, 275.9
-     - 196.6, 211.0, 221.9
-     - 169.0, 183.0, 194.3
+     - 247.8, 265.6, 278.2
+     - 196.1, 211.1, 223.8
+     - 168.8, 182.9, 196.2
    * - ``clk``
      - ingress
      - 151
-     - 240.0, 253.8, 270.7
-     - 187.7, 200.5, 215.3
-     - 160.6, 172.7, 186.4
+     - 240.1, 251.6, 266.3
+     - 187.6, 198.3, 210.9
+     - 160.1, 170.5, 182.1
    * - ``clk``
      - results
      - 75
-     - 235.3, 240.0, 256.8
-     - 184.3, 187.6, 200.7
-     - 157.1, 159.5, 171.3
+     - 238.3, 240.9, 264.8
+     - 186.8, 188.7, 206.6
+     - 158.9, 160.6, 176.0
    * - ``hclk``
      - registers
      - 97
-     - 47.8, 49.4, 51.3
-     - 37.7, 39.0, 40.6
-     - 32.1, 33.2, 34.8
+     - 48.1, 49.1, 50.3
+     - 37.8, 38.7, 40.0
+     - 32.1, 33.0, 34.3
    * - ``hclk``
      - host
      - 87
-     - 47.9, 49.5, 51.3
-     - 37.8, 39.1, 40.6
-     - 32.1, 33.3, 34.8
+     - 48.1, 49.1, 50.3
+     - 37.8, 38.7, 40.0
+     - 32.1, 33.0, 34.3
 
 Timing at sign-off
 ------------------
 
-Release 1.5 is signed off at 1.0 GHz on ``clk`` and 250 MHz on ``hclk`` with the 5% derates and the SDC's uncertainty, on the extracted parasitics of the routed database. Worst slack of run release-9 in ps, mode func:
+Release 2.0 is signed off at 1.2 GHz (833 ps) on ``clk`` and 250 MHz on ``hclk`` with the 5% derates and the SDC's uncertainty, on the extracted parasitics of the routed database. Worst slack of run release-11 in ps, mode func:
 
 .. list-table::
    :header-rows: 1
@@ -314,29 +316,31 @@ Release 1.5 is signed off at 1.0 GHz on ``clk`` and 250 MHz on ``hclk`` with the
      - Setup at the outputs
      - Hold at the outputs
    * - SS
-     - +53.0
-     - +36.4
-     - +95.9
-     - +97.5
+     - +19.1
+     - +34.0
+     - +25.6
+     - +104.6
    * - TT
-     - +182.1
-     - +21.0
-     - +232.4
-     - +61.4
+     - +90.8
+     - +19.2
+     - +109.3
+     - +67.4
    * - FF
-     - +248.3
-     - +7.8
-     - +285.7
-     - +39.6
+     - +116.6
+     - +5.4
+     - +145.4
+     - +46.1
 
-The worst setup path at SS runs inside the CORDIC, from ``u_cordic/stage_y[6][25]`` through two fan-out buffers and a carry chain to ``u_cordic/stage_x[7][21]``. The worst hold path at FF is a scan link into ``u_estimate_buffer/read_data[22]/SI``. Mode shift has the same hold figures and at least 693 ps of setup at SS. Every swap of the power recovery kept setup at SS through the swapped cell at 50 ps or more (specification, section Power recovery), so a later metal fix has about that much room on any path through a recovered cell. Max slew is 278.6 ps at SS against 320 ps, and clock-pin slew 45.8 ps at TT against 60 ps.
+The worst setup path at SS runs from ``m_axis_tready`` through its input buffer, a hold buffer and four gates to the egress FIFO count ``u_result_egress/count[0]``, and the worst setup at an output is ``s_axis_tready``, driven from the core reset synchronizer. The despread-lane sums behind the ZC half select and the CORDIC's stage paths follow within 2 ps. The worst hold path at FF is a scan link into ``u_estimate_buffer/address[30]/SI``. Mode shift has the same hold figures and at least 530.8 ps of setup at SS, on the ``rst_n`` bound of 833 ps. Every swap of the power recovery kept setup at SS through the swapped cell at 50 ps or more (specification, section Power recovery), so a later metal fix has about that much room on any path through a recovered cell. 167 endpoints lie under 50 ps at SS, on paths that the recovery left alone (specification, section Spare cells). Max slew is 306.0 ps at SS against 320 ps, on a scan link from ``u_cordic/sum_angle[12]`` into the estimate buffer, and clock-pin slew 50.7 ps at TT against 60 ps.
+
+Release 1.5.1, the 1.0 GHz grade, had +53.0 ps of setup at SS and +36.4, +21.0 and +7.8 ps of hold at SS, TT and FF (run release-9).
 
 Comparison with flat timing
 --------------------------
 
 ``scripts/compare_views.tcl`` checks each pair of views against flat timing of the routed block in ``make handoff``, at every corner and mode. It links the pair on a wrapper of one instance, reads it with ``define_scene`` as a top would, sources ``pca_instance.sdc``, and times it with the same constraints as the flat design: the mode's clocks and uncertainty, the stated slews, the output loads of the port budgets (3, 10 and 5 fF), and the block's derates on the flat side. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The script fails on a difference of more than 5 ps in the unsafe direction: a late output earlier than flat, an early output later, a setup that accepts data later, a hold that accepts data earlier, a reset bound looser than the flat or the sign-off figure, or an arc that flat timing has and the views lack. It lists the ten largest safe differences of each kind, and the tables are ``build/handoff/work/compare_<corner>_<mode>.txt``. ``make bad-inputs`` plants one bad view of each kind, a set of libraries in which one lacks an arc, and views whose early outputs are 30 ps late for the two-instance test below, and each of them fails (``tests/cases/views_bad/run.sh``).
 
-In run release-10 all six comparisons passed. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing. The views are written from the same flat timing at the same slews and loads, so this shows that the values are written, read and combined as a top reads them, which release 1.5's views were not (design review, H1 and V1 to V5). The error of the method lies away from those points. It was measured at SS in mode func on the views of run views-1, with the flat design timed again under each condition. Figures are view minus flat in ps.
+In run release-11, as in release-10, all six comparisons passed. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing. The views are written from the same flat timing at the same slews and loads, so this shows that the values are written, read and combined as a top reads them, which release 1.5's views were not (design review, H1 and V1 to V5). The error of the method lies away from those points. It was measured at SS in mode func on release 1.5.1's views of run views-1, with the flat design timed again under each condition, and was not measured again on release 2.0's views. Figures are view minus flat in ps.
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +376,9 @@ A clock slew at the block's pins between 10 and 40 ps at SS therefore moves ever
 Two-instance test
 -----------------
 
-``scripts/two_instance_top.py`` (``make handoff``) builds a small top, ``pca_asic``, with two ``pca_top`` instances, one per bank, each with its own clocks and resets. Each block pin has a neighbour register (DFFHQNx1, RVT) wired straight to it: the FFT at the ingress, the capture block at the results, the host on AHB-Lite and ``irq``, and a tester on the scan ports, ``scan_en`` and the resets. Each neighbour group is clocked by an ideal clock of the block clock's period and waveform whose latency is the mean arrival of its row in ``clock_insertion.csv`` (FFT ``ingress``, capture ``results``, host ``host``, tester ``registers``), and the block clocks are propagated from their own ports at 20 ps. The top is timed at SS and FF in both modes, each in a session of its own, once with the views and ``pca_instance.sdc`` and once flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path``) and the block's own exceptions repeated for each. ``read_spef -path`` annotates a net that crosses an instance's edge without the top's pin on it, so the flat run reads the 586 such nets again under their top names, with the neighbour's pin in place of the port. Every interface path's setup and hold slack, taken per block pin, must agree with flat timing within 5 ps or be lower in the views, and the reset paths are held to the same rule.
+``scripts/two_instance_top.py`` (``make handoff``) builds a small top, ``pca_asic``, with two ``pca_top`` instances, one per bank, each with its own clocks and resets. Each block pin has a neighbour register (DFFHQNx1, RVT) wired straight to it: the FFT at the ingress, the capture block at the results, the host on AHB-Lite and ``irq``, and a tester on the scan ports, ``scan_en`` and the resets. Each neighbour group is clocked by an ideal clock of the block clock's period and waveform (833 ps for ``clk`` in mode func) whose latency is the mean arrival of its row in ``clock_insertion.csv`` (FFT ``ingress``, capture ``results``, host ``host``, tester ``registers``), and the block clocks are propagated from their own ports at 20 ps. The top is timed at SS and FF in both modes, each in a session of its own, once with the views and ``pca_instance.sdc`` and once flat, with ``pca.v`` and the corner's SPEF read for each instance (``read_spef -path``) and the block's own exceptions repeated for each. ``read_spef -path`` annotates a net that crosses an instance's edge without the top's pin on it, so the flat run reads the 586 such nets again under their top names, with the neighbour's pin in place of the port. Every interface path's setup and hold slack, taken per block pin, must agree with flat timing within 5 ps or be lower in the views, and the reset paths are held to the same rule.
 
-Views minus flat in ps, with the worst slack as views and flat (run release-10):
+Views minus flat in ps, with the worst slack as views and flat (run release-11):
 
 .. list-table::
    :header-rows: 1
@@ -386,41 +390,41 @@ Views minus flat in ps, with the worst slack as views and flat (run release-10):
      - Hold, outputs
      - Resets
    * - SS func
-     - -6.2 to +0.1 (356.9, 361.3)
-     - 0.0 (495.3, 495.3)
-     - -100.3 to 0.0 (131.5, 133.3)
-     - 0.0 (38.7, 38.7)
-     - -15.6 to -11.0 (833.6, 844.6)
+     - -7.0 to +0.1 (290.6, 295.6)
+     - 0.0 (415.8, 415.7)
+     - -103.0 to -0.2 (125.8, 128.3)
+     - 0.0 (42.7, 42.7)
+     - -15.9 to -13.5 (672.0, 685.5)
    * - SS shift
-     - -6.2 to +0.1 (7,875.2, 7,875.5)
-     - 0.0 (9,495.3, 9,495.3)
-     - -100.3 to +2.6 (131.5, 133.3)
-     - 0.0 (38.7, 38.7)
-     - -15.6 to -11.0 (833.6, 844.6)
+     - -7.0 to +0.1 (7,932.3, 7,932.6)
+     - 0.0 (9,582.8, 9,582.7)
+     - -103.0 to +2.6 (118.5, 115.8)
+     - 0.0 (42.7, 42.7)
+     - -15.9 to -13.5 (672.0, 685.5)
    * - FF func
-     - -5.0 to -0.1 (640.1, 645.1)
-     - 0.0 (715.8, 715.8)
-     - -41.4 to -0.1 (55.9, 56.3)
-     - -0.1 to 0.0 (2.8, 2.8)
-     - -48.6 to -42.0 (877.3, 925.9)
+     - -7.0 to -0.1 (505.3, 512.3)
+     - 0.0 (577.0, 577.0)
+     - -41.9 to -0.1 (49.5, 50.6)
+     - 0.0 (9.0, 9.0)
+     - -50.2 to -42.3 (712.0, 762.2)
    * - FF shift
-     - -5.0 to -0.1 (8,486.1, 8,486.2)
-     - 0.0 (9,715.8, 9,715.8)
-     - -41.4 to +1.1 (55.9, 56.3)
-     - -0.1 to 0.0 (2.8, 2.8)
-     - -48.6 to -42.0 (877.3, 925.9)
+     - -7.0 to -0.1 (8,512.1, 8,512.2)
+     - 0.0 (9,744.0, 9,744.0)
+     - -41.9 to +1.1 (49.5, 50.6)
+     - 0.0 (9.0, 9.0)
+     - -50.2 to -42.3 (712.0, 762.2)
 
-The x1 neighbours drive the ingress pins at 45 to 228 ps at SS, far from the stated 20 ps, and the checks follow them through their tables over the input slew. The largest differences are on the safe side and come from the pin capacitance. The late views give an input its whole capacitance with the wire inside the block as one load (up to 13.4 fF on ``s_axis_tuser``), which a driver sees as slower than the extracted wire, so setup is up to 6.2 ps low. The early views give it the gates alone (0.5 fF on ``s_axis_tuser[5]``), so the neighbour's early clock-to-output is fast and hold is up to 100.3 ps low at SS and 41.4 ps at FF on those pins. ``ahb_htrans[0]`` has no net in the block and no path in either run.
+The x1 neighbours drive the block's pins at 13 to 241 ps of slew in run release-11, far from the stated 20 ps, and the checks follow them through their tables over the input slew. The largest differences are on the safe side and come from the pin capacitance. The late views give an input its whole capacitance with the wire inside the block as one load (up to 13.4 fF on ``s_axis_tuser`` in release-10), which a driver sees as slower than the extracted wire, so setup is up to 7.0 ps low. The early views give it the gates alone (0.5 fF on ``s_axis_tuser[5]`` in release-10), so the neighbour's early clock-to-output is fast and hold is up to 103.0 ps low at SS and 41.9 ps at FF on those pins. ``ahb_htrans[0]`` has no net in the block and no path in either run.
 
-To show a hold miss at the block's edge, the FF func case is timed again with the capture block's clock late by the worst flat hold slack at ``m_axis_*`` plus 10 ps, rounded up, 28 ps. Flat timing then finds 118 of the 132 results pins missing hold, worst ``m_axis_tdata[49]`` at -10.66 ps, and the views find the same 118 at the same slack, as the script requires. Release 1.5's FF view, read alone with the top's derates on it as its notes said, found 48 of them, worst -3.93 ps (run views-1, timed by hand), because its single clock-to-output arc was the late one.
+To show a hold miss at the block's edge, the FF func case is timed again with the capture block's clock late by the worst flat hold slack at ``m_axis_*`` plus 10 ps, rounded up, 22 ps in run release-11 (28 ps in release-10). Flat timing then finds 126 of the 132 results pins missing hold, worst ``m_axis_tdata[17]`` at -10.80 ps, and the views find the same 126 at the same slack, as the script requires. Release 1.5's FF view, read alone with the top's derates on it as its notes said, found 48 of them, worst -3.93 ps (run views-1, timed by hand), because its single clock-to-output arc was the late one.
 
 Limits of the timing views
 --------------------------
 
 - The views hold at 20 ps of slew at ``clk`` and ``hclk``. Between 10 and 40 ps at SS every figure moves by at most 3.2 ps (section Comparison with flat timing).
 - The checks are tables over the slew at the data input from 5 to 160 ps and the clock-to-output arcs tables over the load outside the pin from 0.5 to 80 fF. OpenSTA extrapolates beyond them.
-- An input's capacitance is the whole load with the wire in the late views and the gates alone in the early views. Both err to the safe side, by up to 6.2 ps in setup and 100.3 ps in hold at the ingress pins with an x1 driver at SS (section Two-instance test). A top that needs the hold margin back must time those paths flat.
-- The reset bounds are taken at SS with 80 ps of slew at the pin and serve every corner, so they leave 42 to 49 ps more than needed at FF.
+- An input's capacitance is the whole load with the wire in the late views and the gates alone in the early views. Both err to the safe side, by up to 7.0 ps in setup and 103.0 ps in hold at the ingress pins with an x1 driver at SS (section Two-instance test). A top that needs the hold margin back must time those paths flat.
+- The reset bounds are taken at SS with 80 ps of slew at the pin and serve every corner, so they leave 42 to 50 ps more than needed at FF.
 - The three corners share one extraction, since the kit has one set of extraction rules, and there is no crosstalk analysis.
 - The views must be timed with propagated clocks. With ideal clocks OpenSTA takes the clock-tree path out of the block's arcs.
 - In mode func ``scan_en`` is held at 0 and its checks are those of mode shift, which a constant disables. In mode shift the scan enables of the flops are free, so the views also hold the functional arcs, met with room at 100 MHz.
@@ -494,7 +498,7 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
 
 ``make handoff`` writes the arrival of ``scan_en`` at the scan enables to ``scan_en_arrival.csv`` (``scripts/scan_en_arrival.tcl``), one row per corner, from the final database and its extraction with the constraints of mode func. For this table the case on ``scan_en`` is lifted and the port gets a zero input delay against ``clk`` behind the driving cell of the other inputs, so every time counts from the edge at the port, both edges and the 5% derates included. A row gives the earliest and latest arrival at the SE pins of the scan flops with the pin that sees each, the same for the clock gates, and the earliest and latest rising clock edge at the flops' clock pins, both clocks together.
 
-Arrivals in run release-9:
+Arrivals in run release-11:
 
 .. list-table::
    :header-rows: 1
@@ -507,26 +511,26 @@ Arrivals in run release-9:
      - Clock, earliest and latest (ps)
    * - SS
      - 8,652
-     - 84.7 (``g_lane[0].u_despread_lane/sum_i[20]$_DFF_P_/SE``)
-     - 1,886.9 (``u_result_egress/fifo_data[1][34]$_DFFE_PP_/SE``)
-     - 559.0, 1,538.3 (20 pins)
-     - 54.7, 285.4
+     - 49.9 (``g_lane[0].u_despread_lane/sum_q[18]$_DFF_P_/SE``)
+     - 1,839.7 (``u_tracking_filter/ram_write_data[89]$_DFFE_PP_/SE``)
+     - 278.2, 1,608.6 (20 pins)
+     - 54.8, 286.2
    * - TT
      - 8,652
-     - 66.4 (``g_lane[0].u_despread_lane/sum_i[20]$_DFF_P_/SE``)
-     - 1,568.5 (``u_result_egress/fifo_data[1][34]$_DFFE_PP_/SE``)
-     - 450.0, 1,278.6 (20 pins)
-     - 40.8, 223.3
+     - 37.6 (``g_lane[0].u_despread_lane/sum_q[18]$_DFF_P_/SE``)
+     - 1,538.6 (``u_tracking_filter/ram_write_data[89]$_DFFE_PP_/SE``)
+     - 221.5, 1,332.1 (20 pins)
+     - 40.8, 226.4
    * - FF
      - 8,652
-     - 57.1 (``g_lane[0].u_despread_lane/sum_i[20]$_DFF_P_/SE``)
-     - 1,373.2 (``u_result_egress/fifo_data[1][34]$_DFFE_PP_/SE``)
-     - 387.3, 1,118.2 (20 pins)
-     - 33.1, 193.0
+     - 31.6 (``g_lane[0].u_despread_lane/sum_q[18]$_DFF_P_/SE``)
+     - 1,353.7 (``u_tracking_filter/ram_write_data[89]$_DFFE_PP_/SE``)
+     - 189.9, 1,165.6 (20 pins)
+     - 33.1, 195.8
 
-At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,832.2 ps (1,886.9 less 54.7 ps).
+At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,784.9 ps (1,839.7 less 54.8 ps), against 1,832.2 ps in release 1.5.1 (run release-9).
 
-``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. The latest path passes 17 buffers in series.
+``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. In run release-9 the latest path passed 17 buffers in series.
 
 The spare flops (Spare cells below) have no scan input and are in no chain. Their D pins are tied low and their outputs are open, so their faults cannot be tested, and ATPG should exclude the cells named ``spare_*``.
 
@@ -539,7 +543,7 @@ Spare cells
 
 The base layers carry 136 islands of spare cells for a metal-only fix, placed on a 15 by 10 grid over the core (the specification, section Spare cells). A grid point on an SRAM moves to the nearest free place in the rows and is dropped when an island already lies within half a pitch, so the channels between the SRAMs get islands too. Each island holds two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that drives every input of the island except the flop's clock. The outputs are open. Instances are named ``spare_NNN_TYPE`` (for example ``spare_042_nand1``) and the tie net ``spare_NNN_lo``. ``pca_spares.csv`` in the hand-off lists every spare with its master, origin, orientation and tie net, and the flop's clock net.
 
-Release 1.5 uses no spare, so all 1,768 are free. The figures of run release-9 come from the floorplan check on the final database, the SLVT check and sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Release 1.4's figures (run release-7) are given in parentheses where they differ. They belong to release 1.3's layout, which release 1.4 kept, with BUFx12f leaves and dummy loads in its tree and no power recovery.
+Release 2.0 uses no spare, so all 1,768 are free. Its islands are placed as release 1.5's: 136 islands of 1,768 cells, 1.90% of the standard-cell area at placement, with a free spare of each type within 16.71 um of every cell (run release-11, the flow's placement summary and check_handoff). The table gives release 1.5's figures. The figures of run release-9 come from the floorplan check on the final database, the SLVT check and sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Release 1.4's figures (run release-7) are given in parentheses where they differ. They belong to release 1.3's layout, which release 1.4 kept, with BUFx12f leaves and dummy loads in its tree and no power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -825,9 +829,9 @@ The worst setup path of release 1.4 ends at ``u_core_regs/frame_errors[0]``. It 
 Power and IR drop
 -----------------
 
-The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the 1.0 ns ``clk`` period and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
+The figures come from the sign-off command's power and ir checks. The power check simulates the testbench's sustained workload run on the final netlist at the ``clk`` period of design.json and takes its activity, with the extracted parasitics and the drivers and loads of the constraints of mode func, at the typical corner. In release 2.0 the bench's clock runs at 0.834 ns, because the testbench rounds each half period of 833 ps to the picosecond, and sign-off accepts it against the 833 ps of mode func. That run sends all 64 branches for two symbols at full rate, as given in the testbench plan (Fatehabad-PCA testbench), section Runs. The power check adds 3 mW to each SRAM (``macro_mw`` in ``signoff/pca.limits.toml``) on top of the power that its timing view states, an estimate (the specification, section Power), so the total and the IR drop are estimates as well. The ir check takes the static drop on VDD and VSS at that power with the kit's resistances, each net fed at its M9 strap pins.
 
-The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. The specification also holds release 1.5 to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, at most 90% of release 1.4's 1,580.4 nJ, that is 1,422.3 nJ. Both checks passed in the ``--record`` run of release-9, with these figures beside those of release 1.4:
+The specification bounds the static drop at 2% per rail and gives the whole of that budget to the block. The chip's own drop down to the M9 straps adds to it, so the chip budgets its grid with the block's drop in mind. The specification also holds each release to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``: release 1.5 to 1,422.3 nJ, 90% of release 1.4's, and release 2.0 to 1,494.6 nJ, release 1.5's layout before its recovery. Both checks passed in the release runs, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -835,32 +839,45 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
    * - Figure
      - Release 1.4 (run release-7)
      - Release 1.5 (run release-9)
+     - Release 2.0 (run release-11)
+   * - ``clk`` period of the workload
+     - 1.0 ns
+     - 1.0 ns
+     - 0.834 ns
    * - power at the workload, total (mW)
      - 52.87
      - 50.53
+     - 56.39
    * - of it clock (mW)
      - 5.24
      - 4.40
+     - 5.09
    * - of it leakage (mW)
      - 1.06
      - 0.82
+     - 0.87
    * - of it SRAMs (mW)
      - 33.09, an estimate (15.09 from the SRAM timing views and 6 x 3 added)
      - 33.09, the same estimate
+     - 35.79, the same estimate at 833 ps
    * - workload window (ns)
      - 79,884.37
      - 79,884.37
+     - 68,908.37
    * - standard cells' energy over the workload (nJ)
      - 1,580.4
      - 1,393.7 (88.2% of release 1.4's)
+     - 1,418.9 (goal at most 1,494.6)
    * - static IR drop on VDD (% and mV)
      - 1.35, 9.46
      - 1.24, 8.71
-   * - static IR drop on VSS (% and mV)
-     - 0.91, 6.38
-     - 0.91, 6.38
+     - 1.63, 11.44
+   * - static IR drop on VSS (%)
+     - 0.91
+     - 0.91
+     - 1.00
 
-``scripts/power_breakdown.py`` splits the standard cells' power by class from sign-off's power folder, every instance with sign-off's own figure. Release 1.4's split is that of run power-1, and release 1.5's is taken from the ``--record`` run of release-9. In mW at TT on the workload:
+``scripts/power_breakdown.py`` splits the standard cells' power by class from sign-off's power folder, every instance with sign-off's own figure. Release 1.4's split is that of run power-1, release 1.5's is taken from the ``--record`` run of release-9, and release 2.0's from the sign-off folder of release-11's ``make signoff``. In mW at TT on each release's workload:
 
 .. list-table::
    :header-rows: 1
@@ -868,35 +885,48 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
    * - Class
      - Release 1.4 (run release-7)
      - Release 1.5 (run release-9)
+     - Release 2.0 (run release-11)
    * - clock buffers
      - 5.063 (618 cells)
      - 4.339 (678 cells)
+     - 5.023 (666 cells)
    * - dummy loads
      - 0.122 (181 cells)
+     - none
      - none
    * - clock gates
      - 0.058
      - 0.060
+     - 0.069
    * - flops, clock pin
      - 4.631
      - 4.481
+     - 5.229
    * - flops, data and leakage
      - 1.427
      - 1.337
+     - 1.592
    * - hold buffers
      - 0.190 (2,347 cells)
      - 0.179 (2,099 cells)
+     - 0.204 (2,004 cells)
    * - repair and port buffers
      - 0.886
      - 0.811
+     - 0.987
    * - spare cells
      - 0.170
      - 0.169
+     - 0.203
    * - logic
      - 7.236
      - 6.071
+     - 7.285
    * - standard cells
      - 19.783
      - 17.447
+     - 20.591
 
-Release 1.5 draws 50.53 mW on the workload, and its standard cells take 1,393.7 nJ over the same window, 88.2% of release 1.4's and within the specification's 1,422.3 nJ. The RTL is that of release 1.4, so the power was taken in the layout, by three levers. The clock tree's BUFx6f leaves take the clock buffers from 5.063 to 4.339 mW, although there are 60 more of them, and the 181 dummy loads of release 1.4 (0.122 mW) are gone. The estimate SRAMs' hold margin, now a minimum delay on their write-data pins alone, leaves 2,099 hold buffers (0.179 mW) against 2,347 (0.190 mW). With these two levers, sign-off's power check gave 18.71 mW of standard cells on trial-1's routed database (run trial-1), whose stage figures up to routing equal those of release-9. The split between the levers therefore compares two runs, trial-1 before its ECO stage and release-9 after it, and was not measured on two states of one database. The ECO stage's power recovery then moved 33,277 cells to a slower threshold (14,747 SLVT to RVT, 13,707 LVT to RVT and 4,823 SLVT to LVT) and resized none. That took the other 1.26 mW, brought the SLVT share of the cells without spares from 26.46% to 1.73% and left setup at SS at +53.00 ps in the stage's timing, with no recovered cell under the 50 ps floor after the stage's new extraction (``5_2_eco.txt``). Against release 1.4 the logic falls from 7.236 to 6.071 mW and the standard cells' leakage from 0.289 to 0.050 mW. Sign-off's setup slack at SS is +53.0 ps, and hold is +36.4, +21.0 and +7.8 ps at SS, TT and FF. The SRAMs' 33.09 mW stays an estimate that no lever of the layout moves, since their timing views charge 1.345 pJ on every clock edge whatever the chip enable does and the limits add 3 mW to each SRAM.
+Release 2.0 draws 56.39 mW on its workload, and its standard cells take 1,418.9 nJ over the window of 68,908.37 ns, 1.8% more than release 1.5's 1,393.7 nJ and 94.9% of the 1,494.6 nJ that the specification allows. The window is 13.7% shorter at 833 ps, so the power of every class rises with the frequency while the energy stays close: the clock buffers take 346.1 against 346.6 nJ and the flops' clock pins 360.3 against 358.0 nJ. Most of the difference is in the logic, 7.285 mW or 502.0 nJ against 6.071 mW or 485.0 nJ, and the rest in the repair buffers and the flops' data. The recovery moved 27,952 cells to a slower threshold against 33,277 in release 1.5, because 168 endpoints started under the 50 ps floor, and left 7.13% of the cells without spares on SLVT against 1.73%. The standard cells' leakage is 0.101 mW (0.081 mW of it in SLVT) against 0.050 mW. The SRAMs' 35.79 mW stays an estimate that no lever of the layout moves, since their timing views charge 1.345 pJ on every clock edge whatever the chip enable does and the limits add 3 mW to each SRAM.
+
+Release 1.5 drew 50.53 mW on the workload, and its standard cells took 1,393.7 nJ over the same window, 88.2% of release 1.4's. The RTL was that of release 1.4, so the power was taken in the layout, by three levers. The clock tree's BUFx6f leaves took the clock buffers from 5.063 to 4.339 mW, although there were 60 more of them, and the 181 dummy loads of release 1.4 (0.122 mW) were gone. The estimate SRAMs' hold margin, a minimum delay on their write-data pins alone, left 2,099 hold buffers (0.179 mW) against 2,347 (0.190 mW). With these two levers, sign-off's power check gave 18.71 mW of standard cells on trial-1's routed database (run trial-1), whose stage figures up to routing equal those of release-9. The split between the levers therefore compares two runs, trial-1 before its ECO stage and release-9 after it, and was not measured on two states of one database. The ECO stage's power recovery then moved 33,277 cells to a slower threshold (14,747 SLVT to RVT, 13,707 LVT to RVT and 4,823 SLVT to LVT) and resized none. That took the other 1.26 mW, brought the SLVT share of the cells without spares from 26.46% to 1.73% and left setup at SS at +53.00 ps in the stage's timing, with no recovered cell under the 50 ps floor after the stage's new extraction (``5_2_eco.txt``). Against release 1.4 the logic fell from 7.236 to 6.071 mW and the standard cells' leakage from 0.289 to 0.050 mW.

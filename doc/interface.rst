@@ -20,7 +20,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz (1.0 GHz in release 1.5.1)
    * - ``rst_n``
      - in
      - 1

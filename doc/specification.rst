@@ -3,7 +3,7 @@ Fatehabad-PCA specification
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. The ASIC carries two instances, one a bank. The block takes frequency-domain SRS from the upstream FFT over AXI4-Stream, despreads it by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port as 64-bit AXI4-Stream results. The host configures it over AHB-Lite.
 
-The block is signed off on ASAP7 at 1.0 GHz as one flat level named ``pca`` with top module ``pca_top``. It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
+The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0 and at 1.0 GHz as release 1.5.1. It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
 
 Function
 --------
@@ -276,7 +276,7 @@ The ingress register is cycle 0. The ZC read address is registered with the beat
 
 The estimate SRAM writes at the end of cycle 6, so the ingress register to estimate-buffer write takes seven cycles against the bound of nine. Two cycles are left for timing fixes. The lag, phase and intercept accumulators take a new input every cycle and close as one-cycle loops. They are never retimed or pipelined.
 
-A 100 MHz carrier's symbol lasts 35.7 us, 35,700 cycles at 1.0 GHz. 64 branch-symbols take 64 x 408 = 26,112 cycles, so the ingress is 73% busy.
+A 100 MHz carrier's symbol lasts 35.7 us, 42,840 cycles at 1.2 GHz (35,700 at 1.0 GHz). 64 branch-symbols take 64 x 408 = 26,112 cycles, so the ingress is 61% busy (73% at 1.0 GHz).
 
 Pass 2 of a branch-symbol starts when its four slopes are ready, about 30 cycles after its last beat, and reads one estimate word a cycle. Branch-symbols follow each other back to back in pass 2. The slope, start phase, settings and a first-word flag travel with the read, and the phase and intercept accumulators load on the first word instead of adding. The lag sums are copied out of the accumulators when pass 1 ends and travel with the branch-symbol to the tracking filter, because the next branch-symbol overwrites the accumulators before the filter runs.
 
@@ -325,7 +325,7 @@ Clocks and resets
      - Scan shift
      - Domain
    * - ``clk``
-     - 1.0 ns
+     - 833 ps (1.2 GHz, release 2.0)
      - 10 ns
      - all signal processing and ``core_regs``
    * - ``hclk``
@@ -333,7 +333,9 @@ Clocks and resets
      - 10 ns
      - ``ahb_bridge`` and ``irq``
 
-The clocks are asynchronous to each other. Setup uncertainty is 30 ps on ``clk`` and 120 ps on ``hclk``, hold uncertainty 10 ps on both, and cells and nets carry a 5% OCV derate. Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF.
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps on ``clk`` and 120 ps on ``hclk``, hold uncertainty 10 ps on both, and cells and nets carry a 5% OCV derate. Setup is checked at SS, 0.63 V, 100 C, and hold at SS, TT and FF in both modes.
+
+Release 2.0 is the block's 1.2 GHz grade. Release 1.5.1 stays the 1.0 GHz grade and is built from its own commit with ``clk`` at 1.0 ns. The bounds that are one core period (the crossings between the clocks and the resets' ``set_max_delay``) are 833 ps in both modes. ``ABC_CLOCK_PERIOD_IN_PS`` is 833, but synthesis maps without ABC (``SYNTH_ARGS = -noabc``), so the synthesized netlist is release 1.5.1's to the byte (run trial-3 against run release-10), and the repairs after placement, after the tree and at global route close the shorter period. The testbench runs ``clk`` at 833 ps, so sign-off's workload and power are those of the grade. The port budgets are the neighbours' and stay in ns: 400 ps at the ingress, 500 ps at the results, and 2.0 ns on AHB-Lite and ``irq``.
 
 Every register uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. ``rst_n`` and ``hresetn`` are asserted asynchronously and each passes a two-register synchronizer in its own domain. The block treats a domain as in reset while its synchronized reset is asserted. Every clock gate's enable is ORed with its domain's synchronized reset, so the reset reaches every register behind a gate.
 
@@ -469,7 +471,7 @@ In release-3 the stage found six endpoints under 5 ps and repaired them with sev
 Power recovery
 ~~~~~~~~~~~~~~
 
-The recovery floor is 50 ps of setup slack at SS. Release 1.4's metal fix through four spares cost its path 47.4 ps at SS (106.6 to 59.2 ps), and a later fix on release 1.5's base must be able to close at 1.0 GHz in the same way, so every path through a recovered cell keeps at least that much. The ECO stage's threshold swaps for hold use the same floor. The recovery keeps 3 ps more, for the difference between the stage's extraction and sign-off's, as the hold swaps keep 2 ps.
+The recovery floor is 50 ps of setup slack at SS, at 833 ps as at 1.0 ns. Release 1.4's metal fix through four spares cost its path 47.4 ps at SS (106.6 to 59.2 ps), and a later fix on a released base must be able to close at that base's period in the same way, so every path through a recovered cell keeps at least that much. Spare cells keep their delays at any period, so the floor does not scale with the clock (design review, S2). The ECO stage's threshold swaps for hold use the same floor. The recovery keeps 3 ps more, for the difference between the stage's extraction and sign-off's, as the hold swaps keep 2 ps.
 
 The recovery works on the extracted routed database, with SS, TT and FF loaded. A cell is a candidate when it is off the clock tree (no clock net at an output), not a spare, a clock gate or an SRAM, and not dont_touch, and when the worst setup slack over its signal pins is at least 20 ps above the floor. Its own checks count, so that a flop's setup at D and SI is held to the floor too. Candidates move one threshold step (SLVT to LVT, LVT to RVT) in batches of 500, from the most slack down, in two passes. After each batch every changed cell goes back to its master, until none is left, where its slack fell under the floor plus 3 ps or where any pin on its output nets went over 280 ps of slew. That slew limit is 40 ps inside the 320 ps max slew at SS: a flop with a fanout of 4 to 21 loses drive from LVT to RVT, and in release-8, whose recovery had no slew guard on threshold swaps, 45 load pins of five such flops ended at up to 352.8 ps (design review, P9). The three flavours of a cell have the same size and pin shapes, so a swap keeps every wire, no net is routed again, and the stage's extraction stays that of the routed wires. The stage reports the swaps by kind, the SLVT share, setup at SS by bucket before and after, and the count of recovered cells under the floor, which must be 0; ``flow/eco_check.tcl`` counts them again after its own extraction.
 
@@ -480,7 +482,9 @@ Downsizing is not part of the recovery. Release-8 moved 563 buffers and inverter
 Spare cells
 ~~~~~~~~~~~
 
-A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at 1.0 GHz.
+A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's.
+
+On release 2.0's base the recovery leaves every path through a recovered cell at 50 ps or more at SS, which holds a fix like release 1.4's (47.4 ps through four spares). The paths that no recovery touched are those under the floor before it. In run release-11 167 endpoints were under 50 ps at SS after the ECO stage, 7 of them under 25 ps and the worst at +19.0 ps. Before the stage they lay in the despread lanes behind the ZC half select, the egress behind ``m_axis_tready``, the CORDIC's stages and the crossbar (run trial-3, by unit). A fix that lands on one of those paths has less room than release 1.4's chain took, and must be shorter or take the logic off them.
 
 After global placement ``flow/spares.tcl`` places an island of spare cells at each point of a 15 by 10 grid over the core, 15.07 um apart in both directions. A point that falls on an SRAM moves to the nearest free place in the rows, and a point that then lies within half a pitch of an island already placed is dropped, so the channels between the SRAMs and the crossbar and de-rotator area at the centre get islands like the rest. Each island is two rows high and 2.81 um wide, placed FIRM, and legalization moves the placed cells out of its way. Its instances are named ``spare_NNN_TYPE`` and its tie cell ``spare_NNN_tie`` on net ``spare_NNN_lo``.
 
@@ -524,7 +528,7 @@ After global placement ``flow/spares.tcl`` places an island of spare cells at ea
      - 1
      - drives every spare input of the island
 
-The mix follows the netlist. Inverters, NAND2 and NOR2 build any function and are the most frequent in a patch, so each island has two of each. The and-or gates are a fifth of the netlist and carry its selects, which AOI21, OAI21 and AOI22 give in one stage. XOR and XNOR are 14% of the cells in the arithmetic of the de-rotators, correlators and CORDIC. The BUFx4f drives a long ECO net or several loads. One flop an island puts a register within 20 um of any cell, and no synthesized flop has a reset pin, so a plain D flop serves. All spares use LVT, the flops' own threshold. A seven-gate chain of these cells from flop to flop, each net loaded with 4 fF (about 20 um of M2 or M3), takes 353 ps at SS in OpenSTA with the kit's Liberty and no wire resistance, against the 1,000 ps period. A spare cannot change its threshold in a metal-only fix, and SLVT spares would use up the SLVT budget, so LVT is the compromise. Each island takes 1.47 um2, and the 136 islands of release-3's placement take 200 um2, 1.9% of the standard-cell area at global placement.
+The mix follows the netlist. Inverters, NAND2 and NOR2 build any function and are the most frequent in a patch, so each island has two of each. The and-or gates are a fifth of the netlist and carry its selects, which AOI21, OAI21 and AOI22 give in one stage. XOR and XNOR are 14% of the cells in the arithmetic of the de-rotators, correlators and CORDIC. The BUFx4f drives a long ECO net or several loads. One flop an island puts a register within 20 um of any cell, and no synthesized flop has a reset pin, so a plain D flop serves. All spares use LVT, the flops' own threshold. A seven-gate chain of these cells from flop to flop, each net loaded with 4 fF (about 20 um of M2 or M3), takes 353 ps at SS in OpenSTA with the kit's Liberty and no wire resistance, against the period of 833 ps (1,000 ps in release 1.5). A spare cannot change its threshold in a metal-only fix, and SLVT spares would use up the SLVT budget, so LVT is the compromise. Each island takes 1.47 um2, and the 136 islands of release-3's placement take 200 um2, 1.9% of the standard-cell area at global placement.
 
 Every input of an island's cells is on its own TIELO, and the outputs are open. The cells and the tie nets are dont_touch, so repair, buffer removal and the tree builder leave them alone. The spare flops are the exception. Their clock pins are on ``clk`` from the start, the tree builder gives them a leaf like any register, and they become dont_touch once the tree is built, because the tree builder stops on a dont_touch flop. A clock pin tied off instead would be an unclocked register for OpenSTA's ``check_setup`` (shown on a three-cell netlist), which sign-off's constrained check requires to be clean, and an ECO that joined it to a leaf would change the clock tree that a frozen check holds. The cost is 136 more clock pins, which the ungated ``clk`` register tree takes beside its 461 registers (597 sinks, 1.6% of all clock pins). In release-5 the tree builder created 589 buffers against 582 in release-3, the largest insertion delay at SS is 279.4 ps against 281.2 ps, and the clock power on the workload at TT is 5.24 mW against 4.92 mW, so the spares and the changed placement cost about 0.3 mW of clock power. The flops have no scan input, so the chains leave them out, and their D pins are tied low.
 
@@ -544,7 +548,11 @@ Power
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Static IR drop must stay at or below 2% per rail with each SRAM taken at 3 mW, an estimate. The block is the only level of this specification, so the whole 2% is its own. Cells use LVT, RVT and SLVT, with SLVT at most 28% of cells because of the instrument's thermal budget.
 
-Power is signed off at TT on the testbench's workload run, with the activity of a gate-level simulation of the final netlist. The SRAM timing views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the limits add 3 mW for each SRAM, so the SRAMs' 33.1 mW (sign-off's ``macro_power_mw``) is an estimate that no lever of the layout moves. Release 1.5 is therefore held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``, which must be at most 90% of release 1.4's 1,580.4 nJ (run release-7), that is 1,422.3 nJ. ``workload_ns`` must stay at or below release 1.4's 79,884.37 ns, so that the average cannot fall by a longer window, and ``power_mw`` must stay below release 1.4's 52.87 mW.
+Power is signed off at TT on the testbench's workload run, with the activity of a gate-level simulation of the final netlist. The SRAM timing views charge 1.345 pJ on every clock edge whatever ``ce_in`` is, and the limits add 3 mW for each SRAM, so the SRAMs' 33.1 mW at 1.0 GHz (sign-off's ``macro_power_mw``) is an estimate that no lever of the layout moves. Each release is therefore held to the standard cells' energy over the workload, (``power_mw`` - ``macro_power_mw``) x ``workload_ns``. Release 1.5 had to reach 90% of release 1.4's 1,580.4 nJ (run release-7), that is 1,422.3 nJ, below release 1.4's 52.87 mW in all.
+
+Release 2.0 runs the workload at 833 ps. Its dynamic power rises with the frequency while the window shortens, so the energy over the workload hardly moves with the clock, and a goal at release 1.4's 1,580.4 nJ would pass a grade whose recovery did nothing (design review, S4). Release 1.5's RTL and layout took 18.710 mW of standard cells over 79,884.37 ns before its recovery (sign-off's power check on the routed database of run trial-1), which is 1,494.6 nJ. That is release 2.0's goal, so the faster grade may spend part of what release 1.5's recovery saved but no more. ``workload_ns`` must stay at or below 79,884.37 ns, so that the average cannot fall by a longer window, and the period at or below 833 ps.
+
+In its release run (release-11) release 2.0 took 56.39 mW on its workload of 68,908.37 ns, and its standard cells 20.59 mW, or 1,418.9 nJ, against the goal of 1,494.6 nJ and release 1.5's 1,393.7 nJ. The power recovery moved 27,952 cells to a slower threshold and left 7.13% of the cells without spares on SLVT, against 1.73% in release 1.5, because the 168 endpoints under the 50 ps floor before the recovery keep their cells (section Power recovery). The integration notes give the split by class.
 
 In release 1.4 the standard cells took 19.78 mW: the clock tree 5.24 mW (its buffers 5.06, 181 dummy loads 0.12, and 20 clock gates 0.06), the flops' clock pins 4.63 mW, the flops' data 1.40 mW, logic 7.24 mW, repair buffers 0.86 mW and hold buffers 0.19 mW, with 0.29 mW of leakage, 88% of it in SLVT cells (run power-1). Release 1.5 takes power from the clock tree (section Clock tree), from the threshold recovery in the ECO stage (section Power recovery), and from fewer hold buffers on the estimate SRAMs' address and enable inputs. In its release run (release-9) the block took 50.53 mW and the standard cells 17.45 mW, or 1,393.7 nJ over the workload, 88.2% of release 1.4's: the clock buffers 4.34 mW, no dummy loads, the flops' clock pins 4.48 mW, logic 6.07 mW and hold buffers 0.18 mW, with 0.05 mW of leakage. The RTL is unchanged. Of the 8,651 flops, 8,050 already sit behind the 20 unit clock gates. Their enables are high for 65% of the workload's window in the lanes, de-rotators, port transform, crossbar, ZC store and tracking filter, which run whenever traffic flows, and for 2 to 11% in the CORDIC, pass-2 control, egress and register block. The largest share left behind one gate is the tracking filter's 1,627 flops (1.26 mW), many of them wide registers that load once an update, such as ``seeded`` and the entry registers, which a finer gate could take. Such a change would need the locked bench, coverage and mutants again, and a new mutant survivor would have no answer in the locked bench (design review, P4), so it is left to a later release.
 
@@ -556,5 +564,7 @@ The plan assumed 50,000 cells (about 7,000 um2) and 5,618 um2 of macros, which a
 The first synthesis of the full design at four lanes (flow run place-1, see the run table) gave 80,265 cells and 10,032 um2 of standard cells, 60% above the planned count. The largest units are the CORDIC (14,000 cells), the four de-rotators (3,700 each), the four despread lanes (3,200 each), the four lag correlators (2,300 each) and the pass-2 control (5,000). Two lanes would remove about 10,000 cells, which is nearer the planned count, but would take 816 cycles a branch-symbol against the required 408, so LANES stays at 4. The count stays inside the ceiling of twice the plan.
 
 The RTL is frozen at commit 7e2edcc with this outline: a die of 232.47 x 154.98 um (36,028 um2) around a core of 225.99 x 150.66 um (34,048 um2). From then on an RTL change needs a reason from a report, a review or a failing test. The one change since is that of release 1.4 (section Metal revision 1.4).
+
+Release 2.0 freezes the RTL of release 1.5.1 unchanged. Its trial at 833 ps (run trial-3) synthesized, placed and routed that RTL with the flow of release 1.5.1 and found no failing endpoint after the tree, at global route (+0.5 ps at SS) or on the routed database (+19.26 ps). The accumulator loops kept at least 154 ps at global route and every SRAM path at least 239 ps, so no path called for a change. The pipeline, the seven cycles from the ingress register to the estimate-buffer write, the start of pass 2 and the port latencies are those of release 1.5.1.
 
 The core is sized from the synthesized area: (10,032 + 5,618) / 0.46 = 34,020 um2, which at 3:2 is 225.99 x 150.66 um. The die adds a margin of 3.24 um at each side and 2.16 um at top and bottom, for 232.47 x 154.98 um.

@@ -6,7 +6,7 @@ The testbench ``pca_tb`` (``tb/pca_tb.sv``) holds one ``pca_top`` as ``dut`` and
 Clocks, resets and stimulus
 ---------------------------
 
-``clk`` runs at ``+period_ns`` (1.0 ns at sign-off) with its first rising edge at half a period. ``hclk`` runs at 4.0 ns with its first rising edge at 0.37 ns, so the edges of the two clocks never meet. Every input is driven 0.1 ns after the rising edge of its clock, and outputs are sampled at the edge. Both resets are held low for 40 ns at power-up. Reset pulses inside a run last exactly 32 ns, the minimum of 8 ``hclk`` cycles, and start 0.2 ns or 0.25 ns after a clock edge.
+``clk`` runs at ``+period_ns`` (833 ps at release 2.0's sign-off, 1.0 ns at release 1.5.1's) with its first rising edge at half a period. The bench delays by half a period in 1 ps steps, so 833 ps runs as 0.834 ns. ``hclk`` runs at 4.0 ns with its first rising edge at 0.37 ns, so no rising edge of ``clk`` meets an edge of ``hclk``. At 0.834 ns a falling edge of ``clk`` meets an ``hclk`` edge about once every 0.8 us, which no register sees, since every register of the block is clocked on the rising edge. Every input is driven 0.1 ns after the rising edge of its clock, and outputs are sampled at the edge. Both resets are held low for 40 ns at power-up. Reset pulses inside a run last exactly 32 ns, the minimum of 8 ``hclk`` cycles, and start 0.2 ns or 0.25 ns after a clock edge.
 
 A case folder holds ``zc.hex``, ``stream.txt`` and ``expected.txt``. The bench writes ZC word ``w`` as four writes to 0x1000 + 16 ``w`` + 4 ``i`` for ``i`` = 0 to 3, with ``CTRL.INGRESS_ENABLE`` clear. A ``B`` line of the stream is one beat. A ``C`` line is a register write, made with ``s_axis_tvalid`` low once every earlier beat has been accepted, so a ``TRACK_CLEAR`` that follows the last beat of a branch-symbol goes out at once. Every stream starts by writing ``CONFIG`` and then ``CTRL`` = 1.
 
@@ -217,7 +217,7 @@ Not covered
 * ``FRAME_ERRORS`` saturating at 65,535, and a clearing write in the same cycle as a framing error, at the ports. The register block bench covers both.
 * A clearing write to ``IRQ_STATUS`` in the same cycle as a new event, which the ports cannot place.
 * That ``s_axis_tready`` does not depend on ``s_axis_tvalid``.
-* Resets shorter than the minimum, and clock periods other than 1.0 ns and 4.0 ns.
+* Resets shorter than the minimum, and clock periods other than the sign-off periods (833 ps or 1.0 ns for ``clk``, 4.0 ns for ``hclk``).
 * An address phase held for a third cycle after a fabric reset, which needs the ``hresetn`` synchronizer to resolve a cycle late.
 * Scan. ``scan_en`` and ``scan_in`` are held low.
 * The two-lane build.

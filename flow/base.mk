@@ -12,6 +12,7 @@ base-tree:
 	@test -n "$(BASE_COMMIT)" || { echo "base: BASE_COMMIT names no released commit"; exit 1; }
 	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { \
 	  echo "base: commit $(BASE_COMMIT) is not in this checkout's history, so its base cannot be rebuilt; clone with full history"; exit 1; }
+	@test -n "$(BASE_VIEW_COMMITTED)" || { echo "base: commit $(BASE_COMMIT) has no committed base view (BASE_VIEWS)"; exit 1; }
 	@commit=$$(git rev-parse $(BASE_COMMIT)^{commit}); \
 	if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$$commit" ]; then \
 	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && \
@@ -38,12 +39,13 @@ $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 # from the grade's released final database, and sign-off's rebuilt check
 # compares the rebuilt base's view with the one of the commit that it rebuilds
 # (make signoff passes it as the variable base_view). Release 1.5's view, from
-# run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1.
+# run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1, and
+# release 2.0's, from run release-11, the 1.2 GHz grade built by 9294aec.
 BASE_VIEW := $(CURDIR)/build/base/base_view.txt
-BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt
+BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt \
+              9294aec:signoff/base_view_2_0.txt
 BASE_VIEW_COMMITTED = $(patsubst $(BASE_SHORT):%,%,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
 BASE_SHORT = $(shell git rev-parse --short=7 $(BASE_COMMIT)^{commit} 2>/dev/null)
 
 $(BASE_VIEW): $(BASE_DATABASE) scripts/base_view.py
-	@test -n "$(BASE_VIEW_COMMITTED)" || { echo "base: no committed base view for $(BASE_COMMIT)"; exit 1; }
 	openroad -python -exit scripts/base_view.py $(BASE_DATABASE) $@ > build/base/base_view.log 2>&1 || { tail -n 20 build/base/base_view.log; exit 1; }

@@ -325,3 +325,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 80,902
      - 48.7% (routed)
      - release-10.rst
+   * - trial-3
+     - 9294aec
+     - release 1.5.1's RTL and flow at 833 ps, read at placement, after the tree, at global route and routed before the ECO stage (the same build as release-11)
+     - +0.5 (global route), +19.26 (routed, ECO stage's extraction)
+     - 0
+     - -0.04 (FF, routed before the ECO stage)
+     - 0 (global route)
+     - 0
+     - 85,355 (global route)
+     - 48.8% (global route)
+     - trial-3.rst
+   * - release-11
+     - 9294aec
+     - release run of release 2.0 at 833 ps, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed
+     - +19.1 (sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - 81,221
+     - 48.8% (routed)
+     - release-11.rst

@@ -1,10 +1,12 @@
 # Fatehabad-PCA
 
-Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7 at 1.0 GHz, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs.
+Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and release 1.5.1 the 1.0 GHz grade, each built from its own commit.
 
-**State: release 1.5.1 is signed off.** Release 1.5.1 keeps release 1.5's layout and gives it timing views with which a top times setup and hold across the block's edge in both modes and at every corner. Each corner (SS, TT, FF) and mode (func, shift) has a late and an early library with the same timing groups, taken from flat timing of the routed block with its derates in every arc and at a stated slew of 20 ps, with checks tabled over the input slew and no arc on the resets. `pca_instance.sdc` sets derate 1.0 on an instance and bounds its resets. `make handoff` fails where the views are unsafe against flat timing by more than 5 ps at any corner and mode, and times a top of two instances with the views and flat (integration notes, sections Views to Limits of the timing views). The RTL, the constraints, the limits and the flow up to the routed database are release 1.5's, and `make signoff` builds release 1.5.1.
+**State: release 2.0 is built, and `signoff run --release` on its release run's build decides its sign-off.** Release 2.0 is the block's 1.2 GHz grade: `clk` at 833 ps in mode func, the crossings' and resets' bounds at 833 ps, the bench's clock at 833 ps, and every other limit of the specification as it was. Synthesis is set to 833 ps too, but maps without ABC, so its netlist is release 1.5.1's to the byte, and the flow's repairs close the period. Its trial at 833 ps (run trial-3) found no failing path after the tree, at global route (+0.5 ps at SS) or routed (+19.26 ps), so the RTL is release 1.5.1's, unchanged. The flow is release 1.5.1's, with its power recovery at the same 50 ps floor. `make signoff` builds release 2.0.
 
-The release run (release-10, runs/release-10.rst) was `make signoff` in a clean checkout of commit 8f32710 with an empty build, on 8 threads. Its routed database equals release-9's: `scripts/base_view.py` on its final database gives `signoff/base_view.txt` to the byte, and its sign-off figures are release-9's. `make signoff` gave SIGNOFF PASS with 28 checks passed, and `signoff run --record` on its build gave SIGNOFF PASS and left `runs/signoff.csv` unchanged. `signoff run --release` on the same build at commit 1cc9391, which holds release-10's records, gave SIGNOFF PASS with 28 checks passed.
+The release run (release-11, runs/release-11.rst) was `make signoff` in a clean checkout of commit 9294aec with an empty build, on 8 threads. It gave SIGNOFF FAIL with 27 checks passed and only the record check failed, since `runs/signoff.csv` held release 1.5.1's figures at 1.0 ns, and the own checks passed. `signoff run --record` on its build gave SIGNOFF PASS with 27 checks passed and renewed `runs/signoff.csv` with the grade's figures.
+
+Release 1.5.1 (run release-10, commit 8f32710, `--release` at 1cc9391) stays the 1.0 GHz grade. It keeps release 1.5's layout and gives it timing views with early and late arcs in both modes and at every corner (integration notes, sections Views to Limits of the timing views).
 
 Release 1.5 (run release-9, commit 5c32684, `--release` at 2adf8fe) laid out release 1.4's function again as a full-mask release that takes 50.53 mW on sign-off's workload against 52.87 mW in release 1.4, with BUFx6f clock leaves, no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone and a recovery of thresholds on the routed database (specification, sections Clock tree, Power recovery and Power; runs/release-9.rst). Its views had only late clock-to-output arcs, no derates and no mode shift (design review, H1 to H4 and V1 to V5).
 
@@ -12,63 +14,71 @@ Release 1.4 (run release-7, commit a973841, `--release` at b072dff) was a metal-
 
 ![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, spare islands, pin sides (run release-9)](doc/images/pca_floorplan.png)
 
-| Release 1.5 (run release-9) | Release 1.4 (run release-7) |
+| Release 2.0 (run release-11) | Release 1.5 and 1.5.1 (run release-9) |
 |---|---|
-| ![Routed layout of pca release 1.5: signal wires on M2 to M7 by layer, SRAMs by role (run release-9)](doc/images/pca_routed_1_5.png) | ![Metal revision 1.4: the patch's added wires by layer over the dimmed base, spare islands, the 24 used spares and the register block (run release-7)](doc/images/pca_metal_1_4.png) |
+| ![Routed layout of pca release 2.0: signal wires on M2 to M7 by layer, SRAMs by role (run release-11)](doc/images/pca_routed_2_0.png) | ![Routed layout of pca release 1.5: signal wires on M2 to M7 by layer, SRAMs by role (run release-9)](doc/images/pca_routed_1_5.png) |
 
-The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`), the routed picture by `flow/layout_picture.py` in the final stage, and the revision's picture by `flow/metal_picture.py` (`make metal-picture`), all from routed databases. Release 1.3's routed picture (run release-5) is kept in the integration notes, section Metal revision 1.4.
+The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`) and the routed pictures by `flow/layout_picture.py` in the final stage, from routed databases. The floorplan picture is release 1.5's (run release-9); release 2.0 keeps its outline, SRAM places and pin sides. Release 1.4's revision picture (`doc/images/pca_metal_1_4.png`, `flow/metal_picture.py`) and release 1.3's routed picture are kept in the integration notes, section Metal revision 1.4.
 
 ## Targets
 
-Figures are from run release-9 (commit 5c32684, `--release` at 2adf8fe, release 1.5), whose layout release 1.5.1 keeps, unless another run is named. Run release-10 (release 1.5.1) gave the same sign-off figures, all 93 of its report but the RTL simulation's run time.
+Release 2.0's figures are from run release-11 (commit 9294aec) and release 1.5.1's from run release-10, whose sign-off figures equal release-9's (release 1.5's layout), unless another run is named. Status is release 2.0's.
 
-| Target | Limit | Measured | Run | Status |
+| Target | Limit | Release 2.0, 833 ps (release-11) | Release 1.5.1, 1.0 ns (release-10) | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 1.0 ns, no negative slack | WNS +53.0 ps, TNS 0 (release 1.4: +59.2 ps) | release-9 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +36.4 ps (SS), +21.0 ps (TT), +7.8 ps (FF) | release-9 | met |
-| Throughput | at most 408 cycles a branch-symbol | 408 | release-9, bench run workload | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | release-9 | met |
-| RTL against the final netlist | every register proved or on random runs | pass | release-9 | met |
-| Standard cells' energy on the workload | at most 90% of release 1.4's 1,580.4 nJ (1,422.3 nJ) | 1,393.7 nJ (88.2%), 17.45 mW over 79,884.37 ns | release-9 | met |
-| Workload window | at most release 1.4's 79,884.37 ns | 79,884.37 ns | release-9 | met |
-| Power on the workload | below release 1.4's 52.87 mW | 50.53 mW at TT, 4.40 mW of it clock, 33.1 mW in the SRAMs (estimate) | release-9 | met |
-| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 33,277 recovered cells under the floor after the ECO stage's own extraction | release-9 | met |
-| Placed cells | about 50,000 | 80,902 in sign-off's count, 1,768 spare cells among them | release-9 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | release-9 | met |
-| Utilization | 46% at the start | 47.7% placed, 48.7% routed, spares included | release-9 | met |
-| SLVT share | at most 28% of cells | 1.73% without the spares, 1.69% with them | own check, release-9 | met |
-| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.85%, a spare of each type within 16.74 um | own check and hand-off, release-9 | met |
-| Clock insertion delay | at most 350 ps at every clock pin | 286.1 ps (SS), 198.1 ps (FF) | own check, release-9 | met |
-| Clock-pin slew at TT | at most 60 ps | 45.8 ps | release-9 | met |
-| Max slew | at most 320 ps | 278.6 ps at SS | release-9 | met |
-| Static IR drop | at most 2% per rail | 1.24% VDD, 0.91% VSS (SRAM power an estimate) | release-9 | met |
-| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | release-9 | met |
-| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes; at most 3.2 ps at 10 to 40 ps of clock slew (SS) | release-10, probes in views-1 | met |
-| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -6.2 to +0.1 ps, hold -100.3 to +2.6 ps, resets lower by 11.0 to 48.6 ps; 118 of 118 hold misses found with the capture clock 28 ps late at FF | release-10 | met |
-| CI | about 20 minutes | 23 minutes (1,405 s on commit 8f32710 in a clean clone with an empty HOME, beside release-10's flow) | CI dry run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 833 ps in release 2.0 (1.0 ns in release 1.5.1), no negative slack | WNS +19.1 ps, TNS 0 | WNS +53.0 ps, TNS 0 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +36.4, +21.0, +7.8 ps | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | 408 | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | met |
+| RTL against the final netlist | every register proved or on random runs | pass | pass | met |
+| Standard cells' energy on the workload | release 2.0: at most 1,494.6 nJ (release 1.5's layout before recovery); release 1.5: at most 1,422.3 nJ | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,393.7 nJ, 17.45 mW over 79,884.37 ns | met |
+| Workload window | at most 79,884.37 ns | 68,908.37 ns | 79,884.37 ns | met |
+| Power on the workload | no limit in release 2.0 (release 1.5: below 52.87 mW) | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 50.53 mW, 4.40 mW clock, 33.09 mW SRAMs | reported |
+| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 33,277 | met |
+| Placed cells | about 50,000 | 81,221 in sign-off's count, 1,768 spare cells among them | 80,902 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | the same | met |
+| Utilization | 46% at the start | 47.8% placed, 48.8% routed, spares included | 47.7%, 48.7% | met |
+| SLVT share | at most 28% of cells, on the final database | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 1.73%, 1.69% | met (own check) |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.90% at placement, a spare of each type within 16.71 um | 1.85%, 16.74 um | met (own check and hand-off) |
+| Clock insertion delay | at most 350 ps at every clock pin | 288.3 ps (SS), 200.1 ps (FF) | 286.1, 198.1 ps | met (own check) |
+| Clock-pin slew at TT | at most 60 ps | 50.7 ps | 45.8 ps | met |
+| Max slew | at most 320 ps | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 278.6 ps at SS | met |
+| Static IR drop | at most 2% per rail | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 1.24% VDD, 0.91% VSS | met |
+| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | met |
+| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | 0.0 ps; at most 3.2 ps at 10 to 40 ps of clock slew (SS, run views-1) | met |
+| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | setup -6.2 to +0.1, hold -100.3 to +2.6, resets 11.0 to 48.6 lower; 118 of 118 at 28 ps | met |
+| CI | about 20 minutes | 27 minutes (1,626 s on commit 8737b8a in a clean clone with an empty HOME, beside release-11's detailed route) | 1,405 s at 8f32710 | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to, with 20 ps of slew at the clock pins (run release-10, from `build/handoff/clock_insertion.csv`):
+Mean clock arrival at the port registers, which the neighbours balance to, with 20 ps of slew at the clock pins (release 2.0, run release-11, from `build/handoff/clock_insertion.csv`; release 1.5.1's table is in its own commit's README):
 
 | Corner | clk registers (min / mean / max) | ingress | results | hclk host |
 |---|---|---|---|---|
-| SS | 222.7 / 244.7 / 275.2 ps | 253.8 ps | 240.0 ps | 49.5 ps |
-| TT | 174.9 / 192.0 / 217.4 ps | 200.5 ps | 187.6 ps | 39.1 ps |
-| FF | 148.4 / 164.0 / 189.2 ps | 172.7 ps | 159.5 ps | 33.3 ps |
+| SS | 219.6 / 241.0 / 276.2 ps | 251.6 ps | 240.9 ps | 49.1 ps |
+| TT | 171.9 / 189.3 / 220.8 ps | 198.3 ps | 188.7 ps | 38.7 ps |
+| FF | 145.7 / 161.9 / 192.4 ps | 170.5 ps | 160.6 ps | 33.0 ps |
 
-`scan_en` reaches the scan enables 84.7 to 1,886.9 ps after the port at SS, 57.1 to 1,373.2 ps at FF (run release-9, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
+`scan_en` reaches the scan enables 49.9 to 1,839.7 ps after the port at SS, 31.6 to 1,353.7 ps at FF (run release-11, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
 
 ## Releases
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
-| 1.5.1 | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
+| 2.0 (1.2 GHz) | the commit of release-11's records | release-11 (9294aec) | `make signoff` on that commit (about 3 h on 8 threads) |
+| 1.5.1 (1.0 GHz) | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
 | 1.5 | 2adf8fe | release-9 (5c32684, `--release` at 2adf8fe) | `git checkout 2adf8fe && make signoff` (about 2 h 10 min on 8 threads) |
 | 1.4 | b072dff | release-7 (a973841, `--release` at b072dff) | `git checkout b072dff && make signoff`, which rebuilds release 1.3's base from commit 572219d and the metal revision on it (about 3 h on 8 threads) |
 | 1.3 | fe1d55e | release-5 (572219d, `--release` at fe1d55e) | `git checkout fe1d55e && make signoff` |
 
 Each release is built from its own commit in a clean checkout with full history and an empty `build/`, as its release run was.
 
-The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on release 1.5's base. It needs `BASE_COMMIT` set to release 1.5's commit, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `signoff/base_view.txt`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. `signoff/base_view.txt` holds release 1.5's base view, made by `scripts/base_view.py` from the final database of run release-9.
+The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database:
+
+| Grade | Base commits | Base view | Made from |
+|---|---|---|---|
+| 1.2 GHz, release 2.0 | 9294aec | `signoff/base_view_2_0.txt` | run release-11 |
+| 1.0 GHz, releases 1.5 and 1.5.1 | 2adf8fe, 1cc9391 | `signoff/base_view_1_5.txt` | run release-9 |
+
+A revision needs `BASE_COMMIT` set to one of these commits, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `flow/base.mk` maps the base commit to its grade's view (`BASE_VIEWS`) and stops on a commit without one, and `make signoff` passes that view to sign-off as the variable `base_view`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base, `base_view` under `[vars]` and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `$base_view`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. A fix on release 2.0's base must close at 833 ps (specification, section Spare cells).
 
 ## Tools
 
@@ -89,6 +99,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make` or `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make eco` | the flow to the routed database and its ECO stage (clock slew repair, power recovery and hold repair on extracted parasitics, `5_2_eco.txt`) |
 | `make grt` | the flow to global routing, with its congestion map `build/flow/5_1_grt_congestion.png` |
+| `make trial-paths`, `make trial-paths-routed` | setup at SS by unit, by path class and along the 20 worst paths (`scripts/trial_paths.tcl`) on the placed, tree and global-route databases, or on the routed database before the ECO stage (runs/trial-3.rst) |
 | `make final` | the full-mask flow of the current RTL to the routed, filled database and GDS |
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-local` | the bench in Verilator without sign-off, with a run-time copy of the SRAM models |
