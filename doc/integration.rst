@@ -336,7 +336,7 @@ The worst setup path at SS runs from ``m_axis_tready`` through its input buffer,
 Release 1.5.1, the 1.0 GHz grade, had +53.0 ps of setup at SS and +36.4, +21.0 and +7.8 ps of hold at SS, TT and FF (run release-9).
 
 Comparison with flat timing
---------------------------
+---------------------------
 
 ``scripts/compare_views.tcl`` checks each pair of views against flat timing of the routed block in ``make handoff``, at every corner and mode. It links the pair on a wrapper of one instance, reads it with ``define_scene`` as a top would, sources ``pca_instance.sdc``, and times it with the same constraints as the flat design: the mode's clocks and uncertainty, the stated slews, the output loads of the port budgets (3, 10 and 5 fF), and the block's derates on the flat side. At an input the figure is the latest (late) or earliest (early) arrival at the pin that leaves zero slack, and at an output the data's arrival. The script fails on a difference of more than 5 ps in the unsafe direction: a late output earlier than flat, an early output later, a setup that accepts data later, a hold that accepts data earlier, a reset bound looser than the flat or the sign-off figure, or an arc that flat timing has and the views lack. It lists the ten largest safe differences of each kind, and the tables are ``build/handoff/work/compare_<corner>_<mode>.txt``. ``make bad-inputs`` plants one bad view of each kind, a set of libraries in which one lacks an arc, and views whose early outputs are 30 ps late for the two-instance test below, and each of them fails (``tests/cases/views_bad/run.sh``).
 

@@ -3,7 +3,7 @@ release-11: release run of release 2.0
 
 ``make signoff`` ran in a clean checkout of commit 9294aec with an empty build folder, on 8 threads, from 10:34 to 13:35 UTC (3 h 01 min). The commit is release 1.5.1's RTL and flow with ``clk`` at 833 ps (the grade's constraints, synthesis period, bench clock and goals), and the run is also the trial of release 2.0 (run trial-3), whose placed, tree, global-route and routed databases were read while it went on. The trial called for no RTL change, so the build served as the release run.
 
-``make signoff`` gave SIGNOFF FAIL with 27 checks passed, failed only in the record check (not applicable: lock, frozen, antenna, rebuilt, levels, faults), because ``runs/signoff.csv`` still held release 1.5.1's figures at 1.0 ns: ``period_ns`` and ``max_delays_ns`` 0.833 against 1, ``power_mw`` 56.385 against 50.532 and ``setup_slack_ns`` 0.019 against 0.053. The own checks passed: scan shift through all nine chains, the four-state reset check, SLVT 7.13% without the spares, outline, floorplan, and clock insertion at most 288.3 ps at SS and 200.1 ps at FF. ``signoff run --record`` on the same build, from 13:35 to 13:56, gave SIGNOFF PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) and wrote the grade's 16 figures to ``runs/signoff.csv``.
+``make signoff`` gave SIGNOFF FAIL with 27 checks passed, failed only in the record check (not applicable: lock, frozen, antenna, rebuilt, levels, faults), because ``runs/signoff.csv`` still held release 1.5.1's figures at 1.0 ns: ``period_ns`` and ``max_delays_ns`` 0.833 against 1, ``power_mw`` 56.385 against 50.532 and ``setup_slack_ns`` 0.019 against 0.053. The own checks passed: scan shift through all nine chains, the four-state reset check, SLVT 7.13% without the spares, outline, floorplan, and clock insertion at most 288.3 ps at SS and 200.1 ps at FF. ``signoff run --record`` on the same build, from 13:35 to 13:56, gave SIGNOFF PASS with 27 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults, record) and wrote the grade's 16 figures to ``runs/signoff.csv``. ``signoff run --release`` on the same build at commit 2517050, which holds this record's first version, from 13:59 to 14:18, gave SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, faults), the record check included. Release 2.0 is signed off.
 
 Stage times
 -----------

@@ -337,8 +337,8 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 48.8% (global route)
      - trial-3.rst
    * - release-11
-     - 9294aec
-     - release run of release 2.0 at 833 ps, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed
+     - 9294aec (``--release`` at 2517050)
+     - release run of release 2.0 at 833 ps, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed; ``--release`` SIGNOFF PASS, 28 passed
      - +19.1 (sign-off)
      - 0
      - +5.4 (FF, sign-off)

@@ -159,9 +159,183 @@ The SRAM classes were printed for every stage by the script; at global route the
 Worst paths at global route
 ---------------------------
 
-Fifteen of the twenty worst endpoints at global route (+0.5 to +7.3 ps) are despread-lane product sums launched by ``u_zc_store/half``, the register that selects the half of the ZC word for the beat. The worst, into ``g_lane[0].u_despread_lane/sum_i[17]``, has 19 cells: the flop, two fan-out buffers of ten loads each, the half select (NAND2 and OA21 with a fan-out of seven), 25 ps of wire to a lane buffer of twelve loads, then the partial-product AND2 and an adder chain of AO21, OAI21, AO32 and three XNOR2. Its launch clock arrives 46.8 ps after the capture clock (292.3 against 245.5 ps), and the path runs 120 um from the ZC store beside the ZC SRAM to lane 0. Two are CORDIC stage paths (``stage_y[9][25]`` to ``stage_x[10][25]``, +3.4 ps: a fan-out buffer of 54 loads and a carry chain of five MAJx2), one is ``s_axis_tvalid`` to the ZC store's clock-gate enable (+3.3 ps, 111 um from the west edge), and one is ``m_axis_tready`` to the egress FIFO count (+6.0 ps, through the input buffer and a hold buffer that the repair put on the port).
+Fifteen of the twenty worst endpoints at global route (+0.5 to +7.3 ps) are despread-lane product sums launched by ``u_zc_store/half``, the register that selects the half of the ZC word for the beat. The worst, into ``g_lane[0].u_despread_lane/sum_i[17]``, has 19 cells: the flop, two fan-out buffers of ten loads each, the half select (NAND2 and OA21 with a fan-out of seven), 24.8 ps of wire to a lane buffer of twelve loads, then the partial-product AND2 and an adder chain of AO21, OAI21, AO32 and three XNOR2. Its launch clock arrives 46.8 ps after the capture clock (292.3 against 245.5 ps), and the path runs 120 um from the ZC store beside the ZC SRAM to lane 0. Three are CORDIC stage paths (``stage_y[9][25]`` to ``stage_x[10][25]`` and ``stage_x[10][24]``, +3.4 and +3.8 ps, the first through a fan-out buffer of 54 loads and a carry chain of five MAJx2, and ``stage_y[4][25]`` to ``stage_y[5][24]``, +4.8 ps), one is ``s_axis_tvalid`` to the ZC store's clock-gate enable (+3.3 ps, 111 um from the west edge), and one is ``m_axis_tready`` to the egress FIFO count (+6.0 ps, through the input buffer and a hold buffer that the repair put on the port).
 
 Release-9's routed database, with the repair of 1.0 ns, had 626 endpoints under 200 ps of setup at SS before its recovery, which at 833 ps would lose 167 ps. Here the flow's repairs after placement, after the tree and at global route worked against 833 ps, and no endpoint fails at any stage after the tree. Synthesis maps without ABC (``SYNTH_ARGS = -noabc``), so ``ABC_CLOCK_PERIOD_IN_PS`` changed nothing: ``1_2_yosys.v`` equals release-10's to the byte.
+
+The twenty worst endpoints at global route (``5_1_grt_paths.txt``), with the cells on each path, the buffers and inverters among them, the adder cells (full and half adders, majority, XOR and XNOR) and the Manhattan wire from pin to pin along the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rank
+     - Slack (ps)
+     - From
+     - To
+     - Cells
+     - Buffers
+     - Adder cells
+     - Wire (um)
+   * - 1
+     - +0.5
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[17]/D``
+     - 19
+     - 4
+     - 4
+     - 120
+   * - 2
+     - +0.8
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[9]/D``
+     - 19
+     - 3
+     - 11
+     - 123
+   * - 3
+     - +0.8
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[15]/D``
+     - 18
+     - 3
+     - 10
+     - 118
+   * - 4
+     - +0.9
+     - ``u_zc_store/half/QN``
+     - ``g_lane[1].u_despread_lane/sum_q[18]/D``
+     - 18
+     - 3
+     - 3
+     - 110
+   * - 5
+     - +1.2
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_q[15]/D``
+     - 19
+     - 3
+     - 7
+     - 108
+   * - 6
+     - +1.5
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[11]/D``
+     - 18
+     - 4
+     - 5
+     - 125
+   * - 7
+     - +1.8
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/carry_i[18]/D``
+     - 19
+     - 4
+     - 4
+     - 119
+   * - 8
+     - +2.0
+     - ``u_zc_store/half/QN``
+     - ``g_lane[2].u_despread_lane/sum_i[8]/D``
+     - 20
+     - 4
+     - 7
+     - 97
+   * - 9
+     - +3.3
+     - ``s_axis_tvalid``
+     - ``u_zc_store/u_gate/u_icg/ENA``
+     - 7
+     - 2
+     - 0
+     - 111
+   * - 10
+     - +3.4
+     - ``u_cordic/stage_y[9][25]/QN``
+     - ``u_cordic/stage_x[10][25]/D``
+     - 18
+     - 2
+     - 6
+     - 63
+   * - 11
+     - +3.8
+     - ``u_cordic/stage_y[9][25]/QN``
+     - ``u_cordic/stage_x[10][24]/D``
+     - 18
+     - 2
+     - 6
+     - 66
+   * - 12
+     - +4.6
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[18]/D``
+     - 19
+     - 5
+     - 3
+     - 119
+   * - 13
+     - +4.8
+     - ``u_cordic/stage_y[4][25]/QN``
+     - ``u_cordic/stage_y[5][24]/D``
+     - 19
+     - 1
+     - 4
+     - 77
+   * - 14
+     - +5.4
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[8]/D``
+     - 19
+     - 3
+     - 11
+     - 126
+   * - 15
+     - +5.4
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/carry_i[8]/D``
+     - 18
+     - 3
+     - 10
+     - 106
+   * - 16
+     - +5.5
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_q[18]/D``
+     - 18
+     - 3
+     - 1
+     - 113
+   * - 17
+     - +5.6
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/carry_i[7]/D``
+     - 19
+     - 5
+     - 6
+     - 109
+   * - 18
+     - +6.0
+     - ``m_axis_tready``
+     - ``u_result_egress/count[0]/D``
+     - 7
+     - 2
+     - 0
+     - 19
+   * - 19
+     - +6.4
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_i[16]/D``
+     - 18
+     - 3
+     - 7
+     - 118
+   * - 20
+     - +7.3
+     - ``u_zc_store/half/QN``
+     - ``g_lane[0].u_despread_lane/sum_q[9]/D``
+     - 19
+     - 3
+     - 8
+     - 103
 
 Routed database
 ---------------
