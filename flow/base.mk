@@ -40,10 +40,11 @@ $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 # compares the rebuilt base's view with the one of the commit that it rebuilds
 # (make signoff passes it as the variable base_view). Release 1.5's view, from
 # run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1, and
-# release 2.0's, from run release-11, the 1.2 GHz grade built by 9294aec.
+# release 2.0's, from run release-11, the 1.2 GHz grade built by 9294aec and
+# released as 2517050.
 BASE_VIEW := $(CURDIR)/build/base/base_view.txt
 BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt \
-              9294aec:signoff/base_view_2_0.txt
+              9294aec:signoff/base_view_2_0.txt 2517050:signoff/base_view_2_0.txt
 BASE_VIEW_COMMITTED = $(patsubst $(BASE_SHORT):%,%,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
 BASE_SHORT = $(shell git rev-parse --short=7 $(BASE_COMMIT)^{commit} 2>/dev/null)
 

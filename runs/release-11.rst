@@ -198,7 +198,7 @@ check_handoff passed on the 27 views (the notes are in the integration notes, se
 Base view
 ---------
 
-``scripts/base_view.py`` on this build's ``6_final.odb`` wrote ``signoff/base_view_2_0.txt`` (210,769 instances, 6,177,431 shapes on 17 layers), release 2.0's base view for a metal fix on its base commit 9294aec. Release 1.5's view, ``signoff/base_view_1_5.txt``, stays for the 1.0 GHz grade.
+``scripts/base_view.py`` on this build's ``6_final.odb`` wrote ``signoff/base_view_2_0.txt`` (210,769 instances, 6,177,431 shapes on 17 layers), release 2.0's base view for a metal fix on its release commit 2517050 or on 9294aec, which builds the same layout. Release 1.5's view, ``signoff/base_view_1_5.txt``, stays for the 1.0 GHz grade.
 
 Not run
 -------

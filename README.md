@@ -75,7 +75,7 @@ The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.p
 
 | Grade | Base commits | Base view | Made from |
 |---|---|---|---|
-| 1.2 GHz, release 2.0 | 9294aec | `signoff/base_view_2_0.txt` | run release-11 |
+| 1.2 GHz, release 2.0 | 2517050, 9294aec | `signoff/base_view_2_0.txt` | run release-11 |
 | 1.0 GHz, releases 1.5 and 1.5.1 | 2adf8fe, 1cc9391 | `signoff/base_view_1_5.txt` | run release-9 |
 
 A revision needs `BASE_COMMIT` set to one of these commits, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `flow/base.mk` maps the base commit to its grade's view (`BASE_VIEWS`) and stops on a commit without one, and `make signoff` passes that view to sign-off as the variable `base_view`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base, `base_view` under `[vars]` and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `$base_view`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. A fix on release 2.0's base must close at 833 ps (specification, section Spare cells).
