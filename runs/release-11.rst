@@ -203,4 +203,4 @@ Base view
 Not run
 -------
 
-``make bad-inputs`` was not run on this build. The two-instance top was not run at TT, the error probes of run views-1 were not repeated on release 2.0's views, and no metal revision was built, so sign-off's rebuilt check had nothing to judge.
+``tests/cases/views_bad/run.sh`` on this build's hand-off, after the ``--release`` run, failed as it must: each of the six planted views failed the comparison with its own line, check_handoff failed on the set with one library short of an arc, and the two-instance top on views with FF func early outputs 30 ps late reported that the views miss all 126 of the hold misses. The rest of ``make bad-inputs`` was not run on this build. The two-instance top was not run at TT, the error probes of run views-1 were not repeated on release 2.0's views, and no metal revision was built, so sign-off's rebuilt check had nothing to judge.

@@ -1,7 +1,7 @@
 trial-3: release 1.5.1's RTL and flow at 833 ps
 ================================================
 
-The trial ran ``make signoff`` in a clean checkout of commit 9294aec with an empty build, 8 threads, from 10:34 UTC. The commit is release 1.5.1's RTL, flow and hand-off with the core clock at 833 ps in mode ``func``, the resets' and crossings' bounds at 833 ps in both modes, ``ABC_CLOCK_PERIOD_IN_PS`` and the bench's clock at 833 ps, and release 2.0's goals in ``signoff/pca.toml``. Nothing else changed, so the flow's repairs, the tree, the hold margins and the recovery floor are release 1.5.1's. The placed, tree and global-route databases were read by ``scripts/trial_paths.tcl`` (``make trial-paths``) while the run went on, and the run continued to the routed database, the ECO stage, the hand-off and sign-off. Since the trial needed no RTL change (below), its build is also the release run release-11 (runs/release-11.rst).
+The trial ran ``make signoff`` in a clean checkout of commit 9294aec with an empty build, 8 threads, from 10:34 UTC. The commit is release 1.5.1's RTL, flow and hand-off with the core clock at 833 ps in mode ``func``, the resets' and crossings' bounds at 833 ps in both modes, ``ABC_CLOCK_PERIOD_IN_PS`` and the bench's clock at 833 ps, and release 2.0's goals in ``signoff/pca.toml``. Nothing else changed, so the flow's repairs, the tree, the hold margins and the recovery floor are release 1.5.1's. The placed, tree and global-route databases were read by ``scripts/trial_paths.tcl`` while the run went on, with the command of ``make trial-paths`` run by hand on the checkout's build, since the targets were committed after 9294aec, and the run continued to the routed database, the ECO stage, the hand-off and sign-off. Since the trial needed no RTL change (below), its build is also the release run release-11 (runs/release-11.rst).
 
 Stages
 ------
@@ -364,7 +364,7 @@ Detailed route took 53.8 minutes and ended with no marker. The ECO stage's extra
      - 26.46%
      - 26.35%
 
-Setup at SS by endpoint, routed, before the ECO stage: none under 0 ps, 5 between 0 and 25 ps, 163 between 25 and 50 ps, 207 between 50 and 75 ps, 320 between 75 and 100 ps, 877 between 100 and 150 ps, 1,303 between 150 and 200 ps, 2,254 between 200 and 300 ps and 12,958 at 300 ps or more (``5_2_eco.txt``). ``trial_paths.tcl`` on the same database and extraction (``make trial-paths-routed``) finds the 168 endpoints under 50 ps in the despread lanes (82), the egress (58), the CORDIC (17), the crossbar (8), the ZC store and the top (3). The accumulator loops have +199.9 (lag), +216.3 (phase) and +176.7 ps (intercept), the ZC store's clock-gate enable from ``s_axis_tvalid`` +34.8 ps, ``s_axis_tready`` +25.5 ps, and ``m_axis_tready`` +19.4 ps. The worst path is again the ZC half select into lane 0 (+19.3 ps).
+Setup at SS by endpoint, routed, before the ECO stage: none under 0 ps, 5 between 0 and 25 ps, 163 between 25 and 50 ps, 207 between 50 and 75 ps, 320 between 75 and 100 ps, 877 between 100 and 150 ps, 1,303 between 150 and 200 ps, 2,254 between 200 and 300 ps and 12,958 at 300 ps or more (``5_2_eco.txt``). ``trial_paths.tcl`` on the same database and extraction (the command of ``make trial-paths-routed``) finds the 168 endpoints under 50 ps in the despread lanes (82), the egress (58), the CORDIC (17), the crossbar (8), the ZC store and the top (3). The accumulator loops have +199.9 (lag), +216.3 (phase) and +176.7 ps (intercept), the ZC store's clock-gate enable from ``s_axis_tvalid`` +34.8 ps, ``s_axis_tready`` +25.5 ps, and ``m_axis_tready`` +19.4 ps. The worst path is again the ZC half select into lane 0 (+19.3 ps).
 
 The routed database gains 18.8 ps of setup at SS over global route here, against 29.8 ps in trial-1. The gate for detailed routing at 833 ps is therefore no overflow and a global-route setup at SS of -18.8 ps or better (design review, S1). The trial passed it at +0.5 ps.
 

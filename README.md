@@ -47,7 +47,7 @@ Release 2.0's figures are from run release-11 (commit 9294aec) and release 1.5.1
 | Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | met |
 | Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | 0.0 ps; at most 3.2 ps at 10 to 40 ps of clock slew (SS, run views-1) | met |
 | Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | setup -6.2 to +0.1, hold -100.3 to +2.6, resets 11.0 to 48.6 lower; 118 of 118 at 28 ps | met |
-| CI | about 20 minutes | 27 minutes (1,626 s on commit 8737b8a in a clean clone with an empty HOME, beside release-11's detailed route) | 1,405 s at 8f32710 | met |
+| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 1,405 s at 8f32710 | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to, with 20 ps of slew at the clock pins (release 2.0, run release-11, from `build/handoff/clock_insertion.csv`; release 1.5.1's table is in its own commit's README):
 
