@@ -115,7 +115,7 @@ Pins
 
 Ports, registers and the order of events at the ports are given in the interface description (Fatehabad-PCA interface). Coordinates here are in um from the lower-left corner of the outline. Each signal pin is a shape of 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges.
 
-``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the routed DEF of run release-9.
+``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the final database of run release-11 (release 2.0). Apart from the scan pins, they are the same as in release 1.5 (run release-9).
 
 .. list-table::
    :header-rows: 1
@@ -131,38 +131,38 @@ Ports, registers and the order of events at the ports are given in the interface
      - west
      - M4
      - y = 34.1 to 63.8
-     - release-9
+     - release-11
    * - results
      - ``m_axis_*`` (67 bits)
      - east
      - M4
      - y = 24.2 to 44.2
-     - release-9
+     - release-11
    * - host
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
      - north
      - M5
      - x = 34.9 to 62.1, and ``ahb_htrans[0]`` at x = 134.0
-     - release-9
+     - release-11
    * - core clock and reset
      - ``clk``, ``rst_n``
      - south
      - M5
      - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
-     - release-9 (flow setting)
+     - release-11 (flow setting)
    * - scan
      - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
      - south, and north for chain 8
      - M5
-     - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 6.8, 43.4, 89.8, 110.1, 127.3, 157.8, 172.2 and 200.7, ``scan_out[0]`` to ``scan_out[7]`` at x = 36.3, 79.9, 99.8, 120.4, 135.2, 168.6, 195.7 and 219.9, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 31.8 and ``scan_out[8]`` at x = 44.4
-     - release-9
+     - south: ``scan_in[0]`` to ``scan_in[7]`` at x = 23.1, 60.3, 87.2, 118.3, 127.4, 138.1, 169.2 and 201.9, ``scan_out[0]`` to ``scan_out[7]`` at x = 40.5, 75.2, 98.5, 121.6, 135.2, 164.4, 200.6 and 215.7, and ``scan_en`` at x = 25.7. North: ``scan_in[8]`` at x = 36.4 and ``scan_out[8]`` at x = 45.4
+     - release-11
 
-``hclk`` enters at x = 57.2 um (run release-9). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
+``hclk`` enters at x = 57.2 um (run release-11). ``ahb_htrans[0]`` is not read by the block, since only ``ahb_htrans[1]`` tells an active transfer from IDLE and BUSY, and it was placed apart from the bus.
 
 Supply pins
 ~~~~~~~~~~~
 
-VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-9, as in release 1.4).
+VDD and VSS are the M9 straps of the block's grid, with USE POWER and USE GROUND in the abstract. Each strap is 1.6 um wide and runs north to south from y = 2.151 to 152.829 um. The straps of the two nets alternate every 10 um (run release-11, as in releases 1.4 and 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +476,7 @@ Bring-up after both resets:
 Scan
 ----
 
-Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement. Each ``clk`` chain climbs the west half of its strip from the south edge and returns down the east half, and the ``hclk`` chain does the same from the north edge, so both ends of a chain lie near one edge. The scan stage then moves each ``scan_in`` and ``scan_out`` to the free M5 track nearest the chain's first and last flop, on the south edge for chains 0 to 7 and on the north edge for chain 8, so the scan pins' positions follow the placement. Once the clock tree is built, each chain keeps its flops, its ports and its end flops and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain begins or ends on a synchronizer, and each first stage is followed directly by its own second stage. The chains of run release-9 hold 8,652 flops, ``SATURATED`` among them, which release 1.4 kept in a spare flop outside the chains.
+Scan is full. The flops are swapped for scan flops after the floorplan, and the chains are stitched by placement. Each ``clk`` chain climbs the west half of its strip from the south edge and returns down the east half, and the ``hclk`` chain does the same from the north edge, so both ends of a chain lie near one edge. The scan stage then moves each ``scan_in`` and ``scan_out`` to the free M5 track nearest the chain's first and last flop, on the south edge for chains 0 to 7 and on the north edge for chain 8, so the scan pins' positions follow the placement. Once the clock tree is built, each chain keeps its flops, its ports and its end flops and is stitched again one clock leaf after the other, because links between leaves missed hold on the skew between branches. No chain begins or ends on a synchronizer, and each first stage is followed directly by its own second stage. The chains of run release-11 hold 8,652 flops, ``SATURATED`` among them, which release 1.4 kept in a spare flop outside the chains.
 
 .. list-table::
    :header-rows: 1
@@ -488,13 +488,13 @@ Scan is full. The flops are swapped for scan flops after the floorplan, and the 
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - 1,069 or 1,070 each (run release-9)
+     - 1,069 or 1,070 each (run release-11)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
-     - 97 (run release-9)
+     - 97 (run release-11)
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. Sign-off therefore does not time the delay of ``scan_en`` to the flops through its buffer tree (173 buffers in ``pca.v`` of run release-9). The shift views do: their ``scan_en`` checks against each clock cover every scan flop and clock gate (section Timing views), and the tester must allow for them between shift and capture.
+``scan_en`` high selects the scan input of every flop and opens every clock gate through its test enable. In mode shift both clocks run at 10 ns (100 MHz, ``constraints/pca_shift.sdc``) with the port budgets of mode func. Mode func holds ``scan_en`` at 0. Mode shift holds the scan enable of each scan flop at 1 and leaves the port free, so that the clocks pass the clock gates, whose test enables take ``scan_en`` with the 0.4 ns budget of the scan ports. Sign-off therefore does not time the delay of ``scan_en`` to the flops through its buffer tree (176 buffers in ``pca.v`` of run release-11). The shift views do: their ``scan_en`` checks against each clock cover every scan flop and clock gate (section Timing views), and the tester must allow for them between shift and capture.
 
 ``make handoff`` writes the arrival of ``scan_en`` at the scan enables to ``scan_en_arrival.csv`` (``scripts/scan_en_arrival.tcl``), one row per corner, from the final database and its extraction with the constraints of mode func. For this table the case on ``scan_en`` is lifted and the port gets a zero input delay against ``clk`` behind the driving cell of the other inputs, so every time counts from the edge at the port, both edges and the 5% derates included. A row gives the earliest and latest arrival at the SE pins of the scan flops with the pin that sees each, the same for the clock gates, and the earliest and latest rising clock edge at the flops' clock pins, both clocks together.
 
@@ -530,7 +530,7 @@ Arrivals in run release-11:
 
 At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,784.9 ps (1,839.7 less 54.8 ps), against 1,832.2 ps in release 1.5.1 (run release-9).
 
-``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. In run release-9 the latest path passed 17 buffers in series.
+``scan_en`` must therefore change at least the latest arrival, less the earliest clock arrival, plus the flop's setup time, before the next active clock edge, which rules out a launch on the last shift at the functional clock. In run release-11 the latest path passes 16 buffers in series, against 17 in run release-9.
 
 The spare flops (Spare cells below) have no scan input and are in no chain. Their D pins are tied low and their outputs are open, so their faults cannot be tested, and ATPG should exclude the cells named ``spare_*``.
 
@@ -543,7 +543,7 @@ Spare cells
 
 The base layers carry 136 islands of spare cells for a metal-only fix, placed on a 15 by 10 grid over the core (the specification, section Spare cells). A grid point on an SRAM moves to the nearest free place in the rows and is dropped when an island already lies within half a pitch, so the channels between the SRAMs get islands too. Each island holds two INVx2, a BUFx4f, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XNOR2x1 and a DFFHQNx1, all LVT, and a TIELOx1 that drives every input of the island except the flop's clock. The outputs are open. Instances are named ``spare_NNN_TYPE`` (for example ``spare_042_nand1``) and the tie net ``spare_NNN_lo``. ``pca_spares.csv`` in the hand-off lists every spare with its master, origin, orientation and tie net, and the flop's clock net.
 
-Release 2.0 uses no spare, so all 1,768 are free. Its islands are placed as release 1.5's: 136 islands of 1,768 cells, 1.90% of the standard-cell area at placement, with a free spare of each type within 16.71 um of every cell (run release-11, the flow's placement summary and check_handoff). The table gives release 1.5's figures. The figures of run release-9 come from the floorplan check on the final database, the SLVT check and sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Release 1.4's figures (run release-7) are given in parentheses where they differ. They belong to release 1.3's layout, which release 1.4 kept, with BUFx12f leaves and dummy loads in its tree and no power recovery.
+Release 2.0 uses no spare, so all 1,768 are free. At placement the islands take 1.90% of the standard-cell area (the flow's placement summary of run release-11). The table gives release 2.0's figures from run release-11. They come from the floorplan check and the SLVT check on the final database and from sign-off's power check, and the ``clk`` tree is counted in ``pca.v`` from the port through buffers and clock gates. Release 1.4's figures (run release-7) are given in parentheses where they differ. They belong to release 1.3's layout, which release 1.4 kept, with BUFx12f leaves and dummy loads in its tree and no power recovery.
 
 .. list-table::
    :header-rows: 1
@@ -555,17 +555,17 @@ Release 2.0 uses no spare, so all 1,768 are free. Its islands are placed as rele
    * - cells
      - 272 INVx2, 136 BUFx4f, 272 NAND2x1, 272 NOR2x1, 136 AOI21x1, 136 OAI21x1, 136 AOI22x1, 136 XNOR2x1, 136 DFFHQNx1, 136 TIELOx1, 1,768 in all
    * - area (um2)
-     - 200.3, 1.85% of the 10,853.7 um2 of standard cells, spares included and SRAMs, taps, fillers and decaps left out (200.3, 1.84% of 10,870.2 um2)
+     - 200.3, 1.84% of the 10,881.4 um2 of standard cells, spares included and SRAMs, taps, fillers and decaps left out (200.3, 1.84% of 10,870.2 um2)
    * - spare flops' clock pins
      - 136 of the 8,697 clock pins on the ``clk`` tree (1.6%), SRAMs included (136 of 8,696)
    * - ``clk`` tree buffers and dummy loads
-     - 669 and 0 (609 and 175)
+     - 657 and 0 (609 and 175)
    * - clock power at the workload (mW)
-     - 4.40 (5.24)
+     - 5.09 (5.24)
    * - SLVT share of the standard cells, without and with the spares
-     - 1.73%, 1.69% (27.34%, 26.74%)
+     - 7.13%, 6.98% (27.34%, 26.74%)
 
-The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. At global placement a cell that still lies over an SRAM is measured from the SRAM's nearest edge that faces the core, since legalization moves it out. The largest distances in run release-9 follow. No spare is used, and ``pca_spares_free.csv`` gives the same distances to the free spares.
+The floorplan check requires a spare of each type within 20 um of every standard cell, centre to centre. At global placement a cell that still lies over an SRAM is measured from the SRAM's nearest edge that faces the core, since legalization moves it out. The largest distances on the final database of run release-11 follow. No spare is used, and ``pca_spares_free.csv`` gives the same distances to the free spares.
 
 .. list-table::
    :header-rows: 1
@@ -574,32 +574,32 @@ The floorplan check requires a spare of each type within 20 um of every standard
      - Largest distance (um)
      - Farthest cell, at (x, y) in um
    * - INVx2
-     - 16.44
-     - ``u_core_regs/_1670_`` at (33.02, 122.72)
+     - 16.61
+     - ``u_zc_store/_0764_`` at (32.75, 92.75)
    * - BUFx4f
-     - 16.74
-     - ``u_core_regs/_1862_`` at (31.64, 92.47)
+     - 16.61
+     - ``g_derotator[1].u_derotator/_4397_`` at (184.06, 45.49)
    * - NAND2x1
-     - 16.39
-     - ``u_cordic/_23796_`` at (184.71, 45.77)
+     - 16.44
+     - ``g_derotator[1].u_derotator/_4417_`` at (184.65, 45.49)
    * - NOR2x1
-     - 16.36
-     - ``clkbuf_leaf_51_u_cordic/gated_clk`` at (184.73, 45.49)
+     - 16.44
+     - ``u_zc_store/_0764_`` at (32.75, 92.75)
    * - AOI21x1
      - 16.44
-     - ``u_cordic/_21062_`` at (183.79, 45.77)
+     - ``g_derotator[1].u_derotator/_4397_`` at (184.06, 45.49)
    * - OAI21x1
-     - 16.66
-     - ``scan_in_buffer_8`` at (31.94, 152.69)
+     - 16.61
+     - ``u_core_regs/_1684_`` at (32.21, 122.44)
    * - AOI22x1
-     - 16.50
-     - ``u_cordic/stage_z[11][2]$_DFF_P_`` at (183.74, 45.49)
+     - 16.71
+     - ``u_zc_store/_0751_`` at (31.29, 92.75)
    * - XNOR2x1
-     - 16.50
-     - ``u_zc_store/_0755_`` at (30.38, 92.75)
+     - 16.71
+     - ``u_zc_store/hold8080`` at (30.70, 122.72)
    * - DFFHQNx1
-     - 16.50
-     - ``u_zc_store/hold6862`` at (30.86, 122.17)
+     - 16.44
+     - ``u_zc_store/hold9384`` at (30.54, 122.44)
 
 The spare flops are sinks of the ``clk`` tree from the start, on ordinary leaves, so a fix that uses one changes no clock net. Their D pins are tied low. A register of the fix that needs a gated clock must move the flop's clock pin from its leaf to a leaf of that gate, which changes the clock tree.
 

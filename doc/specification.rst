@@ -335,7 +335,7 @@ Clocks and resets
 
 The clocks are asynchronous to each other. Setup uncertainty is 30 ps on ``clk`` and 120 ps on ``hclk``, hold uncertainty 10 ps on both, and cells and nets carry a 5% OCV derate. Setup is checked at SS, 0.63 V, 100 C, and hold at SS, TT and FF in both modes.
 
-Release 2.0 is the block's 1.2 GHz grade. Release 1.5.1 stays the 1.0 GHz grade and is built from its own commit with ``clk`` at 1.0 ns. The bounds that are one core period (the crossings between the clocks and the resets' ``set_max_delay``) are 833 ps in both modes. ``ABC_CLOCK_PERIOD_IN_PS`` is 833, but synthesis maps without ABC (``SYNTH_ARGS = -noabc``), so the synthesized netlist is release 1.5.1's to the byte (run trial-3 against run release-10), and the repairs after placement, after the tree and at global route close the shorter period. The testbench runs ``clk`` at 833 ps, so sign-off's workload and power are those of the grade. The port budgets are the neighbours' and stay in ns: 400 ps at the ingress, 500 ps at the results, and 2.0 ns on AHB-Lite and ``irq``.
+Release 2.0 is the block's 1.2 GHz grade. Release 1.5.1 stays the 1.0 GHz grade and is built from its own commit with ``clk`` at 1.0 ns. The bounds that are one core period (the crossings between the clocks and the resets' ``set_max_delay``) are 833 ps in both modes. Synthesis maps every gate with ABC and gives it ``ABC_CLOCK_PERIOD_IN_PS`` (833) as the delay target. ``SYNTH_ARGS = -noabc`` only drops the ABC pass inside Yosys's ``synth``, after which ORFS runs its own ABC pass with its speed script. That script sets no delay target and maps and sizes for the least delay it can reach, so the period does not change the mapping, and the synthesized netlist of run release-11 is that of run release-10 (release 1.5.1) to the byte. The repairs after placement, after the tree and at global route close the shorter period. The testbench runs ``clk`` at 833 ps, so sign-off's workload and power are those of the grade. The port budgets are the neighbours' and stay in ns: 400 ps at the ingress, 500 ps at the results, and 2.0 ns on AHB-Lite and ``irq``.
 
 Every register uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. ``rst_n`` and ``hresetn`` are asserted asynchronously and each passes a two-register synchronizer in its own domain. The block treats a domain as in reset while its synchronized reset is asserted. Every clock gate's enable is ORed with its domain's synchronized reset, so the reset reaches every register behind a gate.
 

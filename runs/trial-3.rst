@@ -163,6 +163,8 @@ Fifteen of the twenty worst endpoints at global route (+0.5 to +7.3 ps) are desp
 
 Release-9's routed database, with the repair of 1.0 ns, had 626 endpoints under 200 ps of setup at SS before its recovery, which at 833 ps would lose 167 ps. Here the flow's repairs after placement, after the tree and at global route worked against 833 ps, and no endpoint fails at any stage after the tree. Synthesis maps without ABC (``SYNTH_ARGS = -noabc``), so ``ABC_CLOCK_PERIOD_IN_PS`` changed nothing: ``1_2_yosys.v`` equals release-10's to the byte.
 
+Correction. The last sentence above is wrong about ABC, as the synthesis logs of runs release-11 and release-10 (``1_2_yosys.log``) and ORFS's ``synth.tcl``, ``synth_preamble.tcl`` and ``abc_speed.script`` show. ``-noabc`` drops only the ABC pass inside Yosys's ``synth -run fine:``. ORFS then maps every gate with its own call, logged as ``abc -script /opt/orfs/flow/scripts/abc_speed.script`` with the SS libraries of LVT, RVT and SLVT and the two SRAM libraries, ``-dont_use`` on ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*`` and ``DFFHQx4*``, ``-constr`` on a file with ``set_driving_cell BUFx2_ASAP7_75t_L`` and ``set_load 3.898``, and ``-D 833``. Release-10's log has the same call with ``-D 1000``. The 833 is ``ABC_CLOCK_PERIOD_IN_PS`` from ``flow/config.mk``, which ORFS writes to ``clock_period.txt``, and the SDC's period would be taken only with the variable unset. Yosys puts the ``-D`` value only into its built-in scripts, in place of ``{D}``, and hands a script file to ABC unchanged through ``source``. ``abc_speed.script`` gives ``&nf``, ``upsize`` and ``dnsize`` no target, so ABC maps for the least delay it can reach whatever the period. That is why ``1_2_yosys.v`` equals release-10's to the byte, with ``1_1_yosys_canonicalize.rtlil`` equal too.
+
 The twenty worst endpoints at global route (``5_1_grt_paths.txt``), with the cells on each path, the buffers and inverters among them, the adder cells (full and half adders, majority, XOR and XNOR) and the Manhattan wire from pin to pin along the path:
 
 .. list-table::

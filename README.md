@@ -2,7 +2,7 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and release 1.5.1 the 1.0 GHz grade, each built from its own commit.
 
-**State: release 2.0 is signed off.** Release 2.0 is the block's 1.2 GHz grade: `clk` at 833 ps in mode func, the crossings' and resets' bounds at 833 ps, the bench's clock at 833 ps, and every other limit of the specification as it was. Synthesis is set to 833 ps too, but maps without ABC, so its netlist is release 1.5.1's to the byte, and the flow's repairs close the period. Its trial at 833 ps (run trial-3) found no failing path after the tree, at global route (+0.5 ps at SS) or routed (+19.26 ps), so the RTL is release 1.5.1's, unchanged. The flow is release 1.5.1's, with its power recovery at the same 50 ps floor. `make signoff` builds release 2.0.
+**State: release 2.0 is signed off.** Release 2.0 is the block's 1.2 GHz grade: `clk` at 833 ps in mode func, the crossings' and resets' bounds at 833 ps, the bench's clock at 833 ps, and every other limit of the specification as it was. Synthesis hands ABC the 833 ps period too, but ORFS's ABC speed script does not use a delay target, so the netlist is release 1.5.1's to the byte, and the flow's repairs close the period. Its trial at 833 ps (run trial-3) found no failing path after the tree, at global route (+0.5 ps at SS) or routed (+19.26 ps), so the RTL is release 1.5.1's, unchanged. The flow is release 1.5.1's, with its power recovery at the same 50 ps floor. `make signoff` builds release 2.0.
 
 The release run (release-11, runs/release-11.rst) was `make signoff` in a clean checkout of commit 9294aec with an empty build, on 8 threads. It gave SIGNOFF FAIL with 27 checks passed and only the record check failed, since `runs/signoff.csv` held release 1.5.1's figures at 1.0 ns, and the own checks passed. `signoff run --record` on its build gave SIGNOFF PASS with 27 checks passed and renewed `runs/signoff.csv` with the grade's figures. `signoff run --release` on the same build at commit 2517050, which holds release-11's records, gave SIGNOFF PASS with 28 checks passed.
 
