@@ -1,6 +1,9 @@
-SIGNOFF_CONFIG := signoff/pca.toml
+# a variant is signed off under its own name and configuration
+SIGNOFF_NAME = pca$(if $(VARIANT),_$(VARIANT))
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_EARLY = build/signoff/early$(if $(VARIANT),-$(VARIANT))
 
-.PHONY: all ci model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
+.PHONY: all ci ci-checks ci-layout ci-variant model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
 
 all: place
 
@@ -10,7 +13,7 @@ include flow/base.mk
 
 # A metal revision on a released base: BASE_COMMIT names the release and
 # METAL_PATCH its patch, and neither is set on a full-mask release.
-METAL_BASE := $(BASE_RESULTS)
+METAL_BASE = $(BASE_RESULTS)
 METAL_PATCH ?=
 include flow/metal.mk
 
@@ -37,7 +40,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out $(SIGNOFF_EARLY)
 
 xcheck:
 	scripts/xcheck.sh
@@ -65,6 +68,7 @@ bad-inputs: final handoff
 	! tests/cases/power_bad/run.sh
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
+	! flow/variant_synth.sh check tests/cases/variant_bad/synth.mk
 
 # The patch is made again from the two netlists and the base on every run and
 # must equal the committed file, which is what the revision applies.
@@ -81,7 +85,7 @@ $(METAL_STAMPS)/apply: $(METAL_PATCH_BUILT)
 
 # the whole sign-off from a clean checkout, then the own checks
 signoff: final handoff picture
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/pca -j 8 $(if $(BASE_COMMIT),-D base_view=$(BASE_VIEW_COMMITTED)); status=$$?; scripts/own_checks.sh && exit $$status
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(SIGNOFF_NAME) -j 8 $(if $(BASE_COMMIT),-D base_view=$(BASE_VIEW_COMMITTED)); status=$$?; scripts/own_checks.sh && exit $$status
 
 # the checks of every landing
 ci-function:
@@ -92,6 +96,18 @@ ci-floorplan: check-global-place
 	! PCA_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/spares_bad/run.sh
 
 ci-early: global-place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_EARLY)
 
-ci: model-check xcheck mutants-changed mutants-survivors ci-function ci-floorplan ci-early
+# The function checks, the default's layout and the compact variant's run side
+# by side. The variant takes the default's synthesis, so it starts once that
+# is made.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-checks ci-layout ci-variant
+
+ci-checks:
+	$(MAKE) --no-print-directory -j1 model-check xcheck mutants-changed mutants-survivors ci-function
+
+ci-layout: ci-floorplan ci-early
+
+ci-variant: $(FLOW_STAMPS)/synth
+	$(MAKE) --no-print-directory -j1 VARIANT=compact ci-floorplan ci-early

@@ -3,8 +3,8 @@
 # content stamps, so a finished base costs nothing on a second run.
 BASE_COMMIT ?=
 BASE_TREE := $(CURDIR)/build/base/src
-BASE_RESULTS := $(BASE_TREE)/build/flow/results/asap7/pca/base
-BASE_DATABASE := $(BASE_RESULTS)/6_final.odb
+BASE_RESULTS = $(BASE_TREE)/build/flow/results/asap7/pca/$(if $(BASE_VARIANT),$(BASE_VARIANT),base)
+BASE_DATABASE = $(BASE_RESULTS)/6_final.odb
 
 .PHONY: base base-tree
 
@@ -30,7 +30,8 @@ base-tree:
 BASE_ENVIRONMENT := PATH HOME LANG TMPDIR TERM FLOW_HOME PDK_ROOT PYTHON_EXE
 
 base: base-tree
-	cd $$(realpath $(BASE_TREE)) && env -i $(foreach name,$(BASE_ENVIRONMENT),$(if $(value $(name)),$(name)='$(value $(name))')) make final
+	cd $$(realpath $(BASE_TREE)) && env -i $(foreach name,$(BASE_ENVIRONMENT),$(if $(value $(name)),$(name)='$(value $(name))')) \
+	  make final $(if $(BASE_VARIANT),VARIANT=$(BASE_VARIANT))
 
 $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 	@test -f $@
@@ -41,11 +42,15 @@ $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 # (make signoff passes it as the variable base_view). Release 1.5's view, from
 # run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1, and
 # release 2.0's, from run release-11, the 1.2 GHz grade built by 9294aec and
-# released as 2517050.
+# released as 2517050. An entry is COMMIT:VIEW, or COMMIT:VIEW:VARIANT for a
+# base that a flow variant built, whose make then gets the variant and whose
+# results are read from the variant's folder.
 BASE_VIEW := $(CURDIR)/build/base/base_view.txt
 BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt \
               9294aec:signoff/base_view_2_0.txt 2517050:signoff/base_view_2_0.txt
-BASE_VIEW_COMMITTED = $(patsubst $(BASE_SHORT):%,%,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
+BASE_ENTRY = $(subst :, ,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
+BASE_VIEW_COMMITTED = $(word 2,$(BASE_ENTRY))
+BASE_VARIANT = $(word 3,$(BASE_ENTRY))
 BASE_SHORT = $(shell git rev-parse --short=7 $(BASE_COMMIT)^{commit} 2>/dev/null)
 
 $(BASE_VIEW): $(BASE_DATABASE) scripts/base_view.py

@@ -50,6 +50,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA = 0 0 232.470 154.980
 export CORE_AREA = 3.240 2.160 229.230 152.820
 export PCA_SYNTH_AREA_UM2 = 10032.4
+export PCA_TARGET_UTILIZATION = 46.0
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -71,10 +72,15 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(PCA_FLOW)/scan_swap.tcl
 export PDN_TCL = $(PCA_FLOW)/pdn.tcl
+# pitch of each net's M7 and M8 straps, um
+export PCA_PDN_UPPER_PITCH = 20.0
 export LAYER_PARASITICS_FILE = $(PCA_FLOW)/layer_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# most of the SRAM pin channels and of the centre that cells may fill, %
+export PCA_CHANNEL_DENSITY = 50.0
+export PCA_CENTRE_DENSITY = 40.0
 # Spare islands go in after global placement, and the placement check follows.
 export POST_GLOBAL_PLACE_TCL = $(PCA_FLOW)/spares.tcl
 export PRE_RESIZE_TCL = $(PCA_FLOW)/resize_prepare.tcl
@@ -142,3 +148,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
 export PRE_GLOBAL_ROUTE_TCL = $(PCA_FLOW)/route_layers.tcl
 
 export NUM_CORES = 8
+
+# a variant's own settings, over these
+ifneq ($(PCA_VARIANT),)
+  include $(PCA_FLOW)/$(PCA_VARIANT).mk
+endif

@@ -1,4 +1,4 @@
-HANDOFF := $(CURDIR)/build/handoff
+HANDOFF := $(CURDIR)/build/handoff$(if $(VARIANT),-$(VARIANT))
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_DATABASE := $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS := $(basename $(HANDOFF_DATABASE)).gds
@@ -54,7 +54,7 @@ $(addprefix $(HANDOFF_WORK)/,$(addsuffix .inputs,database gds spef constraints t
 $(HANDOFF)/pca.gds: $(HANDOFF_WORK)/gds.inputs
 	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF)/pca_spares.csv $(HANDOFF)/pca_spares_free.csv &: $(HANDOFF_WORK)/database.inputs scripts/spare_list.py scripts/spare_distance.py flow/config.mk
+$(HANDOFF)/pca_spares.csv $(HANDOFF)/pca_spares_free.csv &: $(HANDOFF_WORK)/database.inputs scripts/spare_list.py scripts/spare_distance.py flow/config.mk $(FLOW_VARIANT_SETTINGS)
 	openroad -no_splash -threads 1 -python -exit scripts/spare_list.py $(HANDOFF_DATABASE) $(HANDOFF)/pca_spares.csv > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	grep '^spare_list:' $(HANDOFF_WORK)/spares.log
 

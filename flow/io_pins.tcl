@@ -57,6 +57,21 @@ proc nearest_track {tracks x dbu} {
 set clock_x $::env(PCA_CLOCK_PIN_X)
 set pin_width 0.024
 set pin_depth 0.084
+
+# A pin under E2 or E3 or their halos moves to the nearest side clear of them,
+# rst_n included. The SRAMs' spans follow flow/macros.tcl.
+set halo $::env(MACRO_ROWS_HALO_X)
+set e1_x [expr {$core_ux - $wide_width - $pin_channel - $narrow_width}]
+set e0_x [expr {$e1_x - $pin_channel - $narrow_width}]
+set track_pitch [expr {[$clock_layer getPitch] / double($dbu)}]
+foreach sram_x [list $e0_x $e1_x] {
+  set west [expr {$sram_x - $halo - $pin_width / 2 - $track_pitch}]
+  set east [expr {$sram_x + $narrow_width + $halo + $pin_width / 2 + $track_pitch + 2.0}]
+  if {$clock_x > $west && $clock_x < $east} {
+    set clock_x [expr {$clock_x - $west < $east - $clock_x ? $west : $east}]
+    utl::info FLW 910 [format "clk pin moved off the SRAM at x = %.2f um to x = %.2f um" $sram_x $clock_x]
+  }
+}
 foreach {name x} [list clk $clock_x rst_n [expr {$clock_x - 2.0}]] {
   place_pin -pin_name $name -layer M5 -location [list [nearest_track $track_xs $x $dbu] [expr {$pin_depth / 2}]] \
     -pin_size [list $pin_width $pin_depth]

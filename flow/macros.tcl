@@ -120,10 +120,10 @@ foreach {role x y orientation} $plan {
   set high [expr {[$box yMax] / double($dbu)}]
   if {$orientation in {MY R180}} {
     set edge [expr {[$box xMax] / double($dbu)}]
-    partial_blockage $edge $low [expr {$edge + $pin_channel}] $high 50.0
+    partial_blockage $edge $low [expr {$edge + $pin_channel}] $high $::env(PCA_CHANNEL_DENSITY)
   } else {
     set edge [expr {[$box xMin] / double($dbu)}]
-    partial_blockage [expr {$edge - $pin_channel}] $low $edge $high 50.0
+    partial_blockage [expr {$edge - $pin_channel}] $low $edge $high $::env(PCA_CHANNEL_DENSITY)
   }
 }
 
@@ -132,4 +132,4 @@ set centre_west [expr {$lanes_east + ($e0_x - $pin_channel - $lanes_east) / 3.0}
 set centre_east [expr {$e0_x - $pin_channel}]
 set centre_south [expr {$core_ly + ($core_uy - $core_ly) / 4.0}]
 set centre_north [expr {$core_uy - ($core_uy - $core_ly) / 4.0}]
-partial_blockage $centre_west $centre_south $centre_east $centre_north 40.0
+partial_blockage $centre_west $centre_south $centre_east $centre_north $::env(PCA_CENTRE_DENSITY)

@@ -12,8 +12,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
+set upper_pitch $::env(PCA_PDN_UPPER_PITCH)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$upper_pitch / 2 - 0.544}] -pitch $upper_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$upper_pitch / 2 - 1.6}] -pitch $upper_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

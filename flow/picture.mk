@@ -1,5 +1,5 @@
 PICTURE_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
-PICTURE_IMAGE ?= build/flow/pca_floorplan.png
+PICTURE_IMAGE ?= $(FLOW_PICTURES)/pca_floorplan.png
 METAL_PICTURE_IMAGE ?= build/flow/pca_metal_1_4.png
 
 .PHONY: picture metal-picture

@@ -1,4 +1,4 @@
-# outline for 46% utilization, to be frozen in flow/config.mk
+# outline for a stated utilization (PCA_SIZE_UTILIZATION, default 0.46), to be frozen in the settings
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_synth.odb 1_synth.sdc
 
@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.46
+set utilization [expr {[info exists ::env(PCA_SIZE_UTILIZATION)] ? $::env(PCA_SIZE_UTILIZATION) : 0.46}]
 set row_height 0.27
 set site_width 0.054
 # margins of 8 rows and 60 sites keep the core at the die's 3:2

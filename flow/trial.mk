@@ -2,7 +2,7 @@
 # after the tree, at global route and on the routed database before the ECO
 .PHONY: trial-paths trial-paths-routed
 
-FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/pca/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/pca/$(FLOW_VARIANT_NAME)
 
 trial-paths: $(FLOW_STAMPS)/grt
 	for stage in 3_place 4_cts 5_1_grt; do \

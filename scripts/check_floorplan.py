@@ -11,7 +11,6 @@ from sram_roles import macro_role  # noqa: E402
 from flow_settings import island_gaps, read_settings, spare_plan  # noqa: E402
 from spare_distance import BUCKET, centre, largest_distances, outside_macros, physical  # noqa: E402
 
-TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 0.5  # percentage points
 ASPECT_TOLERANCE = 0.001  # relative, on the die
 FLUSH_TOLERANCE = 0.3  # um, about one row
@@ -309,10 +308,11 @@ def main():
     macro_area = sum(microns(block, m.getMaster().getWidth()) * microns(block, m.getMaster().getHeight())
                      for m in macros)
     synthesized = float(settings["PCA_SYNTH_AREA_UM2"])
+    target = float(settings.get("PCA_TARGET_UTILIZATION", "nan"))
     sized = 100 * (synthesized + macro_area) / core_area
-    check(abs(sized - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check(abs(sized - target) <= UTILIZATION_TOLERANCE,
           f"first synthesis ({synthesized:.0f} um2) and SRAMs ({macro_area:.0f} um2) fill {sized:.2f}% of the core, "
-          f"target {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+          f"target {target}% +- {UTILIZATION_TOLERANCE}")
     placed_area = sum(microns(block, i.getMaster().getWidth()) * microns(block, i.getMaster().getHeight())
                       for i in block.getInsts() if i.isPlaced())
     print(f"info  utilization as placed: {100 * placed_area / core_area:.2f}% (cells, taps and SRAMs over the core)")

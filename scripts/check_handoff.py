@@ -10,7 +10,7 @@ import subprocess
 import sys
 import tempfile
 
-from flow_settings import island_gaps, read_settings, spare_plan
+from flow_settings import flow_settings, island_gaps, spare_plan
 
 TOP = "pca_top"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -591,7 +591,7 @@ def use_text(used):
 
 def check_spares(folder, layout):
     path = f"{folder}/pca_spares.csv"
-    settings = read_settings(f"{ROOT}/flow/config.mk")
+    settings = flow_settings(ROOT)
     prefix = settings["PCA_SPARE_PREFIX"]
     plan = spare_plan(settings)
     problems = []
@@ -699,7 +699,7 @@ def check_spares(folder, layout):
 
 def check_free_spares(folder, tallies):
     path = f"{folder}/pca_spares_free.csv"
-    plan = spare_plan(read_settings(f"{ROOT}/flow/config.mk"))
+    plan = spare_plan(flow_settings(ROOT))
     masters = {kind: master for kind, master in plan.values()}
     with open(path, newline="") as handle:
         rows = list(csv.reader(handle))

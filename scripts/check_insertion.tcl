@@ -1,7 +1,7 @@
 # usage: openroad -no_splash -exit scripts/check_insertion.tcl
 # PCA_DATABASE (.odb or .def, default 6_final.odb), PCA_SPEF, PCA_SDC and PCA_CORNER (slow or fast, default both) come from the environment.
 set limit_ps 350.0
-set results build/flow/results/asap7/pca/base
+set results build/flow/results/asap7/pca/[expr {[info exists ::env(PCA_VARIANT)] && $::env(PCA_VARIANT) ne "" ? $::env(PCA_VARIANT) : "base"}]
 set database [expr {[info exists ::env(PCA_DATABASE)] ? $::env(PCA_DATABASE) : "$results/6_final.odb"}]
 set sdc [expr {[info exists ::env(PCA_SDC)] ? $::env(PCA_SDC) : "constraints/pca_func.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7

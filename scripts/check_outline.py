@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 # usage: openroad -python -no_splash -threads 1 -exit scripts/check_outline.py DATABASE [SETTINGS [SYNTH_REPORT]]
-# DATABASE is an .odb or a .def; SETTINGS defaults to flow/config.mk and SYNTH_REPORT to the base run's synth_stat.txt.
+# DATABASE is an .odb or a .def. SETTINGS defaults to flow/config.mk with the settings of the variant that
+# PCA_VARIANT names, and SYNTH_REPORT to that build's synth_stat.txt.
 import os
 import re
 import sys
 
 import odb
-from flow_settings import read_settings
+from flow_settings import flow_settings, read_settings, results_folder
 
 ASPECT = 1.5
-TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 0.5  # percentage points
 
 
@@ -21,10 +21,12 @@ def fail(message):
 if len(sys.argv) < 2:
     fail("no database given")
 database_path = sys.argv[1]
-settings_path = sys.argv[2] if len(sys.argv) > 2 else "flow/config.mk"
-report_path = sys.argv[3] if len(sys.argv) > 3 else "build/flow/reports/asap7/pca/base/synth_stat.txt"
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+settings_path = sys.argv[2] if len(sys.argv) > 2 else "flow/config.mk" + (
+    f" and flow/{os.environ['PCA_VARIANT']}.mk" if os.environ.get("PCA_VARIANT") else "")
+report_path = sys.argv[3] if len(sys.argv) > 3 else results_folder("reports") + "/synth_stat.txt"
 platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
-for path in (database_path, settings_path, report_path):
+for path in [database_path, report_path] + ([settings_path] if len(sys.argv) > 2 else []):
     if not os.path.isfile(path):
         fail(f"cannot read {path}")
 
@@ -69,7 +71,10 @@ for name, (x0, y0, x1, y1) in outlines.items():
                         f"or one row ({row_height} um)")
 
 # the outline frozen in the flow settings
-settings = read_settings(settings_path)
+settings = read_settings(settings_path) if len(sys.argv) > 2 else flow_settings(root)
+if "PCA_TARGET_UTILIZATION" not in settings:
+    fail(f"{settings_path} sets no PCA_TARGET_UTILIZATION")
+TARGET_UTILIZATION = float(settings["PCA_TARGET_UTILIZATION"])
 for name, key in (("die", "DIE_AREA"), ("core", "CORE_AREA")):
     if key not in settings:
         failures.append(f"{settings_path} sets no {key}")
@@ -104,7 +109,7 @@ utilization = 100.0 * (cell_area + macro_area) / core_area
 print(f"synthesized cells {cell_area:.1f} um2 ({report_path}), {len(macros)} SRAMs {macro_area:.1f} um2, "
       f"utilization {utilization:.2f}%")
 if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-    failures.append(f"starting utilization {utilization:.2f}%, target {TARGET_UTILIZATION:.0f}% "
+    failures.append(f"starting utilization {utilization:.2f}%, target {TARGET_UTILIZATION}% "
                     f"+- {UTILIZATION_TOLERANCE} points")
 
 if failures:

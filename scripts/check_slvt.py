@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # usage: scripts/check_slvt.py [NETLIST [TOP]]   (default: the final netlist of the flow, top pca_top)
 # Tap, filler and decap cells are physical only and are left out of the count.
+import os
 import re
 import sys
 from collections import Counter
@@ -18,7 +19,7 @@ def fail(message):
     sys.exit(1)
 
 
-netlist = sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/asap7/pca/base/6_final.v"
+netlist = sys.argv[1] if len(sys.argv) > 1 else f"build/flow/results/asap7/pca/{os.environ.get('PCA_VARIANT') or 'base'}/6_final.v"
 top = sys.argv[2] if len(sys.argv) > 2 else "pca_top"
 try:
     text = open(netlist).read()

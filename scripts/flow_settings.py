@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -10,6 +11,24 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
+
+
+# flow/config.mk and, for the variant that PCA_VARIANT names, its own settings
+def settings_files(root):
+    variant = os.environ.get("PCA_VARIANT", "")
+    return [f"{root}/flow/config.mk"] + ([f"{root}/flow/{variant}.mk"] if variant else [])
+
+
+def flow_settings(root):
+    settings = {}
+    for path in settings_files(root):
+        settings.update(read_settings(path))
+    return settings
+
+
+# results folder of the variant that PCA_VARIANT names
+def results_folder(kind="results"):
+    return f"build/flow/{kind}/asap7/pca/{os.environ.get('PCA_VARIANT') or 'base'}"
 
 
 # cells of one spare island by name (inv0, inv1, ... tie), with type and master

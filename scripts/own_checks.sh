@@ -4,7 +4,7 @@
 # under its key in signoff/pending is reported as open, any other fails
 set -u
 cd "$(dirname "$0")/.."
-results=build/flow/results/asap7/pca/base
+results=build/flow/results/asap7/pca/${PCA_VARIANT:-base}
 mkdir -p build/checks
 status=0
 
@@ -25,7 +25,7 @@ run scan_shift scripts/scan_shift.sh $results/6_final.odb
 run xcheck scripts/xcheck.sh
 run slvt_share scripts/check_slvt.py $results/6_final.v
 run outline openroad -python -exit scripts/check_outline.py $results/6_final.odb
-run floorplan openroad -python -exit scripts/check_floorplan.py flow/config.mk $results/6_final.odb
+run floorplan openroad -python -exit scripts/check_floorplan.py flow/config.mk ${PCA_VARIANT:+flow/$PCA_VARIANT.mk} $results/6_final.odb
 for corner in slow fast; do
   run insertion_delay_$corner env PCA_DATABASE=$results/6_final.odb PCA_CORNER=$corner openroad -exit scripts/check_insertion.tcl
 done

@@ -7,7 +7,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/scan
-results=build/flow/results/asap7/pca/base
+results=build/flow/results/asap7/pca/${PCA_VARIANT:-base}
 platform=${FLOW_HOME:-}/platforms/asap7
 database=6_final.odb
 chains=

@@ -7,7 +7,7 @@ import re
 import sys
 
 import odb
-from flow_settings import read_settings, spare_plan
+from flow_settings import flow_settings, spare_plan
 from spare_distance import BUCKET, centre, largest_distances, physical
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -19,7 +19,7 @@ DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR
 if len(sys.argv) != 3 or not sys.argv[2].endswith(".csv"):
     sys.exit("usage: spare_list.py DATABASE SPARES.csv")
 free_path = sys.argv[2][:-len(".csv")] + "_free.csv"
-settings = read_settings(f"{ROOT}/flow/config.mk")
+settings = flow_settings(ROOT)
 prefix = settings["PCA_SPARE_PREFIX"]
 plan = spare_plan(settings)
 cells = {cell: kind for cell, (kind, _) in plan.items()}

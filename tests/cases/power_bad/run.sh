@@ -3,7 +3,7 @@
 # mW of standard cells" on a copy cut after line 80,000, and with "the session's instances differ" on a copy cut after
 # line 100,000, which loses only fill, decap and tap cells.
 # It exits 0 when a cut copy cannot be made, the check passes on one or a finding is absent, so that "! run.sh" fails then.
-signoff=${PCA_SIGNOFF:-build/signoff/pca}
+signoff=${PCA_SIGNOFF:-build/signoff/pca${PCA_VARIANT:+_$PCA_VARIANT}}
 work=build/power_bad
 failed=1
 

@@ -2,7 +2,7 @@
 # expected to exit 1 with "scan_en_arrival: FAIL typical: scan_en reaches N of M SE pins of the flops, not <flop>/SE",
 # the flop whose SE pin the copy leaves floating.
 # It exits 0 when the damaged copy cannot be made or that line is absent, so that "! run.sh" fails then.
-database=${PCA_DATABASE:-build/flow/results/asap7/pca/base/6_final.odb}
+database=${PCA_DATABASE:-build/flow/results/asap7/pca/${PCA_VARIANT:-base}/6_final.odb}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 

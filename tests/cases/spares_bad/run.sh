@@ -2,7 +2,7 @@
 # expected to exit 1 with "spare_010_ff0: missing", "spare_050: island missing", "spare_020_inv0/Y: on ..." and
 # "spare_030_nand0/A: on ..." on one damaged copy, and with "spare islands: N found, M planned" on a copy without its last island.
 # It exits 0 when a damaged copy cannot be made, the check passes on one or a finding is absent, so that "! run.sh" fails then.
-placed=${PCA_PLACED:-build/flow/results/asap7/pca/base/3_place.odb}
+placed=${PCA_PLACED:-build/flow/results/asap7/pca/${PCA_VARIANT:-base}/3_place.odb}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=1
@@ -16,7 +16,7 @@ case_fails() {
     failed=0
     return
   fi
-  openroad -python -exit scripts/check_floorplan.py flow/config.mk "$work/$script.odb" > "$work/$script.log" 2>&1
+  openroad -python -exit scripts/check_floorplan.py flow/config.mk ${PCA_VARIANT:+flow/$PCA_VARIANT.mk} "$work/$script.odb" > "$work/$script.log" 2>&1
   status=$?
   cat "$work/$script.log"
   if [ $status -eq 0 ]; then

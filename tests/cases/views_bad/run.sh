@@ -5,7 +5,7 @@
 # top fails on views whose early clock-to-output is 30 ps late.
 # It exits 0 when a planted copy cannot be made, a check passes on one or a finding is absent, so that "! run.sh"
 # fails then.
-handoff=${PCA_HANDOFF:-build/handoff}
+handoff=${PCA_HANDOFF:-build/handoff${PCA_VARIANT:+-$PCA_VARIANT}}
 work=build/views_bad
 failed=1
 
@@ -70,7 +70,7 @@ case_fails missing_arc "missing irq output"
 # one library without an arc that the others have
 linked_copy "$work/one_library" pca_slow_func_early.lib
 cp "$work/missing_arc/pca_slow_func_early.lib" "$work/one_library/"
-scripts/check_handoff.py "$work/one_library" "${PCA_DEF:-build/flow/results/asap7/pca/base/6_final.def}" > "$work/one_library/check.log" 2>&1
+scripts/check_handoff.py "$work/one_library" "${PCA_DEF:-build/flow/results/asap7/pca/${PCA_VARIANT:-base}/6_final.def}" > "$work/one_library/check.log" 2>&1
 status=$?
 grep 'missing arc\|Warning 1111\|FAIL\|PASS' "$work/one_library/check.log"
 judge one_library $status "$work/one_library/check.log" "pca_slow_func_early.lib: missing arc irq hclk rising_edge" "Warning 1111"
