@@ -24,6 +24,14 @@ export PCA_PDN_UPPER_PITCH = 10.0
 # rows. With the pin channels and the centre at their limits, the rest holds
 # 64%, above release 2.0's density of 0.60.
 export PLACE_DENSITY = 0.70
+# In trial-4's first attempt the one endpoint under 0 ps after the tree and at
+# global route (-22.5 and -14.7 ps at SS) was s_axis_tvalid into the ZC store's
+# clock gate. Its port buffer stood 102 um from the pin, and that wire took
+# 70.3 ps from the outside driver. The ingress inputs get their buffers at the
+# pins, and the repairs keep 5 ps of setup, since the twenty next endpoints
+# at global route had 0.1 to 3.5 ps.
+export PCA_PIN_BUFFER_PORTS = s_axis_*
+export SETUP_SLACK_MARGIN = 5
 
 # spare cells
 # 13 by 9 islands, about 15 um apart as in release 2.0

@@ -84,6 +84,8 @@ export PCA_CENTRE_DENSITY = 40.0
 # Spare islands go in after global placement, and the placement check follows.
 export POST_GLOBAL_PLACE_TCL = $(PCA_FLOW)/spares.tcl
 export PRE_RESIZE_TCL = $(PCA_FLOW)/resize_prepare.tcl
+# input ports whose port buffer is moved to the pin before repair (patterns)
+export PCA_PIN_BUFFER_PORTS =
 export POST_RESIZE_TCL = $(PCA_FLOW)/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(PCA_FLOW)/supply_check.tcl
 
