@@ -3,7 +3,7 @@ SIGNOFF_NAME = pca$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_EARLY = build/signoff/early$(if $(VARIANT),-$(VARIANT))
 
-.PHONY: all ci ci-checks ci-layout ci-variant model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
+.PHONY: all ci ci-checks ci-layouts ci-layout ci-variant model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
 
 all: place
 
@@ -98,16 +98,22 @@ ci-floorplan: check-global-place
 ci-early: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_EARLY)
 
-# The function checks, the default's layout and the compact variant's run side
-# by side. The variant takes the default's synthesis, so it starts once that
-# is made.
+# The function checks and the layouts run side by side, and so do the
+# default's layout and the compact variant's once the synthesis that both
+# take is made. ORFS's make is not safe in parallel, so each flow runs in a
+# serial make of its own.
 ci:
-	$(MAKE) --no-print-directory -j3 ci-checks ci-layout ci-variant
+	$(MAKE) --no-print-directory -j2 ci-checks ci-layouts
 
 ci-checks:
 	$(MAKE) --no-print-directory -j1 model-check xcheck mutants-changed mutants-survivors ci-function
 
-ci-layout: ci-floorplan ci-early
+ci-layouts:
+	$(MAKE) --no-print-directory -j1 synth
+	$(MAKE) --no-print-directory -j2 ci-layout ci-variant
 
-ci-variant: $(FLOW_STAMPS)/synth
+ci-layout:
+	$(MAKE) --no-print-directory -j1 ci-floorplan ci-early
+
+ci-variant:
 	$(MAKE) --no-print-directory -j1 VARIANT=compact ci-floorplan ci-early
