@@ -1,7 +1,7 @@
 Fatehabad-PCA design review
 ===========================
 
-The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, the hand-off views H1 to H4, a reading of the release 1.5.1 plan for timing views V1 to V5, each shown on small libraries in OpenSTA 3.1.0 before the work began, and a reading of the release 2.0 plan for the 1.2 GHz grade S1 to S4, made while the plan stood at 1.1 GHz. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
+The plan was read against the requirements in three passes: ordinary operation, limits and errors and mode changes, and the budgets. Each finding below was shown on a worked case, and the plan was fixed before the RTL was written. A second reading of the plan raised R1 to R4, and the results of the layouts raised L1 to L15, the power recovery of release 1.5 raised P1 to P9, the hand-off views H1 to H4, a reading of the release 1.5.1 plan for timing views V1 to V5, each shown on small libraries in OpenSTA 3.1.0 before the work began, a reading of the release 2.0 plan for the 1.2 GHz grade S1 to S4, made while the plan stood at 1.1 GHz, and a reading of the release 3.0 plan for the compact derivative C1 to C5. Cases that were worked and showed no fault, such as the word, cycle and area figures, the SRAM timing and the pin edges, are not listed.
 
 Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
 
@@ -294,3 +294,28 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - serious
      - The goal is 1,494.6 nJ, release 1.5's layout before its recovery, so the faster grade may spend part of what the recovery saved but no more. The specification derives it (section Power).
      - run release-11: 1,418.9 nJ over 68,908.37 ns against the goal of 1,494.6 nJ in sign-off's goals check, after a recovery of 27,952 cells (the goals check of ``--release``)
+   * - C1
+     - The plan said that every limit stays, yet the outline is the one that changes. 15,650.3 um2 of synthesized cells and SRAMs fill 62.1% of a 25,194 um2 core, and the outline and floorplan checks held 46.0% within 0.5 points, so the derivative failed them whatever its layout did.
+     - serious
+     - The derivative's outline is its own target, derived in the specification (section Compact derivative). Each build's settings give the target that its checks take (``PCA_TARGET_UTILIZATION``, 46.0 in ``flow/config.mk`` and 62.1 in ``flow/compact.mk``), and a settings file without one fails the outline check.
+     - run release-12: the outline check at 61.73% and the floorplan check at 62.12% against 62.1%; on release 2.0's rebuild (run rebuild-1) the default's 46% holds; the outline and floorplan checks with the compact's settings on release-11's final database fail (die, core and 45.68% against 62.1%); ``tests/cases/check_outline_bad`` fails, and ``floorplan_bad`` and ``spares_bad`` fail on both builds' global placement in CI (CI dry run 22)
+   * - C2
+     - Static IR drop goes over 2% with release 2.0's grid. 1.63% on VDD in release-11, times 34,048 / 25,194 = 1.35 for the same power in the smaller core, gives 2.20%. Sign-off feeds each net at every M9 strap, so shorter straps do not help, and the flow's own estimate at global route is not sign-off's figure.
+     - serious
+     - The derivative's M7 and M8 straps are at 10 um per net, half release 2.0's pitch, chosen from the segment drops of release-11's sign-off run, which lay in the M6 and M7 straps that feed the SRAMs (specification, section Compact derivative).
+     - sign-off's IR check on release-12's routed database: 0.72% on VDD and 0.72% on VSS, against 1.63% and 1.00% in release-11
+   * - C3
+     - A gate of -18.8 ps before detailed route is release 2.0's gap and does not hold in a smaller die. The wires shorten, so the gap shrinks, and a global route at -18.8 ps routes to a failing layout that the ECO stage does not repair.
+     - serious
+     - The first detailed route of the derivative needs global-route setup at SS of 0 ps or better and no overflow. Once a compact database is routed, the gate is the negative of the gap measured there and never below -18.8 ps.
+     - run trial-4: the first attempt had -14.7 ps at global route and was stopped in detailed routing; the second had +5.1 ps at global route with no overflow and +9.8 ps routed, a gap of 4.7 ps, so the gate is -4.7 ps
+   * - C4
+     - The metal-fix flow cannot rebuild a release 3.0 base. ``flow/base.mk`` mapped only release 1.5's and 2.0's commits, ran the base's ``make final`` with no variant and read ``results/asap7/pca/base``, so a base rebuilt from a 3.0 commit would be release 2.0's layout.
+     - moderate
+     - An entry of ``BASE_VIEWS`` may name a variant (``COMMIT:VIEW:VARIANT``). The base's make then gets ``VARIANT``, and its results are read from the variant's folder. Release 3.0's base view is made from release-12's final database only if release 3.0 is signed off, and the specification (section Spare cells) says what a fix on its base closes at.
+     - ``make -n base BASE_COMMIT=4ebd791`` runs the base's ``make final VARIANT=compact``, and the base view is made from ``build/base/src/build/flow/results/asap7/pca/compact/6_final.odb`` and compared with ``signoff/base_view_3_0.txt`` (made from release-12's final database); no revision was built on it
+   * - C5
+     - CI could not take the derivative as planned. Its own synthesis and floorplan would add at least 390 s to 1,282 s, and on a floorplan database only ``clk`` and ``rst_n`` are placed and no spare island exists, so the floorplan check would leave the pin sides and spare grid unchecked.
+     - moderate
+     - The variant takes the default's synthesized netlist when its settings set nothing that synthesis reads (``flow/variant_synth.sh``, which fails on ``tests/cases/variant_bad/synth.mk``), runs to global placement in CI and is held there to its own floorplan targets, with ``signoff run --early``. ``make ci`` runs the function checks, the default's layout and the variant's side by side.
+     - CI dry run 22 at 7ff311f in a clean clone with an empty HOME: 746 s, beside release-12's detailed route (1,282 s at 7771501 before the variant); dry run 21 at 4ebd791 failed in the default's floorplan, because ORFS's make ran its steps in parallel under ``make -j3``

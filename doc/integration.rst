@@ -930,3 +930,410 @@ The specification bounds the static drop at 2% per rail and gives the whole of t
 Release 2.0 draws 56.39 mW on its workload, and its standard cells take 1,418.9 nJ over the window of 68,908.37 ns, 1.8% more than release 1.5's 1,393.7 nJ and 94.9% of the 1,494.6 nJ that the specification allows. The window is 13.7% shorter at 833 ps, so the power of every class rises with the frequency while the energy stays close: the clock buffers take 346.1 against 346.6 nJ and the flops' clock pins 360.3 against 358.0 nJ. Most of the difference is in the logic, 7.285 mW or 502.0 nJ against 6.071 mW or 485.0 nJ, and the rest in the repair buffers and the flops' data. The recovery moved 27,952 cells to a slower threshold against 33,277 in release 1.5, because 168 endpoints started under the 50 ps floor, and left 7.13% of the cells without spares on SLVT against 1.73%. The standard cells' leakage is 0.101 mW (0.081 mW of it in SLVT) against 0.050 mW. The SRAMs' 35.79 mW stays an estimate that no lever of the layout moves, since their timing views charge 1.345 pJ on every clock edge whatever the chip enable does and the limits add 3 mW to each SRAM.
 
 Release 1.5 drew 50.53 mW on the workload, and its standard cells took 1,393.7 nJ over the same window, 88.2% of release 1.4's. The RTL was that of release 1.4, so the power was taken in the layout, by three levers. The clock tree's BUFx6f leaves took the clock buffers from 5.063 to 4.339 mW, although there were 60 more of them, and the 181 dummy loads of release 1.4 (0.122 mW) were gone. The estimate SRAMs' hold margin, a minimum delay on their write-data pins alone, left 2,099 hold buffers (0.179 mW) against 2,347 (0.190 mW). With these two levers, sign-off's power check gave 18.71 mW of standard cells on trial-1's routed database (run trial-1), whose stage figures up to routing equal those of release-9. The split between the levers therefore compares two runs, trial-1 before its ECO stage and release-9 after it, and was not measured on two states of one database. The ECO stage's power recovery then moved 33,277 cells to a slower threshold (14,747 SLVT to RVT, 13,707 LVT to RVT and 4,823 SLVT to LVT) and resized none. That took the other 1.26 mW, brought the SLVT share of the cells without spares from 26.46% to 1.73% and left setup at SS at +53.00 ps in the stage's timing, with no recovered cell under the 50 ps floor after the stage's new extraction (``5_2_eco.txt``). Against release 1.4 the logic fell from 7.236 to 6.071 mW and the standard cells' leakage from 0.289 to 0.050 mW.
+
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is release 2.0 in a smaller outline, for a chip that places two instances of the block. The RTL, the constraints, the port budgets, the pin sides, the SRAM roles and the ``clk`` period of 833 ps are release 2.0's, and only the layout's settings differ (``flow/compact.mk`` over ``flow/config.mk``). The die is 200.88 x 133.92 um (26,902 um2) against 232.47 x 154.98 um (36,028 um2). ``make signoff VARIANT=compact`` builds it, and ``make handoff VARIANT=compact`` writes its views into ``build/handoff-compact/`` with the same files and checks as section Views. Release 3.0 has its own placement, clock tree and timing views, so its views and release 2.0's are not interchangeable.
+
+The figures of this section come from release 3.0's release run, release-12, and release 2.0's figures beside them from run release-11. Release 3.0 is signed off (runs/release-12.rst).
+
+Each compact instance is read at the top as section Reading the views at a top describes, with the views of ``build/handoff-compact/`` and one ``pca_instance.sdc`` for each instance.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The 294 signal pins keep the shapes, layers and edges of section Pins, 0.024 by 0.084 um at the outline edge, on M4 on the west and east edges and on M5 on the north and south edges. ``clk`` would fall under the estimate SRAM E2, so ``flow/io_pins.tcl`` moves it west of E2's halo, and ``rst_n`` stands 2 um west of it. The spans are the pin centres in the final database of run release-12, in um from the lower-left corner of the outline, with release 2.0's (run release-11) beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layer
+     - Release 3.0, span along the edge (um)
+     - Release 2.0, span along the edge (um)
+   * - ingress
+     - ``s_axis_*`` (113 bits)
+     - west
+     - M4
+     - y = 7.2 to 42.7
+     - y = 34.1 to 63.8
+   * - results
+     - ``m_axis_*`` (67 bits)
+     - east
+     - M4
+     - y = 36.4 to 42.7
+     - y = 24.2 to 44.2
+   * - host
+     - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
+     - north
+     - M5
+     - x = 25.0 to 51.9, and ``ahb_htrans[0]`` at x = 102.4
+     - x = 34.9 to 62.1, and ``ahb_htrans[0]`` at x = 134.0
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - south
+     - M5
+     - ``clk`` at x = 106.428, ``rst_n`` at x = 104.412
+     - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
+
+The 67 results pins of run release-12 stand on consecutive M4 tracks, 0.096 um apart. ``hclk`` enters at x = 44.8 um, ``hresetn`` at x = 32.7 um and ``irq`` at x = 37.4 um (release 2.0: 57.2, 57.8 and 59.9 um).
+
+The scan stage places each scan pin beside the end flop of its chain (section Scan), so these positions belong to run release-12's placement. Chains 0 to 7 end on the south edge and chain 8 on the north edge, all on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Edge
+     - Release 3.0, ``scan_in`` and ``scan_out`` at x (um)
+     - Release 2.0, ``scan_in`` and ``scan_out`` at x (um)
+   * - 0
+     - south
+     - 4.1, 37.2
+     - 23.1, 40.5
+   * - 1
+     - south
+     - 46.3, 63.4
+     - 60.3, 75.2
+   * - 2
+     - south
+     - 68.7, 85.5
+     - 87.2, 98.5
+   * - 3
+     - south
+     - 86.7, 93.6
+     - 118.3, 121.6
+   * - 4
+     - south
+     - 100.5, 106.0
+     - 127.4, 135.2
+   * - 5
+     - south
+     - 126.4, 141.6
+     - 138.1, 164.4
+   * - 6
+     - south
+     - 142.5, 173.1
+     - 169.2, 200.6
+   * - 7
+     - south
+     - 173.0, 197.4
+     - 201.9, 215.7
+   * - 8
+     - north
+     - 34.8, 36.7
+     - 36.4, 45.4
+
+``scan_en`` is on the south edge at x = 25.5 um (release 2.0: 25.7 um).
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are again the M9 straps of the block's grid, 1.6 um wide, with USE POWER and USE GROUND in the abstract. In run release-12 each strap runs north to south from y = 2.151 to 131.769 um, and the straps of the two nets alternate every 10 um, as in release 2.0. The smaller die holds ten straps of each net, against 11 of VDD and 12 of VSS in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Straps, release 3.0 (release 2.0)
+     - West edges of the straps, release 3.0 (um)
+     - West edges of the straps, release 2.0 (um)
+   * - VSS
+     - GROUND
+     - 10 (12)
+     - x = 4.44 + 20 k, k = 0 to 9
+     - x = 4.44 + 20 k, k = 0 to 11
+   * - VDD
+     - POWER
+     - 10 (11)
+     - x = 14.44 + 20 k, k = 0 to 9
+     - x = 14.44 + 20 k, k = 0 to 10
+
+Below M9 the M7 and M8 straps of each net are every 10 um instead of 20 um (``PCA_PDN_UPPER_PITCH``), with release 2.0's widths, so the two nets alternate every 5 um on those layers. The M5 and M6 straps and the M1 and M2 rails are release 2.0's. In run release-12 M8 carries no signal wire and M7 carries 1.7 um of it (48.8 um in run release-11, sign-off's wire lengths). The chip reaches the supply only at the M9 straps, as in section Routing over the block.
+
+Clock table
+~~~~~~~~~~~
+
+``clock_insertion.csv`` of run release-12 has the columns of section Clock table. The table gives min, mean and max in ps, with release 2.0's mean (run release-11) in parentheses. The ``clk`` registers number 8,656 against 8,691 because the die holds 101 spare flops against 136. The ``srams`` row is an estimate for the reason given in section Clock table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Pins
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - registers
+     - 8,656 (8,691)
+     - 217.2, 239.5, 262.5 (241.0)
+     - 170.6, 187.2, 206.1 (189.3)
+     - 145.8, 159.4, 176.6 (161.9)
+   * - ``clk``
+     - SRAMs (estimate)
+     - 6
+     - 244.3, 252.1, 258.9 (265.6)
+     - 190.9, 198.9, 205.4 (211.1)
+     - 163.2, 171.2, 177.8 (182.9)
+   * - ``clk``
+     - ingress
+     - 151
+     - 237.5, 247.2, 259.6 (251.6)
+     - 185.0, 193.8, 203.8 (198.3)
+     - 157.2, 165.9, 174.7 (170.5)
+   * - ``clk``
+     - results
+     - 75
+     - 230.0, 232.7, 248.1 (240.9)
+     - 177.8, 180.2, 192.8 (188.7)
+     - 150.1, 152.3, 163.8 (160.6)
+   * - ``hclk``
+     - registers
+     - 97
+     - 48.1, 49.8, 51.7 (49.1)
+     - 37.7, 39.3, 40.9 (38.7)
+     - 32.0, 33.5, 35.0 (33.0)
+   * - ``hclk``
+     - host
+     - 87
+     - 48.1, 49.7, 51.7 (49.1)
+     - 37.7, 39.2, 40.9 (38.7)
+     - 32.0, 33.4, 35.0 (33.0)
+
+The neighbours balance their clocks to the same rows as for release 2.0. A chip that moves from release 2.0 to release 3.0 therefore takes the FFT's clock 4.4 ps earlier at SS and the capture block's 8.2 ps earlier. In run release-12 each interface mean lies within 7.7 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS. The own insertion check of run release-12 found at most 273.2 ps at SS and 181.9 ps at FF (288.3 and 200.1 ps in run release-11) against the limit of 350 ps, and sign-off's clock-pin slew is 52.0 ps at TT (50.7 ps) against 60 ps.
+
+Timing at sign-off
+~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is signed off at 833 ps on ``clk`` and 4 ns on ``hclk`` with the derates, uncertainty and parasitics of section Timing at sign-off. Worst slack of run release-12 in ps, mode func, with release 2.0's (run release-11) in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Setup at the outputs
+     - Hold at the outputs
+   * - SS
+     - +7.7 (+19.1)
+     - +32.0 (+34.0)
+     - +39.7 (+25.6)
+     - +107.1 (+104.6)
+   * - TT
+     - +68.7 (+90.8)
+     - +18.6 (+19.2)
+     - +130.5 (+109.3)
+     - +68.4 (+67.4)
+   * - FF
+     - +96.6 (+116.6)
+     - +5.5 (+5.4)
+     - +165.0 (+145.4)
+     - +45.5 (+46.1)
+
+The worst setup path at SS runs from ``m_axis_tready`` to ``u_result_egress/m_axis_tdata[33]``, and the worst setup at an output is ``s_axis_tready``, driven from ``u_estimate_buffer/macro_held[3]``. The worst hold path at FF is a scan link from ``g_lane[3].u_despread_lane/despread_i[1]`` into ``u_bin_crossbar/estimate[21]``. Mode shift has the same hold figures and 532.2 ps of setup at SS (530.8 ps), on the ``rst_n`` bound. Max slew is 314.2 ps at SS against 320 ps, on the scan input of ``g_derotator[0].u_derotator/phase[9]`` (306.0 ps).
+
+The power recovery moved 26,121 cells to a slower threshold and left none under the 50 ps floor (``5_2_eco.txt`` of run release-12). After the recovery 240 endpoints lie under 50 ps at SS in the stage's timing, against 167 in release 2.0, so a later metal fix on release 3.0's base has less room on those paths.
+
+Views and comparison with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_handoff.py`` passed on the 27 views of run release-12 with these notes:
+
+.. code-block:: text
+
+   check_handoff: pca_lvs.v has 94635 tap, fill and decap cells
+   check_handoff: pca.lef has 296 pins and obstructions on 15 layers
+   check_handoff: pca.gds has the top cell pca_top of 200.880 x 133.920 um
+   check_handoff: pca_slow.spef has 80264 nets
+   check_handoff: pca_typical.spef has 80264 nets
+   check_handoff: pca_fast.spef has 80264 nets
+   check_handoff: the 12 timing views read in one OpenSTA session as 6 scenes, with 473 timing groups in each and no Warning 1111
+   check_handoff: pca_instance.sdc bounds rst_n at 763.9 ps
+   check_handoff: pca_instance.sdc bounds hresetn at 750.0 ps
+   check_handoff: pca_spares.csv lists 1313 spare and tie cells in 101 islands, 0 used, as placed and connected in .../compact/6_final.def
+   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 202 15.98 um, buf 101 16.34 um, nand 202 16.07 um, nor 202 16.07 um, aoi 101 16.36 um, oai 101 16.28 um, aoi22 101 16.15 um, xnor 101 16.01 um, ff 101 16.34 um, tie 101 16.25 um
+   check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
+
+``pca_lvs.v`` of run release-12 holds 175,423 instances, of which 80,788 are in ``pca.v`` (release 2.0: 210,769 and 81,227). The twelve libraries have the names, pins and 473 timing groups of release 2.0's, so a top's scripts read them unchanged.
+
+All six comparisons of ``scripts/compare_views.tcl`` passed in run release-12. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing, as in run release-11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset bound, SS (ps)
+     - Release 3.0 (run release-12)
+     - Release 2.0 (run release-11)
+   * - ``rst_n``
+     - 763.9
+     - 762.8
+   * - ``hresetn``
+     - 750.0
+     - 748.7
+
+At TT and FF the bounds leave 16.8 to 39.3 ps more than sign-off's own figures at those corners (``compare_typical_func.txt`` and ``compare_fast_func.txt``). The error of the views away from the table points (section Comparison with flat timing) was not measured on release 3.0's views.
+
+Two-instance test
+~~~~~~~~~~~~~~~~~
+
+``scripts/two_instance_top.py`` built ``pca_asic`` from two release 3.0 instances in run release-12 and passed. The neighbours' clock latencies are the means of the table above, for example 247.2 ps for the FFT and 232.7 ps for the capture block at SS. Views minus flat in ps, with the worst slack as views and flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup, inputs
+     - Setup, outputs
+     - Hold, inputs
+     - Hold, outputs
+     - Resets
+   * - SS func
+     - -0.3 to +0.1 (336.4, 336.5)
+     - 0.0 (434.4, 434.4)
+     - -26.2 to -0.2 (124.4, 126.2)
+     - 0.0 (46.4, 46.4)
+     - -15.6 to -14.8 (676.5, 691.3)
+   * - SS shift
+     - -0.4 to +0.1 (7,997.6, 7,997.9)
+     - 0.0 (9,601.4, 9,601.4)
+     - -26.2 to +2.6 (102.1, 99.5)
+     - 0.0 (46.4, 46.4)
+     - -15.6 to -14.8 (676.5, 691.3)
+   * - FF func
+     - -0.3 to 0.0 (518.3, 518.3)
+     - 0.0 (600.2, 600.2)
+     - -11.2 to -0.1 (48.5, 49.4)
+     - 0.0 (9.2, 9.2)
+     - -50.1 to -42.1 (714.6, 764.7)
+   * - FF shift
+     - -0.3 to 0.0 (8,588.2, 8,588.3)
+     - 0.0 (9,767.2, 9,767.2)
+     - -11.2 to +1.1 (41.2, 40.1)
+     - 0.0 (9.2, 9.2)
+     - -50.1 to -42.1 (714.6, 764.7)
+
+The differences at the inputs are far smaller than release 2.0's (-7.0 ps in setup, -103.0 ps in hold at SS), because release 3.0 places the ingress inputs' port buffers at their pins (``PCA_PIN_BUFFER_PORTS``). The largest input capacitance of the late views at SS, mode func, is 2.62 fF on ``s_axis_tdata[90]``, against 14.85 fF on ``s_axis_tuser[2]`` in release 2.0, and the x1 neighbours drive the block's pins at 8.4 to 56.1 ps of slew in flat timing (release 2.0: up to 240.8 ps). The largest hold differences, -26.2 ps at SS and -11.2 ps at FF, are on ``s_axis_tdata`` pins, on the safe side. With the capture block's clock 24 ps late in the FF func case (22 ps in release 2.0), flat timing finds 124 of the 132 results pins missing hold, worst ``m_axis_tdata[52]`` at -10.80 ps, and the views find the same 124 at the same slack.
+
+Scan enable arrivals
+~~~~~~~~~~~~~~~~~~~~
+
+``scan_en_arrival.csv`` of run release-12, in the form of section Scan, with release 2.0's figures (run release-11) in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SE pins reached
+     - Earliest at an SE pin (ps)
+     - Latest at an SE pin (ps)
+     - Clock gates, earliest and latest (ps)
+     - Clock, earliest and latest (ps)
+   * - SS
+     - 8,652 (8,652)
+     - 46.9 (49.9)
+     - 1,776.6 (1,839.7)
+     - 283.8, 1,414.6 (278.2, 1,608.6)
+     - 55.7, 272.3 (54.8, 286.2)
+   * - TT
+     - 8,652 (8,652)
+     - 32.8 (37.6)
+     - 1,470.9 (1,538.6)
+     - 222.8, 1,150.5 (221.5, 1,332.1)
+     - 41.2, 211.5 (40.8, 226.4)
+   * - FF
+     - 8,652 (8,652)
+     - 25.0 (31.6)
+     - 1,285.1 (1,353.7)
+     - 190.2, 996.2 (189.9, 1,165.6)
+     - 33.4, 180.1 (33.1, 195.8)
+
+The earliest SE pin is ``g_lane[0].u_despread_lane/x_i[4]$_DFF_P_/SE`` and the latest ``u_tracking_filter/seeded[100]$_SDFF_PP0_/SE`` at every corner, and the 20 clock gates are reached at every corner. At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,720.9 ps (1,776.6 less 55.7 ps), against 1,784.9 ps in release 2.0, and the rule of section Scan for changing ``scan_en`` holds with that figure. The ``scan_en`` tree of ``pca.v`` has 169 buffers (176 in release 2.0), and its latest path passes 16 buffers in series, as in release 2.0.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power and ir checks of run release-12 passed with the workload, corner, SRAM estimate and supply feed of section Power and IR drop. Release 3.0 is held to release 2.0's standard-cell energy of 1,418.9 nJ and to its workload window of 68,908.37 ns at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run release-11)
+     - Release 3.0 (run release-12)
+   * - ``clk`` period of the workload
+     - 0.834 ns
+     - 0.834 ns
+   * - power at the workload, total (mW)
+     - 56.39
+     - 56.30
+   * - of it clock (mW)
+     - 5.09
+     - 4.98
+   * - of it leakage (mW)
+     - 0.87
+     - 0.89
+   * - of it SRAMs (mW)
+     - 35.79, an estimate
+     - 35.79, the same estimate
+   * - workload window (ns)
+     - 68,908.37
+     - 68,908.37
+   * - standard cells' energy over the workload (nJ)
+     - 1,418.9 (goal at most 1,494.6)
+     - 1,412.9 (goal at most 1,418.9)
+   * - static IR drop on VDD (% and mV)
+     - 1.63, 11.44
+     - 0.72, 5.04
+   * - static IR drop on VSS (% and mV)
+     - 1.00, 6.97
+     - 0.72, 5.06
+
+The worst drop on VDD lies at the estimate SRAM ``u_estimate_buffer/g_macro[0]`` and on VSS at ``g_macro[1]``. Without the closer M7 and M8 straps the smaller core would have dropped about 2.20% at the same power (the specification, section Compact derivative).
+
+``scripts/power_breakdown.py`` on the sign-off folder of run release-12 splits the standard cells' power as for release 2.0, in mW at TT on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0 (run release-11)
+     - Release 3.0 (run release-12)
+   * - clock buffers
+     - 5.023 (666 cells)
+     - 4.906 (669 cells)
+   * - dummy loads
+     - none
+     - none
+   * - clock gates
+     - 0.069
+     - 0.0725
+   * - flops, clock pin
+     - 5.229
+     - 5.231
+   * - flops, data and leakage
+     - 1.592
+     - 1.594
+   * - hold buffers
+     - 0.204 (2,004 cells)
+     - 0.211 (2,219 cells)
+   * - repair and port buffers
+     - 0.987
+     - 0.966
+   * - spare cells
+     - 0.203
+     - 0.151
+   * - logic
+     - 7.285
+     - 7.372
+   * - standard cells
+     - 20.591
+     - 20.503
+
+The clock buffers take 0.117 mW less in the smaller tree, and the 35 fewer spare islands 0.052 mW less, while the logic takes 0.087 mW more. The standard cells' leakage is 0.116 mW, against 0.101 mW in release 2.0, and SLVT is 8.79% of the cells without spares (7.13%).

@@ -3,7 +3,7 @@ Fatehabad-PCA specification
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. The ASIC carries two instances, one a bank. The block takes frequency-domain SRS from the upstream FFT over AXI4-Stream, despreads it by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port as 64-bit AXI4-Stream results. The host configures it over AHB-Lite.
 
-The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0 and at 1.0 GHz as release 1.5.1. It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
+The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0, at 1.0 GHz as release 1.5.1, and at 1.2 GHz in a die a quarter smaller as release 3.0, the compact derivative (section Compact derivative). It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
 
 Function
 --------
@@ -482,7 +482,7 @@ Downsizing is not part of the recovery. Release-8 moved 563 buffers and inverter
 Spare cells
 ~~~~~~~~~~~
 
-A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's.
+A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's and release 3.0's. Release 3.0's base is the compact derivative's layout, rebuilt by ``make base`` with the variant (section Compact derivative).
 
 On release 2.0's base the recovery leaves every path through a recovered cell at 50 ps or more at SS, which holds a fix like release 1.4's (47.4 ps through four spares). The paths that no recovery touched are those under the floor before it. In run release-11 167 endpoints were under 50 ps at SS after the ECO stage, 7 of them under 25 ps and the worst at +19.0 ps. Before the stage they lay in the despread lanes behind the ZC half select, the egress behind ``m_axis_tready``, the CORDIC's stages and the crossbar (run trial-3, by unit). A fix that lands on one of those paths has less room than release 1.4's chain took, and must be shorter or take the logic off them.
 
@@ -542,6 +542,27 @@ Release 1.4 makes ``FRAME_ERRORS`` clearable and adds its ``SATURATED`` bit (int
 Release 1.4 is a metal-only revision of release 1.3. Every base layer of release 1.3 stays exactly as it is, and the change is made with its spare cells in the interconnect alone. The base is rebuilt on every run from release 1.3's own tree, commit 572219d, and a base view of its instances and layers (``signoff/base_view.txt``) must equal the one made from the rebuild. ``SATURATED`` sits in a spare DFFHQNx1, which has no reset pin and is clocked by its ``clk`` leaf, so the RTL writes it on ``clk`` with a synchronous reset, like every other register of ``core_regs``. The gated clock of the register block would not change its behaviour, since the bit changes only in cycles in which that clock runs.
 
 Release 1.5 lays out release 1.4's function again as a full-mask release, so the spares of release 1.5's own placement serve a later metal fix, and its base is release 1.5's commit.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the 1.2 GHz grade in a smaller outline, for a chip that places two instances of the block. It is the flow variant ``compact`` of the same tree, built by ``make signoff VARIANT=compact``, while ``make signoff`` builds release 2.0. The RTL, the reference model, the bench and its cases, the constraints, the port budgets, the pin sides and the SRAM roles are release 2.0's. ``flow/compact.mk`` holds the variant's settings over ``flow/config.mk``. It sets nothing that synthesis reads, so the variant takes the default's synthesized netlist (``flow/variant_synth.sh``).
+
+The outline is the derivative's own target. A 3:2 die of at most 27,000 um2 with release 2.0's margins of 8 rows and 60 sites allows 480 rows: a core of 194.40 x 129.60 um (25,194 um2) and a die of 200.88 x 133.92 um (26,902 um2), 25.3% below release 2.0's 36,028 um2. The first synthesis's 10,032.4 um2 of standard cells and the SRAMs' 5,617.9 um2 fill 62.12% of that core, and release 2.0's synthesis (9,933.4 um2) 61.73%. ``flow/size_core.tcl`` gives this outline at a stated utilization of 0.618, and it is frozen. The outline and floorplan checks hold the derivative to 62.1% within 0.5 points (``PCA_TARGET_UTILIZATION``), and releases 2.0 and 1.5.1 to 46%.
+
+The SRAMs keep release 2.0's corners, orientations and 20 um pin channels, and ``flow/macros.tcl`` places them from the core outline. The ZC and tracking SRAMs leave 45.6 um below them for the 113 ingress and 67 result pins, whose span is 35.6 um with 5 um kept at each end, and 45.6 um separate E0 and E1 from E2 and E3. E0 and E2 start at x = 107.48 um, and the centre of 40% density is 31.7 by 64.8 um.
+
+``clk`` enters below the centroid of its registers as in release 2.0. Release 2.0's centroid scaled by the core width gives x = 110.7 um, under E2, so ``flow/io_pins.tcl`` moves a pin that falls under E2 or E3 or their 1 um halos to the nearest side clear of them, with ``rst_n`` 2 um west of it. ``clk`` enters on M5 at x = 106.42 um. The global placement of run trial-4 put the centroid of the 8,656 ``clk`` registers at x = 103.5 um, 2.9 um west of the pin, so the pin was not moved again. At release 2.0's settings the rule moves nothing.
+
+At placement 10,650 um2 of cells and taps fill 56% of the 18,925 um2 of rows. The pin channels (6,152 um2 of rows at 50%) and the centre (2,053 um2 at 40%) hold at most 3,897 um2, so the other 10,720 um2 of rows must hold at least 63%. The placement density is 0.70, against 0.60 in release 2.0, whose rows outside the channels and the centre were filled to 34%.
+
+The ingress inputs' port buffers are moved to their pins before the repair after placement (``PCA_PIN_BUFFER_PORTS``), and the repairs keep 5 ps of setup at SS (``SETUP_SLACK_MARGIN``). In the first attempt of run trial-4 the buffer of ``s_axis_tvalid`` stood 102 um from its pin, so that wire was driven from outside the block, and the enable of the ZC store's clock gate ended at -14.7 ps at global route.
+
+Static IR drop follows the current density, because sign-off feeds each net at every M9 strap and the drop lies in the path from M9 down to the rails. In run release-11 the worst drop, 11.4 mV or 1.63% on VDD, lay in E0's pin channel, and the largest drops of single segments were in the M6 straps (3.7 mV over 5.4 um) and the M7 straps (3.3 mV over 3.1 um) that carry the SRAMs' current to M8, against 1.6 mV in M5, 0.3 mV in the rails and 0.1 mV in M8 (sign-off's ``ir/VDD.current.csv``). At the same power in a core a quarter smaller the drop would be about 1.63% x 34,048 / 25,194 = 2.20%. The derivative therefore places each net's M7 and M8 straps every 10 um instead of 20 um, with release 2.0's widths and via arrays (``PCA_PDN_UPPER_PITCH``). That halves the current of each M7 strap and the distance between M8 crossings, and halves both the current and the length of the M6 runs to an M7 strap. M7 carried 48.8 um of signal wire in release 2.0 (sign-off's figure in run release-11) and M8 carries none, so the straps take almost no signal tracks. Release 3.0 routes 1.7 um on M7. Sign-off's IR check on the routed database of run release-12 gave 0.72% on VDD (5.04 mV, at E0) and 0.72% on VSS (5.06 mV, at E1), against 1.63% and 1.00% in release 2.0's larger core.
+
+The spare islands stand on a 13 by 9 grid, 14.95 by 14.40 um apart. In run trial-4 101 islands were placed (16 points fell on the SRAMs within half a pitch of another island), 148.7 um2 or 1.42% of the standard-cell area at placement, and every cell had a spare of each type within 16.2 um at global placement.
+
+Release 3.0 meets every other limit of release 2.0 in run release-12: setup at SS +7.7 ps, hold at FF +5.5 ps, 1,412.9 nJ of standard-cell energy on the workload against release 2.0's 1,418.9 nJ, SLVT at 8.79% of the cells without spares on the final database, insertion delay at most 273.2 ps at SS and clock-pin slew 52.0 ps at TT. Its spares serve a metal fix on release 3.0's own base, which closes at 833 ps as on release 2.0's (section Spare cells). The recovery left 0 of its 26,121 recovered cells under the 50 ps floor, and 240 endpoints were under 50 ps at SS after the ECO stage, the worst at +8.7 ps in the stage's timing (+7.7 ps in sign-off's), so a fix through those paths has less room than on release 2.0's base.
 
 Power
 ~~~~~

@@ -2,6 +2,25 @@
 # flow and RTL from this repository's history. Its inner make keeps its own
 # content stamps, so a finished base costs nothing on a second run.
 BASE_COMMIT ?=
+
+# Each grade keeps its own committed base view, made by scripts/base_view.py
+# from the grade's released final database, and sign-off's rebuilt check
+# compares the rebuilt base's view with the one of the commit that it rebuilds
+# (make signoff passes it as the variable base_view). Release 1.5's view, from
+# run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1, and
+# release 2.0's, from run release-11, the 1.2 GHz grade built by 9294aec and
+# released as 2517050. An entry is COMMIT:VIEW, or COMMIT:VIEW:VARIANT for a
+# base that a flow variant built, whose make then gets the variant and whose
+# results are read from the variant's folder. Release 3.0's view, from run
+# release-12, is the compact derivative's, built by 4ebd791.
+BASE_VIEW := $(CURDIR)/build/base/base_view.txt
+BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt \
+              9294aec:signoff/base_view_2_0.txt 2517050:signoff/base_view_2_0.txt \
+              4ebd791:signoff/base_view_3_0.txt:compact
+BASE_ENTRY = $(subst :, ,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
+BASE_VIEW_COMMITTED = $(word 2,$(BASE_ENTRY))
+BASE_VARIANT = $(word 3,$(BASE_ENTRY))
+BASE_SHORT = $(shell git rev-parse --short=7 $(BASE_COMMIT)^{commit} 2>/dev/null)
 BASE_TREE := $(CURDIR)/build/base/src
 BASE_RESULTS = $(BASE_TREE)/build/flow/results/asap7/pca/$(if $(BASE_VARIANT),$(BASE_VARIANT),base)
 BASE_DATABASE = $(BASE_RESULTS)/6_final.odb
@@ -35,23 +54,6 @@ base: base-tree
 
 $(BASE_DATABASE) $(BASE_RESULTS)/1_2_yosys.v: base
 	@test -f $@
-
-# Each grade keeps its own committed base view, made by scripts/base_view.py
-# from the grade's released final database, and sign-off's rebuilt check
-# compares the rebuilt base's view with the one of the commit that it rebuilds
-# (make signoff passes it as the variable base_view). Release 1.5's view, from
-# run release-9, serves the 1.0 GHz grade's releases 1.5 and 1.5.1, and
-# release 2.0's, from run release-11, the 1.2 GHz grade built by 9294aec and
-# released as 2517050. An entry is COMMIT:VIEW, or COMMIT:VIEW:VARIANT for a
-# base that a flow variant built, whose make then gets the variant and whose
-# results are read from the variant's folder.
-BASE_VIEW := $(CURDIR)/build/base/base_view.txt
-BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt \
-              9294aec:signoff/base_view_2_0.txt 2517050:signoff/base_view_2_0.txt
-BASE_ENTRY = $(subst :, ,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
-BASE_VIEW_COMMITTED = $(word 2,$(BASE_ENTRY))
-BASE_VARIANT = $(word 3,$(BASE_ENTRY))
-BASE_SHORT = $(shell git rev-parse --short=7 $(BASE_COMMIT)^{commit} 2>/dev/null)
 
 $(BASE_VIEW): $(BASE_DATABASE) scripts/base_view.py
 	openroad -python -exit scripts/base_view.py $(BASE_DATABASE) $@ > build/base/base_view.log 2>&1 || { tail -n 20 build/base/base_view.log; exit 1; }

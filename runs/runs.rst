@@ -347,3 +347,47 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 81,221
      - 48.8% (routed)
      - release-11.rst
+   * - trial-4, first attempt
+     - a35e178
+     - compact derivative at 833 ps: global route, stopped in detailed routing by the gate (one endpoint under 0 ps)
+     - -14.7 (global route)
+     - -14.7
+     - +31.2 (SS, global route)
+     - 0
+     - not routed
+     - 84,156
+     - 65.7%
+     - trial-4.rst
+   * - trial-4, second attempt
+     - 4ebd791
+     - compact derivative: ingress port buffers at their pins and a 5 ps repair margin; global route +5.1 ps, routed +9.8 ps before the ECO stage, a gap of 4.7 ps
+     - +9.8 (routed, before the ECO stage)
+     - 0
+     - +20.1 (SS, routed)
+     - 0
+     - 0
+     - 84,164
+     - 65.7%
+     - trial-4.rst
+   * - release-12
+     - 4ebd791
+     - release run of release 3.0, the compact derivative, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed
+     - +7.7 (sign-off)
+     - 0
+     - +5.5 (FF, sign-off)
+     - 0
+     - 0
+     - 80,782
+     - 65.7% (routed)
+     - release-12.rst
+   * - rebuild-1
+     - 4ebd791
+     - release 2.0 rebuilt by ``make final`` at 8 threads: base view equal to ``signoff/base_view_2_0.txt``
+     - +18.7 (flow's final report)
+     - 0
+     - +5.4 (FF, flow's final report)
+     - 0
+     - 0
+     - 85,355
+     - 48.8%
+     - release-12.rst

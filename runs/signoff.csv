@@ -15,3 +15,19 @@ pca,standard_cell_energy_nj,1418.89
 pca,synth_cells,79571
 pca,timed_endpoints,36030
 pca,wire_length_um,372458
+pca_compact,bench_cycles_per_branch,408
+pca_compact,cell_area_um2,10830.3
+pca_compact,core_area_um2,25194.2
+pca_compact,die_area_um2,26901.8
+pca_compact,die_aspect,1.5
+pca_compact,excepted_endpoints,352
+pca_compact,exceptions,14
+pca_compact,hold_slack_ns,0.005546
+pca_compact,max_delays_ns,0.833
+pca_compact,period_ns,0.833
+pca_compact,power_mw,56.2971
+pca_compact,setup_slack_ns,0.007749
+pca_compact,standard_cell_energy_nj,1412.85
+pca_compact,synth_cells,79571
+pca_compact,timed_endpoints,36030
+pca_compact,wire_length_um,354455

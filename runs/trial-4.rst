@@ -67,7 +67,7 @@ Setup at SS, against trial-3 (release 2.0 at 833 ps in release 2.0's outline). P
      - not read
      - 44.3%, 34.1%, 12.6%
 
-The one placed endpoint under 0 ps is ``s_axis_tready`` in both trials, driven from the core reset synchronizer over 258 um of wire and five buffers with ideal clocks. After the tree it has +29.2 ps and at global route +28.4 ps. The wire is 3.6% shorter than in trial-3, while the core is 26% smaller, so the routing demand per track is higher: M2 and M3 carry 44% and 34% of their tracks, against 35% and 24%, and M7 carries no signal wire.
+The one placed endpoint under 0 ps is ``s_axis_tready`` in both trials, driven from the core reset synchronizer over 258 um of wire and five buffers with ideal clocks. After the tree it has +29.2 ps and at global route +28.4 ps. The wire is 3.6% shorter than in trial-3, while the core is 26% smaller, so the routing demand per track is higher: M2 and M3 carry 44% and 34% of their tracks, against 35% and 24%, and M7 a demand of 1 of its 438,879 (trial-3: 84).
 
 .. image:: images/trial-4_placed.png
    :width: 600
