@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-Sections Pins, Supply pins and Spare cells give release 1.5's figures (run release-9), since release 2.0 keeps the outline, the pin sides and the flow's pin settings, and were not measured again on release 2.0's layout except where a run is named.
+Sections Pins, Supply pins, Scan and Spare cells give release 2.0's figures, measured on the final database of run release-11. Release 3.0's, from run release-12, are in section Compact derivative (release 3.0), whose views are written into ``build/handoff-compact/`` by ``make handoff VARIANT=compact``.
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 2.0 is the block's 1.2 GHz grade, laid out from release 1.5.1's RTL with ``clk`` at 833 ps, and its figures below are from its release run, release-11. Release 1.5.1 stays the 1.0 GHz grade, with release 1.5's layout (run release-9) and the timing views of run release-10, and a chip that takes that grade uses the views built from release 1.5.1's own commit. The two grades have different layouts, so their views are not interchangeable.
 

@@ -1,7 +1,7 @@
 release-12: release 3.0, the compact derivative
 ===============================================
 
-The release run was ``make signoff VARIANT=compact`` in a clean checkout of commit 4ebd791 with an empty build, on 8 threads, from 16:07:56 to 18:09:06 UTC (2 h 01 min). It is the second attempt of run trial-4 (runs/trial-4.rst), which met the gate before detailed routing and went on to the ECO stage, the hand-off and sign-off. ``signoff run signoff/pca_compact.toml --record`` and then ``--release`` followed on the same build.
+The release run was ``make signoff VARIANT=compact`` in a clean checkout of commit 4ebd791 with an empty build, on 8 threads, from 16:07:56 to 18:09:06 UTC (2 h 01 min). It is the second attempt of run trial-4 (runs/trial-4.rst), which met the gate before detailed routing and went on to the ECO stage, the hand-off and sign-off. ``signoff run signoff/pca_compact.toml --record`` and then ``--release`` followed on the same build, the second at commit e24b7c3, which holds these records. ``make bad-inputs VARIANT=compact`` ran beside them on the same build.
 
 Verdicts
 --------
@@ -15,8 +15,8 @@ Verdicts
      - SIGNOFF FAIL, 27 passed, failed only record (``runs/signoff.csv has no row for pca_compact``); not applicable: lock, frozen, antenna, rebuilt, levels, faults. Own checks all PASS.
    * - ``--record`` on the same build
      - SIGNOFF PASS, 27 passed (18:10 to 18:22); 16 figures written under ``pca_compact`` to ``runs/signoff.csv``; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   * - ``--release`` on the same build at the commit that holds these records
-     - run after this record was committed
+   * - ``--release`` on the same build at e24b7c3, which holds these records
+     - SIGNOFF PASS, 28 passed (18:23 to 18:35); not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The own checks (``scripts/own_checks.sh`` with ``PCA_VARIANT=compact``): scan shift through all nine chains, the four-state reset check, SLVT 8.79% of the cells without spares (8.65% with them), the outline at 61.73% against the derivative's 62.1%, the floorplan check, and insertion delay at most 273.2 ps at SS (``spare_096_ff0/CLK``) and 181.9 ps at FF, all PASS. The outline and floorplan checks with the compact's settings fail on release-11's final database (its die and core differ from the settings, and it starts at 45.68% and 45.97% against 62.1%), and with the default's settings they pass on run rebuild-1 at 45.68%.
 
@@ -136,4 +136,4 @@ Run rebuild-1 was ``make grt`` and then ``make final`` in a clean checkout of 4e
 Not run or not checked
 ----------------------
 
-``make bad-inputs VARIANT=compact`` was not run on this build; the bad inputs of the floorplan and spare checks ran on the compact's global placement in CI dry run 22, the outline check's bad input and ``flow/variant_synth.sh``'s by hand. The views' error probes of run views-1 were not repeated on the compact's views, and the two-instance top was not run at TT. No metal revision was built on release 3.0's base, so sign-off's rebuilt check was not run with it.
+``make bad-inputs VARIANT=compact`` on this build passed, so every own check failed on its bad input: the shortened scan chain, the bad hand-off set, the planted views and the library short of an arc, the floorplan and spare-island copies of the compact's database, the reset check without reset cycles, the SLVT netlist, the scan-enable cut, both mutant lists, the cut power tables, the square outline, the long clock tree and the variant settings with a synthesis setting. The views' error probes of run views-1 were not repeated on the compact's views, and the two-instance top was not run at TT. No metal revision was built on release 3.0's base, so sign-off's rebuilt check was not run with it.

@@ -338,7 +338,7 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - trial-3.rst
    * - release-11
      - 9294aec (``--release`` at 2517050)
-     - release run of release 2.0 at 833 ps, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed; ``--release`` SIGNOFF PASS, 28 passed
+     - release run of release 2.0 at 833 ps, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed; ``--release`` SIGNOFF PASS, 28 passed; ``--release`` SIGNOFF PASS, 28 passed
      - +19.1 (sign-off)
      - 0
      - +5.4 (FF, sign-off)
@@ -370,8 +370,8 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 65.7%
      - trial-4.rst
    * - release-12
-     - 4ebd791
-     - release run of release 3.0, the compact derivative, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed
+     - 4ebd791 (``--release`` at e24b7c3)
+     - release run of release 3.0, the compact derivative, final, hand-off and sign-off: SIGNOFF FAIL on the record alone; ``--record`` SIGNOFF PASS, 27 passed; ``--release`` SIGNOFF PASS, 28 passed
      - +7.7 (sign-off)
      - 0
      - +5.5 (FF, sign-off)

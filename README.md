@@ -2,7 +2,7 @@
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps), release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Each is built from its own commit.
 
-**State: release 3.0 is signed off, and so are releases 2.0 and 1.5.1.** Release 3.0 is the flow variant `compact` of this tree (`make signoff VARIANT=compact`): release 2.0's RTL, reference model, bench, constraints, port budgets, pin sides and SRAM roles in a 3:2 die of 200.88 x 133.92 um (26,902 um2, release 2.0: 36,028 um2), where the synthesized area fills 62.1% of the core. Its settings (`flow/compact.mk`) give the outline, the M7 and M8 supply straps at half release 2.0's pitch, the `clk` pin moved off E2, a placement density of 0.70, a 13 by 9 spare grid, the ingress port buffers at their pins and a 5 ps setup margin in the repairs (specification, section Compact derivative). It takes the default's synthesized netlist. Its trial (run trial-4) stopped a first attempt at global route (-14.7 ps at SS on `s_axis_tvalid` into the ZC store's clock gate), and the second reached +5.1 ps at global route and +9.8 ps routed, a gap of 4.7 ps. Its release run (release-12, runs/release-12.rst) was `make signoff VARIANT=compact` in a clean checkout of commit 4ebd791 with an empty build, on 8 threads: SIGNOFF FAIL with 27 checks passed and only the record check failed, since `runs/signoff.csv` had no row for `pca_compact`, and the own checks passed. `signoff run --record` on its build gave SIGNOFF PASS with 27 checks passed and wrote the derivative's figures under `pca_compact` in `runs/signoff.csv`, and `signoff run --release` follows on the same build at the release commit, which holds these records. `make signoff` still builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`.
+**State: release 3.0 is signed off, and so are releases 2.0 and 1.5.1.** Release 3.0 is the flow variant `compact` of this tree (`make signoff VARIANT=compact`): release 2.0's RTL, reference model, bench, constraints, port budgets, pin sides and SRAM roles in a 3:2 die of 200.88 x 133.92 um (26,902 um2, release 2.0: 36,028 um2), where the synthesized area fills 62.1% of the core. Its settings (`flow/compact.mk`) give the outline, the M7 and M8 supply straps at half release 2.0's pitch, the `clk` pin moved off E2, a placement density of 0.70, a 13 by 9 spare grid, the ingress port buffers at their pins and a 5 ps setup margin in the repairs (specification, section Compact derivative). It takes the default's synthesized netlist. Its trial (run trial-4) stopped a first attempt at global route (-14.7 ps at SS on `s_axis_tvalid` into the ZC store's clock gate), and the second reached +5.1 ps at global route and +9.8 ps routed, a gap of 4.7 ps. Its release run (release-12, runs/release-12.rst) was `make signoff VARIANT=compact` in a clean checkout of commit 4ebd791 with an empty build, on 8 threads: SIGNOFF FAIL with 27 checks passed and only the record check failed, since `runs/signoff.csv` had no row for `pca_compact`, and the own checks passed. `signoff run --record` on its build gave SIGNOFF PASS with 27 checks passed and wrote the derivative's figures under `pca_compact` in `runs/signoff.csv`, and `signoff run --release` on the same build at commit e24b7c3, which holds these records, gave SIGNOFF PASS with 28 checks passed. `make signoff` still builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`.
 
 Release 2.0 is the block's 1.2 GHz grade: `clk` at 833 ps in mode func, the crossings' and resets' bounds at 833 ps, the bench's clock at 833 ps, and every other limit of the specification as it was. Synthesis hands ABC the 833 ps period too, but ORFS's ABC speed script does not use a delay target, so the netlist is release 1.5.1's to the byte, and the flow's repairs close the period. Its trial at 833 ps (run trial-3) found no failing path after the tree, at global route (+0.5 ps at SS) or routed (+19.26 ps), so the RTL is release 1.5.1's, unchanged. The flow is release 1.5.1's, with its power recovery at the same 50 ps floor. `make signoff` builds release 2.0.
 
@@ -59,13 +59,21 @@ Mean clock arrival at the port registers, which the neighbours balance to, with 
 | TT | 171.9 / 189.3 / 220.8 ps | 198.3 ps | 188.7 ps | 38.7 ps |
 | FF | 145.7 / 161.9 / 192.4 ps | 170.5 ps | 160.6 ps | 33.0 ps |
 
-`scan_en` reaches the scan enables 49.9 to 1,839.7 ps after the port at SS, 31.6 to 1,353.7 ps at FF (run release-11, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan).
+Release 3.0's means (run release-12, `build/handoff-compact/clock_insertion.csv`):
+
+| Corner | clk registers (min / mean / max) | ingress | results | hclk host |
+|---|---|---|---|---|
+| SS | 217.2 / 239.5 / 262.5 ps | 247.2 ps | 232.7 ps | 49.7 ps |
+| TT | 170.6 / 187.2 / 206.1 ps | 193.8 ps | 180.2 ps | 39.2 ps |
+| FF | 145.8 / 159.4 / 176.6 ps | 165.9 ps | 152.3 ps | 33.4 ps |
+
+`scan_en` reaches the scan enables 49.9 to 1,839.7 ps after the port at SS, 31.6 to 1,353.7 ps at FF (run release-11, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan). In release 3.0 it reaches them 46.9 to 1,776.6 ps after the port at SS and 25.0 to 1,285.1 ps at FF (run release-12, `build/handoff-compact/scan_en_arrival.csv`).
 
 ## Releases
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
-| 3.0 (1.2 GHz, compact) | the commit that records release-12 | release-12 (4ebd791) | `git checkout 4ebd791 && make signoff VARIANT=compact` (about 2 h on 8 threads) |
+| 3.0 (1.2 GHz, compact) | e24b7c3 | release-12 (4ebd791, `--release` at e24b7c3) | `git checkout e24b7c3 && make signoff VARIANT=compact` (about 2 h on 8 threads) |
 | 2.0 (1.2 GHz) | 2517050 | release-11 (9294aec, `--release` at 2517050) | `git checkout 2517050 && make signoff` (about 3 h on 8 threads) |
 | 1.5.1 (1.0 GHz) | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
 | 1.5 | 2adf8fe | release-9 (5c32684, `--release` at 2adf8fe) | `git checkout 2adf8fe && make signoff` (about 2 h 10 min on 8 threads) |
@@ -78,7 +86,7 @@ The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.p
 
 | Grade | Base commits | Base view | Made from |
 |---|---|---|---|
-| 1.2 GHz compact, release 3.0 (variant `compact`) | 4ebd791 | `signoff/base_view_3_0.txt` | run release-12 |
+| 1.2 GHz compact, release 3.0 (variant `compact`) | e24b7c3, 4ebd791 | `signoff/base_view_3_0.txt` | run release-12 |
 | 1.2 GHz, release 2.0 | 2517050, 9294aec | `signoff/base_view_2_0.txt` | run release-11 |
 | 1.0 GHz, releases 1.5 and 1.5.1 | 2adf8fe, 1cc9391 | `signoff/base_view_1_5.txt` | run release-9 |
 
