@@ -318,4 +318,4 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - CI could not take the derivative as planned. Its own synthesis and floorplan would add at least 390 s to 1,282 s, and on a floorplan database only ``clk`` and ``rst_n`` are placed and no spare island exists, so the floorplan check would leave the pin sides and spare grid unchecked.
      - moderate
      - The variant takes the default's synthesized netlist when its settings set nothing that synthesis reads (``flow/variant_synth.sh``, which fails on ``tests/cases/variant_bad/synth.mk``), runs to global placement in CI and is held there to its own floorplan targets, with ``signoff run --early``. ``make ci`` runs the function checks, the default's layout and the variant's side by side.
-     - CI dry run 22 at 7ff311f in a clean clone with an empty HOME: 746 s, beside release-12's detailed route (1,282 s at 7771501 before the variant); dry run 21 at 4ebd791 failed in the default's floorplan, because ORFS's make ran its steps in parallel under ``make -j3``
+     - CI dry runs in clean clones with an empty HOME: 592 s at 30266bf alone on the machine and 746 s at 7ff311f beside release-12's detailed route (1,282 s at 7771501 before the variant); dry run 21 at 4ebd791 failed in the default's floorplan, because ORFS's make ran its steps in parallel under ``make -j3``

@@ -560,9 +560,9 @@ The ingress inputs' port buffers are moved to their pins before the repair after
 
 Static IR drop follows the current density, because sign-off feeds each net at every M9 strap and the drop lies in the path from M9 down to the rails. In run release-11 the worst drop, 11.4 mV or 1.63% on VDD, lay in E0's pin channel, and the largest drops of single segments were in the M6 straps (3.7 mV over 5.4 um) and the M7 straps (3.3 mV over 3.1 um) that carry the SRAMs' current to M8, against 1.6 mV in M5, 0.3 mV in the rails and 0.1 mV in M8 (sign-off's ``ir/VDD.current.csv``). At the same power in a core a quarter smaller the drop would be about 1.63% x 34,048 / 25,194 = 2.20%. The derivative therefore places each net's M7 and M8 straps every 10 um instead of 20 um, with release 2.0's widths and via arrays (``PCA_PDN_UPPER_PITCH``). That halves the current of each M7 strap and the distance between M8 crossings, and halves both the current and the length of the M6 runs to an M7 strap. M7 carried 48.8 um of signal wire in release 2.0 (sign-off's figure in run release-11) and M8 carries none, so the straps take almost no signal tracks. Release 3.0 routes 1.7 um on M7. Sign-off's IR check on the routed database of run release-12 gave 0.72% on VDD (5.04 mV, at E0) and 0.72% on VSS (5.06 mV, at E1), against 1.63% and 1.00% in release 2.0's larger core.
 
-The spare islands stand on a 13 by 9 grid, 14.95 by 14.40 um apart. In run trial-4 101 islands were placed (16 points fell on the SRAMs within half a pitch of another island), 148.7 um2 or 1.42% of the standard-cell area at placement, and every cell had a spare of each type within 16.2 um at global placement.
+The spare islands stand on a 13 by 9 grid, 14.95 by 14.40 um apart. In run trial-4 101 islands were placed (16 points fell on an SRAM, and their nearest free place lay within half a pitch of an island already placed), 148.7 um2 or 1.42% of the standard-cell area at placement, and every cell had a spare of each type within 16.2 um at global placement.
 
-Release 3.0 meets every other limit of release 2.0 in run release-12: setup at SS +7.7 ps, hold at FF +5.5 ps, 1,412.9 nJ of standard-cell energy on the workload against release 2.0's 1,418.9 nJ, SLVT at 8.79% of the cells without spares on the final database, insertion delay at most 273.2 ps at SS and clock-pin slew 52.0 ps at TT. Its spares serve a metal fix on release 3.0's own base, which closes at 833 ps as on release 2.0's (section Spare cells). The recovery left 0 of its 26,121 recovered cells under the 50 ps floor, and 240 endpoints were under 50 ps at SS after the ECO stage, the worst at +8.7 ps in the stage's timing (+7.7 ps in sign-off's), so a fix through those paths has less room than on release 2.0's base.
+Release 3.0 meets every other limit of release 2.0 in run release-12: setup at SS +7.7 ps, hold at FF +5.5 ps, 1,412.9 nJ of standard-cell energy on the workload against release 2.0's 1,418.9 nJ, SLVT at 8.79% of the cells without spares on the final database, insertion delay at most 273.2 ps at SS and clock-pin slew 52.0 ps at TT. Its spares serve a metal fix on release 3.0's own base, which must close at 833 ps as on release 2.0's (section Spare cells). The recovery left 0 of its 26,121 recovered cells under the 50 ps floor, and 240 endpoints were under 50 ps at SS after the ECO stage, the worst at +8.7 ps in the stage's timing (+7.7 ps in sign-off's), so a fix through those paths has less room than on release 2.0's base.
 
 Power
 ~~~~~

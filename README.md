@@ -49,7 +49,7 @@ Release 3.0's figures are from run release-12 (commit 4ebd791), release 2.0's fr
 | Routing, DRC, LVS | no marker | pass | routing, DRC and LVS pass | pass | met |
 | Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | 0.0 ps; at most 3.2 ps at 10 to 40 ps of clock slew (SS, run views-1) | met |
 | Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | setup -6.2 to +0.1, hold -100.3 to +2.6, resets 11.0 to 48.6 lower; 118 of 118 at 28 ps | met |
-| CI | about 20 minutes | 746 s on 7ff311f in a clean clone with an empty HOME, the default and the variant to global placement side by side, beside release-12's detailed route | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 1,405 s at 8f32710 | met |
+| CI | about 20 minutes | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 1,405 s at 8f32710 | met |
 
 Mean clock arrival at the port registers, which the neighbours balance to, with 20 ps of slew at the clock pins (release 2.0, run release-11, from `build/handoff/clock_insertion.csv`; release 1.5.1's table is in its own commit's README):
 
@@ -102,7 +102,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. The function checks, the default's layout and the variant's run side by side, each flow in a serial make of its own, and the whole took 746 s in a clean clone (commit 7ff311f).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. The function checks, the default's layout and the variant's run side by side, each flow in a serial make of its own, and the whole took 592 s in a clean clone (commit 30266bf).
 
 ## Make targets
 
