@@ -3,7 +3,7 @@ SIGNOFF_NAME = pca$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_EARLY = build/signoff/early$(if $(VARIANT),-$(VARIANT))
 
-.PHONY: all ci ci-checks ci-layouts ci-layout ci-variant model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
+.PHONY: all ci ci-checks ci-layouts ci-layout ci-variant ci-sram32 ci-function-sram32 model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
 
 all: place
 
@@ -27,9 +27,8 @@ model-check:
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module pca_top tb/kit_models.vlt \
-	  $(shell flow/design_files.py $(CURDIR)) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
+	  $(shell PCA_DESIGN=$(PCA_DESIGN) flow/design_files.py $(CURDIR)) \
+	  $(patsubst %,$(FLOW_HOME)/platforms/asap7/verilog/%.v,$(shell PCA_DESIGN=$(PCA_DESIGN) flow/design_files.py $(CURDIR) --macros)) \
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 bench-local:
@@ -69,6 +68,8 @@ bad-inputs: final handoff
 	! openroad -python -exit scripts/check_outline.py tests/cases/check_outline_bad/square.def tests/cases/check_outline_bad/settings.mk tests/cases/check_outline_bad/synth_stat.txt
 	! PCA_DATABASE=tests/cases/check_insertion_bad/long_tree.def PCA_SDC=tests/cases/check_insertion_bad/clocks.sdc openroad -exit scripts/check_insertion.tcl
 	! flow/variant_synth.sh check tests/cases/variant_bad/synth.mk
+	! flow/variant_synth.sh check flow/compact.mk design_sram32.json
+	! tests/cases/sram32_bad/run.sh
 
 # The patch is made again from the two netlists and the base on every run and
 # must equal the committed file, which is what the revision applies.
@@ -91,6 +92,10 @@ signoff: final handoff picture
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 6
 
+# the 32-bit memory set's wrappers under the same bench
+ci-function-sram32:
+	signoff run signoff/pca_sram32.toml --only lock,design,bench --out build/signoff/ci-sram32 -j 4
+
 ci-floorplan: check-global-place
 	! PCA_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/floorplan_bad/run.sh
 	! PCA_PLACED=$(FLOW_RESULTS)/3_3_place_gp.odb tests/cases/spares_bad/run.sh
@@ -100,13 +105,13 @@ ci-early: global-place
 
 # The function checks and the layouts run side by side, and so do the
 # default's layout and the compact variant's once the synthesis that both
-# take is made. ORFS's make is not safe in parallel, so each flow runs in a
-# serial make of its own.
+# take is made. The 32-bit memory set synthesizes on its own beside them. ORFS's
+# make is not safe in parallel, so each flow runs in a serial make of its own.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-checks ci-layouts
+	$(MAKE) --no-print-directory -j3 ci-checks ci-layouts ci-sram32
 
 ci-checks:
-	$(MAKE) --no-print-directory -j1 model-check xcheck mutants-changed mutants-survivors ci-function
+	$(MAKE) --no-print-directory -j1 model-check xcheck mutants-changed mutants-survivors ci-function ci-function-sram32
 
 ci-layouts:
 	$(MAKE) --no-print-directory -j1 synth
@@ -117,3 +122,6 @@ ci-layout:
 
 ci-variant:
 	$(MAKE) --no-print-directory -j1 VARIANT=compact ci-floorplan ci-early
+
+ci-sram32:
+	$(MAKE) --no-print-directory -j1 VARIANT=sram32 ci-floorplan ci-early

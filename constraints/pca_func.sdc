@@ -38,8 +38,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # the SRAM Liberty views are typical-only, so their delays carry 10% instead of 5%
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells -filter "is_memory == 1" */*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells -filter "is_memory == 1" */*]
 
 # port budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl

@@ -184,7 +184,7 @@ Changed-line mutants
    * - ``top``
      - The top module of the bench.
    * - ``kit``
-     - Kit models under ``$FLOW_HOME/platforms/asap7/verilog``, by default the sequential cells alone. A ``fakeram`` model is used from a copy with a plain write, as in ``tb/run.sh``.
+     - Kit models under ``$FLOW_HOME/platforms/asap7/verilog``, by default the sequential cells alone. A model whose Liberty file in the kit has a memory group (an SRAM) is used from a copy with a plain write, as in ``tb/run.sh``.
 
 The script builds the bench of every group on the RTL as it stands and then on each mutant, every build in its own copy under ``build/mutants-changed/`` (``--build DIR`` names another folder), so ``rtl/`` is never written. Four builds run at once, with one compile job each. A mutant is killed when its run prints ``BENCH FAIL``, ends without ``BENCH PASS`` or runs for more than 60 s. The script prints one line for each mutant, with the line of the fragment. It fails when a bench fails on the unchanged RTL, when a line of the list cannot be read or changes nothing, when a group lacks a setting, a file or a mutant, when a fragment is not found exactly once, when a mutant does not build, and when any mutant survives.
 
@@ -250,7 +250,7 @@ The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules a
 Local runs
 ----------
 
-``tb/run.sh [NAME ...]`` builds the bench with Verilator under ``build/tb/`` and runs the named runs, or all of them. It makes a run-time copy of the kit SRAM models with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Its default list names framing, so frame_clear is run by name. Sign-off builds the bench with its own SRAM and cell models.
+``tb/run.sh [NAME ...]`` builds the bench with Verilator from the RTL of the design file that ``PCA_DESIGN`` names (``design.json`` when unset) and runs the named runs, or all of them. The build is under ``build/tb/`` for ``design.json`` and under ``build/tb-sram32/`` for ``design_sram32.json``. It makes a run-time copy of every SRAM model in the design file's macro list with a plain write, because the kit model ORs new data into the stored word, and takes the clock gate from the kit's sequential cell models. Each run prints its last line, simulated ``clk`` cycles and wall time. Its default list names framing, so frame_clear is run by name. Sign-off builds the bench with its own SRAM and cell models.
 
 The top-level bench and the register block bench take the register addresses and reset values from the package ``pca_registers_pkg`` (``tb/pca_registers_pkg.sv``). The register block bench is built and run from the root with:
 

@@ -6,8 +6,10 @@ export DESIGN_NICKNAME = pca
 export PLATFORM = asap7
 
 # sources
+PCA_DESIGN ?= $(if $(and $(PCA_VARIANT),$(wildcard $(PCA_ROOT)/design_$(PCA_VARIANT).json)),design_$(PCA_VARIANT).json,design.json)
+export PCA_DESIGN
 ifeq ($(PCA_VERILOG_FILES),)
-  PCA_VERILOG_FILES := $(shell $(PCA_FLOW)/design_files.py $(PCA_ROOT))
+  PCA_VERILOG_FILES := $(shell PCA_DESIGN=$(PCA_DESIGN) $(PCA_FLOW)/design_files.py $(PCA_ROOT))
 endif
 export VERILOG_FILES = $(PCA_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
@@ -15,11 +17,10 @@ export SDC_FILE = $(PCA_ROOT)/constraints/pca_func.sdc
 export PCA_SDC_FILE = $(SDC_FILE)
 export PCA_SHIFT_SDC_FILE = $(PCA_ROOT)/constraints/pca_shift.sdc
 
-# macros
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# macros, as the design file lists them
+PCA_MACROS := $(shell PCA_DESIGN=$(PCA_DESIGN) $(PCA_FLOW)/design_files.py $(PCA_ROOT) --macros)
+export ADDITIONAL_LEFS = $(foreach macro,$(PCA_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PCA_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # synthesis
 export CORNER = WC
@@ -63,10 +64,14 @@ export IO_CONSTRAINTS = $(PCA_FLOW)/io_pins.tcl
 # The clk registers' centroid lies at x = 128.7 um (placement of run
 # route-2). The south pin span ends at 134 um, below E2.
 export PCA_CLOCK_PIN_X = 126.048
-# role, orientation and core edges of each SRAM; fakeram pins sit on the west
-# edge of the R0 view
+# role, orientation of each column of its SRAMs and core edges; the SRAM pins
+# sit on the west edge of the R0 view
 export PCA_MACRO_PLAN = zc:MY:west+north tracking:R0:east+north \
                         e0:MY:north e1:R0:north e2:MY:south e3:R0:south
+# slices of a role built from several macros (role:count), one where unnamed
+export PCA_MACRO_SLICES =
+# width of each SRAM pin channel, um
+export PCA_PIN_CHANNEL = 20.0
 export MACRO_PLACEMENT_TCL = $(PCA_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

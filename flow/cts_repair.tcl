@@ -162,8 +162,25 @@ set_propagated_clock [all_clocks]
 # enable inputs too, whose paths switch on every access. It goes into the
 # constraints written for global routing, and the ECO stage and sign-off read
 # the constraints afresh without it.
-set_min_delay $::env(PCA_ESTIMATE_SRAM_HOLD_MARGIN) \
-  -to [get_pins u_estimate_buffer/g_macro*/u_macro/wd_in*]
+set estimate_macros {}
+foreach cell [get_cells -quiet -hierarchical -filter "is_memory == 1"] {
+  if {[string match u_estimate_buffer/* [get_full_name $cell]]} {
+    lappend estimate_macros $cell
+  }
+}
+set write_pins {}
+set per_macro {}
+foreach cell $estimate_macros {
+  set pins [get_pins -quiet -of_objects $cell -filter "name =~ wd_in*"]
+  lappend write_pins {*}$pins
+  lappend per_macro [llength $pins]
+}
+if {[llength $write_pins] == 0} {
+  utl::error FLW 946 "no write-data pins on estimate SRAM macros for the hold margin"
+}
+utl::info FLW 947 "estimate SRAM hold margin on [llength $write_pins] write-data pins of\
+  [llength $estimate_macros] macros ([join [lsort -unique -integer $per_macro] /] per macro)"
+set_min_delay $::env(PCA_ESTIMATE_SRAM_HOLD_MARGIN) -to $write_pins
 
 report_worst_slack -max
 report_worst_slack -min

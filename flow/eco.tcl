@@ -533,7 +533,7 @@ dict for {name entry} $hold_before {
   set pin [lindex $entry 2]
   if {[get_property $pin is_port]} {
     dict incr classes port
-  } elseif {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  } elseif {[get_property [get_cells -of_objects $pin] is_memory]} {
     dict incr classes sram
   } elseif {[get_property $pin lib_pin_name] eq "SI"} {
     dict incr classes scan

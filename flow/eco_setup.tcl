@@ -106,14 +106,14 @@ proc slvt_share {} {
 
 # endpoints and clock pins for the comparison before and after
 proc endpoint_pins {} {
-  set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+  set macros [get_cells -quiet -hierarchical -filter "is_memory == 1"]
   return [concat [all_registers -data_pins] \
             [get_pins -quiet -of_objects $macros -filter "direction == input && name != clk"] \
             [all_outputs]]
 }
 
 proc clock_pins {} {
-  set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+  set macros [get_cells -quiet -hierarchical -filter "is_memory == 1"]
   set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   return [concat [all_registers -clock_pins] \
             [get_pins -quiet -of_objects $macros -filter "name == clk"] \

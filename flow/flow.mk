@@ -9,6 +9,8 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/pca/$(FLOW_VARIANT_NAME)
 FLOW_STAMPS := $(FLOW_BUILD)/stamps$(if $(VARIANT),-$(VARIANT))
 FLOW_PICTURES := $(FLOW_BUILD)$(if $(VARIANT),/$(VARIANT))
 FLOW_VARIANT_SETTINGS := $(if $(VARIANT),flow/$(VARIANT).mk)
+# A variant with SRAM wrappers of its own names them in design_VARIANT.json.
+export PCA_DESIGN := $(if $(and $(VARIANT),$(wildcard design_$(VARIANT).json)),design_$(VARIANT).json,design.json)
 
 # The platform overwrites DONT_USE_CELLS, so DFFHQx4 (no scan twin) is barred here.
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -18,10 +20,10 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=8 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-FLOW_RTL := $(shell flow/design_files.py $(CURDIR))
-FLOW_SETTINGS := flow/hash_inputs.sh flow/config.mk flow/flow.mk flow/design_files.py constraints/pca_func.sdc constraints/pca_shift.sdc \
+FLOW_RTL := $(shell PCA_DESIGN=$(PCA_DESIGN) flow/design_files.py $(CURDIR))
+FLOW_SETTINGS := flow/hash_inputs.sh flow/config.mk flow/flow.mk flow/design_files.py $(PCA_DESIGN) constraints/pca_func.sdc constraints/pca_shift.sdc \
   $(FLOW_VARIANT_SETTINGS)
-FLOW_FLOORPLAN_SCRIPTS := flow/io_pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
+FLOW_FLOORPLAN_SCRIPTS := flow/io_pins.tcl flow/macro_plan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
 FLOW_PLACE_SCRIPTS := flow/spares.tcl flow/report_placed.tcl flow/summary.py flow/snapshot.py flow/check_placed.tcl flow/resize_prepare.tcl flow/repair_placed.tcl flow/supply_check.tcl
 FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
 FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/report_stage.tcl scripts/check_insertion.tcl
@@ -64,12 +66,13 @@ route: $(FLOW_STAMPS)/route
 eco: $(FLOW_STAMPS)/eco
 final: $(FLOW_STAMPS)/final
 
-# A variant that sets none of synthesis's settings takes the default's
-# synthesized netlist, made or brought up to date first by the default's make.
+# A variant that keeps the default's design file and sets none of synthesis's
+# settings takes the default's synthesized netlist, made or brought up to date
+# first by the default's make.
 $(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.inputs
 	mkdir -p $(FLOW_STAMPS)
 ifneq ($(VARIANT),)
-	if flow/variant_synth.sh check $(FLOW_VARIANT_SETTINGS); then \
+	if flow/variant_synth.sh check $(FLOW_VARIANT_SETTINGS) $(PCA_DESIGN); then \
 	  $(MAKE) --no-print-directory VARIANT= synth && flow/variant_synth.sh copy $(FLOW_BUILD) $(VARIANT); \
 	else \
 	  $(FLOW_ORFS) clean_synth && $(FLOW_ORFS) synth; \

@@ -21,17 +21,12 @@ proc port_names {args} {
 
 # The corner SRAMs stand against the west and east edges from the top down, so
 # the streams use those edges below them, clear of the SRAM pin channels.
-set corner_sram [[ord::get_db] findMaster fakeram_256x128]
-set wide_width [expr {[$corner_sram getWidth] / double($dbu)}]
-set wide_height [expr {[$corner_sram getHeight] / double($dbu)}]
-set stream_top [expr {$core_uy - $wide_height - 5.0}]
+source [file join [file dirname [info script]] macro_plan.tcl]
+set plan [macro_plan]
+set stream_top [expr {$core_uy - [dict get $plan zc tall] - 5.0}]
 set stream_bottom [expr {$core_ly + 5.0}]
-
-set estimate_sram [[ord::get_db] findMaster fakeram_256x64]
-set narrow_width [expr {[$estimate_sram getWidth] / double($dbu)}]
-set middle_west [expr {$core_lx + $wide_width + 5.0}]
-set pin_channel 20.0
-set middle_east [expr {$core_ux - $wide_width - 2 * ($pin_channel + $narrow_width) - 5.0}]
+set middle_west [expr {$core_lx + [dict get $plan zc footprint] + 5.0}]
+set middle_east [expr {[dict get $plan e0 x] - 5.0}]
 
 # The north and south pins stay between the ZC SRAM and the estimate pairs.
 set regions [dict create \
@@ -58,15 +53,29 @@ set clock_x $::env(PCA_CLOCK_PIN_X)
 set pin_width 0.024
 set pin_depth 0.084
 
-# A pin under E2 or E3 or their halos moves to the nearest side clear of them,
-# rst_n included. The SRAMs' spans follow flow/macros.tcl.
+# A pin under a south SRAM or its halo moves to the nearest side clear of
+# them, rst_n included.
 set halo $::env(MACRO_ROWS_HALO_X)
-set e1_x [expr {$core_ux - $wide_width - $pin_channel - $narrow_width}]
-set e0_x [expr {$e1_x - $pin_channel - $narrow_width}]
 set track_pitch [expr {[$clock_layer getPitch] / double($dbu)}]
-foreach sram_x [list $e0_x $e1_x] {
-  set west [expr {$sram_x - $halo - $pin_width / 2 - $track_pitch}]
-  set east [expr {$sram_x + $narrow_width + $halo + $pin_width / 2 + $track_pitch + 2.0}]
+set spans {}
+foreach role {e2 e3} {
+  foreach place [dict get $plan $role places] {
+    set sram_x [lindex $place 1]
+    set width [dict get $plan $role width]
+    lappend spans [list [expr {$sram_x - $halo - $pin_width / 2 - $track_pitch}] \
+      [expr {$sram_x + $width + $halo + $pin_width / 2 + $track_pitch + 2.0}] $sram_x]
+  }
+}
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
+  if {[llength $merged] && [lindex $span 0] <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+  } else {
+    lappend merged $span
+  }
+}
+foreach span $merged {
+  lassign $span west east sram_x
   if {$clock_x > $west && $clock_x < $east} {
     set clock_x [expr {$clock_x - $west < $east - $clock_x ? $west : $east}]
     utl::info FLW 910 [format "clk pin moved off the SRAM at x = %.2f um to x = %.2f um" $sram_x $clock_x]

@@ -6,99 +6,42 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
-# find the six SRAMs
-set macros [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  switch -glob -- [$master getName] {
-    fakeram_256x128 {
-      if {[string match -nocase *zc* $name]} {
-        dict lappend macros zc $inst
-      } elseif {[string match -nocase *track* $name]} {
-        dict lappend macros tracking $inst
-      }
-    }
-    fakeram_256x64 {
-      # E0 to E3 by name, else by the index of the generate loop
-      if {[regexp -nocase {(?:^|[^a-z])e([0-3])(?![0-9])} $name -> bank]
-          || [regexp {\[([0-3])\\?\]} $name -> bank]} {
-        dict lappend macros e$bank $inst
-      }
-    }
-  }
-}
-foreach role {zc tracking e0 e1 e2 e3} {
-  if {![dict exists $macros $role] || [llength [dict get $macros $role]] != 1} {
-    utl::error FLW 901 "expected exactly one SRAM for $role, found [expr {[dict exists $macros $role] ? [llength [dict get $macros $role]] : 0}]"
-  }
-}
-
-proc macro_size {inst} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
-}
-
-# Each pin edge keeps a channel for the capture registers and the hold buffers
-# that the 50 ps SRAM hold time calls for.
-set pin_channel 20.0
-
-lassign [macro_size [dict get $macros zc]] wide_width wide_height
-lassign [macro_size [dict get $macros e0]] narrow_width narrow_height
-
-# ZC store, north-west corner, pins east
-set zc_x $core_lx
-set zc_y [expr {$core_uy - $wide_height}]
-
-# tracking SRAM, north-east corner, pins west
-set tracking_x [expr {$core_ux - $wide_width}]
-set tracking_y [expr {$core_uy - $wide_height}]
-
-# estimate buffer pairs, pins facing across their shared channel
-set e1_x [expr {$tracking_x - $pin_channel - $narrow_width}]
-set e0_x [expr {$e1_x - $pin_channel - $narrow_width}]
-set north_y [expr {$core_uy - $narrow_height}]
-set south_y $core_ly
-
-set orientations [dict create]
-foreach entry $::env(PCA_MACRO_PLAN) {
-  lassign [split $entry :] role orientation
-  dict set orientations $role $orientation
-}
-
-set plan {}
-foreach {role x y} [list \
-  zc       $zc_x       $zc_y \
-  tracking $tracking_x $tracking_y \
-  e0       $e0_x       $north_y \
-  e1       $e1_x       $north_y \
-  e2       $e0_x       $south_y \
-  e3       $e1_x       $south_y] {
-  lappend plan $role $x $y [dict get $orientations $role]
-}
+source [file join [file dirname [info script]] macro_plan.tcl]
+set plan [macro_plan]
+set pin_channel $::env(PCA_PIN_CHANNEL)
 
 # place_macro puts the pins on their M4 tracks, which can push a macro past the
 # core edge that it is flush with, so it steps back by whole track pitches.
 set track_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
-foreach {role x y orientation} $plan {
-  set inst [dict get $macros $role]
-  for {set step 0} {$step < 4} {incr step} {
-    $inst setPlacementStatus UNPLACED
-    log_cmd place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set box [$inst getBBox]
-    if {[$box xMax] > [$core xMax]} {
-      set x [expr {$x - $track_pitch}]
-    } elseif {[$box yMax] > [$core yMax]} {
-      set y [expr {$y - $track_pitch}]
-    } else {
-      break
+dict for {role entry} $plan {
+  set stacked [dict create]
+  foreach place [dict get $entry places] {
+    lassign $place inst x y orientation column row
+
+    # a slice stacks on the one placed before it in its column
+    if {$row > 0} {
+      set below [[dict get $stacked $column] getBBox]
+      if {"south" in [dict get $entry edges]} {
+        set y [expr {[$below yMax] / double($dbu)}]
+      } else {
+        set y [expr {[$below yMin] / double($dbu) - [dict get $entry height]}]
+      }
     }
+    for {set step 0} {$step < 4} {incr step} {
+      $inst setPlacementStatus UNPLACED
+      log_cmd place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+      set box [$inst getBBox]
+      if {[$box xMax] > [$core xMax]} {
+        set x [expr {$x - $track_pitch}]
+      } elseif {[$box yMax] > [$core yMax]} {
+        set y [expr {$y - $track_pitch}]
+      } else {
+        break
+      }
+    }
+    $inst setPlacementStatus LOCKED
+    dict set stacked $column $inst
   }
-  $inst setPlacementStatus LOCKED
 }
 
 # placement density
@@ -114,20 +57,54 @@ proc partial_blockage {x1 y1 x2 y2 density} {
   $blockage setMaxDensity $density
 }
 
-foreach {role x y orientation} $plan {
-  set box [[dict get $macros $role] getBBox]
-  set low [expr {[$box yMin] / double($dbu)}]
-  set high [expr {[$box yMax] / double($dbu)}]
-  if {$orientation in {MY R180}} {
-    set edge [expr {[$box xMax] / double($dbu)}]
-    partial_blockage $edge $low [expr {$edge + $pin_channel}] $high $::env(PCA_CHANNEL_DENSITY)
-  } else {
-    set edge [expr {[$box xMin] / double($dbu)}]
-    partial_blockage [expr {$edge - $pin_channel}] $low $edge $high $::env(PCA_CHANNEL_DENSITY)
+# one region per channel: in front of a column whose pins face out of its
+# role, or between two columns of a role that face each other
+proc box_span {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low {}
+  set high {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set low [expr {$low eq {} ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq {} ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  return [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+dict for {role entry} $plan {
+  set orientations [dict get $entry orientations]
+  set columns [llength $orientations]
+  set column_insts [dict create]
+  foreach place [dict get $entry places] {
+    dict lappend column_insts [lindex $place 4] [lindex $place 0]
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    set insts [dict get $column_insts $column]
+    set box [[lindex $insts 0] getBBox]
+    lassign [box_span $insts] low high
+    set orientation [lindex $orientations $column]
+    if {[pins_east $orientation]} {
+      set edge [expr {[$box xMax] / double($dbu)}]
+      if {$column + 1 < $columns && ![pins_east [lindex $orientations [expr {$column + 1}]]]} {
+        set facing [dict get $column_insts [expr {$column + 1}]]
+        lassign [box_span [concat $insts $facing]] low high
+        set far [expr {[[[lindex $facing 0] getBBox] xMin] / double($dbu)}]
+        partial_blockage $edge $low $far $high $::env(PCA_CHANNEL_DENSITY)
+        incr column
+      } else {
+        partial_blockage $edge $low [expr {$edge + $pin_channel}] $high $::env(PCA_CHANNEL_DENSITY)
+      }
+    } elseif {$column == 0 || [pins_east [lindex $orientations [expr {$column - 1}]]] == 0} {
+      set edge [expr {[$box xMin] / double($dbu)}]
+      partial_blockage [expr {$edge - $pin_channel}] $low $edge $high $::env(PCA_CHANNEL_DENSITY)
+    }
   }
 }
 
-set lanes_east [expr {$zc_x + $wide_width + $pin_channel}]
+# the centre, from the lanes east of the ZC store to the estimate banks
+set zc_east [expr {[dict get $plan zc x] + [dict get $plan zc footprint]}]
+set lanes_east [expr {[pins_east [lindex [dict get $plan zc orientations] end]] ? $zc_east + $pin_channel : $zc_east}]
+set e0_x [dict get $plan e0 x]
 set centre_west [expr {$lanes_east + ($e0_x - $pin_channel - $lanes_east) / 3.0}]
 set centre_east [expr {$e0_x - $pin_channel}]
 set centre_south [expr {$core_ly + ($core_uy - $core_ly) / 4.0}]

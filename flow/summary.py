@@ -68,7 +68,7 @@ if stage == "synth":
     stat = (reports / "synth_stat.txt").read_text()
     top = re.search(r"^\s+(\d+)\s+(\S+)\s+pca_top\s*$", stat, re.M)
     area = re.search(r"Chip area for top module '\\pca_top': ([0-9.]+)", stat)
-    lines.append(f"synth cells {top.group(1)} (six SRAMs included)")
+    lines.append(f"synth cells {top.group(1)} (SRAMs included)")
     lines.append(f"synth area_um2 {float(area.group(1)):.1f} (Liberty areas, SRAMs included)")
 elif stage == "floorplan":
     pass

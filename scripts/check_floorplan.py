@@ -7,7 +7,7 @@ import sys
 import odb
 
 sys.path.insert(0, sys.path[0] + "/../flow")
-from sram_roles import macro_role  # noqa: E402
+from sram_roles import macro_role, macro_slice  # noqa: E402
 from flow_settings import island_gaps, read_settings, spare_plan  # noqa: E402
 from spare_distance import BUCKET, centre, largest_distances, outside_macros, physical  # noqa: E402
 
@@ -317,11 +317,13 @@ def main():
                       for i in block.getInsts() if i.isPlaced())
     print(f"info  utilization as placed: {100 * placed_area / core_area:.2f}% (cells, taps and SRAMs over the core)")
 
-    # macro orientation and edges
+    # macro orientation and edges, each role of one SRAM or of the slices of its wrapper
     plan = {}
     for entry in settings["PCA_MACRO_PLAN"].split():
-        role, orientation, edges = entry.split(":")
-        plan[role] = (orientation, edges.split("+"))
+        role, orientations, edges = entry.split(":")
+        plan[role] = (orientations.split(","), edges.split("+"))
+    slices = {role: int(count) for role, count in
+              (entry.split(":") for entry in settings.get("PCA_MACRO_SLICES", "").split())}
     found = {}
     for inst in macros:
         role = macro_role(inst)
@@ -330,40 +332,66 @@ def main():
             found.setdefault(role, []).append(inst)
     core_edges = {"west": core.xMin(), "east": core.xMax(), "south": core.yMin(), "north": core.yMax()}
     tolerance = FLUSH_TOLERANCE * block.getDbUnitsPerMicron()
-    for role, (orientation, edges) in plan.items():
-        insts = found.get(role, [])
-        check(len(insts) == 1, f"{role}: one SRAM found ({len(insts)})")
-        if len(insts) != 1:
+    channels = []
+    for role, (orientations, edges) in plan.items():
+        insts = sorted(found.get(role, []), key=macro_slice)
+        count = slices.get(role, 1)
+        check(len(insts) == count, f"{role}: {count} SRAM {'slices' if count > 1 else 'macro'} found ({len(insts)})")
+        check([macro_slice(inst) for inst in insts] == list(range(len(insts))),
+              f"{role}: slices numbered 0 to {len(insts) - 1}")
+        if len(insts) != count or count % len(orientations):
+            check(count % len(orientations) == 0, f"{role}: {count} slices fill {len(orientations)} columns")
             continue
-        inst = insts[0]
-        box = inst.getBBox()
-        check(inst.getOrient() == orientation, f"{role}: orientation {inst.getOrient()}, planned {orientation}")
-        sides = {"west": box.xMin(), "east": box.xMax(), "south": box.yMin(), "north": box.yMax()}
+        rows = count // len(orientations)
+        columns = {}
+        for inst in insts:
+            column = macro_slice(inst) // rows
+            columns.setdefault(column, []).append(inst)
+            planned = orientations[column]
+            check(inst.getOrient() == planned, f"{inst.getName()}: orientation {inst.getOrient()}, planned {planned}"
+                  if count > 1 else f"{role}: orientation {inst.getOrient()}, planned {planned}")
+            box = inst.getBBox()
+            sides = {"west": box.xMin(), "east": box.xMax(), "south": box.yMin(), "north": box.yMax()}
+            for edge, side in sides.items():
+                gap = microns(block, abs(side - core_edges[edge]))
+                check(gap <= FLUSH_TOLERANCE or gap >= TAP_SPACING,
+                      f"{inst.getName()}: {edge} side flush with the core or at least {TAP_SPACING} um off ({gap:.2f} um)")
+            if role.startswith("e"):
+                check(box.xMin() > (die.xMin() + die.xMax()) / 2, f"{inst.getName()}: east of the die centre")
+        # the slices of one column stacked without a gap, the columns side by side
+        for column, stack in columns.items():
+            stack.sort(key=lambda inst: inst.getBBox().yMin())
+            for lower, upper in zip(stack, stack[1:]):
+                gap = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
+                check(0 <= gap <= FLUSH_TOLERANCE, f"{role}: column {column} slices stacked ({gap:.3f} um apart)")
+        boxes = [inst.getBBox() for inst in insts]
+        sides = {"west": min(b.xMin() for b in boxes), "east": max(b.xMax() for b in boxes),
+                 "south": min(b.yMin() for b in boxes), "north": max(b.yMax() for b in boxes)}
         for edge in edges:
             gap = abs(sides[edge] - core_edges[edge])
             check(gap <= tolerance, f"{role}: flush with the {edge} core edge ({microns(block, gap):.3f} um)")
-        for edge, side in sides.items():
-            gap = microns(block, abs(side - core_edges[edge]))
-            check(gap <= FLUSH_TOLERANCE or gap >= TAP_SPACING,
-                  f"{role}: {edge} side flush with the core or at least {TAP_SPACING} um off ({gap:.2f} um)")
-        if role.startswith("e"):
-            check(box.xMin() > (die.xMin() + die.xMax()) / 2, f"{role}: east of the die centre")
-
-    # pin channels: clear of other SRAMs for PIN_CHANNEL in front of each pin edge
-    for inst in macros:
-        box = inst.getBBox()
-        pins_east = inst.getOrient() in ("MY", "R180")
-        reach = int(PIN_CHANNEL * block.getDbUnitsPerMicron())
-        if pins_east:
-            channel = (box.xMax(), box.yMin(), box.xMax() + reach, box.yMax())
-        else:
-            channel = (box.xMin() - reach, box.yMin(), box.xMin(), box.yMax())
-        blocked = [o.getName() for o in macros if o is not inst
-                   and o.getBBox().xMin() < channel[2] and channel[0] < o.getBBox().xMax()
-                   and o.getBBox().yMin() < channel[3] and channel[1] < o.getBBox().yMax()]
-        inside = channel[0] >= core.xMin() and channel[2] <= core.xMax()
-        check(inside and not blocked,
-              f"{inst.getName()}: pin channel of {PIN_CHANNEL} um {'east' if pins_east else 'west'} is clear")
+        # channels as flow/macros.tcl sets their density: in front of a column
+        # whose pins face out of the role, or between two facing columns
+        reach = int(float(settings.get("PCA_PIN_CHANNEL", "20")) * block.getDbUnitsPerMicron())
+        index = 0
+        while index < len(orientations):
+            stack = columns[index]
+            low = min(inst.getBBox().yMin() for inst in stack)
+            high = max(inst.getBBox().yMax() for inst in stack)
+            east = orientations[index] in ("MY", "R180")
+            edge_x = (max if east else min)(inst.getBBox().xMax() if east else inst.getBBox().xMin() for inst in stack)
+            if east and index + 1 < len(orientations) and orientations[index + 1] not in ("MY", "R180"):
+                facing = columns[index + 1]
+                low = min(low, *(inst.getBBox().yMin() for inst in facing))
+                high = max(high, *(inst.getBBox().yMax() for inst in facing))
+                channels.append((role, edge_x, low, min(inst.getBBox().xMin() for inst in facing), high))
+                index += 2
+                continue
+            if east:
+                channels.append((role, edge_x, low, edge_x + reach, high))
+            elif index == 0 or orientations[index - 1] not in ("MY", "R180"):
+                channels.append((role, edge_x - reach, low, edge_x, high))
+            index += 1
 
     # keep-outs: no row inside each SRAM's halo
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
@@ -380,10 +408,14 @@ def main():
                     and rbox.yMin() < box.yMax() + dy and box.yMin() - dy < rbox.yMax()):
                 intruders += 1
         check(intruders == 0, f"{inst.getName()}: no row within its halo ({intruders} found)")
-    # partial during global placement, soft from then on
+    # partial during global placement, soft from then on; one on each channel and one on the centre
     limits = [b for b in block.getBlockages() if b.isSoft() or 0 < b.getMaxDensity() < 100]
-    check(len(limits) >= len(macros) + 1,
-          f"density limits on the pin channels and the centre ({len(limits)} blockages)")
+    for role, x1, y1, x2, y2 in channels:
+        covered = [b for b in limits if b.getBBox().xMin() <= x1 + tolerance and b.getBBox().xMax() >= x2 - tolerance
+                   and b.getBBox().yMin() <= y1 + tolerance and b.getBBox().yMax() >= y2 - tolerance]
+        check(covered, f"{role}: density limit on the channel at x = {microns(block, x1):.2f} to {microns(block, x2):.2f} um")
+    check(len(limits) >= len(channels) + 1,
+          f"density limits on the {len(channels)} pin channels and the centre ({len(limits)} blockages)")
 
     # pins on their edges and routing layers
     check(settings.get("MAX_ROUTING_LAYER") == SIGNAL_TOP_LAYER,

@@ -43,7 +43,7 @@ set parasitics [read_parasitics $platform $database]
 
 # clock pins of registers and SRAMs
 set sram_pins {}
-foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram_*"]] {
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "is_memory == 1"]] {
   if {[get_property $pin lib_pin_name] eq "clk"} { lappend sram_pins [get_full_name $pin] }
 }
 if {[llength $sram_pins] == 0} { fail "no SRAM clock pins in $database" }

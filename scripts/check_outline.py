@@ -2,6 +2,7 @@
 # usage: openroad -python -no_splash -threads 1 -exit scripts/check_outline.py DATABASE [SETTINGS [SYNTH_REPORT]]
 # DATABASE is an .odb or a .def. SETTINGS defaults to flow/config.mk with the settings of the variant that
 # PCA_VARIANT names, and SYNTH_REPORT to that build's synth_stat.txt.
+import json
 import os
 import re
 import sys
@@ -16,6 +17,14 @@ UTILIZATION_TOLERANCE = 0.5  # percentage points
 def fail(message):
     print(f"check_outline: FAIL {message}")
     sys.exit(1)
+
+
+def design_macros():
+    design = os.path.join(root, os.environ.get("PCA_DESIGN") or "design.json")
+    try:
+        return json.load(open(design))["macros"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the macro list of {design}: {error}")
 
 
 if len(sys.argv) < 2:
@@ -35,7 +44,7 @@ database = odb.dbDatabase.create()
 if database_path.endswith(".def"):
     lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef"] \
         + [f"{platform}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")] \
-        + [f"{platform}/lef/fakeram_256x128.lef", f"{platform}/lef/fakeram_256x64.lef"]
+        + [f"{platform}/lef/{macro}.lef" for macro in design_macros()]
     for lef in lefs:
         if not os.path.isfile(lef):
             fail(f"cannot read {lef}")

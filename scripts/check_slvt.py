@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # usage: scripts/check_slvt.py [NETLIST [TOP]]   (default: the final netlist of the flow, top pca_top)
 # Tap, filler and decap cells are physical only and are left out of the count.
+import json
 import os
 import re
 import sys
@@ -18,6 +19,13 @@ def fail(message):
     print(f"check_slvt: FAIL {message}")
     sys.exit(1)
 
+
+root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+design = os.path.join(root, os.environ.get("PCA_DESIGN") or "design.json")
+try:
+    macros = set(json.load(open(design))["macros"])
+except (OSError, ValueError, KeyError) as error:
+    fail(f"cannot read the macro list of {design}: {error}")
 
 netlist = sys.argv[1] if len(sys.argv) > 1 else f"build/flow/results/asap7/pca/{os.environ.get('PCA_VARIANT') or 'base'}/6_final.v"
 top = sys.argv[2] if len(sys.argv) > 2 else "pca_top"
@@ -61,7 +69,7 @@ while stack:
             stack.append((master, copies * count))
         elif CELL.match(master):
             cells[master] += copies * count
-        elif not master.startswith("fakeram_"):
+        elif master not in macros:
             unknown.add(master)
 if unknown:
     fail(f"instances of unknown masters {sorted(unknown)[:5]}")

@@ -16,7 +16,7 @@ set pvt [read_timed_layout $platform $corner]
 
 # clock pins by clock, SRAMs apart from flip-flops; clock gates are left out
 set srams {}
-foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram_*"] { dict set srams [get_full_name $cell] 1 }
+foreach cell [get_cells -quiet -hierarchical -filter "is_memory == 1"] { dict set srams [get_full_name $cell] 1 }
 if {[dict size $srams] == 0} { fail "no SRAMs in $::env(PCA_DATABASE)" }
 set flops {}
 foreach cell [all_registers -edge_triggered -cells] { dict set flops [get_full_name $cell] 1 }

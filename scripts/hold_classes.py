@@ -9,7 +9,7 @@ import sys
 import odb
 
 HOLD_NAME = re.compile(r"(^|/)(hold\d+|eco_hold_\d+)$")
-ESTIMATE_SRAM = re.compile(r"^u_estimate_buffer/g_macro\[\d\]\.u_sram/u_macro$")
+ESTIMATE_SRAM = re.compile(r"^u_estimate_buffer/g_macro\[\d\]\.u_sram/(g_slice\[\d+\]\.)?u_macro$")
 
 if len(sys.argv) not in (2, 3):
     sys.exit("usage: hold_classes.py DATABASE [REPORT]")

@@ -7,6 +7,7 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -93,7 +94,15 @@ def read_list(path):
     return groups
 
 
+def is_memory(name):
+    stem = os.path.splitext(os.path.basename(name))[0]
+    liberty = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lib/NLDM", f"{stem}.lib")
+    return os.path.isfile(liberty) and re.search(r"^\s*memory\s*\(", open(liberty).read(), re.M) is not None
+
+
 # The kit SRAM models OR new data into the stored word, so a copy with a plain write is built against.
+# An SRAM model is known by the memory group of the kit's Liberty file of the same name, not by the
+# design file, because a list names the wrappers of its own benches.
 def kit_models(names, folder):
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog")
     models = []
@@ -101,7 +110,7 @@ def kit_models(names, folder):
         path = os.path.join(kit, name)
         if not os.path.isfile(path):
             stop(f"no kit model at {path}")
-        if os.path.basename(name).startswith("fakeram_"):
+        if is_memory(name):
             text = open(path).read().replace("(wd_in) | (mem[addr_in])", "(wd_in)")
             if "mem[addr_in] <= (wd_in);" not in text:
                 stop(f"cannot correct the write of {path}")

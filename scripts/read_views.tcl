@@ -1,12 +1,21 @@
 # shared by the own checks and the hand-off views; each caller defines fail
 
+set ::view_root [file dirname [file dirname [file normalize [info script]]]]
+
+# SRAM masters from the design file that PCA_DESIGN names
+proc design_macros {} {
+  if {[catch {exec $::view_root/flow/design_files.py $::view_root --macros} macros] || [llength $macros] == 0} {
+    fail "no macro masters from the design file: $macros"
+  }
+  return $macros
+}
+
 proc read_layout {platform database} {
   if {![file readable $database]} { fail "cannot read $database" }
   if {[string match *.def $database]} {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-    read_lef $platform/lef/fakeram_256x128.lef
-    read_lef $platform/lef/fakeram_256x64.lef
+    foreach macro [design_macros] { read_lef $platform/lef/$macro.lef }
     read_def $database
   } else {
     read_db $database
@@ -22,8 +31,7 @@ proc read_corner_liberty {platform pvt} {
     }
   }
   # the SRAMs have a typical view only
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  foreach macro [design_macros] { read_liberty $platform/lib/NLDM/$macro.lib }
 }
 
 # returns how the parasitics were obtained

@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 # usage: scripts/scan_shift.sh [--chains FILE] [DATABASE]
 # DATABASE defaults to 6_final.odb among the flow results, and FILE to the
-# scan_chains.txt beside the database.
+# scan_chains.txt beside the database. PCA_DESIGN names the design file
+# (design.json when unset).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+design=${PCA_DESIGN:-design.json}
 build=build/scan
+[ "$design" = design.json ] || build=build/scan-$(echo "${design%.json}" | sed 's|^design_||; s|/design$||; s|/|-|g')
 results=build/flow/results/asap7/pca/${PCA_VARIANT:-base}
 platform=${FLOW_HOME:-}/platforms/asap7
 database=6_final.odb
@@ -30,6 +33,13 @@ done
 [ -f "$chains" ] || fail "no chain description $chains"
 for tool in openroad yosys verilator; do
   command -v $tool > /dev/null || fail "no $tool on the path"
+done
+macros=$(flow/design_files.py "$root" --macros) && [ -n "$macros" ] ||
+  fail "cannot read the macro list of $design"
+models=
+for macro in $macros; do
+  [ -f $platform/verilog/$macro.v ] || fail "no model $platform/verilog/$macro.v"
+  models="$models $platform/verilog/$macro.v"
 done
 
 # the description may itself lie under the build folder
@@ -163,10 +173,6 @@ timeout 300 yosys -q -l $build/models.log \
   -p "$(for library in $libraries; do printf 'read_liberty -ignore_miss_func %s; ' $library; done) write_verilog -noattr $build/cells.v" \
   > /dev/null 2>&1 || fail "yosys could not build the cell models, see $build/models.log"
 
-for macro in fakeram_256x128 fakeram_256x64; do
-  [ -f $platform/verilog/$macro.v ] || fail "no model $platform/verilog/$macro.v"
-done
-
 while read -r master signals; do
   if [[ $master == ICG* ]]; then
     cat >> $build/cells.v << EOF
@@ -182,8 +188,9 @@ EOF
   fi
 done < $build/masters.txt
 
-missing=$(awk 'NR == FNR { if ($1 == "module") { sub(/[ (;].*/, "", $2); defined[$2] = 1 } next }
-               !($1 in defined) && $1 !~ /^fakeram_/ { print $1 }' $build/cells.v $build/masters.txt)
+missing=$(awk -v macros="$macros" 'BEGIN { split(macros, names, " "); for (n in names) defined[names[n]] = 1 }
+               NR == FNR { if ($1 == "module") { sub(/[ (;].*/, "", $2); defined[$2] = 1 } next }
+               !($1 in defined) { print $1 }' $build/cells.v $build/masters.txt)
 [ -z "$missing" ] || fail "no model for $(echo $missing | tr ' ' ',')"
 
 # description against the trace
@@ -222,7 +229,7 @@ lengths=$(awk -v traced_file=$build/traced.txt '
 timeout 900 verilator --binary --timing -j 8 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --timescale 1ns/1ps --top-module scan_shift_tb -Mdir $build/obj -fno-dfg -CFLAGS -O0 \
   tb/scan_shift_tb.sv $build/netlist.v $build/cells.v \
-  $platform/verilog/fakeram_256x128.v $platform/verilog/fakeram_256x64.v > $build/build.log 2>&1 || {
+  $models > $build/build.log 2>&1 || {
   grep -A4 '%Error' $build/build.log | head -20
   fail "verilator could not build the bench, see $build/build.log"
 }

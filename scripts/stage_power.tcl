@@ -1,4 +1,4 @@
-# usage: PCA_DATABASE=ODB PCA_ACTIVITY=TCL [PCA_SPEF=SPEF] [PCA_SWAPS=REPORT] PCA_POWER=TSV openroad -exit scripts/stage_power.tcl
+# usage: PCA_DATABASE=ODB PCA_ACTIVITY=TCL [PCA_SPEF=SPEF] [PCA_SWAPS=REPORT] [PCA_DESIGN=JSON] PCA_POWER=TSV openroad -exit scripts/stage_power.tcl
 # Power of each instance at TT with the pin activity of a workload simulation
 # (the activity.tcl that sign-off's activity step writes), on any stage's
 # database, to judge a lever before routing. Without PCA_SPEF the wires are
@@ -16,8 +16,15 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $platform/asap7sc7p5t_${group}_${flavour}_TT_nldm_2*.lib*]
   }
 }
-read_liberty $platform/fakeram_256x128.lib
-read_liberty $platform/fakeram_256x64.lib
+# the design file's SRAMs, typical view only
+set root [file dirname [file dirname [file normalize [info script]]]]
+if {[catch {exec $root/flow/design_files.py $root --macros} macros] || [llength $macros] == 0} {
+  puts "stage_power: FAIL no macro masters from the design file: $macros"
+  exit 1
+}
+foreach macro $macros {
+  read_liberty $platform/$macro.lib
+}
 read_db $::env(PCA_DATABASE)
 if {[info exists ::env(PCA_SWAPS)]} {
   set swaps 0

@@ -114,17 +114,22 @@ foreach {label cells} [list lag_accumulator $lag phase_accumulator $phase interc
 }
 
 # SRAMs, clock to output and inputs
-set macros [get_cells -hierarchical -filter "ref_name =~ fakeram_*" *]
-if {[llength $macros] != 6} {
-  fail "[llength $macros] SRAMs, not 6"
-}
-foreach macro $macros {
+# A wrapper of several slices is one class, so the slices of a role are
+# grouped under the wrapper's path.
+set wrappers {}
+foreach macro [get_cells -hierarchical -filter "is_memory == 1" *] {
   set name [get_full_name $macro]
-  regsub {/u_macro$} $name {} short
-  class_slack "sram_read $short" -from [get_pins $name/rd_out*]
-  class_slack "sram_address $short" -to [get_pins $name/addr_in*]
-  class_slack "sram_data $short" -to [get_pins $name/wd_in*]
-  class_slack "sram_enables $short" -to [get_pins [list $name/we_in $name/ce_in]]
+  regsub {/(g_slice\\?\[[0-9]+\\?\]\.)?u_macro$} $name {} short
+  dict lappend wrappers $short $name
+}
+if {[dict size $wrappers] != 6} {
+  fail "[dict size $wrappers] SRAM wrappers, not 6"
+}
+dict for {short names} $wrappers {
+  class_slack "sram_read $short" -from [get_pins [lmap name $names {string cat $name/rd_out*}]]
+  class_slack "sram_address $short" -to [get_pins [lmap name $names {string cat $name/addr_in*}]]
+  class_slack "sram_data $short" -to [get_pins [lmap name $names {string cat $name/wd_in*}]]
+  class_slack "sram_enables $short" -to [get_pins [concat {*}[lmap name $names {list $name/we_in $name/ce_in}]]]
 }
 
 # clock-gate enables
@@ -177,7 +182,7 @@ foreach path [lrange [find_timing_paths -path_delay max -group_path_count 20 -en
     }
     set cell [get_full_name $inst]
     set master [get_property $inst ref_name]
-    if {[string match fakeram_* $master]} {
+    if {[get_property $inst is_memory]} {
       set sram $cell
     }
     if {[lsearch -exact $cells $cell] >= 0} {

@@ -102,8 +102,8 @@ if {[info exists ::env(PCA_TOP_DRIVER_SLEW)]} {
 # block constraints at each instance
 if {$kind eq "flat"} {
   # the SRAM views are typical-only, so the block's sign-off gives them 10% instead of 5%
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells -filter "is_memory == 1" */*]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells -filter "is_memory == 1" */*]
 }
 foreach bank {0 1} {
   set pca_instance u_bank$bank

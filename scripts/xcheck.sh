@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # usage: scripts/xcheck.sh [--reset-cycles N]
 # N is the length of both resets in hclk cycles (8 by default, 0 for none).
+# PCA_DESIGN names the design file (design.json when unset).
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+design=${PCA_DESIGN:-design.json}
 build=build/checks/xcheck
+[ "$design" = design.json ] || build=build/checks/xcheck-$(echo "${design%.json}" | sed 's|^design_||; s|/design$||; s|/|-|g')
 kit=${FLOW_HOME:-}/platforms/asap7/verilog
 reset_cycles=8
 
@@ -25,13 +28,21 @@ done
 rm -rf $build
 mkdir -p $build
 
+# design files
+rtl=$(flow/design_files.py "$root") && rtl=$(realpath --relative-to=. $rtl) ||
+  fail "cannot read the file list of $design"
+macros=$(flow/design_files.py "$root" --macros) && [ -n "$macros" ] ||
+  fail "cannot read the macro list of $design"
+
 # kit models
 # Icarus rejects the specify blocks of the SRAM and ICG models, and the SRAM
 # model ORs new data into the stored word, so run-time copies are corrected here.
-for macro in fakeram_256x128 fakeram_256x64; do
+models=
+for macro in $macros; do
   [ -f $kit/$macro.v ] || fail "no model $kit/$macro.v"
   sed -e '/^ *specify/,/^ *endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $kit/$macro.v > $build/$macro.v
   grep -q 'mem\[addr_in\] <= (wd_in);' $build/$macro.v || fail "cannot correct the write of $macro"
+  models="$models $build/$macro.v"
 done
 
 cells=$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -45,10 +56,8 @@ cells=$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 grep -q 'delayed_CLK = CLK' $build/icg.v || fail "cannot take ICGx1_ASAP7_75t_R from $cells"
 
 # build
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "cannot read the file list of design.json"
 iverilog -g2012 -o $build/xcheck.vvp -s xcheck_tb tb/xcheck_tb.sv $rtl \
-  $build/fakeram_256x128.v $build/fakeram_256x64.v $build/icg.v > $build/compile.log 2>&1 || {
+  $models $build/icg.v > $build/compile.log 2>&1 || {
   tail -5 $build/compile.log
   fail "iverilog cannot build the RTL, see $build/compile.log"
 }

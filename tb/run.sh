@@ -1,26 +1,37 @@
 #!/bin/sh
 # usage: tb/run.sh [test ...]   (every run when none is named)
+# PCA_DESIGN names the design file (design.json when unset).
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
+design=${PCA_DESIGN:-design.json}
 build=build/tb
+[ "$design" = design.json ] || build=build/tb-$(echo "${design%.json}" | sed 's|^design_||; s|/design$||; s|/|-|g')
 kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p $build
 
+# design files
+files=$(flow/design_files.py "$root")
+rtl=$(realpath --relative-to=. $files)
+macros=$(flow/design_files.py "$root" --macros)
+[ -n "$macros" ] || { echo "run.sh: $design lists no macros" >&2; exit 1; }
+
 # The kit SRAM models OR new data into the stored word, so a run-time copy with a plain write is used.
-for macro in fakeram_256x128 fakeram_256x64; do
+models=
+for macro in $macros; do
   sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' $kit/$macro.v > $build/$macro.v
   if ! grep -q 'mem\[addr_in\] <= (wd_in);' $build/$macro.v; then
     echo "run.sh: cannot correct the write of $macro" >&2
     exit 1
   fi
+  models="$models $build/$macro.v"
 done
 
 # build
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 4 --threads 1 \
   --timescale 1ns/1ps --top-module pca_tb -Mdir $build/obj \
-  rtl/*.sv tb/pca_registers_pkg.sv tb/pca_tb.sv $build/fakeram_256x128.v $build/fakeram_256x64.v \
+  $rtl tb/pca_registers_pkg.sv tb/pca_tb.sv $models \
   $kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $build/build.log 2>&1 || {
   grep -A4 '%Error' $build/build.log | head -40 >&2
   exit 1

@@ -1,0 +1,27 @@
+# Release 4.0: release 2.0's RTL, constraints and outline with every SRAM
+# built from fakeram7_256x32 slices (design_sram32.json), for a chip that
+# serves all its memories with one macro type.
+
+# floorplan
+# Each 256 x 128 role stands as two columns of two slices whose pins face
+# across one channel, so the role with its channel keeps release 2.0's
+# 36.72 um. Slice k holds bits 32k to 32k + 31, so the ZC store's bits i and
+# i + 64, between which the lanes' half select chooses, face each other in
+# one row. Each estimate bank is one facing pair.
+export PCA_MACRO_PLAN = zc:MY,R0:west+north tracking:MY,R0:east+north \
+                        e0:MY,R0:north e1:MY,R0:north e2:MY,R0:south e3:MY,R0:south
+export PCA_MACRO_SLICES = zc:4 tracking:4 e0:2 e1:2 e2:2 e3:2
+# Sixteen slices draw about 93 mW against release 2.0's 36 mW, so each net's
+# M7 and M8 straps are at release 3.0's 10 um (specification, 32-bit memory set).
+export PCA_PDN_UPPER_PITCH = 10.0
+# The clk registers' centroid lies at x = 123.87 um (global placement of run
+# trial-5), on E2's west slice, so flow/io_pins.tcl moves the pin to that
+# slice's back, west of its halo.
+export PCA_CLOCK_PIN_X = 123.87
+
+# spare cells
+# The slices cover fewer grid points than release 2.0's SRAMs, so release
+# 2.0's 15 by 10 grid gave 148 islands, 2.07% of the cells at global
+# placement. 14 by 10 left a cell in E3's channel 21.4 um from the nearest
+# spare flop. 15 by 9 keeps release 2.0's 15 um across the channels.
+export PCA_SPARE_GRID = 15 9
