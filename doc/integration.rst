@@ -117,6 +117,11 @@ Ports, registers and the order of events at the ports are given in the interface
 
 ``clk`` and ``rst_n`` are fixed by the flow near the middle of the south edge, and each ``scan_in`` and ``scan_out`` is placed by the scan stage beside the end flop of its chain (see Scan below). The other pins keep their edges but are set along them by the placer, so their spans can change with every layout. The spans below are the pin centres in the final database of run release-11 (release 2.0). Apart from the scan pins, they are the same as in release 1.5 (run release-9).
 
+.. figure:: images/pca_floorplan.png
+   :width: 600
+
+   Floorplan of release 1.5, with the die and core outline, the six SRAMs by role, the standard cells by unit, the spare islands and the pin sides (run release-9, ``flow/floorplan_picture.py``, ``make picture``). Release 2.0 keeps its outline, SRAM places and pin sides.
+
 .. list-table::
    :header-rows: 1
 
@@ -939,6 +944,11 @@ Release 3.0 is release 2.0 in a smaller outline, for a chip that places two inst
 The figures of this section come from release 3.0's release run, release-12, and release 2.0's figures beside them from run release-11. Release 3.0 is signed off (runs/release-12.rst).
 
 Each compact instance is read at the top as section Reading the views at a top describes, with the views of ``build/handoff-compact/`` and one ``pca_instance.sdc`` for each instance.
+
+.. figure:: images/pca_routed_3_0.png
+   :width: 600
+
+   Routed layout of release 3.0, signal wires on M2 to M7 by layer and the SRAMs by role (run release-12, ``flow/layout_picture.py`` in the final stage). The SRAMs keep release 2.0's corners and orientations and the pins its sides. The placed picture and the congestion map of the derivative are in the record of run trial-4.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -1,78 +1,51 @@
 # Fatehabad-PCA
 
-Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps), release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Each is built from its own commit.
+Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and the default build, release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Release 4.0, which is being built, is release 2.0 with every SRAM made of 256x32 slices. Each release is built from its own commit.
 
-**State: release 3.0 is signed off, and so are releases 2.0 and 1.5.1.** Release 3.0 is the flow variant `compact` of this tree (`make signoff VARIANT=compact`): release 2.0's RTL, reference model, bench, constraints, port budgets, pin sides and SRAM roles in a 3:2 die of 200.88 x 133.92 um (26,902 um2, release 2.0: 36,028 um2), where the synthesized area fills 62.1% of the core. Its settings (`flow/compact.mk`) give the outline, the M7 and M8 supply straps at half release 2.0's pitch, the `clk` pin moved off E2, a placement density of 0.70, a 13 by 9 spare grid, the ingress port buffers at their pins and a 5 ps setup margin in the repairs (specification, section Compact derivative). It takes the default's synthesized netlist. Its trial (run trial-4) stopped a first attempt at global route (-14.7 ps at SS on `s_axis_tvalid` into the ZC store's clock gate), and the second reached +5.1 ps at global route and +9.8 ps routed, a gap of 4.7 ps. Its release run (release-12, runs/release-12.rst) was `make signoff VARIANT=compact` in a clean checkout of commit 4ebd791 with an empty build, on 8 threads: SIGNOFF FAIL with 27 checks passed and only the record check failed, since `runs/signoff.csv` had no row for `pca_compact`, and the own checks passed. `signoff run --record` on its build gave SIGNOFF PASS with 27 checks passed and wrote the derivative's figures under `pca_compact` in `runs/signoff.csv`, and `signoff run --release` on the same build at commit e24b7c3, which holds these records, gave SIGNOFF PASS with 28 checks passed. `make signoff` still builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`.
+<img src="doc/images/pca_routed_2_0.png" width="480" alt="Routed layout of pca release 2.0: signal wires on M2 to M7 by layer, SRAMs by role (run release-11)">
 
-Release 2.0 is the block's 1.2 GHz grade: `clk` at 833 ps in mode func, the crossings' and resets' bounds at 833 ps, the bench's clock at 833 ps, and every other limit of the specification as it was. Synthesis hands ABC the 833 ps period too, but ORFS's ABC speed script does not use a delay target, so the netlist is release 1.5.1's to the byte, and the flow's repairs close the period. Its trial at 833 ps (run trial-3) found no failing path after the tree, at global route (+0.5 ps at SS) or routed (+19.26 ps), so the RTL is release 1.5.1's, unchanged. The flow is release 1.5.1's, with its power recovery at the same 50 ps floor. `make signoff` builds release 2.0.
+Release 2.0 as routed, with the signal wires on M2 to M7 by layer and the SRAMs by role (run release-11).
 
-The release run (release-11, runs/release-11.rst) was `make signoff` in a clean checkout of commit 9294aec with an empty build, on 8 threads. It gave SIGNOFF FAIL with 27 checks passed and only the record check failed, since `runs/signoff.csv` held release 1.5.1's figures at 1.0 ns, and the own checks passed. `signoff run --record` on its build gave SIGNOFF PASS with 27 checks passed and renewed `runs/signoff.csv` with the grade's figures. `signoff run --release` on the same build at commit 2517050, which holds release-11's records, gave SIGNOFF PASS with 28 checks passed.
+## State
 
-Release 1.5.1 (run release-10, commit 8f32710, `--release` at 1cc9391) stays the 1.0 GHz grade. It keeps release 1.5's layout and gives it timing views with early and late arcs in both modes and at every corner (integration notes, sections Views to Limits of the timing views).
-
-Release 1.5 (run release-9, commit 5c32684, `--release` at 2adf8fe) laid out release 1.4's function again as a full-mask release that takes 50.53 mW on sign-off's workload against 52.87 mW in release 1.4, with BUFx6f clock leaves, no dummy loads, the estimate SRAMs' hold margin on their write-data pins alone and a recovery of thresholds on the routed database (specification, sections Clock tree, Power recovery and Power; runs/release-9.rst). Its views had only late clock-to-output arcs, no derates and no mode shift (design review, H1 to H4 and V1 to V5).
-
-Release 1.4 (run release-7, commit a973841, `--release` at b072dff) was a metal-only revision of release 1.3, made with 24 spare cells in the interconnect alone. The section Releases below says how each release is built.
-
-![Floorplan of pca: die and core outline, the six SRAMs by role, standard cells by unit, spare islands, pin sides (run release-9)](doc/images/pca_floorplan.png)
-
-| Release 3.0, compact (run release-12) | Release 2.0 (run release-11) | Release 1.5 and 1.5.1 (run release-9) |
-|---|---|---|
-| ![Routed layout of pca release 3.0, the compact derivative: signal wires on M2 to M7 by layer, SRAMs by role (run release-12)](doc/images/pca_routed_3_0.png) | ![Routed layout of pca release 2.0: signal wires on M2 to M7 by layer, SRAMs by role (run release-11)](doc/images/pca_routed_2_0.png) | ![Routed layout of pca release 1.5: signal wires on M2 to M7 by layer, SRAMs by role (run release-9)](doc/images/pca_routed_1_5.png) |
-
-The floorplan picture is drawn by `flow/floorplan_picture.py` (`make picture`) and the routed pictures by `flow/layout_picture.py` in the final stage, from routed databases. The floorplan picture is release 1.5's (run release-9); release 2.0 keeps its outline, SRAM places and pin sides, and release 3.0 its SRAM corners, orientations and pin sides in the smaller die (runs/trial-4.rst has its placed picture and congestion map). Release 1.4's revision picture (`doc/images/pca_metal_1_4.png`, `flow/metal_picture.py`) and release 1.3's routed picture are kept in the integration notes, section Metal revision 1.4.
+Releases 3.0, 2.0 and 1.5.1 are signed off, and release 4.0 is open. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0 (`VARIANT=sram32`) is being built by run release-13, is not signed off and has no figures yet. `signoff/pending` holds no row. `make signoff` builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`. The history of every release and its runs is in the release notes.
 
 ## Targets
 
-Release 3.0's figures are from run release-12 (commit 4ebd791), release 2.0's from run release-11 (commit 9294aec) and release 1.5.1's from run release-10, whose sign-off figures equal release-9's (release 1.5's layout), unless another run is named. Status holds for releases 3.0 and 2.0.
+Release 2.0's figures are from run release-11 and release 3.0's from run release-12, unless another run is named. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Status holds for releases 2.0 and 3.0, and every target of release 4.0 is open.
 
-| Target | Limit | Release 3.0, compact (release-12) | Release 2.0, 833 ps (release-11) | Release 1.5.1, 1.0 ns (release-10) | Status |
+| Target | Limit | Release 2.0, 833 ps (release-11) | Release 3.0, compact (release-12) | Release 4.0, sram32 | Status |
 |---|---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 833 ps in releases 3.0 and 2.0 (1.0 ns in release 1.5.1), no negative slack | WNS +7.7 ps, TNS 0 | WNS +19.1 ps, TNS 0 | WNS +53.0 ps, TNS 0 | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +36.4, +21.0, +7.8 ps | met |
-| Throughput | at most 408 cycles a branch-symbol | 408 | 408 | 408 | met |
-| Bit-exact results against the model | every result | the same | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | met |
-| RTL against the final netlist | every register proved or on random runs | pass | pass | pass | met |
-| Standard cells' energy on the workload | release 2.0: at most 1,494.6 nJ (release 1.5's layout before recovery); release 1.5: at most 1,422.3 nJ | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,393.7 nJ, 17.45 mW over 79,884.37 ns | met |
-| Workload window | at most 79,884.37 ns | 68,908.37 ns | 68,908.37 ns | 79,884.37 ns | met |
-| Power on the workload | no limit in release 2.0 (release 1.5: below 52.87 mW) | 56.30 mW, 4.98 mW clock, 35.79 mW SRAMs | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 50.53 mW, 4.40 mW clock, 33.09 mW SRAMs | reported |
-| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 26,121 | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 33,277 | met |
-| Placed cells | about 50,000 | 80,782, 1,313 spare cells among them | 81,221 in sign-off's count, 1,768 spare cells among them | 80,902 | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | its own target: die at most 27,000 um2; 26,902 um2, 1.500 | 36,028 um2, 1.500 | the same | met |
-| Utilization | 46% at the start | its own target: 62.1% at the start (61.73% of release 2.0's synthesis); 65.7% routed | 47.8% placed, 48.8% routed, spares included | 47.7%, 48.7% | met |
-| SLVT share | at most 28% of cells, on the final database | 8.79%, 8.65% (26.37% routed before the recovery) | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 1.73%, 1.69% | met (own check) |
-| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.42% at placement, a spare of each type within 16.36 um on the final database (hand-off) | 1.90% at placement, a spare of each type within 16.71 um | 1.85%, 16.74 um | met (own check and hand-off) |
-| Clock insertion delay | at most 350 ps at every clock pin | 273.2 ps (SS), 181.9 ps (FF) | 288.3 ps (SS), 200.1 ps (FF) | 286.1, 198.1 ps | met (own check) |
-| Clock-pin slew at TT | at most 60 ps | 52.0 ps | 50.7 ps | 45.8 ps | met |
-| Max slew | at most 320 ps | 314.2 ps at SS, on a scan link into a de-rotator's phase register | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 278.6 ps at SS | met |
-| Static IR drop | at most 2% per rail | 0.72% VDD, 0.72% VSS, with M7 and M8 straps at 10 um | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 1.24% VDD, 0.91% VSS | met |
-| Routing, DRC, LVS | no marker | pass | routing, DRC and LVS pass | pass | met |
-| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | 0.0 ps; at most 3.2 ps at 10 to 40 ps of clock slew (SS, run views-1) | met |
-| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | setup -6.2 to +0.1, hold -100.3 to +2.6, resets 11.0 to 48.6 lower; 118 of 118 at 28 ps | met |
-| CI | about 20 minutes | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 1,405 s at 8f32710 | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | WNS +19.1 ps, TNS 0 | WNS +7.7 ps, TNS 0 | not yet run | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | not yet run | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | 408 | not yet run | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | not yet run | met |
+| RTL against the final netlist | every register proved or on random runs | pass | pass | not yet run | met |
+| Standard cells' energy on the workload | at most 1,494.6 nJ (release 1.5's layout before recovery) | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | not yet run | met |
+| Workload window | at most 79,884.37 ns | 68,908.37 ns | 68,908.37 ns | not yet run | met |
+| Power on the workload | no limit | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 56.30 mW, 4.98 mW clock, 35.79 mW SRAMs | not yet run | reported |
+| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 26,121 | not yet run | met |
+| Placed cells | about 50,000 | 81,221 in sign-off's count, 1,768 spare cells among them | 80,782, 1,313 spare cells among them | not yet run | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | its own target: die at most 27,000 um2; 26,902 um2, 1.500 | not yet run | met |
+| Utilization | 46% at the start | 47.8% placed, 48.8% routed, spares included | its own target: 62.1% at the start (61.73% of release 2.0's synthesis); 65.7% routed | not yet run | met |
+| SLVT share | at most 28% of cells, on the final database | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 8.79%, 8.65% (26.37% routed before the recovery) | not yet run | met (own check) |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.90% at placement, a spare of each type within 16.71 um | 1.42% at placement, a spare of each type within 16.36 um on the final database (hand-off) | not yet run | met (own check and hand-off) |
+| Clock insertion delay | at most 350 ps at every clock pin | 288.3 ps (SS), 200.1 ps (FF) | 273.2 ps (SS), 181.9 ps (FF) | not yet run | met (own check) |
+| Clock-pin slew at TT | at most 60 ps | 50.7 ps | 52.0 ps | not yet run | met |
+| Max slew | at most 320 ps | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 314.2 ps at SS, on a scan link into a de-rotator's phase register | not yet run | met |
+| Static IR drop | at most 2% per rail | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 0.72% VDD, 0.72% VSS, with M7 and M8 straps at 10 um | not yet run | met |
+| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | not yet run | met |
+| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | the same | not yet run | met |
+| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | not yet run | met |
+| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | not yet run | met |
 
-Mean clock arrival at the port registers, which the neighbours balance to, with 20 ps of slew at the clock pins (release 2.0, run release-11, from `build/handoff/clock_insertion.csv`; release 1.5.1's table is in its own commit's README):
-
-| Corner | clk registers (min / mean / max) | ingress | results | hclk host |
-|---|---|---|---|---|---|
-| SS | 219.6 / 241.0 / 276.2 ps | 251.6 ps | 240.9 ps | 49.1 ps |
-| TT | 171.9 / 189.3 / 220.8 ps | 198.3 ps | 188.7 ps | 38.7 ps |
-| FF | 145.7 / 161.9 / 192.4 ps | 170.5 ps | 160.6 ps | 33.0 ps |
-
-Release 3.0's means (run release-12, `build/handoff-compact/clock_insertion.csv`):
-
-| Corner | clk registers (min / mean / max) | ingress | results | hclk host |
-|---|---|---|---|---|
-| SS | 217.2 / 239.5 / 262.5 ps | 247.2 ps | 232.7 ps | 49.7 ps |
-| TT | 170.6 / 187.2 / 206.1 ps | 193.8 ps | 180.2 ps | 39.2 ps |
-| FF | 145.8 / 159.4 / 176.6 ps | 165.9 ps | 152.3 ps | 33.4 ps |
-
-`scan_en` reaches the scan enables 49.9 to 1,839.7 ps after the port at SS, 31.6 to 1,353.7 ps at FF (run release-11, `build/handoff/scan_en_arrival.csv`; integration notes, section Scan). In release 3.0 it reaches them 46.9 to 1,776.6 ps after the port at SS and 25.0 to 1,285.1 ps at FF (run release-12, `build/handoff-compact/scan_en_arrival.csv`).
+The mean clock arrivals at the port registers, to which the neighbours balance, and the arrival of `scan_en` at the scan enables are tabled in the integration notes, sections Clock table and Scan for release 2.0 and section Compact derivative (release 3.0) for release 3.0.
 
 ## Releases
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
+| 4.0 (1.2 GHz, 256x32 slices) | not yet released | release-13, being built | `make signoff VARIANT=sram32` |
 | 3.0 (1.2 GHz, compact) | e24b7c3 | release-12 (4ebd791, `--release` at e24b7c3) | `git checkout e24b7c3 && make signoff VARIANT=compact` (about 2 h on 8 threads) |
 | 2.0 (1.2 GHz) | 2517050 | release-11 (9294aec, `--release` at 2517050) | `git checkout 2517050 && make signoff` (about 3 h on 8 threads) |
 | 1.5.1 (1.0 GHz) | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
@@ -82,7 +55,9 @@ Release 3.0's means (run release-12, `build/handoff-compact/clock_insertion.csv`
 
 Each release is built from its own commit in a clean checkout with full history and an empty `build/`, as its release run was.
 
-The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database:
+### Metal revisions
+
+The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database. Release 4.0 gets its own once it is signed off.
 
 | Grade | Base commits | Base view | Made from |
 |---|---|---|---|
@@ -94,7 +69,7 @@ A revision needs `BASE_COMMIT` set to one of these commits, so that `make base` 
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off: only its verdict SIGNOFF PASS counts as signed off, and the project adds no wrapper or copy of its checks. Besides it: OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU time (`/usr/bin/time`, for the flow's stage times) and Python 3.11.
+The project needs the installed `signoff` command, which is its sign-off: only its verdict SIGNOFF PASS counts as signed off, and the project adds no wrapper or copy of its checks. The targets that sign-off does not measure are held by the project's own checks (`scripts/own_checks.sh`, run by `make signoff` after sign-off), marked "own check" in the targets table. They stand beside the verdict and never replace it. Besides `signoff`, the project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Yosys with read_slang, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, GNU time (`/usr/bin/time`, for the flow's stage times) and Python 3.11.
 
 ## Test command
 
@@ -111,7 +86,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make` or `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make eco` | the flow to the routed database and its ECO stage (clock slew repair, power recovery and hold repair on extracted parasitics, `5_2_eco.txt`) |
 | `make grt` | the flow to global routing, with its congestion map `build/flow/5_1_grt_congestion.png` |
-| `make trial-paths`, `make trial-paths-routed` | setup at SS by unit, by path class and along the 20 worst paths (`scripts/trial_paths.tcl`) on the placed, tree and global-route databases, or on the routed database before the ECO stage (runs/trial-3.rst) |
+| `make trial-paths`, `make trial-paths-routed` | setup at SS by unit, by path class and along the 20 worst paths (`scripts/trial_paths.tcl`) on the placed, tree and global-route databases, or on the routed database before the ECO stage (run trial-3) |
 | `make final` | the full-mask flow of the current RTL to the routed, filled database and GDS |
 | `make bench` | the bench on the RTL through sign-off |
 | `make bench-local` | the bench in Verilator without sign-off, with a run-time copy of the SRAM models |
@@ -129,6 +104,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make mutants-survivors` | the survivors of sign-off's mutant run, against the unit benches of the CORDIC, de-rotator and tracking filter |
 | `make signoff` | the full-mask flow, the hand-off views, the picture, the whole sign-off run and the own checks |
 | `VARIANT=compact` on any target above that builds, checks or hands off a layout | the same for release 3.0, the compact derivative, with `flow/compact.mk` over `flow/config.mk`, results under `build/flow/results/asap7/pca/compact/`, stamps under `build/flow/stamps-compact/`, pictures under `build/flow/compact/`, the hand-off under `build/handoff-compact/` and sign-off by `signoff/pca_compact.toml` under `build/signoff/pca_compact/` |
+| `VARIANT=sram32` on the same targets | the same for release 4.0, being built, with sign-off by `signoff/pca_sram32.toml` |
 
 A stage of the flow is redone when the content of its inputs changes. Synthesis drops the source paths from the netlist, so a checkout anywhere maps the same cells.
 
@@ -136,7 +112,7 @@ A stage of the flow is redone when the content of its inputs changes. Synthesis 
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface description, design review, testbench plan, integration notes |
+| `doc/` | specification, interface description, design review, testbench plan, integration notes, release notes, and their pictures under `doc/images/` |
 | `rtl/` | SystemVerilog, one module per file, and the sine-table generator |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected results, and the own checks' bad inputs |
