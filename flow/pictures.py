@@ -6,7 +6,7 @@ import zlib
 import klayout.db as kdb
 import klayout.lay as klay
 import odb
-from sram_roles import macro_role
+from sram_roles import macro_role, macro_slice
 
 ROLES = ("zc", "tracking", "e0", "e1", "e2", "e3")
 
@@ -20,17 +20,20 @@ def read_block(path, tool):
 
 
 def sram_boxes(block, tool):
-    srams = {}
+    """Each SRAM's box by role, with the slice number after the role where a role has several."""
+    found = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             role = macro_role(inst)
-            if role is None or role in srams:
+            if role is None or (role, macro_slice(inst)) in found:
                 sys.exit("%s: no single role for SRAM %s" % (tool, inst.getName()))
-            srams[role] = inst.getBBox()
-    missing = set(ROLES) - set(srams)
+            found[(role, macro_slice(inst))] = inst.getBBox()
+    roles = [role for role, _ in found]
+    missing = set(ROLES) - set(roles)
     if missing:
         sys.exit("%s: no SRAM for %s" % (tool, ", ".join(sorted(missing))))
-    return srams
+    return {role if roles.count(role) == 1 else "%s %d" % (role, index): box
+            for (role, index), box in sorted(found.items(), key=lambda item: (ROLES.index(item[0][0]), item[0][1]))}
 
 
 # A KLayout layout drawn in microns, one layer for each colour in the order

@@ -19,6 +19,18 @@ export PCA_PDN_UPPER_PITCH = 10.0
 # slice's back, west of its halo.
 export PCA_CLOCK_PIN_X = 123.87
 
+# placement
+# In run trial-5's first attempt the one endpoint under 0 ps after the tree
+# and at global route (-3.9 and -0.1 ps at SS) was s_axis_tvalid into the ZC
+# store's clock gate, as in release 3.0's trial. Its port buffer stood far
+# from the pin, so that wire took 75.1 ps from the outside driver at 151 ps of
+# slew. The ingress inputs get their buffers at the pins, and the repairs keep
+# 5 ps of setup, since the twenty next endpoints at global route had 0.6 to
+# 4.4 ps (m_axis_tready into the egress and the ZC half select into lanes 2
+# and 3).
+export PCA_PIN_BUFFER_PORTS = s_axis_*
+export SETUP_SLACK_MARGIN = 5
+
 # spare cells
 # The slices cover fewer grid points than release 2.0's SRAMs, so release
 # 2.0's 15 by 10 grid gave 148 islands, 2.07% of the cells at global
