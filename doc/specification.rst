@@ -3,7 +3,7 @@ Fatehabad-PCA specification
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. The ASIC carries two instances, one a bank. The block takes frequency-domain SRS from the upstream FFT over AXI4-Stream, despreads it by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port as 64-bit AXI4-Stream results. The host configures it over AHB-Lite.
 
-The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0, at 1.0 GHz as release 1.5.1, and at 1.2 GHz in a die a quarter smaller as release 3.0, the compact derivative (section Compact derivative). It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
+The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0, at 1.0 GHz as release 1.5.1, and at 1.2 GHz in a die a quarter smaller as release 3.0, the compact derivative (section Compact derivative). Release 4.0 is release 2.0 with every SRAM built from 256x32 slices (section 32-bit memory set). It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
 
 Function
 --------
@@ -563,6 +563,67 @@ Static IR drop follows the current density, because sign-off feeds each net at e
 The spare islands stand on a 13 by 9 grid, 14.95 by 14.40 um apart. In run trial-4 101 islands were placed (16 points fell on an SRAM, and their nearest free place lay within half a pitch of an island already placed), 148.7 um2 or 1.42% of the standard-cell area at placement, and every cell had a spare of each type within 16.2 um at global placement.
 
 Release 3.0 meets every other limit of release 2.0 in run release-12: setup at SS +7.7 ps, hold at FF +5.5 ps, 1,412.9 nJ of standard-cell energy on the workload against release 2.0's 1,418.9 nJ, SLVT at 8.79% of the cells without spares on the final database, insertion delay at most 273.2 ps at SS and clock-pin slew 52.0 ps at TT. Its spares serve a metal fix on release 3.0's own base, which must close at 833 ps as on release 2.0's (section Spare cells). The recovery left 0 of its 26,121 recovered cells under the 50 ps floor, and 240 endpoints were under 50 ps at SS after the ECO stage, the worst at +8.7 ps in the stage's timing (+7.7 ps in sign-off's), so a fix through those paths has less room than on release 2.0's base.
+
+32-bit memory set
+~~~~~~~~~~~~~~~~~
+
+Release 4.0 is the 1.2 GHz grade with every SRAM built from the platform's ``fakeram7_256x32``, for a chip that uses one SRAM macro type for all its memories, so that one memory BIST controller and one repair scheme serve the die. It is the flow variant ``sram32`` of the same tree, built by ``make signoff VARIANT=sram32``. The function, the constraints, the port budgets, the pin sides, the SRAM roles and the outline are release 2.0's, at 833 ps. ``flow/sram32.mk`` holds the variant's settings over ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Words x bits
+     - Slices
+     - Slice data bits
+   * - ZC store
+     - 256 x 128
+     - 4
+     - 0-31, 32-63, 64-95, 96-127
+   * - Tracking SRAM
+     - 256 x 128
+     - 4
+     - 0-31, 32-63, 64-95, 96-127
+   * - Estimate banks E0 to E3
+     - 256 x 64 each
+     - 2 each
+     - 0-31, 32-63
+
+A slice is 8.36 x 42.0 um with its pins on M4 along the west edge of its R0 view, and sixteen slices take 5,617.9 um2, the area of release 2.0's six macros. Its Liberty model has the arcs, the pin capacitances (25 fF on ``clk``, 5 fF on the other inputs), the per-access energy and the leakage of ``fakeram_256x64``, and it is typical-only like the other fakeram models, so every SRAM power and timing figure of this release is an estimate. The wrappers in ``rtl/sram32/`` keep the module names and ports of ``rtl/sram_256x128.sv`` and ``rtl/sram_256x64.sv``. Slice k (``g_slice[k].u_macro``) holds bits 32k to 32k + 31, and the address, chip enable, write enable and clock are shared by the slices of a role. ``design_sram32.json`` names these wrappers and the macro. ``flow/flow.mk`` hands it to the flow and the project's simulations as ``PCA_DESIGN``, and the variant is synthesized on its own. The tree drives sixteen SRAM clock pins, 400 fF against release 2.0's 150 fF.
+
+Each 256x128 role stands as two columns of two stacked slices whose pins face each other across one 20 um channel, so the role and its channel keep release 2.0's width of 8.36 + 20 + 8.36 = 36.72 um. Slices 0 and 1 form the west column (MY) and slices 2 and 3 the east column (R0), with slices 0 and 2 in the upper row. The ZC store's bits i and i + 64, between which the lanes' half select chooses, therefore face each other across the channel in one row. Each estimate bank is one facing pair, MY then R0, of the same 36.72 um. The pins of every slice face into its role's channel, so the banks abut each other and the tracking SRAM back to back. ``flow/macro_plan.tcl`` finds the slices of each role from the instance paths (``PCA_MACRO_SLICES``) and places them from the core outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Columns at x (um)
+     - Rows at y (um)
+     - Channel (um)
+   * - ZC store
+     - 3.24 (MY), 31.60 (R0)
+     - 110.78, 68.78
+     - 11.60 to 31.60
+   * - Tracking SRAM
+     - 192.51 (MY), 220.87 (R0)
+     - 110.78, 68.78
+     - 200.87 to 220.87
+   * - E0, E2
+     - 119.07 (MY), 147.43 (R0)
+     - 110.78 (E0), 2.16 (E2)
+     - 127.43 to 147.43
+   * - E1, E3
+     - 155.79 (MY), 184.15 (R0)
+     - 110.78 (E1), 2.16 (E3)
+     - 164.15 to 184.15
+
+The channels stay at 20 um. An estimate channel serves 150 pins of two slices at 0.53 um pitch, against 278 at 0.30 um in release 2.0's, and a 256x128 role's channel serves 300 pins over 84 um, against 267 along release 2.0's macro edge. Since every role's channel is now inside the role, the estimate banks end 20 um further west, and the centre between the ZC store and E0 narrows from 99.1 um to 79.1 um. Its region of 40% density is 39.4 by 75.3 um, from x = 59.66 to 99.07 um. The floorplan check holds the slices of each role to their count, orientation and stacking, each of the six channels to a density region, and the estimate banks east of the die centre.
+
+``clk`` enters below the centroid of its registers as in release 2.0. The global placement of this plan puts the centroid of the 8,703 ``clk`` registers at x = 123.87 um, which lies on E2's west slice, and ``flow/io_pins.tcl`` moves the pin to the nearest side clear of every south slice and its 1 um halo, with ``rst_n`` 2 um west of it. ``clk`` enters on M5 at x = 118.01 um, at the back of E2's west slice and clear of its channel.
+
+Sixteen slices draw more current than six macros. In Liberty each slice takes the clock-pin and access energy of a 256x64 macro, and the limits add 3 mW for every macro, so the SRAMs rise from 35.79 mW in run release-11 (18 mW of it the estimates) to about 16 / 6 x 17.8 + 48 = 95 mW, about 116 mW for the block with release 2.0's 20.6 mW of standard cells. At the north estimate banks about 24.9 mW then flow into 73.44 um of width against 12.5 mW into 53.44 um in release 2.0, 1.45 times the current per um. Release 2.0's worst drop of 1.63% lay in E0's pin channel, so release 2.0's grid would give 2.4% to 3.3%. The variant therefore places each net's M7 and M8 straps every 10 um, as release 3.0 does, which in release 3.0 gave 0.72% at 1.35 times release 2.0's current density against the 2.20% that its 20 um straps would have given (section Compact derivative). At 0.33 times 2.4% to 3.3%, the expected drop is 0.8% to 1.1%, and sign-off's IR check on the routed database judges it.
+
+The slices cover fewer points of the spare grid than release 2.0's macros, so release 2.0's 15 by 10 grid placed 148 islands, 2.07% of the standard-cell area at global placement. A 14 by 10 grid left a cell in E3's channel 21.4 um from the nearest spare flop. The variant's grid is 15 by 9, 15.07 by 16.74 um apart, which places 133 islands, 195.9 um2 or 1.86% of the standard-cell area at placement, with every cell within 16.8 um of a spare of each type.
 
 Power
 ~~~~~

@@ -24,7 +24,7 @@ FLOW_RTL := $(shell PCA_DESIGN=$(PCA_DESIGN) flow/design_files.py $(CURDIR))
 FLOW_SETTINGS := flow/hash_inputs.sh flow/config.mk flow/flow.mk flow/design_files.py $(PCA_DESIGN) constraints/pca_func.sdc constraints/pca_shift.sdc \
   $(FLOW_VARIANT_SETTINGS)
 FLOW_FLOORPLAN_SCRIPTS := flow/io_pins.tcl flow/macro_plan.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl
-FLOW_PLACE_SCRIPTS := flow/spares.tcl flow/report_placed.tcl flow/summary.py flow/snapshot.py flow/check_placed.tcl flow/resize_prepare.tcl flow/repair_placed.tcl flow/supply_check.tcl
+FLOW_PLACE_SCRIPTS := flow/spares.tcl flow/report_placed.tcl flow/summary.py flow/snapshot.py flow/check_placed.tcl flow/resize_prepare.tcl flow/port_buffers.tcl flow/repair_placed.tcl flow/supply_check.tcl
 FLOW_SCAN_SCRIPTS := flow/scan_stitch.tcl
 FLOW_CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/report_stage.tcl scripts/check_insertion.tcl
 FLOW_GRT_SCRIPTS := flow/route_layers.tcl flow/congestion_map.py flow/pictures.py flow/sram_roles.py

@@ -30,6 +30,13 @@ export PCA_CLOCK_PIN_X = 123.87
 # and 3).
 export PCA_PIN_BUFFER_PORTS = s_axis_*
 export SETUP_SLACK_MARGIN = 5
+# In the second attempt the one endpoint under 0 ps at global route (-2.1 ps)
+# was m_axis_tready into the egress's m_axis_tlast, through its port buffer,
+# a BUFx2 with six loads (36.1 ps). The repair stopped there at +2.3 ps, and
+# legalization took the rest. The same buffer as BUFx6f gave +14.1 ps on
+# that database, so it is placed in that master before repair.
+export PRE_RESIZE_TCL = $(PCA_FLOW)/port_buffers.tcl
+export PCA_PORT_BUFFER_MASTERS = m_axis_tready:BUFx6f_ASAP7_75t_SL
 
 # spare cells
 # The slices cover fewer grid points than release 2.0's SRAMs, so release

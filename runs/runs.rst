@@ -391,3 +391,36 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 85,355
      - 48.8%
      - release-12.rst
+   * - planted-1
+     - 844ac99
+     - sign-off's bench on a slice wrapper with one chip enable tied low: 0 of 12 runs passed, as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - planted-1.rst
+   * - trial-5, first attempt
+     - 009f624
+     - 32-bit memory set at 833 ps: global route with one endpoint under 0 ps, stopped in the stage's congestion map
+     - -0.1 (global route)
+     - -0.1
+     - +35.1 (SS, global route)
+     - 0
+     - not routed
+     - 86,856
+     - 49.0%
+     - trial-5.rst
+   * - trial-5, second attempt
+     - 37e9e5b
+     - ingress port buffers at their pins and a 5 ps repair margin: global route with one endpoint under 0 ps (``m_axis_tready``), stopped by the gate
+     - -2.1 (global route)
+     - -2.1
+     - +33.1 (SS, global route)
+     - 0
+     - not routed
+     - 86,833
+     - 49.0%
+     - trial-5.rst
