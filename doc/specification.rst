@@ -623,6 +623,8 @@ The channels stay at 20 um. An estimate channel serves 150 pins of two slices at
 
 Sixteen slices draw more current than six macros. In Liberty each slice takes the clock-pin and access energy of a 256x64 macro, and the limits add 3 mW for every macro, so the SRAMs rise from 35.79 mW in run release-11 (18 mW of it the estimates) to about 16 / 6 x 17.8 + 48 = 95 mW, about 116 mW for the block with release 2.0's 20.6 mW of standard cells. At the north estimate banks about 24.9 mW then flow into 73.44 um of width against 12.5 mW into 53.44 um in release 2.0, 1.45 times the current per um. Release 2.0's worst drop of 1.63% lay in E0's pin channel, so release 2.0's grid would give 2.4% to 3.3%. The variant therefore places each net's M7 and M8 straps every 10 um, as release 3.0 does, which in release 3.0 gave 0.72% at 1.35 times release 2.0's current density against the 2.20% that its 20 um straps would have given (section Compact derivative). At 0.33 times 2.4% to 3.3%, the expected drop is 0.8% to 1.1%, and sign-off's IR check on the routed database judges it.
 
+The repairs keep 5 ps of setup at SS (``SETUP_SLACK_MARGIN``), the ingress inputs' port buffers are moved to their pins before the repair after placement (``PCA_PIN_BUFFER_PORTS``), and the port buffer of ``m_axis_tready`` is placed as BUFx6f (``PCA_PORT_BUFFER_MASTERS``, ``flow/port_buffers.tcl``). The first two are release 3.0's settings, and each answers an endpoint that failed at global route in run trial-5. ``s_axis_tvalid`` into the ZC store's clock gate had its buffer away from the pin, so its wire was driven from outside the block (-0.1 ps). ``m_axis_tready`` into the egress registers went through a BUFx2 port buffer with six loads, which the repair never sized (-2.1 ps).
+
 The slices cover fewer points of the spare grid than release 2.0's macros, so release 2.0's 15 by 10 grid placed 148 islands, 2.07% of the standard-cell area at global placement. A 14 by 10 grid left a cell in E3's channel 21.4 um from the nearest spare flop. The variant's grid is 15 by 9, 15.07 by 16.74 um apart, which places 133 islands, 195.9 um2 or 1.86% of the standard-cell area at placement, with every cell within 16.8 um of a spare of each type.
 
 Power

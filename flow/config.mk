@@ -72,6 +72,8 @@ export PCA_MACRO_PLAN = zc:MY:west+north tracking:R0:east+north \
 export PCA_MACRO_SLICES =
 # width of each SRAM pin channel, um
 export PCA_PIN_CHANNEL = 20.0
+# space between slices stacked in one column, um
+export PCA_MACRO_STACK_GAP = 0
 export MACRO_PLACEMENT_TCL = $(PCA_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -40,6 +40,7 @@ proc macro_plan {} {
   # Each pin edge keeps a channel for the capture registers and the hold
   # buffers that the 50 ps SRAM hold time calls for.
   set channel $::env(PCA_PIN_CHANNEL)
+  set stack_gap $::env(PCA_MACRO_STACK_GAP)
 
   # roles by instance path
   set found [dict create]
@@ -91,7 +92,8 @@ proc macro_plan {} {
     }
     dict set plan $role [dict create insts $insts orientations $orientations edges [split $edges +] \
       rows [expr {$count / $columns}] offsets $offsets width $width height $height \
-      footprint $footprint tall [expr {$count / $columns * $height}]]
+      footprint $footprint tall [expr {$count / $columns * $height + ($count / $columns - 1) * $stack_gap}] \
+      stack_gap $stack_gap]
   }
   foreach role {zc tracking e0 e1 e2 e3} {
     if {![dict exists $plan $role]} {
@@ -126,9 +128,9 @@ proc macro_plan {} {
       set row [expr {$index % $rows}]
       set x [expr {[dict get $entry x] + [lindex [dict get $entry offsets] $column]}]
       if {"south" in [dict get $entry edges]} {
-        set y [expr {$core_ly + $row * [dict get $entry height]}]
+        set y [expr {$core_ly + $row * ([dict get $entry height] + $stack_gap)}]
       } else {
-        set y [expr {$core_uy - ($row + 1) * [dict get $entry height]}]
+        set y [expr {$core_uy - ($row + 1) * [dict get $entry height] - $row * $stack_gap}]
       }
       lappend places [list $inst $x $y [lindex [dict get $entry orientations] $column] $column $row]
       incr index

@@ -18,13 +18,13 @@ dict for {role entry} $plan {
   foreach place [dict get $entry places] {
     lassign $place inst x y orientation column row
 
-    # a slice stacks on the one placed before it in its column
+    # a slice stacks on the one placed before it in its column, a gap apart
     if {$row > 0} {
       set below [[dict get $stacked $column] getBBox]
       if {"south" in [dict get $entry edges]} {
-        set y [expr {[$below yMax] / double($dbu)}]
+        set y [expr {[$below yMax] / double($dbu) + [dict get $entry stack_gap]}]
       } else {
-        set y [expr {[$below yMin] / double($dbu) - [dict get $entry height]}]
+        set y [expr {[$below yMin] / double($dbu) - [dict get $entry height] - [dict get $entry stack_gap]}]
       }
     }
     for {set step 0} {$step < 4} {incr step} {

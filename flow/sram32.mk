@@ -11,6 +11,11 @@
 export PCA_MACRO_PLAN = zc:MY,R0:west+north tracking:MY,R0:east+north \
                         e0:MY,R0:north e1:MY,R0:north e2:MY,R0:south e3:MY,R0:south
 export PCA_MACRO_SLICES = zc:4 tracking:4 e0:2 e1:2 e2:2 e3:2
+# A slice's first read-data pin lies 0.048 um above its lower edge. With the
+# slices abutting, detailed routing of trial-5's third attempt left an M4
+# spacing marker at that pin of each upper slice (four in all), against the
+# lower slice's obstruction. Ten M4 tracks between them give the router room.
+export PCA_MACRO_STACK_GAP = 0.48
 # Sixteen slices draw about 93 mW against release 2.0's 36 mW, so each net's
 # M7 and M8 straps are at release 3.0's 10 um (specification, 32-bit memory set).
 export PCA_PDN_UPPER_PITCH = 10.0

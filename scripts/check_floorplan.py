@@ -363,7 +363,9 @@ def main():
             stack.sort(key=lambda inst: inst.getBBox().yMin())
             for lower, upper in zip(stack, stack[1:]):
                 gap = microns(block, upper.getBBox().yMin() - lower.getBBox().yMax())
-                check(0 <= gap <= FLUSH_TOLERANCE, f"{role}: column {column} slices stacked ({gap:.3f} um apart)")
+                planned_gap = float(settings.get("PCA_MACRO_STACK_GAP", "0"))
+                check(planned_gap <= gap <= planned_gap + FLUSH_TOLERANCE,
+                      f"{role}: column {column} slices stacked {gap:.3f} um apart, planned {planned_gap:g} um")
         boxes = [inst.getBBox() for inst in insts]
         sides = {"west": min(b.xMin() for b in boxes), "east": max(b.xMax() for b in boxes),
                  "south": min(b.yMin() for b in boxes), "north": max(b.yMax() for b in boxes)}

@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. The function checks, the default's layout and the variant's run side by side, each flow in a serial make of its own, and the whole took 592 s in a clean clone (commit 30266bf).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 739 s in a clean clone with an empty HOME at commit 92ebb56 (CI dry run 26, beside release-13's flow and a rebuild), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
 
 ## Make targets
 
@@ -104,7 +104,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make mutants-survivors` | the survivors of sign-off's mutant run, against the unit benches of the CORDIC, de-rotator and tracking filter |
 | `make signoff` | the full-mask flow, the hand-off views, the picture, the whole sign-off run and the own checks |
 | `VARIANT=compact` on any target above that builds, checks or hands off a layout | the same for release 3.0, the compact derivative, with `flow/compact.mk` over `flow/config.mk`, results under `build/flow/results/asap7/pca/compact/`, stamps under `build/flow/stamps-compact/`, pictures under `build/flow/compact/`, the hand-off under `build/handoff-compact/` and sign-off by `signoff/pca_compact.toml` under `build/signoff/pca_compact/` |
-| `VARIANT=sram32` on the same targets | the same for release 4.0, being built, with sign-off by `signoff/pca_sram32.toml` |
+| `VARIANT=sram32` on the same targets | the same for release 4.0, the 32-bit memory set, with the wrappers of `rtl/sram32/` named by `design_sram32.json` (synthesized on its own), `flow/sram32.mk` over `flow/config.mk`, results under `build/flow/results/asap7/pca/sram32/`, stamps under `build/flow/stamps-sram32/`, pictures under `build/flow/sram32/`, the hand-off under `build/handoff-sram32/` and sign-off by `signoff/pca_sram32.toml` under `build/signoff/pca_sram32/` |
 
 A stage of the flow is redone when the content of its inputs changes. Synthesis drops the source paths from the netlist, so a checkout anywhere maps the same cells.
 
