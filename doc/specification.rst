@@ -591,7 +591,7 @@ Release 4.0 is the 1.2 GHz grade with every SRAM built from the platform's ``fak
 
 A slice is 8.36 x 42.0 um with its pins on M4 along the west edge of its R0 view, and sixteen slices take 5,617.9 um2, the area of release 2.0's six macros. Its Liberty model has the arcs, the pin capacitances (25 fF on ``clk``, 5 fF on the other inputs), the per-access energy and the leakage of ``fakeram_256x64``, and it is typical-only like the other fakeram models, so every SRAM power and timing figure of this release is an estimate. The wrappers in ``rtl/sram32/`` keep the module names and ports of ``rtl/sram_256x128.sv`` and ``rtl/sram_256x64.sv``. Slice k (``g_slice[k].u_macro``) holds bits 32k to 32k + 31, and the address, chip enable, write enable and clock are shared by the slices of a role. ``design_sram32.json`` names these wrappers and the macro. ``flow/flow.mk`` hands it to the flow and the project's simulations as ``PCA_DESIGN``, and the variant is synthesized on its own. The tree drives sixteen SRAM clock pins, 400 fF against release 2.0's 150 fF.
 
-Each 256x128 role stands as two columns of two stacked slices whose pins face each other across one 20 um channel, so the role and its channel keep release 2.0's width of 8.36 + 20 + 8.36 = 36.72 um. Slices 0 and 1 form the west column (MY) and slices 2 and 3 the east column (R0), with slices 0 and 2 in the upper row. The ZC store's bits i and i + 64, between which the lanes' half select chooses, therefore face each other across the channel in one row. Each estimate bank is one facing pair, MY then R0, of the same 36.72 um. The pins of every slice face into its role's channel, so the banks abut each other and the tracking SRAM back to back. ``flow/macro_plan.tcl`` finds the slices of each role from the instance paths (``PCA_MACRO_SLICES``) and places them from the core outline:
+Each 256x128 role stands as two columns of two stacked slices whose pins face each other across one 20 um channel, so the role and its channel keep release 2.0's width of 8.36 + 20 + 8.36 = 36.72 um. Slices 0 and 1 form the west column (MY) and slices 2 and 3 the east column (R0), with slices 0 and 2 in the upper row. The ZC store's bits i and i + 64, between which the lanes' half select chooses, therefore face each other across the channel in one row. The two slices of a column stand 0.48 um apart, ten M4 tracks (``PCA_MACRO_STACK_GAP``), because a slice's first read-data pin lies 0.048 um above its lower edge. With the slices abutting, detailed routing left an M4 spacing marker at that pin of each upper slice (run trial-5). Each estimate bank is one facing pair, MY then R0, of the same 36.72 um. The pins of every slice face into its role's channel, so the banks abut each other and the tracking SRAM back to back. ``flow/macro_plan.tcl`` finds the slices of each role from the instance paths (``PCA_MACRO_SLICES``) and places them from the core outline:
 
 .. list-table::
    :header-rows: 1
@@ -602,11 +602,11 @@ Each 256x128 role stands as two columns of two stacked slices whose pins face ea
      - Channel (um)
    * - ZC store
      - 3.24 (MY), 31.60 (R0)
-     - 110.78, 68.78
+     - 110.78, 68.30
      - 11.60 to 31.60
    * - Tracking SRAM
      - 192.51 (MY), 220.87 (R0)
-     - 110.78, 68.78
+     - 110.78, 68.30
      - 200.87 to 220.87
    * - E0, E2
      - 119.07 (MY), 147.43 (R0)

@@ -10,7 +10,19 @@ The first attempt, at commit 009f624 (20:17 UTC), reached global route with no o
 
 The second attempt, at commit 37e9e5b (20:56 UTC), moves the ingress inputs' port buffers to their pins before the repair after placement (``PCA_PIN_BUFFER_PORTS = s_axis_*``) and keeps 5 ps of setup in the repairs (``SETUP_SLACK_MARGIN = 5``), the two settings that closed release 3.0's trial, and draws each slice in the pictures. It reached +18.5 ps at placement (flow's report), +7.3 ps after the tree and -2.1 ps at global route with no overflow, one endpoint under 0 ps: ``m_axis_tready`` into the egress's ``m_axis_tlast``, at +11.5 ps after the tree (the clock-gate enable went to +6.8 ps). Between the tree and global route the path lost 13.6 ps: the mean register arrival that the port budget counts from rose by 7.1 ps, the data path by 11.8 ps, and the capture clock by 2.4 ps. The path runs from the port buffer ``input88``, a BUFx2 with six loads (9.3 fF, 53.7 ps of slew, 36.1 ps), through a NOR2, an OR2x4 with 14 loads, a BUFx5 with 16 loads, an OR3 and an OA211 to the flop. The repair at global route started at -17.4 ps, stopped at +2.3 ps on this endpoint (``RSZ-0062 Unable to repair all setup violations``, worst ``u_result_egress/m_axis_tlast$_SDFFE_PP0P_/D``), and the legalization and the incremental global route after it took the rest. It never sized the port buffer. The same database with ``input88`` as BUFx3, BUFx4f or BUFx6f gave +6.8, +9.8 and +14.1 ps on the path and +5.1 ps as the block's worst, so the stage was stopped before detailed routing by the gate.
 
-The third attempt, at commit 92ebb56 (21:38 UTC), places the port buffer of ``m_axis_tready`` as BUFx6f_ASAP7_75t_SL before the repair after placement (``PCA_PORT_BUFFER_MASTERS`` in ``flow/sram32.mk``, applied by ``flow/port_buffers.tcl``, which the variant takes as its hook before resizing and which runs ``flow/resize_prepare.tcl`` first). Nothing else changed. It reached +7.3 ps after the tree and +2.3 ps at global route with no overflow and no endpoint under 0 ps, so it met the gate and went on as the release run, release-13 (runs/release-13.rst). Its figures follow.
+The third attempt, at commit 92ebb56 (21:38 UTC), places the port buffer of ``m_axis_tready`` as BUFx6f_ASAP7_75t_SL before the repair after placement (``PCA_PORT_BUFFER_MASTERS`` in ``flow/sram32.mk``, applied by ``flow/port_buffers.tcl``, which the variant takes as its hook before resizing and which runs ``flow/resize_prepare.tcl`` first). Nothing else changed. It reached +7.3 ps after the tree and +2.3 ps at global route with no overflow and no endpoint under 0 ps, so it met the gate and went on to detailed routing, the ECO stage, the hand-off and sign-off. The detailed route took 45.4 min and ended with four markers that its 64 iterations did not remove (``5_route_drc.rpt``), all M4 metal spacing at the lower edge of an upper slice:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_zc_store/u_sram/g_slice\[3\].u_macro net:u_zc_store/read_data\[64\]
+           bbox = (31.6000, 110.7840) - (31.6240, 110.8320) on Layer M4
+
+The others are at ``u_zc_store/read_data[0]``, ``u_tracking_filter/ram_read_data[0]`` and ``ram_read_data[64]``, the same pin of the other three upper slices. A slice's ``rd_out[0]`` lies 0.048 um above its lower edge, and the stacked slices abutted, so the wire into that pin met the lower slice's obstruction. Extracted, the routed database before the ECO stage had +18.0 ps of setup at SS, the worst on ``m_axis_tready`` into the egress count, against +2.3 ps at global route. The gap of 15.7 ps makes the variant's gate -15.7 ps from here on.
+
+The fourth attempt, at commit 52d0df4 (22:46 UTC), stacks the slices of a column 0.48 um apart, ten M4 tracks (``PCA_MACRO_STACK_GAP``), so that the router reaches the upper slice's lowest pin. Nothing else changed.
+
+The third attempt's figures follow.
 
 Stages
 ------
