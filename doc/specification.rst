@@ -482,7 +482,7 @@ Downsizing is not part of the recovery. Release-8 moved 563 buffers and inverter
 Spare cells
 ~~~~~~~~~~~
 
-A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's and release 3.0's. Release 3.0's base is the compact derivative's layout, rebuilt by ``make base`` with the variant (section Compact derivative).
+A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's and release 3.0's, and on release 4.0's once it is released. Release 3.0's base is the compact derivative's layout, rebuilt by ``make base`` with the variant (section Compact derivative).
 
 On release 2.0's base the recovery leaves every path through a recovered cell at 50 ps or more at SS, which holds a fix like release 1.4's (47.4 ps through four spares). The paths that no recovery touched are those under the floor before it. In run release-11 167 endpoints were under 50 ps at SS after the ECO stage, 7 of them under 25 ps and the worst at +19.0 ps. Before the stage they lay in the despread lanes behind the ZC half select, the egress behind ``m_axis_tready``, the CORDIC's stages and the crossbar (run trial-3, by unit). A fix that lands on one of those paths has less room than release 1.4's chain took, and must be shorter or take the logic off them.
 
@@ -619,13 +619,17 @@ Each 256x128 role stands as two columns of two stacked slices whose pins face ea
 
 The channels stay at 20 um. An estimate channel serves 150 pins of two slices at 0.53 um pitch, against 278 at 0.30 um in release 2.0's, and a 256x128 role's channel serves 300 pins over 84 um, against 267 along release 2.0's macro edge. Since every role's channel is now inside the role, the estimate banks end 20 um further west, and the centre between the ZC store and E0 narrows from 99.1 um to 79.1 um. Its region of 40% density is 39.4 by 75.3 um, from x = 59.66 to 99.07 um. The floorplan check holds the slices of each role to their count, orientation and stacking, each of the six channels to a density region, and the estimate banks east of the die centre.
 
-``clk`` enters below the centroid of its registers as in release 2.0. The global placement of this plan puts the centroid of the 8,703 ``clk`` registers at x = 123.87 um, which lies on E2's west slice, and ``flow/io_pins.tcl`` moves the pin to the nearest side clear of every south slice and its 1 um halo, with ``rst_n`` 2 um west of it. ``clk`` enters on M5 at x = 118.01 um, at the back of E2's west slice and clear of its channel.
+``clk`` enters below the centroid of its registers as in release 2.0. The global placement of this plan puts the centroid of the 8,703 ``clk`` registers at x = 123.87 um, which lies on E2's west slice, and ``flow/io_pins.tcl`` moves the pin to the nearest side clear of every south slice and its 1 um halo, with ``rst_n`` 2 um west of it. ``clk`` enters on M5 at x = 117.996 um, the track nearest to the rule's 118.01 um, at the back of E2's west slice and clear of its channel.
 
 Sixteen slices draw more current than six macros. In Liberty each slice takes the clock-pin and access energy of a 256x64 macro, and the limits add 3 mW for every macro, so the SRAMs rise from 35.79 mW in run release-11 (18 mW of it the estimates) to about 16 / 6 x 17.8 + 48 = 95 mW, about 116 mW for the block with release 2.0's 20.6 mW of standard cells. At the north estimate banks about 24.9 mW then flow into 73.44 um of width against 12.5 mW into 53.44 um in release 2.0, 1.45 times the current per um. Release 2.0's worst drop of 1.63% lay in E0's pin channel, so release 2.0's grid would give 2.4% to 3.3%. The variant therefore places each net's M7 and M8 straps every 10 um, as release 3.0 does, which in release 3.0 gave 0.72% at 1.35 times release 2.0's current density against the 2.20% that its 20 um straps would have given (section Compact derivative). At 0.33 times 2.4% to 3.3%, the expected drop is 0.8% to 1.1%, and sign-off's IR check on the routed database judges it.
 
 The repairs keep 5 ps of setup at SS (``SETUP_SLACK_MARGIN``), the ingress inputs' port buffers are moved to their pins before the repair after placement (``PCA_PIN_BUFFER_PORTS``), and the port buffer of ``m_axis_tready`` is placed as BUFx6f (``PCA_PORT_BUFFER_MASTERS``, ``flow/port_buffers.tcl``). The first two are release 3.0's settings, and each answers an endpoint that failed at global route in run trial-5. ``s_axis_tvalid`` into the ZC store's clock gate had its buffer away from the pin, so its wire was driven from outside the block (-0.1 ps). ``m_axis_tready`` into the egress registers went through a BUFx2 port buffer with six loads, which the repair never sized (-2.1 ps).
 
 The slices cover fewer points of the spare grid than release 2.0's macros, so release 2.0's 15 by 10 grid placed 148 islands, 2.07% of the standard-cell area at global placement. A 14 by 10 grid left a cell in E3's channel 21.4 um from the nearest spare flop. The variant's grid is 15 by 9, 15.07 by 16.74 um apart, which places 133 islands, 195.9 um2 or 1.86% of the standard-cell area at placement, with every cell within 16.8 um of a spare of each type.
+
+The design repairs after placement and at global route work to 20% below the 320 ps slew limit (``SLEW_MARGIN``). In the sign-off run of trial-5's third attempt a repair buffer with 85 loads, sized on the placement's wire estimate, left 33 pins at SS over the limit, at up to 335.3 ps.
+
+Release 4.0 is not signed off. The third attempt of run trial-5 went through sign-off and failed on four router markers at the stacked slices, now 0.48 um apart, on max slew, now repaired with the margin above, and on the record. In that run setup at SS was +16.8 ps and hold at FF +9.1 ps, the block took 113.40 mW on the workload (92.28 mW of it in the SRAMs, an estimate), the standard cells 1,455.7 nJ against the goal of 1,494.6 nJ, the IR drop was 1.66% on VDD and 1.33% on VSS, above the 0.8% to 1.1% expected, and insertion delay was at most 308.8 ps at SS, at E1's slice 1. A metal fix on release 4.0's base, once it is released, must close at 833 ps as on release 2.0's (section Spare cells).
 
 Power
 ~~~~~

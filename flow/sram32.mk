@@ -42,6 +42,12 @@ export SETUP_SLACK_MARGIN = 5
 # that database, so it is placed in that master before repair.
 export PRE_RESIZE_TCL = $(PCA_FLOW)/port_buffers.tcl
 export PCA_PORT_BUFFER_MASTERS = m_axis_tready:BUFx6f_ASAP7_75t_SL
+# In sign-off of trial-5's third attempt 33 pins at SS went over the 320 ps
+# slew limit, the worst at 335.3 ps on u_tracking_filter/net6862, a BUFx10
+# with 85 loads that the repair after placement left below the limit on the
+# estimated wires. The design repairs after placement and at global route
+# work to 20% below the limit.
+export SLEW_MARGIN = 20
 
 # spare cells
 # The slices cover fewer grid points than release 2.0's SRAMs, so release

@@ -424,3 +424,36 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 86,833
      - 49.0%
      - trial-5.rst
+   * - trial-5, third attempt
+     - 92ebb56
+     - ``m_axis_tready``'s port buffer as BUFx6f: global route +2.3 ps, routed +18.0 ps before the ECO stage (gap 15.7 ps); sign-off FAIL on four M4 router markers at the stacked slices, max slew (335.3 ps at SS) and the record
+     - +16.8 (sign-off, SS)
+     - 0
+     - +9.1 (FF, sign-off)
+     - 0
+     - 4
+     - 81,379
+     - 49.0%
+     - trial-5.rst
+   * - trial-5, fourth attempt
+     - 52d0df4
+     - stacked slices 0.48 um apart: global route +7.6 ps; detailed route killed for lack of memory beside the third attempt's sign-off, started again on the same build
+     - +7.6 (global route)
+     - 0
+     - see record
+     - 0
+     - see record
+     - see record
+     - see record
+     - trial-5.rst
+   * - rebuild-2
+     - 009f624
+     - releases 2.0 and 3.0 rebuilt after the scripts took the SRAMs by query: base views equal to ``signoff/base_view_2_0.txt`` and ``signoff/base_view_3_0.txt``
+     - +18.7 and +8.9 (flow's final reports)
+     - 0
+     - +5.4 and +5.5 (FF, flow's final reports)
+     - 0
+     - 0
+     - 85,355 and 84,164
+     - 48.8% and 65.7%
+     - rebuild-2.rst

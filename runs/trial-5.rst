@@ -20,9 +20,57 @@ The third attempt, at commit 92ebb56 (21:38 UTC), places the port buffer of ``m_
 
 The others are at ``u_zc_store/read_data[0]``, ``u_tracking_filter/ram_read_data[0]`` and ``ram_read_data[64]``, the same pin of the other three upper slices. A slice's ``rd_out[0]`` lies 0.048 um above its lower edge, and the stacked slices abutted, so the wire into that pin met the lower slice's obstruction. Extracted, the routed database before the ECO stage had +18.0 ps of setup at SS, the worst on ``m_axis_tready`` into the egress count, against +2.3 ps at global route. The gap of 15.7 ps makes the variant's gate -15.7 ps from here on.
 
-The fourth attempt, at commit 52d0df4 (22:46 UTC), stacks the slices of a column 0.48 um apart, ten M4 tracks (``PCA_MACRO_STACK_GAP``), so that the router reaches the upper slice's lowest pin. Nothing else changed.
+``make signoff`` on the third attempt's build ended at 00:00 UTC with SIGNOFF FAIL, 25 checks passed, and three failed: routing (the four markers), record (``runs/signoff.csv`` has no row for ``pca_sram32``) and electrical:
 
-The third attempt's figures follow.
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 205 s
+           fail slew/func/SS: 33 pins over; worst u_tracking_filter/_15419_/A1 0.3353 ns (at most 0.32), u_tracking_filter/_15416_/A1 0.3352 ns (at most 0.32)
+           fail slew/func/FF: 48 pins over; worst u_tracking_filter/_15419_/A1 0.3501 ns (at most 0.32), u_tracking_filter/_15416_/A1 0.35 ns (at most 0.32)
+
+Both pins are loads of ``u_tracking_filter/net6862``, driven by ``place6863``, a BUFx10_ASAP7_75t_L that the repair after placement inserted, with 85 loads over 25 by 12 um west of E0. The repair judged the net on the placement's wire estimate, and nothing later repairs the slew of a data net (the ECO stage's recovery only refuses a swap that takes a net over 280 ps). Every other check passed, among them power, IR drop, the macros and the grid, the constraint checks, equivalence, the gate-level bench and the DRC deck (which samples windows), and the own checks passed (scan shift through the nine chains, the four-state reset check, SLVT 7.38%, outline, floorplan, insertion delay at most 308.8 ps at SS at ``u_estimate_buffer/g_macro[1].u_sram/g_slice[1].u_macro/clk`` and 215.7 ps at FF). Sign-off's figures of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (release-11)
+     - Trial-5, third attempt
+   * - setup at SS, TT, FF in mode func (ps)
+     - +19.1, +90.8, +116.6
+     - +16.8, +78.9, +103.9
+   * - hold at SS, TT, FF (ps)
+     - +34.0, +19.2, +5.4
+     - +35.3, +19.4, +9.1
+   * - power on the workload at TT (mW)
+     - 56.39
+     - 113.40
+   * - SRAMs, Liberty and the 3 mW estimates (mW)
+     - 35.79
+     - 92.28 (sixteen slices)
+   * - standard cells (mW), energy over 68,908.37 ns (nJ)
+     - 20.59, 1,418.9
+     - 21.12, 1,455.7 (goal 1,494.6)
+   * - static IR drop, VDD and VSS
+     - 1.63%, 1.00%
+     - 1.66% (11.6 mV at the tracking SRAM's slice 2), 1.33% (9.3 mV at E1's slice 0)
+   * - clock-pin slew at TT (ps)
+     - 50.7
+     - 47.4
+   * - SLVT without spares, final
+     - 7.13%
+     - 7.38% (26.37% routed, before recovery)
+   * - placed cells, utilization
+     - 81,221, 48.8%
+     - 81,379, 49.0%
+
+The IR drop came out above the 0.8% to 1.1% that the specification derived from release 3.0's straps, though under 2%. The drop is largest at the tracking SRAM's slices in the north-east corner and at E1, where sixteen slices put their 3 mW each.
+
+The fourth attempt, at commit 52d0df4 (22:46 UTC), stacks the slices of a column 0.48 um apart, ten M4 tracks (``PCA_MACRO_STACK_GAP``), so that the router reaches the upper slice's lowest pin. Nothing else changed. It met the gate at +7.6 ps at global route with no overflow. Its detailed route began at 23:29 beside the third attempt's sign-off run, and at 23:46 the kernel killed it for lack of memory (``Out of memory: Killed process 11365 (openroad.bin)``, 28.3 GB resident), because sign-off's parallel checks took the rest. The route was started again on the same build at 00:00 UTC (``make VARIANT=sram32 route``) to see whether the gap clears the markers; its result is given under Routing of the fourth attempt below.
+
+A fifth attempt, in the commit that holds this record, adds a 20% slew margin to the design repairs after placement and at global route (``SLEW_MARGIN = 20`` in ``flow/sram32.mk``), so that they work to 256 ps on the estimated wires. It has not been run.
+
+The third attempt's figures at each stage follow.
 
 Stages
 ------
@@ -66,7 +114,7 @@ Setup at SS, against trial-3 (release 2.0, six macros). Placement is timed with 
      - 2,004
      - 2,119
 
-The tree's estimate of the insertion delay stands 25.8 ps above trial-3's, at the SRAM clock pins of E0 and E1 and at the spare flops of the north-east corner, the farthest from the ``clk`` pin at x = 118.01 um. The limit of 350 ps is judged on the final database.
+The tree's estimate of the insertion delay stands 25.8 ps above trial-3's, at the SRAM clock pins of E0 and E1 and at the spare flops of the north-east corner, the farthest from the ``clk`` pin at x = 117.996 um. The limit of 350 ps is judged on the final database.
 
 Endpoints under 0 ps and between 0 and 50 ps of setup at SS by the unit of the capturing register (``top`` is a register or port outside the units):
 

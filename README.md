@@ -8,36 +8,36 @@ Release 2.0 as routed, with the signal wires on M2 to M7 by layer and the SRAMs 
 
 ## State
 
-Releases 3.0, 2.0 and 1.5.1 are signed off, and release 4.0 is open. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0 (`VARIANT=sram32`) is being built by run release-13, is not signed off and has no figures yet. `signoff/pending` holds no row. `make signoff` builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`. The history of every release and its runs is in the release notes.
+Releases 3.0, 2.0 and 1.5.1 are signed off, and release 4.0 is open. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0 (`VARIANT=sram32`) is open and not signed off. Run trial-5 built it four times: the third attempt (commit 92ebb56) went through sign-off and gave SIGNOFF FAIL, 25 passed, on four M4 router markers where the stacked slices abutted, on max slew (335.3 ps at SS against 320 ps) and on the missing record row, and the fourth (52d0df4, slices 0.48 um apart) met the gate at global route. HEAD adds a 20% slew margin to the design repairs, which no run has built yet, so the release run release-13 is still to come. The 4.0 column below gives the third attempt's sign-off figures. `signoff/pending` holds no row. `make signoff` builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`. The history of every release and its runs is in the release notes.
 
 ## Targets
 
-Release 2.0's figures are from run release-11 and release 3.0's from run release-12, unless another run is named. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Status holds for releases 2.0 and 3.0, and every target of release 4.0 is open.
+Release 2.0's figures are from run release-11 and release 3.0's from run release-12, unless another run is named. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Status holds for releases 2.0 and 3.0. Release 4.0's column gives the sign-off figures of run trial-5's third attempt (commit 92ebb56), which is not signed off, and two of its rows were missed there.
 
 | Target | Limit | Release 2.0, 833 ps (release-11) | Release 3.0, compact (release-12) | Release 4.0, sram32 | Status |
 |---|---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | WNS +19.1 ps, TNS 0 | WNS +7.7 ps, TNS 0 | not yet run | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | not yet run | met |
-| Throughput | at most 408 cycles a branch-symbol | 408 | 408 | not yet run | met |
-| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | not yet run | met |
-| RTL against the final netlist | every register proved or on random runs | pass | pass | not yet run | met |
-| Standard cells' energy on the workload | at most 1,494.6 nJ (release 1.5's layout before recovery) | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | not yet run | met |
-| Workload window | at most 79,884.37 ns | 68,908.37 ns | 68,908.37 ns | not yet run | met |
-| Power on the workload | no limit | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 56.30 mW, 4.98 mW clock, 35.79 mW SRAMs | not yet run | reported |
-| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 26,121 | not yet run | met |
-| Placed cells | about 50,000 | 81,221 in sign-off's count, 1,768 spare cells among them | 80,782, 1,313 spare cells among them | not yet run | over the plan, inside the ceiling |
-| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | its own target: die at most 27,000 um2; 26,902 um2, 1.500 | not yet run | met |
-| Utilization | 46% at the start | 47.8% placed, 48.8% routed, spares included | its own target: 62.1% at the start (61.73% of release 2.0's synthesis); 65.7% routed | not yet run | met |
-| SLVT share | at most 28% of cells, on the final database | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 8.79%, 8.65% (26.37% routed before the recovery) | not yet run | met (own check) |
-| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.90% at placement, a spare of each type within 16.71 um | 1.42% at placement, a spare of each type within 16.36 um on the final database (hand-off) | not yet run | met (own check and hand-off) |
-| Clock insertion delay | at most 350 ps at every clock pin | 288.3 ps (SS), 200.1 ps (FF) | 273.2 ps (SS), 181.9 ps (FF) | not yet run | met (own check) |
-| Clock-pin slew at TT | at most 60 ps | 50.7 ps | 52.0 ps | not yet run | met |
-| Max slew | at most 320 ps | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 314.2 ps at SS, on a scan link into a de-rotator's phase register | not yet run | met |
-| Static IR drop | at most 2% per rail | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 0.72% VDD, 0.72% VSS, with M7 and M8 straps at 10 um | not yet run | met |
-| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | not yet run | met |
-| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | the same | not yet run | met |
-| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | not yet run | met |
-| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | not yet run | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | WNS +19.1 ps, TNS 0 | WNS +7.7 ps, TNS 0 | WNS +16.8 ps, TNS 0 (trial-5, third attempt) | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | +35.3 ps (SS), +19.4 ps (TT), +9.1 ps (FF) | met |
+| Throughput | at most 408 cycles a branch-symbol | 408 | 408 | 408 | met |
+| Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | 16 of 16 bench items on RTL, 24 of 24 gate-level items | met |
+| RTL against the final netlist | every register proved or on random runs | pass | pass | pass | met |
+| Standard cells' energy on the workload | at most 1,494.6 nJ (release 1.5's layout before recovery) | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | 1,455.7 nJ, 21.12 mW over 68,908.37 ns | met |
+| Workload window | at most 79,884.37 ns | 68,908.37 ns | 68,908.37 ns | 68,908.37 ns | met |
+| Power on the workload | no limit | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 56.30 mW, 4.98 mW clock, 35.79 mW SRAMs | 113.40 mW, 5.55 mW clock, 92.28 mW in sixteen slices (estimate) | reported |
+| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 26,121 | not measured in this run | met |
+| Placed cells | about 50,000 | 81,221 in sign-off's count, 1,768 spare cells among them | 80,782, 1,313 spare cells among them | 81,379 | over the plan, inside the ceiling |
+| Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | its own target: die at most 27,000 um2; 26,902 um2, 1.500 | 36,028 um2, 1.500 | met |
+| Utilization | 46% at the start | 47.8% placed, 48.8% routed, spares included | its own target: 62.1% at the start (61.73% of release 2.0's synthesis); 65.7% routed | 47.9% placed, 49.0% routed | met |
+| SLVT share | at most 28% of cells, on the final database | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 8.79%, 8.65% (26.37% routed before the recovery) | 7.38% without the spares, 7.23% with them (26.37% routed before the recovery) | met (own check) |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.90% at placement, a spare of each type within 16.71 um | 1.42% at placement, a spare of each type within 16.36 um on the final database (hand-off) | 1.86% at placement (133 islands), a spare of each type within 16.8 um | met (own check and hand-off) |
+| Clock insertion delay | at most 350 ps at every clock pin | 288.3 ps (SS), 200.1 ps (FF) | 273.2 ps (SS), 181.9 ps (FF) | 308.8 ps (SS), 215.7 ps (FF), at E1's slice 1 | met (own check) |
+| Clock-pin slew at TT | at most 60 ps | 50.7 ps | 52.0 ps | 47.4 ps | met |
+| Max slew | at most 320 ps | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 314.2 ps at SS, on a scan link into a de-rotator's phase register | 335.3 ps at SS, 33 pins over the limit (missed; repair margin added since) | met |
+| Static IR drop | at most 2% per rail | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 0.72% VDD, 0.72% VSS, with M7 and M8 straps at 10 um | 1.66% VDD, 1.33% VSS, with M7 and M8 straps at 10 um | met |
+| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | 4 router markers (M4 spacing at the stacked slices, missed; slices apart since), DRC and LVS pass | met |
+| Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | the same | 0 unsafe differences beyond 5 ps, all six corners and modes | met |
+| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | two sram32 instances: PASS (integration notes) | met |
+| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 1,209 s on 9780fc8 in a clean clone with an empty HOME, all three layouts side by side beside two flows (739 s on 92ebb56) | met |
 
 The mean clock arrivals at the port registers, to which the neighbours balance, and the arrival of `scan_en` at the scan enables are tabled in the integration notes, sections Clock table and Scan for release 2.0 and section Compact derivative (release 3.0) for release 3.0.
 
@@ -45,7 +45,7 @@ The mean clock arrivals at the port registers, to which the neighbours balance, 
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
-| 4.0 (1.2 GHz, 256x32 slices) | not yet released | release-13, being built | `make signoff VARIANT=sram32` |
+| 4.0 (1.2 GHz, 256x32 slices) | not yet released | release-13, not yet run (run trial-5 built four attempts) | `make signoff VARIANT=sram32` |
 | 3.0 (1.2 GHz, compact) | e24b7c3 | release-12 (4ebd791, `--release` at e24b7c3) | `git checkout e24b7c3 && make signoff VARIANT=compact` (about 2 h on 8 threads) |
 | 2.0 (1.2 GHz) | 2517050 | release-11 (9294aec, `--release` at 2517050) | `git checkout 2517050 && make signoff` (about 3 h on 8 threads) |
 | 1.5.1 (1.0 GHz) | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 739 s in a clean clone with an empty HOME at commit 92ebb56 (CI dry run 26, beside release-13's flow and a rebuild), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 739 s in a clean clone with an empty HOME at commit 92ebb56 (CI dry run 26, beside trial-5's third attempt and a rebuild), 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
 
 ## Make targets
 
