@@ -8,7 +8,7 @@ Release 4.0
 
 Release 4.0 is not signed off yet. It is the flow variant ``sram32`` (``make signoff VARIANT=sram32``), release 2.0's RTL, constraints, outline and ``clk`` at 833 ps, with the two 256x128 and four 256x64 SRAMs built from sixteen ``fakeram7_256x32`` slices through the wrappers of ``rtl/sram32/`` (specification, section 32-bit memory set). Its locked limits are release 2.0's with 3 mW for each slice (``signoff/pca_sram32.limits.toml``), and its configuration is ``signoff/pca_sram32.toml``.
 
-Run trial-5 built it four times from clean checkouts. The first attempt (commit 009f624) missed the gate at global route by 0.1 ps on ``s_axis_tvalid`` into the ZC store's clock gate. The second (37e9e5b), with the ingress port buffers at their pins and a 5 ps repair margin, missed it by 2.1 ps on ``m_axis_tready`` into the egress registers. The third (92ebb56), with ``m_axis_tready``'s port buffer placed as BUFx6f, met the gate at +2.3 ps, routed to +18.0 ps before the ECO stage, and went through the ECO stage, the hand-off and sign-off, but its detailed route left four M4 spacing markers where each upper slice's lowest pin met the abutting slice below it. The fourth (52d0df4) stacks the slices 0.48 um apart and met the gate at +7.6 ps. Its release run had not finished when this record was written, so release 4.0 has no release commit.
+Run trial-5 built it four times from clean checkouts. The first attempt (commit 009f624) missed the gate at global route by 0.1 ps on ``s_axis_tvalid`` into the ZC store's clock gate. The second (37e9e5b), with the ingress port buffers at their pins and a 5 ps repair margin, missed it by 2.1 ps on ``m_axis_tready`` into the egress registers. The third (92ebb56), with ``m_axis_tready``'s port buffer placed as BUFx6f, met the gate at +2.3 ps, routed to +18.0 ps before the ECO stage, and went through the ECO stage, the hand-off and sign-off, but its detailed route left four M4 spacing markers where each upper slice's lowest pin met the abutting slice below it. Its sign-off gave SIGNOFF FAIL with 25 checks passed, failed on those markers, on max slew (33 pins over 320 ps at SS, at most 335.3 ps, on a repair buffer with 85 loads) and on the record row. The fourth (52d0df4) stacks the slices 0.48 um apart and met the gate at +7.6 ps, and its detailed route, started again after the first try was killed for lack of memory beside the third attempt's sign-off, ended with no marker. A 20% slew margin in the design repairs followed (``SLEW_MARGIN``) and has not been built. Release 4.0 therefore has no release commit, and its release run, release-13, is still to come. The third attempt's figures are in run trial-5's record and in the integration notes, section 32-bit memory set (release 4.0).
 
 Release 3.0
 -----------

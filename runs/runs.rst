@@ -437,14 +437,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - trial-5.rst
    * - trial-5, fourth attempt
      - 52d0df4
-     - stacked slices 0.48 um apart: global route +7.6 ps; detailed route killed for lack of memory beside the third attempt's sign-off, started again on the same build
-     - +7.6 (global route)
+     - stacked slices 0.48 um apart: global route +7.6 ps; detailed route killed for lack of memory beside the third attempt's sign-off, started again on the same build and ended with no marker; ECO stage run, no sign-off
+     - +26.4 (ECO stage, SS)
      - 0
-     - see record
+     - +7.2 (FF, ECO stage)
      - 0
-     - see record
-     - see record
-     - see record
+     - 0
+     - not measured
+     - not measured
      - trial-5.rst
    * - rebuild-2
      - 009f624

@@ -66,7 +66,7 @@ Both pins are loads of ``u_tracking_filter/net6862``, driven by ``place6863``, a
 
 The IR drop came out above the 0.8% to 1.1% that the specification derived from release 3.0's straps, though under 2%. The drop is largest at the tracking SRAM's slices in the north-east corner and at E1, where sixteen slices put their 3 mW each.
 
-The fourth attempt, at commit 52d0df4 (22:46 UTC), stacks the slices of a column 0.48 um apart, ten M4 tracks (``PCA_MACRO_STACK_GAP``), so that the router reaches the upper slice's lowest pin. Nothing else changed. It met the gate at +7.6 ps at global route with no overflow. Its detailed route began at 23:29 beside the third attempt's sign-off run, and at 23:46 the kernel killed it for lack of memory (``Out of memory: Killed process 11365 (openroad.bin)``, 28.3 GB resident), because sign-off's parallel checks took the rest. The route was started again on the same build at 00:00 UTC (``make VARIANT=sram32 route``) to see whether the gap clears the markers; its result is given under Routing of the fourth attempt below.
+The fourth attempt, at commit 52d0df4 (22:46 UTC), stacks the slices of a column 0.48 um apart, ten M4 tracks (``PCA_MACRO_STACK_GAP``), so that the router reaches the upper slice's lowest pin. Nothing else changed. It met the gate at +7.6 ps at global route with no overflow. Its detailed route began at 23:29 beside the third attempt's sign-off run, and at 23:46 the kernel killed it for lack of memory (``Out of memory: Killed process 11365 (openroad.bin)``, 28.3 GB resident), because sign-off's parallel checks took the rest. The route was started again on the same build at 00:00 UTC (``make VARIANT=sram32 route``) to see whether the gap clears the markers. It ended after 32.7 min with 0 markers (``route drc_markers 0 (detailed route, last iteration)``), so the gap clears them. The ECO stage then ran on that build (00:34 to 00:51 UTC): setup at SS +27.1 ps before it and +26.4 ps after it in the stage's own timing, hold at FF +7.2 ps after it, so the gap from global route to the routed database was 19.5 ps here. The final stage, the hand-off and sign-off were not run on it.
 
 A fifth attempt, in the commit that holds this record, adds a 20% slew margin to the design repairs after placement and at global route (``SLEW_MARGIN = 20`` in ``flow/sram32.mk``), so that they work to 256 ps on the estimated wires. It has not been run.
 

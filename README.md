@@ -8,7 +8,7 @@ Release 2.0 as routed, with the signal wires on M2 to M7 by layer and the SRAMs 
 
 ## State
 
-Releases 3.0, 2.0 and 1.5.1 are signed off, and release 4.0 is open. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0 (`VARIANT=sram32`) is open and not signed off. Run trial-5 built it four times: the third attempt (commit 92ebb56) went through sign-off and gave SIGNOFF FAIL, 25 passed, on four M4 router markers where the stacked slices abutted, on max slew (335.3 ps at SS against 320 ps) and on the missing record row, and the fourth (52d0df4, slices 0.48 um apart) met the gate at global route. HEAD adds a 20% slew margin to the design repairs, which no run has built yet, so the release run release-13 is still to come. The 4.0 column below gives the third attempt's sign-off figures. `signoff/pending` holds no row. `make signoff` builds release 2.0, and a rebuild of it at 8 threads (run rebuild-1) gave a final database whose base view equals `signoff/base_view_2_0.txt`. The history of every release and its runs is in the release notes.
+Releases 3.0, 2.0 and 1.5.1 are signed off, and release 4.0 is open. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0 (`VARIANT=sram32`) is open and not signed off. Run trial-5 built it four times: the third attempt (commit 92ebb56) went through sign-off and gave SIGNOFF FAIL, 25 passed, on four M4 router markers where the stacked slices abutted, on max slew (335.3 ps at SS against 320 ps) and on the missing record row, and the fourth (52d0df4, slices 0.48 um apart) met the gate at global route and routed with no marker. HEAD adds a 20% slew margin to the design repairs, which no run has built yet, so the release run release-13 is still to come. The 4.0 column below gives the third attempt's sign-off figures. `signoff/pending` holds no row. `make signoff` builds release 2.0, and `make signoff VARIANT=compact` release 3.0. After the scripts came to find the SRAMs by query, both were rebuilt at 8 threads from commit 009f624 (run rebuild-2), and their final databases gave base views equal to `signoff/base_view_2_0.txt` and `signoff/base_view_3_0.txt`, with release-11's netlist. The history of every release and its runs is in the release notes.
 
 ## Targets
 
@@ -37,7 +37,7 @@ Release 2.0's figures are from run release-11 and release 3.0's from run release
 | Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | 4 router markers (M4 spacing at the stacked slices, missed; slices apart since), DRC and LVS pass | met |
 | Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | the same | 0 unsafe differences beyond 5 ps, all six corners and modes | met |
 | Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | two sram32 instances: PASS (integration notes) | met |
-| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 1,209 s on 9780fc8 in a clean clone with an empty HOME, all three layouts side by side beside two flows (739 s on 92ebb56) | met |
+| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 841 s on 86506c4 in a clean clone with an empty HOME, all three layouts side by side, beside a detailed route (1,209 s on 9780fc8 beside two flows and a sign-off run) | met |
 
 The mean clock arrivals at the port registers, to which the neighbours balance, and the arrival of `scan_en` at the scan enables are tabled in the integration notes, sections Clock table and Scan for release 2.0 and section Compact derivative (release 3.0) for release 3.0.
 
@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 739 s in a clean clone with an empty HOME at commit 92ebb56 (CI dry run 26, beside trial-5's third attempt and a rebuild), 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 841 s in a clean clone with an empty HOME at commit 86506c4 (CI dry run 28, beside a detailed route), 739 s at commit 92ebb56 (CI dry run 26, beside trial-5's third attempt and a rebuild), 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
 
 ## Make targets
 
