@@ -457,3 +457,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 85,355 and 84,164
      - 48.8% and 65.7%
      - rebuild-2.rst
+   * - rebuild-3
+     - ad1ced7
+     - releases 2.0 and 3.0 placed at the stack-gap change: floorplan and detailed placement equal to rebuild-2's (``scripts/database_digest.py``), later stages' scripts unchanged but for the pictures
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - 82,493 and 81,086 (placed)
+     - not measured
+     - rebuild-3.rst
