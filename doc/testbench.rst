@@ -162,7 +162,9 @@ The benches ``cordic_tb``, ``derotator_tb`` and ``tracking_filter_tb`` (``tb/cor
    * - ``tracking_filter_tb``
      - Every delay and intercept request equals the filter update of the specification, comes in order and holds until it is taken. Every SRAM read, SRAM write and ``result_reserve`` belongs to a port update, with the address and write data of the model, and an update starts only after a cycle with ``result_space``. The SRAM's write enable is high only together with its chip enable, in the write cycle. The head pointer moves only at the edge that releases its entry. The stimulus has framing errors, marked entries, clears in random cycles, back-pressure on both sides, one branch back to back, a core reset in mid-traffic and a queue overrun.
 
-The benches are built like the register block bench, with the sources and kit models that their group in ``tests/mutants/survivors.txt`` names. The tracking filter bench needs the copy of ``fakeram_256x128`` with a plain write (section Local runs).
+``sram32_tb`` (``tb/sram32_tb.sv``) holds the two SRAM wrappers of the 32-bit memory set, ``rtl/sram32/sram_256x128.sv`` and ``rtl/sram32/sram_256x64.sv``, side by side on one set of pins. It writes every word with a pattern whose 32-bit fields differ from each other and from every other word, reads every word back, then drives the write enable with the chip enable low on every 17th word and reads those words back unchanged. A slice whose chip enable does not follow the wrapper's then shows a changed field. The bench takes 790 cycles.
+
+The benches are built like the register block bench, with the sources and kit models that their group in ``tests/mutants/survivors.txt`` names. The tracking filter bench needs the copy of ``fakeram_256x128`` with a plain write, and ``sram32_tb`` that of ``fakeram7_256x32`` (section Local runs).
 
 Changed-line mutants
 --------------------
@@ -207,7 +209,7 @@ The script builds the bench of every group on the RTL as it stands and then on e
 
 All 33 mutants are killed. ``tests/cases/mutants_bad/core_regs.txt`` holds one mutant, which moves ``SATURATED`` onto the gated clock of the register block. That clock runs in every cycle that can change the bit (specification, section Metal revision 1.4), so the mutant survives and the script must fail on that list.
 
-``tests/mutants/survivors.txt`` holds the survivors of the sign-off mutant run (section Mutant survivors) in groups for the de-rotator, the CORDIC and the tracking filter. ``make mutants-survivors`` runs it into ``build/mutants-survivors/``, and CI runs it after ``make mutants-changed``. Sign-off's draw does not name the stage of the inverted CORDIC term, so the list inverts it at stages 0, 8 and 16. Each mutant changes the module itself, so the de-rotator mutants hit the only instance of the bench, not de-rotator 2 or 3 of the top. The two tracking filter mutants each add one statement ahead of the ``case`` of the update sequence, which gives the wider condition that the sign-off note describes, so the script reports them at that line (181) and the list labels them with lines 183 and 208. All 7 mutants are killed in about 50 s on four threads.
+``tests/mutants/survivors.txt`` holds the survivors of the sign-off mutant run (section Mutant survivors) in groups for the de-rotator, the CORDIC, the tracking filter and the 32-bit memory set's wrappers. ``make mutants-survivors`` runs it into ``build/mutants-survivors/``, and CI runs it after ``make mutants-changed``. Sign-off's draw does not name the stage of the inverted CORDIC term, so the list inverts it at stages 0, 8 and 16. Each mutant changes the module itself, so the de-rotator mutants hit the only instance of the bench, not de-rotator 2 or 3 of the top. The two tracking filter mutants each add one statement ahead of the ``case`` of the update sequence, which gives the wider condition that the sign-off note describes, so the script reports them at that line (181) and the list labels them with lines 183 and 208. Sign-off of ``pca_sram32`` names only slice 2 of the ZC store for the stuck chip enable, so the list sticks it at slices 0, 2 and 3 of the 256x128 wrapper and slice 1 of the 256x64 wrapper. All 11 mutants are killed in about 50 s on four threads.
 
 ``tests/cases/mutants_bad/tracking_filter.txt`` removes ``request_valid`` from the clock-gate enable of the tracking filter. ``request_valid`` is high only in the states DELAY and INTERCEPT, where ``state != IDLE`` already holds the enable, so the mutant survives and the script must fail on that list.
 
@@ -225,7 +227,7 @@ Not covered
 Mutant survivors
 ----------------
 
-The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The five survivors were read against the RTL and none changes a port of ``pca_top``, though none was proved equal either. Sign-off runs only the locked bench, so they still survive there and its mutant figures are unchanged. The unit bench of each module kills them in ``make mutants-survivors`` (section Changed-line mutants).
+The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The five survivors were read against the RTL and none changes a port of ``pca_top``, though none was proved equal either. Sign-off of the 32-bit memory set (``pca_sram32``) catches 28 of 30 and 16 of 20 (run release-13), and its survivors are these five and the chip enable of one ZC store slice (draw 19). Sign-off runs only the locked bench, so they still survive there and its mutant figures are unchanged. The unit bench of each module kills them in ``make mutants-survivors`` (section Changed-line mutants).
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +248,9 @@ The sign-off mutant run (CI, seed 0) catches 29 of 30 mutants over all modules a
    * - ``tracking_filter.sv`` line 208, the UPDATE match of ``ram_write_enable`` stuck at 1
      - The write enable then follows ``write_allowed`` in states where the chip enable is low, so the SRAM does nothing with it.
      - ``tracking_filter_tb``. The write enable is high with the chip enable low between the read and the write of the first update, which breaks the SRAM pin rule.
+   * - ``sram32/sram_256x128.sv`` line 12, the chip enable of the ZC store's slice 2 stuck at 1 (``pca_sram32`` only)
+     - The slice then reads at every edge of the store's gated clock, and the store captures its read data only in the cycle after a read that it issued (``read_done``). Both enables are registered from ``host_valid``, so the write enable rises only with the chip enable, except in the cycle where a core reset clears the chip enable of a host write in flight. The locked bench never resets during a host write, so only the SRAM power changes there.
+     - ``sram32_tb``. A write enable with the chip enable low overwrites bits 64 to 95 of the word.
 
 Local runs
 ----------

@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 7 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 841 s in a clean clone with an empty HOME at commit 86506c4 (CI dry run 28, beside a detailed route), 739 s at commit 92ebb56 (CI dry run 26, beside trial-5's third attempt and a rebuild), 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 841 s in a clean clone with an empty HOME at commit 86506c4 (CI dry run 28, beside a detailed route), 739 s at commit 92ebb56 (CI dry run 26, beside trial-5's third attempt and a rebuild), 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
 
 ## Make targets
 
@@ -101,7 +101,7 @@ CI runs it through `.ci/run` on a clean checkout, which first checks that every 
 | `make metal BASE_COMMIT=C METAL_PATCH=P` | a metal revision on that base under `build/metal/`: the patch computed again and compared with P, applied, its nets routed in checked rounds with every other net held, and the final views |
 | `make metal-pads`, `make metal-picture` | a revision's new M1 landing pads against their pins' shapes and access points (`scripts/m1_pads.py`), and its picture |
 | `make mutants-changed` | the mutants of the lines changed for release 1.4, against `tb/core_regs_tb.sv` |
-| `make mutants-survivors` | the survivors of sign-off's mutant run, against the unit benches of the CORDIC, de-rotator and tracking filter |
+| `make mutants-survivors` | the survivors of sign-off's mutant run, against the unit benches of the CORDIC, de-rotator, tracking filter and the 32-bit memory set's SRAM wrappers |
 | `make signoff` | the full-mask flow, the hand-off views, the picture, the whole sign-off run and the own checks |
 | `VARIANT=compact` on any target above that builds, checks or hands off a layout | the same for release 3.0, the compact derivative, with `flow/compact.mk` over `flow/config.mk`, results under `build/flow/results/asap7/pca/compact/`, stamps under `build/flow/stamps-compact/`, pictures under `build/flow/compact/`, the hand-off under `build/handoff-compact/` and sign-off by `signoff/pca_compact.toml` under `build/signoff/pca_compact/` |
 | `VARIANT=sram32` on the same targets | the same for release 4.0, the 32-bit memory set, with the wrappers of `rtl/sram32/` named by `design_sram32.json` (synthesized on its own), `flow/sram32.mk` over `flow/config.mk`, results under `build/flow/results/asap7/pca/sram32/`, stamps under `build/flow/stamps-sram32/`, pictures under `build/flow/sram32/`, the hand-off under `build/handoff-sram32/` and sign-off by `signoff/pca_sram32.toml` under `build/signoff/pca_sram32/` |
