@@ -323,24 +323,24 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - Sign-off cannot measure power or IR drop for the 32-bit memory set with the block's limits. Included files merge table by table, so a ``macro_mw.fakeram7_256x32`` added by the variant's configuration joins the entries for ``fakeram_256x128`` and ``fakeram_256x64``, and the power check stops on the first master that has no instance. Power, IR and the energy goal could then never run.
      - serious
      - The variant has limits of its own, ``signoff/pca_sram32.limits.toml``, with release 2.0's limits and 3 mW for ``fakeram7_256x32`` alone, and its configuration includes them.
-     - ``signoff lock`` (LOCK PASS, 28 files); ``signoff run signoff/pca_sram32.toml --only lock,design,bench`` (3 passed); the power and IR checks of run trial-5's third attempt passed (113.40 mW on the workload, 92.28 mW of it in the sixteen slices)
+     - ``signoff lock`` (LOCK PASS, 28 files); ``signoff run signoff/pca_sram32.toml --only lock,design,bench`` (3 passed); the power and IR checks of run release-13 passed (113.37 mW on the workload, 92.28 mW of it in the sixteen slices, 1,452.9 nJ of standard-cell energy), as in trial-5's third attempt
    * - W2
      - Release 2.0's grid gives more than 2% of IR drop. Each slice takes the clock-pin energy of a whole 256x128 macro in Liberty, so the SRAMs rise from 35.79 mW (18 mW of it the 3 mW estimates) to about 93 mW (48 mW of estimates). The north estimate banks put about 24.9 mW into 73.44 um of width against 12.5 mW into 53.44 um, 1.45 times the current per um, and release 2.0's worst drop of 1.63% lay in E0's pin channel, so 2.4% to 3.3% follows.
      - serious
      - The M7 and M8 straps are at 10 um per net from the first floorplan, as in release 3.0 (``PCA_PDN_UPPER_PITCH`` in ``flow/sram32.mk``), derived in the specification (section 32-bit memory set).
-     - sign-off's IR check on the routed database of run trial-5's third attempt: 1.66% on VDD and 1.33% on VSS, under 2% but above the 0.8% to 1.1% that the specification derived; release-13's is still to come
+     - sign-off's IR check in run release-13: 1.65% on VDD (at the tracking SRAM's slice 2, east of the last M9 VDD strap) and 1.33% on VSS, under 2% but above the 0.8% to 1.1% that the specification derived (trial-5's third attempt: 1.66% and 1.33%)
    * - W3
      - The constraints' SRAM derate matches no slice. ``[get_lib_cells */fakeram_*]`` in both SDCs and in the two-instance top does not match ``fakeram7_256x32``, so the placement check and sign-off's constraint checks fail on the warning, and with ``-quiet`` the slices' clock-to-output arc would carry 5% instead of 10%, about 10.9 ps optimistic on reads and on hold.
      - serious
      - The derate takes every SRAM master by its Liberty memory group, ``[get_lib_cells -filter "is_memory == 1" */*]``, which gives the default and compact builds the same two masters as before.
-     - the variant's placement check (``FLW-0922``, 16 SRAMs) and ``signoff run --early`` on its global placement in CI; sign-off's sdc, constrained and exceptions checks in run trial-5's third attempt (passed); the default's global placement equal to run rebuild-1's (instances, pins, blockages and grid)
+     - the variant's placement check (``FLW-0922``, 16 SRAMs) and ``signoff run --early`` on its global placement in CI; sign-off's sdc, constrained and exceptions checks in runs trial-5 (third attempt) and release-13 (passed); the default's global placement equal to run rebuild-1's (instances, pins, blockages and grid)
    * - W4
      - More scripts name the masters than the plan listed, and each fails on the slices. ``flow/pdn.tcl`` built the SRAM grid for two named masters, which pdngen matches silently, so the slices' supply pins would stay off the grid. ``flow/sram_roles.py`` and ``scripts/check_floorplan.py`` took one SRAM per role by master. ``flow/cts_repair.tcl`` set the estimate write-data hold margin on ``u_estimate_buffer/g_macro*/u_macro/wd_in*``, which reaches no slice.
      - serious
      - Every script finds the macros by query: block masters in the database, the design file's macro list, the Liberty memory group or the wrapper hierarchy. Roles count their slices (``PCA_MACRO_SLICES``: 4, 4, 2, 2, 2, 2), and the hold margin takes the write-data pins of every macro under the estimate buffer.
-     - the variant's floorplan check on its global placement and placement (16 slices, stacking, six channels); the hold-margin count in the tree stage's log (``FLW-0947 estimate SRAM hold margin on 256 write-data pins of 8 macros (32 per macro)``); sign-off's macros check (``supply/fakeram7_256x32: 0 faults``) and grid check in run trial-5's third attempt; the default's netlist and global placement equal to run rebuild-1's
+     - the variant's floorplan check on its global placement and placement (16 slices, stacking, six channels); the hold-margin count in the tree stage's log (``FLW-0947 estimate SRAM hold margin on 256 write-data pins of 8 macros (32 per macro)``); sign-off's macros check (``supply/fakeram7_256x32: 0 faults``) and grid check in runs trial-5 (third attempt) and release-13; the default's netlist and global placement equal to run rebuild-1's
    * - W5
      - Copying the compact variant's mechanism gives the wrong design and stale netlists. The compact configuration reads ``design.json``, so the bench, coverage, mutants and equivalence would run on the default wrappers, and equivalence would compare six macros with sixteen. The synthesis stamp hashed the files that ``design.json`` lists, so an edit to a slice wrapper would leave the variant's netlist stale, and ``scripts/xcheck.sh`` read only ``design.json``. CI ran the function checks on the default alone, so a wrapper that drives one slice's chip enable would pass CI.
      - serious
      - A design file of the variant, ``design_sram32.json``, names its wrappers and ``fakeram7_256x32``. ``flow/flow.mk`` exports it as ``PCA_DESIGN``, and the configuration, the file list, the synthesis stamp, the four-state check, the scan-shift simulation and the local bench read it. A variant with a design file of its own synthesizes on its own. CI runs the variant's ``lock,design,bench``.
-     - CI dry runs 25 to 27 in clean clones with an empty HOME (``ci-function-sram32``, 2 checks passed); ``tests/cases/sram32_bad``, a wrapper with one slice's chip enable tied low, fails ``tb/run.sh`` and sign-off's bench (``BENCH FAIL`` on every run, run planted-1); ``flow/variant_synth.sh check flow/compact.mk design_sram32.json`` fails in ``make bad-inputs``
+     - CI dry runs 25 to 27 in clean clones with an empty HOME (``ci-function-sram32``, 2 checks passed); ``tests/cases/sram32_bad``, a wrapper with one slice's chip enable tied low, fails ``tb/run.sh`` and sign-off's bench (``BENCH FAIL`` on every run, run planted-1); ``flow/variant_synth.sh check flow/compact.mk design_sram32.json`` fails in ``make bad-inputs``; sign-off's bench, coverage, mutants, equivalence and gate-level simulation on the variant's wrappers in run release-13 (16 of 16 bench items, 24 of 24 gate-level items); its mutant survivor, a slice's chip enable stuck at 1, is killed by ``tb/sram32_tb.sv`` in ``make mutants-survivors``

@@ -6,7 +6,7 @@ Fatehabad-PCA integration notes
 Views
 -----
 
-Sections Pins, Supply pins, Scan and Spare cells give release 2.0's figures, measured on the final database of run release-11. Release 3.0's, from run release-12, are in section Compact derivative (release 3.0), whose views are written into ``build/handoff-compact/`` by ``make handoff VARIANT=compact``. Release 4.0's, from the third attempt of run trial-5 (not signed off), are in section 32-bit memory set (release 4.0), whose views are written into ``build/handoff-sram32/`` by ``make handoff VARIANT=sram32``.
+Sections Pins, Supply pins, Scan and Spare cells give release 2.0's figures, measured on the final database of run release-11. Release 3.0's, from run release-12, are in section Compact derivative (release 3.0), whose views are written into ``build/handoff-compact/`` by ``make handoff VARIANT=compact``. Release 4.0's, from run release-13 (commit ad1ced7), are in section 32-bit memory set (release 4.0), whose views are written into ``build/handoff-sram32/`` by ``make handoff VARIANT=sram32``.
 
 ``make handoff`` writes the views into ``build/handoff/`` from the routed database of the full-mask flow (``build/flow/results/asap7/pca/base/6_final.odb``, with the GDS, SPEF and DEF beside it), and ``scripts/check_handoff.py`` then reads each view back. ``make handoff HANDOFF_DATABASE=PATH`` takes another routed database as it stands, without running the flow. Release 2.0 is the block's 1.2 GHz grade, laid out from release 1.5.1's RTL with ``clk`` at 833 ps, and its figures below are from its release run, release-11. Release 1.5.1 stays the 1.0 GHz grade, with release 1.5's layout (run release-9) and the timing views of run release-10, and a chip that takes that grade uses the views built from release 1.5.1's own commit. The two grades have different layouts, so their views are not interchangeable.
 
@@ -1377,19 +1377,21 @@ Each wrapper keeps the module name and ports of release 2.0's, and the slices of
 
 The sixteen slices take 5,617.9 um2 (sign-off's macro area), the area of release 2.0's six SRAMs.
 
-The figures of this section come from the third attempt of run trial-5 (commit 92ebb56), which went through the flow, the hand-off and sign-off, and release 2.0's figures beside them from run release-11. Release 4.0 is not signed off. Sign-off (``make signoff VARIANT=sram32``) ended SIGNOFF FAIL in trial-5's third attempt, with 25 checks passed and three failed. The record check failed because ``runs/signoff.csv`` has no row for ``pca_sram32`` yet, as on the first run of any configuration. The electrical check failed on the slew limit in the tracking filter (section Timing at sign-off below). The routing check found four M4 spacing violations at the seam between the stacked slices of the ZC store and the tracking SRAM (y = 110.808 um), each where the wire of data bit 0 of an upper slice (``read_data[0]`` and ``read_data[64]`` of the ZC store, ``ram_read_data[0]`` and ``ram_read_data[64]`` of the tracking filter) comes too close to the slice below. The own checks (``scripts/own_checks.sh``) all passed. The views described here are those of trial-5's third attempt. Since then the slices of a column stand 0.48 um apart and the design repairs keep a 20% slew margin (specification, section 32-bit memory set), so release 4.0's release run will have its own layout and views.
+The figures of this section come from release 4.0's release run, release-13, which built commit ad1ced7 through the flow, the hand-off and sign-off, and release 2.0's figures beside them from run release-11. In this layout the stacked slices of a column stand 0.48 um apart (``PCA_MACRO_STACK_GAP``), and the design repairs after placement and at global route keep a 20% slew margin (``SLEW_MARGIN``), as the specification gives in section 32-bit memory set. The views described here are those of release-13.
+
+Sign-off (``make signoff VARIANT=sram32``) of release-13 ended SIGNOFF FAIL with 27 checks passed and one failed, the record check, because ``runs/signoff.csv`` had no row for ``pca_sram32`` yet, as on the first run of any configuration. The routing check found no violation, the electrical check passed, and the own checks (``scripts/own_checks.sh``) all passed. ``signoff run --record`` on the same build gave SIGNOFF PASS with 27 checks passed and wrote the variant's row into ``runs/signoff.csv``.
 
 Each release 4.0 instance is read at the top as section Reading the views at a top describes, with the views of ``build/handoff-sram32/`` and one ``pca_instance.sdc`` for each instance.
 
 .. figure:: images/pca_routed_4_0.png
    :width: 600
 
-   Routed layout of release 4.0, signal wires on M2 to M7 by layer and the sixteen slices by role and slice (trial-5's third attempt, ``flow/layout_picture.py`` in the final stage). Each 256x128 role stands as two columns of two slices with its channel between them, and each estimate bank as a facing pair. The placed picture and the congestion map of the same layout are in the record of run trial-5, whose third attempt became trial-5's third attempt.
+   Routed layout of release 4.0, signal wires on M2 to M7 by layer and the sixteen slices by role and slice (run release-13, ``flow/layout_picture.py`` in the final stage). Each 256x128 role stands as two columns of two slices with its channel between them, and each estimate bank as a facing pair.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The outline is release 2.0's, 232.47 x 154.98 um, and the 294 signal pins keep the shapes, layers and edges of section Pins. The placer sets the pins along their edges, so the spans below belong to the third attempt's placement. They are the pin centres in the final database of trial-5's third attempt, in um from the lower-left corner of the outline, with release 2.0's (run release-11) beside them. The flow asks for ``clk`` at the centroid of the ``clk`` registers (x = 123.87 um, ``PCA_CLOCK_PIN_X``), which lies on E2's west slice, so ``flow/io_pins.tcl`` moves it west of that slice's halo, and ``rst_n`` stands 2 um west of it.
+The outline is release 2.0's, 232.47 x 154.98 um, and the 294 signal pins keep the shapes, layers and edges of section Pins. The placer sets the pins along their edges, so the spans below belong to release-13's placement. They are the pin centres in the final database of release-13, in um from the lower-left corner of the outline, with release 2.0's (run release-11) beside them. The flow asks for ``clk`` at the centroid of the ``clk`` registers (x = 123.87 um, ``PCA_CLOCK_PIN_X``), which lies on E2's west slice, so ``flow/io_pins.tcl`` moves it west of that slice's halo, and ``rst_n`` stands 2 um west of it.
 
 .. list-table::
    :header-rows: 1
@@ -1404,19 +1406,19 @@ The outline is release 2.0's, 232.47 x 154.98 um, and the 294 signal pins keep t
      - ``s_axis_*`` (113 bits)
      - west
      - M4
-     - y = 47.6 to 63.8
+     - y = 47.1 to 63.3
      - y = 34.1 to 63.8
    * - results
      - ``m_axis_*`` (67 bits)
      - east
      - M4
-     - y = 14.4 to 30.7
+     - y = 13.5 to 31.2
      - y = 24.2 to 44.2
    * - host
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (93 bits)
      - north
      - M5
-     - x = 45.0 to 63.8, and ``ahb_htrans[0]`` at x = 114.1
+     - x = 45.0 to 63.5, and ``ahb_htrans[0]`` at x = 114.1
      - x = 34.9 to 62.1, and ``ahb_htrans[0]`` at x = 134.0
    * - core clock and reset
      - ``clk``, ``rst_n``
@@ -1425,9 +1427,9 @@ The outline is release 2.0's, 232.47 x 154.98 um, and the 294 signal pins keep t
      - ``clk`` at x = 117.996, ``rst_n`` at x = 116.028
      - ``clk`` at x = 126.06, ``rst_n`` at x = 124.044
 
-``hclk`` enters at x = 56.3 um, ``hresetn`` at x = 48.1 um and ``irq`` at x = 54.4 um (release 2.0: 57.2, 57.8 and 59.9 um).
+``hclk`` enters at x = 55.8 um, ``hresetn`` at x = 49.0 um and ``irq`` at x = 53.3 um (release 2.0: 57.2, 57.8 and 59.9 um).
 
-The scan stage places each scan pin beside the end flop of its chain (section Scan), so these positions belong to the third attempt's placement as well. Chains 0 to 7 end on the south edge and chain 8 on the north edge, all on M5.
+The scan stage places each scan pin beside the end flop of its chain (section Scan), so these positions belong to release-13's placement as well. Chains 0 to 7 end on the south edge and chain 8 on the north edge, all on M5.
 
 .. list-table::
    :header-rows: 1
@@ -1438,39 +1440,39 @@ The scan stage places each scan pin beside the end flop of its chain (section Sc
      - Release 2.0, ``scan_in`` and ``scan_out`` at x (um)
    * - 0
      - south
-     - 10.0, 44.3
+     - 21.3, 26.5
      - 23.1, 40.5
    * - 1
      - south
-     - 52.6, 80.0
+     - 59.5, 79.0
      - 60.3, 75.2
    * - 2
      - south
-     - 87.1, 95.0
+     - 93.7, 95.7
      - 87.2, 98.5
    * - 3
      - south
-     - 103.6, 113.5
+     - 108.8, 113.3
      - 118.3, 121.6
    * - 4
      - south
-     - 132.0, 140.1
+     - 133.9, 139.0
      - 127.4, 135.2
    * - 5
      - south
-     - 146.4, 174.7
+     - 146.4, 171.4
      - 138.1, 164.4
    * - 6
      - south
-     - 174.2, 205.4
+     - 177.0, 204.9
      - 169.2, 200.6
    * - 7
      - south
-     - 205.9, 218.2
+     - 204.7, 218.8
      - 201.9, 215.7
    * - 8
      - north
-     - 44.7, 50.4
+     - 44.1, 51.2
      - 36.4, 45.4
 
 ``scan_en`` is on the south edge at x = 45.8 um (release 2.0: 25.7 um).
@@ -1480,7 +1482,7 @@ Supply pins
 
 VDD and VSS are release 2.0's M9 straps, as section Supply pins gives them: 1.6 um wide, running north to south from y = 2.151 to 152.829 um, 12 of VSS at x = 4.44 + 20 k (k = 0 to 11) and 11 of VDD at x = 14.44 + 20 k (k = 0 to 10), the two nets alternating every 10 um. A top reaches the supply only at these straps, as in section Routing over the block.
 
-Below M9 each net's M7 and M8 straps are every 10 um instead of 20 um (``PCA_PDN_UPPER_PITCH``, as in release 3.0), with release 2.0's widths, so the two nets alternate every 5 um on those layers. The M5 and M6 straps and the M1 and M2 rails are release 2.0's. In the final database of trial-5's third attempt the straps are:
+Below M9 each net's M7 and M8 straps are every 10 um instead of 20 um (``PCA_PDN_UPPER_PITCH``, as in release 3.0), with release 2.0's widths, so the two nets alternate every 5 um on those layers. The M5 and M6 straps and the M1 and M2 rails are release 2.0's. In the final database of release-13 the straps are:
 
 .. list-table::
    :header-rows: 1
@@ -1498,14 +1500,14 @@ Below M9 each net's M7 and M8 straps are every 10 um instead of 20 um (``PCA_PDN
      - 15, lower edges at y = 8.36 + 10 k, k = 0 to 14
      - 15, lower edges at y = 3.36 + 10 k, k = 0 to 14
 
-In trial-5's third attempt M8 carries no signal wire and M7 carries 54.9 um of it (48.8 um in run release-11, sign-off's wire lengths).
+In release-13 M8 carries no signal wire and M7 carries 3.1 um of it (48.8 um in run release-11, sign-off's wire lengths).
 
-Each slice has 55 VDD and 55 VSS pin shapes on M4, which run across the slice's width. The SRAM grid of ``flow/pdn.tcl`` joins them to the M5 straps that pass over the slice, one or two of each net over its 8.36 um. In the final database of trial-5's third attempt every one of the 1,760 supply pin shapes of the sixteen slices carries one or two V4 vias from an M5 strap of its own net. Sign-off's grid check found no supply pin or shape cut off on either net, and its macros check found no supply fault on ``fakeram7_256x32``.
+Each slice has 55 VDD and 55 VSS pin shapes on M4, which run across the slice's width. The SRAM grid of ``flow/pdn.tcl`` joins them to the M5 straps that pass over the slice, one or two of each net over its 8.36 um. In the final database of release-13 every one of the 1,760 supply pin shapes of the sixteen slices carries one or two V4 vias from an M5 strap of its own net. Sign-off's grid check found no supply pin or shape cut off on either net, and its macros check found no supply fault on ``fakeram7_256x32``.
 
 Clock table
 ~~~~~~~~~~~
 
-``clock_insertion.csv`` of trial-5's third attempt has the columns of section Clock table. The table gives min, mean and max in ps, with release 2.0's mean (run release-11) in parentheses. The ``clk`` registers number 8,688 against 8,691 because the die holds 133 spare flops against 136. The ``srams`` row holds the sixteen slice clock pins against release 2.0's six SRAM clock pins, and it is an estimate for the reason given in section Clock table.
+``clock_insertion.csv`` of release-13 has the columns of section Clock table. The table gives min, mean and max in ps, with release 2.0's mean (run release-11) in parentheses. The ``clk`` registers number 8,688 against 8,691 because the die holds 133 spare flops against 136. The ``srams`` row holds the sixteen slice clock pins against release 2.0's six SRAM clock pins, and it is an estimate for the reason given in section Clock table.
 
 .. list-table::
    :header-rows: 1
@@ -1519,43 +1521,43 @@ Clock table
    * - ``clk``
      - registers
      - 8,688 (8,691)
-     - 237.1, 256.3, 297.3 (241.0)
-     - 185.2, 200.8, 238.5 (189.3)
-     - 157.0, 171.3, 208.7 (161.9)
+     - 225.4, 253.6, 288.7 (241.0)
+     - 177.7, 199.5, 229.1 (189.3)
+     - 152.1, 170.7, 198.6 (161.9)
    * - ``clk``
      - SRAMs (estimate)
      - 16 (6)
-     - 255.8, 274.8, 298.1 (265.6)
-     - 201.0, 217.4, 240.6 (211.1)
-     - 171.9, 187.7, 211.7 (182.9)
+     - 256.0, 271.6, 289.5 (265.6)
+     - 203.1, 215.2, 232.4 (211.1)
+     - 175.2, 186.0, 203.6 (182.9)
    * - ``clk``
      - ingress
      - 151
-     - 252.1, 264.2, 276.4 (251.6)
-     - 196.5, 207.7, 218.8 (198.3)
-     - 167.4, 178.4, 189.1 (170.5)
+     - 251.4, 263.8, 279.6 (251.6)
+     - 195.7, 207.4, 222.0 (198.3)
+     - 166.4, 178.1, 192.3 (170.5)
    * - ``clk``
      - results
      - 75
-     - 245.6, 248.7, 274.1 (240.9)
-     - 191.6, 194.3, 214.7 (188.7)
-     - 162.7, 165.1, 184.0 (160.6)
+     - 261.0, 263.6, 279.6 (240.9)
+     - 205.0, 207.0, 218.6 (188.7)
+     - 175.4, 177.2, 187.0 (160.6)
    * - ``hclk``
      - registers
      - 97
-     - 47.2, 48.7, 51.0 (49.1)
-     - 37.3, 38.5, 40.4 (38.7)
-     - 31.8, 32.9, 34.5 (33.0)
+     - 46.1, 48.4, 50.4 (49.1)
+     - 36.3, 38.2, 40.1 (38.7)
+     - 30.7, 32.6, 34.4 (33.0)
    * - ``hclk``
      - host
      - 87
-     - 47.5, 48.8, 51.0 (49.1)
-     - 37.5, 38.5, 40.4 (38.7)
-     - 32.0, 32.9, 34.5 (33.0)
+     - 46.2, 48.4, 50.4 (49.1)
+     - 36.3, 38.2, 40.1 (38.7)
+     - 30.8, 32.6, 34.4 (33.0)
 
-The neighbours balance their clocks to the same rows as for release 2.0. A chip that moves from release 2.0 to release 4.0 therefore takes the FFT's clock 12.6 ps later at SS and the capture block's 7.8 ps later. In trial-5's third attempt each interface mean lies within 7.9 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS.
+The neighbours balance their clocks to the same rows as for release 2.0. A chip that moves from release 2.0 to release 4.0 therefore takes the FFT's clock 12.2 ps later at SS and the capture block's 22.7 ps later. In release-13 each interface mean lies within 10.2 ps of the mean over all registers of its clock, the largest gap being that of ``ingress`` at SS, with ``results`` at 10.0 ps.
 
-The sixteen slice clock pins have these insertion delays in the own insertion check on the final database of trial-5's third attempt (``scripts/check_insertion.tcl``, the late arrival of the rising edge at each pin), in ps:
+The sixteen slice clock pins have these insertion delays in the own insertion check on the final database of release-13 (``scripts/check_insertion.tcl``, the late arrival of the rising edge at each pin), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1566,42 +1568,42 @@ The sixteen slice clock pins have these insertion delays in the own insertion ch
      - Slice 2, SS and FF
      - Slice 3, SS and FF
    * - ZC store
-     - 271.1, 180.7
-     - 267.5, 177.3
-     - 270.4, 180.2
-     - 266.5, 176.0
+     - 279.3, 188.0
+     - 275.1, 183.4
+     - 279.1, 187.8
+     - 273.1, 181.5
    * - tracking SRAM
-     - 284.2, 187.9
-     - 277.6, 180.5
-     - 283.8, 187.4
-     - 278.8, 181.8
+     - 273.5, 186.3
+     - 269.9, 180.2
+     - 275.3, 188.1
+     - 266.7, 179.4
    * - E0
-     - 306.7, 213.8
-     - 307.0, 213.8
+     - 294.6, 201.4
+     - 293.3, 200.4
      -
      -
    * - E1
-     - 308.2, 215.1
-     - 308.8, 215.7
+     - 300.3, 207.6
+     - 290.0, 196.2
      -
      -
    * - E2
-     - 286.3, 191.5
-     - 285.3, 190.4
+     - 286.4, 190.1
+     - 286.7, 190.5
      -
      -
    * - E3
-     - 277.4, 181.7
-     - 288.9, 194.6
+     - 282.8, 186.3
+     - 290.9, 195.2
      -
      -
 
-The check times the clocks with the driving cell of mode func at ``clk``, where the clock table states 20 ps of slew, so its figures lie above the ``srams`` row. Its largest insertion delay over all clock pins is 308.8 ps at SS and 215.7 ps at FF (288.3 and 200.1 ps in run release-11) against the limit of 350 ps, both at E1's slice 1, so the latest clock pins of the block are the north estimate banks' slices. Sign-off's clock-pin slew is 47.4 ps at TT (50.7 ps) against 60 ps.
+The check times the clocks with the driving cell of mode func at ``clk``, where the clock table states 20 ps of slew, so its figures lie above the ``srams`` row. Its largest insertion delay over all clock pins is 300.3 ps at SS and 207.6 ps at FF (288.3 and 200.1 ps in run release-11) against the limit of 350 ps, both at E1's slice 0, so the latest clock pin of the block is a slice of the north estimate bank E1. Sign-off's clock-pin slew is 42.0 ps at TT (50.7 ps) against 60 ps.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off times release 4.0 at 833 ps on ``clk`` and 4 ns on ``hclk`` with the derates, uncertainty and parasitics of section Timing at sign-off. The paths through the slices are estimates, since the slices' timing view is typical only. Worst slack of trial-5's third attempt in ps, mode func, with release 2.0's (run release-11) in parentheses:
+Sign-off times release 4.0 at 833 ps on ``clk`` and 4 ns on ``hclk`` with the derates, uncertainty and parasitics of section Timing at sign-off. The paths through the slices are estimates, since the slices' timing view is typical only. Worst slack of release-13 in ps, mode func, with release 2.0's (run release-11) in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -1612,70 +1614,70 @@ Sign-off times release 4.0 at 833 ps on ``clk`` and 4 ns on ``hclk`` with the de
      - Setup at the outputs
      - Hold at the outputs
    * - SS
-     - +16.8 (+19.1)
-     - +35.3 (+34.0)
-     - +37.0 (+25.6)
-     - +106.8 (+104.6)
+     - +28.9 (+19.1)
+     - +29.1 (+34.0)
+     - +49.7 (+25.6)
+     - +104.9 (+104.6)
    * - TT
-     - +78.9 (+90.8)
-     - +19.4 (+19.2)
+     - +110.7 (+90.8)
+     - +16.6 (+19.2)
      - +122.9 (+109.3)
-     - +66.1 (+67.4)
+     - +69.0 (+67.4)
    * - FF
-     - +103.9 (+116.6)
-     - +9.1 (+5.4)
-     - +160.7 (+145.4)
-     - +42.8 (+46.1)
+     - +144.0 (+116.6)
+     - +7.5 (+5.4)
+     - +162.1 (+145.4)
+     - +46.7 (+46.1)
 
-The worst setup path at SS runs from ``m_axis_tready`` to the egress FIFO count ``u_result_egress/count[0]``, as in release 2.0, and at TT and FF to ``u_result_egress/m_axis_tdata[35]``. The worst setup at an output is ``s_axis_tready``, driven from the core reset synchronizer (``u_rst_sync/data_out``), as in release 2.0. The worst hold path at SS is a scan link from ``u_bin_crossbar/estimate[18]`` into ``g_derotator[0].u_derotator/i_cos_high[10]``, and at FF a scan link from ``g_derotator[2].u_derotator/q_cos_high[12]`` into ``g_port_lane[3].u_lag_correlator/sum_q[15]``. The worst hold at an output is ``scan_out[3]`` at every corner. Mode shift has the same hold figures and 509.3 ps of setup at SS (530.8 ps), on the ``rst_n`` bound.
+The worst setup path at SS runs from ``s_axis_tvalid`` through its port buffer and the ingress logic to the enable of the ZC store's clock gate (``u_zc_store/u_gate/u_icg``). The ZC half select into lane 3 (+30.4 ps) and release 2.0's worst path, ``m_axis_tready`` to the egress FIFO count ``u_result_egress/count[0]`` (+30.5 ps), follow within 2 ps. At TT and FF the worst setup path runs from ``m_axis_tready`` to ``u_result_egress/m_axis_tdata[28]``. The worst setup at an output is ``m_axis_tvalid`` at every corner, driven from the core reset synchronizer (``u_rst_sync/data_out``), which in release 2.0 drives the worst one at SS, ``s_axis_tready``. The worst hold path is a scan link from ``u_cordic/stage_x[0][21]`` into ``u_tracking_filter/write_allowed`` at every corner. The worst hold at an output is ``scan_out[1]`` at SS and TT and ``scan_out[8]`` at FF. Mode shift has the same hold figures and 514.8 ps of setup at SS (530.8 ps), on the ``rst_n`` bound.
 
-The electrical check failed on the slew limit of 320 ps, with 33 pins over it at SS, 23 at TT and 48 at FF, the same in both modes. The worst is ``u_tracking_filter/_15419_/A1`` at 335.3 ps at SS and 350.1 ps at FF (release 2.0: 306.0 ps at SS, within the limit). Every pin over the limit lies in the tracking filter, on one of two nets driven by placement repair buffers, ``u_tracking_filter/place6863`` (BUFx10, 85 loads) and ``u_tracking_filter/place5609`` (BUFx6f, 56 loads), as counted in ``pca.v`` of trial-5's third attempt. Every setup and hold check passes with these slews, and capacitance stays within its limit (worst 17.35 fF at SS against 23.04 fF).
+The electrical check passed in both modes. The worst slew is 275.7 ps at SS, on ``g_lane[0].u_despread_lane/_4739_/A`` (release 2.0: 306.0 ps), and 273.2 ps at FF, on ``u_tracking_filter/_15239_/A1``, against the limit of 320 ps. That pin lies on a net of 84 loads driven by the placement repair buffer ``u_tracking_filter/place6628`` (BUFx10, as counted in ``pca.v`` of release-13), a net of the kind that went over the limit before the repairs kept a slew margin. The worst capacitance is 14.32 fF at SS and 15.36 fF at FF against 23.04 fF, on ``u_bin_crossbar/_2286_/Y``.
 
-The power recovery moved 27,718 cells to a slower threshold and left none under the 50 ps floor (``5_2_eco.txt`` of trial-5's third attempt). After the recovery 101 endpoints lie under 50 ps at SS in the stage's timing, against 167 in release 2.0.
+The power recovery moved 27,990 cells to a slower threshold and left none under the 50 ps floor (``5_2_eco.txt`` of release-13). After the recovery 66 endpoints lie under 50 ps at SS in the stage's timing, against 167 in release 2.0.
 
 Views and comparison with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/check_handoff.py`` passed on the 27 views of trial-5's third attempt with these notes:
+``scripts/check_handoff.py`` passed on the 27 views of release-13 with these notes:
 
 .. code-block:: text
 
-   check_handoff: pca_lvs.v has 129563 tap, fill and decap cells
+   check_handoff: pca_lvs.v has 129391 tap, fill and decap cells
    check_handoff: pca.lef has 296 pins and obstructions on 15 layers
    check_handoff: pca.gds has the top cell pca_top of 232.470 x 154.980 um
-   check_handoff: pca_slow.spef has 80477 nets
-   check_handoff: pca_typical.spef has 80477 nets
-   check_handoff: pca_fast.spef has 80477 nets
+   check_handoff: pca_slow.spef has 80575 nets
+   check_handoff: pca_typical.spef has 80575 nets
+   check_handoff: pca_fast.spef has 80575 nets
    check_handoff: the 12 timing views read in one OpenSTA session as 6 scenes, with 473 timing groups in each and no Warning 1111
-   check_handoff: pca_instance.sdc bounds rst_n at 759.7 ps
-   check_handoff: pca_instance.sdc bounds hresetn at 750.3 ps
+   check_handoff: pca_instance.sdc bounds rst_n at 762.5 ps
+   check_handoff: pca_instance.sdc bounds hresetn at 749.4 ps
    check_handoff: pca_spares.csv lists 1729 spare and tie cells in 133 islands, 0 used, as placed and connected in .../sram32/6_final.def
-   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 266 16.66 um, buf 133 16.15 um, nand 266 16.07 um, nor 266 16.39 um, aoi 133 16.31 um, oai 133 16.15 um, aoi22 133 16.17 um, xnor 133 16.77 um, ff 133 16.44 um, tie 133 16.96 um
+   check_handoff: pca_spares_free.csv has free spares and the largest distance to one: inv 266 16.66 um, buf 133 16.42 um, nand 266 16.07 um, nor 266 16.39 um, aoi 133 16.36 um, oai 133 16.39 um, aoi22 133 16.36 um, xnor 133 16.71 um, ff 133 16.23 um, tie 133 16.96 um
    check_handoff: scan_chains.txt has 9 chains of 97 to 1070 flops
 
-``pca_lvs.v`` of trial-5's third attempt holds 210,958 instances, of which 81,395 are in ``pca.v`` (release 2.0: 210,769 and 81,227), and both name the sixteen ``fakeram7_256x32`` slices where release 2.0's name ``fakeram_256x128`` and ``fakeram_256x64``. A top's netlist and memory lists must therefore take the slice instances of the table above. The twelve libraries have the names, pins and 473 timing groups of release 2.0's, so a top's scripts read them unchanged.
+``pca_lvs.v`` of release-13 holds 210,884 instances, of which 81,493 are in ``pca.v`` (release 2.0: 210,769 and 81,227), and both name the sixteen ``fakeram7_256x32`` slices where release 2.0's name ``fakeram_256x128`` and ``fakeram_256x64``. A top's netlist and memory lists must therefore take the slice instances of the table above. The twelve libraries have the names, pins and 473 timing groups of release 2.0's, so a top's scripts read them unchanged.
 
-All six comparisons of ``scripts/compare_views.tcl`` passed in trial-5's third attempt. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing, as in run release-11. The largest differences are those of the reset bounds, which are taken at SS with 80 ps of slew at the pin and therefore lie below flat timing at every corner, by 18.46 ps (``rst_n``) and 18.56 ps (``hresetn``) at SS and by 41.60 and 48.25 ps at FF (``compare_slow_func.txt`` and ``compare_fast_func.txt``).
+All six comparisons of ``scripts/compare_views.tcl`` passed in release-13. Over 177 data inputs (178 in mode shift, with ``scan_en``) and 111 outputs every figure of the views lay within 0.01 ps of flat timing, and no arc was missing, as in run release-11. The largest differences are those of the reset bounds, which are taken at SS with 80 ps of slew at the pin and therefore lie below flat timing at every corner, by 18.47 ps (``rst_n``) and 18.54 ps (``hresetn``) at SS and by 39.46 and 48.77 ps at FF (``compare_slow_func.txt`` and ``compare_fast_func.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Reset bound, SS (ps)
-     - Release 4.0 (trial-5, third attempt)
+     - Release 4.0 (run release-13)
      - Release 2.0 (run release-11)
    * - ``rst_n``
-     - 759.7
+     - 762.5
      - 762.8
    * - ``hresetn``
-     - 750.3
+     - 749.4
      - 748.7
 
-At TT and FF the bounds leave 20.0 to 39.1 ps more than sign-off's own figures at those corners (``compare_typical_func.txt`` and ``compare_fast_func.txt``). The error of the views away from the table points (section Comparison with flat timing) was not measured on release 4.0's views.
+At TT and FF the bounds leave 17.6 to 39.7 ps more than sign-off's own figures at those corners (``compare_typical_func.txt`` and ``compare_fast_func.txt``). The error of the views away from the table points (section Comparison with flat timing) was not measured on release 4.0's views.
 
 Two-instance test
 ~~~~~~~~~~~~~~~~~
 
-``scripts/two_instance_top.py`` built ``pca_asic`` from two release 4.0 instances in trial-5's third attempt and passed. The neighbours' clock latencies are the means of the clock table above, for example 264.2 ps for the FFT and 248.7 ps for the capture block at SS. Views minus flat in ps, with the worst slack as views and flat:
+``scripts/two_instance_top.py`` built ``pca_asic`` from two release 4.0 instances in release-13 and passed. The neighbours' clock latencies are the means of the clock table above, for example 263.8 ps for the FFT and 263.6 ps for the capture block at SS. Views minus flat in ps, with the worst slack as views and flat:
 
 .. list-table::
    :header-rows: 1
@@ -1687,38 +1689,38 @@ Two-instance test
      - Hold, outputs
      - Resets
    * - SS func
-     - -0.4 to +0.1 (332.5, 332.6)
-     - 0.0 (420.5, 420.5)
-     - -29.1 to 0.0 (124.1, 125.6)
-     - 0.0 (42.2, 42.2)
-     - -15.4 to -14.9 (678.3, 693.7)
+     - -0.3 to +0.1 (340.0, 340.1)
+     - 0.0 (458.4, 458.4)
+     - -29.8 to -0.2 (122.7, 123.2)
+     - 0.0 (40.6, 40.6)
+     - -14.8 to -14.2 (676.1, 690.9)
    * - SS shift
-     - -0.4 to +0.1 (7,848.9, 7,849.2)
-     - 0.0 (9,587.5, 9,587.5)
-     - -29.1 to +2.6 (116.8, 114.2)
-     - 0.0 (42.2, 42.2)
-     - -15.4 to -14.9 (678.3, 693.7)
+     - -0.4 to +0.1 (7,775.7, 7,776.0)
+     - 0.0 (9,625.4, 9,625.4)
+     - -29.8 to +2.5 (112.5, 110.0)
+     - 0.0 (40.6, 40.6)
+     - -14.8 to -14.2 (676.1, 690.9)
    * - FF func
-     - -0.3 to -0.1 (513.3, 513.4)
-     - 0.0 (575.0, 575.0)
-     - -12.5 to 0.0 (48.0, 48.8)
-     - 0.0 (5.0, 5.0)
-     - -50.2 to -43.4 (715.6, 765.7)
+     - -0.3 to 0.0 (526.6, 526.6)
+     - 0.0 (598.9, 598.9)
+     - -12.8 to -0.1 (46.9, 47.2)
+     - 0.0 (9.4, 9.4)
+     - -50.5 to -40.9 (714.1, 764.6)
    * - FF shift
-     - -0.3 to -0.1 (8,464.4, 8,464.5)
-     - 0.0 (9,742.0, 9,742.0)
-     - -12.5 to +1.1 (48.0, 48.8)
-     - 0.0 (5.0, 5.0)
-     - -50.2 to -43.4 (715.6, 765.7)
+     - -0.3 to 0.0 (8,426.1, 8,426.2)
+     - 0.0 (9,765.9, 9,765.9)
+     - -12.8 to +1.1 (46.9, 47.2)
+     - 0.0 (9.4, 9.4)
+     - -50.5 to -40.9 (714.1, 764.6)
 
-Release 4.0 places the ingress inputs' port buffers at their pins (``PCA_PIN_BUFFER_PORTS``), as release 3.0 does, and the differences at the inputs are far smaller than release 2.0's (-7.0 ps in setup and -103.0 ps in hold at SS). The largest input capacitance of the late views at SS, mode func, is 2.99 fF on ``s_axis_tvalid``, against 14.85 fF on ``s_axis_tuser[2]`` in release 2.0, and the x1 neighbours drive the block's pins at 8.4 to 60.9 ps of slew in flat timing (release 2.0: up to 240.8 ps). The largest hold differences, -29.1 ps at SS and -12.5 ps at FF, are on ``s_axis_tdata[72]``, on the safe side. The worst hold at the outputs at FF is 4.95 ps at ``scan_out[3]`` in both runs, against 9.0 ps in release 2.0.
+Release 4.0 places the ingress inputs' port buffers at their pins (``PCA_PIN_BUFFER_PORTS``), as release 3.0 does, and the differences at the inputs are far smaller than release 2.0's (-7.0 ps in setup and -103.0 ps in hold at SS). The largest input capacitance of the late views at SS, mode func, is 2.95 fF on ``s_axis_tdata[16]``, against 14.85 fF on ``s_axis_tuser[2]`` in release 2.0, and the x1 neighbours drive the block's pins at 8.4 to 60.6 ps of slew in flat timing (release 2.0: up to 240.8 ps). The largest hold differences, -29.8 ps at SS and -12.8 ps at FF, are on ``s_axis_tdata[16]``, on the safe side. The worst hold at the outputs at FF is 9.39 ps at ``scan_out[1]`` in both runs, against 9.0 ps in release 2.0.
 
-With the capture block's clock 22 ps late in the FF func case, as in release 2.0, flat timing finds 124 of the 132 results pins missing hold, worst ``m_axis_tdata[31]`` at -10.88 ps, and the views find the same 124 at the same slack.
+With the capture block's clock 20 ps late in the FF func case (22 ps in release 2.0), flat timing finds 124 of the 132 results pins missing hold, worst ``m_axis_tdata[28]`` at -10.40 ps, and the views find the same 124 at the same slack.
 
 Scan enable arrivals
 ~~~~~~~~~~~~~~~~~~~~
 
-``scan_en_arrival.csv`` of trial-5's third attempt, in the form of section Scan, with release 2.0's figures (run release-11) in parentheses:
+``scan_en_arrival.csv`` of release-13, in the form of section Scan, with release 2.0's figures (run release-11) in parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -1731,45 +1733,45 @@ Scan enable arrivals
      - Clock, earliest and latest (ps)
    * - SS
      - 8,652 (8,652)
-     - 51.9 (49.9)
-     - 1,921.2 (1,839.7)
-     - 329.2, 1,625.5 (278.2, 1,608.6)
-     - 52.6, 306.6 (54.8, 286.2)
+     - 57.2 (49.9)
+     - 1,986.3 (1,839.7)
+     - 509.0, 1,739.7 (278.2, 1,608.6)
+     - 51.7, 297.5 (54.8, 286.2)
    * - TT
      - 8,652 (8,652)
-     - 38.8 (37.6)
-     - 1,596.5 (1,538.6)
-     - 268.9, 1,321.0 (221.5, 1,332.1)
-     - 39.5, 243.5 (40.8, 226.4)
+     - 44.0 (37.6)
+     - 1,643.3 (1,538.6)
+     - 418.3, 1,434.8 (221.5, 1,332.1)
+     - 38.7, 233.6 (40.8, 226.4)
    * - FF
      - 8,652 (8,652)
-     - 32.6 (31.6)
-     - 1,400.7 (1,353.7)
-     - 235.6, 1,139.2 (189.9, 1,165.6)
-     - 32.3, 211.4 (33.1, 195.8)
+     - 38.1 (31.6)
+     - 1,435.5 (1,353.7)
+     - 367.1, 1,249.5 (189.9, 1,165.6)
+     - 31.4, 201.1 (33.1, 195.8)
 
-The earliest SE pin is ``g_derotator[0].u_derotator/index_2[1]$_DFF_P_/SE`` and the latest ``u_tracking_filter/ram_write_data[88]$_DFFE_PP_/SE`` at every corner, and the 20 clock gates are reached at every corner. At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,868.6 ps (1,921.2 less 52.6 ps), against 1,784.9 ps in release 2.0, and the rule of section Scan for changing ``scan_en`` holds with that figure. The ``scan_en`` tree of ``pca.v`` has 174 buffers (176 in release 2.0), and its deepest branch passes 18 buffers in series against 16 in release 2.0.
+The earliest SE pin is ``g_derotator[0].u_derotator/sine_4[4]$_DFF_P_/SE`` and the latest ``u_tracking_filter/request_x[23]$_DFFE_PP_/SE`` at every corner, and the 20 clock gates are reached at every corner. At SS the latest arrival at an SE pin, less the earliest clock arrival, is 1,934.6 ps (1,986.3 less 51.7 ps), against 1,784.9 ps in release 2.0, and the rule of section Scan for changing ``scan_en`` holds with that figure. The ``scan_en`` tree of ``pca.v`` has 173 buffers (176 in release 2.0), and its deepest branch, which ends at the latest SE pin, passes 18 buffers in series against 16 in release 2.0.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The power and ir checks of trial-5's third attempt passed with the workload, corner and supply feed of section Power and IR drop. Each slice is a macro of its own to the power check, so the limits add 3 mW to each of the sixteen (``macro_mw`` in ``signoff/pca_sram32.limits.toml``) on top of the power that its timing view states, and the SRAMs' power, the total and the IR drop are estimates, as in release 2.0. Release 4.0 is held to release 2.0's goal of 1,494.6 nJ of standard-cell energy and to its workload window of 68,908.37 ns at most.
+The power and ir checks of release-13 passed with the workload, corner and supply feed of section Power and IR drop. Each slice is a macro of its own to the power check, so the limits add 3 mW to each of the sixteen (``macro_mw`` in ``signoff/pca_sram32.limits.toml``) on top of the power that its timing view states, and the SRAMs' power, the total and the IR drop are estimates, as in release 2.0. Release 4.0 is held to release 2.0's goal of 1,494.6 nJ of standard-cell energy and to its workload window of 68,908.37 ns at most.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 2.0 (run release-11)
-     - Release 4.0 (trial-5, third attempt)
+     - Release 4.0 (run release-13)
    * - ``clk`` period of the workload
      - 0.834 ns
      - 0.834 ns
    * - power at the workload, total (mW)
      - 56.39
-     - 113.40
+     - 113.37
    * - of it clock (mW)
      - 5.09
-     - 5.55
+     - 5.52
    * - of it leakage (mW)
      - 0.87
      - 2.17
@@ -1778,61 +1780,61 @@ The power and ir checks of trial-5's third attempt passed with the workload, cor
      - 92.28, an estimate (44.28 from the slices' timing view and 16 x 3 added)
    * - of it standard cells (mW)
      - 20.59
-     - 21.12
+     - 21.08
    * - workload window (ns)
      - 68,908.37
      - 68,908.37
    * - standard cells' energy over the workload (nJ)
      - 1,418.9 (goal at most 1,494.6)
-     - 1,455.7 (goal at most 1,494.6)
+     - 1,452.9 (goal at most 1,494.6)
    * - static IR drop on VDD (% and mV)
      - 1.63, 11.44
-     - 1.66, 11.63
+     - 1.65, 11.54
    * - static IR drop on VSS (% and mV)
      - 1.00, 6.97
      - 1.33, 9.34
 
-The slices' timing view charges each slice of an estimate bank 3.355 mW and each slice of the ZC store and the tracking SRAM 2.17 to 2.19 mW on the workload, so the sixteen take 44.28 mW of Liberty power against 17.79 mW for release 2.0's six macros. With the 48 mW added, the SRAMs take 92.28 mW and the block 113.40 mW, close to the 95 mW and 116 mW that the specification expected (section 32-bit memory set). Of the 2.17 mW of leakage, 2.06 mW is the slices' (0.129 mW each) and 0.107 mW the standard cells' (0.101 mW in release 2.0).
+The slices' timing view charges each slice of an estimate bank 3.355 mW and each slice of the ZC store and the tracking SRAM 2.17 to 2.19 mW on the workload, so the sixteen take 44.28 mW of Liberty power against 17.79 mW for release 2.0's six macros. With the 48 mW added, the SRAMs take 92.28 mW and the block 113.37 mW, close to the 95 mW and 116 mW that the specification expected (section 32-bit memory set). Of the 2.17 mW of leakage, 2.06 mW is the slices' (0.129 mW each) and 0.105 mW the standard cells' (0.101 mW in release 2.0).
 
-The worst drop on VDD lies at the tracking SRAM's slice 2 (``u_tracking_filter/u_tracking_ram/g_slice[2].u_macro``, at x = 225.05, y = 131.95 um), east of the last VDD strap on M9 (x = 214.44 to 216.04 um), and the worst on VSS at E1's slice 0 (``u_estimate_buffer/g_macro[1].u_sram/g_slice[0].u_macro``). The VDD drop of 1.66% lies within the limit of 2% but above the 0.8% to 1.1% that the specification expected with the M7 and M8 straps every 10 um.
+The worst drop on VDD lies at the tracking SRAM's slice 2 (``u_tracking_filter/u_tracking_ram/g_slice[2].u_macro``, at x = 225.05, y = 131.95 um), east of the last VDD strap on M9 (x = 214.44 to 216.04 um), and the worst on VSS at E1's slice 0 (``u_estimate_buffer/g_macro[1].u_sram/g_slice[0].u_macro``). The VDD drop of 1.65% lies within the limit of 2% but above the 0.8% to 1.1% that the specification expected with the M7 and M8 straps every 10 um.
 
-``scripts/power_breakdown.py`` on the sign-off folder of trial-5's third attempt splits the standard cells' power as for release 2.0, in mW at TT on the workload:
+``scripts/power_breakdown.py`` on the sign-off folder of release-13 splits the standard cells' power as for release 2.0, in mW at TT on the workload:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Release 2.0 (run release-11)
-     - Release 4.0 (trial-5, third attempt)
+     - Release 4.0 (run release-13)
    * - clock buffers
      - 5.023 (666 cells)
-     - 5.474 (720 cells)
+     - 5.444 (725 cells)
    * - dummy loads
      - none
      - none
    * - clock gates
      - 0.069
-     - 0.076
+     - 0.072
    * - flops, clock pin
      - 5.229
      - 5.230
    * - flops, data and leakage
      - 1.592
-     - 1.603
+     - 1.614
    * - hold buffers
      - 0.204 (2,004 cells)
-     - 0.243 (2,119 cells)
+     - 0.221 (2,139 cells)
    * - repair and port buffers
      - 0.987
-     - 1.028
+     - 1.065
    * - spare cells
      - 0.203
      - 0.198
    * - logic
      - 7.285
-     - 7.272
+     - 7.241
    * - standard cells
      - 20.591
-     - 21.125
+     - 21.085
 
-The standard cells take 1,455.7 nJ over the window, 2.6% more than release 2.0's 1,418.9 nJ and 97.4% of the goal. Of the 0.534 mW more, 0.451 mW is in the clock buffers, among which the sixteen BUFx16f copies that feed the slices' clock pins (``sram_clock_buffer_*``) take 0.386 mW. SLVT is 7.38% of the cells without spares on the final database (7.13%).
+The standard cells take 1,452.9 nJ over the window, 2.4% more than release 2.0's 1,418.9 nJ and 97.2% of the goal. Of the 0.494 mW more, 0.421 mW is in the clock buffers, among which the sixteen BUFx16f copies that feed the slices' clock pins (``sram_clock_buffer_*``) take 0.379 mW. SLVT is 7.15% of the cells without spares on the final database (7.13%).

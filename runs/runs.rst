@@ -468,3 +468,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 82,493 and 81,086 (placed)
      - not measured
      - rebuild-3.rst
+   * - release-13
+     - ad1ced7
+     - release 4.0, the 32-bit memory set: global route +5.2 ps, routed +27.8 ps before the ECO stage (gap 22.6 ps); make signoff FAIL on the record alone, then --record and --release (release-13.rst)
+     - +28.9 (sign-off, SS)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0
+     - 0
+     - 81,477
+     - 49.0%
+     - release-13.rst

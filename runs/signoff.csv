@@ -31,3 +31,19 @@ pca_compact,standard_cell_energy_nj,1412.85
 pca_compact,synth_cells,79571
 pca_compact,timed_endpoints,36030
 pca_compact,wire_length_um,354455
+pca_sram32,bench_cycles_per_branch,408
+pca_sram32,cell_area_um2,10915.4
+pca_sram32,core_area_um2,34047.7
+pca_sram32,die_area_um2,36028.2
+pca_sram32,die_aspect,1.5
+pca_sram32,excepted_endpoints,352
+pca_sram32,exceptions,14
+pca_sram32,hold_slack_ns,0.007519
+pca_sram32,max_delays_ns,0.833
+pca_sram32,period_ns,0.833
+pca_sram32,power_mw,113.366
+pca_sram32,setup_slack_ns,0.028935
+pca_sram32,standard_cell_energy_nj,1452.93
+pca_sram32,synth_cells,79571
+pca_sram32,timed_endpoints,36230
+pca_sram32,wire_length_um,380488
