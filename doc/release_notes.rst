@@ -6,9 +6,13 @@ Fatehabad-PCA release notes
 Release 4.0
 -----------
 
-Release 4.0 is not signed off yet. It is the flow variant ``sram32`` (``make signoff VARIANT=sram32``), release 2.0's RTL, constraints, outline and ``clk`` at 833 ps, with the two 256x128 and four 256x64 SRAMs built from sixteen ``fakeram7_256x32`` slices through the wrappers of ``rtl/sram32/`` (specification, section 32-bit memory set). Its locked limits are release 2.0's with 3 mW for each slice (``signoff/pca_sram32.limits.toml``), and its configuration is ``signoff/pca_sram32.toml``.
+Release 4.0 (commit e3372d7) is the flow variant ``sram32`` (``make signoff VARIANT=sram32``), release 2.0's RTL, constraints, outline and ``clk`` at 833 ps, with the two 256x128 and four 256x64 SRAMs built from sixteen ``fakeram7_256x32`` slices through the wrappers of ``rtl/sram32/``, for a chip that serves all its memories with one macro type (specification, section 32-bit memory set). Its locked limits are release 2.0's with 3 mW for each slice (``signoff/pca_sram32.limits.toml``), and its configuration is ``signoff/pca_sram32.toml``. The SRAM power, and with it the block's power and IR drop, is an estimate, since the slice's timing view is typical only.
 
-Run trial-5 built it four times from clean checkouts. The first attempt (commit 009f624) missed the gate at global route by 0.1 ps on ``s_axis_tvalid`` into the ZC store's clock gate. The second (37e9e5b), with the ingress port buffers at their pins and a 5 ps repair margin, missed it by 2.1 ps on ``m_axis_tready`` into the egress registers. The third (92ebb56), with ``m_axis_tready``'s port buffer placed as BUFx6f, met the gate at +2.3 ps, routed to +18.0 ps before the ECO stage, and went through the ECO stage, the hand-off and sign-off, but its detailed route left four M4 spacing markers where each upper slice's lowest pin met the abutting slice below it. Its sign-off gave SIGNOFF FAIL with 25 checks passed, failed on those markers, on max slew (33 pins over 320 ps at SS, at most 335.3 ps, on a repair buffer with 85 loads) and on the record row. The fourth (52d0df4) stacks the slices 0.48 um apart and met the gate at +7.6 ps, and its detailed route, started again after the first try was killed for lack of memory beside the third attempt's sign-off, ended with no marker. A 20% slew margin in the design repairs followed (``SLEW_MARGIN``) and has not been built. Release 4.0 therefore has no release commit, and its release run, release-13, is still to come. The third attempt's figures are in run trial-5's record and in the integration notes, section 32-bit memory set (release 4.0).
+Run trial-5 built it four times from clean checkouts. The first attempt (commit 009f624) missed the gate at global route by 0.1 ps on ``s_axis_tvalid`` into the ZC store's clock gate. The second (37e9e5b), with the ingress port buffers at their pins and a 5 ps repair margin, missed it by 2.1 ps on ``m_axis_tready`` into the egress registers. The third (92ebb56), with ``m_axis_tready``'s port buffer placed as BUFx6f, met the gate and went through sign-off, which failed on four M4 spacing markers where each upper slice's lowest pin met the abutting slice below it, on max slew (33 pins over 320 ps at SS, on a repair buffer with 85 loads) and on the record row. The fourth (52d0df4) stacks the slices 0.48 um apart and routed with no marker. Commit ad1ced7 adds a 20% slew margin to the design repairs.
+
+The release run, release-13, was ``make signoff VARIANT=sram32`` in a clean checkout of commit ad1ced7 with an empty build, on 8 threads, in 1 h 54 min. Global route gave +5.2 ps at SS with no overflow, and the routed database +27.8 ps before the ECO stage. Sign-off gave SIGNOFF FAIL with 27 checks passed, and only the record check failed, because ``runs/signoff.csv`` had no row for ``pca_sram32``. The own checks passed. ``signoff run --record`` on its build gave SIGNOFF PASS with 27 checks passed and wrote the variant's figures under ``pca_sram32`` in ``runs/signoff.csv``, and ``signoff run --release`` on the same build at commit e3372d7, which holds these records, gave SIGNOFF PASS with 28 checks passed. Setup at SS is +28.9 ps, hold at FF +7.5 ps, max slew 275.7 ps at SS, the block takes 113.37 mW on the workload (92.28 mW in the slices) and the standard cells 1,452.9 nJ, and the IR drop is 1.65% on VDD and 1.33% on VSS. Its layout and views are described in the integration notes, section 32-bit memory set (release 4.0).
+
+``make signoff`` still builds release 2.0 and ``make signoff VARIANT=compact`` release 3.0. Run rebuild-2 rebuilt both from commit 009f624 and matched their base views, and at commit ad1ced7 both placed exactly as in that rebuild (run rebuild-3).
 
 Release 3.0
 -----------

@@ -482,7 +482,7 @@ Downsizing is not part of the recovery. Release-8 moved 563 buffers and inverter
 Spare cells
 ~~~~~~~~~~~
 
-A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's and release 3.0's, and on release 4.0's once it is released. Release 3.0's base is the compact derivative's layout, rebuilt by ``make base`` with the variant (section Compact derivative).
+A functional fix after tape-out is made in the metal layers alone, from spare cells that are part of the base layers from the start. The fix that they are planned for changes a few tens of gates, one or two registers among them, anywhere in the core, and closes at the period of the base that it changes: 1.0 GHz on release 1.5's base and 1.2 GHz (833 ps) on release 2.0's, release 3.0's and release 4.0's. Release 3.0's base is the compact derivative's layout and release 4.0's the 32-bit memory set's, each rebuilt by ``make base`` with its variant (sections Compact derivative and 32-bit memory set).
 
 On release 2.0's base the recovery leaves every path through a recovered cell at 50 ps or more at SS, which holds a fix like release 1.4's (47.4 ps through four spares). The paths that no recovery touched are those under the floor before it. In run release-11 167 endpoints were under 50 ps at SS after the ECO stage, 7 of them under 25 ps and the worst at +19.0 ps. Before the stage they lay in the despread lanes behind the ZC half select, the egress behind ``m_axis_tready``, the CORDIC's stages and the crossbar (run trial-3, by unit). A fix that lands on one of those paths has less room than release 1.4's chain took, and must be shorter or take the logic off them.
 
@@ -625,11 +625,11 @@ Sixteen slices draw more current than six macros. In Liberty each slice takes th
 
 The repairs keep 5 ps of setup at SS (``SETUP_SLACK_MARGIN``), the ingress inputs' port buffers are moved to their pins before the repair after placement (``PCA_PIN_BUFFER_PORTS``), and the port buffer of ``m_axis_tready`` is placed as BUFx6f (``PCA_PORT_BUFFER_MASTERS``, ``flow/port_buffers.tcl``). The first two are release 3.0's settings, and each answers an endpoint that failed at global route in run trial-5. ``s_axis_tvalid`` into the ZC store's clock gate had its buffer away from the pin, so its wire was driven from outside the block (-0.1 ps). ``m_axis_tready`` into the egress registers went through a BUFx2 port buffer with six loads, which the repair never sized (-2.1 ps).
 
-The slices cover fewer points of the spare grid than release 2.0's macros, so release 2.0's 15 by 10 grid placed 148 islands, 2.07% of the standard-cell area at global placement. A 14 by 10 grid left a cell in E3's channel 21.4 um from the nearest spare flop. The variant's grid is 15 by 9, 15.07 by 16.74 um apart, which places 133 islands, 195.9 um2 or 1.86% of the standard-cell area at placement, with every cell within 16.8 um of a spare of each type.
+The slices cover fewer points of the spare grid than release 2.0's macros, so release 2.0's 15 by 10 grid placed 148 islands, 2.07% of the standard-cell area at global placement. A 14 by 10 grid left a cell in E3's channel 21.4 um from the nearest spare flop. The variant's grid is 15 by 9, 15.07 by 16.74 um apart, which places 133 islands, 195.9 um2 or 1.86% of the standard-cell area at placement, with every cell within 16.8 um of a spare of each type at placement (16.96 um on release-13's final database).
 
 The design repairs after placement and at global route work to 20% below the 320 ps slew limit (``SLEW_MARGIN``). In the sign-off run of trial-5's third attempt a repair buffer with 85 loads, sized on the placement's wire estimate, left 33 pins at SS over the limit, at up to 335.3 ps.
 
-Release 4.0 is not signed off. The third attempt of run trial-5 went through sign-off and failed on four router markers at the stacked slices, now 0.48 um apart, on max slew, now repaired with the margin above, and on the record. In that run setup at SS was +16.8 ps and hold at FF +9.1 ps, the block took 113.40 mW on the workload (92.28 mW of it in the SRAMs, an estimate), the standard cells 1,455.7 nJ against the goal of 1,494.6 nJ, the IR drop was 1.66% on VDD and 1.33% on VSS, above the 0.8% to 1.1% expected, and insertion delay was at most 308.8 ps at SS, at E1's slice 1. A metal fix on release 4.0's base, once it is released, must close at 833 ps as on release 2.0's (section Spare cells).
+Release 4.0 is signed off from run release-13 (commit ad1ced7), which met the gate at global route with +5.2 ps at SS and no overflow, routed with no violation to +27.8 ps before the ECO stage (a gap of 22.6 ps, so a later build's gate is the floor of -18.8 ps), and gave setup at SS of +28.9 ps and hold at FF of +7.5 ps at sign-off. The block takes 113.37 mW on the workload, 92.28 mW of it in the SRAMs (an estimate), and the standard cells 1,452.9 nJ against the goal of 1,494.6 nJ. The IR drop is 1.65% on VDD and 1.33% on VSS, above the 0.8% to 1.1% expected and under the 2% limit, and insertion delay is at most 300.3 ps at SS, at E1's slice 0. The worst VDD drop lies at the tracking SRAM's slice 2, east of the last M9 VDD strap, where the estimate above, which took the current per um of width at the estimate banks, does not reach. A metal fix on release 4.0's base must close at 833 ps as on release 2.0's (section Spare cells).
 
 Power
 ~~~~~

@@ -13,11 +13,13 @@ BASE_COMMIT ?=
 # base that a flow variant built, whose make then gets the variant and whose
 # results are read from the variant's folder. Release 3.0's view, from run
 # release-12, is the compact derivative's, built by 4ebd791 and released as
-# e24b7c3.
+# e24b7c3, and release 4.0's, from run release-13, the 32-bit memory set's,
+# built by ad1ced7 and released as e3372d7.
 BASE_VIEW := $(CURDIR)/build/base/base_view.txt
 BASE_VIEWS := 2adf8fe:signoff/base_view_1_5.txt 1cc9391:signoff/base_view_1_5.txt \
               9294aec:signoff/base_view_2_0.txt 2517050:signoff/base_view_2_0.txt \
-              4ebd791:signoff/base_view_3_0.txt:compact e24b7c3:signoff/base_view_3_0.txt:compact
+              4ebd791:signoff/base_view_3_0.txt:compact e24b7c3:signoff/base_view_3_0.txt:compact \
+              ad1ced7:signoff/base_view_4_0.txt:sram32 e3372d7:signoff/base_view_4_0.txt:sram32
 BASE_ENTRY = $(subst :, ,$(filter $(BASE_SHORT):%,$(BASE_VIEWS)))
 BASE_VIEW_COMMITTED = $(word 2,$(BASE_ENTRY))
 BASE_VARIANT = $(word 3,$(BASE_ENTRY))

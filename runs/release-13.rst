@@ -1,7 +1,7 @@
 release-13: release 4.0, the 32-bit memory set
 ==============================================
 
-The release run was ``make signoff VARIANT=sram32`` in a clean checkout of commit ad1ced7 with an empty build, on 8 threads, from 01:02:52 to 02:57:02 UTC (1 h 54 min). The global route ran first and was held to the gate before detailed routing started. ``signoff run signoff/pca_sram32.toml --record`` and then ``--release`` followed on the same build, each with its own output folder, the second at the commit that holds these records.
+The release run was ``make signoff VARIANT=sram32`` in a clean checkout of commit ad1ced7 with an empty build, on 8 threads, from 01:02:52 to 02:57:02 UTC (1 h 54 min). The global route ran first and was held to the gate before detailed routing started. ``signoff run signoff/pca_sram32.toml --record`` and then ``--release`` followed on the same build, each with its own output folder, the second at commit e3372d7, which holds these records.
 
 Commit ad1ced7 is the fourth attempt of run trial-5 (stacked slices 0.48 um apart) with a 20% slew margin in the design repairs (``SLEW_MARGIN = 20`` in ``flow/sram32.mk``), which answers the max-slew failure of the third attempt's sign-off.
 
@@ -17,8 +17,8 @@ Verdicts
      - SIGNOFF FAIL, 27 passed, failed only record (``runs/signoff.csv`` has no row for ``pca_sram32``); not applicable: lock, frozen, antenna, rebuilt, levels, faults. Own checks all PASS.
    * - ``--record`` on the same build
      - SIGNOFF PASS, 27 passed (02:59 to 03:15); 16 figures written under ``pca_sram32`` to ``runs/signoff.csv``; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-   * - ``--release`` on the same build at the commit that holds these records
-     - run after this record was committed; its verdict is recorded in the following commit
+   * - ``--release`` on the same build at e3372d7, which holds these records
+     - SIGNOFF PASS, 28 passed (03:15 to 03:29); not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The own checks (``scripts/own_checks.sh`` with ``PCA_VARIANT=sram32``): scan shift through all nine chains, the four-state reset check, SLVT 7.15% of the cells without spares (7.00% with them), the outline, the floorplan check (16 slices, stacking gap, six channels) and insertion delay at most 300.3 ps at SS and 207.6 ps at FF, both at ``u_estimate_buffer/g_macro[1].u_sram/g_slice[0].u_macro/clk``, all PASS.
 
@@ -208,7 +208,12 @@ The twelve libraries were written from flat timing of the routed block, one Open
 
 The two-instance top with two sram32 instances (``scripts/two_instance_top.py``, SS and FF in both modes) passed. At the inputs the views give setup -0.4 to +0.1 ps and hold -29.8 to +2.5 ps from flat timing, the outputs agree within 0.1 ps, and the reset bounds are 14.2 to 50.5 ps lower in the views. With the capture clock 20 ps late at FF, 124 results pins miss hold in flat timing and the same 124 in the views, the worst at ``m_axis_tdata[28]`` (-10.4 ps). The clock table, the sixteen SRAM clock pins and the ``scan_en`` arrivals are in the integration notes, section 32-bit memory set (release 4.0).
 
+Base view
+---------
+
+``scripts/base_view.py`` on release-13's ``6_final.odb`` wrote ``signoff/base_view_4_0.txt`` (210,884 instances, 296 pins, die 232.47 x 154.98 um), and ``flow/base.mk`` maps commits ad1ced7 and e3372d7 to it with the variant ``sram32``. ``make -n base BASE_COMMIT=e3372d7`` runs the base's ``make final VARIANT=sram32`` in ``build/base/src``, and the base view is then made from ``build/base/src/build/flow/results/asap7/pca/sram32/6_final.odb`` and compared with ``signoff/base_view_4_0.txt``. A commit without an entry (ff7cd3d) stops ``make base`` with ``base: commit ff7cd3d has no committed base view (BASE_VIEWS)``. The base was not rebuilt from history in this run. After the ECO stage 66 endpoints lie under 50 ps at SS in the stage's timing, the worst at +28.7 ps, against 167 in release 2.0.
+
 Not run or not checked
 ----------------------
 
-The views' error probes of run views-1 were not repeated on these views, and the two-instance top was not run at TT. ``make bad-inputs VARIANT=sram32`` was not run on this build. The sign-off mutant run left survivor 19, the chip enable of the ZC store's slice 2 stuck at 1, which the locked bench cannot see. ``tb/sram32_tb.sv`` kills it in ``make mutants-survivors`` (testbench plan, section Mutant survivors). The layout picture's slice labels of the tracking SRAM overlap and run past the die edge. No metal revision was built on release 4.0's base.
+The views' error probes of run views-1 were not repeated on these views, and the two-instance top was not run at TT. ``make bad-inputs VARIANT=sram32`` was not run on this build. The sign-off mutant run left survivor 19, the chip enable of the ZC store's slice 2 stuck at 1, which the locked bench cannot see. ``tb/sram32_tb.sv`` kills it in ``make mutants-survivors`` (testbench plan, section Mutant survivors). The layout picture's slice labels of the tracking SRAM overlap and run past the die edge. No metal revision was built on release 4.0's base, so sign-off's rebuilt check was not run with it.

@@ -1,6 +1,6 @@
 # Fatehabad-PCA
 
-Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and the default build, release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Release 4.0, which is being built, is release 2.0 with every SRAM made of 256x32 slices. Each release is built from its own commit.
+Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and the default build, release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Release 4.0 is release 2.0 with every SRAM made of 256x32 slices, for a chip that serves all its memories with one macro type. Each release is built from its own commit.
 
 <img src="doc/images/pca_routed_2_0.png" width="480" alt="Routed layout of pca release 2.0: signal wires on M2 to M7 by layer, SRAMs by role (run release-11)">
 
@@ -8,35 +8,35 @@ Release 2.0 as routed, with the signal wires on M2 to M7 by layer and the SRAMs 
 
 ## State
 
-Releases 3.0, 2.0 and 1.5.1 are signed off, and release 4.0 is open. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0 (`VARIANT=sram32`) is open and not signed off. Run trial-5 built it four times: the third attempt (commit 92ebb56) went through sign-off and gave SIGNOFF FAIL, 25 passed, on four M4 router markers where the stacked slices abutted, on max slew (335.3 ps at SS against 320 ps) and on the missing record row, and the fourth (52d0df4, slices 0.48 um apart) met the gate at global route and routed with no marker. HEAD adds a 20% slew margin to the design repairs, which no run has built yet, so the release run release-13 is still to come. The 4.0 column below gives the third attempt's sign-off figures. `signoff/pending` holds no row. `make signoff` builds release 2.0, and `make signoff VARIANT=compact` release 3.0. After the scripts came to find the SRAMs by query, both were rebuilt at 8 threads from commit 009f624 (run rebuild-2), and their final databases gave base views equal to `signoff/base_view_2_0.txt` and `signoff/base_view_3_0.txt`, with release-11's netlist. The history of every release and its runs is in the release notes.
+Releases 4.0, 3.0, 2.0 and 1.5.1 are signed off. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0's figures are from run release-13, which built commit ad1ced7 (`make signoff VARIANT=sram32`), and `--release` on its build at commit e3372d7 gave SIGNOFF PASS with 28 checks passed. `signoff/pending` holds no row. `make signoff` builds release 2.0, `make signoff VARIANT=compact` release 3.0 and `make signoff VARIANT=sram32` release 4.0. After the scripts came to find the SRAMs by query, both were rebuilt at 8 threads from commit 009f624 (run rebuild-2), and their final databases gave base views equal to `signoff/base_view_2_0.txt` and `signoff/base_view_3_0.txt`, with release-11's netlist. At commit ad1ced7 both placed exactly as in that rebuild (run rebuild-3). The history of every release and its runs is in the release notes.
 
 ## Targets
 
-Release 2.0's figures are from run release-11 and release 3.0's from run release-12, unless another run is named. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Status holds for releases 2.0 and 3.0. Release 4.0's column gives the sign-off figures of run trial-5's third attempt (commit 92ebb56), which is not signed off, and two of its rows were missed there.
+Release 2.0's figures are from run release-11, release 3.0's from run release-12 and release 4.0's from run release-13, unless another run is named. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Release 4.0's SRAM power, and with it its power and IR drop, are estimates from a typical-only slice view with 3 mW added for each of the sixteen slices.
 
-| Target | Limit | Release 2.0, 833 ps (release-11) | Release 3.0, compact (release-12) | Release 4.0, sram32 | Status |
+| Target | Limit | Release 2.0, 833 ps (release-11) | Release 3.0, compact (release-12) | Release 4.0, sram32 (release-13) | Status |
 |---|---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | WNS +19.1 ps, TNS 0 | WNS +7.7 ps, TNS 0 | WNS +16.8 ps, TNS 0 (trial-5, third attempt) | met |
-| Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | +35.3 ps (SS), +19.4 ps (TT), +9.1 ps (FF) | met |
+| Core clock, setup at SS, 0.63 V, 100 C | 833 ps, no negative slack | WNS +19.1 ps, TNS 0 | WNS +7.7 ps, TNS 0 | WNS +28.9 ps, TNS 0 | met |
+| Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | +29.1 ps (SS), +16.6 ps (TT), +7.5 ps (FF) | met |
 | Throughput | at most 408 cycles a branch-symbol | 408 | 408 | 408 | met |
 | Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | 16 of 16 bench items on RTL, 24 of 24 gate-level items | met |
 | RTL against the final netlist | every register proved or on random runs | pass | pass | pass | met |
-| Standard cells' energy on the workload | at most 1,494.6 nJ (release 1.5's layout before recovery) | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | 1,455.7 nJ, 21.12 mW over 68,908.37 ns | met |
+| Standard cells' energy on the workload | at most 1,494.6 nJ (release 1.5's layout before recovery) | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | 1,452.9 nJ, 21.09 mW over 68,908.37 ns | met |
 | Workload window | at most 79,884.37 ns | 68,908.37 ns | 68,908.37 ns | 68,908.37 ns | met |
-| Power on the workload | no limit | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 56.30 mW, 4.98 mW clock, 35.79 mW SRAMs | 113.40 mW, 5.55 mW clock, 92.28 mW in sixteen slices (estimate) | reported |
-| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 26,121 | not measured in this run | met |
-| Placed cells | about 50,000 | 81,221 in sign-off's count, 1,768 spare cells among them | 80,782, 1,313 spare cells among them | 81,379 | over the plan, inside the ceiling |
+| Power on the workload | no limit | 56.39 mW at TT, 5.09 mW of it clock, 35.79 mW in the SRAMs (estimate) | 56.30 mW, 4.98 mW clock, 35.79 mW SRAMs | 113.37 mW, 5.52 mW clock, 92.28 mW in sixteen slices (estimate) | reported |
+| Recovery floor | setup at SS at least 50 ps through every recovered cell | 0 of 27,952 recovered cells under the floor after the ECO stage's own extraction | 0 of 26,121 | 0 of 27,990 | met |
+| Placed cells | about 50,000 | 81,221 in sign-off's count, 1,768 spare cells among them | 80,782, 1,313 spare cells among them | 81,477, 1,729 spare and tie cells among them | over the plan, inside the ceiling |
 | Outline | die at most 36,029 um2, aspect 1.499 to 1.501 | 36,028 um2, 1.500 | its own target: die at most 27,000 um2; 26,902 um2, 1.500 | 36,028 um2, 1.500 | met |
 | Utilization | 46% at the start | 47.8% placed, 48.8% routed, spares included | its own target: 62.1% at the start (61.73% of release 2.0's synthesis); 65.7% routed | 47.9% placed, 49.0% routed | met |
-| SLVT share | at most 28% of cells, on the final database | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 8.79%, 8.65% (26.37% routed before the recovery) | 7.38% without the spares, 7.23% with them (26.37% routed before the recovery) | met (own check) |
-| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.90% at placement, a spare of each type within 16.71 um | 1.42% at placement, a spare of each type within 16.36 um on the final database (hand-off) | 1.86% at placement (133 islands), a spare of each type within 16.8 um | met (own check and hand-off) |
-| Clock insertion delay | at most 350 ps at every clock pin | 288.3 ps (SS), 200.1 ps (FF) | 273.2 ps (SS), 181.9 ps (FF) | 308.8 ps (SS), 215.7 ps (FF), at E1's slice 1 | met (own check) |
-| Clock-pin slew at TT | at most 60 ps | 50.7 ps | 52.0 ps | 47.4 ps | met |
-| Max slew | at most 320 ps | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 314.2 ps at SS, on a scan link into a de-rotator's phase register | 335.3 ps at SS, 33 pins over the limit (missed; repair margin added since) | met |
-| Static IR drop | at most 2% per rail | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 0.72% VDD, 0.72% VSS, with M7 and M8 straps at 10 um | 1.66% VDD, 1.33% VSS, with M7 and M8 straps at 10 um | met |
-| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | 4 router markers (M4 spacing at the stacked slices, missed; slices apart since), DRC and LVS pass | met |
+| SLVT share | at most 28% of cells, on the final database | 7.13% without the spares, 6.98% with them (26.35% routed before the recovery) | 8.79%, 8.65% (26.37% routed before the recovery) | 7.15% without the spares, 7.00% with them (26.32% routed before the recovery) | met (own check) |
+| Spare cells | 1 to 2% of the cell area, every cell within 20 um of each type | 1.90% at placement, a spare of each type within 16.71 um | 1.42% at placement, a spare of each type within 16.36 um on the final database (hand-off) | 1.86% at placement (133 islands), a spare of each type within 16.96 um on the final database (hand-off) | met (own check and hand-off) |
+| Clock insertion delay | at most 350 ps at every clock pin | 288.3 ps (SS), 200.1 ps (FF) | 273.2 ps (SS), 181.9 ps (FF) | 300.3 ps (SS), 207.6 ps (FF), at E1's slice 0 | met (own check) |
+| Clock-pin slew at TT | at most 60 ps | 50.7 ps | 52.0 ps | 42.0 ps | met |
+| Max slew | at most 320 ps | 306.0 ps at SS, on a scan link from the CORDIC into the estimate buffer whose driver the recovery left alone | 314.2 ps at SS, on a scan link into a de-rotator's phase register | 275.7 ps at SS, with a 20% slew margin in the design repairs | met |
+| Static IR drop | at most 2% per rail | 1.63% VDD, 1.00% VSS (SRAM power an estimate) | 0.72% VDD, 0.72% VSS, with M7 and M8 straps at 10 um | 1.65% VDD, 1.33% VSS (estimate), with M7 and M8 straps at 10 um | met |
+| Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | routing, DRC and LVS pass, stacked slices 0.48 um apart | met |
 | Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | the same | 0 unsafe differences beyond 5 ps, all six corners and modes | met |
-| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | two sram32 instances: PASS (integration notes) | met |
+| Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | two sram32 instances: setup -0.4 to +0.1 ps, hold -29.8 to +2.5 ps, resets lower by 14.2 to 50.5 ps; 124 of 124 hold misses found with the capture clock 20 ps late at FF | met |
 | CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 841 s on 86506c4 in a clean clone with an empty HOME, all three layouts side by side, beside a detailed route (1,209 s on 9780fc8 beside two flows and a sign-off run) | met |
 
 The mean clock arrivals at the port registers, to which the neighbours balance, and the arrival of `scan_en` at the scan enables are tabled in the integration notes, sections Clock table and Scan for release 2.0 and section Compact derivative (release 3.0) for release 3.0.
@@ -45,7 +45,7 @@ The mean clock arrivals at the port registers, to which the neighbours balance, 
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
-| 4.0 (1.2 GHz, 256x32 slices) | not yet released | release-13, not yet run (run trial-5 built four attempts) | `make signoff VARIANT=sram32` |
+| 4.0 (1.2 GHz, 256x32 slices) | e3372d7 | release-13 (ad1ced7, `--release` at e3372d7) | `git checkout e3372d7 && make signoff VARIANT=sram32` (about 2 h on 8 threads) |
 | 3.0 (1.2 GHz, compact) | e24b7c3 | release-12 (4ebd791, `--release` at e24b7c3) | `git checkout e24b7c3 && make signoff VARIANT=compact` (about 2 h on 8 threads) |
 | 2.0 (1.2 GHz) | 2517050 | release-11 (9294aec, `--release` at 2517050) | `git checkout 2517050 && make signoff` (about 3 h on 8 threads) |
 | 1.5.1 (1.0 GHz) | 1cc9391 | release-10 (8f32710, `--release` at 1cc9391) | `git checkout 1cc9391 && make signoff` (about 2 h 50 min on 8 threads) |
@@ -57,15 +57,16 @@ Each release is built from its own commit in a clean checkout with full history 
 
 ### Metal revisions
 
-The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database. Release 4.0 gets its own once it is signed off.
+The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database.
 
 | Grade | Base commits | Base view | Made from |
 |---|---|---|---|
+| 1.2 GHz, 256x32 slices, release 4.0 (variant `sram32`) | e3372d7, ad1ced7 | `signoff/base_view_4_0.txt` | run release-13 |
 | 1.2 GHz compact, release 3.0 (variant `compact`) | e24b7c3, 4ebd791 | `signoff/base_view_3_0.txt` | run release-12 |
 | 1.2 GHz, release 2.0 | 2517050, 9294aec | `signoff/base_view_2_0.txt` | run release-11 |
 | 1.0 GHz, releases 1.5 and 1.5.1 | 2adf8fe, 1cc9391 | `signoff/base_view_1_5.txt` | run release-9 |
 
-A revision needs `BASE_COMMIT` set to one of these commits, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `flow/base.mk` maps the base commit to its grade's view (`BASE_VIEWS`) and stops on a commit without one, and `make signoff` passes that view to sign-off as the variable `base_view`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base, `base_view` under `[vars]` and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `$base_view`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. A fix on release 2.0's base must close at 833 ps (specification, section Spare cells).
+A revision needs `BASE_COMMIT` set to one of these commits, so that `make base` rebuilds the base from history, and a patch made by `scripts/metal_patch.py` from the base's and the changed RTL's synthesized netlists, committed under `eco/` and named by `METAL_PATCH`. `flow/base.mk` maps the base commit to its grade's view (`BASE_VIEWS`) and stops on a commit without one, and `make signoff` passes that view to sign-off as the variable `base_view`. `signoff/pca.toml` must then read its files from `build/metal/`, with a `[frozen]` section whose start is the rebuilt base, `base_view` under `[vars]` and a `[[rebuilt]]` section that compares `build/base/base_view.txt` with `$base_view`, and `make signoff`, the hand-off, the picture and `scripts/own_checks.sh` must read the revision's database, as they did at commit b072dff. A fix on release 2.0's, 3.0's or 4.0's base must close at 833 ps (specification, section Spare cells).
 
 ## Tools
 
