@@ -343,4 +343,4 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - Copying the compact variant's mechanism gives the wrong design and stale netlists. The compact configuration reads ``design.json``, so the bench, coverage, mutants and equivalence would run on the default wrappers, and equivalence would compare six macros with sixteen. The synthesis stamp hashed the files that ``design.json`` lists, so an edit to a slice wrapper would leave the variant's netlist stale, and ``scripts/xcheck.sh`` read only ``design.json``. CI ran the function checks on the default alone, so a wrapper that drives one slice's chip enable would pass CI.
      - serious
      - A design file of the variant, ``design_sram32.json``, names its wrappers and ``fakeram7_256x32``. ``flow/flow.mk`` exports it as ``PCA_DESIGN``, and the configuration, the file list, the synthesis stamp, the four-state check, the scan-shift simulation and the local bench read it. A variant with a design file of its own synthesizes on its own. CI runs the variant's ``lock,design,bench``.
-     - CI dry runs 25 to 27 in clean clones with an empty HOME (``ci-function-sram32``, 2 checks passed); ``tests/cases/sram32_bad``, a wrapper with one slice's chip enable tied low, fails ``tb/run.sh`` and sign-off's bench (``BENCH FAIL`` on every run, run planted-1); ``flow/variant_synth.sh check flow/compact.mk design_sram32.json`` fails in ``make bad-inputs``; sign-off's bench, coverage, mutants, equivalence and gate-level simulation on the variant's wrappers in run release-13 (16 of 16 bench items, 24 of 24 gate-level items); its mutant survivor, a slice's chip enable stuck at 1, is killed by ``tb/sram32_tb.sv`` in ``make mutants-survivors``
+     - CI dry runs 25 to 29 in clean clones with an empty HOME (``ci-function-sram32``, 2 checks passed; dry run 29 at 978394e took 660 s alone on the machine, against 592 s before the variant); ``tests/cases/sram32_bad``, a wrapper with one slice's chip enable tied low, fails ``tb/run.sh`` and sign-off's bench (``BENCH FAIL`` on every run, run planted-1); ``flow/variant_synth.sh check flow/compact.mk design_sram32.json`` fails in ``make bad-inputs``; sign-off's bench, coverage, mutants, equivalence and gate-level simulation on the variant's wrappers in run release-13 (16 of 16 bench items, 24 of 24 gate-level items); its mutant survivor, a slice's chip enable stuck at 1, is killed by ``tb/sram32_tb.sv`` in ``make mutants-survivors``

@@ -1798,7 +1798,7 @@ The slices' timing view charges each slice of an estimate bank 3.355 mW and each
 
 The worst drop on VDD lies at the tracking SRAM's slice 2 (``u_tracking_filter/u_tracking_ram/g_slice[2].u_macro``, at x = 225.05, y = 131.95 um), east of the last VDD strap on M9 (x = 214.44 to 216.04 um), and the worst on VSS at E1's slice 0 (``u_estimate_buffer/g_macro[1].u_sram/g_slice[0].u_macro``). The VDD drop of 1.65% lies within the limit of 2% but above the 0.8% to 1.1% that the specification expected with the M7 and M8 straps every 10 um.
 
-``scripts/power_breakdown.py`` on the sign-off folder of release-13 splits the standard cells' power as for release 2.0, in mW at TT on the workload:
+``scripts/power_breakdown.py --limits signoff/pca_sram32.limits.toml`` on the sign-off folder of release-13 splits the standard cells' power as for release 2.0, in mW at TT on the workload:
 
 .. list-table::
    :header-rows: 1

@@ -213,7 +213,12 @@ Base view
 
 ``scripts/base_view.py`` on release-13's ``6_final.odb`` wrote ``signoff/base_view_4_0.txt`` (210,884 instances, 296 pins, die 232.47 x 154.98 um), and ``flow/base.mk`` maps commits ad1ced7 and e3372d7 to it with the variant ``sram32``. ``make -n base BASE_COMMIT=e3372d7`` runs the base's ``make final VARIANT=sram32`` in ``build/base/src``, and the base view is then made from ``build/base/src/build/flow/results/asap7/pca/sram32/6_final.odb`` and compared with ``signoff/base_view_4_0.txt``. A commit without an entry (ff7cd3d) stops ``make base`` with ``base: commit ff7cd3d has no committed base view (BASE_VIEWS)``. The base was not rebuilt from history in this run. After the ECO stage 66 endpoints lie under 50 ps at SS in the stage's timing, the worst at +28.7 ps, against 167 in release 2.0.
 
+Bad inputs
+----------
+
+The first ``make bad-inputs VARIANT=sram32`` on this build failed at ``tests/cases/power_bad/run.sh``. The script ran ``scripts/power_breakdown.py`` with release 2.0's limits, so each cut copy of the power table failed on the SRAM power (``the SRAMs' Liberty power 0.0000 mW and power.macro_mw 0.0000 mW``) before its planted finding. It now takes ``signoff/pca_sram32.limits.toml`` for the variant, and the second run (04:01 to 04:13 UTC) passed: every own check failed on its bad input, the cut power tables each with their planted finding, and the planted wrapper fault ``tests/cases/sram32_bad`` failed the bench.
+
 Not run or not checked
 ----------------------
 
-The views' error probes of run views-1 were not repeated on these views, and the two-instance top was not run at TT. ``make bad-inputs VARIANT=sram32`` was not run on this build. The sign-off mutant run left survivor 19, the chip enable of the ZC store's slice 2 stuck at 1, which the locked bench cannot see. ``tb/sram32_tb.sv`` kills it in ``make mutants-survivors`` (testbench plan, section Mutant survivors). The layout picture's slice labels of the tracking SRAM overlap and run past the die edge. No metal revision was built on release 4.0's base, so sign-off's rebuilt check was not run with it.
+The views' error probes of run views-1 were not repeated on these views, and the two-instance top was not run at TT. The sign-off mutant run left survivor 19, the chip enable of the ZC store's slice 2 stuck at 1, which the locked bench cannot see. ``tb/sram32_tb.sv`` kills it in ``make mutants-survivors`` (testbench plan, section Mutant survivors). The layout picture's slice labels of the tracking SRAM overlap and run past the die edge. No metal revision was built on release 4.0's base, so sign-off's rebuilt check was not run with it.

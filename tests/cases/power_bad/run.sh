@@ -4,6 +4,10 @@
 # line 100,000, which loses only fill, decap and tap cells.
 # It exits 0 when a cut copy cannot be made, the check passes on one or a finding is absent, so that "! run.sh" fails then.
 signoff=${PCA_SIGNOFF:-build/signoff/pca${PCA_VARIANT:+_$PCA_VARIANT}}
+
+# a variant with limits of its own names other SRAM masters in power.macro_mw
+limits=signoff/pca${PCA_VARIANT:+_$PCA_VARIANT}.limits.toml
+[ -f "$limits" ] || limits=signoff/pca.limits.toml
 work=build/power_bad
 failed=1
 
@@ -24,7 +28,7 @@ case_fails() {
     [ "$(basename "$file")" = instances.tsv ] || ln -s "$(realpath "$file")" "$work/$name/power/"
   done
   $cut "$signoff/power/instances.tsv" > "$work/$name/power/instances.tsv"
-  scripts/power_breakdown.py "$work/$name" --work "$work/$name/session" > "$work/$name/check.log" 2>&1
+  scripts/power_breakdown.py "$work/$name" --work "$work/$name/session" --limits "$limits" > "$work/$name/check.log" 2>&1
   status=$?
   cat "$work/$name/check.log"
   if [ $status -eq 0 ]; then

@@ -37,7 +37,7 @@ Release 2.0's figures are from run release-11, release 3.0's from run release-12
 | Routing, DRC, LVS | no marker | routing, DRC and LVS pass | pass | routing, DRC and LVS pass, stacked slices 0.48 um apart | met |
 | Timing views against flat timing | unsafe difference at most 5 ps, every corner and mode, no missing arc | 0.0 ps at the stated slews and the budgets' loads, all six corners and modes | the same | 0 unsafe differences beyond 5 ps, all six corners and modes | met |
 | Two-instance top, views against flat timing | each interface path within 5 ps or lower in the views | setup -7.0 to +0.1 ps, hold -103.0 to +2.6 ps, resets lower by 13.5 to 50.2 ps; 126 of 126 hold misses found with the capture clock 22 ps late at FF | two compact instances: setup -0.4 to +0.1 ps, hold -26.2 to +2.6 ps, resets lower by 14.8 to 50.1 ps; 124 of 124 hold misses found with the capture clock 24 ps late at FF | two sram32 instances: setup -0.4 to +0.1 ps, hold -29.8 to +2.5 ps, resets lower by 14.2 to 50.5 ps; 124 of 124 hold misses found with the capture clock 20 ps late at FF | met |
-| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 841 s on 86506c4 in a clean clone with an empty HOME, all three layouts side by side, beside a detailed route (1,209 s on 9780fc8 beside two flows and a sign-off run) | met |
+| CI | about 20 minutes | 21 minutes (1,282 s on commit 7771501 in a clean clone with an empty HOME; 1,626 s on 8737b8a beside release-11's detailed route) | 592 s on 30266bf in a clean clone with an empty HOME, alone on the machine, the default and the variant to global placement side by side (746 s on 7ff311f beside release-12's detailed route) | 660 s on 978394e in a clean clone with an empty HOME, alone on the machine, all three layouts side by side (841 s on 86506c4 beside a detailed route) | met |
 
 The mean clock arrivals at the port registers, to which the neighbours balance, and the arrival of `scan_en` at the scan enables are tabled in the integration notes, sections Clock table and Scan for release 2.0 and section Compact derivative (release 3.0) for release 3.0.
 
@@ -78,7 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 841 s in a clean clone with an empty HOME at commit 86506c4 (CI dry run 28, beside a detailed route), 739 s at commit 92ebb56 (CI dry run 26, beside trial-5's third attempt and a rebuild), 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run), and 592 s before the 32-bit memory set joined (commit 30266bf, alone on the machine).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 660 s in a clean clone with an empty HOME at commit 978394e (CI dry run 29, alone on the machine), against 592 s before the 32-bit memory set joined (commit 30266bf, alone). The 68 s more are the variant's function checks, its own synthesis, floorplan and global placement as a third layout beside the other two, and the unit bench of its SRAM wrappers. Beside other runs it took 841 s at 86506c4 (dry run 28, beside a detailed route) and 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run).
 
 ## Make targets
 
