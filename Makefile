@@ -3,7 +3,7 @@ SIGNOFF_NAME = pca$(if $(VARIANT),_$(VARIANT))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_EARLY = build/signoff/early$(if $(VARIANT),-$(VARIANT))
 
-.PHONY: all ci ci-checks ci-layouts ci-layout ci-variant ci-sram32 ci-function-sram32 model-check bench bench-local lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
+.PHONY: all ci ci-checks ci-layouts ci-layout ci-variant ci-sram32 ci-function-sram32 model-check bench bench-local bench-lanes lint early signoff xcheck ci-function ci-floorplan ci-early bad-inputs mutants-changed mutants-survivors
 
 all: place
 
@@ -25,14 +25,19 @@ model-check:
 	python3 model/test_pca_model.py
 	python3 model/gen_cases.py --check
 
+# both lane counts that are built
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module pca_top tb/kit_models.vlt \
+	for lanes in 4 2; do verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module pca_top -GLANES=$$lanes tb/kit_models.vlt \
 	  $(shell PCA_DESIGN=$(PCA_DESIGN) flow/design_files.py $(CURDIR)) \
 	  $(patsubst %,$(FLOW_HOME)/platforms/asap7/verilog/%.v,$(shell PCA_DESIGN=$(PCA_DESIGN) flow/design_files.py $(CURDIR) --macros)) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v || exit 1; done
 
 bench-local:
 	tb/run.sh
+
+# the lane-count bench at four and two lanes
+bench-lanes:
+	tb/lanes.sh
 
 # the sign-off command's function checks on the RTL
 bench:
@@ -111,7 +116,7 @@ ci:
 	$(MAKE) --no-print-directory -j3 ci-checks ci-layouts ci-sram32
 
 ci-checks:
-	$(MAKE) --no-print-directory -j1 model-check xcheck mutants-changed mutants-survivors ci-function ci-function-sram32
+	$(MAKE) --no-print-directory -j1 model-check xcheck bench-lanes mutants-changed mutants-survivors ci-function ci-function-sram32
 
 ci-layouts:
 	$(MAKE) --no-print-directory -j1 synth

@@ -37,7 +37,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
    * - D5
      - The bridge toggles lose step when one domain is reset alone. The core replays the last request after a core reset, and a fabric reset alone makes the core perform a phantom access.
      - serious
-     - See R1, which replaced the first fix. Payload registers have no reset, and an access that meets a core reset ends with ERROR.
+     - See R1, which replaced the first fix. Payload registers have no reset. An access that the core has not performed when its synchronized reset asserts, or that reaches the core during that reset, ends with ERROR. One that it has already performed completes as it would without the reset, with OKAY when the access is valid. An access reaches the core a little over one ``hclk`` cycle after its address phase, so one whose address phase lies within about one ``hclk`` cycle before ``rst_n`` rises can also complete with OKAY.
      - bench runs reset_core, reset_fabric, reset_both
    * - D6
      - A synchronous reset does not reach registers behind a closed clock gate, so the egress FIFO can power up presenting a random result.
@@ -83,7 +83,7 @@ Bench runs are named as in the testbench plan (Fatehabad-PCA testbench).
      - Three lanes do not divide a four-subcarrier beat, and two lanes miss the 408-cycle throughput.
      - minor
      - Only 2 and 4 lanes are built. LANES is 4.
-     - synthesis cell count; bench run workload
+     - synthesis cell count; bench run workload; lane-count bench at both counts
    * - D15
      - The 2% IR budget sits wholly at block level, while the chip's own drop adds to it.
      - minor

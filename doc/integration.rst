@@ -440,7 +440,7 @@ Resets and bring-up
 
 Both resets are active low and asserted asynchronously. Each passes a two-register synchronizer in its own domain, and the registers behind it use a synchronous reset, because the kit's scan flip-flops have none. Both clocks must therefore run while a reset is asserted, and ``scan_en`` must be low, since a flop in shift loads its scan input instead. Each reset must be held low for at least 8 ``hclk`` cycles (32 ns) with both clocks running (the specification, section Clocks and resets). At power-up both are asserted together.
 
-A reset of one domain alone is allowed at any time. A core reset keeps the SRAM contents, so the ZC sequence stays loaded, but clears the registers of ``core_regs``, so the ingress is disabled afterwards. A fabric reset leaves the core running with its registers. While ``hresetn`` is low the AHB master must drive IDLE. An AHB access that reaches the core while the core is in reset ends with ERROR, and after a reset ends the first access in the first cycle that the protocol allows completes normally. The effects at each interface are given in the interface description, section Resets, and in the specification, sections Reset of the core alone and Reset of the fabric domain alone.
+A reset of one domain alone is allowed at any time. A core reset keeps the SRAM contents, so the ZC sequence stays loaded, but clears the registers of ``core_regs`` except the held parts of a ZC word, so the ingress is disabled afterwards. A fabric reset leaves the core running with its registers. While ``hresetn`` is low the AHB master must drive IDLE. An AHB access that reaches the core while the core is in reset ends with ERROR, and after a reset ends the first access in the first cycle that the protocol allows completes normally. The effects at each interface are given in the interface description, section Resets, and in the specification, sections Reset of the core alone and Reset of the fabric domain alone.
 
 Bring-up after both resets:
 

@@ -181,7 +181,7 @@ Ports
 Ingress
 -------
 
-A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at a rising edge of ``clk``. ``s_axis_tready`` depends only on the block's state, never on ``s_axis_tvalid``. It is high when the ingress is enabled, the core is out of reset, and the estimate macro that the next beat will use has been released. Gaps in ``s_axis_tvalid`` are allowed anywhere, inside a branch-symbol too.
+A beat is transferred when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at a rising edge of ``clk``. ``s_axis_tready`` depends only on the block's state, never on ``s_axis_tvalid``. It is high when the ingress is enabled, the core is out of reset, and the estimate macro that the next beat will use has been released. A block built with two lanes also holds it low in the cycle after every accepted beat (specification, section Sizing). Gaps in ``s_axis_tvalid`` are allowed anywhere, inside a branch-symbol too.
 
 ``s_axis_tuser`` is sampled on beat 0 and must stay the same on every beat of the branch-symbol. ``s_axis_tlast`` must come with beat 407 and with no other beat. The specification (section Branch-symbols and settings) says how a framing error closes a branch-symbol.
 
@@ -218,7 +218,7 @@ The master follows AXI4-Stream: once ``m_axis_tvalid`` is high, it and ``m_axis_
 Registers
 ---------
 
-Every register is 32 bits wide at a word-aligned byte address. Only accesses with ``ahb_hsize`` = 2 are accepted. An access of another size, or to an address that no register or the ZC window holds, gets an ERROR response and has no effect. Writes to read-only registers are ignored. Reserved bits read as zero.
+Every register is 32 bits wide at a word-aligned byte address. Only accesses with ``ahb_hsize`` = 2 are accepted. An access of another size, or to an address that no register or the ZC window holds, gets an ERROR response and has no effect. Writes to read-only registers are ignored and end with OKAY. Reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ Every register is 32 bits wide at a word-aligned byte address. Only accesses wit
      - ``STATUS``
      - RO
      - 0x00000001
-     - [0] ``INGRESS_IDLE``, [1] ``BRANCH_OPEN``
+     - [0] ``INGRESS_IDLE``, [1] ``BRANCH_OPEN``, set from the acceptance of beat 0 of a branch-symbol to that of its closing beat
    * - 0x0010
      - ``IRQ_STATUS``
      - RW1C
@@ -262,7 +262,7 @@ Every register is 32 bits wide at a word-aligned byte address. Only accesses wit
      - ``TRACK_CLEAR``
      - WO
      -
-     - [0] write 1 to clear every seeded flag and mark the branch-symbols in flight
+     - [0] write 1 to clear every seeded flag and mark the branch-symbols in flight, reads as 0
    * - 0x001C
      - ``FRAME_ERRORS``
      - RW, write clears
@@ -283,14 +283,14 @@ A write to ``FRAME_ERRORS`` with an OKAY response, of any data, sets ``COUNT`` t
 ZC window
 ~~~~~~~~~
 
-A ZC word is written as four 32-bit writes. Writes to ``i`` = 0, 1 and 2 are held in the bridge side of ``core_regs``, and the write to ``i`` = 3 commits the held parts and its own to the SRAM in one 128-bit write. Parts that were not written since the last commit keep their previous held values. A read of any ``i`` reads the SRAM word and returns its bits ``[32i+31:32i]``.
+A ZC word is written as four 32-bit writes. Writes to ``i`` = 0, 1 and 2 are held in the bridge side of ``core_regs``, and the write to ``i`` = 3 commits the held parts and its own to the SRAM in one 128-bit write. Parts that were not written since the last commit keep their previous held values. The held parts have no reset. Resets keep them, and they are undefined after power-up. A read of any ``i`` reads the SRAM word and returns its bits ``[32i+31:32i]``.
 
 The host can access the ZC window only while ``STATUS.INGRESS_IDLE`` is set. Any ZC access while it is clear gets an ERROR response and has no effect, the held parts included.
 
 Bus timing
 ~~~~~~~~~~
 
-Every access to a register or to the ZC window crosses into the core and holds ``ahb_hreadyout`` low for several ``hclk`` cycles. An IDLE or BUSY transfer, and a transfer with ``ahb_hsel`` low, get a zero-wait OKAY. ERROR responses take the two cycles that AHB-Lite requires: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Accesses complete in order, one at a time. ``ahb_hrdata`` changes at most once in an access to the core, at the ``hclk`` edge just before the one at which ``ahb_hreadyout`` or ``ahb_hresp`` rises for the response, or four edges before it for a write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` that ends with OKAY. It holds at every other edge.
+Every access to a register or to the ZC window crosses into the core and holds ``ahb_hreadyout`` low for several ``hclk`` cycles. An IDLE or BUSY transfer, and a transfer with ``ahb_hsel`` low, get a zero-wait OKAY. ERROR responses take the two cycles that AHB-Lite requires: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. Accesses complete in order, one at a time. A write acts in the core at one ``clk`` edge between its address phase and its completion. A beat 0 accepted after that edge counts as admitted after the write. ``ahb_hrdata`` changes at most once in an access to the core, at the ``hclk`` edge just before the one at which ``ahb_hreadyout`` or ``ahb_hresp`` rises for the response, or four edges before it for a write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` that ends with OKAY. It holds at every other edge.
 
 Shared resources and order
 --------------------------
@@ -345,17 +345,17 @@ The specification (section Clocks and resets) gives each reset's effect and its 
    * - ``rst_n`` low, ``hresetn`` high
      - ``s_axis_tready`` low from the second ``clk`` edge after ``rst_n`` falls until the host enables the ingress again. The open branch-symbol is dropped.
      - ``m_axis_tvalid`` low from the second ``clk`` edge, and the results not yet sent are dropped.
-     - An access in flight or started during the reset ends with ERROR.
-     - Falls within a few ``hclk`` cycles, as the core's interrupt sources clear.
+     - An access that the core has not performed when its synchronized reset asserts, or that reaches the core during that reset, ends with ERROR. One that it has already performed completes as it would without the reset, with OKAY when the access is valid. An access reaches the core a little over one ``hclk`` cycle after its address phase, so one whose address phase lies within about one ``hclk`` cycle before ``rst_n`` rises can also complete with OKAY.
+     - Falls by the fifth ``hclk`` edge after ``rst_n`` falls, as the core's interrupt sources clear.
    * - ``hresetn`` low, ``rst_n`` high
      - Unchanged, traffic goes on.
      - Unchanged.
      - ``ahb_hreadyout`` high and OKAY. An access in flight reaches the core at most once and is not completed. An address phase after ``hresetn`` rises is held until the synchronized reset ends, then served.
-     - Low during the reset, then follows the core's level.
+     - Low during the reset, then follows the core's level from the fourth ``hclk`` edge after ``hresetn`` rises at the latest.
    * - both low
      - As for ``rst_n``.
      - As for ``rst_n``.
      - As for ``hresetn``.
      - Low.
 
-After each reset ends, the first access, in the first cycle that the protocol allows, completes normally. The first AHB access after a core reset alone completes with OKAY once the core is out of reset, and one that reaches the core while it is still in reset ends with ERROR. The first beat offered after a core reset is accepted once the host has set ``CTRL.INGRESS_ENABLE``.
+After each reset ends, the first access, in the first cycle that the protocol allows, completes normally. An access whose address phase comes after ``rst_n`` rises completes with OKAY. The first beat offered after a core reset is accepted once the host has set ``CTRL.INGRESS_ENABLE``.

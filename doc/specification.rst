@@ -187,7 +187,7 @@ The tracking SRAM keeps, for each branch and port, the averages of ``L`` and ``S
 
    A' = seeded ? A + rnd(N*256 - A, k) : N*256
 
-The difference is formed in 33 bits. ``A'`` always lies between ``A`` and ``N*256``, so it needs no saturation. An unseeded entry takes the new sums directly, because the SRAM holds undefined data after power-up and stale data after a core reset.
+The difference is formed in 33 bits. ``A'`` always lies between ``A`` and ``N*256``, so it needs no saturation. An unseeded entry takes the new sums directly, because the SRAM holds undefined data after power-up and stale data after a core reset. Only the active ports' entries are updated. An inactive port keeps its entry and seeded flag.
 
 CORDIC
 ~~~~~~
@@ -243,7 +243,7 @@ A tracking clear (``TRACK_CLEAR``) clears every seeded flag and marks every bran
 Sizing
 ~~~~~~
 
-LANES is the number of despread lanes. A four-subcarrier beat divides over two or four lanes, and only those two values are built. At four lanes the block takes one beat a cycle, 408 cycles a branch-symbol. At two lanes the block takes a beat every two cycles, the DFT gathers two cycles of lane outputs, and a branch-symbol takes 816 cycles, which misses the required four subcarriers a cycle. LANES is 4.
+LANES is the number of despread lanes. A four-subcarrier beat divides over two or four lanes, and only those two values are built. At four lanes the block takes one beat a cycle, 408 cycles a branch-symbol. At two lanes ``s_axis_tready`` is low in the cycle after every accepted beat, so the block takes a beat every two cycles and a branch-symbol takes 816 cycles, which misses the required four subcarriers a cycle. A beat then passes the lanes as subcarriers 0 and 1 and, a cycle later, 2 and 3, for which the upper halves of the sample and of the ZC data are held a cycle. The DFT takes subcarriers 0 and 1 from a register, so it comes a cycle later than at four lanes. Every result is the same at both counts. LANES is 4, and only four lanes are laid out. The lane-count bench runs both (Fatehabad-PCA testbench, section Lane-count bench).
 
 Pipeline and throughput
 -----------------------
@@ -274,7 +274,7 @@ The ingress register is cycle 0. The ZC read address is registered with the beat
    * - 8
      - lag accumulator (one-cycle loop)
 
-The estimate SRAM writes at the end of cycle 6, so the ingress register to estimate-buffer write takes seven cycles against the bound of nine. Two cycles are left for timing fixes. The lag, phase and intercept accumulators take a new input every cycle and close as one-cycle loops. They are never retimed or pipelined.
+The estimate SRAM writes at the end of cycle 6, so the ingress register to estimate-buffer write takes seven cycles against the bound of nine. Two cycles are left for timing fixes. At two lanes the DFT comes a cycle later, so the write takes eight cycles and one is left. The lag, phase and intercept accumulators take a new input every cycle and close as one-cycle loops. They are never retimed or pipelined.
 
 A 100 MHz carrier's symbol lasts 35.7 us, 42,840 cycles at 1.2 GHz (35,700 at 1.0 GHz). 64 branch-symbols take 64 x 408 = 26,112 cycles, so the ingress is 61% busy (73% at 1.0 GHz).
 
@@ -344,7 +344,7 @@ Each reset must be held low for at least 8 ``hclk`` cycles (32 ns) with both clo
 Reset of the core alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears the datapath, the accumulators, the release state (every macro is released), the egress FIFO, the seeded flags and the registers of ``core_regs``, so the ingress is disabled afterwards. The SRAM contents are kept, so the ZC sequence stays loaded. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core is in reset. An AHB access that reaches the bridge while the core is in reset, or during which the core is reset, ends with an ERROR response.
+A core reset clears the datapath, the accumulators, the release state (every macro is released), the egress FIFO, the seeded flags and the registers of ``core_regs`` except the held parts of a ZC word, so the ingress is disabled afterwards. The SRAM contents are kept, so the ZC sequence stays loaded. ``s_axis_tready`` and ``m_axis_tvalid`` are low while the core is in reset. An AHB access that the core has not performed when its synchronized reset asserts, or that reaches the core during that reset, ends with an ERROR response. One that it has already performed completes as it would without the reset, with OKAY when the access is valid. An access reaches the core a little over one ``hclk`` cycle after its address phase, so one whose address phase lies within about one ``hclk`` cycle before ``rst_n`` rises can also complete with OKAY.
 
 Reset of the fabric domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,14 +356,14 @@ Bridge handshake
 
 An access to the core is held in request registers (address, write data, direction) in the ``hclk`` domain. The request toggle ``R`` is synchronized into ``clk``. The core performs the access, loads the response registers (read data and an error flag) and sets its response toggle ``A`` equal to the synchronized ``R``. ``A`` is synchronized into ``hclk``, and the access completes when the two agree. The payload registers have no reset.
 
-Only one side copies the other in reset, which keeps a reset of one domain alone from replaying the last request or completing a new one early. ``hresetn`` clears ``R``, and a core reset leaves ``R`` as it is. While the core is in reset, or sees the fabric domain in reset, ``A`` loads the synchronized ``R`` and the response error flag is set, so a request that arrives then ends with ERROR. ``R`` is cleared one ``hclk`` cycle after the fabric domain's synchronized reset asserts, and the core sees the reset state at least one ``hclk`` cycle before it sees ``R`` fall, so a fabric reset never looks like a new request.
+Only one side copies the other in reset, which keeps a reset of one domain alone from replaying the last request or completing a new one early. ``hresetn`` clears ``R``, and a core reset leaves ``R`` as it is. While the core is in reset, or sees the fabric domain in reset, ``A`` loads the synchronized ``R`` and the response error flag is set if the two differ, so a request that arrives then ends with ERROR. ``R`` is cleared one ``hclk`` cycle after the fabric domain's synchronized reset asserts, and the core sees the reset state at least one ``hclk`` cycle before it sees ``R`` fall, so a fabric reset never looks like a new request.
 
 A write to ``IRQ_STATUS`` or ``IRQ_ENABLE`` completes only 3 ``hclk`` cycles after the acknowledgement, by which time ``irq`` shows its effect. That covers the synchronizer and the output register of ``irq``, which would otherwise still show the old level for up to 3 cycles and let the host take the interrupt twice.
 
 Ingress enable and ZC access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Setting ``CTRL.INGRESS_ENABLE`` takes effect at once. Clearing it takes effect when the open branch-symbol closes (normally or by framing error), or at once if none is open. ``STATUS.INGRESS_IDLE`` is set when the enable has taken effect as cleared and the last accepted beat's ZC read has been captured. The host can read and write the ZC SRAM only while ingress idle is set. Any other ZC access gets an ERROR response, because the datapath reads that SRAM every cycle. A host access also opens the ZC clock gate.
+Setting ``CTRL.INGRESS_ENABLE`` takes effect at once. Clearing it takes effect when the open branch-symbol closes (normally or by framing error), or at once if none is open. A set before the close cancels the clear. ``STATUS.INGRESS_IDLE`` is set when the enable has taken effect as cleared and the last accepted beat's ZC read has been captured. The host can read and write the ZC SRAM only while ingress idle is set. Any other ZC access gets an ERROR response, because the datapath reads that SRAM every cycle. A host access also opens the ZC clock gate.
 
 Clock gates
 ~~~~~~~~~~~

@@ -144,6 +144,49 @@ The bench ``core_regs_tb`` (``tb/core_regs_tb.sv``) holds ``core_regs`` alone as
    * - saturated reset
      - From 0x1FFFF, one cycle of ``rst`` gives 0 and ``ID`` reads back. The next error gives 1.
 
+Lane-count bench
+----------------
+
+The bench ``lanes_tb`` (``tb/lanes_tb.sv``) holds one ``pca_top`` as ``dut`` and passes its own parameter ``LANES`` to it, because the top-level bench builds only the default of four lanes. It works at the ports like ``pca_tb``, with a 1.0 ns ``clk``, ``hclk`` at 4.0 ns from 0.37 ns, and inputs changed 0.1 ns after the rising edge of their clock. It reads the case folder named by ``+case=NAME`` (``+folder=PATH`` names any other folder), holds both resets low for 40 ns, reads ``ID`` and loads the ZC window as ``pca_tb`` does. It then plays the stream with ``s_axis_tvalid`` high whenever a beat is waiting and ``m_axis_tready`` high throughout. A ``C`` line is written with ``s_axis_tvalid`` low once every earlier beat has been accepted. The bench prints the cycles of every paced branch-symbol and ``FIGURE cycles_per_branch_symbol N``, and ends with ``BENCH PASS`` or ``BENCH FAIL`` like ``pca_tb``.
+
+A branch-symbol is paced when it is 408 beats long and no ``C`` line comes between its beat 0 and the next branch-symbol's beat 0, so that the ingress is offered a beat in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Rule
+   * - results
+     - Each result equals the next line of ``expected.txt``, ``m_axis_tlast`` included. A result after the last line fails, and so does a case whose results have not all arrived 10,000 cycles after its last beat. The case ends 600 cycles after its last result.
+   * - branch-symbol pace
+     - A paced branch-symbol takes exactly 408 x 4 / ``LANES`` cycles from the acceptance of its beat 0 to the acceptance of the next beat 0, which is 408 at four lanes and 816 at two. A case without a paced branch-symbol fails.
+   * - beat spacing
+     - At two lanes no beat is accepted in the ``clk`` cycle after another accepted beat.
+   * - progress
+     - A beat not accepted within 10,000 cycles, an AHB data phase longer than 200 ``hclk`` cycles, an ERROR response, or a run longer than 1 ms fails.
+
+The beat spacing is checked when a beat 0 is accepted, after the pace of the branch-symbol before it, and at the end of the stream, so that a failing run still prints the cycles that it measured. ``LANES`` other than 2 and 4 fails at once.
+
+``tb/lanes.sh [NAME ...]`` builds the bench with Verilator and ``-GLANES=N`` under ``build/tb-lanesN/`` for each lane count in ``PCA_LANES`` (4 and 2 when unset), from the RTL of ``design.json`` with the same plain-write SRAM copies and sequential cells as ``tb/run.sh``. Every register and memory bit powers up random (Verilator's ``--x-initial unique``), from the seed ``PCA_SEED`` (1 when unset). It runs the named cases, or basic, settings and framing, and prints one line for each run with its verdict and the figure, and the first ``BENCH FAIL`` line of a failing run. It fails when any run fails. ``make bench-lanes`` runs it, and CI runs it in ``make ci-checks``. A run takes 37,000 to 51,000 ``clk`` cycles, about 29,500 of them in the ZC load, and well under a second once built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Case
+     - Paced
+     - What it adds at two lanes
+   * - basic
+     - 23 of 24
+     - The default settings on 24 branch-symbols back to back.
+   * - settings
+     - 1 of 14
+     - ``CONFIG`` written between branch-symbols and inside one. The writes break the full load, so only the branch-symbol ahead of the write inside one is paced.
+   * - framing
+     - 13 of 19
+     - Early and missing ``s_axis_tlast`` and a ``s_axis_tuser`` change, with branch-symbols of 1, 2, 101, 301 and 407 beats among them.
+
 Unit benches
 ------------
 
@@ -222,7 +265,7 @@ Not covered
 * Resets shorter than the minimum, and clock periods other than the sign-off periods (833 ps or 1.0 ns for ``clk``, 4.0 ns for ``hclk``).
 * An address phase held for a third cycle after a fabric reset, which needs the ``hresetn`` synchronizer to resolve a cycle late.
 * Scan. ``scan_en`` and ``scan_in`` are held low.
-* The two-lane build.
+* Back-pressure, gaps, resets and the register checks at two lanes. The lane-count bench runs two lanes only at full load with ``m_axis_tready`` high.
 
 Mutant survivors
 ----------------

@@ -1,4 +1,6 @@
-module ingress (
+module ingress #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -58,7 +60,14 @@ module ingress (
   logic error_now;
 
   assign claim = beat_count[7:0] == 8'd0;
-  assign s_axis_tready = !rst && (ingress_enable || branch_open) && !(claim && macro_held[{bank, beat_count[8]}]);
+
+  // two lanes take a beat in two cycles, so no beat follows one in the ingress register
+  if (LANES == 2) begin : g_half_rate
+    assign s_axis_tready = !rst && (ingress_enable || branch_open) && !(claim && macro_held[{bank, beat_count[8]}]) && !beat_valid;
+  end else begin : g_full_rate
+    assign s_axis_tready = !rst && (ingress_enable || branch_open) && !(claim && macro_held[{bank, beat_count[8]}]);
+  end
+
   assign accept = s_axis_tvalid && s_axis_tready;
 
   // framing

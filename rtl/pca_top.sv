@@ -168,7 +168,9 @@ module pca_top #(
   logic [3:0][23:0] lag_i;
   logic [3:0][23:0] lag_q;
 
-  ingress u_ingress (
+  ingress #(
+    .LANES (LANES)
+  ) u_ingress (
     .clk                  (clk),
     .rst                  (rst),
     .scan_en              (scan_en),
@@ -223,10 +225,62 @@ module pca_top #(
   );
 
   // pass 1
-  logic [3:0][13:0] despread_i;
-  logic [3:0][13:0] despread_q;
+  logic [LANES-1:0][13:0] despread_i;
+  logic [LANES-1:0][13:0] despread_q;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  // Two lanes take a beat in halves, subcarriers 0 and 1 and a cycle later 2 and 3. The upper
+  // sequence half is held, because the zc store moves on after cycle 2.
+  if (LANES == 2) begin : g_halves
+    logic                   sample_second;
+    logic                   sequence_first;
+    logic                   sequence_second;
+    logic [47:0]            sample_upper;
+    logic [31:0]            sequence_upper;
+    logic                   lane_valid;
+    logic [1:0][23:0]       lane_sample;
+    logic [1:0][15:0]       lane_sequence;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        sample_second <= 1'b0;
+        sequence_first <= 1'b0;
+        sequence_second <= 1'b0;
+      end else begin
+        sample_second <= beat_valid;
+        sequence_first <= sample_second;
+        sequence_second <= sequence_first;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (beat_valid) begin
+        sample_upper <= beat_data[95:48];
+      end
+      if (sequence_first) begin
+        sequence_upper <= sequence_data[63:32];
+      end
+    end
+
+    assign lane_valid = beat_valid || sample_second;
+    assign lane_sample = sample_second ? sample_upper : beat_data[47:0];
+    assign lane_sequence = sequence_second ? sequence_upper : sequence_data[31:0];
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      despread_lane u_despread_lane (
+        .clk            (clk),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .beat_valid     (lane_valid),
+        .sample         (lane_sample[lane]),
+        .sequence_value (lane_sequence[lane]),
+        .despread_i     (despread_i[lane]),
+        .despread_q     (despread_q[lane])
+      );
+    end
+  end
+
+  // four lanes take the beat whole
+  for (genvar lane = 0; lane < (LANES == 4 ? 4 : 0); lane++) begin : g_lane
     despread_lane u_despread_lane (
       .clk            (clk),
       .rst            (rst),
@@ -247,7 +301,9 @@ module pca_top #(
   logic [3:0][15:0] bin_i;
   logic [3:0][15:0] bin_q;
 
-  port_transform u_port_transform (
+  port_transform #(
+    .LANES (LANES)
+  ) u_port_transform (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),

@@ -1,4 +1,6 @@
-module port_transform (
+module port_transform #(
+  parameter int LANES = 4
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
@@ -7,8 +9,8 @@ module port_transform (
   input  logic             beat_last,
   input  logic             beat_bank,
   input  logic [8:0]       beat_index,
-  input  logic [3:0][13:0] despread_i,
-  input  logic [3:0][13:0] despread_q,
+  input  logic [LANES-1:0][13:0] despread_i,
+  input  logic [LANES-1:0][13:0] despread_q,
   output logic             bin_valid,
   output logic             bin_first,
   output logic             bin_last,
@@ -18,8 +20,8 @@ module port_transform (
   output logic [3:0][15:0] bin_q
 );
 
-  // beat control, delayed to meet the lanes' output in cycle 4
-  localparam int DELAY = 4;
+  // beat control, delayed to meet the lanes' output in cycle 4, or the second half's in cycle 5 at two lanes
+  localparam int DELAY = LANES == 2 ? 5 : 4;
 
   logic [DELAY-1:0] valid_delay;
   logic [11:0]      control_delay [DELAY];
@@ -60,14 +62,34 @@ module port_transform (
   logic signed [13:0] u3_i;
   logic signed [13:0] u3_q;
 
-  assign u0_i = despread_i[0];
-  assign u0_q = despread_q[0];
-  assign u1_i = despread_i[1];
-  assign u1_q = despread_q[1];
-  assign u2_i = despread_i[2];
-  assign u2_q = despread_q[2];
-  assign u3_i = despread_i[3];
-  assign u3_q = despread_q[3];
+  if (LANES == 2) begin : g_gather
+    logic [1:0][13:0] first_i;
+    logic [1:0][13:0] first_q;
+
+    // subcarriers 0 and 1 leave the lanes a cycle ahead of 2 and 3
+    always_ff @(posedge gated_clk) begin
+      first_i <= despread_i;
+      first_q <= despread_q;
+    end
+
+    assign u0_i = first_i[0];
+    assign u0_q = first_q[0];
+    assign u1_i = first_i[1];
+    assign u1_q = first_q[1];
+    assign u2_i = despread_i[0];
+    assign u2_q = despread_q[0];
+    assign u3_i = despread_i[1];
+    assign u3_q = despread_q[1];
+  end else begin : g_direct
+    assign u0_i = despread_i[0];
+    assign u0_q = despread_q[0];
+    assign u1_i = despread_i[1];
+    assign u1_q = despread_q[1];
+    assign u2_i = despread_i[2];
+    assign u2_q = despread_q[2];
+    assign u3_i = despread_i[3];
+    assign u3_q = despread_q[3];
+  end
 
   always_ff @(posedge gated_clk) begin
     bin_i[0] <= 16'(u0_i) + 16'(u1_i) + 16'(u2_i) + 16'(u3_i);
