@@ -479,3 +479,25 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 81,477
      - 49.0%
      - release-13.rst
+   * - release-14, default
+     - 6dd9b4c
+     - release 2.1, the two-lane RTL: netlist equal to 190797e's, base view equal to release 2.0's; make signoff PASS with the record check (release-14.rst)
+     - +19.05 (sign-off, SS)
+     - 0
+     - +5.42 (FF, sign-off)
+     - 0
+     - 0
+     - 81,221
+     - 48.8%
+     - release-14.rst
+   * - release-14, sram32
+     - 6dd9b4c
+     - release 4.1, the two-lane RTL on the 32-bit memory set: netlist equal to 190797e's, base view equal to release 4.0's; make signoff PASS with the record check (release-14.rst)
+     - +28.9 (sign-off, SS)
+     - 0
+     - +7.52 (FF, sign-off)
+     - 0
+     - 0
+     - 81,477
+     - 49.0%
+     - release-14.rst
