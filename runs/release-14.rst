@@ -3,7 +3,7 @@ release-14: releases 2.1, 3.1 and 4.1, the two-lane RTL
 
 Commit 6dd9b4c builds the two-lane block that the specification describes (section Sizing). At four lanes its RTL elaborates as before, and ``make synth`` and ``make synth VARIANT=sram32`` give netlists equal byte for byte to those of commit 190797e, the last commit before it, made in a clone of 190797e on the same machine. The compact variant takes the default's netlist. The release run built all three layouts again from that commit, each with ``make signoff`` in a clean checkout with an empty build on 8 threads, to show that the layouts and verdicts of releases 2.0, 3.0 and 4.0 hold for the new RTL.
 
-The three builds ran side by side. One lock let only one detailed route or sign-off run at a time, because a detailed route takes 28 GB of the machine's 47 GB. The ECO stages of the 32-bit memory set and the compact were started again outside the lock once the default's ECO stage was seen to take 3.7 GB. Release 2.1's global route ran beside CI dry run 31.
+The three builds ran side by side. One lock let only one detailed route or sign-off run at a time, because a detailed route takes 28 GB of the machine's 47 GB. The ECO stages of the 32-bit memory set and the compact were started again outside the lock once the default's ECO stage was seen to take 3.7 GB. Release 2.1's global route ran beside CI dry run 31, and release 3.1's sign-off beside CI dry run 32.
 
 Verdicts
 --------
@@ -17,8 +17,16 @@ Verdicts
      - SIGNOFF PASS, 28 passed, the record check among them; not applicable: lock, frozen, antenna, rebuilt, levels, faults. Own checks all PASS.
    * - ``make signoff VARIANT=sram32`` at 6dd9b4c (release 4.1), 17:40 to 20:22 UTC
      - SIGNOFF PASS, 28 passed, the record check among them; not applicable: lock, frozen, antenna, rebuilt, levels, faults. Own checks all PASS.
+   * - ``make signoff VARIANT=compact`` at 6dd9b4c (release 3.1), 17:40 to 21:15 UTC
+     - SIGNOFF PASS, 28 passed, the record check among them; not applicable: lock, frozen, antenna, rebuilt, levels, faults. Own checks all PASS.
+   * - ``signoff run signoff/pca.toml --release`` on release 2.1's build at 12d237c, which holds these records
+     - SIGNOFF PASS, 28 passed (20:23 to 20:48, beside the next); not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   * - ``signoff run signoff/pca_sram32.toml --release`` on release 4.1's build at 12d237c
+     - SIGNOFF PASS, 28 passed (20:23 to 20:48)
 
 The own checks of release 2.1: scan shift through all nine chains, the four-state reset check, SLVT 7.13% of the cells without spares (6.98% with them), the outline, the floorplan check and insertion delay at most 288.3 ps at SS and 200.1 ps at FF, both at ``u_estimate_buffer/g_macro[1].u_sram/u_macro/clk``.
+
+Those of release 3.1: scan shift, the four-state reset check, SLVT 8.79% of the cells without spares (8.65% with them), the outline, the floorplan check and insertion delay at most 273.2 ps at SS (``spare_096_ff0/CLK``) and 181.9 ps at FF.
 
 Those of release 4.1: scan shift through all nine chains, the four-state reset check, SLVT 7.15% of the cells without spares (7.00% with them), the outline, the floorplan check and insertion delay at most 300.3 ps at SS and 207.6 ps at FF, at E1's slice 0.
 
@@ -50,6 +58,8 @@ Each layout repeats its release's. ``scripts/base_view.py`` on the final databas
      - +19.1
 
 Release 4.1 repeats release-13 in the same way: +5.2 ps at global route with no overflow, +27.78 ps routed before the ECO stage and +28.9 ps at sign-off at SS, hold +7.52 ps at FF, 113.37 mW on the workload and 1,452.9 nJ in the standard cells. Its detailed route took 37.9 min with no marker left, and its ECO stage 18.7 min.
+
+Release 3.1 repeats release-12: ``scripts/base_view.py`` on its final database gives a file equal to ``signoff/base_view_3_0.txt`` (175,423 instances), global route gave +5.1 ps with no overflow, the routed database +9.68 ps before the ECO stage and sign-off +7.7 ps at SS, hold +5.55 ps at FF, 56.297 mW on the workload and 1,412.9 nJ in the standard cells. Its detailed route took 40.3 min with no marker left, and its ECO stage 23.4 min.
 
 Sign-off of release 2.1 gave hold +5.42 ps at FF, 56.385 mW on the workload and 1,418.9 nJ in the standard cells, release-11's figures, and the ECO stage recovered 27,952 cells to a SLVT share of 7.13%, as in release-11. Detailed routing took 45.3 min (peak 28.3 GB) with no marker left, and the ECO stage 22.5 min.
 

@@ -501,3 +501,14 @@ Each row is one run of the flow on the full design. Slack is at the slow corner 
      - 81,477
      - 49.0%
      - release-14.rst
+   * - release-14, compact
+     - 6dd9b4c
+     - release 3.1, the two-lane RTL on the compact derivative: base view equal to release 3.0's; make signoff PASS with the record check (release-14.rst)
+     - +7.7 (sign-off, SS)
+     - 0
+     - +5.55 (FF, sign-off)
+     - 0
+     - 0
+     - 80,782
+     - 65.7%
+     - release-14.rst
