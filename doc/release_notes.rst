@@ -3,6 +3,13 @@ Fatehabad-PCA release notes
 
 ``pca`` (top module ``pca_top``) is released as a flat hard block on ASAP7. Each release is built by its release run from its own commit, in a clean checkout with an empty build folder, and it is signed off only when ``signoff run --release`` on that run's build gives SIGNOFF PASS. The commit that holds a run's records can follow the commit that was built, and the release commit is the one at which ``--release`` ran. Fatehabad-PCA, section Releases, gives the command that builds each release, and the run table gives the commit and figures of each finished run named here.
 
+Releases 2.1, 3.1 and 4.1
+-------------------------
+
+Releases 2.1, 3.1 and 4.1 are releases 2.0, 3.0 and 4.0 built from one commit, 6dd9b4c, whose RTL also builds the block at two lanes. With ``LANES`` = 2 the ingress takes a beat every two cycles, the two lanes take each beat in two halves and the DFT gathers two cycles of lane outputs, so a branch-symbol takes 816 cycles and every result is bit-exact against the model (specification, section Sizing). The lane-count bench checks both counts in CI (Fatehabad-PCA testbench, section Lane-count bench). At four lanes the RTL elaborates as before, and the synthesized netlists of the default and of the 32-bit memory set equal those of the earlier RTL byte for byte. The interface description and the specification also state the response of an AHB access that meets a core reset, and ten rules that they had left unstated.
+
+The release run, release-14, was ``make signoff``, ``make signoff VARIANT=sram32`` and ``make signoff VARIANT=compact`` at commit 6dd9b4c, each in a clean checkout with an empty build on 8 threads. Each layout repeats its release's, with base views equal to ``signoff/base_view_2_0.txt`` and ``signoff/base_view_4_0.txt`` and the same figures at every stage, so the figures of releases 2.0, 3.0 and 4.0 stand for releases 2.1, 3.1 and 4.1. Each gave SIGNOFF PASS with 28 checks passed, the record check among them, and the own checks passed. ``signoff run --release`` on the three builds gave SIGNOFF PASS with 28 checks passed, at commit 12d237c for releases 2.1 and 4.1 and at commit c1ede05 for release 3.1, each of which holds the run's records. The lane-count bench, the eight mutants of the two-lane lines that it kills and what it leaves out are in runs/release-14.rst.
+
 Release 4.0
 -----------
 

@@ -3,7 +3,7 @@ Fatehabad-PCA specification
 
 Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. The ASIC carries two instances, one a bank. The block takes frequency-domain SRS from the upstream FFT over AXI4-Stream, despreads it by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port as 64-bit AXI4-Stream results. The host configures it over AHB-Lite.
 
-The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0, at 1.0 GHz as release 1.5.1, and at 1.2 GHz in a die a quarter smaller as release 3.0, the compact derivative (section Compact derivative). Release 4.0 is release 2.0 with every SRAM built from 256x32 slices (section 32-bit memory set). It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
+The block is signed off on ASAP7 as one flat level named ``pca`` with top module ``pca_top``, at 1.2 GHz (833 ps) as release 2.0, at 1.0 GHz as release 1.5.1, and at 1.2 GHz in a die a quarter smaller as release 3.0, the compact derivative (section Compact derivative). Release 4.0 is release 2.0 with every SRAM built from 256x32 slices (section 32-bit memory set). Releases 2.1, 3.1 and 4.1 are releases 2.0, 3.0 and 4.0 built from RTL that also builds the block at two lanes (section Sizing), with the same layouts. It holds two 256x128 SRAMs, four 256x64 SRAMs and about 81,000 placed cells (81,221 in run release-11, 80,902 in run release-9). The plan's 50,000 cells were corrected to 80,265 at four lanes by the first synthesis (section Size). Ports, registers and the order of events at shared resources are given in the interface description (Fatehabad-PCA interface). This document is the plan of record for the function, the arithmetic, the pipeline, the memories, the clocks and resets, and the floorplan.
 
 Function
 --------

@@ -23,6 +23,8 @@ Verdicts
      - SIGNOFF PASS, 28 passed (20:23 to 20:48, beside the next); not applicable: lock, frozen, antenna, rebuilt, levels, faults
    * - ``signoff run signoff/pca_sram32.toml --release`` on release 4.1's build at 12d237c
      - SIGNOFF PASS, 28 passed (20:23 to 20:48)
+   * - ``signoff run signoff/pca_compact.toml --release`` on release 3.1's build at c1ede05, which holds its records
+     - SIGNOFF PASS, 28 passed (21:15 to 21:30); not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The own checks of release 2.1: scan shift through all nine chains, the four-state reset check, SLVT 7.13% of the cells without spares (6.98% with them), the outline, the floorplan check and insertion delay at most 288.3 ps at SS and 200.1 ps at FF, both at ``u_estimate_buffer/g_macro[1].u_sram/u_macro/clk``.
 

@@ -1,6 +1,6 @@
 # Fatehabad-PCA
 
-Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and the default build, release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Release 4.0 is release 2.0 with every SRAM made of 256x32 slices, for a chip that serves all its memories with one macro type. Each release is built from its own commit.
+Fatehabad-PCA is the SRS phase-coherence analyzer of one 64-branch capture bank in a base-station test instrument's measurement ASIC. It despreads frequency-domain SRS from the upstream FFT by the Zadoff-Chu base sequence, separates up to four antenna ports, and reports the delay, phase and magnitude of every branch and port over AXI4-Stream, with AHB-Lite for configuration. This repository implements the block `pca` (top module `pca_top`) on ASAP7, from RTL to routed GDS and hand-off views, as one flat level with two 256x128 and four 256x64 SRAMs. Release 2.0 is the 1.2 GHz grade (`clk` at 833 ps) and the default build, release 1.5.1 the 1.0 GHz grade, and release 3.0 the compact derivative of the 1.2 GHz grade in a die a quarter smaller, for a chip that places two instances. Release 4.0 is release 2.0 with every SRAM made of 256x32 slices, for a chip that serves all its memories with one macro type. Releases 2.1, 3.1 and 4.1 are releases 2.0, 3.0 and 4.0 built from one commit whose RTL also builds the block at two lanes (`LANES` = 2, a beat every two cycles), with the same layouts. Each release is built from its own commit.
 
 <img src="doc/images/pca_routed_2_0.png" width="480" alt="Routed layout of pca release 2.0: signal wires on M2 to M7 by layer, SRAMs by role (run release-11)">
 
@@ -8,11 +8,11 @@ Release 2.0 as routed, with the signal wires on M2 to M7 by layer and the SRAMs 
 
 ## State
 
-Releases 4.0, 3.0, 2.0 and 1.5.1 are signed off. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0's figures are from run release-13, which built commit ad1ced7 (`make signoff VARIANT=sram32`), and `--release` on its build at commit e3372d7 gave SIGNOFF PASS with 28 checks passed. `signoff/pending` holds no row. `make signoff` builds release 2.0, `make signoff VARIANT=compact` release 3.0 and `make signoff VARIANT=sram32` release 4.0. After the scripts came to find the SRAMs by query, both were rebuilt at 8 threads from commit 009f624 (run rebuild-2), and their final databases gave base views equal to `signoff/base_view_2_0.txt` and `signoff/base_view_3_0.txt`, with release-11's netlist. At commit ad1ced7 both placed exactly as in that rebuild (run rebuild-3). The history of every release and its runs is in the release notes.
+Releases 2.1, 3.1 and 4.1 are signed off, and so are releases 4.0, 3.0, 2.0 and 1.5.1. Their release run, release-14, ran `make signoff`, `make signoff VARIANT=sram32` and `make signoff VARIANT=compact` at commit 6dd9b4c, and each gave SIGNOFF PASS with 28 checks passed, the record check among them, and passed the own checks. `signoff run --release` then gave SIGNOFF PASS with 28 checks passed on the builds of releases 2.1 and 4.1 at commit 12d237c and on that of release 3.1 at commit c1ede05, each of which holds the run's records. Their layouts repeat those of releases 2.0, 4.0 and 3.0: each final database gives a base view equal to that release's, and every stage's figures are the same, so the figures below hold for both. Release 2.0's figures are from its release run, release-11, which built commit 9294aec. `signoff run --release` on that build at commit 2517050, which holds the run's records, gave SIGNOFF PASS with 28 checks passed. Release 3.0's figures are from run release-12, which built commit 4ebd791, and `--release` on its build at commit e24b7c3 gave SIGNOFF PASS with 28 checks passed. Release 4.0's figures are from run release-13, which built commit ad1ced7 (`make signoff VARIANT=sram32`), and `--release` on its build at commit e3372d7 gave SIGNOFF PASS with 28 checks passed. `signoff/pending` holds no row. `make signoff` builds release 2.1, `make signoff VARIANT=compact` release 3.1 and `make signoff VARIANT=sram32` release 4.1. After the scripts came to find the SRAMs by query, both were rebuilt at 8 threads from commit 009f624 (run rebuild-2), and their final databases gave base views equal to `signoff/base_view_2_0.txt` and `signoff/base_view_3_0.txt`, with release-11's netlist. At commit ad1ced7 both placed exactly as in that rebuild (run rebuild-3). The history of every release and its runs is in the release notes.
 
 ## Targets
 
-Release 2.0's figures are from run release-11, release 3.0's from run release-12 and release 4.0's from run release-13, unless another run is named. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Release 4.0's SRAM power, and with it its power and IR drop, are estimates from a typical-only slice view with 3 mW added for each of the sixteen slices.
+Release 2.0's figures are from run release-11, release 3.0's from run release-12 and release 4.0's from run release-13, unless another run is named. Run release-14 gave releases 2.1, 3.1 and 4.1 the same sign-off figures, so each column holds for the point release of its grade too. The limits are release 2.0's, and release 3.0's own targets are named in its cells. Release 4.0's SRAM power, and with it its power and IR drop, are estimates from a typical-only slice view with 3 mW added for each of the sixteen slices.
 
 | Target | Limit | Release 2.0, 833 ps (release-11) | Release 3.0, compact (release-12) | Release 4.0, sram32 (release-13) | Status |
 |---|---|---|---|---|---|
@@ -20,6 +20,7 @@ Release 2.0's figures are from run release-11, release 3.0's from run release-12
 | Hold at SS, TT and FF, both modes | no negative slack | +34.0 ps (SS), +19.2 ps (TT), +5.4 ps (FF) | +32.0 ps (SS), +18.6 ps (TT), +5.5 ps (FF) | +29.1 ps (SS), +16.6 ps (TT), +7.5 ps (FF) | met |
 | Throughput | at most 408 cycles a branch-symbol | 408 | 408 | 408 | met |
 | Bit-exact results against the model | every result | 16 of 16 bench items on RTL, 24 of 24 gate-level items | the same | 16 of 16 bench items on RTL, 24 of 24 gate-level items | met |
+| Two lanes (`LANES` = 2, not laid out) | every result bit-exact, a beat every two cycles (specification, section Sizing) | lane-count bench (`make bench-lanes` at 6dd9b4c): basic, settings and framing bit-exact, 816 cycles a branch-symbol | the same RTL | the same RTL | met (own check, RTL) |
 | RTL against the final netlist | every register proved or on random runs | pass | pass | pass | met |
 | Standard cells' energy on the workload | at most 1,494.6 nJ (release 1.5's layout before recovery) | 1,418.9 nJ, 20.59 mW over 68,908.37 ns | 1,412.9 nJ against release 2.0's 1,418.9 nJ, 20.50 mW over 68,908.37 ns | 1,452.9 nJ, 21.09 mW over 68,908.37 ns | met |
 | Workload window | at most 79,884.37 ns | 68,908.37 ns | 68,908.37 ns | 68,908.37 ns | met |
@@ -45,6 +46,9 @@ The mean clock arrivals at the port registers, to which the neighbours balance, 
 
 | Release | Commit | Release run | Built by |
 |---|---|---|---|
+| 4.1 (1.2 GHz, 256x32 slices, two-lane RTL) | 12d237c | release-14 (6dd9b4c, `--release` at 12d237c) | `git checkout 12d237c && make signoff VARIANT=sram32` (about 2 h 40 min on 8 threads beside the other two) |
+| 3.1 (1.2 GHz, compact, two-lane RTL) | c1ede05 | release-14 (6dd9b4c, `--release` at c1ede05) | `git checkout c1ede05 && make signoff VARIANT=compact` (about 3 h 35 min on 8 threads beside the other two) |
+| 2.1 (1.2 GHz, two-lane RTL) | 12d237c | release-14 (6dd9b4c, `--release` at 12d237c) | `git checkout 12d237c && make signoff` (about 3 h 15 min on 8 threads beside the other two) |
 | 4.0 (1.2 GHz, 256x32 slices) | e3372d7 | release-13 (ad1ced7, `--release` at e3372d7) | `git checkout e3372d7 && make signoff VARIANT=sram32` (about 2 h on 8 threads) |
 | 3.0 (1.2 GHz, compact) | e24b7c3 | release-12 (4ebd791, `--release` at e24b7c3) | `git checkout e24b7c3 && make signoff VARIANT=compact` (about 2 h on 8 threads) |
 | 2.0 (1.2 GHz) | 2517050 | release-11 (9294aec, `--release` at 2517050) | `git checkout 2517050 && make signoff` (about 3 h on 8 threads) |
@@ -57,7 +61,7 @@ Each release is built from its own commit in a clean checkout with full history 
 
 ### Metal revisions
 
-The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database.
+The metal-revision flow (`flow/base.mk`, `flow/metal.mk`, `scripts/metal_patch.py` and the `flow/metal_*.py` steps) stays in the tree for a later fix on a released base. Each grade has its own base commit and committed base view, made by `scripts/base_view.py` from the grade's released final database. Releases 2.1, 3.1 and 4.1 have the base views of releases 2.0, 3.0 and 4.0 (run release-14), so a revision on them names the base commits below, whose layouts are the same.
 
 | Grade | Base commits | Base view | Made from |
 |---|---|---|---|
@@ -78,7 +82,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the lane-count bench (`tb/lanes.sh`) on three cases at four and at two lanes, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 660 s in a clean clone with an empty HOME at commit 978394e (CI dry run 29, alone on the machine), against 592 s before the 32-bit memory set joined (commit 30266bf, alone). The 68 s more are the variant's function checks, its own synthesis, floorplan and global placement as a third layout beside the other two, and the unit bench of its SRAM wrappers. Beside other runs it took 841 s at 86506c4 (dry run 28, beside a detailed route) and 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the lane-count bench (`tb/lanes.sh`) on three cases at four and at two lanes, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 660 s in a clean clone with an empty HOME at commit 978394e (CI dry run 29, alone on the machine), against 592 s before the 32-bit memory set joined (commit 30266bf, alone). The 68 s more are the variant's function checks, its own synthesis, floorplan and global placement as a third layout beside the other two, and the unit bench of its SRAM wrappers. With the lane-count bench it took 875 s at 6dd9b4c (dry run 31, beside a release build's placement) and 1,086 s at 12d237c (dry run 32, beside a sign-off run). Beside other runs it took 841 s at 86506c4 (dry run 28, beside a detailed route) and 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run).
 
 ## Make targets
 
