@@ -82,7 +82,7 @@ The project needs the installed `signoff` command, which is its sign-off: only i
 make ci
 ```
 
-CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the lane-count bench (`tb/lanes.sh`) on three cases at four and at two lanes, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 660 s in a clean clone with an empty HOME at commit 978394e (CI dry run 29, alone on the machine), against 592 s before the 32-bit memory set joined (commit 30266bf, alone). The 68 s more are the variant's function checks, its own synthesis, floorplan and global placement as a third layout beside the other two, and the unit bench of its SRAM wrappers. With the lane-count bench it took 875 s at 6dd9b4c (dry run 31, beside a release build's placement) and 1,086 s at 12d237c (dry run 32, beside a sign-off run). Beside other runs it took 841 s at 86506c4 (dry run 28, beside a detailed route) and 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run).
+CI runs it through `.ci/run` on a clean checkout, which first checks that every tool it calls is there and installs Icarus Verilog from Debian if it is missing. It checks the reference model and its committed cases, runs the four-state reset check, runs the lane-count bench (`tb/lanes.sh`) on three cases at four and at two lanes, runs the 33 mutants of the lines that release 1.4 changed against the register block's own bench and the 11 mutants of sign-off's survivors against the unit benches of their modules (`scripts/mutants_changed.py`), runs `signoff run signoff/pca.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement (which stops on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply), holds that database and the flow's settings to the floorplan, scan and spare-cell targets with `scripts/check_floorplan.py` and shows that script failing on a bad plan and on a copy of the database with damaged spare islands, and runs `signoff run --early` on the same database. It does the same for the compact variant, which takes the default's synthesized netlist and is held to its own floorplan targets, and runs `signoff run signoff/pca_compact.toml --early` on its global placement. It also runs `signoff run signoff/pca_sram32.toml --only lock,design,bench` on the 32-bit memory set's wrappers, and that variant's own synthesis, floorplan and global placement with the same floorplan checks and `--early`. The function checks and the three layouts run side by side, each flow in a serial make of its own. The whole took 660 s in a clean clone with an empty HOME at commit 978394e (CI dry run 29, alone on the machine), against 592 s before the 32-bit memory set joined (commit 30266bf, alone). The 68 s more are the variant's function checks, its own synthesis, floorplan and global placement as a third layout beside the other two, and the unit bench of its SRAM wrappers. With the lane-count bench it took 783 s at 35c44bd (dry run 33, alone on the machine), 875 s at 6dd9b4c (dry run 31, beside a release build's placement) and 1,086 s at 12d237c (dry run 32, beside a sign-off run). Beside other runs it took 841 s at 86506c4 (dry run 28, beside a detailed route) and 1,209 s at 9780fc8 (dry run 27, beside two flows and a sign-off run).
 
 ## Make targets
 
